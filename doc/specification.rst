@@ -1,0 +1,351 @@
+Djerba-RCH specification
+========================
+
+Djerba-RCH is the read channel of an eight-track tape drive controller in IHP SG13G2. The head delivers
+eight data tracks in parallel through four ADC groups. Each group feeds one two-track partition
+(``rch_pair``) on its own 133 MHz sample clock. A partition equalizes both of its tracks with a 2D FIR,
+recovers bit timing with an interpolator, detects bits with a 16-state noise-predictive Viterbi detector
+and writes them into an elastic buffer. The top (``rch_top``), on the 133 MHz core clock, reads the four
+elastic buffers, finds sync marks, aligns the two tracks of each group, strips the modulation code,
+de-interleaves each frame pair into codeword order and streams 32-bit words to the formatter. Every sample
+clock can stop and restart on its own while the other groups keep delivering bit-exact data.
+
+Ports, registers and the rules at each interface are in the interface specification (doc/interface.rst).
+This document gives the structure, the data format, the clocking, resets, the stop and restart sequence
+and the floorplan.
+
+Levels and units
+----------------
+
+=========== ============ ================== ===============================================================
+Level       Module       Instances          Memories
+=========== ============ ================== ===============================================================
+top         ``rch_top``  1                  four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (de-interleave)
+partition   ``rch_pair`` ``u_pair0`` to     one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (state store), one
+                         ``u_pair3``        ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (elastic buffer)
+=========== ============ ================== ===============================================================
+
+The partition is hardened once and placed four times without mirroring. Its only parameter is
+``OWN_TAPS``, the number of own-track equalizer taps (3 to 7). Its default in ``rch_pair`` is the value
+chosen after trial synthesis, and the top instantiates the partition without overrides. ``grp_id`` is
+tied at the top and selects the partition's ring node address.
+
+Partition units. The per-track units are instantiated once for track A (even track, 2N) and once for
+track B (odd track, 2N+1) inside ``rch_track``.
+
+======================= ============ ===========================================================================
+Unit                    Clock        Function
+======================= ============ ===========================================================================
+``rch_fir2d``           gated sclk   2D FIR: ``OWN_TAPS`` taps on the own track, one centre tap on each neighbor
+``rch_lms``             gated sclk   sign-data LMS on every equalizer tap, driven by the detector's error
+``rch_interp``          gated sclk   interpolator from the sample rate to the bit rate, with a skip flag
+``rch_timing_loop``     gated sclk   timing error detector, PI loop filter and phase accumulator
+``rch_npml``            gated sclk   16-state noise-predictive Viterbi detector
+``rch_error``           gated sclk   target reconstruction from early decisions, error for the LMS
+``rch_eb_write``        gated sclk   packs detected bits into 31-bit words, restart mark, Gray write pointer
+``rch_track``           gated sclk   one track's datapath (the units above except ``rch_eb_write``)
+``rch_eb_read``         cclk         reads both track FIFOs of the elastic buffer onto the ``eb_*`` bus
+``rch_state_store``     gated sclk   saves and restores taps and loop state in the 256x64 SRAM
+``rch_stop_ctrl``       ungated sclk stop and restart sequence, stop gate enable, group reset, slot valid flags
+``rch_pair_regs``       rclk         the partition's ring registers and their crossings
+``rch_ring_node``       rclk         one ring stage with packet decoding (shared by both levels)
+======================= ============ ===========================================================================
+
+Top units.
+
+======================= ============ ===========================================================================
+Unit                    Clock        Function
+======================= ============ ===========================================================================
+``rch_sync_detect``     cclk         per track: sync mark search with error tolerance, frame flywheel
+``rch_track_align``     cclk         per group: holds the earlier track until both marks are found, window W
+``rch_code_strip``      cclk         per track: removes the inserted bit of each block, descrambles, packs words
+``rch_deinterleave``    cclk         per group: ping-pong frame pair buffer in its SRAM, read in codeword order
+``rch_out_arbiter``     cclk         round robin over groups with a complete frame pair, formatter port
+``rch_top_regs``        rclk         the top's ring registers and their crossings
+``rch_core_reset``      cclk         core soft reset sequence
+======================= ============ ===========================================================================
+
+Wrappers hide every cell that is not inferred: ``rch_sram_sp256x64``, ``rch_sram_tp256x32``,
+``rch_sram_sp256x32``, ``rch_clock_gate`` (``sg13g2_slgcp_1``), ``rch_sync_2ff`` and ``rch_reset_sync``
+(synchronizer with the scan bypass). The SRAM wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and hold the BIST
+inputs inactive.
+
+Data format
+-----------
+
+Channel bits are NRZ. A written 1 is positive magnetization. Each track carries a preamble followed by
+frames written back to back.
+
+================ ========== =====================================================================================
+Field            Bits       Content
+================ ========== =====================================================================================
+preamble         512        the pattern 1100 repeated, only at the start of a track's data (timing acquisition)
+sync mark        32         ``0x1ACFFC1D``, most significant bit first
+code blocks      64 x 33    each block carries one 32-bit user word, scrambled, with one inserted bit
+================ ========== =====================================================================================
+
+A track frame is 2,144 channel bits and carries 2,048 user bits (64 words).
+
+Code block. The 32 user bits of a word are sent most significant bit first and scrambled. The inserted bit
+follows the 16th scrambled bit and is the complement of that bit, which limits the run length. In block
+order the 33 bits are ``s0 .. s15, not s15, s16 .. s31``.
+
+Scrambler. A 16-bit Fibonacci LFSR with state ``s[15:0]`` is loaded with ``0xACE1`` at the first user bit
+of each frame and steps once per user bit (never on an inserted bit or a sync mark bit). Its output is
+``s[15]``, and its next state is ``{s[14:0], s[15] ^ s[14] ^ s[12] ^ s[3]}``. The scrambled bit is the
+user bit XOR the output. The descrambler in ``rch_code_strip`` is the same LFSR.
+
+Frame pair and codeword order. A frame pair is frame k of track A and frame k of track B of one group:
+128 words. Codeword word j (0 to 127) is carried by track ``j mod 2`` in block ``p(j div 2)``, with
+``p(i) = (17 * i) mod 64``. The top delivers the 128 words in codeword order, j = 0 first, with
+``fmt_last`` on word 127 and ``fmt_group`` set to the group number.
+
+Rates. At 0.98 channel bits per sample cycle, a frame takes 2,144 / 0.98 = 2,188 sample cycles, and the
+eight tracks need 8 x 0.98 x 2048 / 2144 / 32 = 0.234 output words per core cycle. The formatter port
+carries up to one word per core cycle. The workload figure ``words_per_kcycle`` is counted over whole frame
+periods, from each group's first ``fmt_last`` to its last, because a window that includes acquisition
+reads about 205. Its goal is at least 225.
+
+Read channel
+------------
+
+Sample input. ``smp_data`` holds four 6-bit two's complement samples per sample cycle: ``[5:0]`` the outer
+neighbor below (track 2N-1), ``[11:6]`` track A (2N), ``[17:12]`` track B (2N+1), ``[23:18]`` the outer
+neighbor above (track 2N+2). The front end drives 0 for the missing neighbors of tracks 0 and 7. Track A's
+neighbors are the outer track below and track B. Track B's neighbors are track A and the outer track above.
+Each track takes one sample per sample-clock cycle, without stalls.
+
+Channel. The equalizer target is PR2, 1 + 2D + D^2. At the bit instants the ideal equalized sample is
+``G (a[k] + 2 a[k-1] + a[k-2])`` with ``a`` in {-1, +1} and G = 8, which is the scale of the interpolator
+output ``y`` (8-bit signed). The front end's bit rate is 0.98 of the sample rate within 0.5%. Crosstalk
+from each adjacent track is at most 10% of the own track's amplitude.
+
+The equalizer, timing loop and detector details, with their number formats, pipeline stages and loop
+latencies, are given in the section Equalizer, timing recovery and detection.
+
+Pipeline and critical loops
+---------------------------
+
+- ACS. The 16-state add-compare-select closes in one sample cycle. Branch metrics are computed ahead of
+  it and registered. Path metrics use modulo arithmetic, so there is no normalization in the loop.
+- Timing loop. From the interpolator input to the phase that it applies is at most 8 sample cycles:
+  3 cycles interpolator, 2 timing error detector with slicer decisions, 2 loop filter, 1 phase update.
+- LMS. The update uses delayed decisions and regressors of matching delay, so its only loop is the
+  coefficient accumulator, one add per cycle.
+- Bit-rate units (``rch_npml``, ``rch_error`` and the LMS update) advance only on the interpolator's
+  valid strobe, so their latencies are exact in bits.
+- SRAM reads. The clock to data out is 5.3 ns at the slow corner, so read data goes straight into a
+  register beside the SRAM pins, with no logic in between.
+
+Elastic buffer
+--------------
+
+The 2P 256x32 SRAM holds two FIFOs of 128 words, one per track, at addresses ``{track, index[6:0]}``.
+Port A writes on the gated sample clock and port B reads on the core clock. A word holds 31 detected bits
+in ``[30:0]``, bit 0 detected first, and the restart mark in ``[31]``.
+
+Each track has an 8-bit write pointer (index and wrap bit) and an 8-bit read pointer. Both cross as Gray
+codes through two-flop synchronizers. The FIFO of a track is full when the write pointer leads the
+synchronized read pointer by 128. A word completed while its FIFO is full is dropped, the track's overflow
+flag is set, and the next word stored carries the restart mark. Both pointers and their synchronized copies
+are reset only by ``por_n``. A group reset clears the packer, so the partial word at a stop is discarded,
+and the first word stored after the group reset carries the restart mark at the next address.
+
+When both tracks complete a word in the same cycle, track A writes first and track B's word is written in
+the next cycle from a one-word holding register. A track completes at most one word every 31 bits, so no
+word is lost.
+
+The top reads the FIFOs through ``rch_eb_read``, with one ``eb_ready`` per track (the transfer rule is in
+the interface specification).
+
+Sync, alignment and de-interleave
+---------------------------------
+
+``rch_sync_detect`` consumes its track's words, bit 0 first, at least 2 bits per core cycle, so that a
+held track catches up with its input. In search it compares every 32-bit window with the sync mark and
+accepts a window that differs in at most ``SYNC_TOL`` bits (ring register, default 3). After a mark it
+passes the 2,112 payload bits to ``rch_code_strip`` and then checks the 32 bits at the next mark position
+with the same tolerance (flywheel). A failed check or a word that carries the restart mark returns the
+track to search and abandons the group's frame pair in progress.
+
+``rch_track_align`` pairs the two marks of a group. The track that finds its mark first is held, and
+consumes no more bits until its partner's mark is found. When the partner consumes W = 1,024 channel bits
+after the held mark without finding its own, the held mark is dropped and the held track returns to
+search. W is about half a frame and covers a static track skew of up to 1,024 bits, which the elastic
+buffer holds with room for backpressure (1,024 bits are 34 words of the 128).
+
+``rch_code_strip`` removes the inserted bit of each block, descrambles and packs the 32 user bits into a
+word. ``rch_deinterleave`` writes each track's block k into the half being filled at
+``{half, track, k[5:0]}``. A half is complete when both tracks have written all 64 blocks. The other half
+is read in codeword order for the arbiter. The SRAM is single-port, so a cycle holds a write or a read,
+and writes win. A frame pair that is abandoned frees its half without being read. When no half is free
+the code strippers stall, which holds the sync detectors and in turn lowers ``eb_ready``.
+
+``rch_out_arbiter`` grants the formatter port round robin over groups with a complete frame pair, and
+sends the 128 words of the granted frame pair without interleaving another group.
+
+Clocks and modes
+----------------
+
+================== ========== ================== ================ ============
+Clock (SDC)        Top port   Partition port     Functional       Shift
+================== ========== ================== ================ ============
+``sclk0``..3       ``sN_clk`` ``smp_clk`` (sclk) 7.5 ns           40 ns
+``cclk``           core_clk   core_clk           7.5 ns           40 ns
+``rclk``           ring_clk   ring_clk           40 ns            40 ns
+================== ========== ================== ================ ============
+
+All clocks are asynchronous to each other in both modes. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps. In mode ``func`` ``scan_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1,
+every clock runs at 25 MHz from the tester, the reset synchronizers are bypassed and the stop gates are
+forced open by ``scan_mode``. A stopped group only removes paths, so ``func`` timing covers every subset of
+stopped groups.
+
+Crossings use two-flop synchronizers, Gray pointers for the elastic buffers, and held data qualified by a
+synchronized toggle for ring registers. Every crossing has a ``set_max_delay`` of one destination period
+with ``-ignore_clock_latency`` and a hold false path. There are no clock groups and no blanket false paths.
+
+Each sample clock enters its partition at ``smp_clk``, passes the stop gate (one ``rch_clock_gate`` at the
+root) and feeds the gated tree. Only ``rch_stop_ctrl`` and the sample domain's reset synchronizer and
+distribution registers run on the ungated branch. Insertion delay from the top pin through the stop gate
+to any register or SRAM clock pin is at most 5.1 ns, and skew within each domain at most 0.6 ns, flat
+across levels. The core and ring trees span the top and all partitions, so the top's tree arrives at each
+partition's clock pin early by that partition's internal insertion delay.
+
+Resets
+------
+
+``por_n`` is asynchronous and asserts every flop at once. Each clock domain has one reset synchronizer:
+``rch_top`` holds those of ``cclk`` and ``rclk``, and each ``rch_pair`` holds its sample domain's on the
+ungated branch. A synchronizer drives replicated distribution registers that are clocked at leaf level
+and placed among their loads. The partition receives ``core_rst_n`` and ``ring_rst_n`` straight from the
+top's synchronizers into its own distribution registers. Release therefore reaches every flop and SRAM
+enable of a domain 3 cycles after ``por_n`` rises, or 4 when the first synchronizer stage goes metastable.
+In ``shift`` ``scan_mode`` selects ``por_n`` directly at every synchronizer and distribution register.
+
+The sample domain has two reset trees. The power-on tree clears what a crossing or another domain relies
+on. The group tree is the power-on reset or the group reset of ``rch_stop_ctrl``, and clears the datapath.
+The group reset is asserted and released only while the stop gate is closed, so no gated flop is clocked
+while its reset changes. This covers both the stop and the sample soft reset, and makes the asynchronous
+assertion safe for the power-on-only registers whose next-state logic reads reset flops.
+
+The core soft reset is a synchronous clear, ``core_clear``, issued by ``rch_core_reset`` through
+registered distribution, so its assertion and release are timed like any other path. Only ``por_n``
+drives the core domain's asynchronous reset pins.
+
+================= ================================ ==================================================== =================
+Reset             Source                           Clears                                               Minimum length
+================= ================================ ==================================================== =================
+``por_n``         north pin                        every flop of every domain                           100 ns low
+sample soft reset ring command ``COMMAND[0]`` of   the group's datapath: equalizer, LMS working          4 ungated sclk
+                  the pair                         registers, timing loop, detector, packers, state      cycles, generated
+                                                   store sequencer                                       internally
+stop reset        fall of ``sN_clk_stable``        as the sample soft reset                             held while stopped
+core soft reset   ring command ``COMMAND[0]`` of   sync detectors, alignment, code strippers,           8 cclk cycles,
+                  the top                          de-interleave state, arbiter and formatter port,      generated
+                                                   ``rch_eb_read`` issue and output stages               internally
+================= ================================ ==================================================== =================
+
+Reset only by ``por_n``: the elastic buffers' pointers on both sides and their synchronized copies, the
+sample-side and core-side copies of ring registers with their toggle references, the slot valid flags
+(which a ring write can also clear), the status flags, and every synchronizer. The ring domain has no reset
+but ``por_n``. The SRAM contents are never trusted before they are written, so a restore of a slot that was
+never saved after power-on uses the initial values.
+
+``por_n`` at 100 ns covers the pulse width of the asynchronous reset pins and the insertion delay of the
+reset trees with a wide margin. It needs no clock, because every flop it clears is cleared asynchronously,
+including the SRAM enables. A sample soft reset of 4 cycles covers the release of the distribution
+registers with the gate closed. A core soft reset of 8 cycles covers the partition's registered copy of
+``core_clear`` and the ``rch_eb_read`` pipeline of 3 stages, so no word that was read before the clear
+reaches the top after it.
+
+During any reset the ports behind it accept no transfer: ``eb_valid`` and ``eb_ready`` are low while the
+core domain is in reset, ``fmt_valid`` is low, and a group in reset writes no elastic-buffer word. A ring
+write to a group in reset is held in the ring domain and lands after release.
+
+Clock stop and restart
+----------------------
+
+The stop request is the fall of ``sN_clk_stable``. The front end keeps the clock running for at least 32
+cycles after it. ``rch_stop_ctrl`` runs on the ungated branch and performs the following.
+
+1. Synchronize the flag (2 cycles) and register its fall (1 cycle).
+2. If a restore is pending or running, cancel it. If taps and loop state have been loaded since the last
+   group reset, save them into the slot named by ``SAVE_SLOT`` (6 SRAM writes) and set that slot's valid
+   flag after the last write. Otherwise leave the slot and its flag unchanged.
+3. Close the stop gate (its enable is registered, and the latch of the gate takes it at the next low
+   phase).
+4. Assert the group reset through the distribution registers. The packer's partial word is discarded.
+
+The gate is closed at most 3 + 1 + 6 + 2 = 12 cycles after the request at the pin, against the limit of 32.
+
+On the rise of ``sN_clk_stable`` the group reset is released while the gate is still closed (2 cycles after
+the synchronized rise, then 2 cycles for the distribution), then the gate opens. The restore waits 4 gated
+cycles, so that every ring transfer into the group that was written before the clock returned has landed,
+and then loads the slot named by ``RESTORE_SLOT`` if its valid flag is set, else the initial values (own
+centre tap from ``INIT_MAIN``, other taps 0, frequency from ``INIT_FREQ``, phase 0). A stop that arrives
+before the restore ends cancels it, and the save in that stop is skipped.
+
+The first elastic-buffer word written after the restart carries the restart mark, at the next address. The
+top drops any partial frame of that group when it reads the mark and re-acquires. The group delivers
+aligned data from the second sync mark after the clock returns. The other groups' output is unaffected, bit
+for bit.
+
+A sample soft reset runs the same sequence without a save: it closes the gate, asserts the group reset for
+4 cycles, releases it, opens the gate and restores. ``rch_stop_ctrl`` defers a soft reset that arrives
+during a save or a restore until that operation has finished. A soft reset requested while the group is
+stopped is absorbed, since the restart resets the group anyway.
+
+State store layout. Each slot is a 32-word region at ``{slot[2:0], word[4:0]}``. Words 0 to 2 hold track A
+and words 3 to 5 track B, four signed 16-bit fields per word, field i of a track in word ``i div 4`` at
+bits ``16 (i mod 4) + 15`` to ``16 (i mod 4)``. Fields 0 to 6 are the own-track taps, earliest first (those
+beyond ``OWN_TAPS`` are 0), 7 and 8 the taps on the neighbor below and above, 9 is 0, 10 is the timing loop
+frequency and 11 its phase. Words 6 to 31 of a slot are unused.
+
+Ring
+----
+
+The register ring is a byte-wide daisy chain on ``rclk`` through five nodes in the order top node,
+``u_pair3``, ``u_pair2``, ``u_pair1``, ``u_pair0``, then ``ring_out``. Each node is exactly one register
+stage. The packet format and the register maps are in the interface specification.
+
+Scan
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbp_1``). Each chain holds one clock domain, so no lockup latches
+are needed, and no chain ends on a synchronizer's first stage. The partition has six chains: 0 to 3 sample
+domain, 4 core, 5 ring. The top has K = 19 chains. Chains 0 to 15 are the partitions' sample chains passed
+straight through (chain ``4 N + c`` is chain c of ``u_pairN``). Chain 16 is the top's first core segment
+followed by the core chains of ``u_pair0`` and ``u_pair1``, chain 17 the second core segment followed by
+those of ``u_pair2`` and ``u_pair3``, and chain 18 the top's ring segment followed by the ring chains of
+``u_pair3`` down to ``u_pair0``. The RTL declares the scan ports and ties the scan outputs low; the flow
+replaces the flops and stitches the chains by location.
+
+Floorplan
+---------
+
+Partition. At the planning estimate of 19,000 cells of about 21 um2 (scan flops 64 to 69 um2, logic 7 to
+15 um2) the cells take 0.40 mm2 and the two SRAMs 0.19 mm2. At 52% utilization (cells, taps and macros over
+the core) the core is 1.13 mm2, about 1,500 x 760 um, and the outline with margins about 1,535 x 795 um. The
+partition is wide because both SRAMs are 700 to 785 um wide and the data flows west to east. The 256x64
+state SRAM lies along the north edge in the middle with its pins facing south. The 2P elastic buffer lies
+along the south edge at the east end, mirrored so that its pins face north. Track A's datapath runs west to
+east in the south half and track B's in the north half, with the detectors ahead of the elastic buffer.
+The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps over the SRAMs and
+TopMetal1 straps, with its supply pins on TopMetal1.
+
+Top. The four partitions stand in a column along the west edge, ``u_pair0`` at the south, 40 um apart
+(the limit is 50). The southwest keep-out, a sixth of the die width by a quarter of its height with no
+cells and no Metal1 to Metal5, covers the slot of ``u_pair0``, so ``u_pair0`` is moved east of it with a
+40 um gap. ``u_pair1`` starts 30 um above the keep-out, and the group 0 sample wires run from their pins in
+that strip along the channel between ``u_pair0`` and ``u_pair1``. With partitions of 1,535 x 795 um,
+``u_pair0`` needs the keep-out at least 845 um tall, and the column above it needs three quarters of the
+die for 2,535 um, so both give a die height of 3,380 um. The top's own logic fills a column about 500 um
+wide east of the partitions, each group's logic level with its partition, and the formatter port on the
+east edge. Beside ``u_pair0`` that column is only about 140 um wide, so group 0's de-interleave SRAM is
+stacked with group 1's, level with ``u_pair1``. The first estimate of the die is 2,150 x 3,400 um. The top
+may use every layer. Its grid is TopMetal1 in its own region and TopMetal2 across the die, joined to the
+partitions' TopMetal1 pins. The static IR-drop limit of 3% is shared as 1.5% to the partition and 1.5% to
+the top, since their drops add.
+
+The outline is fixed at RTL freeze.
