@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in it, in three passes: ordinary
+operation; limits, errors and mode changes; and budgets. A second reading added R11 to R14. Each finding
+below has a failing case that was worked through the plan step by step. The specification carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stop's group reset cleared the elastic buffer's write pointer while the core side kept reading.
+       With both pointers at 85 and the buffer drained, Gray 0x7F falls to 0x00 in one cycle, the read side
+       sees 171 words in a 128-word FIFO and re-reads old frames, so a duplicate frame pair reaches the
+       formatter.
+     - high
+     - Both pointers and their synchronized copies are reset only by ``por_n``. The restart-marked word is
+       written at the next address.
+     - ``test=stop_restart``: no duplicate or missing frame pair in any group
+   * - R2
+     - A restore slot's valid flag could not survive both power-on and the group reset. After power-on,
+       group 1 saves slot 0 and restores slot 1, which was never written. A flag in the SRAM is random, and
+       a flag in gated flops is cleared at every stop.
+     - high
+     - One valid flag per slot in ``rch_stop_ctrl`` on the ungated branch, cleared only by ``por_n`` or a
+       ring write, set after the last save write. An unsaved slot restores the initial values.
+     - ``test=stop_restart``: first restore of an unsaved slot
+   * - R3
+     - Ring registers qualified by a toggle broke when only one side was reset. The LMS step is written
+       twice, so the toggle is back at 0. The receiver, reset by the stop, returns to its default and sees no
+       event. A ring-only reset made a false event in every running group.
+     - medium
+     - Sample-side copies and their toggle references are reset only by ``por_n``. The ring domain has no
+       reset but ``por_n``. The restore waits until every ring transfer into the group has landed.
+     - ``test=ring``: write of ``RESTORE_SLOT`` while the group is stopped
+   * - R4
+     - An asynchronous soft reset could corrupt another wrap slot. A save writes address 43. A soft reset
+       clears the address flops in the SRAM's setup window and the word lands at 11, a valid slot.
+     - medium
+     - Soft resets act only with the stop gate closed (sample) or as a synchronous clear (core).
+       ``rch_stop_ctrl`` defers a sample soft reset until a save or restore has finished.
+     - reset run: soft reset during a save, then a restore of the saved slot
+   * - R5
+     - Sample-domain reset release took 6 (7) cycles, because the distribution registers were on the gated
+       clock. With the clock running and the flag high, the synchronizer releases at edge 2, the flag
+       synchronizer at 4, the gate enable at 5 and the first gated edge comes at 6.
+     - high
+     - The sample domain's distribution registers are on the ungated branch and balanced into the gated
+       tree. The group reset is released with the gate still closed.
+     - reset run: ``por_n`` with the flag high and low; release count at every leaf by the project's own
+       reset-release script
+   * - R6
+     - One ``eb_ready`` for both track FIFOs deadlocked alignment. Track A's mark is 10 words ahead of B's.
+       The top holds A, A's word sits in the output register, and B's mark is stuck behind it until both
+       FIFOs overflow.
+     - high
+     - ``eb_ready[1:0]``, one per track. ``rch_eb_read`` reads only a track whose ready is high.
+     - ``test=skew``: skew near the window with the held track's word next
+   * - R7
+     - Alignment with no skew window paired frames one apart. After a restart, A finds mark 1 and B,
+       locking later, finds mark 2 first. Every later pair mixes frames k and k+1.
+     - medium
+     - A skew window W = 1,024 bits within a group. ``rch_track_align`` drops a held mark when the partner's
+       does not follow within W.
+     - ``test=stop_restart``: a restart in which one track misses its first mark
+   * - R8
+     - The throughput figure had no window. Counting every word of a 50,000-cycle run reads 205 against the
+       goal of 225, although the design delivers 234.
+     - low
+     - ``words_per_kcycle`` is counted over whole frame periods, from each group's first ``fmt_last`` to its
+       last.
+     - ``test=workload``
+   * - R9
+     - The unit estimates added to 23,000 cells per partition, not 19,000, so the floorplan did not close.
+       23,000 cells and two SRAMs fill 59% of a 1,500 x 760 um core.
+     - high
+     - Unit figures corrected to 19,000. The die height is derived from the keep-out and the three
+       partitions above it (3,380 um). The first synthesis replaces the figures and sets ``OWN_TAPS``.
+     - first synthesis cell count; placed utilization from the floorplan check
+   * - R10
+     - Group 0's de-interleave SRAM did not fit beside ``u_pair0``. The keep-out pushes ``u_pair0`` to
+       x = 398 um, which leaves about 250 um of column for a 417 um SRAM.
+     - medium
+     - Group 0's SRAM is stacked with group 1's, level with ``u_pair1``.
+     - the top's floorplan run and the floorplan check
+   * - R11
+     - An asynchronous soft reset cleared logic that feeds the running, power-on-only elastic-buffer
+       pointers. The distribution register switches at edge n, the packer's flops clear 6 ns later, and the
+       write pointer's next state changes inside the setup window of edge n+1, so the pointer can capture a
+       mixed value and stay wrong until ``por_n``. Recovery checks only the release, and simulation has no
+       such delay.
+     - high
+     - A sample soft reset runs the stop sequence without a save: the gate closes before the group reset is
+       asserted and opens after it is released. The core soft reset is a synchronous clear
+       (``core_clear``), so its assertion is an ordinary timed path.
+     - reset runs: each soft reset in mid-traffic; timing of ``core_clear`` paths in sign-off
+   * - R12
+     - Registered ``eb_ready`` and ``eb_valid`` had no transfer rule. After the top lowers ready, words
+       already in the read pipeline still arrive. A top that used valid-and-ready ignored them and lost
+       bits, and a partition that held them blocked the shared bus and deadlocked alignment.
+     - high
+     - ``eb_valid`` alone is the transfer. ``eb_ready[t]`` is permission to start reads, and at most 3 words
+       of a track arrive after it falls. The top keeps room for them.
+     - ``test=skew`` and ``test=backpressure``; assertion of the bound in ``rch_eb_read``
+   * - R13
+     - A core soft reset cleared one side of the core-side ring handshakes. After an even number of writes
+       the toggle is back at 0, and the reset copy runs with its default while the ring holds the programmed
+       value. The partition had no power-on-only core reset for its read pointers.
+     - medium
+     - The core domain's asynchronous reset is power-on only (``core_rst_n`` to the partitions), and the
+       core soft reset is the separate synchronous ``core_clear``, which leaves ring copies, toggle
+       references, pointers and synchronizers alone.
+     - reset run: core soft reset after ring writes, then traffic with the programmed ``SYNC_TOL``
+   * - R14
+     - A stop before the restore finished saved reset taps as a valid slot. Slot 5 holds converged taps.
+       The clock returns, and the flag falls again while the restore waits. The stop writes the reset taps
+       into slot 5 and sets its flag, and the next restart loads them.
+     - medium
+     - A stop cancels a pending restore. The stop saves and sets the flag only if taps and loop state were
+       loaded since the last group reset, and otherwise leaves the slot and its flag unchanged.
+     - ``test=stop_restart``: a stop during the restore wait, then a restart from that slot
+
+Also checked and found sound: the output rate (0.234 words per core cycle), the SRAM read path at the slow
+corner with about 0.4 ns to spare, the one-cycle ACS and the 8-cycle timing loop (no margin left), the port
+budgets, reset recovery and removal across the die, insertion delay (about 3 to 3.5 ns estimated for the
+longest tree), the IR-drop split, pin counts per edge and the 40 um channels.
+
+Architecture changes since the plan
+-----------------------------------
+
+The partition gained the input ``core_clear`` (R11, R13), and ``core_rst_n`` is the power-on reset of the
+core domain only. The ring registers live in ``rch_pair_regs`` and ``rch_top_regs`` behind one shared ring
+stage, ``rch_ring_node``. The core soft reset sequence is the top unit ``rch_core_reset``. These changes were
+worked through the same cases as the plan.

@@ -1,0 +1,172 @@
+module rch_timing_loop #(
+  parameter int ACQUIRE_LOG2 = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic signed [7:0] y,
+  input  logic              y_valid,
+  input  logic [3:0]        kp_shift,
+  input  logic [3:0]        ki_shift,
+  input  logic              state_load,
+  input  logic [15:0]       load_frequency,
+  input  logic [15:0]       load_phase,
+  output logic              strobe,
+  output logic signed [6:0] mu,
+  output logic              tracking,
+  output logic [15:0]       frequency,
+  output logic [15:0]       phase
+);
+
+  logic [ACQUIRE_LOG2:0] acquire_count;
+  logic signed [2:0]     decision;
+  logic signed [2:0]     level;
+  logic signed [7:0]     y_current;
+  logic signed [7:0]     y_previous;
+  logic signed [2:0]     decision_current;
+  logic signed [2:0]     decision_previous;
+  logic                  pair_valid;
+  logic signed [10:0]    timing_error;
+  logic signed [25:0]    integral;
+  logic signed [25:0]    proportional;
+  logic [23:0]           step;
+  logic signed [25:0]    step_sum;
+  logic signed [25:0]    increment_sum;
+  logic [23:0]           increment;
+  logic [23:0]           accumulator;
+  logic [24:0]           phase_sum;
+  logic [5:0]            distance;
+
+  // acquisition uses sign decisions, which have no false lock at half a bit
+  assign tracking = acquire_count[ACQUIRE_LOG2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acquire_count <= '0;
+    end else if (y_valid && !tracking) begin
+      acquire_count <= acquire_count + 1'b1;
+    end
+  end
+
+  // slicer on the PR2 levels, in units of 2G
+  always_comb begin
+    if (y >= 8'sd24) begin
+      level = 3'sd2;
+    end else if (y >= 8'sd8) begin
+      level = 3'sd1;
+    end else if (y <= -8'sd24) begin
+      level = -3'sd2;
+    end else if (y <= -8'sd8) begin
+      level = -3'sd1;
+    end else begin
+      level = 3'sd0;
+    end
+  end
+
+  always_comb begin
+    if (tracking) begin
+      decision = level;
+    end else if (y[7]) begin
+      decision = -3'sd1;
+    end else begin
+      decision = 3'sd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_current <= '0;
+      y_previous <= '0;
+      decision_current <= '0;
+      decision_previous <= '0;
+    end else if (y_valid) begin
+      y_current <= y;
+      y_previous <= y_current;
+      decision_current <= decision;
+      decision_previous <= decision_current;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= y_valid;
+    end
+  end
+
+  // mueller-muller detector, scaled for both paths of the loop filter
+  assign timing_error = pair_valid ? decision_current * y_previous - decision_previous * y_current : 11'sd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral <= '0;
+      proportional <= '0;
+    end else begin
+      integral <= 26'(timing_error) <<< (4'd15 - ki_shift);
+      proportional <= 26'(timing_error) <<< (4'd15 - kp_shift);
+    end
+  end
+
+  // frequency register, the step of the accumulator
+  assign step_sum = 26'(step) + integral;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (state_load) begin
+      step <= {load_frequency, 8'h00};
+    end else if (step_sum < 0) begin
+      step <= '0;
+    end else if (step_sum > 26'sh0ffffff) begin
+      step <= 24'hffffff;
+    end else begin
+      step <= step_sum[23:0];
+    end
+  end
+
+  // at most one bit per sample, so the increment stays below one
+  assign increment_sum = 26'(step) + proportional;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else if (increment_sum < 0) begin
+      increment <= '0;
+    end else if (increment_sum > 26'sh0ffffff) begin
+      increment <= 24'hffffff;
+    end else begin
+      increment <= increment_sum[23:0];
+    end
+  end
+
+  // phase accumulator
+  assign phase_sum = 25'(accumulator) + 25'(increment);
+
+  // the bit lies phase/step samples before the next one, taken as phase because the step is
+  // close to one; the position error is at most 2% of a sample
+  assign distance = phase_sum[23:18];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+    end else if (state_load) begin
+      accumulator <= {load_phase, 8'h00};
+    end else begin
+      accumulator <= phase_sum[23:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe <= 1'b0;
+      mu <= '0;
+    end else begin
+      strobe <= phase_sum[24];
+      mu <= {distance[5], ~distance[4:0], 1'b1};
+    end
+  end
+
+  assign frequency = step[23:8];
+  assign phase = accumulator[23:8];
+
+endmodule

@@ -1,0 +1,32 @@
+#!/bin/sh
+# usage, from the repository root: tests/unit/top/run.sh [test ...]
+set -e
+
+root=$(pwd)
+here=$root/tests/unit/top
+out=${OUT:-$root/build/top/unit}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+tests=${*:-"workload errors skew skew_limit restart backpressure ring soft_reset"}
+mkdir -p "$out"
+
+# the model's frame builder is kept as a loop, because unrolling it takes Verilator several minutes
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --unroll-count 4 +define+FUNCTIONAL \
+  --top-module rch_top_unit_tb -Mdir "$out" -o rch_top_unit_tb \
+  "$here/rch_top_unit_pkg.sv" "$here/rch_pair_model.sv" \
+  "$root/rtl/common/rch_reset_sync.sv" "$root/rtl/common/rch_sync_2ff.sv" \
+  "$root/rtl/common/rch_ring_node.sv" "$root/rtl/common/rch_sram_sp256x32.sv" \
+  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$root"/rtl/top/*.sv "$here/rch_top_unit_tb.sv" > "$out/build.log" 2>&1
+
+status=0
+for test in $tests; do
+  "$out/rch_top_unit_tb" +test="$test" > "$out/$test.log" 2>&1 || true
+  if grep -q "^BENCH PASS" "$out/$test.log" && ! grep -q "BENCH FAIL" "$out/$test.log"; then
+    echo "PASS $test"
+  else
+    echo "FAIL $test (see $out/$test.log)"
+    status=1
+  fi
+done
+exit $status
