@@ -43,8 +43,8 @@ module rch_pair_regs #(
   localparam logic [7:0] INIT_FREQ = 8'h08;
   localparam logic [7:0] STATUS = 8'h09;
 
-  localparam logic [4:0] LMS_CONFIG_DEFAULT = 5'h08;
-  localparam logic [7:0] LOOP_CONFIG_DEFAULT = 8'h64;
+  localparam logic [4:0] LMS_CONFIG_DEFAULT = 5'h07;
+  localparam logic [7:0] LOOP_CONFIG_DEFAULT = 8'h91;
   localparam logic [7:0] INIT_MAIN_DEFAULT = 8'h80;
   localparam logic [7:0] INIT_FREQ_DEFAULT = 8'h00;
 

@@ -1,0 +1,1038 @@
+`timescale 1ns / 1ps
+
+module rch_tb;
+
+  localparam int GROUPS = 4;
+  localparam int PAIR_WORDS = 128;
+  localparam int MAX_SAMPLES = 40000;
+  localparam int MAX_FRAMES = 32;
+  localparam int MAX_ACCESSES = 512;
+  localparam int STOP_EDGES = 32;
+  localparam int FLAG_DELAY = 8;
+  localparam int LATENCY_MARGIN = 250;
+  localparam int SETTLE = 1100;
+  localparam int TOP_NODE = 4;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+  localparam real DATA_DELAY = 3.4;
+  localparam real RING_PERIOD = 40.0;
+  localparam real POR_WIDTH = 100.0;
+
+  localparam logic [7:0] PAIR_ID = 8'h00;
+  localparam logic [7:0] COMMAND = 8'h01;
+  localparam logic [7:0] SAVE_SLOT = 8'h02;
+  localparam logic [7:0] RESTORE_SLOT = 8'h03;
+  localparam logic [7:0] SLOT_VALID = 8'h04;
+  localparam logic [7:0] LMS_CONFIG = 8'h05;
+  localparam logic [7:0] LOOP_CONFIG = 8'h06;
+  localparam logic [7:0] INIT_MAIN = 8'h07;
+  localparam logic [7:0] INIT_FREQ = 8'h08;
+  localparam logic [7:0] STATUS = 8'h09;
+  localparam logic [7:0] TOP_ID = 8'h00;
+  localparam logic [7:0] SYNC_TOL = 8'h02;
+  localparam logic [7:0] LOCK_STATUS = 8'h03;
+  localparam logic [7:0] DROP_STATUS = 8'h04;
+
+  localparam logic [7:0] ACK = 8'h01;
+  localparam logic [7:0] ERROR = 8'h02;
+
+  typedef enum int {READY_ALWAYS, READY_BURSTS, READY_LOW} ready_mode_t;
+
+  // top ports
+  logic [GROUPS-1:0] sample_clk = '0;
+  logic [GROUPS-1:0] clk_stable = '1;
+  logic [23:0] sample_data [GROUPS] = '{default: '0};
+  logic core_clk = 0;
+  logic [31:0] fmt_data;
+  logic [1:0] fmt_group;
+  logic fmt_last;
+  logic fmt_valid;
+  logic fmt_ready = 1;
+  logic ring_clk = 0;
+  logic [7:0] ring_in = '0;
+  logic [7:0] ring_out;
+  logic por_n = 1;
+  logic [18:0] scan_out;
+
+  rch_top dut (
+    .s0_clk(sample_clk[0]),
+    .s0_clk_stable(clk_stable[0]),
+    .s0_data(sample_data[0]),
+    .s1_clk(sample_clk[1]),
+    .s1_clk_stable(clk_stable[1]),
+    .s1_data(sample_data[1]),
+    .s2_clk(sample_clk[2]),
+    .s2_clk_stable(clk_stable[2]),
+    .s2_data(sample_data[2]),
+    .s3_clk(sample_clk[3]),
+    .s3_clk_stable(clk_stable[3]),
+    .s3_data(sample_data[3]),
+    .core_clk(core_clk),
+    .fmt_data(fmt_data),
+    .fmt_group(fmt_group),
+    .fmt_last(fmt_last),
+    .fmt_valid(fmt_valid),
+    .fmt_ready(fmt_ready),
+    .ring_clk(ring_clk),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .por_n(por_n),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(19'd0),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  string test_name = "";
+  string case_name = "nominal";
+  logic [31:0] case_size [2];
+  logic [95:0] samples [MAX_SAMPLES];
+  logic [31:0] expected [GROUPS * MAX_FRAMES * PAIR_WORDS];
+  logic [31:0] timing [GROUPS * 2 * MAX_FRAMES * 2];
+  int sample_count = 0;
+  int frame_count = 0;
+
+  function automatic int mark_start(int group, int track, int frame);
+    return int'(timing[((group * 2 + track) * frame_count + frame) * 2]);
+  endfunction
+
+  function automatic int track_end(int group, int track, int frame);
+    return int'(timing[((group * 2 + track) * frame_count + frame) * 2 + 1]);
+  endfunction
+
+  function automatic int frame_end(int group, int frame);
+    int a = track_end(group, 0, frame);
+    int b = track_end(group, 1, frame);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic int first_mark(int group, int frame);
+    int a = mark_start(group, 0, frame);
+    int b = mark_start(group, 1, frame);
+    return a < b ? a : b;
+  endfunction
+
+  // fall of the flag for a stop of hold samples whose flag rises SETTLE samples before the frame's first mark
+  function automatic int settled_fall(int group, int frame, int hold);
+    return first_mark(group, frame) - SETTLE - FLAG_DELAY - hold;
+  endfunction
+
+  function automatic int mid_frame(int group, int frame);
+    return (mark_start(group, 0, frame) + track_end(group, 0, frame)) / 2;
+  endfunction
+
+  function automatic logic [23:0] sample_word(int group, int index);
+    logic [95:0] line = samples[index];
+    return line[24 * group +: 24];
+  endfunction
+
+  // failure and watchdog
+  longint core_cycle = 0;
+  longint ring_cycle = 0;
+  longint watchdog_cycle = 200000;
+
+  bit failed = 0;
+
+  // $finish ends the run after the current time step, so later checks in that step stay quiet
+  function automatic void fail(string reason);
+    if (failed)
+      return;
+    failed = 1;
+    $display("BENCH FAIL %s (core cycle %0d, %0t)", reason, core_cycle, $time);
+    report_progress();
+    $finish;
+  endfunction
+
+  // clocks
+  real core_period = 7.5;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.5;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1;
+      core_cycle++;
+      if (core_cycle > watchdog_cycle)
+        fail("watchdog: the run did not finish in time");
+      #(core_period / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1;
+      ring_cycle++;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 0;
+    end
+  end
+
+  function automatic real sample_period(int group);
+    case (group)
+      0: return 7.500;
+      1: return 7.496;
+      2: return 7.504;
+      default: return 7.498;
+    endcase
+  endfunction
+
+  // sample clocks and the tape
+  // the tape index counts every sample period, so that samples of a stopped clock are lost
+  int tape_index [GROUPS] = '{default: 0};
+  bit clock_running [GROUPS] = '{default: 1};
+  bit stop_pending [GROUPS] = '{default: 0};
+  int edges_after_fall [GROUPS] = '{default: 0};
+  int restart_index [GROUPS] = '{default: -1};
+  int flag_countdown [GROUPS] = '{default: 0};
+  int fall_index [GROUPS] = '{default: 0};
+  int return_index [GROUPS] = '{default: 0};
+  int flag_rise_index [GROUPS] = '{default: 0};
+
+  task automatic drive_sample_clock(int group);
+    real period = sample_period(group);
+    #(1.3 * group + 0.4);
+    forever begin
+      if (tape_index[group] == restart_index[group]) begin
+        if (!clock_running[group]) begin
+          clock_running[group] = 1;
+          return_index[group] = tape_index[group];
+          flag_countdown[group] = FLAG_DELAY;
+        end
+        else if (!clk_stable[group]) begin
+          flag_countdown[group] = 1;
+        end
+      end
+      if (clock_running[group]) begin
+        sample_clk[group] = 1;
+        if (stop_pending[group]) begin
+          edges_after_fall[group]++;
+          if (edges_after_fall[group] == STOP_EDGES) begin
+            clock_running[group] = 0;
+            stop_pending[group] = 0;
+          end
+        end
+      end
+      #(DATA_DELAY);
+      if (sample_clk[group])
+        sample_data[group] = sample_word(group, tape_index[group]);
+      if (flag_countdown[group] > 0) begin
+        flag_countdown[group]--;
+        if (flag_countdown[group] == 0) begin
+          clk_stable[group] = 1;
+          flag_rise_index[group] = tape_index[group];
+        end
+      end
+      #(period / 2.0 - DATA_DELAY);
+      sample_clk[group] = 0;
+      #(period / 2.0);
+      tape_index[group]++;
+      if (sample_count > 0 && tape_index[group] >= sample_count)
+        fail($sformatf("group %0d ran past the end of case %s", group, case_name));
+    end
+  endtask
+
+  for (genvar g = 0; g < GROUPS; g++) begin : sample_clock
+    initial drive_sample_clock(g);
+  end
+
+  task automatic request_stop(int group, bit keep_clock);
+    if (!clk_stable[group] || stop_pending[group] || !clock_running[group])
+      fail($sformatf("bench: stop of group %0d requested while it is not running", group));
+    clk_stable[group] = 0;
+    fall_index[group] = tape_index[group];
+    if (!keep_clock) begin
+      edges_after_fall[group] = 0;
+      stop_pending[group] = 1;
+    end
+  endtask
+
+  task automatic restart(int group, int index);
+    if (index <= tape_index[group])
+      fail($sformatf("bench: restart of group %0d planned in the past", group));
+    restart_index[group] = index;
+  endtask
+
+  task automatic wait_index(int group, int index);
+    if (index >= sample_count)
+      fail($sformatf("bench: sample %0d lies beyond case %s", index, case_name));
+    while (tape_index[group] < index)
+      @(posedge core_clk);
+    #1;
+  endtask
+
+  task automatic wait_samples(int group, int count);
+    wait_index(group, tape_index[group] + count);
+  endtask
+
+  task automatic wait_clock_stopped(int group);
+    while (clock_running[group] || stop_pending[group])
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_flag_high(int group);
+    while (!clk_stable[group])
+      @(posedge core_clk);
+  endtask
+
+  task automatic check_still_stopped(int group);
+    if (clock_running[group])
+      fail($sformatf("bench: group %0d restarted before its checks ended", group));
+  endtask
+
+  // power-on reset
+  longint fmt_reset_until = NEVER;
+  longint ring_check_from = NEVER;
+  longint por_ring_cycle = 0;
+  bit checking = 0;
+
+  task automatic pulse_por(real width);
+    por_n = 0;
+    fmt_reset_until = NEVER;
+    ring_check_from = NEVER;
+    #(width);
+    por_n = 1;
+    por_ring_cycle = ring_cycle;
+    ring_check_from = ring_cycle + 3;
+    fmt_reset_until = core_cycle + 10;
+    checking = 1;
+  endtask
+
+  // waits for the first ring cycle in which the released ring domain takes a byte
+  task automatic wait_ring_release();
+    while (ring_cycle < por_ring_cycle + 3)
+      @(posedge ring_clk);
+    #1;
+  endtask
+
+  // ring driver and monitor
+  logic [7:0] ring_request [MAX_ACCESSES][4];
+  logic [7:0] ring_response [MAX_ACCESSES][4];
+  bit ring_done [MAX_ACCESSES];
+  int ring_posted = 0;
+  int ring_sent = 0;
+  int ring_byte = 0;
+  int sent_ticket [64] = '{default: -1};
+  int sent_byte [64] = '{default: 0};
+  longint sent_cycle [64] = '{default: -1};
+
+  initial begin
+    int slot;
+    forever begin
+      @(posedge ring_clk);
+      #2;
+      slot = int'(ring_cycle % 64);
+      sent_cycle[slot] = ring_cycle;
+      if (ring_sent < ring_posted) begin
+        ring_in = ring_request[ring_sent][ring_byte];
+        sent_ticket[slot] = ring_sent;
+        sent_byte[slot] = ring_byte;
+        ring_byte++;
+        if (ring_byte == 4) begin
+          ring_byte = 0;
+          ring_sent++;
+        end
+      end
+      else begin
+        ring_in = '0;
+        sent_ticket[slot] = -1;
+      end
+    end
+  end
+
+  // every byte returns exactly five ring cycles after it entered
+  always @(negedge ring_clk) begin
+    longint source;
+    int slot;
+    int ticket;
+    int index;
+    source = ring_cycle - 5;
+    slot = int'(source % 64);
+    ticket = sent_ticket[slot];
+    index = sent_byte[slot];
+    if (por_n && source >= ring_check_from) begin
+      if (sent_cycle[slot] != source || ticket < 0) begin
+        if (ring_out !== 8'h00)
+          fail($sformatf("ring_out is %h where the idle byte is due", ring_out));
+      end
+      else begin
+        ring_response[ticket][index] = ring_out;
+        if (index < 2 && ring_out !== ring_request[ticket][index])
+          fail($sformatf("ring byte %0d of packet %0d left as %h, entered as %h",
+                         index, ticket, ring_out, ring_request[ticket][index]));
+        if (index == 3)
+          ring_done[ticket] = 1;
+      end
+    end
+  end
+
+  function automatic int ring_post(bit write, int node, logic [7:0] address, logic [7:0] data);
+    int ticket = ring_posted;
+    if (ticket >= MAX_ACCESSES)
+      fail("bench: too many ring accesses");
+    ring_request[ticket][0] = {1'b1, write, 3'(node), 3'b000};
+    ring_request[ticket][1] = address;
+    ring_request[ticket][2] = write ? data : 8'h00;
+    ring_request[ticket][3] = 8'h00;
+    ring_done[ticket] = 0;
+    ring_posted++;
+    return ticket;
+  endfunction
+
+  task automatic ring_wait(int ticket, output logic [7:0] data, output logic [7:0] status);
+    longint limit = ring_cycle + 64;
+    while (!ring_done[ticket]) begin
+      @(negedge ring_clk);
+      if (ring_cycle > limit)
+        fail($sformatf("ring packet %0d never came back", ticket));
+    end
+    data = ring_response[ticket][2];
+    status = ring_response[ticket][3];
+  endtask
+
+  function automatic string node_name(int node);
+    return node == TOP_NODE ? "top" : $sformatf("group %0d", node);
+  endfunction
+
+  task automatic ring_access(bit write, int node, logic [7:0] address, logic [7:0] data,
+                             output logic [7:0] result, output logic [7:0] status);
+    int ticket = ring_post(write, node, address, data);
+    ring_wait(ticket, result, status);
+  endtask
+
+  task automatic ring_read(int node, logic [7:0] address, output logic [7:0] value);
+    logic [7:0] status;
+    ring_access(0, node, address, 8'h00, value, status);
+    if (status !== ACK)
+      fail($sformatf("ring read of %s register %h: status %h, expected acknowledge", node_name(node), address, status));
+  endtask
+
+  task automatic ring_write(int node, logic [7:0] address, logic [7:0] value);
+    logic [7:0] echo;
+    logic [7:0] status;
+    ring_access(1, node, address, value, echo, status);
+    if (status !== ACK)
+      fail($sformatf("ring write of %s register %h: status %h, expected acknowledge", node_name(node), address, status));
+    if (echo !== value)
+      fail($sformatf("ring write of %s register %h: data byte left as %h", node_name(node), address, echo));
+  endtask
+
+  task automatic ring_expect(int node, logic [7:0] address, logic [7:0] mask, logic [7:0] value, string what);
+    logic [7:0] seen;
+    ring_read(node, address, seen);
+    if ((seen & mask) !== (value & mask))
+      fail($sformatf("%s: %s register %h reads %h, expected %h under mask %h",
+                     what, node_name(node), address, seen, value, mask));
+  endtask
+
+  task automatic ring_expect_status(bit write, int node, logic [7:0] address, logic [7:0] expected_status, string what);
+    logic [7:0] data;
+    logic [7:0] status;
+    ring_access(write, node, address, 8'h00, data, status);
+    if (status !== expected_status)
+      fail($sformatf("%s: status %h, expected %h", what, status, expected_status));
+  endtask
+
+  // formatter
+  ready_mode_t ready_mode = READY_ALWAYS;
+  logic [31:0] random_state = 32'h1d2c3b4a;
+  bit burst_high = 1;
+  int burst_left = 0;
+
+  function automatic int next_random(int range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % range);
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #1;
+      case (ready_mode)
+        READY_ALWAYS: fmt_ready = 1;
+        READY_LOW: fmt_ready = 0;
+        default: begin
+          if (burst_left == 0) begin
+            burst_high = !burst_high;
+            burst_left = burst_high ? 1 + next_random(64) : 1 + next_random(48);
+          end
+          fmt_ready = burst_high;
+          burst_left--;
+        end
+      endcase
+    end
+  end
+
+  // scoreboard
+  bit required [GROUPS][MAX_FRAMES];
+  bit forbidden [GROUPS][MAX_FRAMES];
+  int final_frame [GROUPS] = '{default: 0};
+  int last_delivered [GROUPS] = '{default: -1};
+  int delivered [GROUPS] = '{default: 0};
+  longint first_last_cycle [GROUPS] = '{default: -1};
+  longint last_last_cycle [GROUPS] = '{default: -1};
+  int words_after_first [GROUPS] = '{default: 0};
+  logic [31:0] pair_words [PAIR_WORDS];
+  int pair_count = 0;
+  int pair_group = 0;
+  int discarded = 0;
+  bit holding = 0;
+  logic [31:0] held_data = '0;
+  logic [1:0] held_group = '0;
+  logic held_last = 0;
+
+  initial begin
+    for (int g = 0; g < GROUPS; g++)
+      for (int k = 0; k < MAX_FRAMES; k++) begin
+        required[g][k] = 1;
+        forbidden[g][k] = 0;
+      end
+  end
+
+  task automatic check_pair();
+    logic [31:0] id = pair_words[0];
+    int group = pair_group;
+    int frame = int'(id[15:0]);
+    int mismatches = 0;
+    int first_bad = -1;
+    if (id[31:24] != 8'ha5 || id[23:18] != 6'd0)
+      fail($sformatf("frame pair from group %0d starts with %h, which names no frame", group, id));
+    if (int'(id[17:16]) != group)
+      fail($sformatf("frame pair of group %0d sent with fmt_group %0d", id[17:16], group));
+    if (frame >= frame_count)
+      fail($sformatf("group %0d sent frame pair %0d, beyond the case", group, frame));
+    if (frame <= last_delivered[group])
+      fail($sformatf("group %0d sent frame pair %0d after frame pair %0d (duplicate or out of order)",
+                     group, frame, last_delivered[group]));
+    if (forbidden[group][frame])
+      fail($sformatf("group %0d sent frame pair %0d, which must have been dropped", group, frame));
+    for (int k = last_delivered[group] + 1; k < frame; k++)
+      if (required[group][k])
+        fail($sformatf("group %0d frame pair %0d is missing (frame pair %0d came next)", group, k, frame));
+    for (int j = 0; j < PAIR_WORDS; j++)
+      if (pair_words[j] !== expected[(group * frame_count + frame) * PAIR_WORDS + j]) begin
+        mismatches++;
+        if (first_bad < 0)
+          first_bad = j;
+      end
+    if (mismatches > 0)
+      fail($sformatf("group %0d frame pair %0d: %0d words differ, first word %0d is %h, expected %h",
+                     group, frame, mismatches, first_bad, pair_words[first_bad],
+                     expected[(group * frame_count + frame) * PAIR_WORDS + first_bad]));
+    last_delivered[group] = frame;
+    delivered[group]++;
+    if (first_last_cycle[group] < 0)
+      first_last_cycle[group] = core_cycle;
+    else
+      words_after_first[group] += PAIR_WORDS;
+    last_last_cycle[group] = core_cycle;
+    $display("group %0d frame pair %0d delivered at core cycle %0d", group, frame, core_cycle);
+  endtask
+
+  // outputs change at the rising edge, so they are judged at the falling edge before the next one
+  always @(negedge core_clk) begin
+    bit in_reset;
+    in_reset = !por_n || core_cycle <= fmt_reset_until;
+    if (checking) begin
+      if (holding && !in_reset)
+        if (!fmt_valid || fmt_data !== held_data || fmt_group !== held_group || fmt_last !== held_last)
+          fail("fmt_valid fell or fmt_data, fmt_group or fmt_last changed while fmt_ready was low");
+      if (in_reset && !fmt_valid && pair_count != 0) begin
+        discarded++;
+        pair_count = 0;
+      end
+      if (fmt_valid && fmt_ready && por_n) begin
+        if (pair_count == 0)
+          pair_group = int'(fmt_group);
+        else if (int'(fmt_group) != pair_group)
+          fail($sformatf("group %0d word inside a frame pair of group %0d", fmt_group, pair_group));
+        pair_words[pair_count] = fmt_data;
+        pair_count++;
+        if (fmt_last !== (pair_count == PAIR_WORDS))
+          fail($sformatf("fmt_last is %b on word %0d of a frame pair", fmt_last, pair_count - 1));
+        if (pair_count == PAIR_WORDS) begin
+          check_pair();
+          pair_count = 0;
+        end
+      end
+      holding = fmt_valid && !fmt_ready;
+      held_data = fmt_data;
+      held_group = fmt_group;
+      held_last = fmt_last;
+    end
+  end
+
+  // frame pairs that a disturbance may cost
+  function automatic int nth_mark_frame(int group, int index, int nth);
+    int result = -1;
+    for (int track = 0; track < 2; track++) begin
+      int seen = 0;
+      int found = -1;
+      for (int frame = 0; frame < frame_count && found < 0; frame++)
+        if (mark_start(group, track, frame) >= index) begin
+          seen++;
+          if (seen == nth)
+            found = frame;
+        end
+      if (found < 0)
+        return -1;
+      if (found > result)
+        result = found;
+    end
+    return result;
+  endfunction
+
+  task automatic outage(int group, int from_index, int resume_index, int nth);
+    int first = nth_mark_frame(group, resume_index, nth);
+    if (first < 0)
+      fail($sformatf("bench: case %s ends before mark %0d after sample %0d", case_name, nth, resume_index));
+    for (int frame = 0; frame < first; frame++)
+      if (frame_end(group, frame) + LATENCY_MARGIN >= from_index)
+        required[group][frame] = 0;
+    $display("group %0d: disturbed from sample %0d, resumed at %0d, every frame pair from %0d required",
+             group, from_index, resume_index, first);
+  endtask
+
+  task automatic set_final(int frame);
+    longint limit = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      final_frame[g] = frame;
+      if (longint'(frame_end(g, frame)) > limit)
+        limit = longint'(frame_end(g, frame));
+    end
+    watchdog_cycle = limit + 4000;
+  endtask
+
+  task automatic wait_final();
+    bit done = 0;
+    while (!done) begin
+      @(posedge core_clk);
+      done = 1;
+      for (int g = 0; g < GROUPS; g++)
+        if (last_delivered[g] < final_frame[g])
+          done = 0;
+    end
+  endtask
+
+  function automatic void report_progress();
+    for (int g = 0; g < GROUPS; g++)
+      $display("group %0d: sample %0d, %0d frame pairs delivered, last %0d, waiting for %0d",
+               g, tape_index[g], delivered[g], last_delivered[g], final_frame[g]);
+  endfunction
+
+  // stop and restart checks
+  task automatic expect_stopped(int group, int slot);
+    ring_expect(group, STATUS, 8'h01, 8'h01, "STATUS.stopped while the clock is stopped");
+    ring_expect(group, SLOT_VALID, 8'(1 << slot), 8'(1 << slot), $sformatf("SLOT_VALID of slot %0d while stopped", slot));
+    check_still_stopped(group);
+  endtask
+
+  task automatic expect_restored(int group, bit from_slot);
+    wait_flag_high(group);
+    wait_samples(group, 100);
+    ring_expect(group, STATUS, 8'h1f, {3'b000, 1'b1, from_slot, 3'b000},
+                from_slot ? "STATUS after a restore from a valid slot" : "STATUS after a restore of initial values");
+  endtask
+
+  task automatic stop_for(int group, int fall, int hold, int slot);
+    wait_index(group, fall);
+    request_stop(group, 0);
+    restart(group, fall + hold);
+    outage(group, fall, fall + hold + FLAG_DELAY, 2);
+    wait_clock_stopped(group);
+    expect_stopped(group, slot);
+  endtask
+
+  // frozen adaptation and a zero initial centre tap let the group recover only from a correctly saved slot
+  task automatic freeze_adaptation(int group);
+    logic [7:0] config_value;
+    ring_read(group, LMS_CONFIG, config_value);
+    ring_write(group, LMS_CONFIG, config_value | 8'h10);
+    ring_write(group, INIT_MAIN, 8'h00);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    real rate = 0.0;
+    set_final(7);
+    wait_final();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (last_last_cycle[g] <= first_last_cycle[g])
+        fail($sformatf("group %0d delivered too few frame pairs to measure", g));
+      rate += 1000.0 * real'(words_after_first[g]) / real'(last_last_cycle[g] - first_last_cycle[g]);
+    end
+    $display("FIGURE words_per_kcycle %.1f", rate);
+    if (rate < 225.0)
+      fail($sformatf("words_per_kcycle %.1f is below 225", rate));
+  endtask
+
+  task automatic run_stop_restart();
+    int save_slot [GROUPS] = '{3, 1, 2, 5};
+    int restore_slot [GROUPS] = '{3, 6, 2, 5};
+    int early;
+    int back;
+    int fall;
+    for (int g = 0; g < GROUPS; g++) begin
+      ring_write(g, SAVE_SLOT, 8'(save_slot[g]));
+      ring_write(g, RESTORE_SLOT, 8'(restore_slot[g]));
+    end
+    set_final(8);
+
+    // save and restore of one slot
+    stop_for(0, settled_fall(0, 3, 300), 300, save_slot[0]);
+    expect_restored(0, 1);
+
+    // first restore of a slot never saved
+    stop_for(1, settled_fall(1, 4, 300), 300, save_slot[1]);
+    expect_restored(1, 0);
+
+    // the earlier track's mark falls in the first cycles after the flag rises
+    early = mark_start(2, 0, 5) < mark_start(2, 1, 5) ? 0 : 1;
+    back = mark_start(2, early, 5) - FLAG_DELAY - 4;
+    stop_for(2, back - 700, 700, save_slot[2]);
+    expect_restored(2, 1);
+
+    // a stop during the restore wait leaves the saved slot alone
+    fall = settled_fall(3, 7, 400) - 4 - FLAG_DELAY - 400;
+    stop_for(3, fall, 400, save_slot[3]);
+    freeze_adaptation(3);
+    wait_flag_high(3);
+    wait_samples(3, 4);
+    request_stop(3, 0);
+    restart(3, tape_index[3] + 400);
+    outage(3, fall, tape_index[3] + 400 + FLAG_DELAY, 2);
+    wait_clock_stopped(3);
+    expect_stopped(3, save_slot[3]);
+    expect_restored(3, 1);
+    wait_final();
+  endtask
+
+  task automatic run_reset_sample();
+    int from;
+    int command;
+    int follow;
+    logic [7:0] data;
+    logic [7:0] status;
+    set_final(3);
+    wait_index(1, mid_frame(1, 1));
+    from = tape_index[1];
+    command = ring_post(1, 1, COMMAND, 8'h01);
+    follow = ring_post(1, 1, SAVE_SLOT, 8'h04);
+    ring_wait(command, data, status);
+    if (status !== ACK)
+      fail("sample soft reset command was not acknowledged");
+    ring_wait(follow, data, status);
+    if (status !== ACK)
+      fail("ring write right after the sample soft reset was not acknowledged");
+    outage(1, from, tape_index[1] + 60, 2);
+    wait_samples(1, 300);
+    ring_expect(1, SAVE_SLOT, 8'h07, 8'h04, "SAVE_SLOT written right after the sample soft reset");
+    ring_expect(1, STATUS, 8'h1f, 8'h10, "STATUS after the sample soft reset");
+    ring_expect(0, SAVE_SLOT, 8'h07, 8'h00, "SAVE_SLOT of another group");
+    wait_final();
+  endtask
+
+  task automatic run_reset_core();
+    int from [GROUPS];
+    int command;
+    int follow;
+    int first;
+    logic [7:0] data;
+    logic [7:0] status;
+    set_final(3);
+    wait_index(0, mid_frame(0, 1));
+    ring_write(TOP_NODE, SYNC_TOL, 8'h01);
+    for (int g = 0; g < GROUPS; g++)
+      from[g] = tape_index[g];
+    fmt_reset_until = NEVER;
+    command = ring_post(1, TOP_NODE, COMMAND, 8'h01);
+    follow = ring_post(0, TOP_NODE, SYNC_TOL, 8'h00);
+    ring_wait(command, data, status);
+    if (status !== ACK)
+      fail("core soft reset command was not acknowledged");
+    ring_wait(follow, data, status);
+    if (status !== ACK || data[2:0] !== 3'd1)
+      fail($sformatf("SYNC_TOL read right after the core soft reset: data %h, status %h", data, status));
+    fmt_reset_until = core_cycle + 20;
+    for (int g = 0; g < GROUPS; g++)
+      outage(g, from[g], tape_index[g], 1);
+
+    // group 1 frame 2 has two mark errors on each track, frame 3 one
+    first = nth_mark_frame(1, tape_index[1], 1);
+    if (first != 2)
+      fail($sformatf("bench: the first mark of group 1 after the core soft reset is that of frame %0d", first));
+    required[1][2] = 0;
+    forbidden[1][2] = 1;
+    wait_final();
+    ring_expect(TOP_NODE, SYNC_TOL, 8'h07, 8'h01, "SYNC_TOL after the core soft reset");
+  endtask
+
+  task automatic run_reset_save();
+    int command;
+    int fall;
+    logic [7:0] data;
+    logic [7:0] status;
+    set_final(3);
+    ring_write(2, SAVE_SLOT, 8'h02);
+    ring_write(2, RESTORE_SLOT, 8'h02);
+    wait_index(2, settled_fall(2, 2, 400) - 5 * 8);
+
+    // byte 2 passes the group 2 node five ring cycles after the header enters; the flag falls so that
+    // the command reaches the sample domain about six cycles after the fall, inside the six save writes
+    @(posedge ring_clk);
+    #1;
+    command = ring_post(1, 2, COMMAND, 8'h01);
+    #(5 * RING_PERIOD - 1.0 - 26.0);
+    fall = tape_index[2];
+    request_stop(2, 0);
+    restart(2, fall + 400);
+    outage(2, fall, fall + 400 + FLAG_DELAY, 2);
+    ring_wait(command, data, status);
+    if (status !== ACK)
+      fail("sample soft reset command was not acknowledged");
+    wait_clock_stopped(2);
+    expect_stopped(2, 2);
+    freeze_adaptation(2);
+    expect_restored(2, 1);
+    wait_final();
+  endtask
+
+  task automatic run_por_running();
+    int from [GROUPS];
+    set_final(3);
+    wait_index(0, mid_frame(0, 1));
+    ring_write(TOP_NODE, SYNC_TOL, 8'h02);
+    ring_write(1, SAVE_SLOT, 8'h05);
+    for (int g = 0; g < GROUPS; g++)
+      from[g] = tape_index[g];
+    pulse_por(POR_WIDTH);
+    wait_ring_release();
+    ring_expect(TOP_NODE, TOP_ID, 8'hff, 8'hd8, "TOP_ID in the first ring cycle after por_n");
+    for (int g = 0; g < GROUPS; g++)
+      outage(g, from[g], tape_index[g], 2);
+    ring_expect(TOP_NODE, SYNC_TOL, 8'h07, 8'h03, "SYNC_TOL after por_n");
+    ring_expect(1, SAVE_SLOT, 8'h07, 8'h00, "SAVE_SLOT after por_n");
+    wait_final();
+  endtask
+
+  task automatic run_por_stopped();
+    int back;
+    set_final(3);
+    wait_index(0, first_mark(0, 2) - 1600);
+    for (int g = 0; g < GROUPS; g++)
+      request_stop(g, g >= 2);
+    wait_clock_stopped(0);
+    wait_clock_stopped(1);
+    ring_expect(2, SLOT_VALID, 8'h01, 8'h01, "SLOT_VALID after the stop of group 2");
+    pulse_por(POR_WIDTH);
+    wait_ring_release();
+    ring_expect(TOP_NODE, TOP_ID, 8'hff, 8'hd8, "TOP_ID in the first ring cycle after por_n");
+    for (int g = 0; g < GROUPS; g++)
+      ring_expect(g, SLOT_VALID, 8'hff, 8'h00, "SLOT_VALID after por_n");
+    for (int g = 0; g < GROUPS; g++) begin
+      back = tape_index[g] + 50;
+      restart(g, back);
+      outage(g, fall_index[g], back + FLAG_DELAY, 2);
+    end
+    for (int g = 0; g < GROUPS; g++)
+      expect_restored(g, 0);
+    wait_final();
+  endtask
+
+  task automatic run_skew();
+    set_final(3);
+    wait_final();
+  endtask
+
+  task automatic run_backpressure();
+    int from [GROUPS];
+    int last = 0;
+    set_final(7);
+    wait_index(0, frame_end(0, 0) + 600);
+    for (int g = 0; g < GROUPS; g++)
+      from[g] = tape_index[g];
+    ready_mode = READY_LOW;
+    repeat (8900)
+      @(posedge core_clk);
+    ready_mode = READY_BURSTS;
+    for (int g = 0; g < GROUPS; g++)
+      outage(g, from[g], tape_index[g], 2);
+    for (int g = 0; g < GROUPS; g++)
+      if (nth_mark_frame(g, tape_index[g], 2) > last)
+        last = nth_mark_frame(g, tape_index[g], 2);
+    set_final(last);
+    wait_samples(0, 300);
+    for (int g = 0; g < GROUPS; g++)
+      ring_expect(g, STATUS, 8'h06, 8'h06, "STATUS overflow flags after the long stall");
+    wait_final();
+    // cleared only once delivery has resumed, since a buffer that is still full sets its flag again
+    for (int g = 0; g < GROUPS; g++) begin
+      ring_write(g, STATUS, 8'h06);
+      ring_expect(g, STATUS, 8'h06, 8'h00, "STATUS overflow flags after writing 1 to them");
+    end
+    ring_expect(TOP_NODE, DROP_STATUS, 8'h0f, 8'h0f, "DROP_STATUS after the overflow");
+    ring_write(TOP_NODE, DROP_STATUS, 8'h0f);
+    ring_expect(TOP_NODE, DROP_STATUS, 8'h0f, 8'h00, "DROP_STATUS after writing 1 to it");
+  endtask
+
+  task automatic run_ring();
+    int tickets [16];
+    logic [7:0] data;
+    logic [7:0] status;
+    logic [7:0] pair_id [GROUPS];
+    logic [7:0] loop_config;
+    logic [7:0] lock;
+    set_final(4);
+
+    // identities and reset values, posted back to back
+    tickets[0] = ring_post(0, TOP_NODE, TOP_ID, 8'h00);
+    for (int g = 0; g < GROUPS; g++)
+      tickets[1 + g] = ring_post(0, g, PAIR_ID, 8'h00);
+    ring_wait(tickets[0], data, status);
+    if (status !== ACK || data !== 8'hd8)
+      fail($sformatf("TOP_ID reads %h with status %h", data, status));
+    for (int g = 0; g < GROUPS; g++) begin
+      ring_wait(tickets[1 + g], pair_id[g], status);
+      if (status !== ACK || pair_id[g][1:0] !== 2'(g) || pair_id[g][7:4] < 4'd3 || pair_id[g][7:4] > 4'd7
+          || pair_id[g][7:4] !== pair_id[0][7:4])
+        fail($sformatf("PAIR_ID of group %0d reads %h with status %h", g, pair_id[g], status));
+    end
+    ring_expect(TOP_NODE, COMMAND, 8'hff, 8'h00, "top COMMAND");
+    ring_expect(TOP_NODE, SYNC_TOL, 8'h07, 8'h03, "SYNC_TOL reset value");
+    for (int g = 0; g < GROUPS; g++) begin
+      ring_expect(g, COMMAND, 8'hff, 8'h00, "COMMAND");
+      ring_expect(g, SAVE_SLOT, 8'h07, 8'h00, "SAVE_SLOT reset value");
+      ring_expect(g, RESTORE_SLOT, 8'h07, 8'h00, "RESTORE_SLOT reset value");
+      ring_expect(g, SLOT_VALID, 8'hff, 8'h00, "SLOT_VALID reset value");
+      ring_expect(g, INIT_MAIN, 8'hff, 8'h80, "INIT_MAIN reset value");
+      ring_expect(g, INIT_FREQ, 8'hff, 8'h00, "INIT_FREQ reset value");
+      ring_expect(g, STATUS, 8'h0f, 8'h00, "STATUS after power-on");
+    end
+
+    // unmapped addresses, read-only registers and absent nodes
+    ring_expect_status(0, 0, 8'h0a, ERROR, "read of unmapped address 0x0a of group 0");
+    ring_expect_status(0, 3, 8'hff, ERROR, "read of unmapped address 0xff of group 3");
+    ring_expect_status(0, TOP_NODE, 8'h05, ERROR, "read of unmapped address 0x05 of the top");
+    ring_expect_status(1, 2, PAIR_ID, ERROR, "write of read-only PAIR_ID");
+    ring_expect_status(1, TOP_NODE, TOP_ID, ERROR, "write of read-only TOP_ID");
+    ring_expect_status(1, TOP_NODE, LOCK_STATUS, ERROR, "write of read-only LOCK_STATUS");
+    ring_access(0, 5, PAIR_ID, 8'h00, data, status);
+    if (status !== 8'h00 || data !== 8'h00)
+      fail($sformatf("read of absent node 5 came back with data %h, status %h", data, status));
+    ring_access(1, 7, SAVE_SLOT, 8'h3c, data, status);
+    if (status !== 8'h00 || data !== 8'h3c)
+      fail($sformatf("write to absent node 7 came back with data %h, status %h", data, status));
+
+    // each node decodes its own address
+    for (int g = 0; g < GROUPS; g++)
+      ring_write(g, SAVE_SLOT, 8'(g + 4));
+    for (int g = 0; g < GROUPS; g++)
+      ring_expect(g, SAVE_SLOT, 8'h07, 8'(g + 4), "SAVE_SLOT written per group");
+    for (int g = 0; g < GROUPS; g++)
+      ring_write(g, SAVE_SLOT, 8'h00);
+
+    // lock status of groups in mid-payload
+    wait_index(0, 3250);
+    ring_read(TOP_NODE, LOCK_STATUS, lock);
+    for (int g = 0; g < GROUPS; g++) begin
+      int k = 0;
+      bit mid_payload = 0;
+      while (k < frame_count - 1 && mark_start(g, 0, k + 1) <= tape_index[g])
+        k++;
+      mid_payload = k >= 1;
+      for (int t = 0; t < 2; t++)
+        if (tape_index[g] < mark_start(g, t, k) + 400 || tape_index[g] + 400 > track_end(g, t, k))
+          mid_payload = 0;
+      if (mid_payload && !lock[g])
+        fail($sformatf("LOCK_STATUS %h: group %0d has no aligned frame pair in mid-payload", lock, g));
+    end
+    ring_write(TOP_NODE, DROP_STATUS, 8'h0f);
+    ring_expect(TOP_NODE, DROP_STATUS, 8'h0f, 8'h00, "DROP_STATUS after writing 1 to it");
+
+    // first stop of group 1 saves slot 1
+    ring_write(1, SAVE_SLOT, 8'h01);
+    stop_for(1, 3500, 900, 1);
+    ring_expect(1, SLOT_VALID, 8'hff, 8'h02, "SLOT_VALID after one save");
+    ring_expect(1, PAIR_ID, 8'h03, 8'h01, "PAIR_ID of a stopped group");
+    ring_read(1, LOOP_CONFIG, loop_config);
+    ring_write(1, LOOP_CONFIG, ~loop_config);
+    ring_expect(1, LOOP_CONFIG, 8'hff, ~loop_config, "LOOP_CONFIG of a stopped group");
+    ring_write(1, LOOP_CONFIG, loop_config);
+    ring_write(1, RESTORE_SLOT, 8'h01);
+    ring_expect(1, RESTORE_SLOT, 8'h07, 8'h01, "RESTORE_SLOT of a stopped group");
+    check_still_stopped(1);
+    expect_restored(1, 1);
+
+    // second stop saves slot 4, then slot 1 is cleared and the restore slot written three times
+    ring_write(1, SAVE_SLOT, 8'h04);
+    stop_for(1, settled_fall(1, 3, 900), 900, 4);
+    ring_expect(1, SLOT_VALID, 8'hff, 8'h12, "SLOT_VALID after two saves");
+    // the flags live in the sample domain, so a clear written while the clock is stopped lands at the restart
+    ring_write(1, SLOT_VALID, 8'h02);
+    ring_expect(1, SLOT_VALID, 8'hff, 8'h12, "SLOT_VALID of a stopped group after writing 1 to bit 1");
+    ring_write(1, SLOT_VALID, 8'h00);
+    ring_expect(1, SLOT_VALID, 8'hff, 8'h12, "SLOT_VALID of a stopped group after writing 0");
+    ring_write(1, RESTORE_SLOT, 8'h01);
+    ring_write(1, RESTORE_SLOT, 8'h07);
+    ring_write(1, RESTORE_SLOT, 8'h04);
+    ring_write(1, STATUS, 8'h1f);
+    ring_expect(1, STATUS, 8'h01, 8'h01, "STATUS.stopped after a write of 1 to STATUS");
+    check_still_stopped(1);
+    expect_restored(1, 1);
+
+    wait_final();
+    ring_expect(1, SLOT_VALID, 8'hff, 8'h10, "SLOT_VALID after the restart that landed the clear of bit 1");
+    ring_expect(TOP_NODE, DROP_STATUS, 8'h0f, 8'h02, "DROP_STATUS after the stops of group 1");
+    ring_write(TOP_NODE, DROP_STATUS, 8'h02);
+    ring_expect(TOP_NODE, DROP_STATUS, 8'h0f, 8'h00, "DROP_STATUS after writing 1 to bit 1");
+  endtask
+
+  // main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (test_name == "skew")
+      case_name = "skew";
+    $readmemh({"tests/cases/", case_name, "/size.hex"}, case_size);
+    sample_count = int'(case_size[0]);
+    frame_count = int'(case_size[1]);
+    if (sample_count < 1000 || sample_count > MAX_SAMPLES || frame_count > MAX_FRAMES)
+      fail($sformatf("case %s does not fit the bench", case_name));
+    $readmemh({"tests/cases/", case_name, "/samples.hex"}, samples, 0, sample_count - 1);
+    $readmemh({"tests/cases/", case_name, "/frames.hex"}, expected, 0, GROUPS * frame_count * PAIR_WORDS - 1);
+    $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
+    $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
+
+    // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
+    // registers hold 1 and flops behind a closed clock gate see the falling edge of their asynchronous reset
+    #200;
+    pulse_por(300.0);
+    wait_ring_release();
+    for (int g = 0; g < GROUPS; g++)
+      outage(g, 0, tape_index[g], 2);
+
+    case (test_name)
+      "workload": run_workload();
+      "stop_restart": run_stop_restart();
+      "reset_sample": run_reset_sample();
+      "reset_core": run_reset_core();
+      "reset_save": run_reset_save();
+      "por_running": run_por_running();
+      "por_stopped": run_por_stopped();
+      "skew": run_skew();
+      "backpressure": run_backpressure();
+      "ring": run_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    report_progress();
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
