@@ -44,11 +44,15 @@ Unit                    Clock        Function
 ``rch_error``           gated sclk   target reconstruction from early decisions, error for the LMS
 ``rch_eb_write``        gated sclk   packs detected bits into 31-bit words, restart mark, Gray write pointer
 ``rch_track``           gated sclk   one track's datapath (the units above except ``rch_eb_write``)
+``rch_eb_arbiter``      gated sclk   elastic-buffer write port: track A first, track B from a holding register
 ``rch_eb_read``         cclk         reads both track FIFOs of the elastic buffer onto the ``eb_*`` bus
 ``rch_state_store``     gated sclk   saves and restores taps and loop state in the 256x64 SRAM
 ``rch_stop_ctrl``       ungated sclk stop and restart sequence, stop gate enable, group reset, slot valid flags
 ``rch_pair_regs``       rclk         the partition's ring registers and their crossings
 ``rch_ring_node``       rclk         one ring stage with packet decoding (shared by both levels)
+``rch_config_send``     rclk         ring side of a configuration register crossing, with acknowledge
+``rch_clear_send``      rclk         ring side of a write-1-to-clear crossing, with acknowledge
+``rch_toggle_event``    any          receiving side of a toggle crossing: synchronizer and reference
 ======================= ============ ===========================================================================
 
 Top units.
@@ -56,6 +60,8 @@ Top units.
 ======================= ============ ===========================================================================
 Unit                    Clock        Function
 ======================= ============ ===========================================================================
+``rch_group``           cclk         per group: the units below that serve one partition
+``rch_input_buffer``    cclk         per track: 5-word buffer that takes every ``eb_valid`` word
 ``rch_sync_detect``     cclk         per track: sync mark search with error tolerance, frame flywheel
 ``rch_track_align``     cclk         per group: holds the earlier track until both marks are found, window W
 ``rch_code_strip``      cclk         per track: removes the inserted bit of each block, descrambles, packs words
@@ -123,6 +129,375 @@ from each adjacent track is at most 10% of the own track's amplitude.
 The equalizer, timing loop and detector details, with their number formats, pipeline stages and loop
 latencies, are given in the section Equalizer, timing recovery and detection.
 
+Equalizer, timing recovery and detection
+----------------------------------------
+
+Each track is processed by ``rch_track``. The 2D FIR (``rch_fir2d``) equalizes the own track at the
+sample rate and cancels the crosstalk of both neighbors. The interpolator (``rch_interp``) resamples the
+equalized stream at the bit instants that the timing loop (``rch_timing_loop``) places, and delivers one
+value ``y`` per bit with ``y_valid``. Since the bit rate is below the sample rate, some sample cycles
+carry no bit. ``y`` feeds the detector (``rch_npml``), the error unit (``rch_error``) and the timing
+loop. The LMS unit (``rch_lms``) adapts every equalizer tap from the detector's error. All units run on
+the gated sample clock without stalls, and every datapath flop is cleared by the group reset.
+
+Number formats
+~~~~~~~~~~~~~~
+
+=========================== ======= ==========================================================================
+Quantity                    Bits    Format
+=========================== ======= ==========================================================================
+sample                      6       two's complement, one ADC step per LSB
+tap (state fields 0 to 8)   16      Q2.13, 1.0 is ``0x2000``
+tap accumulator             25      the state field followed by 9 fraction bits
+tap at the multiplier       10      Q2.7, state field bits 15 to 6
+equalized sample            10      sample units with 3 fraction bits, saturated to -64 .. 63.875
+interpolator output ``y``   8       two's complement, ideal value G (a[k] + 2 a[k-1] + a[k-2]) with G = 8
+error                       8       LSB of ``y``
+frequency (step)            24      bits per sample, unsigned Q0.24, state field 10 holds bits 23 to 8
+phase                       24      unsigned Q0.24 of a bit, state field 11 holds bits 23 to 8
+=========================== ======= ==========================================================================
+
+A tap of 1.0 with the default ``INIT_MAIN`` gives a gain of G/5 from samples to ``y``, which matches a
+readback of about 5 LSB per unit. The gain of 1.6 is built into the interpolator coefficients, so the
+equalizer taps stay near 1.0 and 0.
+
+2D FIR
+~~~~~~
+
+The equalized sample is
+
+    e[n] = sum over j of c(j) x(n - j) + c(low) x_low(n - C) + c(high) x_high(n - C)
+
+with ``C = (OWN_TAPS - 1) / 2``. State field j holds c(j), so field 0 multiplies the newest own sample
+and is the earliest coefficient of the impulse response. The neighbor taps multiply the neighbor samples
+that are aligned with the own centre tap. Each product is a 6 x 10 bit multiplication. The sum is
+rounded to 3 fraction bits and saturated. The FIR takes 4 cycles from the sample inputs to the equalized
+output: input delay line, products, sum, and rounding with saturation.
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator evaluates a polynomial in ``m = mu - 1/2`` over a window of six equalized samples
+p(-2) to p(3), where the bit lies between p(0) and p(1) at the fraction ``mu``. With the pair sums
+``s(i) = p(1 + i) + p(-i)`` and differences ``d(i) = p(1 + i) - p(-i)``, i = 0 to 2:
+
+===================== ====================================================
+Coefficient           Value
+===================== ====================================================
+c0                    (126 s(0) - 31 s(1) + 8 s(2)) / 128
+c1                    (223 d(0) - 8 d(1) + d(2)) / 128
+c2                    (-95 s(0) + 126 s(1) - 35 s(2)) / 128
+===================== ====================================================
+
+and ``y = c0 + c1 m + c2 m^2``. The constants are a least-squares fit for a band-limited PR2 readback at
+0.98 bits per sample and include the gain of 1.6. They are built from canonical signed digits. The
+coefficients are computed from the window in two pipeline stages, outside the timing loop. The
+evaluation in Horner form takes three cycles from ``mu`` to ``y``: ``c1 + c2 m``, then ``c0 + (c1 + c2
+m) m``, then rounding and saturation to 8 bits. The coefficients and products carry 4 fraction bits of
+``y``.
+
+=========================================== ========================
+Interpolator (noiseless PR2 input)          Error, LSB of ``y`` rms
+=========================================== ========================
+linear, two samples                         3.3
+cubic Lagrange, four samples                1.5
+least-squares cubic, four samples           0.91
+quadratic over six samples (this design)    0.47
+=========================================== ========================
+
+``mu`` is a 7-bit odd fraction ``m = (63 - 2 v) / 128``, where v is bits 23 to 18 of the new phase. The
+bit lies ``phase / step`` samples before the sample that follows the wrap, and the interpolator takes
+the phase itself as that distance. The resulting position error is at most 2% of a sample. Its effect on
+``y`` is below 0.02 LSB rms. ``y_near`` tells the LMS which of p(0) and p(1) is nearer to the bit
+(``mu`` of 1/2 or more selects p(1)).
+
+Timing loop
+~~~~~~~~~~~
+
+The phase accumulator adds the increment to the 24-bit phase in every sample cycle. A wrap places one
+bit between the previous sample and the current one and sets ``strobe`` for the interpolator. The
+increment is limited to just below one bit per sample, so a cycle never holds two bits.
+
+The timing error detector is of the Mueller and Muller type:
+
+    t[k] = a[k] y[k-1] - a[k-1] y[k]
+
+For the first 256 bits after the group reset, ``a`` is the sign of ``y`` (+1 or -1). The detector then
+has no stable point half a bit away from the correct phase, on the preamble or in random data. After
+those bits ``a`` is the PR2 level in units of 2G, from a slicer with thresholds at 8 and 24 (-2 to 2).
+Level decisions have a steeper characteristic and a smaller self noise, but lock falsely half a bit away
+from the correct phase, which the acquisition period avoids. The flag ``tracking`` marks the change and
+also enables the LMS.
+
+The loop filter is proportional and integral, with shift gains:
+
+    step      = limit(step + t 2^(15 - ki_shift))
+    increment = limit(step + t 2^(15 - kp_shift))
+
+in units of 2^-24 bit per sample, where ``limit`` keeps the value between 0 and just below one bit per
+sample. Both scaled errors are registered with ``t``.
+
+====================================== =======
+Loop stage                             Cycles
+====================================== =======
+interpolator, ``mu`` to ``y``          3
+slicer and decision history            1
+detector and both gains                1
+integral path (``step``)               1
+``increment``                          1
+phase and ``mu``                       1
+====================================== =======
+
+The integral path closes in 8 cycles. The proportional path bypasses ``step`` and closes in 7 cycles.
+
+=================== ========= ===========================================================================
+Register            Default   Effect
+=================== ========= ===========================================================================
+``kp_shift``        1         2^-10 bit per detector unit. The detector gain is about 27 units per bit
+                              in tracking (50 on the preamble, 10 in random data during acquisition), so
+                              the phase moves by 0.026 of the error per bit.
+``ki_shift``        9         2^-18 bit per sample per detector unit, 1.0e-4 per bit in tracking, which
+                              gives a damping factor of about 1.3.
+``lms_shift``       7         2^(6 - lms_shift) tap LSB per error LSB, 1/2 tap LSB (Q2.13) at the default
+=================== ========= ===========================================================================
+
+Small shifts give very large gains. The limits keep the step and the increment within range for every
+setting.
+
+LMS adaptation
+~~~~~~~~~~~~~~
+
+Every tap is updated with sign-data LMS:
+
+    c(j) = c(j) - 2^(6 - lms_shift) e[k] sgn(x(j))
+
+in Q2.13 LSB, where e[k] is the error of ``y[k]`` and x(j) is the sample that tap j multiplied for the
+equalized sample nearest to the bit instant. The signs are captured when ``y[k]`` leaves the
+interpolator and wait in a delay line advanced by ``y_valid``. ``rch_error`` registers the error of
+``y[k]`` on the ``early_valid`` that follows strobe k + ``ERROR_DELAY`` and presents it with the next
+``error_valid``. The delay line may have advanced by another strobe by then, so the signs at depth
+``ERROR_DELAY`` are taken on ``early_valid`` and used on ``error_valid``. ``ERROR_DELAY`` is a parameter
+of ``rch_track`` whose default is the value in ``rch_error`` (5). The update is applied one cycle after
+``error_valid``, so the coefficient accumulator is the only loop.
+
+The two taps beside the centre, C - 1 and C + 1, are only updated in the same cycle and by the same
+amount, that is when their regressor signs agree. Their difference therefore stays at its restored
+value. Without this constraint the equalizer and the timing loop share the delay of the channel, and the
+taps drift slowly toward a shifted response. The other own taps and both neighbor taps adapt freely.
+
+A tap beyond 2.0 in magnitude is only moved toward zero. An update cannot overflow the accumulator.
+``lms_freeze`` stops all updates. The LMS also holds while the timing loop acquires, because decisions
+in that period are unreliable.
+
+State save and restore
+~~~~~~~~~~~~~~~~~~~~~~
+
+The state words are read combinationally from the registers, and ``state_load`` writes one word. The own
+taps beyond ``OWN_TAPS`` read as 0 and ignore loads, as does field 9. A loaded tap field becomes the top
+16 bits of its accumulator, and the frequency and phase fields become the top 16 bits of their 24-bit
+registers, with the lower bits cleared. After a restart the loop state is restored, but the sampling
+phase of the resumed stream is unrelated to the saved phase. The timing loop therefore runs the
+acquisition period after every group reset.
+
+Latencies
+~~~~~~~~~
+
+================================================= ============================
+Path                                              Sample cycles
+================================================= ============================
+sample inputs to equalized output                 4
+equalized output to interpolator coefficients     2
+``mu`` to ``y``                                   3
+``early_valid`` to the sign register               1
+``error_valid`` to the updated tap                1
+================================================= ============================
+
+The bit that ``mu`` places in cycle t lies between the own samples that were presented in cycles
+t - 9 - C and t - 8 - C, where C is the centre tap index. The LMS captures the signs for that bit in the
+cycle in which ``y`` is valid.
+
+Performance
+~~~~~~~~~~~
+
+The figures below come from the unit testbench of ``rch_track`` with ``rch_npml`` and ``rch_error``, and
+from its bit-exact model, on a channel with a PR2 readback of 4.6 to 5.4 LSB per unit, 0 to 10%
+crosstalk from each neighbor, up to 6% of pre-cursor and 10% of extra post-cursor, a bit rate of 0.98 of
+the sample rate within 0.5%, and Gaussian noise of 0.5 to 2 LSB. Each of the 124 runs reads 10,000
+sample cycles from power-up and 6,000 after a restart mid-data at a random phase. The timing figures
+come from the model at 0.5 LSB of noise.
+
+====================================================================== ===========================
+Case                                                                   Result
+====================================================================== ===========================
+timing within 0.1 bit after power-up, on the preamble (23 runs)        128 sample cycles at most
+timing within 0.1 bit after a restart, restored state (23 runs)        330 sample cycles at most
+timing within 0.1 bit after a restart, initial values (23 runs)        720 sample cycles at most
+bit errors from bit 544 after power-up (124 runs)                      0
+last bit error after a restart, restored state (124 runs)              bit 89
+last bit error after a restart, initial values (124 runs)              bit 1008
+bit errors from bit 544, 3 runs of 294,000 bits at 0.5 to 1 LSB        0
+====================================================================== ===========================
+
+The slowest restart from the initial values, at 1.5 LSB of noise, still ends well before the second
+sync mark, which follows the restart by at least one frame of 2,144 bits.
+
+Bit detector
+------------
+
+Each track detects its bits with ``rch_npml``, a 16-state noise-predictive Viterbi detector, and feeds
+the LMS through ``rch_error``, which rebuilds the PR2 target from the detector's early decisions. Both
+units take the interpolator's bit-rate sample ``y`` and advance every register only on ``y_valid``, so
+their latencies are exact in bits. ``rch_error`` also takes the early decisions on ``early_valid``.
+
+Target and noise predictor
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer delivers ``y[k] = G (a[k] + 2 a[k-1] + a[k-2])`` with G = 8 and ``a`` in {-1, +1}, plus
+residual ISI, crosstalk and noise. The detector whitens the sample with a fixed two-tap predictor before
+it forms branch metrics.
+
+``z[k] = y[k] - p1 y[k-1] - p2 y[k-2]``, with p1 = 1/8 and p2 = -1/8.
+
+The sum is formed exactly in eighths of an LSB and rounded to a whole LSB. The predictor turns the PR2
+target into a five-tap target, so the trellis has 16 states (the last four bits).
+
+======== ===== ===== ===== ===== =====
+Tap      0     1     2     3     4
+======== ===== ===== ===== ===== =====
+PR2      8     16    8
+Whitened 8     15    7     1     1
+======== ===== ===== ===== ===== =====
+
+The coefficients follow the noise of the equalized samples at the operating point of the channel model
+(6-bit ADC, 10% crosstalk from each neighbor, five own-track taps and one tap per neighbor). Its
+correlation is +0.13 at lag 1 and -0.13 at lag 2, for which the two-tap predictor is (0.15, -0.15). The
+noise there is close to white, so the predictor gains little over plain PR2. Of the shift pairs tried,
+only (1/8, -1/8) did as well as plain PR2 under raised noise, while (1/4, -1/8) made almost twice as many
+errors. A channel with stronger noise coloring would call for other taps, which means new constants in
+``rch_npml``.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The 32 branches ``{a[n], .., a[n-4]}`` have 17 distinct expected values, all even, from -32 to 32. One
+metric is computed per value and registered, one strobe ahead of the add-compare-select.
+
+``metric = min(|z - expected|, 31) / 2``, truncated to 4 bits.
+
+The absolute difference detects as well as the squared one in the model and needs no multiplier. The
+saturation at 31 LSB keeps the largest branch difference of a single bit error (30 LSB) intact, and halving
+the result lost nothing in the model. ``z`` is clipped to -64 to 63 first, which changes no metric.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+State s holds ``{a[n], a[n-1], a[n-2], a[n-3]}`` with ``a[n]`` in bit 3. Its predecessors are 2q and
+2q + 1 with q = s mod 8, and they differ in ``a[n-4]``, which is the decision bit. Path metrics are 8 bits
+wide and wrap. Any state can be reached from any other in four steps, so the survivors stay within
+4 x 15 = 60 of each other, and the sign of an 8-bit difference orders any two of them. There is no
+normalization.
+
+The two branch metrics of a state differ by at most 1, because their expected values differ by 2 before
+the halving. The compare therefore uses the path metric difference of the butterfly, which its two states
+have in common, and needs only its sign and whether it is 0 or -1. The select comes before the add, so
+the loop is one subtraction, a few gates, a select and one adder. A tie selects the even predecessor.
+
+Decisions
+~~~~~~~~~
+
+The best state is searched in two pipeline stages, two levels of the binary search each. The first level
+reuses the butterfly differences of the add-compare-select.
+
+The early decisions are the three older bits of the best state's label, ``{a[k-5], a[k-6], a[k-7]}``
+after strobe k. The newest bit of the label was dropped, because it had about five times the error rate
+under raised noise.
+
+The path memory is a register exchange of 16 rows by 16 columns. The final decision is taken from the row
+of the best state, with the oldest column held for two strobes to line up with the search. A fixed state
+fails on long alternating runs, which PR2 cannot tell from their complement until the run ends. In the
+model, random data with an alternating run of 30 bits every 200 bits gave 528 errors in 62,640 bits from
+state 0 at the same depth, and none from the best state.
+
+Latencies
+~~~~~~~~~
+
+Strobe k is the rising edge at which ``y_valid`` is high and ``y`` carries ``y[k]``. ``early_valid`` and
+``bit_valid`` are ``y_valid`` delayed by one cycle, and the outputs that they qualify change only at a
+strobe. ``error_valid`` is ``early_valid`` delayed by one cycle.
+
+=============== ===== ============================================================================
+Localparam      Value Meaning
+=============== ===== ============================================================================
+``D_E``         5     after strobe k, ``early_bits`` is ``{a[k-5], a[k-6], a[k-7]}`` (1 is +1)
+``D_F``         24    after strobe k, ``bit_value`` is ``a[k-24]``
+``ERROR_DELAY`` 5     ``error[k]`` is registered on the ``early_valid`` of strobe k + 5 and comes
+                      with the next ``error_valid``, two cycles after that strobe
+=============== ===== ============================================================================
+
+``ERROR_DELAY`` in ``rch_error`` must equal ``D_E`` in ``rch_npml``. A register that takes ``error`` on
+``error_valid`` sees the registers advanced by ``early_valid`` in their state of strobe k + 5, but a
+register advanced by ``y_valid`` may already hold strobe k + 6. The LMS should therefore take its
+regressors through a stage that advances on ``early_valid``. The first 24 bits after a reset and the first 7 errors
+come from cleared registers.
+
+Widths
+~~~~~~
+
+=================== ======= ==================================================
+Signal              Bits    Format
+=================== ======= ==================================================
+``y``               8       signed, LSB of the equalized sample
+``z``               9       signed, rounded, clipped to 7 bits for the metrics
+branch metric       4       unsigned, 17 registers
+path metric         8       unsigned, modulo 256, 16 registers
+path memory         16 x 16 plus 2 x 16 for the aligned oldest column
+``error``           8       signed, saturated to -128 to 127
+=================== ======= ==================================================
+
+Error unit
+~~~~~~~~~~
+
+``rch_error`` delays ``y`` by ``ERROR_DELAY`` strobes and, on ``early_valid``, registers
+``y[k] - 8 (a[k] + 2 a[k-1] + a[k-2])`` saturated to 8 bits, with the bits taken from ``early_bits``.
+
+Results
+~~~~~~~
+
+The channel model generates the bit-rate samples with a 512-bit preamble (``1100`` repeated) and random
+data. At the operating point the noise at ``y`` is 1.64 LSB rms and the residual ISI and crosstalk are
+1.03 LSB rms with a 4 LSB peak. Raised noise scales the noise alone and keeps its coloring.
+
+============== ========= ============= ==============
+Noise          Bits      Final errors  Early errors
+============== ========= ============= ==============
+1.0 x          1,047,040 0             0
+1.5 x          1,047,040 0             12
+2.0 x          1,047,040 9             772
+============== ========= ============= ==============
+
+The RTL matched the bit-true model in every output and every strobe over 200,000 strobes (random
+``y_valid`` gaps, channel data at 1.0 x and 2.6 x noise, alternating runs and uniformly random ``y``).
+It also matched over 1,000,000 strobes at the operating point, where neither the final nor the early
+decisions had an error. ``tests/unit/detector/run.sh`` repeats the comparison on 16,000 strobes with
+three gap patterns and a reset in mid-stream.
+
+The figures below come from Yosys (``synth``, ``abc -D 7500``) on the slow library (1.08 V, 125 C) and
+OpenSTA on the netlist without wires, at 7.5 ns with 0.225 ns of setup uncertainty.
+
+============= ===== ========== ===============================================================
+Unit          Cells Flip-flops Worst register to register path
+============= ===== ========== ===============================================================
+``rch_npml``  3,992 554        5.96 ns, the add-compare-select loop (3.52 ns after buffering)
+``rch_error`` 160   57         1.62 ns
+============= ===== ========== ===============================================================
+
+In the unbuffered netlist, 1.7 ns of the loop is the decision bit driving about 30 loads from a
+single-strength gate. With the flow's speed script, which buffers and resizes, the loop takes 3.52 ns and
+the branch metric stage 3.85 ns. Most of the cells are the path memory (256 flip-flops with a select and
+an enable each) and the add-compare-select. D_F = 20 would need 3,669 cells and D_F = 16 would need
+3,355. In the model both gave the same error counts as D_F = 24 at 2.0 x and 2.6 x noise, and slightly
+more on long alternating runs under raised noise.
+
 Pipeline and critical loops
 ---------------------------
 
@@ -156,7 +531,10 @@ the next cycle from a one-word holding register. A track completes at most one w
 word is lost.
 
 The top reads the FIFOs through ``rch_eb_read``, with one ``eb_ready`` per track (the transfer rule is in
-the interface specification).
+the interface specification). The top's input buffer holds 5 words per track. It counts the word that can
+still arrive at the edge where a low ready is first seen as requested, so up to 4 more words can arrive,
+and it raises ``eb_ready`` only when it is empty. The 234 words per 1,000 core cycles of the workload run
+show that this costs no throughput.
 
 Sync, alignment and de-interleave
 ---------------------------------
@@ -166,12 +544,17 @@ held track catches up with its input. In search it compares every 32-bit window 
 accepts a window that differs in at most ``SYNC_TOL`` bits (ring register, default 3). After a mark it
 passes the 2,112 payload bits to ``rch_code_strip`` and then checks the 32 bits at the next mark position
 with the same tolerance (flywheel). A failed check or a word that carries the restart mark returns the
-track to search and abandons the group's frame pair in progress.
+track to search. A restart mark inside a track's payload abandons that frame pair, frees its half, and
+returns the partner to search if it is still in that pair's payload. A failed flywheel check loses only the
+next frame pair: a partner still finishing the current one completes it and it is sent. A restart word
+clears the search window, so 32 new bits are needed before a match. When two windows of one step match, the
+earlier one wins.
 
-``rch_track_align`` pairs the two marks of a group. The track that finds its mark first is held, and
-consumes no more bits until its partner's mark is found. When the partner consumes W = 1,024 channel bits
-after the held mark without finding its own, the held mark is dropped and the held track returns to
-search. W is about half a frame and covers a static track skew of up to 1,024 bits, which the elastic
+``rch_track_align`` pairs the two marks of a group, at every frame, in search and in flywheel alike. The
+track that finds its mark first is held, and consumes no more bits until its partner's mark is found. W is
+counted in the partner's consumed bits from the cycle in which the held mark is found, and a partner mark
+that ends exactly at bit 1,024 still pairs. When the partner consumes W = 1,024 channel bits without finding
+its own mark, the held mark is dropped and only the held track returns to search. W is about half a frame and covers a static track skew of up to 1,024 bits, which the elastic
 buffer holds with room for backpressure (1,024 bits are 34 words of the 128).
 
 ``rch_code_strip`` removes the inserted bit of each block, descrambles and packs the 32 user bits into a
@@ -277,10 +660,13 @@ cycles after it. ``rch_stop_ctrl`` runs on the ungated branch and performs the f
    phase).
 4. Assert the group reset through the distribution registers. The packer's partial word is discarded.
 
-The gate is closed at most 3 + 1 + 6 + 2 = 12 cycles after the request at the pin, against the limit of 32.
+The gate is closed at most 3 + 1 + 6 + 1 = 11 cycles after the request at the pin, against the limit of 32.
+The enable falls at the edge of the last save write, so that write is the last gated edge, and the group
+reset is asserted 2 cycles later. Without a save the gate closes 4 cycles after the request.
 
-On the rise of ``sN_clk_stable`` the group reset is released while the gate is still closed (2 cycles after
-the synchronized rise, then 2 cycles for the distribution), then the gate opens. The restore waits 4 gated
+On the rise of ``sN_clk_stable`` the group reset is released while the gate is still closed, then the gate
+opens. Counted from the synchronized rise, the rise is registered at +1, the group release is at +2, the
+distribution register releases at +3, the enable rises at +4 and the first gated edge comes at +5. The restore waits 4 gated
 cycles, so that every ring transfer into the group that was written before the clock returned has landed,
 and then loads the slot named by ``RESTORE_SLOT`` if its valid flag is set, else the initial values (own
 centre tap from ``INIT_MAIN``, other taps 0, frequency from ``INIT_FREQ``, phase 0). A stop that arrives
@@ -309,6 +695,15 @@ The register ring is a byte-wide daisy chain on ``rclk`` through five nodes in t
 ``u_pair3``, ``u_pair2``, ``u_pair1``, ``u_pair0``, then ``ring_out``. Each node is exactly one register
 stage. The packet format and the register maps are in the interface specification.
 
+A plain toggle loses a value when a register is written an even number of times while its destination
+clock is stopped, because the toggle returns to its old level. Each configuration register's sender
+therefore gets the receiver's toggle reference back through a two-flop synchronizer, and sends again when a
+write was made while the previous transfer was still crossing. The last value lands within 3 gated cycles
+after the clock returns. Clears of ``SLOT_VALID`` and ``STATUS`` are collected on the ring side and
+delivered once. Since the flags live in the sample domain, a clear written while the group's clock is
+stopped takes effect when the clock returns, and a read meanwhile shows the flags unchanged. ``COMMAND``
+uses a plain toggle, since a command made while the group is stopped is absorbed anyway.
+
 Scan
 ----
 
@@ -318,8 +713,10 @@ domain, 4 core, 5 ring. The top has K = 19 chains. Chains 0 to 15 are the partit
 straight through (chain ``4 N + c`` is chain c of ``u_pairN``). Chain 16 is the top's first core segment
 followed by the core chains of ``u_pair0`` and ``u_pair1``, chain 17 the second core segment followed by
 those of ``u_pair2`` and ``u_pair3``, and chain 18 the top's ring segment followed by the ring chains of
-``u_pair3`` down to ``u_pair0``. The RTL declares the scan ports and ties the scan outputs low; the flow
-replaces the flops and stitches the chains by location.
+``u_pair3`` down to ``u_pair0``. The partition's RTL declares its scan ports and ties its scan outputs low.
+The top's RTL wires chains 0 to 15 straight through and threads 16, 17 and 18 through the partitions. The
+flow replaces the flops, inserts the top's own segments at the head of chains 16 to 18 and stitches every
+chain by location.
 
 Floorplan
 ---------

@@ -1,5 +1,5 @@
 module rch_pair #(
-  parameter int OWN_TAPS = 5
+  parameter int OWN_TAPS = 3
 ) (
   input  logic        smp_clk,
   input  logic        smp_clk_stable,

@@ -1,0 +1,125 @@
+LEVEL ?= rch_pair
+THREADS ?= 8
+RTL_ROOT ?= rtl
+BUILD := build/$(LEVEL)
+export LEVEL THREADS BUILD
+export TMPDIR ?= /tmp
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE picture model model-check ci all synth floorplan pdn place views reports check-place check-floorplan ci-place signoff clean
+
+RTL_DIRS_rch_pair := common pair
+RTL_DIRS_rch_top := common pair top
+RTL_FILES := $(sort $(foreach dir,$(RTL_DIRS_$(LEVEL)),$(wildcard $(RTL_ROOT)/$(dir)/*.sv)))
+export RTL_FILES
+
+YOSYS := yosys -c
+OPENROAD := openroad -exit -no_init
+STAMP := flow/stamp
+SETTINGS := flow/platform.tcl flow/load.tcl flow/$(LEVEL).tcl
+SDC := constraints/$(LEVEL).sdc
+
+# the top places the partition from its abstract and timing views
+ifeq ($(LEVEL),rch_top)
+BLOCK_VIEWS := build/rch_pair/views/rch_pair.lef build/rch_pair/views/rch_pair_slow.lib build/rch_pair/views/rch_pair_fast.lib
+$(BLOCK_VIEWS) &: FORCE
+	$(MAKE) LEVEL=rch_pair views
+endif
+
+# a stage runs its tool with the log in logs/ and reports its time
+define run
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "$(LEVEL) $(1)"
+	@start=$$(date +%s); \
+	  $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(1).log; exit 1; }; \
+	  echo "$(LEVEL) $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+all: place
+
+# stage stamps hold a digest of each stage's inputs, so a stage reruns on content, not dates
+$(BUILD)/stamps/synth: flow/synth.tcl flow/scan_flop.v flow/platform.tcl flow/$(LEVEL).tcl $(RTL_FILES) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/floorplan: flow/floorplan.tcl flow/queries.tcl flow/$(LEVEL)_macros.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/pdn: flow/pdn.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/global_place: flow/global_place.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/3_pdn.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/detail_place: flow/detail_place.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/4_global_place.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/reports: flow/report_timing.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/5_place.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/views: flow/views.tcl $(SETTINGS) $(SDC) $(BUILD)/5_place.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# synthesis
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth
+	$(call run,synth,$(YOSYS) flow/synth.tcl)
+
+# floorplan and power grid
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: $(BUILD)/3_pdn.odb
+$(BUILD)/3_pdn.odb: $(BUILD)/stamps/pdn
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+# placement, with timing at the slow corner in both modes
+place: $(BUILD)/5_place.odb reports
+$(BUILD)/4_global_place.odb: $(BUILD)/stamps/global_place
+	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
+$(BUILD)/5_place.odb: $(BUILD)/stamps/detail_place
+	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+reports: $(BUILD)/reports/place_func.summary $(BUILD)/reports/place_shift.summary
+$(BUILD)/reports/place_%.summary: $(BUILD)/stamps/reports
+	$(call run,report_$*,MODE=$* DATABASE=$(BUILD)/5_place.odb REPORT=$(BUILD)/reports/place_$* $(OPENROAD) flow/report_timing.tcl)
+	@cat $@
+
+# abstract and one timing view for each corner, each in its own session
+views: $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_slow.lib $(BUILD)/views/$(LEVEL)_typ.lib $(BUILD)/views/$(LEVEL)_fast.lib
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views
+	$(call run,views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
+$(BUILD)/views/$(LEVEL)_%.lib: $(BUILD)/stamps/views
+	$(call run,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
+
+# placement checks for CI: constraints, endpoints, macros and supplies in both modes
+check-place: $(BUILD)/5_place.odb
+	$(call run,check_place_func,MODE=func DATABASE=$< $(OPENROAD) flow/check_place.tcl)
+	$(call run,check_place_shift,MODE=shift DATABASE=$< $(OPENROAD) flow/check_place.tcl)
+	@grep -h "^PASS" $(BUILD)/logs/check_place_*.log
+
+FLOORPLAN_SETTINGS ?= flow/$(LEVEL).tcl
+check-floorplan: $(BUILD)/5_place.odb scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS)
+	$(call run,check_floorplan,DATABASE=$< SETTINGS=$(FLOORPLAN_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -h "^PASS\|^FAIL" $(BUILD)/logs/check_floorplan.log
+
+ci-place:
+	$(MAKE) LEVEL=rch_pair place check-place
+	$(MAKE) LEVEL=rch_top synth
+
+signoff:
+	@echo "signoff needs the routed and finished databases of both levels"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)
+
+# reference model: writes the bench's cases, and CI checks that the committed ones are current
+model:
+	python3 model/generate.py
+
+model-check: model
+	git diff --exit-code --stat -- tests/cases
+
+ci:
+	scripts/ci.sh
+
+# layout picture of the placed database
+picture: $(BUILD)/5_place.odb
+	$(call run,picture,DATABASE=$< $(OPENROAD) flow/picture.tcl)
+	klayout -zz -r scripts/picture.py -rd def_file=$(BUILD)/picture.def -rd lefs=$(BUILD)/picture.lefs -rd png=$(BUILD)/$(LEVEL)_placed.png

@@ -1,0 +1,18 @@
+source flow/load.tcl
+load_stage $build/4_global_place.odb
+
+# test controls free, as in global placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+
+# setup repair on the placed estimate, then legal sites
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+global_connect
+write_db $build/5_place.odb

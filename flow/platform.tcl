@@ -1,0 +1,47 @@
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set site CoreSite
+
+# corners, by the names of the kit's cell and memory libraries
+set corners {slow fast}
+set corner_name(slow) slow_1p08V_125C
+set corner_name(fast) fast_1p32V_m40C
+set corner_name(typ) typ_1p20V_25C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set sram_corner(typ) typ_1p20V_25C
+foreach corner {slow fast typ} {
+  set cell_lib($corner) $platform_dir/lib/sg13g2_stdcell_$corner_name($corner).lib
+}
+
+# cells kept out of mapping and repair
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
+}
+
+# delay cells are for hold repair only
+set synthesis_dont_use [concat $dont_use sg13g2_dlygate4sd*]
+
+# every flop becomes this scan flop
+set scan_flop_cell sg13g2_sdfrbp_1
+set tiehi {sg13g2_tiehi L_HI}
+set tielo {sg13g2_tielo L_LO}
+set buffer_cell {sg13g2_buf_1 A X}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+
+# parasitics estimates
+set rc_script $platform_dir/setRC.tcl
+
+proc sram_view {kind master {corner slow}} {
+  global sram_dir sram_corner
+  switch $kind {
+    lef { return $sram_dir/lef/$master.lef }
+    gds { return $sram_dir/gds/$master.gds }
+    lib { return $sram_dir/lib/${master}_$sram_corner($corner).lib }
+  }
+}

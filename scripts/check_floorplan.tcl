@@ -1,0 +1,302 @@
+source flow/platform.tcl
+source $env(SETTINGS)
+source flow/queries.tcl
+read_db $env(DATABASE)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures {}
+set notes {}
+
+proc fail {text} {
+  lappend ::failures $text
+}
+
+proc microns {value} {
+  return [format %.3f [ord::dbu_to_microns $value]]
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+  expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}
+}
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+foreach {name box wanted} [list die $die $die_area core $core $core_area] {
+  set found [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  foreach a $found b $wanted {
+    if {abs($a - $b) > 0.005} {
+      fail "$name is {$found}, the settings give {$wanted}"
+      break
+    }
+  }
+}
+
+# utilization: cells and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_square_microns [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_square_microns}]
+if {[info exists utilization_target]} {
+  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fail [format "utilization %.1f%%, the target is %.1f%% within %.1f" $utilization $utilization_target $utilization_tolerance]
+  }
+} else {
+  lappend notes [format "utilization %.1f%% has no target at this level" $utilization]
+}
+
+# keep-out: no cell, row or Metal1 to Metal5 shape inside it
+if {[info exists keepout]} {
+  lassign [lmap value $keepout {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} {
+      fail "keep-out: instance [$inst getName] lies in it"
+    }
+  }
+  foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] $x1 $y1 $x2 $y2]} {
+      fail "keep-out: row [$row getName] runs through it"
+    }
+  }
+  set blocked {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+      lappend blocked [[$box getTechLayer] getName]
+    }
+  }
+  foreach layer $keepout_layers {
+    if {$layer ni $blocked} {
+      fail "keep-out: no routing blockage on $layer"
+    }
+  }
+  foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in $keepout_layers && [overlaps $box $x1 $y1 $x2 $y2]} {
+          fail "keep-out: [$net getName] has a [[$box getTechLayer] getName] shape in it"
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach box [$wire getShapes] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in $keepout_layers && [overlaps $box $x1 $y1 $x2 $y2]} {
+          fail "keep-out: [$net getName] is routed through it"
+        }
+      }
+    }
+  }
+}
+
+# pins on their edges, in order, inside their spans, on the pin layers
+array set edge_of_side {west xMin east xMax south yMin north yMax}
+foreach group $pin_groups {
+  lassign $group edge span patterns
+  set previous -1
+  foreach pattern $patterns {
+    set terms {}
+    foreach term [$block getBTerms] {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] [$term getName]]} {
+        lappend terms [list [$term getName] $term]
+      }
+    }
+    if {![llength $terms]} {
+      fail "pins: $pattern matches no port"
+    }
+    foreach pair [lsort -dictionary -index 0 $terms] {
+      lassign $pair name term
+      set box [[lindex [$term getBPins] 0] getBBox]
+      set layer [[[lindex [[lindex [$term getBPins] 0] getBoxes] 0] getTechLayer] getName]
+      if {$layer ni [list $pin_layer(horizontal) $pin_layer(vertical)]} {
+        fail "pins: $name is on $layer"
+      }
+      if {[$box $edge_of_side($edge)] != [$die $edge_of_side($edge)]} {
+        fail "pins: $name is not on the $edge edge"
+        continue
+      }
+      if {$edge in {west east}} {
+        set position [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        set position [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      if {$position < $previous} {
+        fail "pins: $name is out of order on the $edge edge"
+      }
+      set previous $position
+      lassign $span kind low high
+      if {$kind eq "fraction"} {
+        set length [expr {$edge in {west east} ? [$die dy] : [$die dx]}]
+        set low [expr {$low * $length}]
+        set high [expr {$high * $length}]
+      } elseif {$kind eq "microns"} {
+        set low [ord::microns_to_dbu $low]
+        set high [ord::microns_to_dbu $high]
+      } else {
+        lassign [lmap value [pins_reached $low $edge] {ord::microns_to_dbu $value}] low high
+      }
+      if {$position < $low || $position > $high} {
+        fail "pins: $name at [microns $position] is outside its span on the $edge edge"
+      }
+    }
+  }
+}
+
+# supply pins on the grid's pin layers only
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $pin_layers} {
+        fail "supply: [$term getName] has a pin on [[$box getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+# macros: orientation and place
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set orientation [$inst getOrient]
+  lassign [$inst getOrigin] x y
+  if {[info exists macro_places]} {
+    set wanted ""
+    foreach place $macro_places {
+      if {[lindex $place 0] eq $master} {
+        set wanted [lindex $place 3]
+      }
+    }
+  } elseif {$master in $hard_blocks} {
+    set group [group_of_partition $inst]
+    set wanted $pair_orientation
+    set box [$inst getBBox]
+    if {abs([ord::dbu_to_microns $x] - $pair_x($group)) > 0.005 || abs([ord::dbu_to_microns $y] - $pair_y($group)) > 0.005} {
+      fail "macros: [$inst getName] is at ([microns $x], [microns $y]), not at its place in the column"
+    }
+  } else {
+    set wanted $sram_orientation([group_of_memory $inst])
+  }
+  if {$orientation ne $wanted} {
+    fail "macros: [$inst getName] is $orientation, the settings give $wanted"
+  }
+}
+
+# partition channels and the keep-out gaps
+if {[info exists pair_x]} {
+  foreach group {1 2} {
+    set gap [expr {$pair_y([expr {$group + 1}]) - $pair_y($group) - $pair_height}]
+    if {$gap > 50.0} {
+      fail [format "macros: the channel above u_pair%d is %.2f um, over 50" $group $gap]
+    }
+  }
+  if {$pair_x(0) < [lindex $keepout 2] + $keepout_gap - 0.005} {
+    fail "macros: u_pair0 is less than $keepout_gap um east of the keep-out"
+  }
+  if {$pair_y(1) < [lindex $keepout 3] + $keepout_strip - 0.005} {
+    fail "macros: u_pair1 starts less than $keepout_strip um above the keep-out"
+  }
+}
+
+# routing layers: no signal pin or wire outside them, no supply shape above the pin layers
+lassign [split $routing_layers -] lowest highest
+set lowest [[$tech findLayer $lowest] getRoutingLevel]
+set highest [[$tech findLayer $highest] getRoutingLevel]
+set top_supply [tcl::mathfunc::max {*}[lmap layer $pin_layers {[$tech findLayer $layer] getRoutingLevel}]]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_supply} {
+          fail "layers: [$net getName] has a supply shape on [[$box getTechLayer] getName]"
+          break
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach box [$wire getShapes] {
+    if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $highest} {
+      fail "layers: [$net getName] is routed on [[$box getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# scan: ports, scan flops, enables, and the chains once they are stitched
+foreach port {scan_en scan_mode} {
+  if {[$block findBTerm $port] eq "NULL"} {
+    fail "scan: no port $port"
+  }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    if {[$block findBTerm $port] eq "NULL"} {
+      fail "scan: no port $port"
+    }
+  }
+}
+if {[$block findBTerm "scan_in\[$scan_chains\]"] ne "NULL"} {
+  fail "scan: more than $scan_chains chains"
+}
+set scan_flops 0
+set stitched 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne $scan_flop_cell} {
+    if {[string match sg13g2_*df* $master]} {
+      fail "scan: [$inst getName] is a $master, not a scan flop"
+    }
+    continue
+  }
+  incr scan_flops
+  set chain_source [driver_beyond_buffers [[$inst findITerm SCD] getNet]]
+  if {$chain_source eq "NULL" || [$chain_source getInst] ne $inst} {
+    incr stitched
+  }
+  set net [[$inst findITerm SCE] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    set input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
+    fail "scan: [$inst getName]/SCE is not driven from scan_en"
+  }
+}
+if {$stitched == 0} {
+  lappend notes "$scan_flops scan flops, chains not stitched yet"
+} elseif {$stitched < $scan_flops} {
+  fail "scan: [expr {$scan_flops - $stitched}] of $scan_flops scan flops are in no chain"
+}
+
+puts [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_square_microns]
+foreach note $notes {
+  puts "note: $note"
+}
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "PASS floorplan and scan targets of $top"
