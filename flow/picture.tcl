@@ -12,5 +12,5 @@ foreach name $hard_blocks {
   lappend lefs [block_view lef $name]
 }
 set stream [open $build/picture.lefs w]
-puts $stream [join $lefs "\n"]
+puts $stream [join [lmap path $lefs {file normalize $path}] "\n"]
 close $stream

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and
+the specification's uncertainty, mode ``func``, clocks ideal (no tree yet). Cell area is the placed standard
+cells without macros.
+
+======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
+Run     Level      Stage        Clock         WNS (ns) TNS     Hold (ns)  Overflow  DRC     Area (um2)
+======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
+trial   rch_pair   placement    sclk          +0.727   0       not run    not run   not run 502,859
+trial   rch_pair   placement    cclk          +0.966   0       not run    not run   not run
+trial   rch_pair   placement    rclk          +20.211  0       not run    not run   not run
+trial   rch_top    placement    sclk0 to 3    +2.404   0       not run    not run   not run 391,611
+trial   rch_top    placement    cclk          +0.134   0       not run    not run   not run
+trial   rch_top    placement    rclk          +16.639  0       not run    not run   not run
+======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
+
+Records: :doc:`trial` (the first full-size synthesis and placement of both levels).
