@@ -30,6 +30,28 @@ The partition is hardened once and placed four times without mirroring. Its only
 chosen after trial synthesis, and the top instantiates the partition without overrides. ``grp_id`` is
 tied at the top and selects the partition's ring node address.
 
+Sizes. The plan estimated 19,000 cells per partition and 12,000 in the top's own logic. Trial synthesis
+(run ``trial``, cells without buffers, ties and memories) replaces those figures:
+
+=============================== ============ ============ =========================================
+Scope                           Planned      Synthesized  Note
+=============================== ============ ============ =========================================
+``rch_fir2d``, per track        1,600        2,154        3 own taps (3,018 at 5)
+``rch_lms``, per track          700          1,504        3 own taps (2,019 at 5)
+``rch_interp``, per track       1,100        2,466        six-sample quadratic interpolator
+``rch_timing_loop``, per track  600          1,206
+``rch_npml``, per track         3,600        3,992        17 branch metrics, 16 x 16 register exchange
+``rch_error``, per track        250          160
+partition control and buffers   2,600        1,858        control, elastic buffer, ring, resets
+``rch_pair``                    19,000       30,542       ``OWN_TAPS`` = 3 (33,797 at 5)
+``rch_top`` own logic           12,000       19,549       of which 1,280 flops in the input buffers
+=============================== ============ ============ =========================================
+
+``OWN_TAPS`` is set to 3, the value that comes nearest the planned size, and the planned size of a partition
+is corrected to 30,500 cells. The equalizer then has taps at the centre and one on each side, and the
+acceptance bench detects without error at 3 as at 5. The partition outline follows from this size (see
+Floorplan).
+
 Partition units. The per-track units are instantiated once for track A (even track, 2N) and once for
 track B (odd track, 2N+1) inside ``rch_track``.
 
@@ -718,10 +740,20 @@ The top's RTL wires chains 0 to 15 straight through and threads 16, 17 and 18 th
 flow replaces the flops, inserts the top's own segments at the head of chains 16 to 18 and stitches every
 chain by location.
 
+Scan targets the single stuck-at fault model. CMOS open and short defects that stuck-at patterns miss need
+two-pattern delay tests or supply current monitoring ("Delay Testing and Supply Current Monitoring of CMOS
+Faults", chapter 2, CMOS faults and test methods). Stuck-open faults need two consecutive patterns, which
+stray delays can invalidate ("Latent Failures and Coverage in Fault-Tolerant Systems", section on design to
+aid test generation). The chains hold one clock domain each and shift at 25 MHz, so the same chains can
+apply launch-on-capture transition patterns at the functional clock. The test generation itself is outside
+this block.
+
 Floorplan
 ---------
 
-Partition. At the planning estimate of 19,000 cells of about 21 um2 (scan flops 64 to 69 um2, logic 7 to
+Partition. The trial synthesis measured 504,000 um2 of cells, so the core keeps the planned height and is
+widened to 1,776 x 759.8 um (outline 1,810.56 x 797.58 um), which places at 51.3% (run ``trial``). The
+planning arithmetic, which the trial replaced, follows. At the planning estimate of 19,000 cells of about 21 um2 (scan flops 64 to 69 um2, logic 7 to
 15 um2) the cells take 0.40 mm2 and the two SRAMs 0.19 mm2. At 52% utilization (cells, taps and macros over
 the core) the core is 1.13 mm2, about 1,500 x 760 um, and the outline with margins about 1,535 x 795 um. The
 partition is wide because both SRAMs are 700 to 785 um wide and the data flows west to east. The 256x64
@@ -740,7 +772,9 @@ that strip along the channel between ``u_pair0`` and ``u_pair1``. With partition
 die for 2,535 um, so both give a die height of 3,380 um. The top's own logic fills a column about 500 um
 wide east of the partitions, each group's logic level with its partition, and the formatter port on the
 east edge. Beside ``u_pair0`` that column is only about 140 um wide, so group 0's de-interleave SRAM is
-stacked with group 1's, level with ``u_pair1``. The first estimate of the die is 2,150 x 3,400 um. The top
+stacked with group 1's, level with ``u_pair1``. The first estimate of the die was 2,150 x 3,400 um. With
+the wider partition the flow derives the die from the partition outline as 2,389 x 3,376 um, with a keep-out
+of 398 x 844 um. The top
 may use every layer. Its grid is TopMetal1 in its own region and TopMetal2 across the die, joined to the
 partitions' TopMetal1 pins. The static IR-drop limit of 3% is shared as 1.5% to the partition and 1.5% to
 the top, since their drops add.
