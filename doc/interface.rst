@@ -134,8 +134,8 @@ Addr   Name              Access Reset    Fields
 0x02   ``SAVE_SLOT``     RW     0x00     [2:0] slot saved at the next stop
 0x03   ``RESTORE_SLOT``  RW     0x00     [2:0] slot restored at the next restart
 0x04   ``SLOT_VALID``    RW1C   0x00     [7:0] valid flag of each slot; writing 1 clears that flag
-0x05   ``LMS_CONFIG``    RW     note 1   [3:0] step shift, [4] freeze adaptation
-0x06   ``LOOP_CONFIG``   RW     note 1   [3:0] proportional gain shift, [7:4] integral gain shift
+0x05   ``LMS_CONFIG``    RW     0x07     [3:0] step shift, [4] freeze adaptation
+0x06   ``LOOP_CONFIG``   RW     0x91     [3:0] proportional gain shift, [7:4] integral gain shift
 0x07   ``INIT_MAIN``     RW     0x80     initial own-track centre tap, ``INIT_MAIN`` x 2^6 in Q2.13 (0x80 is 1.0)
 0x08   ``INIT_FREQ``     RW     0x00     initial timing frequency, signed: step = 0xFAE1 + 16 x ``INIT_FREQ`` in Q0.16
 0x09   ``STATUS``        RO/W1C 0x00     [0] stopped (gate closed), [1] track A overflow (W1C), [2] track B
@@ -143,8 +143,8 @@ Addr   Name              Access Reset    Fields
                                          loaded since the last group reset
 ====== ================= ====== ======== =============================================================================
 
-Note 1: the defaults are given in the section Equalizer, timing recovery and detection of the
-specification.
+The gains behind ``LMS_CONFIG`` and ``LOOP_CONFIG`` are derived in the specification's section Equalizer,
+timing recovery and detection.
 
 Top registers (node 4)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -3,23 +3,19 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/*.result
 
+# a step's log and verdict go to build/ci, so that steps can run side by side
 step() {
   local name=$1
   shift
   local start=$(date +%s)
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
+    echo "PASS $name ($(( $(date +%s) - start )) s)" > "build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name ($(( $(date +%s) - start )) s)"
-    tail -n 30 "build/ci/$name.log"
+    echo "FAIL $name ($(( $(date +%s) - start )) s)" > "build/ci/$name.result"
   fi
+  cat "build/ci/$name.result"
 }
 
 # a sign-off verdict other than PASS, OPEN or PARTIAL fails the step
@@ -33,12 +29,24 @@ step unit_detector tests/unit/detector/run.sh
 step unit_track tests/unit/track/run.sh
 step unit_pair tests/unit/pair/run.sh
 step unit_top tests/unit/top/run.sh
-step bench_top verdict signoff run signoff/rch_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top_bench
-step bench_pair verdict signoff run signoff/rch_pair.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_pair_bench
-step place_pair make ci-place
-step early_pair verdict signoff run signoff/rch_pair.toml --early build/rch_pair/5_place.odb --out build/signoff/ci_pair_early
-step early_top verdict signoff run signoff/rch_top.toml --early build/rch_top/1_synth.v --out build/signoff/ci_top_early
-step floorplan_pair make LEVEL=rch_pair check-floorplan
 
+# the two bench and mutant runs take 4 cores each and the partition flow 6, side by side
+step bench_top verdict signoff run signoff/rch_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top_bench &
+step bench_pair verdict signoff run signoff/rch_pair.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_pair_bench &
+(
+  step place_pair make ci-place THREADS=6
+  step early_pair verdict signoff run signoff/rch_pair.toml --early build/rch_pair/5_place.odb --out build/signoff/ci_pair_early
+  step early_top verdict signoff run signoff/rch_top.toml --early build/rch_top/1_synth.v --out build/signoff/ci_top_early
+  step floorplan_pair make LEVEL=rch_pair check-floorplan THREADS=6
+) &
+wait
+
+failed=$(grep -l "^FAIL" build/ci/*.result | wc -l)
+passed=$(grep -l "^PASS" build/ci/*.result | wc -l)
+for result in $(grep -l "^FAIL" build/ci/*.result); do
+  name=$(basename "$result" .result)
+  echo "---- $name"
+  tail -n 30 "build/ci/$name.log"
+done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]

@@ -712,6 +712,7 @@ module rch_tb;
   endtask
 
   task automatic run_reset_sample();
+    int group_from [GROUPS];
     int from;
     int command;
     int follow;
@@ -733,6 +734,19 @@ module rch_tb;
     ring_expect(1, SAVE_SLOT, 8'h07, 8'h04, "SAVE_SLOT written right after the sample soft reset");
     ring_expect(1, STATUS, 8'h1f, 8'h10, "STATUS after the sample soft reset");
     ring_expect(0, SAVE_SLOT, 8'h07, 8'h00, "SAVE_SLOT of another group");
+
+    // then every other group, so that each partition's own soft reset path is exercised
+    set_final(5);
+    wait_index(0, mid_frame(0, 2));
+    for (int g = 0; g < GROUPS; g++)
+      if (g != 1) begin
+        group_from[g] = tape_index[g];
+        ring_write(g, COMMAND, 8'h01);
+        outage(g, group_from[g], tape_index[g] + 60, 2);
+      end
+    wait_samples(0, 300);
+    for (int g = 0; g < GROUPS; g++)
+      ring_expect(g, STATUS, 8'h1f, 8'h10, "STATUS after the sample soft reset of each group");
     wait_final();
   endtask
 
