@@ -20,6 +20,7 @@ checks have not run. The RTL is not frozen.
 | Ring clock | 25 MHz | +20.211 ns (partition), +16.639 ns (top) after placement | trial |
 | Output rate | at least 225 words per 1,000 core cycles | 234.2 | `test=workload`, commit 5ab2bfa |
 | Stop and restart bench | running groups bit-exact, gate within 32 cycles, data from the second sync mark | all ten bench runs pass | `signoff run --only lock,design,bench`, both levels |
+| Mutants | 85% of 30 and 70% of 20 in control | top 18 of 30 (control met); partition 15 of 30 and 12 of 20; listed in signoff/pending | trial |
 | Planned size | 19,000 cells per partition, 12,000 in the top | 30,542 per partition at `OWN_TAPS` = 3, 19,549 in the top (synthesis, without buffers) | trial |
 | Partition utilization | 52% | 51.3% (core 1,776 x 759.8 um) | trial |
 | Channels between partitions | at most 50 um | 40 um planned; top floorplan check passes | trial |
@@ -59,5 +60,6 @@ KLayout, Python 3 with numpy, and the IHP SG13G2 kit with the OpenROAD flow scri
 - The placer does not yet keep track A south and track B north in the partition.
 - The partition is 1.6 times its planned cell count at the smallest `OWN_TAPS`; the outline was widened
   to keep 52% utilization.
+- Mutant scores are below the bars at both levels (signoff/pending); the survivors need directed runs.
 - Coverage is not yet in CI (it joins at RTL freeze). The project's own scripts for flat timing, scan shift,
   four-state reset and reset release are not written yet.
