@@ -32,7 +32,7 @@ Lines from the reports (``runs/trial/*_place_*.txt``):
    rch_top   func  cclk   0.134  0.000  0
    rch_top   func  sclk3  2.404  0.000  0
 
-Every clock meets the issue's bound of -0.375 ns with margin, so no RTL path was changed for timing. The
+Every clock meets the placement goal of -0.375 ns (5% of the period) with margin, so no RTL path was changed for timing. The
 partition's worst path is inside ``u_track_a/u_interp``, and its core path is the elastic buffer's SRAM read
 into ``eb_word``. The top's worst ``cclk`` path is in ``rch_sync_detect`` (about 34 gates, 2-bit step). It
 is the first risk once the tree and routing add their delay, since setup reads about 0.6 ns worse at global
