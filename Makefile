@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE picture model model-check ci all synth floorplan pdn place views reports check-place check-floorplan ci-place signoff clean
+.PHONY: FORCE picture model model-check ci all synth floorplan pdn place cts route final views reports check-place check-floorplan ci-place signoff clean
 
 RTL_DIRS_rch_pair := common pair
 RTL_DIRS_rch_top := common pair top
@@ -23,8 +23,11 @@ SDC := constraints/$(LEVEL).sdc
 # the top places the partition from its abstract and timing views
 ifeq ($(LEVEL),rch_top)
 BLOCK_VIEWS := build/rch_pair/views/rch_pair.lef build/rch_pair/views/rch_pair_slow.lib build/rch_pair/views/rch_pair_fast.lib
+BLOCK_GDS := build/rch_pair/final.gds
 $(BLOCK_VIEWS) &: FORCE
 	$(MAKE) LEVEL=rch_pair views
+$(BLOCK_GDS): FORCE
+	$(MAKE) LEVEL=rch_pair final
 endif
 
 # a stage runs its tool with the log in logs/ and reports its time
@@ -47,11 +50,23 @@ $(BUILD)/stamps/pdn: flow/pdn.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/global_place: flow/global_place.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(BUILD)/stamps/detail_place: flow/detail_place.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/4_global_place.odb FORCE
+$(BUILD)/stamps/scan: flow/scan.tcl flow/queries.tcl $(SETTINGS) $(BUILD)/4_global_place.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/detail_place: flow/detail_place.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/4_scan.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/cts: flow/cts.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/5_place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/reports: flow/report_timing.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/5_place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(BUILD)/stamps/views: flow/views.tcl $(SETTINGS) $(SDC) $(BUILD)/5_place.odb FORCE
+$(BUILD)/stamps/global_route: flow/global_route.tcl flow/block_diodes.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/6_cts.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/detail_route: flow/detail_route.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/7_global_route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/final: flow/final.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/8_route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/gds: flow/gds.tcl flow/stream.py $(SETTINGS) $(BLOCK_GDS) $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/views: flow/views.tcl $(SETTINGS) $(SDC) $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # synthesis
@@ -72,8 +87,29 @@ $(BUILD)/3_pdn.odb: $(BUILD)/stamps/pdn
 place: $(BUILD)/5_place.odb reports
 $(BUILD)/4_global_place.odb: $(BUILD)/stamps/global_place
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
+$(BUILD)/4_scan.odb: $(BUILD)/stamps/scan
+	$(call run,scan,$(OPENROAD) flow/scan.tcl)
 $(BUILD)/5_place.odb: $(BUILD)/stamps/detail_place
 	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+# clock trees, then setup and hold repair on the built trees
+cts: $(BUILD)/6_cts.odb
+$(BUILD)/6_cts.odb: $(BUILD)/stamps/cts
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+# routing, antenna repair and fill
+route: $(BUILD)/8_route.odb
+$(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route
+	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+$(BUILD)/8_route.odb: $(BUILD)/stamps/detail_route
+	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# extraction, netlist and layout
+final: $(BUILD)/final.gds
+$(BUILD)/final.odb: $(BUILD)/stamps/final
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+$(BUILD)/final.gds: $(BUILD)/stamps/gds
+	$(call run,gds,$(OPENROAD) flow/gds.tcl)
 
 reports: $(BUILD)/reports/place_func.summary $(BUILD)/reports/place_shift.summary
 $(BUILD)/reports/place_%.summary: $(BUILD)/stamps/reports

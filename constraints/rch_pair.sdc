@@ -76,12 +76,16 @@ set_input_delay {*}$outside -min 0.0 $ring_inputs
 set_output_delay {*}$outside -max 16.0 [get_ports ring_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports ring_out*]
 
+# scan ports: the tester shifts at 25 MHz; in functional operation the chains still end on the ports,
+# so they get the functional interface budget
+set scan_delay [expr {$mode eq "shift" ? 16.0 : 3.0}]
+
 # scan chains: 0 to 3 sample, 4 core, 5 ring
 foreach {chain clock} {0 sclk 1 sclk 2 sclk 3 sclk 4 cclk 5 rclk} {
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 16.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max $scan_delay [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max 16.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max $scan_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 

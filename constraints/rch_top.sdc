@@ -76,13 +76,17 @@ set_input_delay {*}$outside -min 0.0 [get_ports ring_in*]
 set_output_delay {*}$outside -max 16.0 [get_ports ring_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports ring_out*]
 
+# scan ports: the tester shifts at 25 MHz; in functional operation the chains still end on the ports,
+# so they get the functional interface budget
+set scan_delay [expr {$mode eq "shift" ? 16.0 : 3.0}]
+
 # scan chains: 4N+c is chain c of u_pairN (sample chains for c = 0 to 3), 16 and 17 core, 18 ring
 set chain 0
 foreach clock {sclk0 sclk0 sclk0 sclk0 sclk1 sclk1 sclk1 sclk1 sclk2 sclk2 sclk2 sclk2 sclk3 sclk3 sclk3 sclk3 cclk cclk rclk} {
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 16.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max $scan_delay [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max 16.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max $scan_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
   incr chain
 }

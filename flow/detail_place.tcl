@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage $build/4_global_place.odb
+load_stage $build/4_scan.odb
 
 # test controls free, as in global placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -16,3 +16,4 @@ report_worst_slack -max
 report_tns
 global_connect
 write_db $build/5_place.odb
+write_verilog $build/5_place.v

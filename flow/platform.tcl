@@ -45,3 +45,10 @@ proc sram_view {kind master {corner slow}} {
     lib { return $sram_dir/lib/${master}_$sram_corner($corner).lib }
   }
 }
+
+# routing, fill and extraction
+set antenna_diode {sg13g2_antennanp A}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+set klayout_tech $platform_dir/sg13g2.lyt
+set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds

@@ -48,3 +48,10 @@ set setup_margin 0.1
 
 # scan
 set scan_chains 6
+
+# clock trees: Liberty's fanout limit of 8 binds the leaves too
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set hold_margin 0.05

@@ -1,5 +1,6 @@
+set ::clock_tree_built 1
 source flow/load.tcl
-read_db $build/5_place.odb
+read_db $build/final.odb
 file mkdir $build/views
 
 if {$env(VIEW) eq "lef"} {
@@ -7,10 +8,11 @@ if {$env(VIEW) eq "lef"} {
   exit
 }
 
-# one corner in the session, so that each view gets its own clock-to-output
+# one corner in the session, so that each view gets its own clock-to-output; the clock ports have
+# no driver here, because write_timing_model counts it into every arc
 set corners [list $env(VIEW)]
 set env(VIEWS) 1
 read_timing_views
 read_constraints
-estimate_parasitics -placement
+read_spef $build/final.spef
 write_timing_model -library_name ${top}_$env(VIEW) -cell_name $top $build/views/${top}_$env(VIEW).lib

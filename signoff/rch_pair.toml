@@ -55,10 +55,12 @@ output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 16.0]
 
 [[timing.port]]

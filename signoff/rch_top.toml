@@ -19,10 +19,12 @@ vars = { MODE = "shift" }
 # scan ports, and the specification's port budgets held in shift as in func
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 16.0]
 
 [[timing.port]]
