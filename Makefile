@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE picture model model-check ci all synth floorplan pdn place cts route final views reports check-place check-floorplan ci-place signoff clean
+.PHONY: FORCE picture model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan ci-place signoff clean
 
 RTL_DIRS_rch_pair := common pair
 RTL_DIRS_rch_top := common pair top
@@ -62,7 +62,11 @@ $(BUILD)/stamps/global_route: flow/global_route.tcl flow/block_diodes.tcl $(SETT
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/detail_route: flow/detail_route.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/7_global_route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(BUILD)/stamps/final: flow/final.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/8_route.odb FORCE
+$(BUILD)/stamps/extract_route: flow/extract.tcl $(SETTINGS) $(BUILD)/8_route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/eco: flow/eco.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/8_route.odb $(BUILD)/8_route.spef FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(BUILD)/stamps/final: flow/final.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/9_eco.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/gds: flow/gds.tcl flow/stream.py $(SETTINGS) $(BLOCK_GDS) $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -103,6 +107,13 @@ $(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
 $(BUILD)/8_route.odb: $(BUILD)/stamps/detail_route
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# hold repair on the extracted routes, as an engineering change
+eco: $(BUILD)/9_eco.odb
+$(BUILD)/8_route.spef: $(BUILD)/stamps/extract_route
+	$(call run,extract_route,STAGE=8_route $(OPENROAD) flow/extract.tcl)
+$(BUILD)/9_eco.odb: $(BUILD)/stamps/eco
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
 # extraction, netlist and layout
 final: $(BUILD)/final.gds

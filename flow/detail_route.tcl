@@ -14,7 +14,10 @@ set_routing_layers -signal $routing_layers
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 set repairs 0
 while {[check_antennas -report_file $build/reports/route_antennas.txt] && $repairs < 3} {
+  remove_fillers
   repair_antennas [lindex $antenna_diode 0] -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
   detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
   incr repairs
 }

@@ -33,7 +33,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 
 # slew and timing on the routed estimate; each repair moves cells, so the moved nets are routed again
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin $design_margin -slew_margin $design_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt

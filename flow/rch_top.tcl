@@ -93,4 +93,9 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
-set hold_margin 0.05
+set hold_margin 0.1
+
+# routing and the change on the routed database: slew and capacitance margins in percent, hold on the
+# extracted routes
+set design_margin 10
+set eco_hold_margin 0.1

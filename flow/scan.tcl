@@ -119,15 +119,16 @@ proc new_buffer {name input output near} {
   return $inst
 }
 
-# a chain that ends on a synchronizer's first stage ends instead on the last flop that does not
-proc end_clear_of_synchronizers {chain} {
+# a chain that ends on a synchronizer's first stage, or on a flop that loads a memory's output, ends
+# instead on the last flop that does neither; the memories are unwritten after power-on
+proc end_on_clean_flop {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
     set inst [lindex $chain $index]
     set sources [data_sources $inst]
     set clock [clock_root [$inst findITerm CLK]]
     set foreign 0
     foreach source $sources {
-      if {$source ne "clock:$clock" && $source ne "macro"} {
+      if {$source ne "clock:$clock"} {
         set foreign 1
       }
     }
@@ -220,7 +221,7 @@ set listing [open $build/reports/scan_chains.txt w]
 dict for {chain insts} $segments {
   set input [$block findBTerm "scan_in\[$chain\]"]
   set output [$block findBTerm "scan_out\[$chain\]"]
-  set order [end_clear_of_synchronizers [serpentine $insts]]
+  set order [end_on_clean_flop [serpentine $insts]]
 
   if {$top eq "rch_pair"} {
     # a buffer at each end; the scan outputs leave their tie cell

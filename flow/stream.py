@@ -1,4 +1,5 @@
 # klayout -zz -r flow/stream.py -rd design=NAME -rd def_file=DEF -rd lefs=LIST -rd gds_files=LIST -rd tech=LYT -rd out=GDS
+import os
 import re
 import sys
 import klayout.db as db
@@ -8,6 +9,7 @@ technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [line.strip() for line in open(lefs) if line.strip()]
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.map_file = os.path.join(os.path.dirname(tech), options.lefdef_config.map_file)
 
 layout = db.Layout()
 layout.read(def_file, options)

@@ -55,6 +55,16 @@ output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 

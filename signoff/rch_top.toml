@@ -19,6 +19,16 @@ vars = { MODE = "shift" }
 # scan ports, and the specification's port budgets held in shift as in func
 [[timing.port]]
 name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 

@@ -114,7 +114,8 @@ module rch_eb_read (
       eb_valid <= fetch_valid && !clear;
       eb_track <= fetch_track;
       eb_word <= read_data[30:0];
-      eb_restart <= read_data[31];
+      // the flag is a control output, so it is qualified; the memory is unwritten after power-on
+      eb_restart <= fetch_valid && read_data[31];
     end
   end
 
