@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE picture model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan ci-place signoff clean
+.PHONY: FORCE picture picture-final model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan ci-place signoff clean
 
 RTL_DIRS_rch_pair := common pair
 RTL_DIRS_rch_top := common pair top
@@ -166,7 +166,10 @@ model-check: model
 ci:
 	scripts/ci.sh
 
-# layout picture of the placed database
+# layout pictures of the placed and the finished database
 picture: $(BUILD)/5_place.odb
 	$(call run,picture,DATABASE=$< $(OPENROAD) flow/picture.tcl)
 	klayout -zz -r scripts/picture.py -rd def_file=$(BUILD)/picture.def -rd lefs=$(BUILD)/picture.lefs -rd png=$(BUILD)/$(LEVEL)_placed.png
+picture-final: $(BUILD)/final.odb
+	$(call run,picture_final,DATABASE=$< $(OPENROAD) flow/picture.tcl)
+	klayout -zz -r scripts/picture.py -rd def_file=$(BUILD)/picture.def -rd lefs=$(BUILD)/picture.lefs -rd png=$(BUILD)/$(LEVEL)_final.png

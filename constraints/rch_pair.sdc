@@ -103,7 +103,7 @@ set_max_delay $sample_period -ignore_clock_latency -from [get_ports smp_clk_stab
 set_false_path -hold -from [get_ports smp_clk_stable]
 
 # clock domain crossings
-# elastic buffer write pointer and restart flags, Gray coded or held, into the core domain
+# elastic buffer write pointers, Gray coded, into the core domain; the restart mark travels in the memory word
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks cclk]
 # elastic buffer read pointer, Gray coded, back into the sample domain
@@ -112,7 +112,7 @@ set_false_path -hold -from [get_clocks cclk] -to [get_clocks sclk]
 # ring registers, held and qualified by a synchronized toggle, into the sample domain
 set_max_delay $sample_period -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks sclk]
-# sample-domain status, held and qualified by a synchronized toggle, into the ring domain
+# sample-domain status flags, one register each, through two-flop synchronizers into the ring domain
 set_max_delay $ring_period -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks rclk]
 # ring registers, held and qualified by a synchronized toggle, into the core domain

@@ -76,9 +76,9 @@ set_input_delay {*}$outside -min 0.0 [get_ports ring_in*]
 set_output_delay {*}$outside -max 16.0 [get_ports ring_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports ring_out*]
 
-# scan ports: the tester shifts at 25 MHz; in functional operation the chains still end on the ports,
-# so they get the functional interface budget
-set scan_delay [expr {$mode eq "shift" ? 16.0 : 3.0}]
+# scan ports: the tester shifts at 25 MHz; in functional operation the chains still end on the ports and
+# are read by nobody, so the outside keeps only 0.5 ns of the cycle, since the sample chains cross the die
+set scan_delay [expr {$mode eq "shift" ? 16.0 : 0.5}]
 
 # scan chains: 4N+c is chain c of u_pairN (sample chains for c = 0 to 3), 16 and 17 core, 18 ring
 set chain 0

@@ -29,6 +29,10 @@ foreach name $hard_blocks {
   rtlil::set_attr -mod -uint $name gate_cost_equivalent 1
 }
 keep_hierarchy -min_cost $keep_hierarchy_cost
+
+# reset distribution and clear registers are replicated on purpose, one copy among each group of loads,
+# so flattening must not merge them
+setattr -set keep 1 {rch_reset_sync*/t:$*dff*} {rch_core_reset*/t:$*dff*}
 synth -top $top -flatten -run coarse:fine
 synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge

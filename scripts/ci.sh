@@ -29,6 +29,7 @@ step unit_detector tests/unit/detector/run.sh
 step unit_track tests/unit/track/run.sh
 step unit_pair tests/unit/pair/run.sh
 step unit_top tests/unit/top/run.sh
+step coverage scripts/coverage.sh
 
 # the two bench and mutant runs take 4 cores each and the partition flow 6, side by side
 step bench_top verdict signoff run signoff/rch_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top_bench &
@@ -49,4 +50,4 @@ for result in $(grep -l "^FAIL" build/ci/*.result); do
   tail -n 30 "build/ci/$name.log"
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]

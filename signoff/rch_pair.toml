@@ -1,4 +1,4 @@
-include = "signoff/rch_pair.limits.toml"
+include = ["signoff/rch_pair.limits.toml", "signoff/rch_pair.crossings.toml"]
 design = "designs/rch_pair.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/rch_top.limits.toml"
+include = ["signoff/rch_top.limits.toml", "signoff/rch_top.crossings.toml"]
 design = "designs/rch_top.json"
 
 [files]
@@ -20,12 +20,12 @@ vars = { MODE = "shift" }
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_in*"
