@@ -48,7 +48,9 @@
       "+test=por_stopped",
       "+test=skew",
       "+test=backpressure",
-      "+test=ring"
+      "+test=ring",
+      "+test=side_by_side",
+      "+test=drop_then_scan"
     ],
     "instance": "dut.u_pair0"
   },

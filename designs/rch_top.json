@@ -63,7 +63,9 @@
       "+test=por_stopped",
       "+test=skew",
       "+test=backpressure",
-      "+test=ring"
+      "+test=ring",
+      "+test=side_by_side",
+      "+test=drop_then_scan"
     ]
   },
   "spec": "doc/specification.rst",

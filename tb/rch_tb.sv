@@ -51,6 +51,7 @@ module rch_tb;
   logic [7:0] ring_in = '0;
   logic [7:0] ring_out;
   logic por_n = 1;
+  logic scan_mode = 0;
   logic [18:0] scan_out;
 
   rch_top dut (
@@ -76,7 +77,7 @@ module rch_tb;
     .ring_in(ring_in),
     .ring_out(ring_out),
     .por_n(por_n),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(19'd0),
     .scan_out(scan_out)
@@ -92,12 +93,24 @@ module rch_tb;
   int sample_count = 0;
   int frame_count = 0;
 
+  // group whose samples [23:12] a group receives, which makes its track B another group's track B
+  int upper_source [GROUPS] = '{0, 1, 2, 3};
+
+  function automatic int track_source(int group, int track);
+    return track == 1 ? upper_source[group] : group;
+  endfunction
+
   function automatic int mark_start(int group, int track, int frame);
-    return int'(timing[((group * 2 + track) * frame_count + frame) * 2]);
+    return int'(timing[((track_source(group, track) * 2 + track) * frame_count + frame) * 2]);
   endfunction
 
   function automatic int track_end(int group, int track, int frame);
-    return int'(timing[((group * 2 + track) * frame_count + frame) * 2 + 1]);
+    return int'(timing[((track_source(group, track) * 2 + track) * frame_count + frame) * 2 + 1]);
+  endfunction
+
+  // track B carries the odd codeword words
+  function automatic logic [31:0] expected_word(int group, int frame, int index);
+    return expected[(track_source(group, index % 2) * frame_count + frame) * PAIR_WORDS + index];
   endfunction
 
   function automatic int frame_end(int group, int frame);
@@ -124,6 +137,25 @@ module rch_tb;
   function automatic logic [23:0] sample_word(int group, int index);
     logic [95:0] line = samples[index];
     return line[24 * group +: 24];
+  endfunction
+
+  // the front end can negate track A over a stretch of samples, and its gain can clip them
+  int negate_from [GROUPS] = '{default: -1};
+  int negate_to [GROUPS] = '{default: -1};
+  int gain_shift [GROUPS] = '{default: 0};
+
+  function automatic logic [23:0] front_end_word(int group, int index);
+    logic [23:0] word = sample_word(group, index);
+    logic [23:0] upper = sample_word(upper_source[group], index);
+    int value;
+    word[23:12] = upper[23:12];
+    if (index >= negate_from[group] && index < negate_to[group])
+      word[11:6] = word[11:6] == 6'h20 ? 6'h1f : -word[11:6];
+    for (int lane = 0; lane < 4; lane++) begin
+      value = int'($signed(word[6 * lane +: 6])) <<< gain_shift[group];
+      word[6 * lane +: 6] = value > 31 ? 6'h1f : value < -32 ? 6'h20 : 6'(value);
+    end
+    return word;
   endfunction
 
   // failure and watchdog
@@ -217,7 +249,7 @@ module rch_tb;
       end
       #(DATA_DELAY);
       if (sample_clk[group])
-        sample_data[group] = sample_word(group, tape_index[group]);
+        sample_data[group] = front_end_word(group, tape_index[group]);
       if (flag_countdown[group] > 0) begin
         flag_countdown[group]--;
         if (flag_countdown[group] == 0) begin
@@ -514,7 +546,7 @@ module rch_tb;
       if (required[group][k])
         fail($sformatf("group %0d frame pair %0d is missing (frame pair %0d came next)", group, k, frame));
     for (int j = 0; j < PAIR_WORDS; j++)
-      if (pair_words[j] !== expected[(group * frame_count + frame) * PAIR_WORDS + j]) begin
+      if (pair_words[j] !== expected_word(group, frame, j)) begin
         mismatches++;
         if (first_bad < 0)
           first_bad = j;
@@ -522,7 +554,7 @@ module rch_tb;
     if (mismatches > 0)
       fail($sformatf("group %0d frame pair %0d: %0d words differ, first word %0d is %h, expected %h",
                      group, frame, mismatches, first_bad, pair_words[first_bad],
-                     expected[(group * frame_count + frame) * PAIR_WORDS + first_bad]));
+                     expected_word(group, frame, first_bad)));
     last_delivered[group] = frame;
     delivered[group]++;
     if (first_last_cycle[group] < 0)
@@ -1005,12 +1037,183 @@ module rch_tb;
     ring_expect(TOP_NODE, DROP_STATUS, 8'h0f, 8'h00, "DROP_STATUS after writing 1 to bit 1");
   endtask
 
+  // most of one sync mark of track A is read inverted, so track B holds its mark until W runs out
+  task automatic run_mark_drop();
+    int frame = 2;
+    set_final(5);
+    wait_index(0, mark_start(0, 0, frame) - 600);
+    ring_write(TOP_NODE, DROP_STATUS, 8'h0f);
+    ring_expect(TOP_NODE, DROP_STATUS, 8'h0f, 8'h00, "DROP_STATUS before the inverted mark");
+    negate_from[0] = mark_start(0, 0, frame) + 4;
+    negate_to[0] = mark_start(0, 0, frame) + 28;
+    required[0][frame] = 0;
+    forbidden[0][frame] = 1;
+    wait_final();
+    ring_expect(TOP_NODE, DROP_STATUS, 8'h0f, 8'h01, "DROP_STATUS after the inverted mark of group 0");
+  endtask
+
+  // group 0 reads group 2's track B, whose bit rate is 0.1% higher, so its two packers drift
+  // through the same word boundary and both tracks complete words in the same cycle
+  task automatic run_same_cycle();
+    set_final(7);
+    wait_final();
+  endtask
+
+  // gain shifts of 0 drive the step, the increment and the taps to their limits, first on the
+  // usual samples and then from a front end four times too loud, which clips them
+  task automatic run_loop_limits();
+    int from;
+    set_final(7);
+    wait_index(3, mid_frame(3, 1));
+    from = tape_index[3];
+    ring_write(3, LOOP_CONFIG, 8'h00);
+    ring_write(3, LMS_CONFIG, 8'h00);
+    ring_write(3, INIT_MAIN, 8'hff);
+    ring_write(3, COMMAND, 8'h01);
+    wait_samples(3, 1500);
+    ring_write(3, COMMAND, 8'h01);
+    gain_shift[3] = 2;
+    wait_samples(3, 1500);
+    gain_shift[3] = 0;
+
+    // defaults back, with a start frequency nearer the group's bit rate
+    ring_write(3, LOOP_CONFIG, 8'h91);
+    ring_write(3, LMS_CONFIG, 8'h07);
+    ring_write(3, INIT_MAIN, 8'h80);
+    ring_write(3, INIT_FREQ, 8'h02);
+    ring_write(3, COMMAND, 8'h01);
+    outage(3, from, tape_index[3] + 60, 2);
+    wait_samples(3, 300);
+    ring_expect(3, STATUS, 8'h1f, 8'h10, "STATUS after the soft reset with the default gains");
+    ring_expect(3, INIT_FREQ, 8'hff, 8'h02, "INIT_FREQ");
+    wait_final();
+  endtask
+
+  task automatic stop_on_return(int group, int cycles, int slot);
+    int fall;
+    wait_flag_high(group);
+    wait_samples(group, cycles);
+    fall = tape_index[group];
+    request_stop(group, 0);
+    restart(group, fall + 200);
+    outage(group, fall, fall + 200 + FLAG_DELAY, 2);
+    wait_clock_stopped(group);
+    expect_stopped(group, slot);
+  endtask
+
+  // stops that meet the restart before its restore ends, and one that meets a soft reset; each
+  // must skip its save, so that the frozen group still recovers from the slot saved first
+  task automatic run_stop_early();
+    int command;
+    int fall;
+    logic [7:0] data;
+    logic [7:0] status;
+    set_final(7);
+    ring_write(2, SAVE_SLOT, 8'h06);
+    ring_write(2, RESTORE_SLOT, 8'h06);
+    stop_for(2, settled_fall(2, 2, 300), 300, 6);
+    freeze_adaptation(2);
+    stop_on_return(2, 1, 6);
+    stop_on_return(2, 10, 6);
+    expect_restored(2, 1);
+
+    // the flag falls 28 ns after byte 2 passes the group 2 node, so that the synchronized fall
+    // reaches the sequence inside its four soft reset cycles (15 to 40 ns all do)
+    // other groups share the ring, so the command is posted only into an empty queue to keep its timing
+    wait_samples(2, 200);
+    do begin
+      @(posedge ring_clk);
+      #1;
+    end while (ring_sent < ring_posted);
+    command = ring_post(1, 2, COMMAND, 8'h01);
+    #(5 * RING_PERIOD - 1.0 + 28.0);
+    fall = tape_index[2];
+    request_stop(2, 0);
+    restart(2, fall + 300);
+    outage(2, fall, fall + 300 + FLAG_DELAY, 2);
+    ring_wait(command, data, status);
+    if (status !== ACK)
+      fail("sample soft reset command was not acknowledged");
+    wait_clock_stopped(2);
+    expect_stopped(2, 6);
+    expect_restored(2, 1);
+    ring_expect(2, SLOT_VALID, 8'hff, 8'h40, "SLOT_VALID after the stops that skipped their save");
+    wait_final();
+  endtask
+
+  // scan_mode hands every reset pin to por_n, so the ring answers from the first edge after its rise
+  task automatic run_scan_bypass(int frame);
+    int from [GROUPS];
+    int tickets [GROUPS + 1];
+    logic [7:0] data;
+    logic [7:0] status;
+    set_final(frame + 3);
+    if (tape_index[0] >= mid_frame(0, frame))
+      fail($sformatf("bench: scan_mode pulse in frame %0d planned in the past", frame));
+    wait_index(0, mid_frame(0, frame));
+    for (int g = 0; g < GROUPS; g++)
+      from[g] = tape_index[g];
+    scan_mode = 1;
+    por_n = 0;
+    fmt_reset_until = NEVER;
+    ring_check_from = NEVER;
+    #(POR_WIDTH);
+
+    // the header is on ring_in before por_n rises and is taken at the next edge
+    @(posedge ring_clk);
+    #1;
+    tickets[0] = ring_post(0, TOP_NODE, TOP_ID, 8'h00);
+    for (int g = 0; g < GROUPS; g++)
+      tickets[1 + g] = ring_post(0, g, PAIR_ID, 8'h00);
+    #2;
+    ring_check_from = ring_cycle;
+    por_ring_cycle = ring_cycle;
+    por_n = 1;
+    fmt_reset_until = core_cycle + 10;
+    ring_wait(tickets[0], data, status);
+    if (status !== ACK || data !== 8'hd8)
+      fail($sformatf("TOP_ID read at the release in scan_mode: data %h, status %h", data, status));
+    for (int g = 0; g < GROUPS; g++) begin
+      ring_wait(tickets[1 + g], data, status);
+      if (status !== ACK || data[1:0] !== 2'(g))
+        fail($sformatf("PAIR_ID of group %0d read at the release in scan_mode: data %h, status %h", g, data, status));
+    end
+
+    // back to func under por_n
+    por_n = 0;
+    #1;
+    scan_mode = 0;
+    pulse_por(POR_WIDTH);
+    wait_ring_release();
+    ring_expect(TOP_NODE, TOP_ID, 8'hff, 8'hd8, "TOP_ID in the first ring cycle after por_n");
+    for (int g = 0; g < GROUPS; g++)
+      outage(g, from[g], tape_index[g], 2);
+    wait_final();
+  endtask
+
+  // the three group-local sequences side by side, since each touches its own group only
+  task automatic run_side_by_side();
+    fork
+      run_same_cycle();
+      run_stop_early();
+      run_loop_limits();
+    join
+  endtask
+
+  // the mark drop reads the DROP_STATUS flags of all four groups, so it runs alone before the pulse
+  task automatic run_drop_then_scan();
+    run_mark_drop();
+    run_scan_bypass(6);
+  endtask
+
   // main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (test_name == "skew")
       case_name = "skew";
+    if (test_name == "side_by_side")
+      upper_source[0] = 2;
     $readmemh({"tests/cases/", case_name, "/size.hex"}, case_size);
     sample_count = int'(case_size[0]);
     frame_count = int'(case_size[1]);
@@ -1040,12 +1243,17 @@ module rch_tb;
       "skew": run_skew();
       "backpressure": run_backpressure();
       "ring": run_ring();
+      "side_by_side": run_side_by_side();
+      "drop_then_scan": run_drop_then_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    report_progress();
-    $display("FIGURE cycles %0d", core_cycle);
-    $display("BENCH PASS");
+    // a failure in this time step has not ended the run yet
+    if (!failed) begin
+      report_progress();
+      $display("FIGURE cycles %0d", core_cycle);
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
