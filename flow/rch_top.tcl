@@ -22,9 +22,10 @@ set keepout_strip 30.0
 set beside_pair0 140.0
 
 # the keep-out is a sixth of the width by a quarter of the height, u_pair0 stands east of it and
-# u_pair1 to u_pair3 above it, so both sizes follow from the partition
+# u_pair1 to u_pair3 above it, with a channel above u_pair3 as wide as those between them, so both
+# sizes follow from the partition
 set die_width [expr {$site_width * ceil(1.2 * ($pair_width + $keepout_gap + $beside_pair0) / $site_width)}]
-set column_height [expr {3 * $pair_height + 2 * $pair_gap + $keepout_strip + $margin_y + 2 * $row_height}]
+set column_height [expr {3 * $pair_height + 3 * $pair_gap + $keepout_strip + $margin_y + 2 * $row_height}]
 set die_height [expr {$row_height * ceil(max(4 * ($margin_y + $pair_height), 4.0 / 3 * $column_height) / $row_height)}]
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -53,7 +54,8 @@ set sram_orientation(3) R0
 set macro_halo 10.0
 
 # pins: edge, span, ports in order; a span is fractions of the edge, microns, or level with the
-# partition pins that the ports reach
+# partition pins that the ports reach. The north pins stand above the top's own column, since the
+# partitions block Metal1 to TopMetal1 and leave the column west of them only the margin
 set pin_layer(horizontal) Metal3
 set pin_layer(vertical) Metal4
 set pin_groups [list \
@@ -62,7 +64,7 @@ set pin_groups [list \
   {west {level s2_data*} {s2_clk s2_clk_stable s2_data[*]}} \
   {west {level s3_data*} {s3_clk s3_clk_stable s3_data[*]}} \
   {east {fraction 0.45 0.55} {core_clk fmt_ready fmt_valid fmt_last fmt_group[*] fmt_data[*]}} \
-  [list north [list microns [expr {$margin_x + 20}] [expr {$margin_x + 0.3 * $pair_width}]] \
+  [list north [list microns [expr {$margin_x + $pair_width + 20}] [expr {$die_width - $margin_x - 20}]] \
     {ring_clk ring_in[*] ring_out[*] por_n scan_en scan_mode scan_in[*] scan_out[*]}] \
 ]
 
