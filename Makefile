@@ -141,7 +141,8 @@ check-place: $(BUILD)/5_place.odb
 	@grep -h "^PASS" $(BUILD)/logs/check_place_*.log
 
 FLOORPLAN_SETTINGS ?= flow/$(LEVEL).tcl
-check-floorplan: $(BUILD)/5_place.odb scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS)
+FLOORPLAN_STAGE ?= 5_place
+check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS)
 	$(call run,check_floorplan,DATABASE=$< SETTINGS=$(FLOORPLAN_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl)
 	@grep -h "^PASS\|^FAIL" $(BUILD)/logs/check_floorplan.log
 
@@ -149,9 +150,9 @@ ci-place:
 	$(MAKE) LEVEL=rch_pair place check-place
 	$(MAKE) LEVEL=rch_top synth
 
+# both levels to GDS, then the sign-off command and the project's own checks
 signoff:
-	@echo "signoff needs the routed and finished databases of both levels"
-	@exit 1
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)

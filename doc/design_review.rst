@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was read against the requirements by readers who had no part in it, in three passes: ordinary
-operation; limits, errors and mode changes; and budgets. A second reading added R11 to R14. Each finding
+operation; limits, errors and mode changes; and budgets. A second reading added R11 to R14, and the first routed pass and its checks added R15 to R17. Each finding
 below has a failing case that was worked through the plan step by step. The specification carries every fix.
 
 .. list-table::
@@ -125,6 +125,28 @@ below has a failing case that was worked through the plan step by step. The spec
      - A stop cancels a pending restore. The stop saves and sets the flag only if taps and loop state were
        loaded since the last group reset, and otherwise leaves the slot and its flag unchanged.
      - ``test=stop_restart``: a stop during the restore wait, then a restart from that slot
+   * - R15
+     - ``eb_restart`` loaded the memory's bit 31 on every cycle. After power-on the elastic buffer is
+       unwritten, so in a four-state simulation the partition's ``eb_restart`` was unknown for 40 cycles
+       after reset, with ``eb_valid`` low.
+     - low
+     - ``eb_restart`` is loaded as the fetch's valid and bit 31, so it is 0 whenever no word is fetched.
+     - four-state reset check (``tests/xcheck``): no control output unknown after reset
+   * - R16
+     - Flattening merged the replicated reset distribution registers and the core clear copies into one
+       register each, so one flop drove about 3,000 reset pins in a partition and one ``core_clear`` copy
+       fed all four partitions.
+     - medium
+     - Synthesis keeps every register of ``rch_reset_sync`` and ``rch_core_reset``.
+     - the reset release check (``make check-reset``) and the crossings check, which count the stages
+   * - R17
+     - The first routed top overflowed global routing west of the partitions. The partitions block Metal1
+       to TopMetal1, so the north pins above ``u_pair3`` and the sample ports' buffers had only the 17 um
+       margin and a 7 um strip above ``u_pair3``.
+     - medium
+     - A 40 um channel above ``u_pair3``, a 20 um strip of rows along the west edge, and the north pins
+       above the top's own column.
+     - top global route without overflow (run ``first_pass``)
 
 Also checked and found sound: the output rate (0.234 words per core cycle), the SRAM read path at the slow
 corner with about 0.4 ns to spare, the one-cycle ACS and the 8-cycle timing loop (no margin left), the port

@@ -752,8 +752,10 @@ Floorplan
 ---------
 
 Partition. The trial synthesis measured 504,000 um2 of cells, so the core keeps the planned height and is
-widened to 1,776 x 759.8 um (outline 1,810.56 x 797.58 um), which places at 51.3% (run ``trial``). The
-planning arithmetic, which the trial replaced, follows. At the planning estimate of 19,000 cells of about 21 um2 (scan flops 64 to 69 um2, logic 7 to
+widened. On a core of 1,776 x 759.8 um the partition placed at 51.3% (run ``trial``) and measured 54.1%
+once routed, with its clock trees, repair buffers and antenna diodes (run ``first_pass``). The outline is
+derived from 52% of the core on the routed figure: a core of 1,848.48 x 759.78 um (3,851 sites by 201 rows)
+and an outline of 1,883.04 x 797.58 um. The planning arithmetic, which the trial replaced, follows. At the planning estimate of 19,000 cells of about 21 um2 (scan flops 64 to 69 um2, logic 7 to
 15 um2) the cells take 0.40 mm2 and the two SRAMs 0.19 mm2. At 52% utilization (cells, taps and macros over
 the core) the core is 1.13 mm2, about 1,500 x 760 um, and the outline with margins about 1,535 x 795 um. The
 partition is wide because both SRAMs are 700 to 785 um wide and the data flows west to east. The 256x64
@@ -773,9 +775,11 @@ die for 2,535 um, so both give a die height of 3,380 um. The top's own logic fil
 wide east of the partitions, each group's logic level with its partition, and the formatter port on the
 east edge. Beside ``u_pair0`` that column is only about 140 um wide, so group 0's de-interleave SRAM is
 stacked with group 1's, level with ``u_pair1``. The first estimate of the die was 2,150 x 3,400 um. With
-the wider partition the flow derives the die from the partition outline as 2,389 x 3,376 um, with a keep-out
-of 398 x 844 um. The top
-may use every layer. Its grid is TopMetal1 in its own region and TopMetal2 across the die, joined to the
+the wider partition the flow derives the die from the partition outline as 2,475.84 x 3,428.46 um, with a
+keep-out of 412.64 x 857.12 um. A channel of 40 um also runs above ``u_pair3``, and a strip of rows 20 um
+wide along the west edge holds the sample ports' buffers, since no top cell can stand over a partition. The
+north pins stand above the top's own column, because the partitions block Metal1 to TopMetal1 and a wire
+from the north edge can only run down that column or the west strip. The top may use every layer. Its grid is TopMetal1 in its own region and TopMetal2 across the die, joined to the
 partitions' TopMetal1 pins. The static IR-drop limit of 3% is shared as 1.5% to the partition and 1.5% to
 the top, since their drops add.
 

@@ -3,6 +3,24 @@ load_stage $build/5_place.odb
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
+# the tree builder puts memories on its macro tree, which reaches them well ahead of the registers, so
+# where the settings ask for it their clock pins are cut here and joined to a register leaf afterwards
+set block [ord::get_db_block]
+set memory_clocks {}
+if {[info exists memories_on_register_tree]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[regexp {^[AB]_CLK$} [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+        lappend memory_clocks [list $pin [$pin getNet]]
+        $pin disconnect
+      }
+    }
+  }
+}
+
 # the stop gate's tree and the ungated branch are built together from smp_clk, so the ungated
 # distribution registers are balanced into the gated tree
 repair_clock_inverters
@@ -11,6 +29,50 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
   -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# each memory clock pin joins the leaf net of the nearest register on the same root that has room
+# under the fanout limit of 8
+proc clock_root_net {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+  return $net
+}
+foreach entry $memory_clocks {
+  lassign $entry pin root
+  lassign [[$pin getInst] getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [[$inst getMaster] getName] ne $scan_flop_cell} {
+      continue
+    }
+    set leaf [$clock getNet]
+    if {[llength [$leaf getITerms]] >= 8 || [clock_root_net $leaf] ne $root} {
+      continue
+    }
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 41 "no register leaf for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  $pin connect $best
+  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
+}
 detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again

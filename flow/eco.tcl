@@ -46,8 +46,14 @@ check_placement
 global_connect
 set_routing_layers -signal $routing_layers
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
-if {[check_antennas -report_file $build/reports/eco_antennas.txt]} {
-  utl::warn FLW 31 "antenna violations after the ECO"
+set repairs 0
+while {[check_antennas -report_file $build/reports/eco_antennas.txt] && $repairs < 3} {
+  remove_fillers
+  repair_antennas [lindex $antenna_diode 0] -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  incr repairs
 }
 if {![design_is_routed]} {
   utl::error FLW 32 "unrouted nets remain after the ECO"

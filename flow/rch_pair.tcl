@@ -7,9 +7,9 @@ set block_parameters {}
 set keep_hierarchy_cost 400
 set synthesis_period 7.5
 
-# floorplan: 3700 sites by 201 rows of core, fixed at RTL freeze
-set core_area {17.28 18.90 1793.28 778.68}
-set die_area {0 0 1810.56 797.58}
+# floorplan: 3851 sites by 201 rows of core, sized for 52% on the routed partition and fixed at RTL freeze
+set core_area {17.28 18.90 1865.76 778.68}
+set die_area {0 0 1883.04 797.58}
 set utilization_target 52.0
 set utilization_tolerance 3.0
 

@@ -20,6 +20,7 @@ set pair_gap 40.0
 set keepout_gap 40.0
 set keepout_strip 30.0
 set beside_pair0 140.0
+set west_strip 20.16
 
 # the keep-out is a sixth of the width by a quarter of the height, u_pair0 stands east of it and
 # u_pair1 to u_pair3 above it, with a channel above u_pair3 as wide as those between them, so both
@@ -32,12 +33,13 @@ set core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$
 set keepout [list 0 0 [expr {$die_width / 6}] [expr {$die_height / 4}]]
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
-# partitions: u_pair0 east of the keep-out, the others in a column above it
+# partitions: u_pair0 east of the keep-out, the others in a column above it, with a strip of rows
+# along the west edge for the sample ports' buffers, which cannot stand over a partition
 set pair_x(0) [expr {$site_width * ceil(([lindex $keepout 2] + $keepout_gap) / $site_width)}]
 set pair_y(0) $margin_y
 set pair_y(1) [expr {$row_height * ceil(([lindex $keepout 3] + $keepout_strip) / $row_height)}]
 foreach group {1 2 3} {
-  set pair_x($group) $margin_x
+  set pair_x($group) [expr {$margin_x + $west_strip}]
   if {$group > 1} {
     set pair_y($group) [expr {$row_height * ceil(($pair_y([expr {$group - 1}]) + $pair_height + $pair_gap) / $row_height)}]
   }
@@ -96,6 +98,7 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set hold_margin 0.1
+set memories_on_register_tree 1
 
 # routing and the change on the routed database: slew and capacitance margins in percent, hold on the
 # extracted routes

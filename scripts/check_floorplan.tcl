@@ -234,9 +234,15 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach box [$wire getShapes] {
-    if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $highest} {
-      fail "layers: [$net getName] is routed on [[$box getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      continue
+    }
+    set layer [$decoder getLayer]
+    if {[$layer getRoutingLevel] > $highest} {
+      fail "layers: [$net getName] is routed on [$layer getName]"
       break
     }
   }

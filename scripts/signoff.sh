@@ -1,0 +1,40 @@
+#!/bin/bash
+# both levels from their RTL to GDS, then the sign-off command on each and the checks that it does not make
+set -u
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+out=build/signoff_flow
+mkdir -p "$out"
+rm -f "$out"/*.result
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS $name ($(( $(date +%s) - start )) s)" > "$out/$name.result"
+  else
+    echo "FAIL $name ($(( $(date +%s) - start )) s)" > "$out/$name.result"
+  fi
+  cat "$out/$name.result"
+}
+
+# the verdict is the command's last line; OPEN means that every miss is listed as pending
+verdict() {
+  "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"
+}
+
+step flow_pair make LEVEL=rch_pair THREADS=$threads final views picture-final
+step flow_top make LEVEL=rch_top THREADS=$threads final picture-final
+step floorplan_pair make LEVEL=rch_pair THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
+step floorplan_top make LEVEL=rch_top THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
+step signoff_pair verdict signoff run signoff/rch_pair.toml -j $threads
+step signoff_top verdict signoff run signoff/rch_top.toml -j $threads
+step checks make checks
+step scan tests/scan/run.sh final
+step xcheck tests/xcheck/run.sh final
+
+failed=$(grep -l "^FAIL" "$out"/*.result | wc -l)
+passed=$(grep -l "^PASS" "$out"/*.result | wc -l)
+echo "signoff flow: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
