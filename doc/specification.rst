@@ -783,4 +783,9 @@ from the north edge can only run down that column or the west strip. The top may
 partitions' TopMetal1 pins. The static IR-drop limit of 3% is shared as 1.5% to the partition and 1.5% to
 the top, since their drops add.
 
-The outline is fixed at RTL freeze.
+RTL freeze
+----------
+
+The RTL is frozen at commit 7344e57, the last change to ``rtl/``, with the partition outline of
+1,883.04 x 797.58 um given above. The routed partition measures 51.97% on that outline (run
+``first_pass``). A later RTL change needs a reason from a report, a review finding or a failing test.

@@ -16,6 +16,30 @@ proc microns {value} {
   return [format %.3f [ord::dbu_to_microns $value]]
 }
 
+# the routed segments of a net: layer and end points, from the wire's encoding
+proc wire_segments {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set previous {}
+    } elseif {$step in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous]} {
+        lappend segments [list [[$decoder getLayer] getName] {*}$previous {*}$point]
+      }
+      set previous $point
+    }
+  }
+  return $segments
+}
+
 proc overlaps {box x1 y1 x2 y2} {
   expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}
 }
@@ -88,12 +112,12 @@ if {[info exists keepout]} {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach box [$wire getShapes] {
-        if {![$box isVia] && [[$box getTechLayer] getName] in $keepout_layers && [overlaps $box $x1 $y1 $x2 $y2]} {
-          fail "keep-out: [$net getName] is routed through it"
-        }
+    foreach segment [wire_segments $net] {
+      lassign $segment layer sx1 sy1 sx2 sy2
+      if {$layer in $keepout_layers && [expr {min($sx1, $sx2)}] <= $x2 && [expr {max($sx1, $sx2)}] >= $x1 &&
+          [expr {min($sy1, $sy2)}] <= $y2 && [expr {max($sy1, $sy2)}] >= $y1} {
+        fail "keep-out: [$net getName] is routed through it on $layer"
+        break
       }
     }
   }
@@ -190,7 +214,12 @@ foreach inst [$block getInsts] {
       fail "macros: [$inst getName] is at ([microns $x], [microns $y]), not at its place in the column"
     }
   } else {
-    set wanted $sram_orientation([group_of_memory $inst])
+    # after repair, buffers on the memory's inputs can lead the trace to another partition first, so
+    # the group comes from the instance's name where it holds one
+    if {![regexp {^u_group(\d)\.} [$inst getName] -> group]} {
+      set group [group_of_memory $inst]
+    }
+    set wanted $sram_orientation($group)
   }
   if {$orientation ne $wanted} {
     fail "macros: [$inst getName] is $orientation, the settings give $wanted"
@@ -269,10 +298,14 @@ set stitched 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ne $scan_flop_cell} {
-    if {[string match sg13g2_*df* $master]} {
+    # repair may size a scan flop up to its stronger twin
+    if {[string match sg13g2_*df* $master] && $master ne "sg13g2_sdfrbp_2"} {
       fail "scan: [$inst getName] is a $master, not a scan flop"
+      continue
     }
-    continue
+    if {$master ne "sg13g2_sdfrbp_2"} {
+      continue
+    }
   }
   incr scan_flops
   set chain_source [driver_beyond_buffers [[$inst findITerm SCD] getNet]]
