@@ -35,11 +35,27 @@ Ports                               Min (ns)   Max (ns)    Reason
 ``ring_in``, ``ring_rst_n``,        0.0        16.0        40 ns ring period, five nodes in a chain
 ``grp_id``, ``ring_out``
 ``scan_in``, ``scan_out``           0.0        16.0        25 MHz shift
+``scan_in``, ``scan_out`` in func   0.0        3.0         the chains end on the ports in func too
 =================================== ========== =========== =============================================
+
+Hand-off views
+--------------
+
+Each level leaves in ``build/LEVEL/``: ``final.gds``, ``final.odb``, ``final.def``, the netlist
+``final.v`` (no fill), and ``final.spef`` from the kit's nominal extraction rules. The partition also
+leaves ``views/rch_pair.lef`` (abstract, Metal1 to TopMetal1 blocked over the whole outline, supply pins on
+TopMetal1) and ``views/rch_pair_slow.lib``, ``_typ.lib`` and ``_fast.lib``, each written in a session with
+only its own corner loaded and without a driving cell on the clock ports. The Liberty views carry the
+partition's clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, which the top's tree
+builder uses to reach the partition pins early. At the slow corner these are 1.87 to 2.31 ns for
+``smp_clk``, 0.40 to 0.51 ns for ``core_clk`` and 0.40 to 0.43 ns for ``ring_clk`` (run ``first_pass``).
+
+An abstract carries no antenna values, so the partition puts a diode beside the buffer of every input, and
+the top puts one beside every gate that a partition drives.
 
 Status of the hand-off
 ----------------------
 
-The block is synthesized and placed at both levels (run ``trial``). The routed databases, GDS, abstracts
-from the routed partition, SPEF and the full sign-off are not made yet, so no view of this checkout is ready
-for chip assembly.
+Both levels are routed to GDS and signed off with the misses listed in ``signoff/pending`` (run
+``first_pass``). The slew and capacitance misses and the flat ring-clock skew must be closed before the
+views are used for chip assembly.
