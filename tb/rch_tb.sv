@@ -1226,8 +1226,11 @@ module rch_tb;
 
     // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
     // registers hold 1 and flops behind a closed clock gate see the falling edge of their asynchronous reset
+    // a gate-level run starts from random state, so the design's assertions are armed at the first reset
+    $assertoff;
     #200;
     pulse_por(300.0);
+    $asserton;
     wait_ring_release();
     for (int g = 0; g < GROUPS; g++)
       outage(g, 0, tape_index[g], 2);
