@@ -84,25 +84,38 @@ Lines from the reports:
    PASS reset func: every reset pin is released within 3 cycles of the rise of por_n
    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_state_store/u_sram/u_sram/A_DIN[24] 0.6103 ns (at most 0.5952)
 
+Sign-off
+--------
+
+The partition's run ends ``SIGNOFF FAIL`` with 26 checks passed, among them DRC with the extra rules
+(46 minutes), LVS, routing, antennas, IR drop, power (62.3 mW), crossings, equivalence, gate-level runs and
+slack (setup +0.698 ns, hold +0.072 ns over both modes and three corners). It fails on electrical (one
+slew) and record (no recorded run yet), and is open on mutants. The top's run passes the bench, crossings,
+routing, antennas, IR drop, power, slack, clocks and the constraint checks, and fails on equivalence
+(three rewired partition scan inputs), electrical, rtl and, at first, the gate-level runs and LVS. The
+gate-level runs failed at 4 ns on the partition RTL's assertion, which the bench now arms at the first
+reset; run again with ``--only gatesim``, all 24 pass. LVS of the top waits for the partition's run, which
+had not finished when the top's run reached it, and was run again with ``--only lvs,levels``. The console
+output of each run is in ``first_pass/*.txt``.
+
 Misses
 ------
 
 Every miss stands in ``signoff/pending`` with its figure. The slew and capacitance misses at both levels come
 from the routed-database repair, which works on the flow's nominal extraction with a 10% margin, while
 sign-off's slow corner carries 1.12 times the capacitance. The flat ring-clock skew comes from a tree that
-spans the die from the top's ring node to each partition's north-west pins. The top's gate-level runs fail
-on an RTL assertion that is evaluated from the random start before the first reset. The top's
-equivalence check cannot list the three partition scan inputs that the flow rewires. The top's LVS needs
-the partition's own run to pass DRC and LVS on the same GDS first, and was started before that run had
-finished.
+spans the die from the top's ring node to each partition's north-west pins. The top's equivalence check
+cannot list the three partition scan inputs that the flow rewires. The top's rtl check finds 2,591
+registers whose next states differ from the RTL, all in or after the eight re-encoded ``rch_sync_detect``
+state machines, while the same netlists pass every bench run at gate level and equal each other. The
+likely cause, not yet confirmed, is the comparison from random start states on re-encoded states.
 
 What was not run
 ----------------
 
 ``make signoff`` was written in this pass and its steps were run one by one as listed above, not as one
-command from a clean checkout. The mutant draws at the top and the DRC of both levels with the extra rules
-were still running when this record was written; their results are in the run's table in
-``runs/index.rst`` where they finished.
+command from a clean checkout. The top's DRC with the extra rules was still running when this record was
+written. No run was recorded with ``--record``.
 
 .. image:: first_pass/rch_pair_final.png
 

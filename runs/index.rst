@@ -14,8 +14,7 @@ trial   rch_pair   placement    rclk          +20.211  0       not run    not ru
 trial   rch_top    placement    sclk0 to 3    +2.404   0       not run    not run   not run 391,611
 trial   rch_top    placement    cclk          +0.134   0       not run    not run   not run
 trial   rch_top    placement    rclk          +16.639  0       not run    not run   not run
-first   rch_pair   final        sclk          met      0       met        0         running 540,417
-first   rch_pair   final        cclk          met      0       met        0         running
+first   rch_pair   final        all           +0.698   0       +0.072     0         pass    540,417
 first   rch_top    final        cclk          +0.522   0       +0.100     0         running 435,643
 first   rch_top    final        rclk          +16.068  0       met        0         running
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============

@@ -87,8 +87,12 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
   to each partition's north-west pins across the die.
 - Slew and capacitance misses at both levels: the routed-database repair uses the nominal extraction with a
   10% margin, and sign-off's slow corner carries 1.12 times the capacitance.
-- The top's gate-level runs fail on the partition's `rch_eb_read` assertion, which is evaluated from the
-  random start before the first reset.
+- The top's rtl check finds 2,591 registers whose next states differ from the RTL, in or after the eight
+  re-encoded `rch_sync_detect` state machines, while the same netlists pass every bench run at gate level.
+  The likely cause, not yet confirmed, is the comparison from random start states; synthesis without
+  re-encoding is the next attempt.
+- No sign-off run has been recorded with `--record` yet, so the record check fails at both levels, and the
+  top's levels check waits for a partition run that passes.
 - The top's equivalence check cannot list the three partition scan inputs that the flow rewires
   (`tool:` row); the scan trace and shift check stands in.
 - Mutant scores are below the bars at both levels (`signoff/pending`).
