@@ -69,7 +69,7 @@ Results
      - pass
    * - LVS
      - pass
-     - waits for the partition's run
+     - pass
    * - Electrical
      - 1 slew miss
      - 18 slew and 3 capacitance misses
@@ -95,7 +95,8 @@ routing, antennas, IR drop, power, slack, clocks and the constraint checks, and 
 (three rewired partition scan inputs), electrical, rtl and, at first, the gate-level runs and LVS. The
 gate-level runs failed at 4 ns on the partition RTL's assertion, which the bench now arms at the first
 reset; run again with ``--only gatesim``, all 24 pass. LVS of the top waits for the partition's run, which
-had not finished when the top's run reached it, and was run again with ``--only lvs,levels``. The console
+had not finished when the top's run reached it. Run again with ``--only lvs,levels``, the top's LVS passes
+(11 of 11), and levels fails because the partition's run is not PASS. The console
 output of each run is in ``first_pass/*.txt``.
 
 Misses

@@ -27,7 +27,8 @@ routed. A later RTL change needs a reason from a report, a review finding or a f
 | Partition utilization | 52% | 51.97% (core 1,848.48 x 759.78 um) | first_pass |
 | Channels between partitions | at most 50 um | 40 um | first_pass, `make check-floorplan` |
 | Static IR drop | 1.5% per level | pass at both levels | first_pass |
-| Routing, antennas, LVS | clean | clean; the top's LVS waits for the partition's DRC | first_pass |
+| Routing, antennas, LVS | clean | clean at both levels | first_pass |
+| DRC, kit deck with the extra rules | clean | partition clean; the top's run had not finished at landing | first_pass |
 | Electrical limits | Liberty's | partition 1 slew miss, top 18 slew and 3 capacitance misses | first_pass |
 | Code coverage | 90% of lines and branches | 99.3% of lines, 99.5% of branches | `scripts/coverage.sh` |
 | Mutants | 85% of 30 and 70% of 20 in control | partition 15 of 30 and 13 of 20; top 18 of 30 in the trial run | first_pass, trial |
