@@ -64,7 +64,7 @@ $(BUILD)/stamps/detail_route: flow/detail_route.tcl $(SETTINGS) $(SDC) $(BLOCK_V
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/extract_route: flow/extract.tcl $(SETTINGS) $(BUILD)/8_route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(BUILD)/stamps/eco: flow/eco.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/8_route.odb $(BUILD)/8_route.spef FORCE
+$(BUILD)/stamps/eco: flow/eco.tcl flow/clock_balance.tcl flow/scale_spef.py $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/8_route.odb $(BUILD)/8_route.spef FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/final: flow/final.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/9_eco.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)

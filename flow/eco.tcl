@@ -1,7 +1,19 @@
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/clock_balance.tcl
+
+# sign-off's three corners, the typical one for the memories' tighter slew limit there, each on a copy
+# of the extracted routes scaled as sign-off scales the kit's nominal extraction (1.12 and 0.88), the
+# slow and typical copies by the design margin on top
+set corners {slow typ fast}
 load_stage $build/8_route.odb
-read_spef $build/8_route.spef
+set cap_scale(slow) [expr {1.12 * (1 + $design_margin / 100.0)}]
+set cap_scale(typ) [expr {1 + $design_margin / 100.0}]
+set cap_scale(fast) 0.88
+foreach corner $corners {
+  exec python3 flow/scale_spef.py $build/8_route.spef $build/8_route_$corner.spef $cap_scale($corner)
+  read_spef -corner $corner $build/8_route_$corner.spef
+}
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set block [ord::get_db_block]
 report_worst_slack -min
@@ -12,10 +24,59 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# capacitance and slew, then hold, on the extracted routes at both corners with the test controls free;
-# the memories' outputs carry a 64 fF limit that the routed estimate underrates
+# the partitions' clock pins against the top's own registers, on the routed clock trees
+set rewired [balance_block_clocks]
+
+# capacitance and slew on the scaled routes: repair_design sizes a net on wire-load estimates, since
+# no net that it makes has extracted routes, and on the first full pass it left long nets over their
+# limits; so each net that the scaled routes put over a limit first gets a strong buffer beside its
+# driver, which then drives the long wire
+proc buffer_violating_nets {report {strong_buffer sg13g2_buf_8}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+  set file [open $report]
+  set nets {}
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line - name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "electrical: $name is a port, left to its port buffer"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 43 "$name is over its limit and on no net"
+    }
+    dict set nets [$net getName] [list $net [get_full_name [get_nets -of_objects $pin]]]
+  }
+  close $file
+  set count 0
+  dict for {name entry} $nets {
+    lassign $entry net sta_name
+    if {[$net getSigType] ne "SIGNAL"} {
+      puts "electrical: $name is not a signal net, left as it is"
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "electrical: $name is driven by a port, left to its port buffer"
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $strong_buffer -net $sta_name -location [list $x $y] \
+      -buffer_name eco_drive -net_name eco_drive_net
+    incr count
+  }
+  puts "electrical: a $strong_buffer beside the driver of $count nets"
+}
 remove_fillers
 global_route -start_incremental
+buffer_violating_nets $build/reports/eco_electrical.txt
 repair_design -cap_margin $design_margin -slew_margin $design_margin
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 detailed_placement
@@ -32,6 +93,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $rewired {
+  dict set touched [$net getName] $net
 }
 puts "rerouting [dict size $touched] nets"
 dict for {name net} $touched {

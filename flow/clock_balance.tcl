@@ -1,0 +1,179 @@
+# The tree builder balances a partition's clock pin against the top's own registers on placement
+# estimates, which take the long wires to the partitions' pins as far slower than the router makes
+# them, and it strings delay buffers on the side that it takes to be early. On the first full top the
+# ring registers stood 0.5 to 0.7 ns after the partitions' registers once routed (flat check). Here,
+# on the extracted routes, the range of arrivals is taken per clock, a partition's registers counted
+# at its pin plus the insertion delay of its slow timing view, and the tree builder's delay buffers
+# on the late side are taken out while that narrows the range by 20 ps or more.
+proc view_insertion {lib_file} {
+  set insertion {}
+  set pin ""
+  set kind ""
+  set file [open $lib_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line - name]} {
+      set pin $name
+      set kind ""
+    } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line - which]} {
+      set kind $which
+    } elseif {$kind ne "" && [regexp {values\("([-0-9.eE+]+)"\)} $line - value]} {
+      dict set insertion $pin $kind $value
+      set kind ""
+    }
+  }
+  close $file
+  return $insertion
+}
+
+proc clock_driver {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  return [$net getFirstOutput]
+}
+
+# the buffers between a sink pin and its clock root, nearest the sink first
+proc clock_ancestors {pin} {
+  set chain {}
+  for {set depth 0} {$depth < 128} {incr depth} {
+    set driver [clock_driver $pin]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+    set pin [$inst findITerm A]
+    if {$pin eq "NULL"} {
+      break
+    }
+  }
+  return $chain
+}
+
+proc pin_clocks {name} {
+  set names {}
+  foreach clock [get_property [get_pins $name] clocks] {
+    lappend names [get_name $clock]
+  }
+  return $names
+}
+
+proc sta_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc bypass_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach pin [$out_net getITerms] {
+    if {[$pin getInst] ne $inst} {
+      $pin disconnect
+      $pin connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $in_net
+}
+
+# returns the nets that now drive the loads of the buffers taken out
+proc balance_block_clocks {} {
+  global hard_blocks scan_flop_cell
+  set block [ord::get_db_block]
+  set rewired {}
+  if {[llength $hard_blocks] == 0} {
+    return $rewired
+  }
+  set sinks {}
+  foreach name $hard_blocks {
+    set insertion [view_insertion [block_view lib $name slow]]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $name} {
+        continue
+      }
+      dict for {pin_name delays} $insertion {
+        if {![dict exists $delays min] || ![dict exists $delays max]} {
+          utl::error FLW 42 "$name/$pin_name: the timing view gives no minimum and maximum insertion delay"
+        }
+        set pin [$inst findITerm $pin_name]
+        set full [$inst getName]/$pin_name
+        set clocks [pin_clocks $full]
+        if {[llength $clocks] != 1} {
+          continue
+        }
+        set arrival [sta_arrival $full]
+        dict lappend sinks [lindex $clocks 0] [list block $pin \
+          [expr {$arrival + [dict get $delays min]}] [expr {$arrival + [dict get $delays max]}]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [[$inst getMaster] getName] ne $scan_flop_cell} {
+      continue
+    }
+    set full [$inst getName]/CLK
+    set clocks [pin_clocks $full]
+    if {[llength $clocks] == 1 && [dict exists $sinks [lindex $clocks 0]]} {
+      set arrival [sta_arrival $full]
+      dict lappend sinks [lindex $clocks 0] [list register $pin $arrival $arrival]
+    }
+  }
+  dict for {clock members} $sinks {
+    set range(block) {}
+    set range(register) {}
+    set ancestors(block) {}
+    set ancestors(register) {}
+    set count(block) 0
+    set count(register) 0
+    foreach member $members {
+      lassign $member side pin early late
+      lappend range($side) $early $late
+      incr count($side)
+      foreach inst [clock_ancestors $pin] {
+        dict incr ancestors($side) [$inst getName]
+      }
+    }
+    if {[llength $range(register)] == 0} {
+      puts "balance $clock: no register of the top's own on this clock"
+      continue
+    }
+    foreach side {block register} {
+      set low($side) [tcl::mathfunc::min {*}$range($side)]
+      set high($side) [tcl::mathfunc::max {*}$range($side)]
+    }
+    set spread [expr {max($high(block), $high(register)) - min($low(block), $low(register))}]
+    puts [format "balance %s: partitions %.3f to %.3f ns, registers %.3f to %.3f ns, range %.3f ns" \
+      $clock $low(block) $high(block) $low(register) $high(register) $spread]
+    set late [expr {$high(register) + $low(register) > $high(block) + $low(block) ? "register" : "block"}]
+    set early [expr {$late eq "register" ? "block" : "register"}]
+    # delay buffers that every sink of the late side passes through and none of the early side, so
+    # that taking one out moves the whole late side
+    set removable {}
+    dict for {name passes} $ancestors($late) {
+      if {[string match delaybuf_* $name] && $passes == $count($late) && ![dict exists $ancestors($early) $name]} {
+        lappend removable [[ord::get_db_block] findInst $name]
+      }
+    }
+    set shift 0.0
+    set chosen {}
+    foreach inst $removable {
+      set step [expr {[sta_arrival [$inst getName]/X] - [sta_arrival [$inst getName]/A]}]
+      set next [expr {$shift + $step}]
+      set next_spread [expr {max($high($early), $high($late) - $next) - min($low($early), $low($late) - $next)}]
+      if {$next_spread > $spread - 0.02} {
+        break
+      }
+      set shift $next
+      set spread $next_spread
+      lappend chosen $inst
+    }
+    puts [format "balance %s: %d of %d delay buffers on the %s side taken out, %.3f ns earlier, range %.3f ns" \
+      $clock [llength $chosen] [llength $removable] $late $shift $spread]
+    foreach inst $chosen {
+      lappend rewired [bypass_buffer $inst]
+    }
+  }
+  return $rewired
+}
