@@ -6,6 +6,11 @@ set block_macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bis
 set block_parameters {OWN_TAPS}
 set keep_hierarchy_cost 400
 set synthesis_period 7.5
+# state machines keep their RTL encoding and flops the names of their register bits: the first full
+# pass re-encoded the eight sync-detector state machines, and the comparison with the RTL then
+# failed in and after them (the partition's passed as synthesized)
+set synthesis_keep_state_encoding 1
+set synthesis_register_names 1
 
 # floorplan, derived from the partition's outline
 set pair_settings [interp create]

@@ -18,8 +18,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# coarse synthesis, then keep the larger units as modules
-synth -top $top -run :fine
+# coarse synthesis, then keep the larger units as modules; a level may keep its state machines'
+# encoding, so that the comparison with the RTL pairs their state registers one to one
+set synth_flags {}
+if {[info exists synthesis_keep_state_encoding] && $synthesis_keep_state_encoding} {
+  lappend synth_flags -nofsm
+}
+synth -top $top {*}$synth_flags -run :fine
 set nand_area [rtlil::get_attr -mod -string sg13g2_nand2_1 area]
 foreach cell [tee -q -s result.string select -list-mod =A:area =A:liberty_cell %i] {
   set area [rtlil::get_attr -mod -string $cell area]
@@ -33,7 +38,7 @@ keep_hierarchy -min_cost $keep_hierarchy_cost
 # reset distribution and clear registers are replicated on purpose, one copy among each group of loads,
 # so flattening must not merge them
 setattr -set keep 1 {rch_reset_sync*/t:$*dff*} {rch_core_reset*/t:$*dff*}
-synth -top $top -flatten -run coarse:fine
+synth -top $top -flatten {*}$synth_flags -run coarse:fine
 synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
@@ -43,6 +48,11 @@ foreach pattern {sg13g2_dfrbpq_* sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*} {
   lappend flop_dont_use -dont_use $pattern
 }
 techmap -map $platform_dir/cells_latch.v
+if {[info exists synthesis_register_names] && $synthesis_register_names} {
+  # each flop named after the register bit that it holds
+  splitnets
+  yosys rename -wire -suffix _reg t:*DFF*
+}
 dfflibmap -liberty $cell_lib(slow) {*}$flop_dont_use
 techmap -map flow/scan_flop.v
 opt
