@@ -28,8 +28,13 @@ step flow_pair make LEVEL=rch_pair THREADS=$threads final views picture-final
 step flow_top make LEVEL=rch_top THREADS=$threads final picture-final
 step floorplan_pair make LEVEL=rch_pair THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
 step floorplan_top make LEVEL=rch_top THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
-step signoff_pair verdict signoff run signoff/rch_pair.toml -j $threads
-step signoff_top verdict signoff run signoff/rch_top.toml -j $threads
+# RECORD=1 writes the run's figures to runs/signoff.csv, for a run that is to be committed
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step signoff_pair verdict signoff run signoff/rch_pair.toml -j $threads "${record[@]}"
+step signoff_top verdict signoff run signoff/rch_top.toml -j $threads "${record[@]}"
 step checks make checks
 step scan tests/scan/run.sh final
 step xcheck tests/xcheck/run.sh final

@@ -83,7 +83,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_pair0/scan_in[4]" = 0, "u_pair2/scan_in[4]" = 0, "u_pair3/scan_in[5]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow joins every scan flop's enable to scan_en and stitches the chains after placement"
+reason = "the flow joins every scan flop's enable to scan_en and stitches the chains after placement; it threads the top's own scan segments ahead of three partition chains, so those partitions' scan inputs come from a top flop in place of a port and are held like the ports in the functional comparison (tests/scan/run.sh traces and shifts every chain)"
