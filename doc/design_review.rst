@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was read against the requirements by readers who had no part in it, in three passes: ordinary
-operation; limits, errors and mode changes; and budgets. A second reading added R11 to R14, and the first routed pass and its checks added R15 to R17. Each finding
-below has a failing case that was worked through the plan step by step. The specification carries every fix.
+operation; limits, errors and mode changes; and budgets. A second reading added R11 to R14, the first routed
+pass and its checks added R15 to R17, and the first full sign-off added R18 to R20. Each finding below has a
+failing case that was worked through the plan step by step. The specification carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +148,33 @@ below has a failing case that was worked through the plan step by step. The spec
      - A 40 um channel above ``u_pair3``, a 20 um strip of rows along the west edge, and the north pins
        above the top's own column.
      - top global route without overflow (run ``first_pass``)
+   * - R18
+     - The routed-database repair read the nominal extraction at the slow and fast corners only. Sign-off
+       takes 1.12 times that capacitance at the slow corner, and the memories' inputs allow 0.476 ns of
+       slew at the typical corner against 0.595 ns at the slow one. The repair also sized each new net on
+       wire-load estimates. One memory input in the partition and 18 pins and 3 drivers in the top were
+       over their limits (up to 3.0 ns against 2.51).
+     - medium
+     - The repair reads sign-off's three corners on scaled copies of the extraction, with the design
+       margin on top, and first puts a strong buffer beside the driver of every net over a limit.
+     - sign-off electrical check at both levels (run ``second_pass``)
+   * - R19
+     - The tree builder balanced the top's ring registers against the partitions' ring pins on placement
+       estimates, which make the long wires to the partitions far slower than routed, and placed 19 delay
+       buffers on the registers' branch. Once routed, the top's ring registers stood 0.5 to 0.7 ns after
+       the partitions' (flat rclk skew 0.740 ns).
+     - medium
+     - On the extracted routes, the delay buffers on the late side of each clock are taken out while the
+       range of arrivals narrows, the partitions' registers counted at their pin plus the insertion delay
+       of their slow timing view.
+     - flat clock check (``make checks``), rclk skew 0.344 ns (run ``second_pass``)
+   * - R20
+     - Synthesis re-encoded the eight sync-detector state machines of the top, and the comparison of the
+       top's netlist with its RTL failed in and after them (2,591 of 3,158 registers), while the same
+       netlists passed every gate-level bench run.
+     - low
+     - The top is synthesized without state re-encoding, and each flop is named after its register bit.
+     - sign-off rtl check of the top (run ``second_pass``)
 
 Also checked and found sound: the output rate (0.234 words per core cycle), the SRAM read path at the slow
 corner with about 0.4 ns to spare, the one-cycle ACS and the 8-cycle timing loop (no margin left), the port

@@ -615,7 +615,10 @@ root) and feeds the gated tree. Only ``rch_stop_ctrl`` and the sample domain's r
 distribution registers run on the ungated branch. Insertion delay from the top pin through the stop gate
 to any register or SRAM clock pin is at most 5.1 ns, and skew within each domain at most 0.6 ns, flat
 across levels. The core and ring trees span the top and all partitions, so the top's tree arrives at each
-partition's clock pin early by that partition's internal insertion delay.
+partition's clock pin early by that partition's internal insertion delay. The tree builder balances the
+partitions' pins on placement estimates, which overrate the long wires to them. On the routed top, its
+delay buffers on the late side of a clock are therefore taken out while the range of arrivals narrows,
+with each partition's registers counted at its pin plus the insertion delay of its slow timing view (R19).
 
 Resets
 ------

@@ -177,3 +177,74 @@ proc balance_block_clocks {} {
   }
   return $rewired
 }
+
+# The tree builder leaves a few registers on trunk nets, which also drive clock buffers and run hundreds
+# of microns, so their clock pins see twice the slew of a leaf (187 ps against the 150 ps allowed at the
+# typical corner on the first routed top). Each such register moves to the nearest leaf net of the same
+# root that has room under the fanout limit of 8.
+proc move_trunk_sinks {} {
+  global scan_flop_cell
+  set leaves {}
+  set trunk_sinks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers 0
+    set sinks {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[[$inst getMaster] getName] eq $scan_flop_cell} {
+        lappend sinks $pin
+      } elseif {[$inst findITerm X] ne "NULL"} {
+        incr buffers
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    if {$buffers > 0} {
+      lappend trunk_sinks {*}$sinks
+    } else {
+      set root [[lindex [clock_ancestors [lindex $sinks 0]] end] getName]
+      dict lappend leaves $root $net
+    }
+  }
+  set rewired {}
+  foreach pin $trunk_sinks {
+    set inst [$pin getInst]
+    set root [[lindex [clock_ancestors $pin] end] getName]
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_distance 1e18
+    foreach leaf [expr {[dict exists $leaves $root] ? [dict get $leaves $root] : {}}] {
+      if {[llength [$leaf getITerms]] > 8} {
+        continue
+      }
+      foreach load [$leaf getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $leaf
+        }
+      }
+    }
+    if {$best eq "NULL"} {
+      puts "trunk sink [$inst getName] left on [[$pin getNet] getName]: no leaf with room"
+      continue
+    }
+    set trunk [$pin getNet]
+    $pin disconnect
+    $pin connect $best
+    puts "trunk sink [$inst getName] moved from [$trunk getName] to [$best getName]"
+    lappend rewired $trunk $best
+  }
+  return $rewired
+}

@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# the partitions' clock pins against the top's own registers, on the routed clock trees
-set rewired [balance_block_clocks]
+# clock trees on the routed database
+set rewired [concat [balance_block_clocks] [move_trunk_sinks]]
 
 # capacitance and slew on the scaled routes: repair_design sizes a net on wire-load estimates, since
 # no net that it makes has extracted routes, and on the first full pass it left long nets over their
