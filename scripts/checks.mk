@@ -5,9 +5,12 @@ CHECKS := build/checks
 STA := sta -no_init -no_splash -exit
 CHECK_TOP_NETLIST ?= build/rch_top/final.v
 CHECK_PAIR_NETLIST ?= build/rch_pair/final.v
-# one nominal extraction serves both corners; % would stand for the corner
-CHECK_TOP_SPEF ?= build/rch_top/final.spef
-CHECK_PAIR_SPEF ?= build/rch_pair/final.spef
+# each corner reads the nominal extraction scaled as sign-off scales it (% stands for the corner)
+CHECK_TOP_SPEF ?= $(CHECKS)/rch_top_%.spef
+CHECK_PAIR_SPEF ?= $(CHECKS)/rch_pair_%.spef
+CHECK_SCALED := $(foreach level,rch_top rch_pair,$(foreach corner,slow fast,$(CHECKS)/$(level)_$(corner).spef))
+cap_scale_slow := 1.12
+cap_scale_fast := 0.88
 CHECK_INPUTS = OUT=$(CHECKS) TOP_NETLIST=$(CHECK_TOP_NETLIST) PAIR_NETLIST=$(CHECK_PAIR_NETLIST)
 
 # a session passes when its tool exits cleanly and its log ends on PASS
@@ -19,6 +22,13 @@ define check_session
 	  grep -h "^PASS\|^FAIL" $$log || echo "FAIL $(1): no verdict, see $$log"
 endef
 
+$(CHECKS)/rch_top_%.spef: build/rch_top/final.spef flow/scale_spef.py
+	@mkdir -p $(CHECKS)
+	python3 flow/scale_spef.py $< $@ $(cap_scale_$*)
+$(CHECKS)/rch_pair_%.spef: build/rch_pair/final.spef flow/scale_spef.py
+	@mkdir -p $(CHECKS)
+	python3 flow/scale_spef.py $< $@ $(cap_scale_$*)
+
 checks:
 	@status=0; \
 	for target in check-flat-timing check-clocks check-reset; do \
@@ -26,7 +36,7 @@ checks:
 	done; \
 	exit $$status
 
-check-flat-timing:
+check-flat-timing: $(CHECK_SCALED)
 	@mkdir -p $(CHECKS)/logs
 	@status=0; \
 	for mode in func shift; do \
@@ -39,7 +49,7 @@ check-flat-timing:
 	exit $$status
 
 # each scope and corner is measured in its own session, then one table gives the verdict
-check-clocks:
+check-clocks: $(CHECK_SCALED)
 	@mkdir -p $(CHECKS)/logs
 	@rm -f $(CHECKS)/clocks_*.rows
 	@for scope in flat pair; do \
