@@ -143,6 +143,21 @@ module rch_tb;
   int negate_from [GROUPS] = '{default: -1};
   int negate_to [GROUPS] = '{default: -1};
   int gain_shift [GROUPS] = '{default: 0};
+  int noise_milli [GROUPS] = '{default: 0};
+
+  // added noise, close to Gaussian, from a hash of the sample so that it does not depend on timing
+  // the sum of four hash bytes has an rms of 147.8 about its mean of 510
+  function automatic int front_end_noise(int group, int index, int lane);
+    logic [31:0] hash = 32'(index) * 32'h9e3779b1 + 32'(4 * group + lane + 1) * 32'h85ebca6b;
+    int sum;
+    hash ^= hash >> 15;
+    hash *= 32'h2c1b3c6d;
+    hash ^= hash >> 12;
+    hash *= 32'h297a2d39;
+    hash ^= hash >> 15;
+    sum = int'(hash[7:0]) + int'(hash[15:8]) + int'(hash[23:16]) + int'(hash[31:24]) - 510;
+    return (sum * noise_milli[group] + (sum < 0 ? -73900 : 73900)) / 147800;
+  endfunction
 
   function automatic logic [23:0] front_end_word(int group, int index);
     logic [23:0] word = sample_word(group, index);
@@ -153,6 +168,8 @@ module rch_tb;
       word[11:6] = word[11:6] == 6'h20 ? 6'h1f : -word[11:6];
     for (int lane = 0; lane < 4; lane++) begin
       value = int'($signed(word[6 * lane +: 6])) <<< gain_shift[group];
+      if (noise_milli[group] > 0)
+        value += front_end_noise(group, index, lane);
       word[6 * lane +: 6] = value > 31 ? 6'h1f : value < -32 ? 6'h20 : 6'(value);
     end
     return word;
@@ -629,6 +646,22 @@ module rch_tb;
              group, from_index, resume_index, first);
   endtask
 
+  // the latest frame pair, over the groups, that begins with the nth mark from now
+  function automatic int latest_mark_frame(int nth);
+    int latest = 0;
+    for (int g = 0; g < GROUPS; g++)
+      if (nth_mark_frame(g, tape_index[g], nth) > latest)
+        latest = nth_mark_frame(g, tape_index[g], nth);
+    return latest;
+  endfunction
+
+  // a frame pair that a soft reset cuts through must not arrive
+  function automatic void forbid_cut(int group, int index);
+    for (int frame = 0; frame < frame_count; frame++)
+      if (first_mark(group, frame) < index && frame_end(group, frame) > index)
+        forbidden[group][frame] = 1;
+  endfunction
+
   task automatic set_final(int frame);
     longint limit = 0;
     for (int g = 0; g < GROUPS; g++) begin
@@ -703,16 +736,20 @@ module rch_tb;
   endtask
 
   task automatic run_stop_restart();
-    int save_slot [GROUPS] = '{3, 1, 2, 5};
-    int restore_slot [GROUPS] = '{3, 6, 2, 5};
+    int save_slot [GROUPS] = '{5, 1, 2, 1};
+    int restore_slot [GROUPS] = '{5, 6, 2, 1};
     int early;
     int back;
     int fall;
+
+    // 1.5 LSB rms on top of the case's own 0.5 keeps the channel inside its specified 2 LSB, so every
+    // restored frame pair must still arrive without error
+    noise_milli = '{default: 1500};
     for (int g = 0; g < GROUPS; g++) begin
       ring_write(g, SAVE_SLOT, 8'(save_slot[g]));
       ring_write(g, RESTORE_SLOT, 8'(restore_slot[g]));
     end
-    set_final(8);
+    set_final(10);
 
     // save and restore of one slot
     stop_for(0, settled_fall(0, 3, 300), 300, save_slot[0]);
@@ -740,6 +777,12 @@ module rch_tb;
     wait_clock_stopped(3);
     expect_stopped(3, save_slot[3]);
     expect_restored(3, 1);
+
+    // a clear of one slot alone, then a second save into it
+    ring_write(0, SLOT_VALID, 8'(1 << save_slot[0]));
+    ring_expect(0, SLOT_VALID, 8'hff, 8'h00, "SLOT_VALID after the clear of the saved slot");
+    stop_for(0, settled_fall(0, 9, 300), 300, save_slot[0]);
+    expect_restored(0, 1);
     wait_final();
   endtask
 
@@ -762,6 +805,7 @@ module rch_tb;
     if (status !== ACK)
       fail("ring write right after the sample soft reset was not acknowledged");
     outage(1, from, tape_index[1] + 60, 2);
+    forbid_cut(1, from);
     wait_samples(1, 300);
     ring_expect(1, SAVE_SLOT, 8'h07, 8'h04, "SAVE_SLOT written right after the sample soft reset");
     ring_expect(1, STATUS, 8'h1f, 8'h10, "STATUS after the sample soft reset");
@@ -775,6 +819,7 @@ module rch_tb;
         group_from[g] = tape_index[g];
         ring_write(g, COMMAND, 8'h01);
         outage(g, group_from[g], tape_index[g] + 60, 2);
+        forbid_cut(g, group_from[g]);
       end
     wait_samples(0, 300);
     for (int g = 0; g < GROUPS; g++)
@@ -820,6 +865,7 @@ module rch_tb;
   task automatic run_reset_save();
     int command;
     int fall;
+    int from;
     logic [7:0] data;
     logic [7:0] status;
     set_final(3);
@@ -844,6 +890,24 @@ module rch_tb;
     expect_stopped(2, 2);
     freeze_adaptation(2);
     expect_restored(2, 1);
+    wait_final();
+
+    // a soft reset onto the frozen initial values, whose zero centre tap must deliver nothing
+    ring_write(2, RESTORE_SLOT, 8'h07);
+    from = tape_index[2];
+    set_final(nth_mark_frame(2, from + 5000, 2));
+    ring_write(2, COMMAND, 8'h01);
+    for (int frame = 0; frame < frame_count; frame++)
+      if (first_mark(2, frame) > from + 100 && frame_end(2, frame) + LATENCY_MARGIN < from + 5000)
+        forbidden[2][frame] = 1;
+    wait_index(2, from + 5000);
+
+    // defaults back, so that adaptation recovers the group
+    ring_write(2, LMS_CONFIG, 8'h07);
+    ring_write(2, INIT_MAIN, 8'h80);
+    ring_write(2, COMMAND, 8'h01);
+    outage(2, from, tape_index[2] + 60, 2);
+    set_final(nth_mark_frame(2, tape_index[2] + 60, 2));
     wait_final();
   endtask
 
@@ -1147,7 +1211,7 @@ module rch_tb;
     int tickets [GROUPS + 1];
     logic [7:0] data;
     logic [7:0] status;
-    set_final(frame + 3);
+    set_final(frame + 1);
     if (tape_index[0] >= mid_frame(0, frame))
       fail($sformatf("bench: scan_mode pulse in frame %0d planned in the past", frame));
     wait_index(0, mid_frame(0, frame));
@@ -1179,7 +1243,15 @@ module rch_tb;
         fail($sformatf("PAIR_ID of group %0d read at the release in scan_mode: data %h, status %h", g, data, status));
     end
 
+    // scan_en stays low, so every domain runs its function from the release
+    for (int g = 0; g < GROUPS; g++)
+      outage(g, from[g], tape_index[g], 2);
+    set_final(latest_mark_frame(2));
+    wait_final();
+
     // back to func under por_n
+    for (int g = 0; g < GROUPS; g++)
+      from[g] = tape_index[g];
     por_n = 0;
     #1;
     scan_mode = 0;
@@ -1188,6 +1260,7 @@ module rch_tb;
     ring_expect(TOP_NODE, TOP_ID, 8'hff, 8'hd8, "TOP_ID in the first ring cycle after por_n");
     for (int g = 0; g < GROUPS; g++)
       outage(g, from[g], tape_index[g], 2);
+    set_final(latest_mark_frame(2));
     wait_final();
   endtask
 
