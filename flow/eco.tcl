@@ -74,10 +74,13 @@ proc buffer_violating_nets {report {strong_buffer sg13g2_buf_8}} {
   }
   puts "electrical: a $strong_buffer beside the driver of $count nets"
 }
+# then setup by sizing alone, and hold. repair_design is left out here: it judges the nets that it makes
+# on wire-load estimates, and a buffer that it added on the second full top drove a 1.6 mm route at
+# 436 fF against 300
 remove_fillers
 global_route -start_incremental
 buffer_violating_nets $build/reports/eco_electrical.txt
-repair_design -cap_margin $design_margin -slew_margin $design_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 detailed_placement
 
