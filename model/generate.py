@@ -19,10 +19,12 @@ class Case:
     skews: tuple
     ratios: tuple
     mark_errors: dict = field(default_factory=dict)
+    track_b_mark_bits: dict = field(default_factory=dict)
 
 
 # skew: bits by which the frame starts of track B follow those of track A
 # mark_errors: (group, frame) -> sync mark bits inverted on both tracks of that frame
+# track_b_mark_bits: (group, frame) -> positions in the sync mark, first sent is 0, inverted on track B only
 CASES = {
     "nominal": Case(
         seed=1201,
@@ -36,6 +38,7 @@ CASES = {
         samples=15000,
         skews=(1000, -990, 700, -500),
         ratios=(0.9800, 0.9795, 0.9805, 0.9810),
+        track_b_mark_bits={(2, 2): (8, 19, 30, 31)},
     ),
 }
 
@@ -66,6 +69,11 @@ def build_streams(case, codewords):
                     start = lead + frame * fmt.FRAME_BITS
                     for i in range(count):
                         bits[start + 5 + 11 * i + track] ^= 1
+            if track == 1:
+                for (g, frame), positions in case.track_b_mark_bits.items():
+                    if g == group:
+                        for position in positions:
+                            bits[lead + frame * fmt.FRAME_BITS + position] ^= 1
             streams.append(bits)
     return streams
 
@@ -99,6 +107,8 @@ def check_streams(case, streams, codewords):
                 bits = streams[2 * group + track]
                 start = leads[track] + frame * fmt.FRAME_BITS
                 errors = case.mark_errors.get((group, frame), 0)
+                if track == 1:
+                    errors += len(case.track_b_mark_bits.get((group, frame), ()))
                 assert fmt.mark_distance(bits[start:start + 32])[0] == errors
                 tracks[track] = fmt.decode_frame(bits[start + 32:start + fmt.FRAME_BITS])
             assert np.array_equal(fmt.deinterleave(tracks), codeword)

@@ -825,6 +825,29 @@ module rch_tb;
     for (int g = 0; g < GROUPS; g++)
       ring_expect(g, STATUS, 8'h1f, 8'h10, "STATUS after the sample soft reset of each group");
     wait_final();
+
+    // a start frequency far off on group 0 and the largest LMS step on group 2 each keep their group
+    // from any frame pair until the defaults return
+    set_final(latest_mark_frame(4));
+    ring_write(0, INIT_FREQ, 8'h7f);
+    ring_write(2, LMS_CONFIG, 8'h00);
+    for (int g = 0; g < GROUPS; g += 2) begin
+      group_from[g] = tape_index[g];
+      ring_write(g, COMMAND, 8'h01);
+      forbid_cut(g, group_from[g]);
+      for (int frame = 0; frame < frame_count; frame++)
+        if (first_mark(g, frame) > group_from[g] + 100 && frame_end(g, frame) + LATENCY_MARGIN < group_from[g] + 4400)
+          forbidden[g][frame] = 1;
+    end
+    wait_index(2, group_from[2] + 4400);
+    ring_write(0, INIT_FREQ, 8'h00);
+    ring_write(2, LMS_CONFIG, 8'h07);
+    for (int g = 0; g < GROUPS; g += 2) begin
+      ring_write(g, COMMAND, 8'h01);
+      outage(g, group_from[g], tape_index[g] + 60, 2);
+    end
+    set_final(latest_mark_frame(2));
+    wait_final();
   endtask
 
   task automatic run_reset_core();
@@ -953,8 +976,12 @@ module rch_tb;
     wait_final();
   endtask
 
+  // track B of group 2 carries four errors in the mark of frame 2, two of them in its last two bits, so
+  // that the late-aligned window must count the bits it takes in the same step
   task automatic run_skew();
     set_final(3);
+    required[2][2] = 0;
+    forbidden[2][2] = 1;
     wait_final();
   endtask
 
@@ -1202,6 +1229,29 @@ module rch_tb;
     expect_stopped(2, 6);
     expect_restored(2, 1);
     ring_expect(2, SLOT_VALID, 8'hff, 8'h40, "SLOT_VALID after the stops that skipped their save");
+
+    // a soft reset whose flag falls 140 to 150 ns after the command passes the node meets the
+    // restore in its last cycles, two cycles before the group would run and save
+    ring_write(2, SAVE_SLOT, 8'h03);
+    for (int offset = 140; offset <= 150; offset += 5) begin
+      wait_samples(2, 150);
+      do begin
+        @(posedge ring_clk);
+        #1;
+      end while (ring_sent < ring_posted);
+      command = ring_post(1, 2, COMMAND, 8'h01);
+      #(5 * RING_PERIOD - 1.0 + real'(offset));
+      fall = tape_index[2];
+      request_stop(2, 0);
+      restart(2, fall + 200);
+      outage(2, fall, fall + 200 + FLAG_DELAY, 2);
+      ring_wait(command, data, status);
+      if (status !== ACK)
+        fail("sample soft reset command was not acknowledged");
+      wait_clock_stopped(2);
+      ring_expect(2, SLOT_VALID, 8'hff, 8'h40, $sformatf("SLOT_VALID after a stop %0d ns into the soft reset", offset));
+      wait_flag_high(2);
+    end
     wait_final();
   endtask
 
@@ -1264,10 +1314,41 @@ module rch_tb;
     wait_final();
   endtask
 
-  // the three group-local sequences side by side, since each touches its own group only
+  // slot 5 is saved from a group frozen on a zero centre tap, so only a restore that reads slot 3
+  // rather than the slot used last brings the group back
+  task automatic run_restore_other();
+    int from;
+    int fall;
+    ring_write(1, SAVE_SLOT, 8'h03);
+    ring_write(1, RESTORE_SLOT, 8'h03);
+    stop_for(1, settled_fall(1, 2, 300), 300, 3);
+    expect_restored(1, 1);
+
+    // frozen initial values deliver nothing until the next restart
+    freeze_adaptation(1);
+    ring_write(1, SAVE_SLOT, 8'h05);
+    ring_write(1, RESTORE_SLOT, 8'h07);
+    from = tape_index[1];
+    ring_write(1, COMMAND, 8'h01);
+    fall = settled_fall(1, 5, 300);
+    for (int frame = 0; frame < frame_count; frame++)
+      if (first_mark(1, frame) > from + 100 && frame_end(1, frame) + LATENCY_MARGIN < fall)
+        forbidden[1][frame] = 1;
+    outage(1, from, fall + 300 + FLAG_DELAY, 2);
+    wait_samples(1, 300);
+    ring_expect(1, STATUS, 8'h1f, 8'h10, "STATUS after the soft reset onto frozen initial values");
+
+    ring_write(1, RESTORE_SLOT, 8'h03);
+    stop_for(1, fall, 300, 5);
+    ring_expect(1, SLOT_VALID, 8'hff, 8'h28, "SLOT_VALID after the saves of slots 3 and 5");
+    expect_restored(1, 1);
+  endtask
+
+  // the four group-local sequences side by side, since each touches its own group only
   task automatic run_side_by_side();
     fork
       run_same_cycle();
+      run_restore_other();
       run_stop_early();
       run_loop_limits();
     join
