@@ -17,8 +17,12 @@ trial   rch_top    placement    rclk          +16.639  0       not run    not ru
 first   rch_pair   final        all           +0.698   0       +0.072     0         pass    540,417
 first   rch_top    final        cclk          +0.522   0       +0.100     0         running 435,643
 first   rch_top    final        rclk          +16.068  0       met        0         running
+second  rch_pair   final        all           +0.697   0       +0.081     0         pass    540,551
+second  rch_top    final        cclk          -0.708   -8.932  +0.041     0         pass    437,490
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
 
-Records: :doc:`trial` (the first full-size synthesis and placement of both levels) and :doc:`first_pass`
-(``first`` in the table: both levels routed to GDS and signed off with every miss listed). For ``first``,
-clocks are propagated, the top's figures are the flat timing across both levels, and DRC is the kit's deck.
+Records: :doc:`trial` (the first full-size synthesis and placement of both levels), :doc:`first_pass`
+(``first`` in the table: both levels routed to GDS and signed off with every miss listed) and
+:doc:`second_pass` (``second``: the whole sign-off as one command, ``make signoff``). For ``first`` and
+``second``, clocks are propagated and DRC is the kit's deck with the extra rules. The top's figures are the
+flat timing across both levels for ``first`` and sign-off's for ``second``.

@@ -6,32 +6,34 @@ group's sample clock, and write into an elastic buffer. A top (`rch_top`) on the
 aligns the tracks, strips the modulation code, de-interleaves each frame pair and streams 32-bit words to the
 formatter. Every sample clock can stop and restart on its own while the other groups stay bit-exact.
 
-![rch_top after routing (run first_pass)](runs/first_pass/rch_top_final.png)
+![rch_top after routing (run second_pass)](runs/second_pass/rch_top_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size (run `first_pass`), and
-`signoff run` has run on each. The misses are listed in `signoff/pending` and below. The RTL is frozen at
-commit 7344e57 with the partition outline of 1,883.04 x 797.58 um, which measures 51.97% utilization once
-routed. A later RTL change needs a reason from a report, a review finding or a failing test.
+**Status: not signed off.** Both levels are routed to GDS at full size, and `make signoff` has run as one
+command from RTL through both levels' sign-off (run `second_pass`). The partition's run is OPEN, with only
+its mutant score below the bar. The top's run FAILS on 32 setup endpoints (worst -0.708 ns) and one
+overloaded buffer, which the routed-database change of commit 0a4d957 repairs in a scratch build but no
+full run has confirmed yet. Every miss is listed in `signoff/pending` and below. The RTL is frozen at commit 7344e57 with the partition outline of 1,883.04 x 797.58 um, which
+measures 51.97% utilization once routed. A later RTL change needs a reason from a report, a review finding
+or a failing test.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample and core clocks | 133 MHz (7.5 ns), slow corner, OCV | met at both levels in sign-off, both modes and three corners; flat worst setup +0.522 ns (cclk), worst hold +0.100 ns | first_pass |
-| Ring clock | 25 MHz | met; flat setup +16.068 ns | first_pass |
-| Output rate | at least 225 words per 1,000 core cycles | 234.2 | `test=workload` |
-| Stop and restart bench | running groups bit-exact, gate within 32 cycles, data from the second sync mark | all twelve bench runs pass | sign-off bench, both levels |
-| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.488, cclk 0.420, rclk **0.740** ns (slow corner) | first_pass, `make checks` |
-| Insertion delay | at most 5.1 ns from the top pin | 2.953 ns at most (slow corner) | first_pass, `make checks` |
-| Reset release | within 4 cycles at every leaf | 3 cycles at all 16,874 reset pins | first_pass, `make checks` |
+| Sample and core clocks | 133 MHz (7.5 ns), slow corner, OCV | partition met in both modes at three corners (setup +0.697, hold +0.081 ns); top **missed** by 0.708 ns at 32 cclk endpoints in `u_group0.u_strip_b`, slow corner, also flat | second_pass |
+| Ring clock | 25 MHz | met at both levels, flat too | second_pass |
+| Output rate | at least 225 words per 1,000 core cycles | 234.2 | `test=workload`, second_pass |
+| Stop and restart bench | running groups bit-exact, gate within 32 cycles, data from the second sync mark | all twelve bench runs pass, at RTL and at gate level | second_pass |
+| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.356, cclk 0.516, rclk 0.380 ns (slow corner, 1.12 times the nominal capacitance) | second_pass, `make checks` |
+| Insertion delay | at most 5.1 ns from the top pin | 2.995 ns at most (slow corner) | second_pass, `make checks` |
+| Reset release | within 4 cycles at every leaf | 3 cycles at every reset pin | second_pass, `make checks` |
 | Partition utilization | 52% | 51.97% (core 1,848.48 x 759.78 um) | first_pass |
-| Channels between partitions | at most 50 um | 40 um | first_pass, `make check-floorplan` |
-| Static IR drop | 1.5% per level | pass at both levels | first_pass |
-| Routing, antennas, LVS | clean | clean at both levels | first_pass |
-| DRC, kit deck with the extra rules | clean | partition clean; the top's run had not finished at landing | first_pass |
-| Electrical limits | Liberty's | partition 1 slew miss, top 18 slew and 3 capacitance misses | first_pass |
+| Channels between partitions | at most 50 um | 40 um | second_pass, `make check-floorplan` |
+| Static IR drop | 1.5% per level | pass at both levels | second_pass |
+| Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | second_pass |
+| Electrical limits | Liberty's | partition met; top **one net** over (436 fF against 300, 2.77 ns slew against 2.51) | second_pass |
 | Code coverage | 90% of lines and branches | 99.3% of lines, 99.5% of branches | `scripts/coverage.sh` |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 15 of 30 and 13 of 20; top 18 of 30 in the trial run | first_pass, trial |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 19 of 30 and 14 of 20 (16 of 20 with the bench of commit 8f0188d); top 21 of 30 and 17 of 20 (23 of 30 and 19 of 20 with that bench) | second_pass, mutant reruns |
 | Planned size | 19,000 cells per partition, 12,000 in the top | about 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top (synthesis, without buffers) | trial |
 
 ## Using it
@@ -49,6 +51,9 @@ The whole sign-off, from RTL to GDS at both levels, then the `signoff` command o
 project's own checks:
 
     make signoff
+
+`RECORD=1 make signoff` also writes the run's figures to `runs/signoff.csv`, which the record check
+compares later runs with.
 
 Stages one at a time: `make LEVEL=rch_pair final views` (synthesis to GDS and the timing views, one
 session per corner), `make LEVEL=rch_top final` (builds the partition first), `make picture-final`,
@@ -84,18 +89,15 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 
 ## Open items
 
-- The flat ring-clock skew is 0.740 ns against 0.6 (own check). The ring tree runs from the top's ring node
-  to each partition's north-west pins across the die.
-- Slew and capacitance misses at both levels: the routed-database repair uses the nominal extraction with a
-  10% margin, and sign-off's slow corner carries 1.12 times the capacitance.
-- The top's rtl check finds 2,591 registers whose next states differ from the RTL, in or after the eight
-  re-encoded `rch_sync_detect` state machines, while the same netlists pass every bench run at gate level.
-  The likely cause, not yet confirmed, is the comparison from random start states; synthesis without
-  re-encoding is the next attempt.
-- No sign-off run has been recorded with `--record` yet, so the record check fails at both levels, and the
-  top's levels check waits for a partition run that passes.
-- The top's equivalence check cannot list the three partition scan inputs that the flow rewires
-  (`tool:` row); the scan trace and shift check stands in.
-- Mutant scores are below the bars at both levels (`signoff/pending`).
+- The top misses setup by 0.708 ns at 32 cclk endpoints in `u_group0.u_strip_b` at the slow corner, in
+  sign-off and flat, and one ECO buffer drives 436 fF against 300 (run `second_pass`). Commit 0a4d957
+  repairs both in the routed-database change, checked only in a scratch build (+0.54 ns in the flow's own
+  report); both levels need a new full run.
+- Mutant scores are below the 85% bar at both levels after three rounds of directed checks: the partition
+  catches 19 of 30 and the top 23 of 30 with the current bench (`signoff/pending` gives the survivors'
+  causes). The control draws are met.
+- The top's levels check stays open while the partition's run is OPEN rather than PASS.
+- The top's DRC with the extra rules takes an hour, 56 minutes of it in the latch-up rules, so
+  `make signoff` takes about two hours after the flows.
 - The placer does not keep track A south and track B north in the partition.
 - The locked limits give 38,000 and 24,000 cells, about twice the requirements' 19,000 and 12,000.
