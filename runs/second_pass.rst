@@ -108,7 +108,12 @@ change: ``repair_design`` there judged the nets that it made on wire-load estima
 change and adds a setup repair by sizing alone on the scaled extraction. Run in a scratch build from this
 run's routed top, it resized four gates, and the flow's own report at the scaled slow corner then read
 +0.54 ns of setup, +0.07 ns of hold and no slew or capacitance violation. That is the flow's figure, not
-sign-off's, and the change also moves the partition, so both levels need a new full run.
+sign-off's. The change also moves the partition, so both levels were rebuilt with it after this run, and
+only sign-off's parasitics, corners, slack, electrical, clocks, routing and antenna checks were run on
+them. The partition passed all of them, with unchanged slack. The top had no electrical violation and
+passed clocks, routing and antennas, but missed setup by 0.476 ns at 4 endpoints on another path
+(``u_arbiter/count[2]_reg`` to ``u_group3.u_deinterleave.full_count[1]_reg``). In that change the hold
+repair that follows the setup repair allows setup misses, and the reroute comes after both.
 
 The flat check fails on the same 32 endpoints. The mutant scores stay below 85% at both levels after three
 rounds of directed checks. The top's levels check stays open while the partition's run is OPEN.

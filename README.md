@@ -91,8 +91,10 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 
 - The top misses setup by 0.708 ns at 32 cclk endpoints in `u_group0.u_strip_b` at the slow corner, in
   sign-off and flat, and one ECO buffer drives 436 fF against 300 (run `second_pass`). Commit 0a4d957
-  repairs both in the routed-database change, checked only in a scratch build (+0.54 ns in the flow's own
-  report); both levels need a new full run.
+  drops `repair_design` from the routed-database change and repairs setup there by sizing. Both levels
+  were rebuilt with it at the end of the session, and sign-off's slack and electrical checks alone then
+  found no electrical violation and a setup miss of 0.476 ns at 4 endpoints on another path. The hold
+  repair that follows in that change still allows setup misses, and the reroute comes after both.
 - Mutant scores are below the 85% bar at both levels after three rounds of directed checks: the partition
   catches 19 of 30 and the top 23 of 30 with the current bench (`signoff/pending` gives the survivors'
   causes). The control draws are met.
