@@ -34,3 +34,9 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline fixed at RTL freeze: 1,883.04 x 797.58 um, 52% utilization once routed
+[[goal]]
+figure = "die_area_um2"
+min = 1501870
+max = 1501880
