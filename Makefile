@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE picture picture-final model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan ci-place signoff clean
+.PHONY: FORCE correlation picture picture-final model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan ci-place signoff clean
 
 RTL_DIRS_rch_pair := common pair
 RTL_DIRS_rch_top := common pair top
@@ -17,7 +17,7 @@ export RTL_FILES
 YOSYS := yosys -c
 OPENROAD := openroad -exit -no_init
 STAMP := flow/stamp
-SETTINGS := flow/platform.tcl flow/load.tcl flow/$(LEVEL).tcl
+SETTINGS := flow/platform.tcl flow/load.tcl flow/wire_rc.tcl flow/$(LEVEL).tcl
 SDC := constraints/$(LEVEL).sdc
 
 # the top places the partition from its abstract and timing views
@@ -108,12 +108,16 @@ $(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route
 $(BUILD)/8_route.odb: $(BUILD)/stamps/detail_route
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-# hold repair on the extracted routes, as an engineering change
+# electrical, hold and setup repair on the extracted routes, as an engineering change in two rounds,
+# the second on the first one's extraction
 eco: $(BUILD)/9_eco.odb
 $(BUILD)/8_route.spef: $(BUILD)/stamps/extract_route
 	$(call run,extract_route,STAGE=8_route $(OPENROAD) flow/extract.tcl)
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/eco
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco_1,ROUND=1 INPUT=8_route OUTPUT=9_eco_1 $(OPENROAD) flow/eco.tcl)
+	$(call run,extract_eco_1,STAGE=9_eco_1 $(OPENROAD) flow/extract.tcl)
+	$(call run,eco_2,ROUND=2 INPUT=9_eco_1 OUTPUT=9_eco $(OPENROAD) flow/eco.tcl)
+	@grep -h "^eco round" $(BUILD)/logs/eco_1.log $(BUILD)/logs/eco_2.log
 
 # extraction, netlist and layout
 final: $(BUILD)/final.gds
@@ -126,6 +130,13 @@ reports: $(BUILD)/reports/place_func.summary $(BUILD)/reports/place_shift.summar
 $(BUILD)/reports/place_%.summary: $(BUILD)/stamps/reports
 	$(call run,report_$*,MODE=$* DATABASE=$(BUILD)/5_place.odb REPORT=$(BUILD)/reports/place_$* $(OPENROAD) flow/report_timing.tcl)
 	@cat $@
+
+# setup slack at global route against the extracted routes of the same netlist, endpoint by endpoint
+correlation: $(BUILD)/7_global_route.odb $(BUILD)/8_route.odb $(BUILD)/8_route.spef
+	$(call run,slack_global_route,DATABASE=$(BUILD)/7_global_route.odb PARASITICS=global_route REPORT=$(BUILD)/reports/slack_global_route.txt $(OPENROAD) flow/endpoint_slack.tcl)
+	$(call run,slack_extracted,DATABASE=$(BUILD)/8_route.odb PARASITICS=$(BUILD)/8_route.spef REPORT=$(BUILD)/reports/slack_extracted.txt $(OPENROAD) flow/endpoint_slack.tcl)
+	python3 scripts/correlation.py $(BUILD)/reports/slack_global_route.txt $(BUILD)/reports/slack_extracted.txt > $(BUILD)/reports/correlation.txt
+	@tail -n 2 $(BUILD)/reports/correlation.txt
 
 # abstract and one timing view for each corner, each in its own session
 views: $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_slow.lib $(BUILD)/views/$(LEVEL)_typ.lib $(BUILD)/views/$(LEVEL)_fast.lib
@@ -174,4 +185,7 @@ picture: $(BUILD)/5_place.odb
 picture-final: $(BUILD)/final.odb
 	$(call run,picture_final,DATABASE=$< $(OPENROAD) flow/picture.tcl)
 	klayout -zz -r scripts/picture.py -rd def_file=$(BUILD)/picture.def -rd lefs=$(BUILD)/picture.lefs -rd png=$(BUILD)/$(LEVEL)_final.png
+ifeq ($(LEVEL),rch_top)
+	klayout -zz -r scripts/unit_picture.py -rd def_file=$(BUILD)/picture.def -rd lefs=$(BUILD)/picture.lefs -rd png=$(BUILD)/$(LEVEL)_units.png
+endif
 include scripts/checks.mk

@@ -39,10 +39,37 @@ proc read_timing_views {} {
   }
 }
 
+# wire parasitics fitted to the extraction, scaled per corner as sign-off scales it, with the design
+# margin on top at slow and typical; Metal1 carries only pin access and takes Metal2's values
+source flow/wire_rc.tcl
+proc set_wire_parasitics {} {
+  global corners design_margin wire_rc_layers wire_rc_vias
+  foreach corner $corners {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    if {$corner ne "fast"} {
+      set scale [expr {$scale * (1 + $design_margin / 100.0)}]
+    }
+    dict for {layer rc} [dict merge [dict create Metal1 [dict get $wire_rc_layers Metal2]] $wire_rc_layers] {
+      lassign $rc resistance capacitance
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    dict for {via resistance} $wire_rc_vias {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
+    set_wire_rc -corner $corner -clock -layers {Metal3 Metal4}
+  }
+}
+
+# data nets get a tighter slew limit than Liberty's, so that long routes are buffered at placement
+# and not found slow after routing
+set max_data_transition 0.8
+
 proc read_constraints {} {
-  global top rc_script dont_use
+  global top dont_use max_data_transition
   read_sdc constraints/$top.sdc
-  source $rc_script
+  set_wire_parasitics
+  set_max_transition $max_data_transition [current_design]
   set_dont_use $dont_use
 }
 
