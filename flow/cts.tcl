@@ -82,9 +82,10 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
-# setup at the slow corner, then hold at both, with the test controls free so that shift paths get hold repair
+# setup at the slow corner, then hold at both without eating the setup margin, with the test controls
+# free so that shift paths get hold repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -6,17 +6,34 @@ source flow/clock_balance.tcl
 # of the extracted routes scaled as sign-off scales the kit's nominal extraction (1.12 and 0.88), the
 # slow and typical copies by the design margin on top
 set corners {slow typ fast}
-load_stage $build/8_route.odb
+set input $env(INPUT)
+load_stage $build/$input.odb
 set cap_scale(slow) [expr {1.12 * (1 + $design_margin / 100.0)}]
 set cap_scale(typ) [expr {1 + $design_margin / 100.0}]
 set cap_scale(fast) 0.88
 foreach corner $corners {
-  exec python3 flow/scale_spef.py $build/8_route.spef $build/8_route_$corner.spef $cap_scale($corner)
-  read_spef -corner $corner $build/8_route_$corner.spef
+  exec python3 flow/scale_spef.py $build/$input.spef $build/${input}_$corner.spef $cap_scale($corner)
+  read_spef -corner $corner $build/${input}_$corner.spef
 }
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set block [ord::get_db_block]
-report_worst_slack -min
+
+# Liberty's slew limits, as sign-off judges them: the flow's tighter data limit has served placement
+# and global routing, and a port buffer's route to the partitions cannot meet it here
+set_max_transition 1000 [current_design]
+
+# the second round leaves a database that meets setup, hold and the limits as it is
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco round %s on %s: setup %.3f ns, hold %.3f ns, %d nets over a limit" $env(ROUND) $input \
+  $setup $hold [electrical_violations]]
+if {$env(ROUND) > 1 && $setup >= 0 && $hold >= 0 && [electrical_violations] == 0} {
+  write_db $build/$env(OUTPUT).odb
+  exit
+}
 
 # where every cell stood, so that the nets of moved and new cells are routed again
 set before {}
@@ -25,7 +42,10 @@ foreach inst [$block getInsts] {
 }
 
 # clock trees on the routed database
-set rewired [concat [balance_block_clocks] [move_trunk_sinks]]
+set rewired {}
+if {$env(ROUND) == 1} {
+  set rewired [concat [balance_block_clocks] [move_trunk_sinks]]
+}
 
 # capacitance and slew on the scaled routes: repair_design sizes a net on wire-load estimates, since
 # no net that it makes has extracted routes, and on the first full pass it left long nets over their
@@ -70,18 +90,33 @@ proc buffer_violating_nets {report {strong_buffer sg13g2_buf_8}} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell $strong_buffer -net $sta_name -location [list $x $y] \
       -buffer_name eco_drive -net_name eco_drive_net
+
+    # the driver keeps the net's name, which sign-off's crossing list knows a register's output by
+    set driver_net [$driver getNet]
+    if {[$driver_net getName] ne $name} {
+      foreach pin [$driver_net getITerms] {
+        if {[string match *eco_drive* [[$pin getInst] getName]] && [[[$pin getInst] getMaster] getName] eq $strong_buffer} {
+          set load_net [[[$pin getInst] findITerm X] getNet]
+          set inner [$driver_net getName]
+          $load_net rename ${inner}_swap
+          $driver_net rename $name
+          $load_net rename $inner
+        }
+      }
+    }
     incr count
   }
   puts "electrical: a $strong_buffer beside the driver of $count nets"
 }
-# then setup by sizing alone, and hold. repair_design is left out here: it judges the nets that it makes
-# on wire-load estimates, and a buffer that it added on the second full top drove a 1.6 mm route at
-# 436 fF against 300
+# then hold, kept from eating the setup margin, and setup by sizing alone. repair_design is left out
+# here: it judges the nets that it makes on wire-load estimates, and a buffer that it added on the
+# second full top drove a 1.6 mm route at 436 fF against 300. A hold repair that was free to break
+# setup put four delay cells on a cross-group path of the top, which then missed by 0.476 ns
 remove_fillers
 global_route -start_incremental
-buffer_violating_nets $build/reports/eco_electrical.txt
+buffer_violating_nets $build/reports/eco_electrical_$env(ROUND).txt
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 detailed_placement
 
 set touched {}
@@ -106,24 +141,24 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$env(ROUND).rpt
 
 filler_placement $fill_cells
 check_placement
 global_connect
 set_routing_layers -signal $routing_layers
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+detailed_route -output_drc $build/reports/eco_drc_$env(ROUND).rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 set repairs 0
-while {[check_antennas -report_file $build/reports/eco_antennas.txt] && $repairs < 3} {
+while {[check_antennas -report_file $build/reports/eco_antennas_$env(ROUND).txt] && $repairs < 3} {
   remove_fillers
   repair_antennas [lindex $antenna_diode 0] -ratio_margin 30
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  detailed_route -output_drc $build/reports/eco_drc_$env(ROUND).rpt -droute_end_iter 64 -or_seed 1 -verbose 1
   incr repairs
 }
 if {![design_is_routed]} {
   utl::error FLW 32 "unrouted nets remain after the ECO"
 }
 global_connect
-write_db $build/9_eco.odb
+write_db $build/$env(OUTPUT).odb
