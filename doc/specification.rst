@@ -792,3 +792,8 @@ RTL freeze
 The RTL is frozen at commit 7344e57, the last change to ``rtl/``, with the partition outline of
 1,883.04 x 797.58 um given above. The routed partition measures 51.97% on that outline (run
 ``first_pass``). A later RTL change needs a reason from a report, a review finding or a failing test.
+
+The sign-off limits hold the outline as a goal on the partition's die area, between 1,501,870 and
+1,501,880 um2 (the outline gives 1,501,875). Their cell counts of 38,000 per partition and 24,000 in
+the top are ceilings against a runaway synthesis. The planned sizes are the corrected ones above,
+30,500 cells per partition and 19,500 in the top's own logic.
