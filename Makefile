@@ -141,9 +141,10 @@ check-place: $(BUILD)/5_place.odb
 	@grep -h "^PASS" $(BUILD)/logs/check_place_*.log
 
 FLOORPLAN_SETTINGS ?= flow/$(LEVEL).tcl
+FLOORPLAN_DATAPATH ?= $(wildcard flow/$(LEVEL)_datapath.tcl)
 FLOORPLAN_STAGE ?= 5_place
-check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS)
-	$(call run,check_floorplan,DATABASE=$< SETTINGS=$(FLOORPLAN_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl)
+check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS) $(FLOORPLAN_DATAPATH)
+	$(call run,check_floorplan,DATABASE=$< SETTINGS=$(FLOORPLAN_SETTINGS) DATAPATH=$(FLOORPLAN_DATAPATH) $(OPENROAD) scripts/check_floorplan.tcl)
 	@grep -h "^PASS\|^FAIL" $(BUILD)/logs/check_floorplan.log
 
 ci-place:

@@ -242,6 +242,93 @@ if {[info exists pair_x]} {
   }
 }
 
+# track datapaths: bounding box and median of each track and of each unit in it, and each listed
+# median inside its region of the core, give or take the tolerance
+if {[info exists ::env(DATAPATH)] && $::env(DATAPATH) ne ""} {
+  source $::env(DATAPATH)
+}
+set tracks {}
+if {[info exists datapath_regions]} {
+  set tracks [lsort -unique [lmap region $datapath_regions {lindex [split [lindex $region 0] /] 0}]]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set path [split [$inst getName] /]
+  set track [lindex $path 0]
+  if {[llength $path] < 2 || ![string match u_track_* $track]} {
+    continue
+  }
+  if {$track ni $tracks} {
+    set unlisted($track) 1
+    continue
+  }
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set scopes [list $track]
+  if {[llength $path] > 2} {
+    lappend scopes $track/[lindex $path 1]
+  }
+  foreach scope $scopes {
+    lappend xs($scope) $x
+    lappend ys($scope) $y
+    if {![info exists extent($scope)]} {
+      set extent($scope) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $extent($scope) x1 y1 x2 y2
+    set extent($scope) [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+}
+foreach track [array names unlisted] {
+  fail "datapath: $track has cells but no region in the settings"
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  set middle [expr {[llength $sorted] / 2}]
+  if {[llength $sorted] % 2} {
+    return [lindex $sorted $middle]
+  }
+  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+}
+
+set datapath_rows {}
+foreach scope [lsort [array names xs]] {
+  set center($scope) [list [median $xs($scope)] [median $ys($scope)]]
+  lappend datapath_rows [format "%-24s %6d  %8.1f %7.1f %8.1f %7.1f  %8.1f %7.1f" $scope [llength $xs($scope)] \
+    {*}[lmap value $extent($scope) {ord::dbu_to_microns $value}] {*}$center($scope)]
+}
+if {[info exists datapath_regions]} {
+  set core_x [ord::dbu_to_microns [$core xMin]]
+  set core_y [ord::dbu_to_microns [$core yMin]]
+  set core_width [ord::dbu_to_microns [$core dx]]
+  set core_height [ord::dbu_to_microns [$core dy]]
+  foreach region $datapath_regions {
+    lassign $region scope fractions
+    if {![info exists center($scope)]} {
+      fail "datapath: no cells in $scope"
+      continue
+    }
+    lassign $fractions west south east north
+    lassign $center($scope) x y
+    set west [expr {$core_x + $west * $core_width}]
+    set east [expr {$core_x + $east * $core_width}]
+    set south [expr {$core_y + $south * $core_height}]
+    set north [expr {$core_y + $north * $core_height}]
+    set outside [expr {max($west - $x, $x - $east, $south - $y, $y - $north, 0.0)}]
+    if {$outside > $datapath_tolerance} {
+      fail [format "datapath: %s has its median at (%.1f, %.1f), %.1f um outside (%.1f, %.1f) to (%.1f, %.1f)" \
+        $scope $x $y $outside $west $south $east $north]
+    }
+  }
+} elseif {[llength [array names unlisted]] == 0} {
+  lappend notes "no track datapath at this level"
+}
+
 # routing layers: no signal pin or wire outside them, no supply shape above the pin layers
 lassign [split $routing_layers -] lowest highest
 set lowest [[$tech findLayer $lowest] getRoutingLevel]
@@ -329,6 +416,12 @@ if {$stitched == 0} {
 }
 
 puts [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_square_microns]
+if {[llength $datapath_rows]} {
+  puts [format "%-24s %6s  %8s %7s %8s %7s  %8s %7s" datapath cells west south east north median_x median_y]
+  foreach row $datapath_rows {
+    puts $row
+  }
+}
 foreach note $notes {
   puts "note: $note"
 }
