@@ -763,8 +763,22 @@ and an outline of 1,883.04 x 797.58 um. The planning arithmetic, which the trial
 the core) the core is 1.13 mm2, about 1,500 x 760 um, and the outline with margins about 1,535 x 795 um. The
 partition is wide because both SRAMs are 700 to 785 um wide and the data flows west to east. The 256x64
 state SRAM lies along the north edge in the middle with its pins facing south. The 2P elastic buffer lies
-along the south edge at the east end, mirrored so that its pins face north. Track A's datapath runs west to
-east in the south half and track B's in the north half, with the detectors ahead of the elastic buffer.
+along the south edge at the east end, mirrored so that its pins face north. The sample pins stand at the
+north end of the west edge in bit order, so both equalizers are placed in the west quarter, track B's north
+of track A's, and their LMS units, which update every tap, east of them. The two memories leave two open
+areas further east, the strip along the south edge west of the elastic buffer and the east end above it.
+Each detector holds about a third of its track's cells but takes only 9 bits and returns 6, so the placer
+moves the two detectors apart into these areas, track A's into the south strip and track B's to the east
+end, with the interpolators and timing loops between them. Track A's cells therefore stand mostly in the
+west half (78% of them) and track B's in the east half (68%). At placement the median of track A's cells is
+198 um west of the core's centre line and that of track B's 327 um east of it, and routing moves both by
+less than 2 um. The placer is not constrained, because it ignored inclusive regions and did not converge
+with exclusive fences (run ``trial``). The floorplan check holds the median of each track's cells in its
+own half, of both equalizers in the west quarter (track A's below 70% of the core height and track B's
+above), of track A's detector in the southwest quarter and of track B's in the east quarter. Global
+placements of the same netlist at densities of 0.55 and 0.70, and one without timing weights, keep this
+arrangement and move these medians by 75.1 um at most (track B's equalizer at 0.70), so a median may stand
+up to 80 um outside its region.
 The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps over the SRAMs and
 TopMetal1 straps, with its supply pins on TopMetal1.
 

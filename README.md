@@ -68,8 +68,8 @@ The project's own checks cover what the `signoff` command does not measure:
   Icarus.
 - `tests/xcheck/run.sh final`: a four-state Icarus run of the top with its partitions, in which no control
   output may stay unknown after reset.
-- `make check-floorplan`: outline, keep-out, pins, macros, channels, routing layers, scan ports and
-  utilization.
+- `make check-floorplan`: outline, keep-out, pins, macros, channels, routing layers, scan ports,
+  utilization, and in the partition where each track's datapath stands (`flow/rch_pair_datapath.tcl`).
 - `tests/checks/run.sh` shows each of the `make checks` scripts failing on a broken input.
 
 Coverage counts Verilator's own points, shared by every instance of a module: line points (blocks, case
@@ -101,5 +101,4 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 - The top's levels check stays open while the partition's run is OPEN rather than PASS.
 - The top's DRC with the extra rules takes an hour, 56 minutes of it in the latch-up rules, so
   `make signoff` takes about two hours after the flows.
-- The placer does not keep track A south and track B north in the partition.
 - The locked limits give 38,000 and 24,000 cells, about twice the requirements' 19,000 and 12,000.
