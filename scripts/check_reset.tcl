@@ -326,21 +326,6 @@ proc sources {pin} {
   return $result
 }
 
-# asynchronous pins of a cell, the ends of its recovery checks
-proc async_ports {cell} {
-  global async_memo
-  if {![info exists async_memo($cell)]} {
-    set ports {}
-    foreach arcs [sta::LibertyCell_timing_arc_sets $cell] {
-      if {[sta::TimingArcSet_role $arcs] eq "recovery"} {
-        lappend ports [sta::LibertyPort_name [sta::TimingArcSet_to $arcs]]
-      }
-    }
-    set async_memo($cell) [lsort -unique $ports]
-  }
-  return $async_memo($cell)
-}
-
 # values by cycle
 # cycle -1 has por_n low, from cycle 0 on it is high, and the k-th rising edge of every clock falls
 # between cycles k-1 and k

@@ -120,6 +120,21 @@ proc read_flat_parasitics {corner partitions} {
   }
 }
 
+# asynchronous pins of a cell, the ends of its recovery checks
+proc async_ports {cell} {
+  global async_memo
+  if {![info exists async_memo($cell)]} {
+    set ports {}
+    foreach arcs [sta::LibertyCell_timing_arc_sets $cell] {
+      if {[sta::TimingArcSet_role $arcs] eq "recovery"} {
+        lappend ports [sta::LibertyPort_name [sta::TimingArcSet_to $arcs]]
+      }
+    }
+    set async_memo($cell) [lsort -unique $ports]
+  }
+  return $async_memo($cell)
+}
+
 # drivers without parasitics, leaving out those whose net has no load
 proc unannotated_drivers {} {
   capture messages {
