@@ -72,11 +72,26 @@ def ring_clock(text):
     return re.sub(r"\.A\(ring_clk\)", ".A(core_clk)", text)
 
 
+# the stop gate replaced by a buffer, so the sample clock is never stopped
+def stop_gate(text):
+    parts = statements(text)
+    gates = [index for index, part in enumerate(parts) if re.search(r"\bsg13g2_slgcp_1\b", part)]
+    if len(gates) != 1:
+        raise SystemExit(f"{len(gates)} clock gates instead of 1")
+    part = parts[gates[0]]
+    head, name = re.search(r"^(\s*)sg13g2_slgcp_1\s+(\\\S+ |\S+)", part).groups()
+    clock = pin_net(part, "CLK")
+    gated = pin_net(part, "GCLK")
+    parts[gates[0]] = f"{head}sg13g2_buf_1 {name} (.A({clock}), .X({gated}))"
+    return ";".join(parts)
+
+
 def main():
     kind, source, target = sys.argv[1:4]
     with open(source) as handle:
         text = handle.read()
-    edit = {"reset-stage": reset_stage, "reset-constant": reset_constant, "ring-clock": ring_clock}[kind]
+    edit = {"reset-stage": reset_stage, "reset-constant": reset_constant, "ring-clock": ring_clock,
+            "stop-gate": stop_gate}[kind]
     with open(target, "w") as handle:
         handle.write(edit(text))
 

@@ -11,7 +11,7 @@ pair_spef=${CHECK_PAIR_SPEF:-build/rch_pair/final.spef}
 top_spef=${top_spef//%/slow}
 pair_spef=${pair_spef//%/slow}
 sta="sta -no_init -no_splash -exit"
-cases=${*:-"timing_missing_file timing_link timing_unannotated timing_slack clocks_tight clocks_no_sinks reset_extra_stage reset_constant reset_no_recovery"}
+cases=${*:-"timing_missing_file timing_link timing_unannotated timing_slack timing_no_stop_gate timing_gate_slack timing_reset_slack clocks_tight clocks_no_sinks reset_extra_stage reset_constant reset_no_recovery"}
 mkdir -p "$out"
 export TOP_NETLIST=$top PAIR_NETLIST=$pair TOP_SPEF=$top_spef PAIR_SPEF=$pair_spef
 
@@ -59,6 +59,21 @@ for name in $cases; do
     timing_slack)
       sed 's/set sample_period 7.5/set sample_period 1.0/' constraints/rch_top.sdc > "$out/$name.sdc"
       expect_failure $name "FAIL func slow: sclk0 setup: [0-9]* endpoints" \
+        env TOP_SDC="$out/$name.sdc" OUT="$out/$name" $sta scripts/flat_timing.tcl ;;
+    timing_no_stop_gate)
+      # the extraction names the gate's pins, so this case runs without parasitics
+      broken stop-gate $name || { failed=$((failed + 1)); continue; }
+      expect_failure $name "FAIL func slow: no stop gate on sclk0" env PAIR_NETLIST="$out/$name.v" \
+        TOP_SPEF=none PAIR_SPEF=none OUT="$out/$name" $sta scripts/flat_timing.tcl ;;
+    timing_gate_slack)
+      gate="u_pair0/u_stop_gate.u_gate/GATE"
+      { cat constraints/rch_top.sdc; echo "set_max_delay 0.01 -to [get_pins {$gate}]"; } > "$out/$name.sdc"
+      expect_failure $name "FAIL func slow: stop gate u_pair0/u_stop_gate.u_gate/GATE setup: -" \
+        env TOP_SDC="$out/$name.sdc" OUT="$out/$name" $sta scripts/flat_timing.tcl ;;
+    timing_reset_slack)
+      pins="u_pair0/u_stop_ctrl/*/RESET_B"
+      { cat constraints/rch_top.sdc; echo "set_min_delay 8.0 -to [get_pins {$pins}]"; } > "$out/$name.sdc"
+      expect_failure $name "FAIL func slow: reset removal: worst -" \
         env TOP_SDC="$out/$name.sdc" OUT="$out/$name" $sta scripts/flat_timing.tcl ;;
     clocks_tight)
       mkdir -p "$out/$name"
