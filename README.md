@@ -36,6 +36,23 @@ or a failing test.
 | Mutants | 85% of 30 and 70% of 20 in control | partition 19 of 30 and 14 of 20 (16 of 20 with the bench of commit 8f0188d); top 21 of 30 and 17 of 20 (23 of 30 and 19 of 20 with that bench) | second_pass, mutant reruns |
 | Planned size | 19,000 cells per partition, 12,000 in the top | about 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top (synthesis, without buffers) | trial |
 
+The flat timing of `make checks` also gives the worst recovery and removal slack over every asynchronous
+reset pin of both levels (16,866 pins) and the setup and hold slack at the enable of each partition's stop
+gate (`u_pairN/u_stop_gate.u_gate/GATE`). The figures below are in ns, on both levels rebuilt with the
+setup repair by sizing of commit 0a4d957, with the extraction scaled as in sign-off.
+
+| Mode | Corner | Recovery | Removal | Stop gate setup | Stop gate hold |
+|---|---|---|---|---|---|
+| func | slow | 2.086 | 0.886 | 3.892 | 2.777 |
+| func | fast | 5.220 | 0.264 | 5.895 | 1.102 |
+| shift | slow | 31.836 | not timed | 35.417 | 2.777 |
+| shift | fast | 36.678 | not timed | 37.420 | 1.102 |
+
+Removal is not timed where `por_n` clears a flop directly, because the constraints make its hold paths
+false. In func these are the 54 flops of the reset synchronizers. In shift the scan bypass drives every
+reset pin from `por_n`, so no removal is timed, and recovery is held only by the maximum delay of one
+40 ns period from `por_n`. The four stop gates agree within 0.015 ns, and the table gives the worst.
+
 ## Using it
 
 The test command, which CI runs on every landing:
@@ -62,8 +79,9 @@ session per corner), `make LEVEL=rch_top final` (builds the partition first), `m
 The project's own checks cover what the `signoff` command does not measure:
 
 - `make checks`: flat timing across both levels in `sta` (both modes, slow and fast corners, every net
-  annotated), clock insertion and skew per domain flat across the levels and through the stop gate, and
-  reset release counted at every reset pin.
+  annotated, with recovery and removal at every reset pin and setup and hold at each stop gate's enable),
+  clock insertion and skew per domain flat across the levels and through the stop gate, and reset release
+  counted at every reset pin.
 - `tests/scan/run.sh final`: traces every scan chain of both levels and shifts a pattern through it in
   Icarus.
 - `tests/xcheck/run.sh final`: a four-state Icarus run of the top with its partitions, in which no control
