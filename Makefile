@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE picture picture-final model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan ci-place signoff clean
+.PHONY: FORCE picture picture-final model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan place-variant ci-place signoff clean
 
 RTL_DIRS_rch_pair := common pair
 RTL_DIRS_rch_top := common pair top
@@ -146,6 +146,17 @@ FLOORPLAN_STAGE ?= 5_place
 check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS) $(FLOORPLAN_DATAPATH)
 	$(call run,check_floorplan,DATABASE=$< SETTINGS=$(FLOORPLAN_SETTINGS) DATAPATH=$(FLOORPLAN_DATAPATH) $(OPENROAD) scripts/check_floorplan.tcl)
 	@grep -h "^PASS\|^FAIL" $(BUILD)/logs/check_floorplan.log
+
+# the partition placed again at another density or without timing weights (VARIANT_TIMING=0), and the
+# floorplan check on it, which gives the spread of the track datapaths
+VARIANT_DENSITY ?= 0.55
+VARIANT_TIMING ?= 1
+VARIANT_DATABASE := $(BUILD)/variants/place_$(VARIANT_DENSITY)_$(VARIANT_TIMING).odb
+place-variant: $(BUILD)/3_pdn.odb scripts/place_variant.tcl
+	@mkdir -p $(BUILD)/variants
+	$(call run,place_variant,VARIANT_DENSITY=$(VARIANT_DENSITY) VARIANT_TIMING=$(VARIANT_TIMING) VARIANT_DATABASE=$(VARIANT_DATABASE) $(OPENROAD) scripts/place_variant.tcl)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=variants/place_$(VARIANT_DENSITY)_$(VARIANT_TIMING) \
+	  -o $(VARIANT_DATABASE)
 
 ci-place:
 	$(MAKE) LEVEL=rch_pair place check-place

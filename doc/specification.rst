@@ -776,9 +776,9 @@ less than 2 um. The placer is not constrained, because it ignored inclusive regi
 with exclusive fences (run ``trial``). The floorplan check holds the median of each track's cells in its
 own half, of both equalizers in the west quarter (track A's below 70% of the core height and track B's
 above), of track A's detector in the southwest quarter and of track B's in the east quarter. Global
-placements of the same netlist at densities of 0.55 and 0.70, and one without timing weights, keep this
-arrangement and move these medians by 75.1 um at most (track B's equalizer at 0.70), so a median may stand
-up to 80 um outside its region.
+placements of the same netlist at densities of 0.55 and 0.70, and one without timing weights
+(``make place-variant``), keep this arrangement and move these medians by 75.1 um at most (track B's
+equalizer at 0.70), so a median may stand up to 80 um outside its region.
 The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps over the SRAMs and
 TopMetal1 straps, with its supply pins on TopMetal1.
 

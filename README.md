@@ -88,6 +88,8 @@ The project's own checks cover what the `signoff` command does not measure:
   output may stay unknown after reset.
 - `make check-floorplan`: outline, keep-out, pins, macros, channels, routing layers, scan ports,
   utilization, and in the partition where each track's datapath stands (`flow/rch_pair_datapath.tcl`).
+  `make place-variant VARIANT_DENSITY=0.70` (or `VARIANT_TIMING=0`) places the partition again from its
+  power grid and runs this check on the result.
 - `tests/checks/run.sh` shows each of the `make checks` scripts failing on a broken input.
 
 Coverage counts Verilator's own points, shared by every instance of a module: line points (blocks, case
