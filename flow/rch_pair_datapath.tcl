@@ -1,7 +1,6 @@
-# only the floorplan check reads these, since the placer is not constrained; they stay out of the
-# partition's settings to leave the flow's stage stamps as they are
-# track datapaths: hierarchy, region of the median of its cells as fractions of the core
-# {west south east north}
+# only the floorplan check reads these, since the placer is not constrained, and they stay out of the
+# partition's settings because every stage's stamp digests that file
+# track datapaths: hierarchy, region of its cells' median as fractions of the core {west south east north}
 set datapath_regions {
   {u_track_a          {0    0    0.5  1}}
   {u_track_b          {0.5  0    1    1}}
