@@ -49,9 +49,10 @@ setup repair by sizing of commit 0a4d957, with the extraction scaled as in sign-
 | shift | fast | 36.678 | not timed | 37.420 | 1.102 |
 
 Removal is not timed where `por_n` clears a flop directly, because the constraints make its hold paths
-false. In func these are the 54 flops of the reset synchronizers. In shift the scan bypass drives every
-reset pin from `por_n`, so no removal is timed, and recovery is held only by the maximum delay of one
-40 ns period from `por_n`. The four stop gates agree within 0.015 ns, and the table gives the worst.
+false. In func these are the 54 flops of the reset tree, which `por_n` clears from its port. In shift the
+scan bypass drives every reset pin from `por_n`, so no removal is timed, and recovery is held only by the
+maximum delay of one 40 ns period from `por_n`. The four stop gates agree within 0.015 ns, and the table
+gives the worst.
 
 ## Using it
 
