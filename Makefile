@@ -160,6 +160,7 @@ clean:
 # reference model: writes the bench's cases, and CI checks that the committed ones are current
 model:
 	python3 model/generate.py
+	python3 model/exact.py
 
 model-check: model
 	git diff --exit-code --stat -- tests/cases

@@ -7,6 +7,8 @@ module rch_tb;
   localparam int MAX_SAMPLES = 40000;
   localparam int MAX_FRAMES = 32;
   localparam int MAX_ACCESSES = 512;
+  localparam int EXACT_HEADER = 2;
+  localparam int EXACT_SIZE = GROUPS * (EXACT_HEADER + MAX_FRAMES * (1 + PAIR_WORDS));
   localparam int STOP_EDGES = 32;
   localparam int FLAG_DELAY = 8;
   localparam int LATENCY_MARGIN = 250;
@@ -92,6 +94,14 @@ module rch_tb;
   logic [31:0] timing [GROUPS * 2 * MAX_FRAMES * 2];
   int sample_count = 0;
   int frame_count = 0;
+
+  // formatter output of the bit-exact runs, from the partition and top models on the same samples:
+  // per group the frame pair count and the added noise, then each frame pair's number and words
+  logic [31:0] exact [EXACT_SIZE];
+  bit exact_run = 0;
+  int exact_base [GROUPS];
+  int exact_pairs [GROUPS] = '{default: 0};
+  int exact_next [GROUPS] = '{default: 0};
 
   // group whose samples [23:12] a group receives, which makes its track B another group's track B
   int upper_source [GROUPS] = '{0, 1, 2, 3};
@@ -542,12 +552,48 @@ module rch_tb;
       end
   end
 
+  task automatic check_exact_pair();
+    int group = pair_group;
+    int index = exact_next[group];
+    int base;
+    int frame;
+    int bits = 0;
+    int first_bad = -1;
+    if (index >= exact_pairs[group])
+      fail($sformatf("group %0d sent frame pair %0d, beyond the %0d of the reference", group, index, exact_pairs[group]));
+    base = exact_base[group] + EXACT_HEADER + index * (1 + PAIR_WORDS);
+    frame = int'(exact[base]);
+    for (int j = 0; j < PAIR_WORDS; j++)
+      if (pair_words[j] !== exact[base + 1 + j]) begin
+        bits += $countones(pair_words[j] ^ exact[base + 1 + j]);
+        if (first_bad < 0)
+          first_bad = j;
+      end
+    if (first_bad >= 0)
+      fail($sformatf("group %0d frame pair %0d (reference %0d, frame %0d): %0d bits differ, first in word %0d: %h, expected %h",
+                     group, delivered[group], index, frame, bits, first_bad, pair_words[first_bad],
+                     exact[base + 1 + first_bad]));
+    exact_next[group]++;
+    last_delivered[group] = frame;
+    delivered[group]++;
+    if (first_last_cycle[group] < 0)
+      first_last_cycle[group] = core_cycle;
+    else
+      words_after_first[group] += PAIR_WORDS;
+    last_last_cycle[group] = core_cycle;
+    $display("group %0d frame pair %0d delivered at core cycle %0d, bit-exact", group, frame, core_cycle);
+  endtask
+
   task automatic check_pair();
     logic [31:0] id = pair_words[0];
     int group = pair_group;
     int frame = int'(id[15:0]);
     int mismatches = 0;
     int first_bad = -1;
+    if (exact_run) begin
+      check_exact_pair();
+      return;
+    end
     if (id[31:24] != 8'ha5 || id[23:18] != 6'd0)
       fail($sformatf("frame pair from group %0d starts with %h, which names no frame", group, id));
     if (int'(id[17:16]) != group)
@@ -678,7 +724,7 @@ module rch_tb;
       @(posedge core_clk);
       done = 1;
       for (int g = 0; g < GROUPS; g++)
-        if (last_delivered[g] < final_frame[g])
+        if (last_delivered[g] < final_frame[g] || exact_next[g] < exact_pairs[g])
           done = 0;
     end
   endtask
@@ -1360,6 +1406,21 @@ module rch_tb;
     run_scan_bypass(6);
   endtask
 
+  // the reference also fixes the added noise, which must act from the first sample
+  task automatic load_exact();
+    int base = 0;
+    $readmemh({"tests/cases/", case_name, "/exact_", test_name, ".hex"}, exact);
+    for (int g = 0; g < GROUPS; g++) begin
+      if ($isunknown(exact[base]) || $isunknown(exact[base + 1]) || int'(exact[base]) > MAX_FRAMES)
+        fail($sformatf("bench: reference of test %s has no valid header for group %0d", test_name, g));
+      exact_base[g] = base;
+      exact_pairs[g] = int'(exact[base]);
+      noise_milli[g] = int'(exact[base + 1]);
+      base += EXACT_HEADER + exact_pairs[g] * (1 + PAIR_WORDS);
+    end
+    exact_run = 1;
+  endtask
+
   // main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1377,6 +1438,8 @@ module rch_tb;
     $readmemh({"tests/cases/", case_name, "/frames.hex"}, expected, 0, GROUPS * frame_count * PAIR_WORDS - 1);
     $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
     $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
+    if (test_name == "workload")
+      load_exact();
 
     // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
     // registers hold 1 and flops behind a closed clock gate see the falling edge of their asynchronous reset
