@@ -19,27 +19,92 @@ import top_model
 GROUPS = 4
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MASK = 0xFFFFFFFF
+MAX_STOPS = 4
+STOP_WORDS = 5
 
-# tape index of the first gated edge after the power-on reset of the testbench, every group
-FIRST_EDGE = 76
+# testbench timing in sample periods: the first sample edge after por_n rises, the edges that the
+# clock keeps after the flag falls, and the edges from the clock's return to the flag's rise
+POR_EDGE = 67
+STOP_EDGES = 32
+FLAG_DELAY = 8
+SETTLE = 1100
+DEFAULTS = dict(lms_config=0x07, loop_config=0x91, init_main=0x80, init_freq=0x00)
+REGISTERS = ("lms_config", "loop_config", "init_main", "init_freq")
+
+
+@dataclass
+class Stop:
+    fall: int
+    restart: int
+    save_slot: int = 0
+    restore_slot: int = 0
+    settings: dict = field(default_factory=dict)
+    gain_shift: int = 0
+    last_gated: int = 0
 
 
 @dataclass
 class Run:
     case: str
     noise_milli: tuple
+    last_frame: int
     upper_source: tuple = (0, 1, 2, 3)
-    lms_config: tuple = (0x07,) * GROUPS
-    loop_config: tuple = (0x91,) * GROUPS
-    init_main: tuple = (0x80,) * GROUPS
-    init_freq: tuple = (0x00,) * GROUPS
-    first_edge: tuple = (FIRST_EDGE,) * GROUPS
-    last_frame: int = 7
-    notes: dict = field(default_factory=dict)
+    stops: object = None
 
+
+class Timing:
+    """Mark positions of the case, as the testbench reads them from timing.hex."""
+
+    def __init__(self, case, upper_source):
+        folder = ROOT / "tests" / "cases" / case
+        self.frames = int((folder / "size.hex").read_text().split()[1], 16)
+        self.values = [int(v, 16) for v in (folder / "timing.hex").read_text().split()]
+        self.upper_source = upper_source
+
+    def mark_start(self, group, track, frame):
+        source = self.upper_source[group] if track == 1 else group
+        return self.values[((source * 2 + track) * self.frames + frame) * 2]
+
+    def first_mark(self, group, frame):
+        return min(self.mark_start(group, t, frame) for t in range(2))
+
+    def settled_fall(self, group, frame, hold):
+        return self.first_mark(group, frame) - SETTLE - FLAG_DELAY - hold
+
+
+def stop_restart_stops(timing):
+    """The stops of test=stop_restart, in the order and at the samples that its task plans them."""
+    save = (5, 1, 2, 1)
+    restore = (5, 6, 2, 1)
+    stops = [[] for _ in range(GROUPS)]
+
+    fall = timing.settled_fall(0, 3, 300)
+    stops[0].append(Stop(fall, fall + 300, save[0], restore[0]))
+    fall = timing.settled_fall(1, 4, 300)
+    stops[1].append(Stop(fall, fall + 300, save[1], restore[1], settings=LIMITS))
+    early = 0 if timing.mark_start(2, 0, 5) < timing.mark_start(2, 1, 5) else 1
+    fall = timing.mark_start(2, early, 5) - FLAG_DELAY - 4 - 700
+    stops[2].append(Stop(fall, fall + 700, save[2], restore[2]))
+
+    # the second stop of group 3 falls 4 samples after its flag rises, inside the restore wait
+    fall = timing.settled_fall(3, 7, 400) - 4 - FLAG_DELAY - 400
+    frozen = dict(lms_config=0x17, init_main=0x00)
+    stops[3].append(Stop(fall, fall + 400, save[3], restore[3], settings=frozen))
+    fall = fall + 400 + FLAG_DELAY - 1 + 4
+    stops[3].append(Stop(fall, fall + 400, save[3], restore[3]))
+
+    fall = timing.settled_fall(0, 9, 300)
+    stops[0].append(Stop(fall, fall + 300, save[0], restore[0]))
+    return stops
+
+
+# group 1 restarts from the initial values with the largest LMS step that still detects, and
+# with a start frequency at the top of the INIT_FREQ range that the step can hold
+LIMITS = dict()
 
 RUNS = {
-    "workload": Run(case="nominal", noise_milli=(2800, 2900, 3000, 3050)),
+    "workload": Run(case="nominal", noise_milli=(2800, 2900, 3000, 3050), last_frame=7),
+    "stop_restart": Run(case="nominal", noise_milli=(2500,) * GROUPS, last_frame=10, stops=stop_restart_stops),
 }
 
 
@@ -57,14 +122,15 @@ def noise(group, index, lane, milli):
     return quotient if numerator >= 0 else -quotient
 
 
-def front_end(words, run, group, index):
-    """front_end_word of the testbench, without negation or gain."""
+def front_end(words, run, group, index, gain_shift):
+    """front_end_word of the testbench, without negation."""
     word = words[group][index]
     upper = words[run.upper_source[group]][index]
     word = (word & 0xFFF) | (upper & 0xFFF000)
     out = 0
     for lane in range(4):
         value = pair_model.signed6((word >> (6 * lane)) & 63)
+        value = value << gain_shift if gain_shift >= 0 else value >> -gain_shift
         if run.noise_milli[group] > 0:
             value += noise(group, index, lane, run.noise_milli[group])
         out |= (max(-32, min(31, value)) & 63) << (6 * lane)
@@ -85,25 +151,52 @@ def bit_count(values):
     return int(sum(bin(int(v)).count("1") for v in values))
 
 
-def expected_pairs(run, group, samples, words, written):
-    initial = pair_model.initial_words(run.init_main[group], run.init_freq[group])
-    pair = pair_model.Pair(run.lms_config[group], run.loop_config[group], [initial, initial])
-    first = run.first_edge[group]
-    for index in range(first - 1, samples - 1):
-        pair.step(front_end(words, run, group, index))
+def simulate(run, group, stops, samples, words):
+    """Elastic buffer words of both tracks, with the sample index from which each can be read."""
+    model = pair_model.Group()
+    plan = list(stops)
+    stop = None
+    flag = 1
+    gain = 0
+    for index in range(POR_EDGE, samples):
+        if plan and index == plan[0].fall + 1:
+            stop = plan.pop(0)
+            flag = 0
+            model.config.update(save_slot=stop.save_slot, restore_slot=stop.restore_slot)
+            model.config.update(stop.settings)
+        if stop is not None:
+            if stop.fall + STOP_EDGES < index < stop.restart:
+                continue
+            if index == stop.restart + 1:
+                gain = stop.gain_shift
+            if index == stop.restart + FLAG_DELAY:
+                flag = 1
+                stop = None
+        model.edge(index, flag, front_end(words, run, group, index - 1, gain))
 
-    # each bit reaches the elastic buffer with the last bit of its word
-    word_edges = []
-    for t in range(2):
-        edges = np.array(pair.bit_edges[t], dtype=float)
-        complete = len(edges) // pair_model.WORD_BITS * pair_model.WORD_BITS
-        last = edges[pair_model.WORD_BITS - 1:complete:pair_model.WORD_BITS]
-        word_edges.append(np.concatenate([np.repeat(last, pair_model.WORD_BITS),
-                                          np.full(len(edges) - complete, np.inf)]))
+    for stop in stops:
+        closing = [last for first, _, last in model.segments if first <= stop.fall + STOP_EDGES and last > stop.fall]
+        stop.last_gated = max(closing) if closing else stop.fall
 
+    words_out = [[], []]
+    ready = [[], []]
+    for first, pair, last in model.segments:
+        for t, entries in enumerate(pair.words(last - first)):
+            for value, mark, edge in entries:
+                words_out[t].append((value, mark))
+                ready[t].append(first + edge + READ_LATENCY)
+    return words_out, ready
+
+
+# core cycles from the write edge of an elastic buffer word to its first step in the sync detector
+READ_LATENCY = 8
+
+
+def expected_pairs(run, group, stops, samples, words, written):
+    buffer_words, ready = simulate(run, group, stops, samples, words)
     delivered = []
     errors = 0
-    for _, pair_words in top_model.pairs(pair.bits[0], pair.bits[1], *word_edges):
+    for pair_words in top_model.group_pairs(buffer_words, ready):
         distance = [bit_count(pair_words ^ written[group, k]) for k in range(written.shape[1])]
         frame = int(np.argmin(distance))
         if frame > run.last_frame:
@@ -113,22 +206,32 @@ def expected_pairs(run, group, samples, words, written):
     return delivered, errors
 
 
+def stop_words(stops):
+    lines = [len(stops)]
+    settings = dict(DEFAULTS)
+    for stop in stops:
+        settings.update(stop.settings)
+        packed = sum(settings[name] << (8 * i) for i, name in enumerate(REGISTERS))
+        lines += [stop.fall, stop.restart, packed, stop.gain_shift & MASK, stop.last_gated]
+    return lines + [0] * (STOP_WORDS * (MAX_STOPS - len(stops)))
+
+
 def generate(name, run):
     samples, words, written = read_case(run.case)
+    timing = Timing(run.case, run.upper_source)
+    stops = run.stops(timing) if run.stops else [[] for _ in range(GROUPS)]
     path = ROOT / "tests" / "cases" / run.case / f"exact_{name}.hex"
     lines = []
     for group in range(GROUPS):
-        delivered, errors = expected_pairs(run, group, samples, words, written)
+        delivered, errors = expected_pairs(run, group, stops[group], samples, words, written)
         bits = len(delivered) * fmt.WORDS_PER_PAIR * 32
         frames = [frame for frame, _ in delivered]
         print(f"{name} group {group}: frame pairs {frames}, {errors} user bit errors in {bits} "
               f"({errors / max(bits, 1):.1e})")
-        lines.append(f"{len(delivered):08x}")
-        lines.append(f"{run.noise_milli[group]:08x}")
+        lines += [len(delivered), run.noise_milli[group]] + stop_words(stops[group])
         for frame, pair_words in delivered:
-            lines.append(f"{frame:08x}")
-            lines.extend(f"{int(w):08x}" for w in pair_words)
-    path.write_text("\n".join(lines) + "\n")
+            lines += [frame] + [int(w) for w in pair_words]
+    path.write_text("".join(f"{value:08x}\n" for value in lines))
 
 
 def main():

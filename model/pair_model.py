@@ -11,9 +11,6 @@ OWN_TAPS = 3
 FREQ_CENTRE = 0xFAE1
 WORD_BITS = 31
 
-# gated edges from the first one after a group reset to the loads of the restore, track a then b
-LOAD_EDGE = 6
-
 EXPECTED = [sum((((p >> (4 - i)) & 1) * 2 - 1) * int(TARGET[i]) for i in range(5)) for p in range(32)]
 
 
@@ -115,31 +112,25 @@ def initial_words(init_main, init_freq):
 
 
 class Pair:
-    """Both tracks of rch_pair from the first gated edge after a group reset.
-
-    step() takes the sample word that the west-edge register captures at this edge; the tracks
-    see the word of the previous edge. Each detected bit is kept with the edge that registered it.
+    """The datapath of rch_pair from a group reset: west-edge sample register, both tracks and both
+    packers. step() is one gated edge and takes the sample word that the register captures at it;
+    the tracks see the word of the previous edge.
     """
 
-    def __init__(self, lms_config=0x07, loop_config=0x91, restore=None):
+    def __init__(self, lms_config=0x07, loop_config=0x91):
         settings = dict(lms_shift=lms_config & 15, lms_freeze=(lms_config >> 4) & 1,
                         kp_shift=loop_config & 15, ki_shift=loop_config >> 4)
         self.tracks = [ExactTrack(**settings), ExactTrack(**settings)]
-        self.restore = restore if restore is not None else [initial_words(0x80, 0)] * 2
         self.register = 0
         self.edge = 0
         self.bits = [[], []]
         self.bit_edges = [[], []]
 
-    def step(self, word):
+    def step(self, word, loads=(None, None)):
         x = [signed6((self.register >> (6 * lane)) & 63) for lane in range(4)]
         inputs = [(x[1], x[0], x[2]), (x[2], x[1], x[3])]
         for t, track in enumerate(self.tracks):
-            load = None
-            first = LOAD_EDGE + 3 * t
-            if first <= self.edge < first + 3:
-                load = (self.edge - first, self.restore[t][self.edge - first])
-            track.step(*inputs[t], load)
+            track.step(*inputs[t], loads[t])
             if track.bit_valid:
                 self.bits[t].append(track.bit_value)
                 self.bit_edges[t].append(self.edge)
@@ -156,3 +147,159 @@ class Pair:
         fields[10] = self.tracks[track].step_register >> 8
         fields[11] = self.tracks[track].accumulator >> 8
         return [sum(fields[4 * w + i] << (16 * i) for i in range(4)) for w in range(3)]
+
+    def words(self, last_edge):
+        """Elastic buffer words (31 bits, restart mark) of both tracks with their write edges.
+
+        The packer takes a bit one edge after the strobe that made it, and a completed word is
+        written at the next edge, track B one edge later when track A writes too. Only words
+        written by last_edge are kept.
+        """
+        packed = [[], []]
+        for t in range(2):
+            edges = self.bit_edges[t]
+            for w in range(len(edges) // WORD_BITS):
+                bits = self.bits[t][WORD_BITS * w:WORD_BITS * (w + 1)]
+                value = sum(bit << i for i, bit in enumerate(bits))
+                packed[t].append([value, w == 0, edges[WORD_BITS * w + WORD_BITS - 1] + 2])
+        a_edges = {entry[2] for entry in packed[0]}
+        for entry in packed[1]:
+            if entry[2] in a_edges:
+                entry[2] += 1
+        return [[tuple(entry) for entry in packed[t] if entry[2] <= last_edge] for t in range(2)]
+
+
+class Group:
+    """rch_pair on its ungated sample clock: rch_stop_ctrl, rch_state_store, the stop gate and
+    the datapath, from the release of por_n. edge() takes the level of smp_clk_stable as the
+    stop controller's synchronizer samples it and the sample word on smp_data.
+    """
+
+    STOPPED, RELEASE, WAIT, RESTORE, RUN, SAVE, CLOSE = range(7)
+
+    def __init__(self):
+        self.por_edges = 0
+        self.stable_sync = [0, 0]
+        self.state = self.STOPPED
+        self.step_count = 0
+        self.gate_enable = 0
+        self.group_release = 1
+        self.active_slot = 0
+        self.restore_from_slot = 0
+        self.state_loaded = 0
+        self.slot_valid = 0
+        self.group_reset = True
+        self.memory = {}
+        self.memory_out = None
+        self.config = dict(lms_config=0x07, loop_config=0x91, init_main=0x80, init_freq=0x00,
+                           save_slot=0, restore_slot=0)
+        self.reset_store()
+        self.pair = None
+        self.segments = []
+
+    def reset_store(self):
+        self.word = 0
+        self.read_pending = 0
+        self.read_index = 0
+        self.load_pending = 0
+        self.load_index = 0
+        self.read_word = 0
+
+    def edge(self, index, stable_level, sample_word):
+        # resets from por_n: two synchronizer stages, then the distribution registers
+        self.por_edges += 1
+        sync_released = self.por_edges >= 3
+        control_released = self.por_edges >= 4
+        gated = self.gate_enable
+        save_active = self.state == self.SAVE
+        restore_active = self.state == self.RESTORE
+
+        # state store, combinational side
+        issuing = (save_active or restore_active) and self.word != 6
+        done = (save_active and self.word == 5) or (self.load_pending and self.load_index == 5)
+        loads = [None, None]
+        if self.load_pending:
+            track = 1 if self.load_index >= 3 else 0
+            select = self.load_index - 3 * track
+            data = self.read_word if self.restore_from_slot else self.initial_word(select)
+            loads[track] = (select, data)
+
+        if gated:
+            if self.group_reset:
+                raise AssertionError(f"gated edge at sample {index} while the group reset is asserted")
+            if self.pair is None:
+                self.pair = Pair(self.config["lms_config"], self.config["loop_config"])
+                self.segments.append([index, self.pair, None])
+            address = self.active_slot * 32 + self.word
+            if issuing and (save_active or self.restore_from_slot):
+                if save_active:
+                    track = 1 if self.word >= 3 else 0
+                    self.memory[address] = self.pair.state_words(track)[self.word - 3 * track]
+                    read_out = self.memory_out
+                else:
+                    read_out = self.memory.get(address)
+            else:
+                read_out = self.memory_out
+            self.pair.step(sample_word, loads)
+            self.segments[-1][2] = index
+
+            # state store, registers on the gated clock
+            read_word = self.memory_out
+            self.memory_out = read_out
+            if not save_active and not restore_active:
+                word = 0
+            else:
+                word = self.word + 1 if issuing else self.word
+            self.load_pending, self.load_index = self.read_pending, self.read_index
+            self.read_pending, self.read_index = int(restore_active and issuing), self.word
+            self.read_word = read_word if read_word is not None else 0
+            self.word = word
+
+        # group reset distribution register, then the stop controller on the ungated clock
+        self.group_reset = not (sync_released and self.group_release)
+        if self.group_reset:
+            self.pair = None
+            self.reset_store()
+        if control_released:
+            self.stop_control(index, self.stable_sync[1], done, save_active)
+            self.stable_sync = [stable_level, self.stable_sync[0]]
+
+    def initial_word(self, select):
+        return initial_words(self.config["init_main"], self.config["init_freq"])[select]
+
+    def stop_control(self, index, stable, done, save_active):
+        state = self.state
+        step = self.step_count
+        self.step_count = (step + 1) & 7
+        if save_active and done:
+            self.slot_valid |= 1 << self.active_slot
+        if state == self.STOPPED:
+            if stable:
+                self.state, self.step_count = self.RELEASE, 0
+        elif state == self.RELEASE:
+            if not stable:
+                self.state, self.group_release = self.STOPPED, 0
+            elif step == 0:
+                self.group_release = 1
+            elif step == 2:
+                self.state, self.step_count, self.gate_enable = self.WAIT, 0, 1
+        elif state == self.WAIT:
+            if not stable:
+                self.state, self.gate_enable = self.CLOSE, 0
+            elif step == 3:
+                self.state = self.RESTORE
+                self.active_slot = self.config["restore_slot"]
+                self.restore_from_slot = (self.slot_valid >> self.active_slot) & 1
+        elif state == self.RESTORE:
+            if not stable:
+                self.state, self.gate_enable = self.CLOSE, 0
+            elif done:
+                self.state, self.state_loaded = self.RUN, 1
+        elif state == self.RUN:
+            if not stable:
+                self.state, self.active_slot = self.SAVE, self.config["save_slot"]
+        elif state == self.SAVE:
+            if done:
+                self.state, self.gate_enable = self.CLOSE, 0
+        elif state == self.CLOSE:
+            self.state, self.group_release, self.state_loaded = self.STOPPED, 0, 0

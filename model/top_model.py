@@ -2,16 +2,12 @@ import numpy as np
 
 import tape_format as fmt
 
-MARK_BITS = fmt.word_bits(fmt.SYNC_MARK)
+SYNC_MARK = fmt.SYNC_MARK
 PAYLOAD_BITS = fmt.FRAME_BITS - 32
-WINDOW_BITS = 1024
-
-# a pairing decision nearer than this to W depends on the core clock's phase, which the model leaves out
-WINDOW_GUARD = 64
-
-
-class Ambiguous(Exception):
-    pass
+PAYLOAD_STEPS = PAYLOAD_BITS // 2
+FRAME_STEPS = fmt.FRAME_BITS // 2
+WINDOW_STEPS = 512
+SEARCH, HOLD, FRAME = range(3)
 
 
 def strip(payload):
@@ -21,71 +17,153 @@ def strip(payload):
     return np.array([fmt.bits_word(row) for row in user.reshape(fmt.WORDS_PER_FRAME, 32)], dtype=np.uint32)
 
 
-class TrackSync:
-    """rch_sync_detect on one track's detected bits, two bits per step from the first bit."""
-
-    def __init__(self, bits, tolerance):
-        self.bits = np.asarray(bits, dtype=np.uint8)
-        self.tolerance = tolerance
-        windows = np.lib.stride_tricks.sliding_window_view(self.bits, 32)
-        # distance[p] belongs to the window that ends at bit p
-        self.distance = np.full(len(self.bits), 99)
-        self.distance[31:] = np.count_nonzero(windows != MARK_BITS, axis=1)
-
-    def search(self, start):
-        """End of the first window at or after start within the tolerance, or None."""
-        hits = np.nonzero(self.distance[start:] <= self.tolerance)[0]
-        return int(start + hits[0]) if len(hits) else None
-
-    def matches(self, end):
-        return end < len(self.bits) and self.distance[end] <= self.tolerance
+def ones(value):
+    return bin(value).count("1")
 
 
-def pairs(bits_a, bits_b, word_edges_a, word_edges_b, tolerance=3):
-    """Frame pairs that rch_group delivers for one group, in order, as (track A mark end, words).
+class SyncTrack:
+    """rch_sync_detect and the payload side of rch_code_strip for one track, per core cycle."""
 
-    word_edges_t[i] is the gated edge at which track t's bit i reached its elastic buffer word.
-    Both tracks are taken to keep up with their input, so that while one track is held its partner
-    has consumed every bit that its buffer received by the same edge.
+    def __init__(self, words, ready, tolerance):
+        self.words = words
+        self.ready = ready
+        self.limit = tolerance
+        self.next_word = 0
+        self.head = 0
+        self.remaining = 0
+        self.need_word = True
+        self.window = 0
+        self.fill = 0
+        self.match_early = False
+        self.match_late = False
+        self.state = SEARCH
+        self.early = False
+        self.step = 0
+        self.payload = False
+        self.check_due = False
+        self.bits = []
+
+    def combine(self, cycle):
+        head_valid = self.next_word < len(self.words) and self.ready[self.next_word] <= cycle
+        value, restart = self.words[self.next_word] if self.next_word < len(self.words) else (0, False)
+        head_empty = self.remaining == 0
+        available = not self.need_word or head_valid
+        if not self.need_word:
+            first, second = self.head & 1, (self.head >> 1) & 1
+            self.head_next, self.remaining_next = self.head >> 2, self.remaining - 2
+        elif head_empty:
+            first, second = value & 1, (value >> 1) & 1
+            self.head_next, self.remaining_next = value >> 2, 29
+        else:
+            first, second = self.head & 1, value & 1
+            self.head_next, self.remaining_next = value >> 1, 30
+        self.first, self.second = first, second
+
+        self.search_hit = self.state == SEARCH and (self.match_early or self.match_late)
+        self.check_pass = self.check_due and (self.match_early if self.early else self.match_late)
+        self.finding = self.search_hit or self.check_pass
+        self.found = self.state == HOLD
+        if self.state == SEARCH:
+            self.advance = available and not self.search_hit
+        elif self.state == FRAME:
+            self.advance = available and not self.check_due
+        else:
+            self.advance = False
+        self.restart_step = self.advance and self.need_word and restart
+        self.lost = self.restart_step and self.payload
+
+        fill_before = 0 if self.restart_step else self.fill
+        errors_early = ones(self.window ^ (SYNC_MARK >> 1))
+        errors_late = ones((self.window & 0x3FFFFFFF) ^ (SYNC_MARK >> 2))
+        new_early = first != (SYNC_MARK & 1)
+        new_late = (first != ((SYNC_MARK >> 1) & 1), second != (SYNC_MARK & 1))
+        self.hit_early = fill_before == 31 and (errors_early < self.limit if new_early else errors_early <= self.limit)
+        if new_late == (False, False):
+            late_ok = errors_late <= self.limit
+        elif new_late == (True, True):
+            late_ok = errors_late + 2 <= self.limit
+        else:
+            late_ok = errors_late < self.limit
+        self.hit_late = fill_before >= 30 and late_ok
+        self.fill_before = fill_before
+
+    def leaving(self, drop, abandon):
+        return ((self.found and drop) or (self.state == FRAME and self.restart_step)
+                or (abandon and self.payload) or (self.check_due and not self.check_pass))
+
+    def clock(self, start, drop, abandon):
+        if self.advance and self.payload:
+            self.bits += [self.window & 1, self.first] if self.early else [self.first, self.second]
+        if self.advance:
+            if self.need_word:
+                self.next_word += 1
+            self.head, self.remaining = self.head_next, self.remaining_next
+            self.need_word = self.remaining_next < 2
+            self.window = ((self.window << 2) | (self.first << 1) | self.second) & 0x7FFFFFFF
+            self.fill = 31 if self.fill_before >= 29 else self.fill_before + 2
+            self.match_early, self.match_late = self.hit_early, self.hit_late
+        elif self.found and drop:
+            self.match_early = self.match_late = False
+
+        if self.state == SEARCH:
+            if self.search_hit:
+                self.state = HOLD
+                self.early = self.match_early_before
+        elif self.state == HOLD:
+            if start:
+                self.state, self.step, self.payload = FRAME, 0, True
+                self.bits = []
+            elif drop:
+                self.state = SEARCH
+        else:
+            if self.check_pass:
+                self.state, self.check_due = HOLD, False
+            elif self.restart_step or (abandon and self.payload) or self.check_due:
+                self.state, self.payload, self.check_due = SEARCH, False, False
+            elif self.advance:
+                if self.step == PAYLOAD_STEPS - 1:
+                    self.payload = False
+                if self.step == FRAME_STEPS - 1:
+                    self.check_due = True
+                self.step += 1
+
+
+def group_pairs(words, ready, tolerance=3):
+    """Frame pairs that rch_group delivers, in order, from both tracks' elastic buffer words.
+
+    words[t] lists (31 bits, restart mark) of track t and ready[t] the core cycle from which each
+    word can be read. The de-interleave memory is taken to have a free half at every mark.
     """
-    tracks = [TrackSync(bits_a, tolerance), TrackSync(bits_b, tolerance)]
-    edges = [np.asarray(word_edges_a), np.asarray(word_edges_b)]
+    tracks = [SyncTrack(words[t], ready[t], tolerance) for t in range(2)]
+    last = max(ready[0][-1], ready[1][-1]) + 8
+    skew = 0
+    filling = False
     result = []
-    start = [0, 0]
-    held_mark = [None, None]
-    while True:
-        ends = [held_mark[t] if held_mark[t] is not None else tracks[t].search(start[t]) for t in range(2)]
-        if None in ends:
-            return result
+    for cycle in range(int(last)):
+        for track in tracks:
+            track.combine(cycle)
+            track.match_early_before = track.match_early
+        found = [track.found for track in tracks]
+        held = found[0] != found[1]
+        partner = tracks[1] if found[0] else tracks[0]
+        timeout = held and skew == WINDOW_STEPS and not partner.finding
+        start = found[0] and found[1] and not filling
+        drop = [found[t] and timeout for t in range(2)]
+        lost = [track.lost for track in tracks]
+        abandon = [lost[1], lost[0]]
 
-        # the later mark must come within W bits of the partner's consumption from the held mark
-        times = [edges[t][ends[t]] if ends[t] < len(edges[t]) else np.inf for t in range(2)]
-        held = 0 if times[0] <= times[1] else 1
-        partner = 1 - held
-        consumed = max(int(np.searchsorted(edges[partner], times[held], side="right")), start[partner])
-        gap = ends[partner] + 1 - consumed
-        if abs(gap - WINDOW_BITS) < WINDOW_GUARD:
-            raise Ambiguous(f"marks at bits {ends} pair by a margin of {gap - WINDOW_BITS} bits")
-        if gap > WINDOW_BITS:
-            held_mark[held] = None
-            start[held] = (ends[held] | 1) + 1
-            held_mark[partner] = ends[partner]
-            continue
-
-        # locked: frames follow at the frame period while every flywheel check passes
-        while True:
-            if max(ends) + PAYLOAD_BITS >= min(len(tracks[0].bits), len(tracks[1].bits)):
-                return result
-            words = [strip(tracks[t].bits[ends[t] + 1:ends[t] + 1 + PAYLOAD_BITS]) for t in range(2)]
-            result.append((ends[0], fmt.deinterleave(np.array(words))))
-            checks = [ends[t] + fmt.FRAME_BITS for t in range(2)]
-            passed = [tracks[t].matches(checks[t]) for t in range(2)]
-            if all(passed):
-                ends = checks
-                continue
-
-            # a failed check searches again from the first bit of its last step, a passed one is held
-            for t in range(2):
-                held_mark[t] = checks[t] if passed[t] else None
-                start[t] = (checks[t] | 1) + 1 if passed[t] else checks[t] & ~1
-            break
+        if not held or timeout:
+            skew = 0
+        elif partner.advance:
+            skew += 1
+        if start:
+            filling = True
+        elif lost[0] or lost[1]:
+            filling = False
+        for t, track in enumerate(tracks):
+            track.clock(start, drop[t], abandon[t])
+        if filling and all(len(track.bits) >= PAYLOAD_BITS for track in tracks):
+            frame_words = [strip(track.bits[:PAYLOAD_BITS]) for track in tracks]
+            result.append(fmt.deinterleave(np.array(frame_words)))
+            filling = False
+    return result

@@ -7,7 +7,9 @@ module rch_tb;
   localparam int MAX_SAMPLES = 40000;
   localparam int MAX_FRAMES = 32;
   localparam int MAX_ACCESSES = 512;
-  localparam int EXACT_HEADER = 2;
+  localparam int MAX_STOPS = 4;
+  localparam int STOP_WORDS = 5;
+  localparam int EXACT_HEADER = 3 + MAX_STOPS * STOP_WORDS;
   localparam int EXACT_SIZE = GROUPS * (EXACT_HEADER + MAX_FRAMES * (1 + PAIR_WORDS));
   localparam int STOP_EDGES = 32;
   localparam int FLAG_DELAY = 8;
@@ -95,13 +97,24 @@ module rch_tb;
   int sample_count = 0;
   int frame_count = 0;
 
-  // formatter output of the bit-exact runs, from the partition and top models on the same samples:
-  // per group the frame pair count and the added noise, then each frame pair's number and words
+  // formatter output of the bit-exact runs, from the partition and top models on the same samples.
+  // per group: the frame pair count, the added noise, the stop count and for each stop its fall,
+  // restart, register settings from the restart, front-end gain from the restart and last gated
+  // edge, then each frame pair's number and words
   logic [31:0] exact [EXACT_SIZE];
   bit exact_run = 0;
   int exact_base [GROUPS];
   int exact_pairs [GROUPS] = '{default: 0};
   int exact_next [GROUPS] = '{default: 0};
+  int exact_stops [GROUPS] = '{default: 0};
+  int exact_stop_next [GROUPS] = '{default: 0};
+  int restart_gain [GROUPS] = '{default: 0};
+  int delivered_frames [GROUPS][MAX_FRAMES];
+  logic [7:0] settings_shadow [GROUPS][4] = '{default: '{8'h07, 8'h91, 8'h80, 8'h00}};
+
+  function automatic int stop_word(int group, int stop, int index);
+    return int'(exact[exact_base[group] + 3 + stop * STOP_WORDS + index]);
+  endfunction
 
   // group whose samples [23:12] a group receives, which makes its track B another group's track B
   int upper_source [GROUPS] = '{0, 1, 2, 3};
@@ -177,7 +190,8 @@ module rch_tb;
     if (index >= negate_from[group] && index < negate_to[group])
       word[11:6] = word[11:6] == 6'h20 ? 6'h1f : -word[11:6];
     for (int lane = 0; lane < 4; lane++) begin
-      value = int'($signed(word[6 * lane +: 6])) <<< gain_shift[group];
+      value = int'($signed(word[6 * lane +: 6]));
+      value = gain_shift[group] >= 0 ? value <<< gain_shift[group] : value >>> -gain_shift[group];
       if (noise_milli[group] > 0)
         value += front_end_noise(group, index, lane);
       word[6 * lane +: 6] = value > 31 ? 6'h1f : value < -32 ? 6'h20 : 6'(value);
@@ -257,6 +271,8 @@ module rch_tb;
       if (tape_index[group] == restart_index[group]) begin
         if (!clock_running[group]) begin
           clock_running[group] = 1;
+          if (exact_run)
+            gain_shift[group] = restart_gain[group];
           return_index[group] = tape_index[group];
           flag_countdown[group] = FLAG_DELAY;
         end
@@ -312,7 +328,21 @@ module rch_tb;
     if (index <= tape_index[group])
       fail($sformatf("bench: restart of group %0d planned in the past", group));
     restart_index[group] = index;
+    if (exact_run)
+      check_planned_stop(group, index);
   endtask
+
+  // the reference holds for the stops that it planned, to the sample
+  function automatic void check_planned_stop(int group, int index);
+    int stop = exact_stop_next[group];
+    if (stop >= exact_stops[group])
+      fail($sformatf("bench: stop %0d of group %0d is not in the reference", stop, group));
+    else if (fall_index[group] != stop_word(group, stop, 0) || index != stop_word(group, stop, 1))
+      fail($sformatf("bench: stop %0d of group %0d falls at sample %0d and restarts at %0d, the reference at %0d and %0d",
+                     stop, group, fall_index[group], index, stop_word(group, stop, 0), stop_word(group, stop, 1)));
+    restart_gain[group] = stop_word(group, stop, 3);
+    exact_stop_next[group]++;
+  endfunction
 
   task automatic wait_index(int group, int index);
     if (index >= sample_count)
@@ -573,6 +603,7 @@ module rch_tb;
       fail($sformatf("group %0d frame pair %0d (reference %0d, frame %0d): %0d bits differ, first in word %0d: %h, expected %h",
                      group, delivered[group], index, frame, bits, first_bad, pair_words[first_bad],
                      exact[base + 1 + first_bad]));
+    delivered_frames[group][index] = frame;
     exact_next[group]++;
     last_delivered[group] = frame;
     delivered[group]++;
@@ -756,6 +787,19 @@ module rch_tb;
     outage(group, fall, fall + hold + FLAG_DELAY, 2);
     wait_clock_stopped(group);
     expect_stopped(group, slot);
+    if (exact_run)
+      apply_planned_settings(group);
+  endtask
+
+  // LMS_CONFIG, LOOP_CONFIG, INIT_MAIN and INIT_FREQ for the restart, written while the clock is stopped
+  task automatic apply_planned_settings(int group);
+    logic [31:0] settings = 32'(stop_word(group, exact_stop_next[group] - 1, 2));
+    for (int i = 0; i < 4; i++)
+      if (settings[8 * i +: 8] !== settings_shadow[group][i]) begin
+        ring_write(group, LMS_CONFIG + 8'(i), settings[8 * i +: 8]);
+        settings_shadow[group][i] = settings[8 * i +: 8];
+      end
+    check_still_stopped(group);
   endtask
 
   // frozen adaptation and a zero initial centre tap let the group recover only from a correctly saved slot
@@ -788,9 +832,6 @@ module rch_tb;
     int back;
     int fall;
 
-    // 1.5 LSB rms on top of the case's own 0.5 keeps the channel inside its specified 2 LSB, so every
-    // restored frame pair must still arrive without error
-    noise_milli = '{default: 1500};
     for (int g = 0; g < GROUPS; g++) begin
       ring_write(g, SAVE_SLOT, 8'(save_slot[g]));
       ring_write(g, RESTORE_SLOT, 8'(restore_slot[g]));
@@ -814,7 +855,6 @@ module rch_tb;
     // a stop during the restore wait leaves the saved slot alone
     fall = settled_fall(3, 7, 400) - 4 - FLAG_DELAY - 400;
     stop_for(3, fall, 400, save_slot[3]);
-    freeze_adaptation(3);
     wait_flag_high(3);
     wait_samples(3, 4);
     request_stop(3, 0);
@@ -830,6 +870,45 @@ module rch_tb;
     stop_for(0, settled_fall(0, 9, 300), 300, save_slot[0]);
     expect_restored(0, 1);
     wait_final();
+    report_stops();
+  endtask
+
+  // gate latency: from the sample in which the flag falls to the last gated edge of the reference,
+  // which the bit-exact words of the restored group bear out through the taps and phase it saved
+  // restart: the mark, counted from the flag's rise, that begins the first frame pair delivered after it
+  task automatic report_stops();
+    int latency = 0;
+    int resume;
+    int next_fall;
+    int first;
+    int mark;
+    for (int g = 0; g < GROUPS; g++)
+      for (int stop = 0; stop < exact_stops[g]; stop++) begin
+        if (stop_word(g, stop, 4) - stop_word(g, stop, 0) > latency)
+          latency = stop_word(g, stop, 4) - stop_word(g, stop, 0);
+        resume = stop_word(g, stop, 1) + FLAG_DELAY;
+        next_fall = stop + 1 < exact_stops[g] ? stop_word(g, stop + 1, 0) : sample_count;
+        first = -1;
+        for (int k = 0; k < exact_next[g] && first < 0; k++)
+          if (first_mark(g, delivered_frames[g][k]) >= resume)
+            first = delivered_frames[g][k];
+        if (first < 0 || first_mark(g, first) > next_fall)
+          continue;
+        mark = 0;
+        for (int n = 1; n <= 4 && mark == 0; n++)
+          if (nth_mark_frame(g, resume, n) == first)
+            mark = n;
+        $display("FIGURE restart_mark_group%0d_stop%0d %0d", g, stop, mark);
+        if (mark == 0 || mark > 2)
+          fail($sformatf("group %0d delivers its first aligned frame pair after stop %0d from frame %0d, not from the second mark",
+                         g, stop, first));
+      end
+    $display("FIGURE gate_latency_cycles %0d", latency);
+    if (latency > STOP_EDGES)
+      fail($sformatf("gate latency of %0d sample cycles is beyond the %0d that the front end allows", latency, STOP_EDGES));
+    $display("FIGURE stop_restart_cycles %0d", core_cycle);
+    if (core_cycle >= 50000)
+      fail($sformatf("the stop and restart read takes %0d cycles, beyond 50,000", core_cycle));
   endtask
 
   task automatic run_reset_sample();
@@ -1411,11 +1490,14 @@ module rch_tb;
     int base = 0;
     $readmemh({"tests/cases/", case_name, "/exact_", test_name, ".hex"}, exact);
     for (int g = 0; g < GROUPS; g++) begin
-      if ($isunknown(exact[base]) || $isunknown(exact[base + 1]) || int'(exact[base]) > MAX_FRAMES)
+      if ($isunknown(exact[base]) || $isunknown(exact[base + 1]) || $isunknown(exact[base + 2]))
         fail($sformatf("bench: reference of test %s has no valid header for group %0d", test_name, g));
       exact_base[g] = base;
       exact_pairs[g] = int'(exact[base]);
       noise_milli[g] = int'(exact[base + 1]);
+      exact_stops[g] = int'(exact[base + 2]);
+      if (exact_pairs[g] > MAX_FRAMES || exact_stops[g] > MAX_STOPS)
+        fail($sformatf("bench: reference of test %s is too large for group %0d", test_name, g));
       base += EXACT_HEADER + exact_pairs[g] * (1 + PAIR_WORDS);
     end
     exact_run = 1;
@@ -1438,7 +1520,7 @@ module rch_tb;
     $readmemh({"tests/cases/", case_name, "/frames.hex"}, expected, 0, GROUPS * frame_count * PAIR_WORDS - 1);
     $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
     $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
-    if (test_name == "workload")
+    if (test_name == "workload" || test_name == "stop_restart")
       load_exact();
 
     // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
