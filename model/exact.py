@@ -39,7 +39,7 @@ class Stop:
     save_slot: int = 0
     restore_slot: int = 0
     settings: dict = field(default_factory=dict)
-    gain_shift: int = 0
+    gain: int = 16
     last_gated: int = 0
 
 
@@ -81,7 +81,7 @@ def stop_restart_stops(timing):
     fall = timing.settled_fall(0, 3, 300)
     stops[0].append(Stop(fall, fall + 300, save[0], restore[0]))
     fall = timing.settled_fall(1, 4, 300)
-    stops[1].append(Stop(fall, fall + 300, save[1], restore[1], settings=LIMITS))
+    stops[1].append(Stop(fall, fall + 300, save[1], restore[1], settings=LIMITS, gain=7))
     early = 0 if timing.mark_start(2, 0, 5) < timing.mark_start(2, 1, 5) else 1
     fall = timing.mark_start(2, early, 5) - FLAG_DELAY - 4 - 700
     stops[2].append(Stop(fall, fall + 700, save[2], restore[2]))
@@ -98,9 +98,9 @@ def stop_restart_stops(timing):
     return stops
 
 
-# group 1 restarts from the initial values with the largest LMS step that still detects, and
-# with a start frequency at the top of the INIT_FREQ range that the step can hold
-LIMITS = dict()
+# group 1 restarts from the initial values with a centre tap of 1.99, an LMS step 4 times the
+# default and its samples at 7/16, so that the centre tap wants about 2.3 and is held at 2.0
+LIMITS = dict(lms_config=0x05, init_main=0xFF)
 
 RUNS = {
     "workload": Run(case="nominal", noise_milli=(2800, 2900, 3000, 3050), last_frame=7),
@@ -122,7 +122,7 @@ def noise(group, index, lane, milli):
     return quotient if numerator >= 0 else -quotient
 
 
-def front_end(words, run, group, index, gain_shift):
+def front_end(words, run, group, index, gain):
     """front_end_word of the testbench, without negation."""
     word = words[group][index]
     upper = words[run.upper_source[group]][index]
@@ -130,9 +130,9 @@ def front_end(words, run, group, index, gain_shift):
     out = 0
     for lane in range(4):
         value = pair_model.signed6((word >> (6 * lane)) & 63)
-        value = value << gain_shift if gain_shift >= 0 else value >> -gain_shift
         if run.noise_milli[group] > 0:
             value += noise(group, index, lane, run.noise_milli[group])
+        value = value * gain >> 4
         out |= (max(-32, min(31, value)) & 63) << (6 * lane)
     return out
 
@@ -157,7 +157,7 @@ def simulate(run, group, stops, samples, words):
     plan = list(stops)
     stop = None
     flag = 1
-    gain = 0
+    gain = 16
     for index in range(POR_EDGE, samples):
         if plan and index == plan[0].fall + 1:
             stop = plan.pop(0)
@@ -168,7 +168,7 @@ def simulate(run, group, stops, samples, words):
             if stop.fall + STOP_EDGES < index < stop.restart:
                 continue
             if index == stop.restart + 1:
-                gain = stop.gain_shift
+                gain = stop.gain
             if index == stop.restart + FLAG_DELAY:
                 flag = 1
                 stop = None
@@ -212,7 +212,7 @@ def stop_words(stops):
     for stop in stops:
         settings.update(stop.settings)
         packed = sum(settings[name] << (8 * i) for i, name in enumerate(REGISTERS))
-        lines += [stop.fall, stop.restart, packed, stop.gain_shift & MASK, stop.last_gated]
+        lines += [stop.fall, stop.restart, packed, stop.gain, stop.last_gated]
     return lines + [0] * (STOP_WORDS * (MAX_STOPS - len(stops)))
 
 

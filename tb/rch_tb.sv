@@ -108,7 +108,7 @@ module rch_tb;
   int exact_next [GROUPS] = '{default: 0};
   int exact_stops [GROUPS] = '{default: 0};
   int exact_stop_next [GROUPS] = '{default: 0};
-  int restart_gain [GROUPS] = '{default: 0};
+  int restart_gain [GROUPS] = '{default: 16};
   int delivered_frames [GROUPS][MAX_FRAMES];
   logic [7:0] settings_shadow [GROUPS][4] = '{default: '{8'h07, 8'h91, 8'h80, 8'h00}};
 
@@ -162,10 +162,12 @@ module rch_tb;
     return line[24 * group +: 24];
   endfunction
 
-  // the front end can negate track A over a stretch of samples, and its gain can clip them
+  // the front end can negate track A over a stretch of samples, and its gain can clip them or, in
+  // sixteenths after the noise, weaken them
   int negate_from [GROUPS] = '{default: -1};
   int negate_to [GROUPS] = '{default: -1};
   int gain_shift [GROUPS] = '{default: 0};
+  int gain_sixteenths [GROUPS] = '{default: 16};
   int noise_milli [GROUPS] = '{default: 0};
 
   // added noise, close to Gaussian, from a hash of the sample so that it does not depend on timing
@@ -191,9 +193,10 @@ module rch_tb;
       word[11:6] = word[11:6] == 6'h20 ? 6'h1f : -word[11:6];
     for (int lane = 0; lane < 4; lane++) begin
       value = int'($signed(word[6 * lane +: 6]));
-      value = gain_shift[group] >= 0 ? value <<< gain_shift[group] : value >>> -gain_shift[group];
       if (noise_milli[group] > 0)
         value += front_end_noise(group, index, lane);
+      value = (value * gain_sixteenths[group]) >>> 4;
+      value = value <<< gain_shift[group];
       word[6 * lane +: 6] = value > 31 ? 6'h1f : value < -32 ? 6'h20 : 6'(value);
     end
     return word;
@@ -272,7 +275,7 @@ module rch_tb;
         if (!clock_running[group]) begin
           clock_running[group] = 1;
           if (exact_run)
-            gain_shift[group] = restart_gain[group];
+            gain_sixteenths[group] = restart_gain[group];
           return_index[group] = tape_index[group];
           flag_countdown[group] = FLAG_DELAY;
         end
