@@ -103,7 +103,7 @@ def stop_restart_stops(timing):
 LIMITS = dict(lms_config=0x05, init_main=0xFF)
 
 RUNS = {
-    "workload": Run(case="nominal", noise_milli=(2800, 2900, 3000, 3050), last_frame=7),
+    "workload": Run(case="nominal", noise_milli=(2800, 3100, 3000, 3050), last_frame=7),
     "stop_restart": Run(case="nominal", noise_milli=(2500,) * GROUPS, last_frame=10, stops=stop_restart_stops),
 }
 
