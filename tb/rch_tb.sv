@@ -15,6 +15,8 @@ module rch_tb;
   localparam int FLAG_DELAY = 8;
   localparam int LATENCY_MARGIN = 250;
   localparam int SETTLE = 1100;
+  localparam int SWEEP_FROM = 110;
+  localparam int SWEEP_TO = 220;
   localparam int TOP_NODE = 4;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
   localparam real DATA_DELAY = 3.4;
@@ -1325,6 +1327,8 @@ module rch_tb;
   task automatic run_stop_early();
     int command;
     int fall;
+    int save_offset;
+    logic [7:0] slots;
     logic [7:0] data;
     logic [7:0] status;
     set_final(7);
@@ -1358,10 +1362,12 @@ module rch_tb;
     expect_restored(2, 1);
     ring_expect(2, SLOT_VALID, 8'hff, 8'h40, "SLOT_VALID after the stops that skipped their save");
 
-    // a soft reset whose flag falls 140 to 150 ns after the command passes the node meets the
-    // restore in its last cycles, two cycles before the group would run and save
+    // soft resets cut by a stop later and later, 5 ns at a time, until the first stop that saves: that
+    // save point is where the restore has ended, as SLOT_VALID shows it, so the stops of the last two
+    // sample cycles before it must have met the restore in its last cycles and skipped their save
     ring_write(2, SAVE_SLOT, 8'h03);
-    for (int offset = 140; offset <= 150; offset += 5) begin
+    save_offset = -1;
+    for (int offset = SWEEP_FROM; offset <= SWEEP_TO && save_offset < 0; offset += 5) begin
       wait_samples(2, 150);
       do begin
         @(posedge ring_clk);
@@ -1377,9 +1383,18 @@ module rch_tb;
       if (status !== ACK)
         fail("sample soft reset command was not acknowledged");
       wait_clock_stopped(2);
-      ring_expect(2, SLOT_VALID, 8'hff, 8'h40, $sformatf("SLOT_VALID after a stop %0d ns into the soft reset", offset));
+      ring_read(2, SLOT_VALID, slots);
+      if (slots === 8'h48)
+        save_offset = offset;
+      else if (slots !== 8'h40)
+        fail($sformatf("SLOT_VALID reads %h after a stop %0d ns into the soft reset", slots, offset));
       wait_flag_high(2);
     end
+    if (save_offset < 0)
+      fail($sformatf("no stop from %0d to %0d ns into the soft reset saved its slot", SWEEP_FROM, SWEEP_TO));
+    if (save_offset - SWEEP_FROM < 3 * 5)
+      fail($sformatf("a stop %0d ns into the soft reset already saves, too soon for three that skip", save_offset));
+    $display("group 2: a stop saves from %0d ns after the soft reset command passes the node", save_offset);
     wait_final();
   endtask
 
