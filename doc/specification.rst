@@ -192,9 +192,11 @@ The equalized sample is
 
 with ``C = (OWN_TAPS - 1) / 2``. State field j holds c(j), so field 0 multiplies the newest own sample
 and is the earliest coefficient of the impulse response. The neighbor taps multiply the neighbor samples
-that are aligned with the own centre tap. Each product is a 6 x 10 bit multiplication. The sum is
-rounded to 3 fraction bits and saturated. The FIR takes 4 cycles from the sample inputs to the equalized
-output: input delay line, products, sum, and rounding with saturation.
+that are aligned with the own centre tap. Each product is a 6 x 10 bit multiplication of the sample and
+the tap at the multiplier, which is the state field with its 6 lower bits dropped. The products are
+summed exactly with 7 fraction bits. The sum is rounded to 3 fraction bits by adding 8 and shifting right
+by 4, and saturated to -512 to 511 (-64 to 63.875). The FIR takes 4 cycles from the sample inputs to the
+equalized output: input delay line, products, sum, and rounding with saturation.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -217,6 +219,13 @@ coefficients are computed from the window in two pipeline stages, outside the ti
 evaluation in Horner form takes three cycles from ``mu`` to ``y``: ``c1 + c2 m``, then ``c0 + (c1 + c2
 m) m``, then rounding and saturation to 8 bits. The coefficients and products carry 4 fraction bits of
 ``y``.
+
+Every rounding in the interpolator adds half an LSB of the result and shifts right, so a value halfway
+between two results goes to the upper one. A coefficient is its sum of constants times pair values plus
+32, shifted right by 6. Each Horner product is the 7-bit ``mu`` times the 14-bit operand, plus 64,
+shifted right by 7. ``y`` is the 14-bit result plus 8, shifted right by 4 and saturated to -128 to 127.
+With the equalized sample saturated, the coefficients stay within 4,096 and both Horner results within
+5,728, so the 14-bit registers cannot overflow.
 
 =========================================== ========================
 Interpolator (noiseless PR2 input)          Error, LSB of ``y`` rms
@@ -244,9 +253,11 @@ The timing error detector is of the Mueller and Muller type:
 
     t[k] = a[k] y[k-1] - a[k-1] y[k]
 
-For the first 256 bits after the group reset, ``a`` is the sign of ``y`` (+1 or -1). The detector then
-has no stable point half a bit away from the correct phase, on the preamble or in random data. After
-those bits ``a`` is the PR2 level in units of 2G, from a slicer with thresholds at 8 and 24 (-2 to 2).
+For the first 256 bits after the group reset, ``a`` is the sign of ``y`` (+1 or -1, with +1 for a
+``y`` of 0). The detector then has no stable point half a bit away from the correct phase, on the
+preamble or in random data. After those bits ``a`` is the PR2 level in units of 2G, from a slicer with
+thresholds at 8 and 24 (-2 to 2). A threshold belongs to the larger level in magnitude, so 8 gives 1 and
+-24 gives -2.
 Level decisions have a steeper characteristic and a smaller self noise, but lock falsely half a bit away
 from the correct phase, which the acquisition period avoids. The flag ``tracking`` marks the change and
 also enables the LMS.
@@ -256,8 +267,10 @@ The loop filter is proportional and integral, with shift gains:
     step      = limit(step + t 2^(15 - ki_shift))
     increment = limit(step + t 2^(15 - kp_shift))
 
-in units of 2^-24 bit per sample, where ``limit`` keeps the value between 0 and just below one bit per
-sample. Both scaled errors are registered with ``t``.
+in units of 2^-24 bit per sample, where ``limit`` clamps the value to 0 to 2^24 - 1. Both scaled errors
+are registered with ``t``, and ``increment`` is formed from ``step`` before that step's update. The
+phase is the sum of the phase and ``increment`` modulo 2^24, its carry is ``strobe``, and ``mu`` is
+formed from the new phase.
 
 ====================================== =======
 Loop stage                             Cycles
@@ -294,7 +307,8 @@ Every tap is updated with sign-data LMS:
     c(j) = c(j) - 2^(6 - lms_shift) e[k] sgn(x(j))
 
 in Q2.13 LSB, where e[k] is the error of ``y[k]`` and x(j) is the sample that tap j multiplied for the
-equalized sample nearest to the bit instant. The signs are captured when ``y[k]`` leaves the
+equalized sample nearest to the bit instant. ``sgn`` is the sample's sign bit, so a sample of 0 counts
+as positive. In the accumulator the step is e[k] 2^(15 - lms_shift), exact for every setting. The signs are captured when ``y[k]`` leaves the
 interpolator and wait in a delay line advanced by ``y_valid``. ``rch_error`` registers the error of
 ``y[k]`` on the ``early_valid`` that follows strobe k + ``ERROR_DELAY`` and presents it with the next
 ``error_valid``. The delay line may have advanced by another strobe by then, so the signs at depth
@@ -307,7 +321,8 @@ amount, that is when their regressor signs agree. Their difference therefore sta
 value. Without this constraint the equalizer and the timing loop share the delay of the channel, and the
 taps drift slowly toward a shifted response. The other own taps and both neighbor taps adapt freely.
 
-A tap beyond 2.0 in magnitude is only moved toward zero. An update cannot overflow the accumulator.
+A tap of 2.0 or more, or below -2.0, is only moved toward zero. It is recognized by the two top bits of
+its accumulator, which differ. An update cannot overflow the accumulator.
 ``lms_freeze`` stops all updates. The LMS also holds while the timing loop acquires, because decisions
 in that period are unreliable.
 
@@ -380,7 +395,8 @@ it forms branch metrics.
 
 ``z[k] = y[k] - p1 y[k-1] - p2 y[k-2]``, with p1 = 1/8 and p2 = -1/8.
 
-The sum is formed exactly in eighths of an LSB and rounded to a whole LSB. The predictor turns the PR2
+The sum is formed exactly in eighths of an LSB and rounded to a whole LSB by adding 4 and shifting right
+by 3, so halves go up. The predictor turns the PR2
 target into a five-tap target, so the trellis has 16 states (the last four bits).
 
 ======== ===== ===== ===== ===== =====
@@ -428,7 +444,9 @@ Decisions
 ~~~~~~~~~
 
 The best state is searched in two pipeline stages, two levels of the binary search each. The first level
-reuses the butterfly differences of the add-compare-select.
+reuses the butterfly differences of the add-compare-select. At every level the higher-numbered candidate
+wins only when its path metric is below the other's by the sign of their 8-bit difference, so a tie
+goes to the lower state number.
 
 The early decisions are the three older bits of the best state's label, ``{a[k-5], a[k-6], a[k-7]}``
 after strobe k. The newest bit of the label was dropped, because it had about five times the error rate
