@@ -7,6 +7,7 @@ drives, with its added noise, and the top model (top_model) finds the sync marks
 frame pairs that rch_top must deliver, bit errors included.
 """
 import argparse
+import dataclasses
 import pathlib
 from dataclasses import dataclass, field
 
@@ -21,6 +22,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 MASK = 0xFFFFFFFF
 MAX_STOPS = 4
 STOP_WORDS = 5
+MAX_RESETS = 2
+RESET_WORDS = 3
 
 # testbench timing in sample periods: the first sample edge after por_n rises, the edges that the
 # clock keeps after the flag falls, and the edges from the clock's return to the flag's rise
@@ -47,9 +50,11 @@ class Stop:
 class Run:
     case: str
     noise_milli: tuple
-    last_frame: int
+    last_frame: object
     upper_source: tuple = (0, 1, 2, 3)
     stops: object = None
+    resets: object = None
+    negate: object = None
 
 
 class Timing:
@@ -67,6 +72,25 @@ class Timing:
 
     def first_mark(self, group, frame):
         return min(self.mark_start(group, t, frame) for t in range(2))
+
+    def track_end(self, group, track, frame):
+        source = self.upper_source[group] if track == 1 else group
+        return self.values[((source * 2 + track) * self.frames + frame) * 2 + 1]
+
+    def mid_frame(self, group, frame):
+        return (self.mark_start(group, 0, frame) + self.track_end(group, 0, frame)) // 2
+
+    def frame_end(self, group, frame):
+        return max(self.track_end(group, t, frame) for t in range(2))
+
+    def nth_mark_frame(self, group, index, nth):
+        result = -1
+        for track in range(2):
+            marks = [k for k in range(self.frames) if self.mark_start(group, track, k) >= index]
+            if len(marks) < nth:
+                return -1
+            result = max(result, marks[nth - 1])
+        return result
 
     def settled_fall(self, group, frame, hold):
         return self.first_mark(group, frame) - SETTLE - FLAG_DELAY - hold
@@ -98,12 +122,62 @@ def stop_restart_stops(timing):
     return stops
 
 
+# testbench clocks in ps: the first edge of each sample clock and its period, the core and ring clocks
+SAMPLE_START = tuple(400 + 1300 * g for g in range(GROUPS))
+SAMPLE_PERIOD = (7500, 7496, 7504, 7498)
+CORE_PERIOD = 7500
+RING_PERIOD = 40000
+POR_WIDTH = 100000
+
+
+def edge_after(group, time):
+    return (time - SAMPLE_START[group]) // SAMPLE_PERIOD[group] + 1
+
+
+def core_edge_time(index):
+    """The time at which wait_index(0, index) returns, from a core clock edge."""
+    return CORE_PERIOD // 2 + CORE_PERIOD * index + 1000
+
+
+def resets_at(assert_time, release_time, scan_mode):
+    return [(edge_after(g, assert_time) - 1, edge_after(g, release_time), scan_mode) for g in range(GROUPS)]
+
+
+def drop_then_scan_resets(timing):
+    """The power-on resets of test=drop_then_scan: in scan_mode in mid-frame 6, and without it at
+    the sample that the reference plans for the return to func."""
+    start = core_edge_time(timing.mid_frame(0, 6))
+    ring = start + POR_WIDTH
+    ring = (ring - RING_PERIOD // 2) // RING_PERIOD * RING_PERIOD + RING_PERIOD + RING_PERIOD // 2
+    first = resets_at(start, ring + 3000, True)
+    final = max(timing.nth_mark_frame(g, first[g][1], 2) for g in range(GROUPS))
+    back = core_edge_time(max(timing.frame_end(g, final) for g in range(GROUPS)) + SCAN_MARGIN)
+    second = resets_at(back, back + 1000 + POR_WIDTH, False)
+    return [[first[g], second[g]] for g in range(GROUPS)]
+
+
+def drop_then_scan_last(timing):
+    resets = drop_then_scan_resets(timing)
+    return max(timing.nth_mark_frame(g, resets[g][1][1], 2) for g in range(GROUPS))
+
+
+def drop_then_scan_negate(timing):
+    start = timing.mark_start(0, 0, 2)
+    return [(start + 4, start + 28), (-1, -1), (-1, -1), (-1, -1)]
+
+
+# samples from the end of the last frame pair of the scan_mode span to the return to func
+SCAN_MARGIN = 1500
+
+
 # group 1 restarts from the initial values with a centre tap of 1.99, an LMS step 4 times the
 # default and its samples at 7/16, so that the centre tap wants about 2.3 and is held at 2.0
 LIMITS = dict(lms_config=0x05, init_main=0xFF)
 
 RUNS = {
     "workload": Run(case="nominal", noise_milli=(2800, 3100, 3000, 3050), last_frame=7),
+    "drop_then_scan": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=drop_then_scan_last,
+                          resets=drop_then_scan_resets, negate=drop_then_scan_negate),
     "stop_restart": Run(case="nominal", noise_milli=(2500,) * GROUPS, last_frame=10, stops=stop_restart_stops),
 }
 
@@ -122,11 +196,14 @@ def noise(group, index, lane, milli):
     return quotient if numerator >= 0 else -quotient
 
 
-def front_end(words, run, group, index, gain):
-    """front_end_word of the testbench, without negation."""
+def front_end(words, run, group, index, gain, negate):
+    """front_end_word of the testbench."""
     word = words[group][index]
     upper = words[run.upper_source[group]][index]
     word = (word & 0xFFF) | (upper & 0xFFF000)
+    if negate[0] <= index < negate[1]:
+        own = (word >> 6) & 63
+        word = (word & ~0xFC0) | ((0x1F if own == 0x20 else -own & 63) << 6)
     out = 0
     for lane in range(4):
         value = pair_model.signed6((word >> (6 * lane)) & 63)
@@ -152,13 +229,26 @@ def bit_count(values):
 
 
 def simulate(run, group, stops, samples, words):
-    """Elastic buffer words of both tracks, with the sample index from which each can be read."""
+    """Elastic buffer words of both tracks in each span between power-on resets, with the sample
+    index from which each word can be read and the index after which the span ends."""
     model = pair_model.Group()
     plan = list(stops)
+    resets = list(run.resets[group]) if run.resets else []
+    negate = run.negate[group] if run.negate else (-1, -1)
     stop = None
     flag = 1
     gain = 16
+    released = POR_EDGE
+    spans = [[0, None]]
     for index in range(POR_EDGE, samples):
+        if resets and index == resets[0][0] + 1:
+            _, released, scan_mode = resets.pop(0)
+            model.por(scan_mode)
+            spans[-1][1] = index - 1
+            spans.append([len(model.segments), None])
+            stop, flag = None, 1
+        if index < released:
+            continue
         if plan and index == plan[0].fall + 1:
             stop = plan.pop(0)
             flag = 0
@@ -172,37 +262,47 @@ def simulate(run, group, stops, samples, words):
             if index == stop.restart + FLAG_DELAY:
                 flag = 1
                 stop = None
-        model.edge(index, flag, front_end(words, run, group, index - 1, gain))
+        model.edge(index, flag, front_end(words, run, group, index - 1, gain, negate))
 
     for stop in stops:
         closing = [last for first, _, last in model.segments if first <= stop.fall + STOP_EDGES and last > stop.fall]
         stop.last_gated = max(closing) if closing else stop.fall
 
-    words_out = [[], []]
-    ready = [[], []]
-    for first, pair, last in model.segments:
-        for t, entries in enumerate(pair.words(last - first)):
-            for value, mark, edge in entries:
-                words_out[t].append((value, mark))
-                ready[t].append(first + edge + READ_LATENCY)
-    return words_out, ready
+    result = []
+    for number, (first_segment, end) in enumerate(spans):
+        following = spans[number + 1][0] if number + 1 < len(spans) else len(model.segments)
+        words_out = [[], []]
+        ready = [[], []]
+        for first, pair, last in model.segments[first_segment:following]:
+            for t, entries in enumerate(pair.words(last - first)):
+                for value, mark, edge in entries:
+                    words_out[t].append((value, mark))
+                    ready[t].append(first + edge + READ_LATENCY)
+        result.append((words_out, ready, end))
+    return result
 
 
 # core cycles from the write edge of an elastic buffer word to its first step in the sync detector
 READ_LATENCY = 8
 
+# a frame pair completed this many samples before a power-on reset has left the formatter port, after
+# up to three others
+DELIVERY_MARGIN = 600
+
 
 def expected_pairs(run, group, stops, samples, words, written):
-    buffer_words, ready = simulate(run, group, stops, samples, words)
     delivered = []
     errors = 0
-    for pair_words in top_model.group_pairs(buffer_words, ready):
-        distance = [bit_count(pair_words ^ written[group, k]) for k in range(written.shape[1])]
-        frame = int(np.argmin(distance))
-        if frame > run.last_frame:
-            break
-        delivered.append((frame, pair_words))
-        errors += distance[frame]
+    for buffer_words, ready, end in simulate(run, group, stops, samples, words):
+        for cycle, pair_words in top_model.group_pairs(buffer_words, ready, until=end):
+            if end is not None and cycle > end - DELIVERY_MARGIN:
+                raise ValueError(f"group {group}: a frame pair completes {end - cycle} samples before a reset")
+            distance = [bit_count(pair_words ^ written[group, k]) for k in range(written.shape[1])]
+            frame = int(np.argmin(distance))
+            if frame > run.last_frame:
+                break
+            delivered.append((frame, pair_words))
+            errors += distance[frame]
     return delivered, errors
 
 
@@ -220,6 +320,9 @@ def generate(name, run):
     samples, words, written = read_case(run.case)
     timing = Timing(run.case, run.upper_source)
     stops = run.stops(timing) if run.stops else [[] for _ in range(GROUPS)]
+    run = dataclasses.replace(run, resets=run.resets(timing) if run.resets else None,
+                              negate=run.negate(timing) if run.negate else None,
+                              last_frame=run.last_frame if isinstance(run.last_frame, int) else run.last_frame(timing))
     path = ROOT / "tests" / "cases" / run.case / f"exact_{name}.hex"
     lines = []
     for group in range(GROUPS):
@@ -228,7 +331,10 @@ def generate(name, run):
         frames = [frame for frame, _ in delivered]
         print(f"{name} group {group}: frame pairs {frames}, {errors} user bit errors in {bits} "
               f"({errors / max(bits, 1):.1e})")
-        lines += [len(delivered), run.noise_milli[group]] + stop_words(stops[group])
+        resets = run.resets[group] if run.resets else []
+        lines += [len(delivered), run.noise_milli[group]] + stop_words(stops[group]) + [len(resets)]
+        lines += [value for reset in resets for value in (reset[0], reset[1], int(reset[2]))]
+        lines += [0] * (RESET_WORDS * (MAX_RESETS - len(resets)))
         for frame, pair_words in delivered:
             lines += [frame] + [int(w) for w in pair_words]
     path.write_text("".join(f"{value:08x}\n" for value in lines))

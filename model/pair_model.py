@@ -177,7 +177,19 @@ class Group:
 
     STOPPED, RELEASE, WAIT, RESTORE, RUN, SAVE, CLOSE = range(7)
 
+    # the stop gate opens for scan_mode on its test pin
+    scan_opens_gate = True
+
     def __init__(self):
+        self.memory = {}
+        self.memory_out = None
+        self.segments = []
+        self.por(False)
+
+    def por(self, scan_mode):
+        """por_n low: every register to its reset value, the memory kept. With scan_mode the reset
+        synchronizers and distribution registers pass por_n straight through."""
+        self.scan_mode = scan_mode
         self.por_edges = 0
         self.stable_sync = [0, 0]
         self.state = self.STOPPED
@@ -189,13 +201,10 @@ class Group:
         self.state_loaded = 0
         self.slot_valid = 0
         self.group_reset = True
-        self.memory = {}
-        self.memory_out = None
         self.config = dict(lms_config=0x07, loop_config=0x91, init_main=0x80, init_freq=0x00,
                            save_slot=0, restore_slot=0)
         self.reset_store()
         self.pair = None
-        self.segments = []
 
     def reset_store(self):
         self.word = 0
@@ -208,9 +217,11 @@ class Group:
     def edge(self, index, stable_level, sample_word):
         # resets from por_n: two synchronizer stages, then the distribution registers
         self.por_edges += 1
-        sync_released = self.por_edges >= 3
-        control_released = self.por_edges >= 4
-        gated = self.gate_enable
+        sync_released = self.por_edges >= 3 or self.scan_mode
+        control_released = self.por_edges >= 4 or self.scan_mode
+        gated = self.gate_enable or (self.scan_mode and self.scan_opens_gate)
+        if self.scan_mode:
+            self.group_reset = False
         save_active = self.state == self.SAVE
         restore_active = self.state == self.RESTORE
 
@@ -256,7 +267,7 @@ class Group:
             self.word = word
 
         # group reset distribution register, then the stop controller on the ungated clock
-        self.group_reset = not (sync_released and self.group_release)
+        self.group_reset = not (sync_released and self.group_release) and not self.scan_mode
         if self.group_reset:
             self.pair = None
             self.reset_store()

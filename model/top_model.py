@@ -128,14 +128,17 @@ class SyncTrack:
                 self.step += 1
 
 
-def group_pairs(words, ready, tolerance=3):
-    """Frame pairs that rch_group delivers, in order, from both tracks' elastic buffer words.
+def group_pairs(words, ready, tolerance=3, until=None):
+    """Frame pairs that rch_group completes, in order, from both tracks' elastic buffer words, each
+    with the core cycle of its completion.
 
     words[t] lists (31 bits, restart mark) of track t and ready[t] the core cycle from which each
     word can be read. The de-interleave memory is taken to have a free half at every mark.
     """
     tracks = [SyncTrack(words[t], ready[t], tolerance) for t in range(2)]
-    last = max(ready[0][-1], ready[1][-1]) + 8
+    if not words[0] or not words[1]:
+        return []
+    last = max(ready[0][-1], ready[1][-1]) + 8 if until is None else until
     skew = 0
     filling = False
     result = []
@@ -164,6 +167,6 @@ def group_pairs(words, ready, tolerance=3):
             track.clock(start, drop[t], abandon[t])
         if filling and all(len(track.bits) >= PAYLOAD_BITS for track in tracks):
             frame_words = [strip(track.bits[:PAYLOAD_BITS]) for track in tracks]
-            result.append(fmt.deinterleave(np.array(frame_words)))
+            result.append((cycle, fmt.deinterleave(np.array(frame_words))))
             filling = False
     return result

@@ -9,7 +9,10 @@ module rch_tb;
   localparam int MAX_ACCESSES = 512;
   localparam int MAX_STOPS = 4;
   localparam int STOP_WORDS = 5;
-  localparam int EXACT_HEADER = 3 + MAX_STOPS * STOP_WORDS;
+  localparam int MAX_RESETS = 2;
+  localparam int RESET_WORDS = 3;
+  localparam int RESETS_AT = 3 + MAX_STOPS * STOP_WORDS;
+  localparam int EXACT_HEADER = RESETS_AT + 1 + MAX_RESETS * RESET_WORDS;
   localparam int EXACT_SIZE = GROUPS * (EXACT_HEADER + MAX_FRAMES * (1 + PAIR_WORDS));
   localparam int STOP_EDGES = 32;
   localparam int FLAG_DELAY = 8;
@@ -102,7 +105,8 @@ module rch_tb;
   // formatter output of the bit-exact runs, from the partition and top models on the same samples.
   // per group: the frame pair count, the added noise, the stop count and for each stop its fall,
   // restart, register settings from the restart, front-end gain from the restart and last gated
-  // edge, then each frame pair's number and words
+  // edge, the power-on reset count and for each its last sample edge before por_n falls, first
+  // after it rises and scan_mode, then each frame pair's number and words
   logic [31:0] exact [EXACT_SIZE];
   bit exact_run = 0;
   int exact_base [GROUPS];
@@ -116,6 +120,24 @@ module rch_tb;
 
   function automatic int stop_word(int group, int stop, int index);
     return int'(exact[exact_base[group] + 3 + stop * STOP_WORDS + index]);
+  endfunction
+
+  function automatic int reset_word(int reset, int group, int index);
+    return int'(exact[exact_base[group] + RESETS_AT + 1 + reset * RESET_WORDS + index]);
+  endfunction
+
+  function automatic int exact_frame(int group, int index);
+    return int'(exact[exact_base[group] + EXACT_HEADER + index * (1 + PAIR_WORDS)]);
+  endfunction
+
+  // por_n falls after sample edge A and rises before edge E of every group, as the reference plans
+  function automatic void check_planned_reset(int reset, bit rising);
+    for (int g = 0; g < GROUPS; g++)
+      if (reset >= int'(exact[exact_base[g] + RESETS_AT]))
+        fail($sformatf("bench: power-on reset %0d is not in the reference", reset));
+      else if ((rising ? tape_index[g] + 1 : tape_index[g]) != reset_word(reset, g, rising ? 1 : 0))
+        fail($sformatf("bench: por_n %s at sample %0d of group %0d, the reference plans %0d", rising ? "rises before" : "falls after",
+                       rising ? tape_index[g] + 1 : tape_index[g], g, reset_word(reset, g, rising ? 1 : 0)));
   endfunction
 
   // group whose samples [23:12] a group receives, which makes its track B another group's track B
@@ -750,6 +772,8 @@ module rch_tb;
       final_frame[g] = frame;
       if (longint'(frame_end(g, frame)) > limit)
         limit = longint'(frame_end(g, frame));
+      if (exact_pairs[g] > 0 && longint'(frame_end(g, exact_frame(g, exact_pairs[g] - 1))) > limit)
+        limit = longint'(frame_end(g, exact_frame(g, exact_pairs[g] - 1)));
     end
     watchdog_cycle = limit + 4000;
   endtask
@@ -760,7 +784,8 @@ module rch_tb;
       @(posedge core_clk);
       done = 1;
       for (int g = 0; g < GROUPS; g++)
-        if (last_delivered[g] < final_frame[g] || exact_next[g] < exact_pairs[g])
+        if (last_delivered[g] < final_frame[g]
+            || (exact_next[g] < exact_pairs[g] && exact_frame(g, exact_next[g]) <= final_frame[g]))
           done = 0;
     end
   endtask
@@ -1410,6 +1435,8 @@ module rch_tb;
     wait_index(0, mid_frame(0, frame));
     for (int g = 0; g < GROUPS; g++)
       from[g] = tape_index[g];
+    if (exact_run)
+      check_planned_reset(0, 0);
     scan_mode = 1;
     por_n = 0;
     fmt_reset_until = NEVER;
@@ -1427,6 +1454,8 @@ module rch_tb;
     por_ring_cycle = ring_cycle;
     por_n = 1;
     fmt_reset_until = core_cycle + 10;
+    if (exact_run)
+      check_planned_reset(0, 1);
     ring_wait(tickets[0], data, status);
     if (status !== ACK || data !== 8'hd8)
       fail($sformatf("TOP_ID read at the release in scan_mode: data %h, status %h", data, status));
@@ -1442,13 +1471,21 @@ module rch_tb;
     set_final(latest_mark_frame(2));
     wait_final();
 
-    // back to func under por_n
+    // back to func under por_n, at the reference's sample when it has one
+    if (exact_run) begin
+      if (tape_index[0] > reset_word(1, 0, 0))
+        fail("bench: the return to func is planned in the past");
+      wait_index(0, reset_word(1, 0, 0));
+      check_planned_reset(1, 0);
+    end
     for (int g = 0; g < GROUPS; g++)
       from[g] = tape_index[g];
     por_n = 0;
     #1;
     scan_mode = 0;
     pulse_por(POR_WIDTH);
+    if (exact_run)
+      check_planned_reset(1, 1);
     wait_ring_release();
     ring_expect(TOP_NODE, TOP_ID, 8'hff, 8'hd8, "TOP_ID in the first ring cycle after por_n");
     for (int g = 0; g < GROUPS; g++)
@@ -1514,7 +1551,7 @@ module rch_tb;
       exact_pairs[g] = int'(exact[base]);
       noise_milli[g] = int'(exact[base + 1]);
       exact_stops[g] = int'(exact[base + 2]);
-      if (exact_pairs[g] > MAX_FRAMES || exact_stops[g] > MAX_STOPS)
+      if (exact_pairs[g] > MAX_FRAMES || exact_stops[g] > MAX_STOPS || int'(exact[base + RESETS_AT]) > MAX_RESETS)
         fail($sformatf("bench: reference of test %s is too large for group %0d", test_name, g));
       base += EXACT_HEADER + exact_pairs[g] * (1 + PAIR_WORDS);
     end
@@ -1538,7 +1575,7 @@ module rch_tb;
     $readmemh({"tests/cases/", case_name, "/frames.hex"}, expected, 0, GROUPS * frame_count * PAIR_WORDS - 1);
     $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
     $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
-    if (test_name == "workload" || test_name == "stop_restart")
+    if (test_name == "workload" || test_name == "stop_restart" || test_name == "drop_then_scan")
       load_exact();
 
     // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
