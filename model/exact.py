@@ -96,29 +96,34 @@ class Timing:
         return self.first_mark(group, frame) - SETTLE - FLAG_DELAY - hold
 
 
+def stop_for(group, index, hold, save_slot, restore_slot, **more):
+    """stop_for of the testbench: the flag falls in the sample in which wait_index returns, and the
+    clock returns hold samples after the planned one."""
+    return Stop(wait_index(group, index), index + hold, save_slot, restore_slot, **more)
+
+
 def stop_restart_stops(timing):
     """The stops of test=stop_restart, in the order and at the samples that its task plans them."""
     save = (5, 1, 2, 1)
     restore = (5, 6, 2, 1)
     stops = [[] for _ in range(GROUPS)]
 
-    fall = timing.settled_fall(0, 3, 300)
-    stops[0].append(Stop(fall, fall + 300, save[0], restore[0]))
-    fall = timing.settled_fall(1, 4, 300)
-    stops[1].append(Stop(fall, fall + 300, save[1], restore[1], settings=LIMITS, gain=7))
+    stops[0].append(stop_for(0, timing.settled_fall(0, 3, 300), 300, save[0], restore[0]))
+    stops[1].append(stop_for(1, timing.settled_fall(1, 4, 300), 300, save[1], restore[1], settings=LIMITS, gain=7))
     early = 0 if timing.mark_start(2, 0, 5) < timing.mark_start(2, 1, 5) else 1
     fall = timing.mark_start(2, early, 5) - FLAG_DELAY - 4 - 700
-    stops[2].append(Stop(fall, fall + 700, save[2], restore[2]))
+    stops[2].append(stop_for(2, fall, 700, save[2], restore[2]))
 
     # the second stop of group 3 falls 4 samples after its flag rises, inside the restore wait
     fall = timing.settled_fall(3, 7, 400) - 4 - FLAG_DELAY - 400
     frozen = dict(lms_config=0x17, init_main=0x00)
-    stops[3].append(Stop(fall, fall + 400, save[3], restore[3], settings=frozen))
-    fall = fall + 400 + FLAG_DELAY - 1 + 4
+    stops[3].append(stop_for(3, fall, 400, save[3], restore[3], settings=frozen))
+    rise = edge_time(3, stops[3][0].restart + FLAG_DELAY - 1) + DATA_DELAY
+    seen = sample_at(3, core_edge_after(rise))
+    fall = wait_index(3, seen + 4)
     stops[3].append(Stop(fall, fall + 400, save[3], restore[3]))
 
-    fall = timing.settled_fall(0, 9, 300)
-    stops[0].append(Stop(fall, fall + 300, save[0], restore[0]))
+    stops[0].append(stop_for(0, timing.settled_fall(0, 9, 300), 300, save[0], restore[0]))
     return stops
 
 
@@ -130,13 +135,41 @@ RING_PERIOD = 40000
 POR_WIDTH = 100000
 
 
+DATA_DELAY = 3400
+
+
 def edge_after(group, time):
     return (time - SAMPLE_START[group]) // SAMPLE_PERIOD[group] + 1
 
 
+def edge_time(group, index):
+    return SAMPLE_START[group] + SAMPLE_PERIOD[group] * index
+
+
+def sample_at(group, time):
+    """tape_index of the testbench at a time, the last sample edge at or before it."""
+    return (time - SAMPLE_START[group]) // SAMPLE_PERIOD[group]
+
+
+def core_edge_after(time):
+    return (time - CORE_PERIOD // 2) // CORE_PERIOD * CORE_PERIOD + CORE_PERIOD + CORE_PERIOD // 2
+
+
+def wait_time(group, index):
+    """The time at which wait_index(group, index) returns: 1 ns after the first core clock edge at
+    which the group's tape index has reached index. A sample clock a little faster than the core
+    clock can pass an index between two core edges."""
+    time = core_edge_after(edge_time(group, index) - 1)
+    return time + 1000
+
+
+def wait_index(group, index):
+    return sample_at(group, wait_time(group, index))
+
+
 def core_edge_time(index):
-    """The time at which wait_index(0, index) returns, from a core clock edge."""
-    return CORE_PERIOD // 2 + CORE_PERIOD * index + 1000
+    """The time at which wait_index(0, index) returns."""
+    return wait_time(0, index)
 
 
 def resets_at(assert_time, release_time, scan_mode):
@@ -170,12 +203,22 @@ def drop_then_scan_negate(timing):
 SCAN_MARGIN = 1500
 
 
+def ring_stops(timing):
+    """The two stops of group 1 in test=ring: slot 1 saved and restored, then slot 4."""
+    stops = [[] for _ in range(GROUPS)]
+    stops[1].append(stop_for(1, 3500, 900, 1, 1))
+    stops[1].append(stop_for(1, timing.settled_fall(1, 3, 900), 900, 4, 4))
+    return stops
+
+
 # group 1 restarts from the initial values with a centre tap of 1.99, an LMS step 4 times the
 # default and its samples at 7/16, so that the centre tap wants about 2.3 and is held at 2.0
 LIMITS = dict(lms_config=0x05, init_main=0xFF)
 
 RUNS = {
     "workload": Run(case="nominal", noise_milli=(2800, 3100, 3000, 3050), last_frame=7),
+    "skew": Run(case="skew", noise_milli=(2500,) * GROUPS, last_frame=3),
+    "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
     "drop_then_scan": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=drop_then_scan_last,
                           resets=drop_then_scan_resets, negate=drop_then_scan_negate),
     "stop_restart": Run(case="nominal", noise_milli=(2500,) * GROUPS, last_frame=10, stops=stop_restart_stops),
