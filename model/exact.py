@@ -189,6 +189,16 @@ def drop_then_scan_resets(timing):
     return [[first[g], second[g]] for g in range(GROUPS)]
 
 
+def por_running_resets(timing):
+    """The power-on reset of test=por_running, after its two ring writes in mid-frame 1."""
+    start = core_edge_time(timing.mid_frame(0, 1) + POR_RUNNING_DELAY)
+    return [[reset] for reset in resets_at(start, start + POR_WIDTH, False)]
+
+
+# samples from mid-frame 1 to the power-on reset of test=por_running, room for two ring writes
+POR_RUNNING_DELAY = 300
+
+
 def drop_then_scan_last(timing):
     resets = drop_then_scan_resets(timing)
     return max(timing.nth_mark_frame(g, resets[g][1][1], 2) for g in range(GROUPS))
@@ -217,6 +227,7 @@ LIMITS = dict(lms_config=0x05, init_main=0xFF)
 
 RUNS = {
     "workload": Run(case="nominal", noise_milli=(2800, 3100, 3000, 3050), last_frame=7),
+    "por_running": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, resets=por_running_resets),
     "skew": Run(case="skew", noise_milli=(2500,) * GROUPS, last_frame=3),
     "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
     "drop_then_scan": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=drop_then_scan_last,

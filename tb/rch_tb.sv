@@ -1095,9 +1095,17 @@ module rch_tb;
     wait_index(0, mid_frame(0, 1));
     ring_write(TOP_NODE, SYNC_TOL, 8'h02);
     ring_write(1, SAVE_SLOT, 8'h05);
+    if (exact_run) begin
+      if (tape_index[0] > reset_word(0, 0, 0))
+        fail("bench: the power-on reset is planned in the past");
+      wait_index(0, reset_word(0, 0, 0));
+      check_planned_reset(0, 0);
+    end
     for (int g = 0; g < GROUPS; g++)
       from[g] = tape_index[g];
     pulse_por(POR_WIDTH);
+    if (exact_run)
+      check_planned_reset(0, 1);
     wait_ring_release();
     ring_expect(TOP_NODE, TOP_ID, 8'hff, 8'hd8, "TOP_ID in the first ring cycle after por_n");
     for (int g = 0; g < GROUPS; g++)
@@ -1575,7 +1583,7 @@ module rch_tb;
     $readmemh({"tests/cases/", case_name, "/frames.hex"}, expected, 0, GROUPS * frame_count * PAIR_WORDS - 1);
     $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
     $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
-    if (test_name inside {"workload", "stop_restart", "skew", "ring", "drop_then_scan"})
+    if (test_name inside {"workload", "stop_restart", "por_running", "skew", "ring", "drop_then_scan"})
       load_exact();
 
     // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
