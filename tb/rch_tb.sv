@@ -102,11 +102,7 @@ module rch_tb;
   int sample_count = 0;
   int frame_count = 0;
 
-  // formatter output of the bit-exact runs, from the partition and top models on the same samples.
-  // per group: the frame pair count, the added noise, the stop count and for each stop its fall,
-  // restart, register settings from the restart, front-end gain from the restart and last gated
-  // edge, the power-on reset count and for each its last sample edge before por_n falls, first
-  // after it rises and scan_mode, then each frame pair's number and words
+  // reference of the bit-exact runs from model/exact.py: per group a header, then the frame pairs
   logic [31:0] exact [EXACT_SIZE];
   bit exact_run = 0;
   int exact_base [GROUPS];
@@ -903,9 +899,8 @@ module rch_tb;
     report_stops();
   endtask
 
-  // gate latency: from the sample in which the flag falls to the last gated edge of the reference,
-  // which the bit-exact words of the restored group bear out through the taps and phase it saved
-  // restart: the mark, counted from the flag's rise, that begins the first frame pair delivered after it
+  // the gate latency is the reference's, from the flag's fall to the last gated edge, which the restored
+  // group's words bear out only through the state that it saved
   task automatic report_stops();
     int latency = 0;
     int resume;
