@@ -6,7 +6,8 @@ partition model (pair_model) detects both tracks of each group from the samples 
 drives, with its added noise, and the top model (top_model) finds the sync marks and builds the
 frame pairs that rch_top must deliver, bit errors included.
 
-The file holds 32-bit hex words, per group: the frame pair count, the added noise in thousandths
+The file holds 32-bit hex words. Its word count comes first and last, and between them, per group:
+the frame pair count, the added noise in thousandths
 of an LSB, the stop count, five words per stop for MAX_STOPS stops (sample of the flag's fall,
 sample of the clock's return, LMS_CONFIG to INIT_FREQ in bytes 0 to 3, front-end gain in
 sixteenths from the return, last gated edge), the power-on reset count, three words per reset for
@@ -398,6 +399,7 @@ def generate(name, run):
         lines += [0] * (RESET_WORDS * (MAX_RESETS - len(resets)))
         for frame, pair_words in delivered:
             lines += [frame] + [int(w) for w in pair_words]
+    lines = [len(lines) + 2] + lines + [len(lines) + 2]
     path.write_text("".join(f"{value:08x}\n" for value in lines))
 
 

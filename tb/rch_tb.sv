@@ -13,7 +13,7 @@ module rch_tb;
   localparam int RESET_WORDS = 3;
   localparam int RESETS_AT = 3 + MAX_STOPS * STOP_WORDS;
   localparam int EXACT_HEADER = RESETS_AT + 1 + MAX_RESETS * RESET_WORDS;
-  localparam int EXACT_SIZE = GROUPS * (EXACT_HEADER + MAX_FRAMES * (1 + PAIR_WORDS));
+  localparam int EXACT_SIZE = 2 + GROUPS * (EXACT_HEADER + MAX_FRAMES * (1 + PAIR_WORDS));
   localparam int STOP_EDGES = 32;
   localparam int FLAG_DELAY = 8;
   localparam int LATENCY_MARGIN = 250;
@@ -131,9 +131,12 @@ module rch_tb;
     for (int g = 0; g < GROUPS; g++)
       if (reset >= int'(exact[exact_base[g] + RESETS_AT]))
         fail($sformatf("bench: power-on reset %0d is not in the reference", reset));
-      else if ((rising ? tape_index[g] + 1 : tape_index[g]) != reset_word(reset, g, rising ? 1 : 0))
-        fail($sformatf("bench: por_n %s at sample %0d of group %0d, the reference plans %0d", rising ? "rises before" : "falls after",
-                       rising ? tape_index[g] + 1 : tape_index[g], g, reset_word(reset, g, rising ? 1 : 0)));
+      else if (rising && tape_index[g] + 1 != reset_word(reset, g, 1))
+        fail($sformatf("bench: por_n rises before sample %0d of group %0d, the reference plans %0d",
+                       tape_index[g] + 1, g, reset_word(reset, g, 1)));
+      else if (!rising && tape_index[g] != reset_word(reset, g, 0))
+        fail($sformatf("bench: por_n falls after sample %0d of group %0d, the reference plans %0d",
+                       tape_index[g], g, reset_word(reset, g, 0)));
   endfunction
 
   // group whose samples [23:12] a group receives, which makes its track B another group's track B
@@ -1545,8 +1548,19 @@ module rch_tb;
 
   // the reference also fixes the added noise, which must act from the first sample
   task automatic load_exact();
-    int base = 0;
-    $readmemh({"tests/cases/", case_name, "/exact_", test_name, ".hex"}, exact);
+    string path = {"tests/cases/", case_name, "/exact_", test_name, ".hex"};
+    int file = $fopen(path, "r");
+    int base = 1;
+    int length;
+    if (file == 0)
+      fail($sformatf("bench: no reference %s", path));
+    $fclose(file);
+    $readmemh(path, exact);
+
+    // the word count leads the file and ends it, so a short file cannot pass
+    length = int'(exact[0]);
+    if (length < 2 || length > EXACT_SIZE || exact[length - 1] !== exact[0])
+      fail($sformatf("bench: reference %s is cut short or too long", path));
     for (int g = 0; g < GROUPS; g++) begin
       if ($isunknown(exact[base]) || $isunknown(exact[base + 1]) || $isunknown(exact[base + 2]))
         fail($sformatf("bench: reference of test %s has no valid header for group %0d", test_name, g));
