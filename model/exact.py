@@ -236,7 +236,7 @@ LIMITS = dict(lms_config=0x05, init_main=0xFF)
 RUNS = {
     "workload": Run(case="nominal", noise_milli=(2800, 3100, 3000, 3050), last_frame=7),
     "por_running": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, resets=por_running_resets),
-    "skew": Run(case="skew", noise_milli=(2500,) * GROUPS, last_frame=3),
+    "skew": Run(case="skew", noise_milli=(2800,) * GROUPS, last_frame=3),
     "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
     "drop_then_scan": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=drop_then_scan_last,
                           resets=drop_then_scan_resets, negate=drop_then_scan_negate),

@@ -18,8 +18,9 @@ module rch_tb;
   localparam int FLAG_DELAY = 8;
   localparam int LATENCY_MARGIN = 250;
   localparam int SETTLE = 1100;
-  localparam int SWEEP_FROM = 110;
-  localparam int SWEEP_TO = 220;
+  localparam int SWEEP_EDGES = 40;
+  // soft reset 4, release 3, restore wait 4, restore 8 (six reads and the two load stages)
+  localparam int SKIP_WINDOW = 19;
   localparam int TOP_NODE = 4;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
   localparam real DATA_DELAY = 3.4;
@@ -289,6 +290,7 @@ module rch_tb;
   int fall_index [GROUPS] = '{default: 0};
   int return_index [GROUPS] = '{default: 0};
   int flag_rise_index [GROUPS] = '{default: 0};
+  realtime last_edge_time [GROUPS] = '{default: 0.0};
 
   task automatic drive_sample_clock(int group);
     real period = sample_period(group);
@@ -308,6 +310,7 @@ module rch_tb;
       end
       if (clock_running[group]) begin
         sample_clk[group] = 1;
+        last_edge_time[group] = $realtime;
         if (stop_pending[group]) begin
           edges_after_fall[group]++;
           if (edges_after_fall[group] == STOP_EDGES) begin
@@ -1341,6 +1344,48 @@ module rch_tb;
     wait_final();
   endtask
 
+  // a sample soft reset of group 2 cut by a stop whose flag the group takes the given number of edges
+  // after the edge that takes the command
+  task automatic cut_soft_reset(int edges, output bit saved);
+    int command;
+    int fall;
+    int anchor;
+    realtime passing;
+    logic [7:0] data;
+    logic [7:0] status;
+    logic [7:0] slots;
+    wait_samples(2, 100);
+    do begin
+      @(posedge ring_clk);
+      #1;
+    end while (ring_sent < ring_posted);
+    command = ring_post(1, 2, COMMAND, 8'h01);
+    passing = $realtime - 1.0 + 5 * RING_PERIOD;
+    #(5 * RING_PERIOD - 0.5);
+    anchor = last_edge_time[2] > passing ? tape_index[2] : tape_index[2] + 1;
+    while (tape_index[2] < anchor + edges - 1)
+      @(posedge sample_clk[2]);
+    #1;
+    fall = tape_index[2];
+    request_stop(2, 0);
+    restart(2, fall + 100);
+    outage(2, fall, fall + 100 + FLAG_DELAY, 2);
+    ring_wait(command, data, status);
+    if (status !== ACK)
+      fail("sample soft reset command was not acknowledged");
+    wait_clock_stopped(2);
+    ring_read(2, SLOT_VALID, slots);
+    saved = slots === 8'h48;
+    if (!saved && slots !== 8'h40)
+      fail($sformatf("SLOT_VALID reads %h after a stop %0d edges into the soft reset", slots, edges));
+    wait_flag_high(2);
+    if (saved) begin
+      ring_write(2, SLOT_VALID, 8'h08);
+      wait_samples(2, 20);
+      ring_expect(2, SLOT_VALID, 8'hff, 8'h40, "SLOT_VALID after the clear of slot 3");
+    end
+  endtask
+
   task automatic stop_on_return(int group, int cycles, int slot);
     int fall;
     wait_flag_high(group);
@@ -1358,8 +1403,9 @@ module rch_tb;
   task automatic run_stop_early();
     int command;
     int fall;
-    int save_offset;
-    logic [7:0] slots;
+    int first_skip;
+    int first_save;
+    bit saved;
     logic [7:0] data;
     logic [7:0] status;
     set_final(7);
@@ -1393,39 +1439,29 @@ module rch_tb;
     expect_restored(2, 1);
     ring_expect(2, SLOT_VALID, 8'hff, 8'h40, "SLOT_VALID after the stops that skipped their save");
 
-    // soft resets cut by a stop later and later, 5 ns at a time, until the first stop that saves: that
-    // save point is where the restore has ended, as SLOT_VALID shows it, so the stops of the last two
-    // sample cycles before it must have met the restore in its last cycles and skipped their save
+    // soft resets cut by stops that group 2 takes 1, 2, 3 ... sample edges after the edge that takes
+    // the command, counted from the ring edge at which the command passes the node rather than
+    // in ns, so that the count cannot drift with the crossing. The stops that the sequence meets
+    // from its first soft reset cycle to its last restore cycle skip their save, and SLOT_VALID
+    // shows where that window begins and ends.
     ring_write(2, SAVE_SLOT, 8'h03);
-    save_offset = -1;
-    for (int offset = SWEEP_FROM; offset <= SWEEP_TO && save_offset < 0; offset += 5) begin
-      wait_samples(2, 150);
-      do begin
-        @(posedge ring_clk);
-        #1;
-      end while (ring_sent < ring_posted);
-      command = ring_post(1, 2, COMMAND, 8'h01);
-      #(5 * RING_PERIOD - 1.0 + real'(offset));
-      fall = tape_index[2];
-      request_stop(2, 0);
-      restart(2, fall + 200);
-      outage(2, fall, fall + 200 + FLAG_DELAY, 2);
-      ring_wait(command, data, status);
-      if (status !== ACK)
-        fail("sample soft reset command was not acknowledged");
-      wait_clock_stopped(2);
-      ring_read(2, SLOT_VALID, slots);
-      if (slots === 8'h48)
-        save_offset = offset;
-      else if (slots !== 8'h40)
-        fail($sformatf("SLOT_VALID reads %h after a stop %0d ns into the soft reset", slots, offset));
-      wait_flag_high(2);
+    first_skip = -1;
+    first_save = -1;
+    for (int edges = 1; edges <= SWEEP_EDGES && first_save < 0; edges++) begin
+      if (first_skip >= 0 && edges < first_skip + SKIP_WINDOW - 3)
+        continue;
+      cut_soft_reset(edges, saved);
+      if (!saved && first_skip < 0)
+        first_skip = edges;
+      else if (saved && first_skip >= 0)
+        first_save = edges;
     end
-    if (save_offset < 0)
-      fail($sformatf("no stop from %0d to %0d ns into the soft reset saved its slot", SWEEP_FROM, SWEEP_TO));
-    if (save_offset - SWEEP_FROM < 3 * 5)
-      fail($sformatf("a stop %0d ns into the soft reset already saves, too soon for three that skip", save_offset));
-    $display("group 2: a stop saves from %0d ns after the soft reset command passes the node", save_offset);
+    if (first_skip < 0 || first_save < 0)
+      fail($sformatf("stops up to %0d sample edges into the soft reset found no window of skipped saves", SWEEP_EDGES));
+    $display("group 2: stops skip their save from edge %0d to %0d of the soft reset", first_skip, first_save - 1);
+    if (first_save - first_skip != SKIP_WINDOW)
+      fail($sformatf("stops skip their save over %0d sample cycles of the soft reset, not over its %0d",
+                     first_save - first_skip, SKIP_WINDOW));
     wait_final();
   endtask
 
