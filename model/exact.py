@@ -234,7 +234,7 @@ def ring_stops(timing):
 LIMITS = dict(lms_config=0x05, init_main=0xFF)
 
 RUNS = {
-    "workload": Run(case="nominal", noise_milli=(2800, 3100, 3000, 3050), last_frame=7),
+    "workload": Run(case="nominal", noise_milli=(2800, 3100, 3000, 3000), last_frame=7),
     "por_running": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, resets=por_running_resets),
     "skew": Run(case="skew", noise_milli=(2800,) * GROUPS, last_frame=3),
     "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
