@@ -7,12 +7,11 @@ drives, with its added noise, and the top model (top_model) finds the sync marks
 frame pairs that rch_top must deliver, bit errors included.
 
 The file holds 32-bit hex words. Its word count comes first and last, and between them, per group:
-the frame pair count, the added noise in thousandths
-of an LSB, the stop count, five words per stop for MAX_STOPS stops (sample of the flag's fall,
-sample of the clock's return, LMS_CONFIG to INIT_FREQ in bytes 0 to 3, front-end gain in
-sixteenths from the return, last gated edge), the power-on reset count, three words per reset for
-MAX_RESETS resets (last sample edge before por_n falls, first edge after it rises, scan_mode), and
-then each frame pair's frame number and 128 words.
+the frame pair count, the added noise in thousandths of an LSB, the stop count, five words per stop
+for MAX_STOPS stops (sample of the flag's fall, sample of the clock's return, LMS_CONFIG to
+INIT_FREQ in bytes 0 to 3, front-end gain in sixteenths from the return, last gated edge), the
+power-on reset count, three words per reset for MAX_RESETS resets (last sample edge before por_n
+falls, first edge after it rises, scan_mode), and then each frame pair's frame number and 128 words.
 """
 import argparse
 import dataclasses
