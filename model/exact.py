@@ -62,6 +62,7 @@ class Run:
     stops: object = None
     resets: object = None
     negate: object = None
+    top_events: object = None
 
 
 class Timing:
@@ -206,6 +207,13 @@ def por_running_resets(timing):
 POR_RUNNING_DELAY = 300
 
 
+def reset_core_events(timing):
+    """SYNC_TOL of 1 and the core soft reset of test=reset_core, which follow mid-frame 1 by the
+    time of a ring write and of a posted command, about 50 and 90 samples."""
+    start = timing.mid_frame(0, 1)
+    return [(start + 50, "tolerance", 1), (start + 90, "clear", None)]
+
+
 def drop_then_scan_last(timing):
     resets = drop_then_scan_resets(timing)
     return max(timing.nth_mark_frame(g, resets[g][1][1], 2) for g in range(GROUPS))
@@ -234,6 +242,7 @@ LIMITS = dict(lms_config=0x05, init_main=0xFF)
 
 RUNS = {
     "workload": Run(case="nominal", noise_milli=(2800, 3100, 3000, 3000), last_frame=7),
+    "reset_core": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, top_events=reset_core_events),
     "por_running": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, resets=por_running_resets),
     "skew": Run(case="skew", noise_milli=(2800,) * GROUPS, last_frame=3),
     "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
@@ -351,11 +360,29 @@ READ_LATENCY = 8
 DELIVERY_MARGIN = 600
 
 
+def top_pairs(buffer_words, ready, end, events):
+    """group_pairs, which must not change when any event of the top moves by EVENT_GUARD cycles."""
+    result = top_model.group_pairs(buffer_words, ready, until=end, events=events)
+    for number in range(len(events)):
+        for shift in (-EVENT_GUARD, EVENT_GUARD):
+            moved = list(events)
+            moved[number] = (moved[number][0] + shift,) + tuple(moved[number][1:])
+            other = top_model.group_pairs(buffer_words, ready, until=end, events=moved)
+            if len(other) != len(result) or any((a[1] != b[1]).any() for a, b in zip(result, other)):
+                raise ValueError(f"the frame pairs depend on the time of {events[number][1]} within {EVENT_GUARD} cycles")
+    return result
+
+
+# core cycles within which the time of a ring write to the top or a core soft reset is not predicted
+EVENT_GUARD = 200
+
+
 def expected_pairs(run, group, stops, samples, words, written):
     delivered = []
     errors = 0
+    events = run.top_events if run.top_events else []
     for buffer_words, ready, end in simulate(run, group, stops, samples, words):
-        for cycle, pair_words in top_model.group_pairs(buffer_words, ready, until=end):
+        for cycle, pair_words in top_pairs(buffer_words, ready, end, events):
             if end is not None and cycle > end - DELIVERY_MARGIN:
                 raise ValueError(f"group {group}: a frame pair completes {end - cycle} samples before a reset")
             distance = [bit_count(pair_words ^ written[group, k]) for k in range(written.shape[1])]
@@ -383,6 +410,7 @@ def generate(name, run):
     stops = run.stops(timing) if run.stops else [[] for _ in range(GROUPS)]
     run = dataclasses.replace(run, resets=run.resets(timing) if run.resets else None,
                               negate=run.negate(timing) if run.negate else None,
+                              top_events=run.top_events(timing) if run.top_events else None,
                               last_frame=run.last_frame if isinstance(run.last_frame, int) else run.last_frame(timing))
     path = ROOT / "tests" / "cases" / run.case / f"exact_{name}.hex"
     lines = []

@@ -128,13 +128,16 @@ class SyncTrack:
                 self.step += 1
 
 
-def group_pairs(words, ready, tolerance=3, until=None):
+def group_pairs(words, ready, tolerance=3, until=None, events=()):
     """Frame pairs that rch_group completes, in order, from both tracks' elastic buffer words, each
     with the core cycle of its completion.
 
     words[t] lists (31 bits, restart mark) of track t and ready[t] the core cycle from which each
-    word can be read. The de-interleave memory is taken to have a free half at every mark.
+    word can be read. The de-interleave memory is taken to have a free half at every mark. events
+    lists (cycle, "tolerance", SYNC_TOL) and (cycle, "clear", None) for the core soft reset, which
+    drops the words that have reached the top by then.
     """
+    events = sorted(events)
     tracks = [SyncTrack(words[t], ready[t], tolerance) for t in range(2)]
     if not words[0] or not words[1]:
         return []
@@ -143,6 +146,18 @@ def group_pairs(words, ready, tolerance=3, until=None):
     filling = False
     result = []
     for cycle in range(int(last)):
+        while events and events[0][0] == cycle:
+            _, kind, value = events.pop(0)
+            if kind == "tolerance":
+                for track in tracks:
+                    track.limit = value
+            else:
+                tracks = [SyncTrack(words[t], ready[t], tracks[t].limit) for t in range(2)]
+                for track in tracks:
+                    while track.next_word < len(track.words) and track.ready[track.next_word] <= cycle:
+                        track.next_word += 1
+                skew = 0
+                filling = False
         for track in tracks:
             track.combine(cycle)
             track.match_early_before = track.match_early
