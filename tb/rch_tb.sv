@@ -7,10 +7,20 @@ module rch_tb;
   localparam int MAX_SAMPLES = 40000;
   localparam int MAX_FRAMES = 32;
   localparam int MAX_ACCESSES = 512;
+  localparam int MAX_STOPS = 4;
+  localparam int STOP_WORDS = 5;
+  localparam int MAX_RESETS = 2;
+  localparam int RESET_WORDS = 3;
+  localparam int RESETS_AT = 3 + MAX_STOPS * STOP_WORDS;
+  localparam int EXACT_HEADER = RESETS_AT + 1 + MAX_RESETS * RESET_WORDS;
+  localparam int EXACT_SIZE = 2 + GROUPS * (EXACT_HEADER + MAX_FRAMES * (1 + PAIR_WORDS));
   localparam int STOP_EDGES = 32;
   localparam int FLAG_DELAY = 8;
   localparam int LATENCY_MARGIN = 250;
   localparam int SETTLE = 1100;
+  localparam int SWEEP_EDGES = 40;
+  // soft reset 4, release 3, restore wait 4, restore 8 (six reads and the two load stages)
+  localparam int SKIP_WINDOW = 19;
   localparam int TOP_NODE = 4;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
   localparam real DATA_DELAY = 3.4;
@@ -93,6 +103,43 @@ module rch_tb;
   int sample_count = 0;
   int frame_count = 0;
 
+  // reference of the bit-exact runs from model/exact.py: per group a header, then the frame pairs
+  logic [31:0] exact [EXACT_SIZE];
+  bit exact_run = 0;
+  int exact_base [GROUPS];
+  int exact_pairs [GROUPS] = '{default: 0};
+  int exact_next [GROUPS] = '{default: 0};
+  int exact_stops [GROUPS] = '{default: 0};
+  int exact_stop_next [GROUPS] = '{default: 0};
+  int restart_gain [GROUPS] = '{default: 16};
+  int delivered_frames [GROUPS][MAX_FRAMES];
+  logic [7:0] settings_shadow [GROUPS][4] = '{default: '{8'h07, 8'h91, 8'h80, 8'h00}};
+
+  function automatic int stop_word(int group, int stop, int index);
+    return int'(exact[exact_base[group] + 3 + stop * STOP_WORDS + index]);
+  endfunction
+
+  function automatic int reset_word(int reset, int group, int index);
+    return int'(exact[exact_base[group] + RESETS_AT + 1 + reset * RESET_WORDS + index]);
+  endfunction
+
+  function automatic int exact_frame(int group, int index);
+    return int'(exact[exact_base[group] + EXACT_HEADER + index * (1 + PAIR_WORDS)]);
+  endfunction
+
+  // por_n falls after sample edge A and rises before edge E of every group, as the reference plans
+  function automatic void check_planned_reset(int reset, bit rising);
+    for (int g = 0; g < GROUPS; g++)
+      if (reset >= int'(exact[exact_base[g] + RESETS_AT]))
+        fail($sformatf("bench: power-on reset %0d is not in the reference", reset));
+      else if (rising && tape_index[g] + 1 != reset_word(reset, g, 1))
+        fail($sformatf("bench: por_n rises before sample %0d of group %0d, the reference plans %0d",
+                       tape_index[g] + 1, g, reset_word(reset, g, 1)));
+      else if (!rising && tape_index[g] != reset_word(reset, g, 0))
+        fail($sformatf("bench: por_n falls after sample %0d of group %0d, the reference plans %0d",
+                       tape_index[g], g, reset_word(reset, g, 0)));
+  endfunction
+
   // group whose samples [23:12] a group receives, which makes its track B another group's track B
   int upper_source [GROUPS] = '{0, 1, 2, 3};
 
@@ -139,10 +186,12 @@ module rch_tb;
     return line[24 * group +: 24];
   endfunction
 
-  // the front end can negate track A over a stretch of samples, and its gain can clip them
+  // the front end can negate track A over a stretch of samples, and its gain can clip them or, in
+  // sixteenths after the noise, weaken them
   int negate_from [GROUPS] = '{default: -1};
   int negate_to [GROUPS] = '{default: -1};
   int gain_shift [GROUPS] = '{default: 0};
+  int gain_sixteenths [GROUPS] = '{default: 16};
   int noise_milli [GROUPS] = '{default: 0};
 
   // added noise, close to Gaussian, from a hash of the sample so that it does not depend on timing
@@ -167,9 +216,11 @@ module rch_tb;
     if (index >= negate_from[group] && index < negate_to[group])
       word[11:6] = word[11:6] == 6'h20 ? 6'h1f : -word[11:6];
     for (int lane = 0; lane < 4; lane++) begin
-      value = int'($signed(word[6 * lane +: 6])) <<< gain_shift[group];
+      value = int'($signed(word[6 * lane +: 6]));
       if (noise_milli[group] > 0)
         value += front_end_noise(group, index, lane);
+      value = (value * gain_sixteenths[group]) >>> 4;
+      value = value <<< gain_shift[group];
       word[6 * lane +: 6] = value > 31 ? 6'h1f : value < -32 ? 6'h20 : 6'(value);
     end
     return word;
@@ -239,6 +290,7 @@ module rch_tb;
   int fall_index [GROUPS] = '{default: 0};
   int return_index [GROUPS] = '{default: 0};
   int flag_rise_index [GROUPS] = '{default: 0};
+  realtime last_edge_time [GROUPS] = '{default: 0.0};
 
   task automatic drive_sample_clock(int group);
     real period = sample_period(group);
@@ -247,6 +299,8 @@ module rch_tb;
       if (tape_index[group] == restart_index[group]) begin
         if (!clock_running[group]) begin
           clock_running[group] = 1;
+          if (exact_run)
+            gain_sixteenths[group] = restart_gain[group];
           return_index[group] = tape_index[group];
           flag_countdown[group] = FLAG_DELAY;
         end
@@ -256,6 +310,7 @@ module rch_tb;
       end
       if (clock_running[group]) begin
         sample_clk[group] = 1;
+        last_edge_time[group] = $realtime;
         if (stop_pending[group]) begin
           edges_after_fall[group]++;
           if (edges_after_fall[group] == STOP_EDGES) begin
@@ -302,7 +357,21 @@ module rch_tb;
     if (index <= tape_index[group])
       fail($sformatf("bench: restart of group %0d planned in the past", group));
     restart_index[group] = index;
+    if (exact_run)
+      check_planned_stop(group, index);
   endtask
+
+  // the reference holds for the stops that it planned, to the sample
+  function automatic void check_planned_stop(int group, int index);
+    int stop = exact_stop_next[group];
+    if (stop >= exact_stops[group])
+      fail($sformatf("bench: stop %0d of group %0d is not in the reference", stop, group));
+    else if (fall_index[group] != stop_word(group, stop, 0) || index != stop_word(group, stop, 1))
+      fail($sformatf("bench: stop %0d of group %0d falls at sample %0d and restarts at %0d, the reference at %0d and %0d",
+                     stop, group, fall_index[group], index, stop_word(group, stop, 0), stop_word(group, stop, 1)));
+    restart_gain[group] = stop_word(group, stop, 3);
+    exact_stop_next[group]++;
+  endfunction
 
   task automatic wait_index(int group, int index);
     if (index >= sample_count)
@@ -542,12 +611,49 @@ module rch_tb;
       end
   end
 
+  task automatic check_exact_pair();
+    int group = pair_group;
+    int index = exact_next[group];
+    int base;
+    int frame;
+    int bits = 0;
+    int first_bad = -1;
+    if (index >= exact_pairs[group])
+      fail($sformatf("group %0d sent frame pair %0d, beyond the %0d of the reference", group, index, exact_pairs[group]));
+    base = exact_base[group] + EXACT_HEADER + index * (1 + PAIR_WORDS);
+    frame = int'(exact[base]);
+    for (int j = 0; j < PAIR_WORDS; j++)
+      if (pair_words[j] !== exact[base + 1 + j]) begin
+        bits += $countones(pair_words[j] ^ exact[base + 1 + j]);
+        if (first_bad < 0)
+          first_bad = j;
+      end
+    if (first_bad >= 0)
+      fail($sformatf("group %0d frame pair %0d (reference %0d, frame %0d): %0d bits differ, first in word %0d: %h, expected %h",
+                     group, delivered[group], index, frame, bits, first_bad, pair_words[first_bad],
+                     exact[base + 1 + first_bad]));
+    delivered_frames[group][index] = frame;
+    exact_next[group]++;
+    last_delivered[group] = frame;
+    delivered[group]++;
+    if (first_last_cycle[group] < 0)
+      first_last_cycle[group] = core_cycle;
+    else
+      words_after_first[group] += PAIR_WORDS;
+    last_last_cycle[group] = core_cycle;
+    $display("group %0d frame pair %0d delivered at core cycle %0d, bit-exact", group, frame, core_cycle);
+  endtask
+
   task automatic check_pair();
     logic [31:0] id = pair_words[0];
     int group = pair_group;
     int frame = int'(id[15:0]);
     int mismatches = 0;
     int first_bad = -1;
+    if (exact_run) begin
+      check_exact_pair();
+      return;
+    end
     if (id[31:24] != 8'ha5 || id[23:18] != 6'd0)
       fail($sformatf("frame pair from group %0d starts with %h, which names no frame", group, id));
     if (int'(id[17:16]) != group)
@@ -668,6 +774,8 @@ module rch_tb;
       final_frame[g] = frame;
       if (longint'(frame_end(g, frame)) > limit)
         limit = longint'(frame_end(g, frame));
+      if (exact_pairs[g] > 0 && longint'(frame_end(g, exact_frame(g, exact_pairs[g] - 1))) > limit)
+        limit = longint'(frame_end(g, exact_frame(g, exact_pairs[g] - 1)));
     end
     watchdog_cycle = limit + 4000;
   endtask
@@ -678,7 +786,8 @@ module rch_tb;
       @(posedge core_clk);
       done = 1;
       for (int g = 0; g < GROUPS; g++)
-        if (last_delivered[g] < final_frame[g])
+        if (last_delivered[g] < final_frame[g]
+            || (exact_next[g] < exact_pairs[g] && exact_frame(g, exact_next[g]) <= final_frame[g]))
           done = 0;
     end
   endtask
@@ -710,6 +819,19 @@ module rch_tb;
     outage(group, fall, fall + hold + FLAG_DELAY, 2);
     wait_clock_stopped(group);
     expect_stopped(group, slot);
+    if (exact_run)
+      apply_planned_settings(group);
+  endtask
+
+  // LMS_CONFIG, LOOP_CONFIG, INIT_MAIN and INIT_FREQ for the restart, written while the clock is stopped
+  task automatic apply_planned_settings(int group);
+    logic [31:0] settings = 32'(stop_word(group, exact_stop_next[group] - 1, 2));
+    for (int i = 0; i < 4; i++)
+      if (settings[8 * i +: 8] !== settings_shadow[group][i]) begin
+        ring_write(group, LMS_CONFIG + 8'(i), settings[8 * i +: 8]);
+        settings_shadow[group][i] = settings[8 * i +: 8];
+      end
+    check_still_stopped(group);
   endtask
 
   // frozen adaptation and a zero initial centre tap let the group recover only from a correctly saved slot
@@ -742,9 +864,6 @@ module rch_tb;
     int back;
     int fall;
 
-    // 1.5 LSB rms on top of the case's own 0.5 keeps the channel inside its specified 2 LSB, so every
-    // restored frame pair must still arrive without error
-    noise_milli = '{default: 1500};
     for (int g = 0; g < GROUPS; g++) begin
       ring_write(g, SAVE_SLOT, 8'(save_slot[g]));
       ring_write(g, RESTORE_SLOT, 8'(restore_slot[g]));
@@ -768,7 +887,6 @@ module rch_tb;
     // a stop during the restore wait leaves the saved slot alone
     fall = settled_fall(3, 7, 400) - 4 - FLAG_DELAY - 400;
     stop_for(3, fall, 400, save_slot[3]);
-    freeze_adaptation(3);
     wait_flag_high(3);
     wait_samples(3, 4);
     request_stop(3, 0);
@@ -784,6 +902,44 @@ module rch_tb;
     stop_for(0, settled_fall(0, 9, 300), 300, save_slot[0]);
     expect_restored(0, 1);
     wait_final();
+    report_stops();
+  endtask
+
+  // the gate latency is the reference's, from the flag's fall to the last gated edge, which the restored
+  // group's words bear out only through the state that it saved
+  task automatic report_stops();
+    int latency = 0;
+    int resume;
+    int next_fall;
+    int first;
+    int mark;
+    for (int g = 0; g < GROUPS; g++)
+      for (int stop = 0; stop < exact_stops[g]; stop++) begin
+        if (stop_word(g, stop, 4) - stop_word(g, stop, 0) > latency)
+          latency = stop_word(g, stop, 4) - stop_word(g, stop, 0);
+        resume = stop_word(g, stop, 1) + FLAG_DELAY;
+        next_fall = stop + 1 < exact_stops[g] ? stop_word(g, stop + 1, 0) : sample_count;
+        first = -1;
+        for (int k = 0; k < exact_next[g] && first < 0; k++)
+          if (first_mark(g, delivered_frames[g][k]) >= resume)
+            first = delivered_frames[g][k];
+        if (first < 0 || first_mark(g, first) > next_fall)
+          continue;
+        mark = 0;
+        for (int n = 1; n <= 4 && mark == 0; n++)
+          if (nth_mark_frame(g, resume, n) == first)
+            mark = n;
+        $display("FIGURE restart_mark_group%0d_stop%0d %0d", g, stop, mark);
+        if (mark == 0 || mark > 2)
+          fail($sformatf("group %0d delivers its first aligned frame pair after stop %0d from frame %0d, not from the second mark",
+                         g, stop, first));
+      end
+    $display("FIGURE gate_latency_cycles %0d", latency);
+    if (latency > STOP_EDGES)
+      fail($sformatf("gate latency of %0d sample cycles is beyond the %0d that the front end allows", latency, STOP_EDGES));
+    $display("FIGURE stop_restart_cycles %0d", core_cycle);
+    if (core_cycle >= 50000)
+      fail($sformatf("the stop and restart read takes %0d cycles, beyond 50,000", core_cycle));
   endtask
 
   task automatic run_reset_sample();
@@ -940,9 +1096,17 @@ module rch_tb;
     wait_index(0, mid_frame(0, 1));
     ring_write(TOP_NODE, SYNC_TOL, 8'h02);
     ring_write(1, SAVE_SLOT, 8'h05);
+    if (exact_run) begin
+      if (tape_index[0] > reset_word(0, 0, 0))
+        fail("bench: the power-on reset is planned in the past");
+      wait_index(0, reset_word(0, 0, 0));
+      check_planned_reset(0, 0);
+    end
     for (int g = 0; g < GROUPS; g++)
       from[g] = tape_index[g];
     pulse_por(POR_WIDTH);
+    if (exact_run)
+      check_planned_reset(0, 1);
     wait_ring_release();
     ring_expect(TOP_NODE, TOP_ID, 8'hff, 8'hd8, "TOP_ID in the first ring cycle after por_n");
     for (int g = 0; g < GROUPS; g++)
@@ -1180,6 +1344,48 @@ module rch_tb;
     wait_final();
   endtask
 
+  // a sample soft reset of group 2 cut by a stop whose flag the group takes the given number of edges
+  // after the edge that takes the command
+  task automatic cut_soft_reset(int edges, output bit saved);
+    int command;
+    int fall;
+    int anchor;
+    realtime passing;
+    logic [7:0] data;
+    logic [7:0] status;
+    logic [7:0] slots;
+    wait_samples(2, 100);
+    do begin
+      @(posedge ring_clk);
+      #1;
+    end while (ring_sent < ring_posted);
+    command = ring_post(1, 2, COMMAND, 8'h01);
+    passing = $realtime - 1.0 + 5 * RING_PERIOD;
+    #(5 * RING_PERIOD - 0.5);
+    anchor = last_edge_time[2] > passing ? tape_index[2] : tape_index[2] + 1;
+    while (tape_index[2] < anchor + edges - 1)
+      @(posedge sample_clk[2]);
+    #1;
+    fall = tape_index[2];
+    request_stop(2, 0);
+    restart(2, fall + 100);
+    outage(2, fall, fall + 100 + FLAG_DELAY, 2);
+    ring_wait(command, data, status);
+    if (status !== ACK)
+      fail("sample soft reset command was not acknowledged");
+    wait_clock_stopped(2);
+    ring_read(2, SLOT_VALID, slots);
+    saved = slots === 8'h48;
+    if (!saved && slots !== 8'h40)
+      fail($sformatf("SLOT_VALID reads %h after a stop %0d edges into the soft reset", slots, edges));
+    wait_flag_high(2);
+    if (saved) begin
+      ring_write(2, SLOT_VALID, 8'h08);
+      wait_samples(2, 20);
+      ring_expect(2, SLOT_VALID, 8'hff, 8'h40, "SLOT_VALID after the clear of slot 3");
+    end
+  endtask
+
   task automatic stop_on_return(int group, int cycles, int slot);
     int fall;
     wait_flag_high(group);
@@ -1197,6 +1403,9 @@ module rch_tb;
   task automatic run_stop_early();
     int command;
     int fall;
+    int first_skip;
+    int first_save;
+    bit saved;
     logic [7:0] data;
     logic [7:0] status;
     set_final(7);
@@ -1230,28 +1439,29 @@ module rch_tb;
     expect_restored(2, 1);
     ring_expect(2, SLOT_VALID, 8'hff, 8'h40, "SLOT_VALID after the stops that skipped their save");
 
-    // a soft reset whose flag falls 140 to 150 ns after the command passes the node meets the
-    // restore in its last cycles, two cycles before the group would run and save
+    // soft resets cut by stops that group 2 takes 1, 2, 3 ... sample edges after the edge that takes
+    // the command, counted from the ring edge at which the command passes the node rather than
+    // in ns, so that the count cannot drift with the crossing. The stops that the sequence meets
+    // from its first soft reset cycle to its last restore cycle skip their save, and SLOT_VALID
+    // shows where that window begins and ends.
     ring_write(2, SAVE_SLOT, 8'h03);
-    for (int offset = 140; offset <= 150; offset += 5) begin
-      wait_samples(2, 150);
-      do begin
-        @(posedge ring_clk);
-        #1;
-      end while (ring_sent < ring_posted);
-      command = ring_post(1, 2, COMMAND, 8'h01);
-      #(5 * RING_PERIOD - 1.0 + real'(offset));
-      fall = tape_index[2];
-      request_stop(2, 0);
-      restart(2, fall + 200);
-      outage(2, fall, fall + 200 + FLAG_DELAY, 2);
-      ring_wait(command, data, status);
-      if (status !== ACK)
-        fail("sample soft reset command was not acknowledged");
-      wait_clock_stopped(2);
-      ring_expect(2, SLOT_VALID, 8'hff, 8'h40, $sformatf("SLOT_VALID after a stop %0d ns into the soft reset", offset));
-      wait_flag_high(2);
+    first_skip = -1;
+    first_save = -1;
+    for (int edges = 1; edges <= SWEEP_EDGES && first_save < 0; edges++) begin
+      if (first_skip >= 0 && edges < first_skip + SKIP_WINDOW - 3)
+        continue;
+      cut_soft_reset(edges, saved);
+      if (!saved && first_skip < 0)
+        first_skip = edges;
+      else if (saved && first_skip >= 0)
+        first_save = edges;
     end
+    if (first_skip < 0 || first_save < 0)
+      fail($sformatf("stops up to %0d sample edges into the soft reset found no window of skipped saves", SWEEP_EDGES));
+    $display("group 2: stops skip their save from edge %0d to %0d of the soft reset", first_skip, first_save - 1);
+    if (first_save - first_skip != SKIP_WINDOW)
+      fail($sformatf("stops skip their save over %0d sample cycles of the soft reset, not over its %0d",
+                     first_save - first_skip, SKIP_WINDOW));
     wait_final();
   endtask
 
@@ -1267,6 +1477,8 @@ module rch_tb;
     wait_index(0, mid_frame(0, frame));
     for (int g = 0; g < GROUPS; g++)
       from[g] = tape_index[g];
+    if (exact_run)
+      check_planned_reset(0, 0);
     scan_mode = 1;
     por_n = 0;
     fmt_reset_until = NEVER;
@@ -1284,6 +1496,8 @@ module rch_tb;
     por_ring_cycle = ring_cycle;
     por_n = 1;
     fmt_reset_until = core_cycle + 10;
+    if (exact_run)
+      check_planned_reset(0, 1);
     ring_wait(tickets[0], data, status);
     if (status !== ACK || data !== 8'hd8)
       fail($sformatf("TOP_ID read at the release in scan_mode: data %h, status %h", data, status));
@@ -1299,13 +1513,21 @@ module rch_tb;
     set_final(latest_mark_frame(2));
     wait_final();
 
-    // back to func under por_n
+    // back to func under por_n, at the reference's sample when it has one
+    if (exact_run) begin
+      if (tape_index[0] > reset_word(1, 0, 0))
+        fail("bench: the return to func is planned in the past");
+      wait_index(0, reset_word(1, 0, 0));
+      check_planned_reset(1, 0);
+    end
     for (int g = 0; g < GROUPS; g++)
       from[g] = tape_index[g];
     por_n = 0;
     #1;
     scan_mode = 0;
     pulse_por(POR_WIDTH);
+    if (exact_run)
+      check_planned_reset(1, 1);
     wait_ring_release();
     ring_expect(TOP_NODE, TOP_ID, 8'hff, 8'hd8, "TOP_ID in the first ring cycle after por_n");
     for (int g = 0; g < GROUPS; g++)
@@ -1360,6 +1582,35 @@ module rch_tb;
     run_scan_bypass(6);
   endtask
 
+  // the reference also fixes the added noise, which must act from the first sample
+  task automatic load_exact();
+    string path = {"tests/cases/", case_name, "/exact_", test_name, ".hex"};
+    int file = $fopen(path, "r");
+    int base = 1;
+    int length;
+    if (file == 0)
+      fail($sformatf("bench: no reference %s", path));
+    $fclose(file);
+    $readmemh(path, exact);
+
+    // the word count leads the file and ends it, so a short file cannot pass
+    length = int'(exact[0]);
+    if (length < 2 || length > EXACT_SIZE || exact[length - 1] !== exact[0])
+      fail($sformatf("bench: reference %s is cut short or too long", path));
+    for (int g = 0; g < GROUPS; g++) begin
+      if ($isunknown(exact[base]) || $isunknown(exact[base + 1]) || $isunknown(exact[base + 2]))
+        fail($sformatf("bench: reference of test %s has no valid header for group %0d", test_name, g));
+      exact_base[g] = base;
+      exact_pairs[g] = int'(exact[base]);
+      noise_milli[g] = int'(exact[base + 1]);
+      exact_stops[g] = int'(exact[base + 2]);
+      if (exact_pairs[g] > MAX_FRAMES || exact_stops[g] > MAX_STOPS || int'(exact[base + RESETS_AT]) > MAX_RESETS)
+        fail($sformatf("bench: reference of test %s is too large for group %0d", test_name, g));
+      base += EXACT_HEADER + exact_pairs[g] * (1 + PAIR_WORDS);
+    end
+    exact_run = 1;
+  endtask
+
   // main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1377,6 +1628,8 @@ module rch_tb;
     $readmemh({"tests/cases/", case_name, "/frames.hex"}, expected, 0, GROUPS * frame_count * PAIR_WORDS - 1);
     $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
     $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
+    if (test_name inside {"workload", "stop_restart", "reset_core", "por_running", "skew", "ring", "drop_then_scan"})
+      load_exact();
 
     // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
     // registers hold 1 and flops behind a closed clock gate see the falling edge of their asynchronous reset

@@ -1,0 +1,442 @@
+#!/usr/bin/env python3
+"""Expected formatter output of the testbench's bit-exact runs.
+
+Writes tests/cases/CASE/exact_RUN.hex, which is generated and committed with this script. The
+partition model (pair_model) detects both tracks of each group from the samples that the testbench
+drives, with its added noise, and the top model (top_model) finds the sync marks and builds the
+frame pairs that rch_top must deliver, bit errors included.
+
+The file holds 32-bit hex words. Its word count comes first and last, and between them, per group:
+the frame pair count, the added noise in thousandths of an LSB, the stop count, five words per stop
+for MAX_STOPS stops (sample of the flag's fall, sample of the clock's return, LMS_CONFIG to
+INIT_FREQ in bytes 0 to 3, front-end gain in sixteenths from the return, last gated edge), the
+power-on reset count, three words per reset for MAX_RESETS resets (last sample edge before por_n
+falls, first edge after it rises, scan_mode), and then each frame pair's frame number and 128 words.
+"""
+import argparse
+import dataclasses
+import pathlib
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import pair_model
+import tape_format as fmt
+import top_model
+
+GROUPS = 4
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+MASK = 0xFFFFFFFF
+MAX_STOPS = 4
+STOP_WORDS = 5
+MAX_RESETS = 2
+RESET_WORDS = 3
+
+# testbench timing in sample periods: the first sample edge after por_n rises, the edges that the
+# clock keeps after the flag falls, and the edges from the clock's return to the flag's rise
+POR_EDGE = 67
+STOP_EDGES = 32
+FLAG_DELAY = 8
+SETTLE = 1100
+DEFAULTS = dict(lms_config=0x07, loop_config=0x91, init_main=0x80, init_freq=0x00)
+REGISTERS = ("lms_config", "loop_config", "init_main", "init_freq")
+
+
+@dataclass
+class Stop:
+    fall: int
+    restart: int
+    save_slot: int = 0
+    restore_slot: int = 0
+    settings: dict = field(default_factory=dict)
+    gain: int = 16
+    last_gated: int = 0
+
+
+@dataclass
+class Run:
+    case: str
+    noise_milli: tuple
+    last_frame: object
+    upper_source: tuple = (0, 1, 2, 3)
+    stops: object = None
+    resets: object = None
+    negate: object = None
+    top_events: object = None
+
+
+class Timing:
+    """Mark positions of the case, as the testbench reads them from timing.hex."""
+
+    def __init__(self, case, upper_source):
+        folder = ROOT / "tests" / "cases" / case
+        self.frames = int((folder / "size.hex").read_text().split()[1], 16)
+        self.values = [int(v, 16) for v in (folder / "timing.hex").read_text().split()]
+        self.upper_source = upper_source
+
+    def mark_start(self, group, track, frame):
+        source = self.upper_source[group] if track == 1 else group
+        return self.values[((source * 2 + track) * self.frames + frame) * 2]
+
+    def first_mark(self, group, frame):
+        return min(self.mark_start(group, t, frame) for t in range(2))
+
+    def track_end(self, group, track, frame):
+        source = self.upper_source[group] if track == 1 else group
+        return self.values[((source * 2 + track) * self.frames + frame) * 2 + 1]
+
+    def mid_frame(self, group, frame):
+        return (self.mark_start(group, 0, frame) + self.track_end(group, 0, frame)) // 2
+
+    def frame_end(self, group, frame):
+        return max(self.track_end(group, t, frame) for t in range(2))
+
+    def nth_mark_frame(self, group, index, nth):
+        result = -1
+        for track in range(2):
+            marks = [k for k in range(self.frames) if self.mark_start(group, track, k) >= index]
+            if len(marks) < nth:
+                return -1
+            result = max(result, marks[nth - 1])
+        return result
+
+    def settled_fall(self, group, frame, hold):
+        return self.first_mark(group, frame) - SETTLE - FLAG_DELAY - hold
+
+
+def stop_for(group, index, hold, save_slot, restore_slot, **more):
+    """stop_for of the testbench: the flag falls in the sample in which wait_index returns, and the
+    clock returns hold samples after the planned one."""
+    return Stop(wait_index(group, index), index + hold, save_slot, restore_slot, **more)
+
+
+def stop_restart_stops(timing):
+    """The stops of test=stop_restart, in the order and at the samples that its task plans them."""
+    save = (5, 1, 2, 1)
+    restore = (5, 6, 2, 1)
+    stops = [[] for _ in range(GROUPS)]
+
+    stops[0].append(stop_for(0, timing.settled_fall(0, 3, 300), 300, save[0], restore[0]))
+    stops[1].append(stop_for(1, timing.settled_fall(1, 4, 300), 300, save[1], restore[1], settings=LIMITS, gain=7))
+    early = 0 if timing.mark_start(2, 0, 5) < timing.mark_start(2, 1, 5) else 1
+    fall = timing.mark_start(2, early, 5) - FLAG_DELAY - 4 - 700
+    stops[2].append(stop_for(2, fall, 700, save[2], restore[2]))
+
+    # the second stop of group 3 falls 4 samples after its flag rises, inside the restore wait
+    fall = timing.settled_fall(3, 7, 400) - 4 - FLAG_DELAY - 400
+    frozen = dict(lms_config=0x17, init_main=0x00)
+    stops[3].append(stop_for(3, fall, 400, save[3], restore[3], settings=frozen))
+    rise = edge_time(3, stops[3][0].restart + FLAG_DELAY - 1) + DATA_DELAY
+    seen = sample_at(3, core_edge_after(rise))
+    fall = wait_index(3, seen + 4)
+    stops[3].append(Stop(fall, fall + 400, save[3], restore[3]))
+
+    stops[0].append(stop_for(0, timing.settled_fall(0, 9, 300), 300, save[0], restore[0]))
+    return stops
+
+
+# testbench clocks in ps: the first edge of each sample clock and its period, the core and ring clocks
+SAMPLE_START = tuple(400 + 1300 * g for g in range(GROUPS))
+SAMPLE_PERIOD = (7500, 7496, 7504, 7498)
+CORE_PERIOD = 7500
+RING_PERIOD = 40000
+POR_WIDTH = 100000
+
+
+DATA_DELAY = 3400
+
+
+def edge_after(group, time):
+    return (time - SAMPLE_START[group]) // SAMPLE_PERIOD[group] + 1
+
+
+def edge_time(group, index):
+    return SAMPLE_START[group] + SAMPLE_PERIOD[group] * index
+
+
+def sample_at(group, time):
+    """tape_index of the testbench at a time, the last sample edge at or before it."""
+    return (time - SAMPLE_START[group]) // SAMPLE_PERIOD[group]
+
+
+def core_edge_after(time):
+    return (time - CORE_PERIOD // 2) // CORE_PERIOD * CORE_PERIOD + CORE_PERIOD + CORE_PERIOD // 2
+
+
+def wait_time(group, index):
+    """The time at which wait_index(group, index) returns: 1 ns after the first core clock edge at
+    which the group's tape index has reached index. A sample clock a little faster than the core
+    clock can pass an index between two core edges."""
+    time = core_edge_after(edge_time(group, index) - 1)
+    return time + 1000
+
+
+def wait_index(group, index):
+    return sample_at(group, wait_time(group, index))
+
+
+def core_edge_time(index):
+    """The time at which wait_index(0, index) returns."""
+    return wait_time(0, index)
+
+
+def resets_at(assert_time, release_time, scan_mode):
+    return [(edge_after(g, assert_time) - 1, edge_after(g, release_time), scan_mode) for g in range(GROUPS)]
+
+
+def drop_then_scan_resets(timing):
+    """The power-on resets of test=drop_then_scan: in scan_mode in mid-frame 6, and without it at
+    the sample that the reference plans for the return to func."""
+    start = core_edge_time(timing.mid_frame(0, 6))
+    ring = start + POR_WIDTH
+    ring = (ring - RING_PERIOD // 2) // RING_PERIOD * RING_PERIOD + RING_PERIOD + RING_PERIOD // 2
+    first = resets_at(start, ring + 3000, True)
+    final = max(timing.nth_mark_frame(g, first[g][1], 2) for g in range(GROUPS))
+    back = core_edge_time(max(timing.frame_end(g, final) for g in range(GROUPS)) + SCAN_MARGIN)
+    second = resets_at(back, back + 1000 + POR_WIDTH, False)
+    return [[first[g], second[g]] for g in range(GROUPS)]
+
+
+def por_running_resets(timing):
+    """The power-on reset of test=por_running, after its two ring writes in mid-frame 1."""
+    start = core_edge_time(timing.mid_frame(0, 1) + POR_RUNNING_DELAY)
+    return [[reset] for reset in resets_at(start, start + POR_WIDTH, False)]
+
+
+# samples from mid-frame 1 to the power-on reset of test=por_running, room for two ring writes
+POR_RUNNING_DELAY = 300
+
+
+def reset_core_events(timing):
+    """SYNC_TOL of 1 and the core soft reset of test=reset_core, which follow mid-frame 1 by the
+    time of a ring write and of a posted command, about 50 and 90 samples."""
+    start = timing.mid_frame(0, 1)
+    return [(start + 50, "tolerance", 1), (start + 90, "clear", None)]
+
+
+def drop_then_scan_last(timing):
+    resets = drop_then_scan_resets(timing)
+    return max(timing.nth_mark_frame(g, resets[g][1][1], 2) for g in range(GROUPS))
+
+
+def drop_then_scan_negate(timing):
+    start = timing.mark_start(0, 0, 2)
+    return [(start + 4, start + 28), (-1, -1), (-1, -1), (-1, -1)]
+
+
+# samples from the end of the last frame pair of the scan_mode span to the return to func
+SCAN_MARGIN = 1500
+
+
+def ring_stops(timing):
+    """The two stops of group 1 in test=ring: slot 1 saved and restored, then slot 4."""
+    stops = [[] for _ in range(GROUPS)]
+    stops[1].append(stop_for(1, 3500, 900, 1, 1))
+    stops[1].append(stop_for(1, timing.settled_fall(1, 3, 900), 900, 4, 4))
+    return stops
+
+
+# group 1 restarts from the initial values with a centre tap of 1.99, an LMS step 4 times the
+# default and its samples at 7/16, so that the centre tap wants about 2.3 and is held at 2.0
+LIMITS = dict(lms_config=0x05, init_main=0xFF)
+
+RUNS = {
+    "workload": Run(case="nominal", noise_milli=(2800, 3100, 3000, 3000), last_frame=7),
+    "reset_core": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, top_events=reset_core_events),
+    "por_running": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, resets=por_running_resets),
+    "skew": Run(case="skew", noise_milli=(2800,) * GROUPS, last_frame=3),
+    "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
+    "drop_then_scan": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=drop_then_scan_last,
+                          resets=drop_then_scan_resets, negate=drop_then_scan_negate),
+    "stop_restart": Run(case="nominal", noise_milli=(2500,) * GROUPS, last_frame=10, stops=stop_restart_stops),
+}
+
+
+def noise(group, index, lane, milli):
+    """front_end_noise of the testbench."""
+    value = (index * 0x9E3779B1 + (4 * group + lane + 1) * 0x85EBCA6B) & MASK
+    value ^= value >> 15
+    value = (value * 0x2C1B3C6D) & MASK
+    value ^= value >> 12
+    value = (value * 0x297A2D39) & MASK
+    value ^= value >> 15
+    total = sum((value >> (8 * i)) & 0xFF for i in range(4)) - 510
+    numerator = total * milli + (-73900 if total < 0 else 73900)
+    quotient = abs(numerator) // 147800
+    return quotient if numerator >= 0 else -quotient
+
+
+def front_end(words, run, group, index, gain, negate):
+    """front_end_word of the testbench."""
+    word = words[group][index]
+    upper = words[run.upper_source[group]][index]
+    word = (word & 0xFFF) | (upper & 0xFFF000)
+    if negate[0] <= index < negate[1]:
+        own = (word >> 6) & 63
+        word = (word & ~0xFC0) | ((0x1F if own == 0x20 else -own & 63) << 6)
+    out = 0
+    for lane in range(4):
+        value = pair_model.signed6((word >> (6 * lane)) & 63)
+        if run.noise_milli[group] > 0:
+            value += noise(group, index, lane, run.noise_milli[group])
+        value = value * gain >> 4
+        out |= (max(-32, min(31, value)) & 63) << (6 * lane)
+    return out
+
+
+def read_case(name):
+    folder = ROOT / "tests" / "cases" / name
+    samples, frames = (int(v, 16) for v in (folder / "size.hex").read_text().split())
+    lines = (folder / "samples.hex").read_text().split()
+    words = [[(int(line, 16) >> (24 * g)) & 0xFFFFFF for line in lines] for g in range(GROUPS)]
+    written = np.array([int(v, 16) for v in (folder / "frames.hex").read_text().split()], dtype=np.uint64)
+    written = written.astype(np.uint32).reshape(GROUPS, frames, fmt.WORDS_PER_PAIR)
+    return samples, words, written
+
+
+def bit_count(values):
+    return int(sum(bin(int(v)).count("1") for v in values))
+
+
+def simulate(run, group, stops, samples, words):
+    """Elastic buffer words of both tracks in each span between power-on resets, with the sample
+    index from which each word can be read and the index after which the span ends."""
+    model = pair_model.Group()
+    plan = list(stops)
+    resets = list(run.resets[group]) if run.resets else []
+    negate = run.negate[group] if run.negate else (-1, -1)
+    stop = None
+    flag = 1
+    gain = 16
+    released = POR_EDGE
+    spans = [[0, None]]
+    for index in range(POR_EDGE, samples):
+        if resets and index == resets[0][0] + 1:
+            _, released, scan_mode = resets.pop(0)
+            model.por(scan_mode)
+            spans[-1][1] = index - 1
+            spans.append([len(model.segments), None])
+            stop, flag = None, 1
+        if index < released:
+            continue
+        if plan and index == plan[0].fall + 1:
+            stop = plan.pop(0)
+            flag = 0
+            model.config.update(save_slot=stop.save_slot, restore_slot=stop.restore_slot)
+            model.config.update(stop.settings)
+        if stop is not None:
+            if stop.fall + STOP_EDGES < index < stop.restart:
+                continue
+            if index == stop.restart + 1:
+                gain = stop.gain
+            if index == stop.restart + FLAG_DELAY:
+                flag = 1
+                stop = None
+        model.edge(index, flag, front_end(words, run, group, index - 1, gain, negate))
+
+    for stop in stops:
+        closing = [last for first, _, last in model.segments if first <= stop.fall + STOP_EDGES and last > stop.fall]
+        stop.last_gated = max(closing) if closing else stop.fall
+
+    result = []
+    for number, (first_segment, end) in enumerate(spans):
+        following = spans[number + 1][0] if number + 1 < len(spans) else len(model.segments)
+        words_out = [[], []]
+        ready = [[], []]
+        for first, pair, last in model.segments[first_segment:following]:
+            for t, entries in enumerate(pair.words(last - first)):
+                for value, mark, edge in entries:
+                    words_out[t].append((value, mark))
+                    ready[t].append(first + edge + READ_LATENCY)
+        result.append((words_out, ready, end))
+    return result
+
+
+# core cycles from the write edge of an elastic buffer word to its first step in the sync detector
+READ_LATENCY = 8
+
+# a frame pair completed this many samples before a power-on reset has left the formatter port, after
+# up to three others
+DELIVERY_MARGIN = 600
+
+
+def top_pairs(buffer_words, ready, end, events):
+    """group_pairs, which must not change when any event of the top moves by EVENT_GUARD cycles."""
+    result = top_model.group_pairs(buffer_words, ready, until=end, events=events)
+    for number in range(len(events)):
+        for shift in (-EVENT_GUARD, EVENT_GUARD):
+            moved = list(events)
+            moved[number] = (moved[number][0] + shift,) + tuple(moved[number][1:])
+            other = top_model.group_pairs(buffer_words, ready, until=end, events=moved)
+            if len(other) != len(result) or any((a[1] != b[1]).any() for a, b in zip(result, other)):
+                raise ValueError(f"the frame pairs depend on the time of {events[number][1]} within {EVENT_GUARD} cycles")
+    return result
+
+
+# core cycles within which the time of a ring write to the top or a core soft reset is not predicted
+EVENT_GUARD = 200
+
+
+def expected_pairs(run, group, stops, samples, words, written):
+    delivered = []
+    errors = 0
+    events = run.top_events if run.top_events else []
+    for buffer_words, ready, end in simulate(run, group, stops, samples, words):
+        for cycle, pair_words in top_pairs(buffer_words, ready, end, events):
+            if end is not None and cycle > end - DELIVERY_MARGIN:
+                raise ValueError(f"group {group}: a frame pair completes {end - cycle} samples before a reset")
+            distance = [bit_count(pair_words ^ written[group, k]) for k in range(written.shape[1])]
+            frame = int(np.argmin(distance))
+            if frame > run.last_frame:
+                break
+            delivered.append((frame, pair_words))
+            errors += distance[frame]
+    return delivered, errors
+
+
+def stop_words(stops):
+    lines = [len(stops)]
+    settings = dict(DEFAULTS)
+    for stop in stops:
+        settings.update(stop.settings)
+        packed = sum(settings[name] << (8 * i) for i, name in enumerate(REGISTERS))
+        lines += [stop.fall, stop.restart, packed, stop.gain, stop.last_gated]
+    return lines + [0] * (STOP_WORDS * (MAX_STOPS - len(stops)))
+
+
+def generate(name, run):
+    samples, words, written = read_case(run.case)
+    timing = Timing(run.case, run.upper_source)
+    stops = run.stops(timing) if run.stops else [[] for _ in range(GROUPS)]
+    run = dataclasses.replace(run, resets=run.resets(timing) if run.resets else None,
+                              negate=run.negate(timing) if run.negate else None,
+                              top_events=run.top_events(timing) if run.top_events else None,
+                              last_frame=run.last_frame if isinstance(run.last_frame, int) else run.last_frame(timing))
+    path = ROOT / "tests" / "cases" / run.case / f"exact_{name}.hex"
+    lines = []
+    for group in range(GROUPS):
+        delivered, errors = expected_pairs(run, group, stops[group], samples, words, written)
+        bits = len(delivered) * fmt.WORDS_PER_PAIR * 32
+        frames = [frame for frame, _ in delivered]
+        print(f"{name} group {group}: frame pairs {frames}, {errors} user bit errors in {bits} "
+              f"({errors / max(bits, 1):.1e})")
+        resets = run.resets[group] if run.resets else []
+        lines += [len(delivered), run.noise_milli[group]] + stop_words(stops[group]) + [len(resets)]
+        lines += [value for reset in resets for value in (reset[0], reset[1], int(reset[2]))]
+        lines += [0] * (RESET_WORDS * (MAX_RESETS - len(resets)))
+        for frame, pair_words in delivered:
+            lines += [frame] + [int(w) for w in pair_words]
+    lines = [len(lines) + 2] + lines + [len(lines) + 2]
+    path.write_text("".join(f"{value:08x}\n" for value in lines))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    args = parser.parse_args()
+    for name in args.runs:
+        generate(name, RUNS[name])
+
+
+if __name__ == "__main__":
+    main()

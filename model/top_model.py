@@ -1,0 +1,187 @@
+import numpy as np
+
+import tape_format as fmt
+
+SYNC_MARK = fmt.SYNC_MARK
+PAYLOAD_BITS = fmt.FRAME_BITS - 32
+PAYLOAD_STEPS = PAYLOAD_BITS // 2
+FRAME_STEPS = fmt.FRAME_BITS // 2
+WINDOW_STEPS = 512
+SEARCH, HOLD, FRAME = range(3)
+
+
+def strip(payload):
+    """rch_code_strip: inserted bit removed, descrambled, 64 words MSB first."""
+    blocks = np.asarray(payload, dtype=np.uint8).reshape(fmt.WORDS_PER_FRAME, fmt.BLOCK_BITS)
+    user = np.concatenate([blocks[:, :16], blocks[:, 17:]], axis=1).reshape(-1) ^ fmt.SCRAMBLER
+    return np.array([fmt.bits_word(row) for row in user.reshape(fmt.WORDS_PER_FRAME, 32)], dtype=np.uint32)
+
+
+def ones(value):
+    return bin(value).count("1")
+
+
+class SyncTrack:
+    """rch_sync_detect and the payload side of rch_code_strip for one track, per core cycle."""
+
+    def __init__(self, words, ready, tolerance):
+        self.words = words
+        self.ready = ready
+        self.limit = tolerance
+        self.next_word = 0
+        self.head = 0
+        self.remaining = 0
+        self.need_word = True
+        self.window = 0
+        self.fill = 0
+        self.match_early = False
+        self.match_late = False
+        self.state = SEARCH
+        self.early = False
+        self.step = 0
+        self.payload = False
+        self.check_due = False
+        self.bits = []
+
+    def combine(self, cycle):
+        head_valid = self.next_word < len(self.words) and self.ready[self.next_word] <= cycle
+        value, restart = self.words[self.next_word] if self.next_word < len(self.words) else (0, False)
+        head_empty = self.remaining == 0
+        available = not self.need_word or head_valid
+        if not self.need_word:
+            first, second = self.head & 1, (self.head >> 1) & 1
+            self.head_next, self.remaining_next = self.head >> 2, self.remaining - 2
+        elif head_empty:
+            first, second = value & 1, (value >> 1) & 1
+            self.head_next, self.remaining_next = value >> 2, 29
+        else:
+            first, second = self.head & 1, value & 1
+            self.head_next, self.remaining_next = value >> 1, 30
+        self.first, self.second = first, second
+
+        self.search_hit = self.state == SEARCH and (self.match_early or self.match_late)
+        self.check_pass = self.check_due and (self.match_early if self.early else self.match_late)
+        self.finding = self.search_hit or self.check_pass
+        self.found = self.state == HOLD
+        if self.state == SEARCH:
+            self.advance = available and not self.search_hit
+        elif self.state == FRAME:
+            self.advance = available and not self.check_due
+        else:
+            self.advance = False
+        self.restart_step = self.advance and self.need_word and restart
+        self.lost = self.restart_step and self.payload
+
+        fill_before = 0 if self.restart_step else self.fill
+        errors_early = ones(self.window ^ (SYNC_MARK >> 1))
+        errors_late = ones((self.window & 0x3FFFFFFF) ^ (SYNC_MARK >> 2))
+        new_early = first != (SYNC_MARK & 1)
+        new_late = (first != ((SYNC_MARK >> 1) & 1), second != (SYNC_MARK & 1))
+        self.hit_early = fill_before == 31 and (errors_early < self.limit if new_early else errors_early <= self.limit)
+        if new_late == (False, False):
+            late_ok = errors_late <= self.limit
+        elif new_late == (True, True):
+            late_ok = errors_late + 2 <= self.limit
+        else:
+            late_ok = errors_late < self.limit
+        self.hit_late = fill_before >= 30 and late_ok
+        self.fill_before = fill_before
+
+    def leaving(self, drop, abandon):
+        return ((self.found and drop) or (self.state == FRAME and self.restart_step)
+                or (abandon and self.payload) or (self.check_due and not self.check_pass))
+
+    def clock(self, start, drop, abandon):
+        if self.advance and self.payload:
+            self.bits += [self.window & 1, self.first] if self.early else [self.first, self.second]
+        if self.advance:
+            if self.need_word:
+                self.next_word += 1
+            self.head, self.remaining = self.head_next, self.remaining_next
+            self.need_word = self.remaining_next < 2
+            self.window = ((self.window << 2) | (self.first << 1) | self.second) & 0x7FFFFFFF
+            self.fill = 31 if self.fill_before >= 29 else self.fill_before + 2
+            self.match_early, self.match_late = self.hit_early, self.hit_late
+        elif self.found and drop:
+            self.match_early = self.match_late = False
+
+        if self.state == SEARCH:
+            if self.search_hit:
+                self.state = HOLD
+                self.early = self.match_early_before
+        elif self.state == HOLD:
+            if start:
+                self.state, self.step, self.payload = FRAME, 0, True
+                self.bits = []
+            elif drop:
+                self.state = SEARCH
+        else:
+            if self.check_pass:
+                self.state, self.check_due = HOLD, False
+            elif self.restart_step or (abandon and self.payload) or self.check_due:
+                self.state, self.payload, self.check_due = SEARCH, False, False
+            elif self.advance:
+                if self.step == PAYLOAD_STEPS - 1:
+                    self.payload = False
+                if self.step == FRAME_STEPS - 1:
+                    self.check_due = True
+                self.step += 1
+
+
+def group_pairs(words, ready, tolerance=3, until=None, events=()):
+    """Frame pairs that rch_group completes, in order, from both tracks' elastic buffer words, each
+    with the core cycle of its completion.
+
+    words[t] lists (31 bits, restart mark) of track t and ready[t] the core cycle from which each
+    word can be read. The de-interleave memory is taken to have a free half at every mark. events
+    lists (cycle, "tolerance", SYNC_TOL) and (cycle, "clear", None) for the core soft reset, which
+    drops the words that have reached the top by then.
+    """
+    events = sorted(events)
+    tracks = [SyncTrack(words[t], ready[t], tolerance) for t in range(2)]
+    if not words[0] or not words[1]:
+        return []
+    last = max(ready[0][-1], ready[1][-1]) + 8 if until is None else until
+    skew = 0
+    filling = False
+    result = []
+    for cycle in range(int(last)):
+        while events and events[0][0] == cycle:
+            _, kind, value = events.pop(0)
+            if kind == "tolerance":
+                for track in tracks:
+                    track.limit = value
+            else:
+                tracks = [SyncTrack(words[t], ready[t], tracks[t].limit) for t in range(2)]
+                for track in tracks:
+                    while track.next_word < len(track.words) and track.ready[track.next_word] <= cycle:
+                        track.next_word += 1
+                skew = 0
+                filling = False
+        for track in tracks:
+            track.combine(cycle)
+            track.match_early_before = track.match_early
+        found = [track.found for track in tracks]
+        held = found[0] != found[1]
+        partner = tracks[1] if found[0] else tracks[0]
+        timeout = held and skew == WINDOW_STEPS and not partner.finding
+        start = found[0] and found[1] and not filling
+        drop = [found[t] and timeout for t in range(2)]
+        lost = [track.lost for track in tracks]
+        abandon = [lost[1], lost[0]]
+
+        if not held or timeout:
+            skew = 0
+        elif partner.advance:
+            skew += 1
+        if start:
+            filling = True
+        elif lost[0] or lost[1]:
+            filling = False
+        for t, track in enumerate(tracks):
+            track.clock(start, drop[t], abandon[t])
+        if filling and all(len(track.bits) >= PAYLOAD_BITS for track in tracks):
+            frame_words = [strip(track.bits[:PAYLOAD_BITS]) for track in tracks]
+            result.append((cycle, fmt.deinterleave(np.array(frame_words))))
+            filling = False
+    return result
