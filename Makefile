@@ -175,3 +175,4 @@ picture-final: $(BUILD)/final.odb
 	$(call run,picture_final,DATABASE=$< $(OPENROAD) flow/picture.tcl)
 	klayout -zz -r scripts/picture.py -rd def_file=$(BUILD)/picture.def -rd lefs=$(BUILD)/picture.lefs -rd png=$(BUILD)/$(LEVEL)_final.png
 include scripts/checks.mk
+include scripts/handoff.mk
