@@ -36,6 +36,7 @@ fi
 step signoff_pair verdict signoff run signoff/rch_pair.toml -j $threads "${record[@]}"
 step signoff_top verdict signoff run signoff/rch_top.toml -j $threads "${record[@]}"
 step checks make checks
+step handoff make THREADS=$threads handoff
 step scan tests/scan/run.sh final
 step xcheck tests/xcheck/run.sh final
 
