@@ -74,7 +74,7 @@ for name in $cases; do
         "$handoff/rch_pair/rch_pair_slow.lib" > "$folder/rch_pair/rch_pair_slow.lib"
       mkdir -p "$folder/rch_top"
       ln -s "$root/$handoff"/rch_top/*.lib "$folder/rch_top/"
-      expect_failure $name "^FAIL rch_pair slow smp_clk: the view's insertion is" python3 scripts/handoff_clocks.py "$folder" ;;
+      expect_failure $name "^FAIL rch_pair slow smp_clk: the view's insertion is" python3 scripts/handoff_clocks.py check "$folder" ;;
     antenna_no_cell_lef)
       work=$handoff/work
       expect_failure $name "no antenna data for sg13g2_" python3 scripts/handoff_lef.py "$work/rch_pair.abstract.lef" \
