@@ -95,7 +95,7 @@ close $handle
 set build_files [lmap file [list $level.v ${level}_$corner.spef] {file join $handoff $level $file}]
 set out [open $sdc.partial w]
 puts $out "# $level, mode $mode, corner $corner, from constraints/$level.sdc on the hand-off netlist and extraction"
-puts $out "# build $::env(BUILD_ID)"
+puts $out "# taken from $::env(BUILD_ID)"
 puts $out "# port delays count from the mean clock arrival at the registers, resolved to these pins and latencies (ns):"
 dict for {clock pins} $references {
   dict for {pin sides} $pins {
