@@ -1,29 +1,208 @@
 Integration notes
 =================
 
-These notes are for the chip that instantiates ``rch_top``. The ports and registers are specified in the
+These notes are for the chip that instantiates ``rch_top``. The top holds four copies of the hardened
+partition ``rch_pair`` and is itself handed over as a hard block. Ports and registers are specified in the
 interface specification, and the structure, clocking and resets in the specification.
 
-Clocks and resets
------------------
+Hand-off package
+----------------
 
-Each sample clock ``sN_clk`` comes from its ADC group with data 3.4 ns after the clock at the pin. The
-front end must keep a group's clock running for at least 32 cycles after the fall of ``sN_clk_stable``, and
-must start the clock before it raises the flag again. ``core_clk`` and ``ring_clk`` run whenever the block is
-powered. ``por_n`` is asynchronous, at least 100 ns low, and releases each domain 3 cycles (4 with a
-metastable first stage) after its rise.
+``make handoff`` writes the package of both levels into ``build/handoff/``, one folder for each level, from
+the finished databases in ``build/rch_pair/`` and ``build/rch_top/``. ``build/handoff/MANIFEST`` lists every
+file with its level, kind, corner or mode, size, SHA-256 digest and the commit of the scripts that wrote it
+(with ``-dirty`` when the working tree differed from that commit). Each step runs in a session of its own
+with its log in ``build/handoff/logs/``, and a step that fails or leaves no output fails the target.
+
+======================================== =================================================================
+File (LEVEL is rch_pair or rch_top)      Content and how it is made
+======================================== =================================================================
+``LEVEL.gds``                            the level's layout as the flow streamed it, the top's with the
+                                         partition's layout in the cell ``rch_pair``
+``rch_top_no_pair.gds``                  the top's layout with ``rch_pair`` left as an empty cell, for a
+                                         chip that merges the partition's own GDS
+``LEVEL.lef``                            abstract (see Abstracts below)
+``LEVEL_slow.lib``, ``_typ``, ``_fast``  timing model, written by ``write_timing_model`` in an OpenROAD
+                                         session with only that corner loaded, on that corner's SPEF
+``LEVEL.v``, ``LEVEL_power.v``           netlist without fill cells, without and with supply pins
+                                         (the second is for LVS)
+``LEVEL_slow.spef``, ``_typ``, ``_fast`` the kit's nominal extraction scaled as sign-off scales it: every
+                                         capacitance times 1.12 at slow, 1.0 at typical, 0.88 at fast
+``LEVEL_MODE_CORNER.sdc``                constraints for mode ``func`` or ``shift`` at one corner, which
+                                         stand alone (see Constraints below)
+======================================== =================================================================
+
+The GDS files are the flow's own, and the abstract and netlists are written from the same ``final.odb``.
+The abstract step fails on an input that reaches no gate, an output without a driver or a cell without
+antenna data, and the layout without partitions on a top that does not place ``rch_pair`` four times. LVS
+of ``LEVEL_power.v`` against the GDS is not part of the target. Two checks run on the package, and
+``tests/handoff/run.sh`` shows each of them failing on a broken copy of its input:
+
+- Constraints. Each hand-off SDC is read back on the hand-off netlist and SPEF of its corner, and the
+  worst setup and hold slack of every path group, of the paths from inputs and of the paths to outputs
+  must equal those under the project's own SDC on the same netlist and SPEF within 1 ps. The table is
+  ``checks/sdc_compare.txt``.
+- Clock insertion. The clock tree paths of each timing model must lie within 20 ps of the earliest and
+  latest clock arrival at the registers in a run of the netlists at the same corner (the partition alone,
+  the top flat with its four partitions). The top's model takes its values from that flat run, so for the
+  top the check only confirms that they are carried. The table is ``checks/clocks.txt``.
+
+Abstracts
+~~~~~~~~~
+
+Each abstract has the outline, every signal pin on its layer, the supply pins and one obstruction for
+each layer that the level occupies, over the whole outline. The partition obstructs Metal1 to TopMetal1
+and the top Metal1 to TopMetal2, except over the southwest keep-out (see Floorplan).
+
+Each signal pin carries the antenna areas of the cells on its net inside the level, summed from the cell
+LEF: ``ANTENNAGATEAREA`` for the gates that an input reaches, and ``ANTENNADIFFAREA`` for the drivers on
+an output and for the diode that the flow places beside the first load of every input. The clock inputs
+have no such diode. The areas are not given per layer, and the metal inside the level
+(``ANTENNAPARTIALMETALAREA``) is not given. ``checks/LEVEL_antenna.txt`` lists the areas of each pin with
+its pin layer and the highest layer that its net uses inside the level.
+
+Constraints
+~~~~~~~~~~~
+
+The project's SDC counts most port budgets from the mean clock arrival at the registers, through a
+helper of the sign-off tool that names a reference register. The hand-off SDC is the project's SDC as OpenSTA
+reads it (``write_sdc``) with each such delay resolved to a number: an input delay is the budget plus the
+latency of the reference register, and an output delay the budget less that latency. OpenSTA takes the
+late latency for ``-max`` and the early one for ``-min`` at inputs and outputs alike, and the hand-off SDC
+does the same. Since the latencies differ from corner to corner, there is one file for each mode and
+corner. Its first lines name the build that it was taken from (the digest and date of ``final.odb``) and
+the reference registers with their latencies. Clocks are propagated.
+
+Pins
+----
+
+Pins are 0.2 um wide on Metal3 for the west and east edges and on Metal4 for the north and south edges, at
+a pitch of 0.84 um on Metal3 and 0.96 um on Metal4. Positions are the pin centres along the edge, from the
+south or the west corner.
+
+=================== ===== ======== ========================================================== ==================
+Level               Edge  Layer    Pins, in order                                             Span (um)
+=================== ===== ======== ========================================================== ==================
+``rch_top``         west  Metal3   ``s0_clk``, ``s0_clk_stable``, ``s0_data[0:23]``           866.04 to 887.04
+``rch_top``         west  Metal3   the same for group 1                                       1482.60 to 1503.60
+``rch_top``         west  Metal3   the same for group 2                                       2321.76 to 2342.76
+``rch_top``         west  Metal3   the same for group 3                                       3160.92 to 3181.92
+``rch_top``         east  Metal3   ``core_clk``, ``fmt_ready``, ``fmt_valid``, ``fmt_last``,  1711.08 to 1742.16
+                                   ``fmt_group[0:1]``, ``fmt_data[0:31]``
+``rch_top``         north Metal4   ``ring_clk``, ``ring_in[0:7]``, ``ring_out[0:7]``,         1944.00 to 1998.72
+                                   ``por_n``, ``scan_en``, ``scan_mode``, ``scan_in[0:18]``,
+                                   ``scan_out[0:18]``
+``rch_pair``        west  Metal3   ``smp_clk``, ``smp_clk_stable``, ``smp_data[0:23]``        584.64 to 605.64
+``rch_pair``        east  Metal3   ``core_clk``, ``core_rst_n``, ``core_clear``,              343.56 to 375.48
+                                   ``eb_ready[0:1]``, ``eb_valid``, ``eb_track``,
+                                   ``eb_restart``, ``eb_word[0:30]``
+``rch_pair``        north Metal4   ``ring_clk``, ``ring_rst_n``, ``ring_in[0:7]``,            388.80 to 413.76
+                                   ``grp_id[0:1]``, ``por_n``, ``scan_en``, ``scan_mode``,
+                                   ``scan_in[0:5]``, ``scan_out[0:5]``
+``rch_pair``        south Metal4   ``ring_out[0:7]``                                          402.24 to 408.96
+=================== ===== ======== ========================================================== ==================
+
+The top's outline is 2,475.84 x 3,428.46 um and the partition's 1,883.04 x 797.58 um. The partitions stand
+at (452.64, 18.90) for ``u_pair0`` and at x = 37.44 with y = 888.30, 1,727.46 and 2,566.62 um for
+``u_pair1`` to ``u_pair3``, all unrotated.
+
+Clocks
+------
+
+============ ============ ========== =========== ========================================================
+Clock (SDC)  Top port     Func (ns)  Shift (ns)  Reaches
+============ ============ ========== =========== ========================================================
+``sclk0``..3 ``sN_clk``   7.5        40          the sample domain of ``u_pairN`` only, through its stop gate
+``cclk``     ``core_clk`` 7.5        40          the top's core domain and every partition's read side
+``rclk``     ``ring_clk`` 40         40          the ring nodes of the top and of every partition
+============ ============ ========== =========== ========================================================
+
+The clocks are asynchronous to each other. The top has no clock buffer on ``sN_clk``: the pin drives the
+root buffer of ``u_pairN`` directly, over 0.19 pF of wire at the slow corner.
+
+Each timing model carries the level's clock insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on every clock pin: the earliest and latest arrival at any register or memory clock
+pin, counted from an ideal edge at the pin, without the chip's driver and without derates. The partition's
+values are ``write_timing_model``'s own. That command stops at a partition's clock pin, and the partition's
+values, taken with an ideal edge at its pin, miss the slew that the top's tree delivers there, which adds up
+to 0.17 ns (``ring_clk``, slow corner). The top's values are therefore those of a flat run of both netlists at
+each corner. The table gives them with the skew within each domain (latest less earliest arrival on the
+late path), from ``make handoff`` on the hand-off build:
+
+============ ============== ============== ============== ============== =================
+Level        Clock pin      Slow (ns)      Typical (ns)   Fast (ns)      Skew, slow (ns)
+============ ============== ============== ============== ============== =================
+``rch_pair`` ``smp_clk``    2.010 to 2.327 1.308 to 1.491 0.910 to 1.054 0.317
+``rch_pair`` ``core_clk``   0.400 to 0.512 0.260 to 0.339 0.186 to 0.244 0.112
+``rch_pair`` ``ring_clk``   0.408 to 0.440 0.265 to 0.290 0.185 to 0.205 0.032
+``rch_top``  ``s0_clk``     2.125 to 2.454 1.403 to 1.599 0.990 to 1.143 0.329
+``rch_top``  ``s1_clk``..3  2.027 to 2.344 1.323 to 1.506 0.922 to 1.066 0.317
+``rch_top``  ``core_clk``   1.727 to 2.185 1.115 to 1.472 0.782 to 1.073 0.458
+``rch_top``  ``ring_clk``   2.009 to 2.325 1.286 to 1.607 0.907 to 1.181 0.316
+============ ============== ============== ============== ============== =================
+
+The chip's driver comes on top. With the ``sg13g2_buf_4`` that the constraints assume at every input, the
+slow corner adds about 0.3 ns at ``sN_clk``: 0.21 ns in the driver and about 0.1 ns more in the partition's
+first buffer, since the slew at the pin is 0.31 ns. The chip must balance its own registers that talk to
+the top against the mean arrival at the top's registers, which the hand-off SDC names with its latency. At the slow corner,
+with the driver and the 5% derates, these are 1.92 to 2.12 ns for ``cclk`` and 2.10 to 2.33 ns for ``rclk``.
+
+Resets
+------
+
+``por_n`` is asynchronous, active low and at least 100 ns long. It needs no running clock. Each domain is
+released 3 cycles after the rise of ``por_n`` (4 when the first synchronizer stage goes metastable), so
+the chip sees the top's ports come out of reset within 4 cycles of each clock. ``core_rst_n`` and
+``ring_rst_n`` of the partitions come from the top's own synchronizers and are not chip ports.
 
 In simulation, hold ``por_n`` high for at least 3 cycles of every clock before its first fall. Flops behind a
 closed stop gate see their asynchronous reset only when the reset distribution register falls, and in an
 event-driven simulator a distribution register that starts at 0 never falls. Silicon, where the reset pin
 is level-sensitive, needs no such sequence.
 
-Partition budgets
------------------
+Stop and restart
+----------------
 
-The partition's ports are timed against the mean clock arrival at its registers, with these budgets. The
-top's floorplan keeps each partition's logic next to the pins that serve it, so that the top's share of each
-path fits in the rest of the period.
+A group's front end requests a stop by lowering ``sN_clk_stable``. It must keep ``sN_clk`` running for at
+least 32 cycles after the fall at the pin. The partition synchronizes the flag, saves its state and closes
+the stop gate at most 11 cycles after the fall, so the 32 cycles hold a margin of 21.
+
+To restart, the front end starts ``sN_clk`` and then raises ``sN_clk_stable``. The flag passes a two-flop
+synchronizer on the ungated branch, so the clock must already run when the flag rises. The first gated edge
+comes 5 cycles after the synchronized rise, the saved state is restored 4 gated cycles later, and the group
+delivers aligned data from the second sync mark after the restart. A new fall of the flag before the
+restore ends cancels the restore and skips that stop's save. The other groups are not affected.
+
+Port budgets
+------------
+
+The top's ports are timed against the mean clock arrival at the top's registers, except the sample data,
+which is timed against the clock at the pin. Every input is assumed to be driven by a
+``sg13g2_buf_4`` and every output loaded with 20 fF.
+
+=================================== ========== =========== ==========================================================
+Ports                               Min (ns)   Max (ns)    What the chip must provide
+=================================== ========== =========== ==========================================================
+``sN_data``                         3.4        3.4         data that changes 3.4 ns after the rise of ``sN_clk`` at
+                                                           the top's pins, so the chip routes the clock and data of
+                                                           a group with matched delays
+``fmt_ready``                       0.0        3.0         a register on ``core_clk`` clocked at the top's mean
+                                                           arrival, at most 3.0 ns from the pin
+``fmt_*`` outputs                   0.0        3.0         the formatter's registers clocked at the mean arrival,
+                                                           with at most 3.0 ns of wire and setup after the pin
+``ring_in``, ``ring_out``           0.0        16.0        the chip's ring node on ``ring_clk`` at the mean arrival
+``scan_in``, ``scan_out``, shift    0.0        16.0        the tester at 25 MHz
+``scan_in``, ``scan_out``, func     0.0        0.5         nothing, since the chains end on the ports unread
+``por_n``, ``sN_clk_stable``        none       none        nothing, since both are asynchronous and synchronized inside
+=================================== ========== =========== ==========================================================
+
+In ``shift`` the sample clocks reach no register of the top itself, so ``sN_data`` is timed against the
+clock at the pin in both modes. The input delays of the asynchronous inputs only make their paths timed,
+and a ``set_max_delay`` of one sample period bounds them inside.
+
+The partition's ports have budgets of their own against the mean arrival at its registers. The top's
+floorplan keeps each partition's logic next to the pins that serve it, so that the top's share of each path
+fits in the rest of the period.
 
 =================================== ========== =========== =============================================
 Ports                               Min (ns)   Max (ns)    Reason
@@ -38,24 +217,61 @@ Ports                               Min (ns)   Max (ns)    Reason
 ``scan_in``, ``scan_out`` in func   0.0        3.0         the chains end on the ports in func too
 =================================== ========== =========== =============================================
 
-Hand-off views
---------------
+Power
+-----
 
-Each level leaves in ``build/LEVEL/``: ``final.gds``, ``final.odb``, ``final.def``, the netlist
-``final.v`` (no fill), and ``final.spef`` from the kit's nominal extraction rules. The partition also
-leaves ``views/rch_pair.lef`` (abstract, Metal1 to TopMetal1 blocked over the whole outline, supply pins on
-TopMetal1) and ``views/rch_pair_slow.lib``, ``_typ.lib`` and ``_fast.lib``, each written in a session with
-only its own corner loaded and without a driving cell on the clock ports. The Liberty views carry the
-partition's clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, which the top's tree
-builder uses to reach the partition pins early. At the slow corner these are 1.87 to 2.31 ns for
-``smp_clk``, 0.40 to 0.51 ns for ``core_clk`` and 0.40 to 0.43 ns for ``ring_clk`` (run ``first_pass``).
+There is one supply, ``VDD`` and ``VSS``. The partition's grid is Metal1 rails, Metal5 straps over its
+memories and TopMetal1 straps 2.2 um wide at a pitch of 75.6 um, which are its supply pins (24 ``VDD`` and
+25 ``VSS``). The top's grid is Metal1 rails, TopMetal1 straps in its own area and TopMetal2 straps of the
+same width and pitch across the die, which join the partitions' TopMetal1 pins and are the top's supply
+pins (47 ``VDD`` and 46 ``VSS``, running east to west from x = 17.28 to 1,959.78 um).
 
-An abstract carries no antenna values, so the partition puts a diode beside the buffer of every input, and
-the top puts one beside every gate that a partition drives.
+The static IR-drop limit of 3% is shared as 1.5% to the partition's grid and 1.5% to the top's, since their
+drops add. Both were met in run ``second_pass`` with the supply held ideal over every pin shape. The chip's
+grid must therefore reach every TopMetal2 strap of the top, and its own drop comes on top of the 3%.
+
+Floorplan
+---------
+
+The southwest keep-out is 412.64 x 857.12 um at the top's origin, for the chip's process and temperature
+monitor. It holds no cell of the top and no shape on Metal1 to Metal5, and the top's abstract leaves it
+open on those layers and cuts it from the outline on the ``OVERLAP`` layer. TopMetal1 and TopMetal2 over
+it carry the top's supply straps (5 ``VDD`` and 6 ``VSS`` on TopMetal1, 11 of each on TopMetal2), which the
+monitor can tap. The monitor's sense lines may use Metal1 to Metal5 inside the keep-out and must leave it
+across the die's west or south edge, because the top's area beyond it is blocked on every layer and the
+partitions block Metal1 to TopMetal1.
+
+Scan
+----
+
+Each chain holds one clock domain and shifts at 25 MHz with ``scan_mode`` and ``scan_en`` high. The lengths
+are those traced in the hand-off netlists.
+
+============ ================ ========= ===============================================================
+Chains       Clock            Length    Order
+============ ================ ========= ===============================================================
+0 to 3       ``s0_clk``       785 each  chains 0 to 3 of ``u_pair0``
+4 to 7       ``s1_clk``       785 each  chains 0 to 3 of ``u_pair1``
+8 to 11      ``s2_clk``       785 each  chains 0 to 3 of ``u_pair2``
+12 to 15     ``s3_clk``       785 each  chains 0 to 3 of ``u_pair3``
+16           ``core_clk``     1,859     the top's first core segment, then chain 4 of ``u_pair0`` and ``u_pair1``
+17           ``core_clk``     1,858     the top's second core segment, then chain 4 of ``u_pair2`` and ``u_pair3``
+18           ``ring_clk``     589       the top's ring segment, then chain 5 of ``u_pair3`` down to ``u_pair0``
+============ ================ ========= ===============================================================
+
+The partition alone has chains 0 to 3 of 785 flops on ``smp_clk``, chain 4 of 113 on ``core_clk`` and
+chain 5 of 134 on ``ring_clk``, 3,387 in all. The top holds 16,866 scan flops with its partitions.
 
 Status of the hand-off
 ----------------------
 
-Both levels are routed to GDS and signed off with the misses listed in ``signoff/pending`` (run
-``first_pass``). The slew and capacitance misses and the flat ring-clock skew must be closed before the
-views are used for chip assembly.
+The package was made by ``make handoff`` from the build of both levels with the flow of commit 0a4d957,
+which followed run ``second_pass``. That build has not been through the whole sign-off. Sign-off's slack
+and electrical checks alone found the top short of setup by 0.476 ns at 4 ``cclk`` endpoints at the slow
+corner, and the hand-off constraints show the same worst slack (-0.476 ns). The views must not be used for
+chip timing closure before a full sign-off of a build without that miss, and the package must then be made
+again from that build.
+
+The abstracts' antenna areas are new in this package. Sign-off of the top noted that it could not check the
+antennas of the partition's inputs for want of them, and the flow still places its own diodes, because it
+reads the flow's abstract, which has none.
