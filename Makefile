@@ -202,3 +202,4 @@ ifeq ($(LEVEL),rch_top)
 	klayout -zz -r scripts/unit_picture.py -rd def_file=$(BUILD)/picture.def -rd lefs=$(BUILD)/picture.lefs -rd png=$(BUILD)/$(LEVEL)_units.png
 endif
 include scripts/checks.mk
+include scripts/handoff.mk
