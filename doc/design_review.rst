@@ -3,7 +3,8 @@ Design review
 
 The plan was read against the requirements by readers who had no part in it, in three passes: ordinary
 operation; limits, errors and mode changes; and budgets. A second reading added R11 to R14, the first routed
-pass and its checks added R15 to R17, and the first full sign-off added R18 to R20. Each finding below has a
+pass and its checks added R15 to R17, the first full sign-off added R18 to R20, and the closure runs and
+the bit-exact bench added R21 to R23. Each finding below has a
 failing case that was worked through the plan step by step. The specification carries every fix.
 
 .. list-table::
@@ -175,6 +176,33 @@ failing case that was worked through the plan step by step. The specification ca
      - low
      - The top is synthesized without state re-encoding, and each flop is named after its register bit.
      - sign-off rtl check of the top (run ``second_pass``)
+   * - R21
+     - ``INIT_FREQ`` from 0x52 to 0x7F wraps the 16-bit initial step. At 0x52 the sum 0xFAE1 + 0x520 is
+       0x10001 and the loop starts at a step of 0x0001, about 1/65,000 of the nominal rate, and does not
+       acquire.
+     - low
+     - The RTL is frozen and the register's reset value (0x00) is clear of the wrap, so the interface
+       gives the usable range, 0x80 to 0x51 (-128 to +81). A saturating sum is left to a later RTL change.
+     - bit-exact reference model of the state store (every ``INIT_FREQ`` tried in the limit search)
+   * - R22
+     - The change on the routed database repaired hold with setup misses allowed. On the top it put four
+       delay cells (2.8 ns) on the path from ``u_arbiter/count[2]_reg`` to
+       ``u_group3.u_deinterleave.full_count[1]_reg``, which had +0.39 ns before and then missed by 0.476 ns.
+     - high
+     - Hold repair everywhere in the flow keeps the setup margin, setup repair by sizing follows it, and the
+       change runs a second round on the first round's extraction.
+     - flow's final report at sign-off's scaled corners, sign-off slack check (run ``third_pass``)
+   * - R23
+     - The flow estimated wires with the platform's correlation values, which give Metal2 and Metal3 a
+       resistance 5.5 and 3.3 times the extracted 0.44 ohm/um, vias a tenth of the extracted 20 ohm, and
+       Metal5 60% of its extracted capacitance. One top endpoint lost 0.75 ns from global route to
+       extraction.
+     - medium
+     - The flow estimates with per-layer values fitted to the extraction of both levels
+       (``scripts/fit_rc.py``), scaled per corner as sign-off scales the extraction, with the design margin
+       on top at slow and typical, and a 0.8 ns data slew limit until routing.
+     - ``make correlation``: the top's worst loss from global route to extraction is 0.17 ns (run
+       ``third_pass``)
 
 Also checked and found sound: the output rate (0.234 words per core cycle), the SRAM read path at the slow
 corner with about 0.4 ns to spare, the one-cycle ACS and the 8-cycle timing loop (no margin left), the port

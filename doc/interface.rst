@@ -137,7 +137,8 @@ Addr   Name              Access Reset    Fields
 0x05   ``LMS_CONFIG``    RW     0x07     [3:0] step shift, [4] freeze adaptation
 0x06   ``LOOP_CONFIG``   RW     0x91     [3:0] proportional gain shift, [7:4] integral gain shift
 0x07   ``INIT_MAIN``     RW     0x80     initial own-track centre tap, ``INIT_MAIN`` x 2^6 in Q2.13 (0x80 is 1.0)
-0x08   ``INIT_FREQ``     RW     0x00     initial timing frequency, signed: step = 0xFAE1 + 16 x ``INIT_FREQ`` in Q0.16
+0x08   ``INIT_FREQ``     RW     0x00     initial timing frequency, signed: step = 0xFAE1 + 16 x ``INIT_FREQ`` in Q0.16,
+                                         modulo 2^16, so only 0x80 to 0x51 (-128 to +81) give a usable step
 0x09   ``STATUS``        RO/W1C 0x00     [0] stopped (gate closed), [1] track A overflow (W1C), [2] track B
                                          overflow (W1C), [3] last restore came from a valid slot, [4] state
                                          loaded since the last group reset
