@@ -17,9 +17,11 @@ foreach corner {slow fast typ} {
   set cell_lib($corner) $platform_dir/lib/sg13g2_stdcell_$corner_name($corner).lib
 }
 
-# cells kept out of mapping and repair
+# cells kept out of mapping and repair; the flow stitches, balances and checks one scan flop cell, and the
+# 0.8 ns slew limit at placement had sized 34 of the partition's flops to the stronger twin ahead of scan
+# stitching, which then left them out of every chain
 set dont_use {
-  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2
   sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
 }
 
@@ -33,9 +35,6 @@ set tielo {sg13g2_tielo L_LO}
 set buffer_cell {sg13g2_buf_1 A X}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
-
-# parasitics estimates
-set rc_script $platform_dir/setRC.tcl
 
 proc sram_view {kind master {corner slow}} {
   global sram_dir sram_corner
