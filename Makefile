@@ -64,7 +64,7 @@ $(BUILD)/stamps/detail_route: flow/detail_route.tcl $(SETTINGS) $(SDC) $(BLOCK_V
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/extract_route: flow/extract.tcl $(SETTINGS) $(BUILD)/8_route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(BUILD)/stamps/eco: flow/eco.tcl flow/clock_balance.tcl flow/scale_spef.py $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/8_route.odb $(BUILD)/8_route.spef FORCE
+$(BUILD)/stamps/eco: flow/eco.tcl flow/clock_balance.tcl flow/clock_survey.tcl flow/scale_spef.py $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/8_route.odb $(BUILD)/8_route.spef FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/final: flow/final.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/9_eco.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -114,6 +114,7 @@ eco: $(BUILD)/9_eco.odb
 $(BUILD)/8_route.spef: $(BUILD)/stamps/extract_route
 	$(call run,extract_route,STAGE=8_route $(OPENROAD) flow/extract.tcl)
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/eco
+	$(call run,clock_survey,$(OPENROAD) flow/clock_survey.tcl)
 	$(call run,eco_1,ROUND=1 INPUT=8_route OUTPUT=9_eco_1 $(OPENROAD) flow/eco.tcl)
 	$(call run,extract_eco_1,STAGE=9_eco_1 $(OPENROAD) flow/extract.tcl)
 	$(call run,eco_2,ROUND=2 INPUT=9_eco_1 OUTPUT=9_eco $(OPENROAD) flow/eco.tcl)

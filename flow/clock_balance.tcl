@@ -248,3 +248,53 @@ proc move_trunk_sinks {} {
   }
   return $rewired
 }
+
+# A clock net whose loads exceed the fanout limit, or whose farthest sink sees more than the slew target
+# at the typical corner, is split: its loads, taken in order along the longer side of their spread, go
+# to groups of at most eight, each behind a new buffer of the driver's kind at the group's centre. Every
+# load of the net then passes one more buffer, so the net's sinks stay balanced among themselves. On the
+# third top, a ring leaf spread over 1 mm gave 198 ps at the typical corner against 150, and a tree
+# builder root drove 16 buffers.
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set master [[$driver getInst] getMaster]
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {$pin eq $driver || [[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [[$pin getInst] getLocation] x y
+    lappend loads [list $pin $x $y]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {max(2, int(ceil([llength $loads] / 8.0)))}]
+  set size [expr {double([llength $loads]) / $groups}]
+  set nets [list $net]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {int(round($group * $size))}] [expr {int(round(($group + 1) * $size)) - 1}]]
+    set name [$net getName]_split$group
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master clksplit_${group}_[$net getId]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member pin px py
+      $pin disconnect
+      $pin connect $branch
+      incr x $px
+      incr y $py
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend nets $branch
+  }
+  puts "split clock net [$net getName]: [llength $loads] loads behind $groups buffers"
+  return $nets
+}

@@ -114,6 +114,18 @@ proc buffer_violating_nets {report {strong_buffer sg13g2_buf_8}} {
 # setup put four delay cells on a cross-group path of the top, which then missed by 0.476 ns
 remove_fillers
 global_route -start_incremental
+
+# clock nets that the survey found over the fanout limit or the slew target, split where global routing
+# sees the new nets
+if {$env(ROUND) == 1} {
+  set survey [open $build/reports/clock_split.txt]
+  foreach line [split [string trim [read $survey]] "\n"] {
+    if {$line ne ""} {
+      lappend rewired {*}[split_clock_net [$block findNet [lindex [split $line " "] 0]]]
+    }
+  }
+  close $survey
+}
 buffer_violating_nets $build/reports/eco_electrical_$env(ROUND).txt
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp
