@@ -265,12 +265,13 @@ chain 5 of 134 on ``ring_clk``, 3,387 in all. The top holds 16,866 scan flops wi
 Status of the hand-off
 ----------------------
 
-The package was made by ``make handoff`` from the build of both levels with the flow of commit 0a4d957,
-which followed run ``second_pass``. That build has not been through the whole sign-off. Sign-off's slack
-and electrical checks alone found the top short of setup by 0.476 ns at 4 ``cclk`` endpoints at the slow
-corner, and the hand-off constraints show the same worst slack (-0.476 ns). The views must not be used for
-chip timing closure before a full sign-off of a build without that miss, and the package must then be made
-again from that build.
+``make handoff`` ran as a step of run ``third_pass`` (commit 82f036d) and passed both its checks. That
+build is not signed off: the partition's core-clock root drives 16 buffers against a fanout limit of 8, and
+two of the top's ring leaves reach 198 ps of clock slew at the typical corner against 150. The change on the
+routed database that splits such nets came after the run. The views must not be used for chip timing
+closure before a build passes the whole sign-off, and the package must then be made again from that build.
+The insertion figures in the table above come from the build of commit 0a4d957 and move by tens of
+picoseconds between builds; ``checks/clocks.txt`` of each package gives its own.
 
 The abstracts' antenna areas are new in this package. Sign-off of the top noted that it could not check the
 antennas of the partition's inputs for want of them, and the flow still places its own diodes, because it

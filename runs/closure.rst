@@ -1,0 +1,203 @@
+Closure work and run third_pass
+===============================
+
+Run ``third_pass`` is ``RECORD=1 make signoff`` on 8 threads at commit 82f036d, with the frozen RTL
+(commit 7344e57). It rebuilt both levels from synthesis, since the flow's settings had changed, then ran
+``signoff run`` on the partition and on the top, ``make checks``, ``make handoff``, ``tests/scan/run.sh
+final`` and ``tests/xcheck/run.sh final``. The build folder held earlier builds, so this is not the closing
+run from an empty folder. The step lines and the sign-off summaries are in ``third_pass/*.txt``.
+
+Verdicts
+--------
+
+::
+
+   FAIL signoff_pair (1782 s)
+   FAIL signoff_top (2404 s)
+   FAIL checks (596 s)
+   PASS handoff (643 s)
+   PASS scan (66 s)
+   PASS xcheck (34 s)
+   SIGNOFF FAIL rch_pair (not signed off): 28 passed; failed: electrical
+   SIGNOFF FAIL rch_top (not signed off): 28 passed; failed: clocks, levels
+
+Every check that failed in run ``second_pass`` passes: the top's setup (+0.121 ns) and electrical limits,
+and the mutant bars at both levels. Three new misses stand, all in the clock trees:
+
+::
+
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_core_clk_regs/X 16 (at most 8)
+   fail slew/func/typ_1p20V_25C: 197.79 ps (at most 150), ring[38]_reg/CLK; 7 of 3318 pins over
+   FAIL clocks flat slow rclk: skew 0.605 ns over 0.6 ns, u_regs.drop_seen[1]_reg/CLK to u_pair3/_2349_/CLK
+
+The tree builder left the partition's core-clock root driving 16 buffers, and two of the top's ring leaves
+spread over 0.9 and 1.5 mm. The top's levels check fails because the partition's run does. The flat
+ring-clock skew of the top is 5 ps over its limit, between a top register at 1.972 ns and a partition
+register at 2.578 ns. These trees came out of the rebuild that kept ``sg13g2_sdfrbp_2`` out of repair (see
+Scan chains), which moved the placement. The fix for the first two follows under Clock trees; the skew is
+open.
+
+Top setup at the slow corner
+----------------------------
+
+Run ``second_pass`` missed setup at 32 cclk endpoints in ``u_group0.u_strip_b`` by up to 0.708 ns, and the
+rebuild with sizing in the routed-database change (commit 0a4d957) then missed 0.476 ns at 4 endpoints:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.70809 ns (at least 0), u_group0.u_strip_b/position[4]_reg/Q to u_group0.u_strip_b/user[2]_reg/D; 32 of 6993 endpoints miss, by 8.932 ns in all
+
+Three causes were found, and each has its fix.
+
+The routed-database change repaired hold with setup misses allowed. On the 0a4d957 rebuild the path from
+``u_arbiter/count[2]_reg`` to ``u_group3.u_deinterleave.full_count[1]_reg`` had +0.913 ns on the extracted
+routes before the change, and came out of it with four ``sg13g2_dlygate4sd3_1`` in series (0.61 to 0.88 ns
+each) and -0.476 ns. The hold repair of the second pass's change followed ``repair_design`` on wire-load
+estimates, whose buffer ``wire11174`` drove 1.6 mm, and the weak gates of ``u_group0.u_strip_b`` were left
+unsized. Hold repair now keeps the setup margin in every stage (clock tree, global route and the change),
+setup repair by sizing follows it, and the change runs twice, the second round on the extraction of the
+first and only where a slack or a limit is still missed. The change also judges slew by Liberty's limits,
+as sign-off does.
+
+Wire estimates did not match the extraction. The platform's values give Metal2 and Metal3 5.5 and 3.3
+times the extracted resistance (0.44 ohm/um on Metal2 to Metal5), vias a tenth of the extracted 20 ohm, and
+Metal5 60% of its extracted capacitance. The flow now estimates with values fitted by least squares to the
+nominal extraction of both levels' routed nets (59,672 nets, r2 0.957 for capacitance and 0.9999 for
+resistance, ``scripts/fit_rc.py``, written to ``flow/wire_rc.tcl``), scaled per corner as sign-off scales the
+extraction (1.12 at slow, 0.88 at fast), with the 10% design margin on top at slow and typical.
+
+Long nets were found slow only after routing. Placement and global routing now hold data nets to a
+transition of 0.8 ns, about a ninth of the period, so that repair buffers them there.
+
+The slack of the top's worst endpoints at global route and on the extracted routes of the same netlist
+(``make correlation``, slow corner, capacitance times 1.12; after the change the estimate carries the 10%
+margin). Before is the top of the 0a4d957 build, after is run ``third_pass``; the full tables are
+``third_pass/correlation_before.txt`` and ``third_pass/correlation_after.txt``.
+
+=========================================== ============ ============
+Figure                                      Before       After
+=========================================== ============ ============
+worst slack at global route                 +0.081 ns    +0.058 ns
+worst slack extracted, same netlist         +0.212 ns    +0.243 ns
+largest loss of an endpoint                 -0.748 ns    -0.088 ns
+mean change over the worst endpoints        +0.149 ns    +0.378 ns
+=========================================== ============ ============
+
+The estimate is now pessimistic by the design margin and no longer optimistic on any of the worst
+endpoints. After the change on the routed database, sign-off reads +0.121 ns of setup and +0.086 ns of
+hold at the top, and the flat check +0.192 ns of setup at the slow corner.
+
+Placement of the top's groups
+-----------------------------
+
+.. image:: third_pass/rch_top_units.png
+
+The picture shows the top's cells by group (group 0 red, 1 blue, 2 green, 3 purple; darker for the input
+buffers and sync detectors, lighter for the code strips and de-interleavers) and the output arbiter in
+black. Each group stands between its partition's ``eb_*`` pins and its de-interleave memory, except that
+part of group 0's code strip and de-interleaver stands above the stacked memories of groups 0 and 1, 1 mm
+from the group's input buffers. The de-interleaver's fill count and the arbiter's grant form a one-cycle
+loop, so the placer pulls that logic towards the arbiter, and the two stacked memories leave it only the
+110 um corridor west of them.
+
+Fences were tried. With each group fenced into a band below or beyond its memory (``odb`` regions, the
+arbiter free between them), the placer first diverged (GPL-0305), because it counts the keep-out's
+blockage into every region's fixed area; with the blockage lifted during global placement it converged,
+but the worst setup slack after placement repair was -0.82 ns (total -8.53 ns) against +0.62 ns unfenced,
+since repair buffers join no group and the glue logic between the groups and the arbiter was pulled apart.
+Both placements mirrored group 2's memory so that its pins face the band above it. The trial is
+``third_pass/regions_trial.tcl``.
+The top is therefore placed without fences. The one-cycle loop meets timing on the routed top, and no register
+stage at ``u_pair0``'s interface is needed.
+
+Mutants
+-------
+
+The bench now compares every delivered word bit for bit with models of the partition and of the top
+(``model/pair_model.py``, ``model/top_model.py``, references written by ``model/exact.py``) in seven of its
+twelve runs, at 2.5 to 3.1 LSB of added noise, where the detector makes 1e-3 to 7e-3 bit errors. One run
+drives the centre tap to its limit with a four times larger LMS step. The soft resets cut by a stop are
+counted in sample edges from the ring edge of the command, not in ns.
+
+======================= ============== ============== =================
+Level                   second_pass    third_pass     Bar
+======================= ============== ============== =================
+rch_pair, all           19 of 30       27 of 30         26 of 30
+rch_pair, control       14 of 20       20 of 20         14 of 20
+rch_top, all            21 of 30       28 of 30         26 of 30
+rch_top, control        17 of 20       20 of 20         14 of 20
+======================= ============== ============== =================
+
+The partition's survivors are an error history that is never reset (stale errors leave during acquisition,
+while the LMS is off), the sample release condition stuck at 1 (no gated flop is clocked while it differs,
+so no port shows it) and ``scan_mode`` stuck at 0 on the stop gate's test pin (the datapath starts six
+edges later in scan mode, from zero taps, and converges to the same words). The top's are the core
+distribution's release one cycle late in scan mode and the ``INIT_MAIN`` event's ``seen`` flag stuck at 0,
+which lands the same value a few cycles earlier.
+
+The bit-exact model found that ``INIT_FREQ`` from 0x52 to 0x7F wraps the initial step (review finding
+R21), which the interface now states. Five runs are not bit-exact (reset_sample, reset_save, side_by_side,
+por_stopped, backpressure), because their soft resets arrive at a sample set by the ring crossing, which the
+models leave out, and backpressure needs the elastic buffer's overflow. They keep the comparison with the
+data written.
+
+Partition floorplan as built
+----------------------------
+
+The specification now describes the partition's tracks as the placer lays them out (equalizers west, track
+A's detector south, track B's east), and the floorplan check holds each datapath's median in its region
+within 80 um, a tolerance taken from three placements at densities 0.55 and 0.70 and without timing
+weights.
+
+Scan chains
+-----------
+
+The first build with the 0.8 ns slew limit sized 34 flops of the partition and 25 of the top to
+``sg13g2_sdfrbp_2`` in global placement, ahead of scan stitching, which takes only ``sg13g2_sdfrbp_1``, and
+the floorplan check failed on them (``FAIL scan: 34 of 3387 scan flops are in no chain``). The stronger
+twin is now kept out of repair.
+
+Clock trees
+-----------
+
+After the run, the change on the routed database gained a survey of the clock nets at the typical corner
+alone on the nominal extraction (``flow/clock_survey.tcl``), as sign-off judges clock slew. A clock net
+over the fanout limit of 8, or with a register pin over 135 ps, is split in the first round: its loads,
+in order along the longer side of their spread, go to groups of at most eight behind new buffers of the
+driver's kind at each group's centre, so that every load of the net passes one more buffer. The survey then
+found the partition's root (16 loads) and the top's two ring leaves (198 and 151 ps), and after the split
+it finds none on either level's extracted routes. The rebuild and the checks run on it are under After
+the run.
+
+Results
+-------
+
+============================================ ========================== ==========================
+Figure                                       second_pass                third_pass
+============================================ ========================== ==========================
+rch_pair verdict                             OPEN (mutants)             FAIL (electrical: clock root fanout 16)
+rch_top verdict                              FAIL (slack, electrical)   FAIL (clocks: slew 198 ps; levels)
+rch_pair setup, hold                         +0.697, +0.081 ns          +0.683, +0.051 ns
+rch_top setup, hold                          -0.708, +0.041 ns          +0.121, +0.086 ns
+rch_top electrical limits                    1 net over                 met
+flat timing, both modes, slow and fast       cclk -0.708 ns at slow     met, worst setup +0.192 ns, hold +0.027 ns
+flat skew sclk, cclk, rclk (slow)            0.356, 0.516, 0.380 ns     0.465, 0.527, **0.605** ns
+longest insertion (slow)                     2.995 ns                   3.081 ns
+mutants rch_pair, all and control            19 of 30, 14 of 20         27 of 30, 20 of 20
+mutants rch_top, all and control             21 of 30, 17 of 20         28 of 30, 20 of 20
+static IR drop rch_pair, rch_top             pass                       0.11%, 0.23%
+power rch_pair, rch_top                      62.3, 289.4 mW             63.3, 293.3 mW
+cell area rch_pair, rch_top                  540,551, 437,490 um2       546,067, 443,156 um2
+DRC with the extra rules                     pass                       pass (rch_pair 30 min)
+scan shift, four-state check, hand-off       pass, pass, not run        pass, pass, pass
+============================================ ========================== ==========================
+
+.. image:: third_pass/rch_top_final.png
+
+.. image:: third_pass/rch_pair_final.png
+
+What was not run
+----------------
+
+The run is not from an empty build folder, and the closing run is still to come. The clock split came after
+the run: only the survey and the checks listed under After the run were run on it, not the full sign-off.

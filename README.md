@@ -6,52 +6,60 @@ group's sample clock, and write into an elastic buffer. A top (`rch_top`) on the
 aligns the tracks, strips the modulation code, de-interleaves each frame pair and streams 32-bit words to the
 formatter. Every sample clock can stop and restart on its own while the other groups stay bit-exact.
 
-![rch_top after routing (run second_pass)](runs/second_pass/rch_top_final.png)
+![rch_top after routing (run third_pass)](runs/third_pass/rch_top_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size, and `make signoff` has run as one
-command from RTL through both levels' sign-off (run `second_pass`). The partition's run is OPEN, with only
-its mutant score below the bar. The top's run FAILS on 32 setup endpoints (worst -0.708 ns) and one
-overloaded buffer, which the routed-database change of commit 0a4d957 repairs in a scratch build but no
-full run has confirmed yet. Every miss is listed in `signoff/pending` and below. The RTL is frozen at commit 7344e57 with the partition outline of 1,883.04 x 797.58 um, which
-measures 51.97% utilization once routed. A later RTL change needs a reason from a report, a review finding
-or a failing test.
+**Status: not signed off.** Both levels are routed to GDS at full size, and the whole sign-off ran as one
+command, `RECORD=1 make signoff`, at commit 82f036d (run `third_pass`, record in `runs/closure.rst`). The
+top's setup and electrical misses of run `second_pass` and both mutant bars are closed there. Both levels
+FAIL on their clock trees: the partition's core-clock root drives 16 buffers against a fanout limit of 8,
+two of the top's ring leaves give 198 ps of clock slew against 150 at the typical corner, and the top's
+levels check follows the partition's verdict. The flat ring-clock skew is 0.605 ns against 0.6. The change
+on the routed database now splits such clock nets (commit 4166eeb). Both levels were rebuilt with it after
+the run, and only the checks listed under Open items were run on that build. `signoff/pending` is empty. The
+RTL is frozen at commit 7344e57 with the partition outline of 1,883.04 x 797.58 um, which the sign-off
+limits hold as a goal on die area.
 
 ## Targets and measured results
 
+Figures are from run `third_pass` unless the Run column says otherwise. Slow is 1.08 V and 125 C, fast
+1.32 V and -40 C, with the extraction scaled as sign-off scales it (1.12 and 0.88 times the nominal
+capacitance).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample and core clocks | 133 MHz (7.5 ns), slow corner, OCV | partition met in both modes at three corners (setup +0.697, hold +0.081 ns); top **missed** by 0.708 ns at 32 cclk endpoints in `u_group0.u_strip_b`, slow corner, also flat | second_pass |
-| Ring clock | 25 MHz | met at both levels, flat too | second_pass |
-| Output rate | at least 225 words per 1,000 core cycles | 234.2 | `test=workload`, second_pass |
-| Stop and restart bench | running groups bit-exact, gate within 32 cycles, data from the second sync mark | all twelve bench runs pass, at RTL and at gate level | second_pass |
-| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.356, cclk 0.516, rclk 0.380 ns (slow corner, 1.12 times the nominal capacitance) | second_pass, `make checks` |
-| Insertion delay | at most 5.1 ns from the top pin | 2.995 ns at most (slow corner) | second_pass, `make checks` |
-| Reset release | within 4 cycles at every leaf | 3 cycles at every reset pin | second_pass, `make checks` |
+| Sample and core clocks | 133 MHz (7.5 ns), slow corner, OCV | met at both levels in both modes at three corners: partition setup +0.683, hold +0.051 ns; top setup +0.121, hold +0.086 ns; flat setup +0.192, hold +0.027 ns | third_pass |
+| Ring clock | 25 MHz | met at both levels, flat too | third_pass |
+| Output rate | at least 225 words per 1,000 core cycles | 234.1 | `test=workload`, third_pass |
+| Stop and restart | running groups bit-exact, gate within 32 sample cycles, aligned data from the second sync mark, in a sustained read of under 50,000 cycles | `test=stop_restart`: 25,198 core cycles, every group compared bit for bit with the models; longest gate latency 9 sample cycles; first aligned data at mark 1 (group 0, both stops), 1 (group 1), 2 (group 2) and 1 (group 3); passes at RTL and on both levels' netlists (gatesim) | third_pass |
+| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.465, cclk 0.527, rclk **0.605** ns (slow corner) | third_pass, `make checks` |
+| Clock slew | 150 ps at the typical corner | partition met; top **198 ps** at 7 ring registers | third_pass |
+| Insertion delay | at most 5.1 ns from the top pin | 3.081 ns at most (slow corner) | third_pass, `make checks` |
+| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 16,866 reset pins | third_pass, `make checks` |
 | Partition utilization | 52% | 51.97% (core 1,848.48 x 759.78 um) | first_pass |
-| Channels between partitions | at most 50 um | 40 um | second_pass, `make check-floorplan` |
-| Static IR drop | 1.5% per level | pass at both levels | second_pass |
-| Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | second_pass |
-| Electrical limits | Liberty's | partition met; top **one net** over (436 fF against 300, 2.77 ns slew against 2.51) | second_pass |
-| Code coverage | 90% of lines and branches | 99.3% of lines, 99.5% of branches | `scripts/coverage.sh` |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 19 of 30 and 14 of 20 (16 of 20 with the bench of commit 8f0188d); top 21 of 30 and 17 of 20 (23 of 30 and 19 of 20 with that bench) | second_pass, mutant reruns |
-| Planned size | 19,000 cells per partition, 12,000 in the top | about 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top (synthesis, without buffers) | trial |
+| Channels between partitions | at most 50 um | 40 um | third_pass, `make check-floorplan` |
+| Static IR drop | 1.5% per level | partition 0.11%, top 0.23% | third_pass |
+| Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | third_pass |
+| Electrical limits | Liberty's | top met; partition **one clock buffer** at a fanout of 16 against 8 | third_pass |
+| Code coverage | 90% of lines and branches | 99.3% of lines, 99.5% of branches | third_pass |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 27 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | third_pass |
+| Power | none given | partition 63.3 mW, top 293.3 mW with its partitions | third_pass |
+| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top; synthesized 30,524 and 19,435 logic cells | third_pass |
 
 The flat timing of `make checks` also gives the worst recovery and removal slack over every asynchronous
 reset pin of both levels (16,866 pins) and the setup and hold slack at the enable of each partition's stop
-gate (`u_pairN/u_stop_gate.u_gate/GATE`). The figures below are in ns, on both levels rebuilt with the
-setup repair by sizing of commit 0a4d957, with the extraction scaled as in sign-off.
+gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `third_pass`):
 
 | Mode | Corner | Recovery | Removal | Stop gate setup | Stop gate hold |
 |---|---|---|---|---|---|
-| func | slow | 2.086 | 0.886 | 3.892 | 2.777 |
-| func | fast | 5.220 | 0.264 | 5.895 | 1.102 |
-| shift | slow | 31.836 | not timed | 35.417 | 2.777 |
-| shift | fast | 36.678 | not timed | 37.420 | 1.102 |
+| func | slow | 2.968 | 0.719 | 3.964 | 2.706 |
+| func | fast | 5.612 | 0.207 | 5.877 | 1.115 |
+| shift | slow | 32.601 | not timed | 35.489 | 2.706 |
+| shift | fast | 37.087 | not timed | 37.402 | 1.115 |
 
 Removal is not timed where `por_n` clears a flop directly, because the constraints make its hold paths
 false. In func these are the 54 flops of the reset tree, which `por_n` clears from its port. In shift the
 scan bypass drives every reset pin from `por_n`, so no removal is timed, and recovery is held only by the
-maximum delay of one 40 ns period from `por_n`. The four stop gates agree within 0.015 ns, and the table
+maximum delay of one 40 ns period from `por_n`. The four stop gates agree within 0.02 ns, and the table
 gives the worst.
 
 ## Using it
@@ -92,6 +100,12 @@ The project's own checks cover what the `signoff` command does not measure:
   `make place-variant VARIANT_DENSITY=0.70` (or `VARIANT_TIMING=0`) places the partition again from its
   power grid and runs this check on the result.
 - `tests/checks/run.sh` shows each of the `make checks` scripts failing on a broken input.
+- `make handoff`: the hand-off package for chip integration in `build/handoff/` (GDS, abstracts, timing
+  views, netlists, scaled extraction and stand-alone constraints of both levels, with a manifest), with
+  its own checks of the constraints and clock insertion; `tests/handoff/run.sh` shows them failing on
+  broken copies. `doc/integration.rst` describes the package. `make signoff` runs it as a step.
+- `make LEVEL=rch_top correlation`: setup slack at global route against the extracted routes of the same
+  netlist, endpoint by endpoint.
 
 Coverage counts Verilator's own points, shared by every instance of a module: line points (blocks, case
 items and each arm of an if chain) and branch points (both outcomes of every if and `?:`). Four points in a
@@ -110,16 +124,22 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 
 ## Open items
 
-- The top misses setup by 0.708 ns at 32 cclk endpoints in `u_group0.u_strip_b` at the slow corner, in
-  sign-off and flat, and one ECO buffer drives 436 fF against 300 (run `second_pass`). Commit 0a4d957
-  drops `repair_design` from the routed-database change and repairs setup there by sizing. Both levels
-  were rebuilt with it at the end of the session, and sign-off's slack and electrical checks alone then
-  found no electrical violation and a setup miss of 0.476 ns at 4 endpoints on another path. The hold
-  repair that follows in that change still allows setup misses, and the reroute comes after both.
-- Mutant scores are below the 85% bar at both levels after three rounds of directed checks: the partition
-  catches 19 of 30 and the top 23 of 30 with the current bench (`signoff/pending` gives the survivors'
-  causes). The control draws are met.
-- The top's levels check stays open while the partition's run is OPEN rather than PASS.
-- The top's DRC with the extra rules takes an hour, 56 minutes of it in the latch-up rules, so
+- Run `third_pass` fails on clock trees at both levels: the partition's core-clock root drives 16 buffers
+  (fanout limit 8), and two of the top's ring leaves, spread over 0.9 and 1.5 mm, give 198 ps of clock slew
+  at the typical corner against 150. The top's levels check fails with the partition's run. The change on
+  the routed database now splits such clock nets (commit 4166eeb). Both levels were rebuilt with it after
+  the run; on that build sign-off's parasitics, corners, slack, electrical, clocks, crossings, equiv and
+  gatesim checks pass at the partition, and the checks listed in `runs/closure.rst` (After the run) were
+  run on the top. DRC, the full sign-off and the closing run from an empty build folder have not been run
+  on it.
+- The flat ring-clock skew of the top is 0.605 ns against 0.6 in run `third_pass` (a top register at
+  1.972 ns, a partition register at 2.578 ns). The change on the routed database removes delay buffers only
+  on the late side, and here the top's registers are the early side.
+- Fences that keep each group of the top between its partition and its memory cost 1.4 ns of setup at
+  placement (run `third_pass` record), so the top is placed without them.
+- `INIT_FREQ` from 0x52 to 0x7F wraps the initial step of the timing loop to almost zero (review finding
+  R21). The RTL is frozen, and the interface gives the usable range.
+- Five of the twelve bench runs are not compared bit for bit, because their soft resets arrive at a sample
+  set by the ring crossing, which the models leave out.
+- The top's DRC with the extra rules takes 40 minutes and the partition's 30, most of it in the latch-up rules, so
   `make signoff` takes about two hours after the flows.
-- The locked limits give 38,000 and 24,000 cells, about twice the requirements' 19,000 and 12,000.
