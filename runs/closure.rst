@@ -169,6 +169,28 @@ found the partition's root (16 loads) and the top's two ring leaves (198 and 151
 it finds none on either level's extracted routes. The rebuild and the checks run on it are under After
 the run.
 
+After the run
+-------------
+
+Both levels were rebuilt with the clock split (commit 4166eeb): the partition from its change on the
+routed database, the top from its floorplan, since the partition's views moved. The survey split the
+partition's root and, on the rebuilt top, two core-clock leaves (192 and 153 ps); the ring leaves of the
+run no longer exceeded the target in the new placement. Then:
+
+- ``signoff run signoff/rch_pair.toml`` in full: ``SIGNOFF PASS rch_pair: 30 passed`` (setup +0.683 ns,
+  hold +0.069 ns, 63.4 mW; ``third_pass/rch_pair_signoff_after.txt``). This run was not recorded.
+- ``signoff run signoff/rch_top.toml --only parasitics,corners,slack,electrical,clocks,crossings,equiv,gatesim,antenna,routing``:
+  all pass, setup +0.295 ns, hold +0.077 ns; ``--only levels`` passes on the partition's run above. DRC,
+  LVS, power, IR drop and the rest of the top's checks were not run on this build.
+- ``make checks``: flat timing met in both modes at both corners, reset release 3 cycles, cclk skew
+  0.380 ns, but the ring clock's flat skew is **0.656 ns** against 0.6 (a top register,
+  ``u_regs.locked_ring[0]_reg``, at 2.035 ns and a partition register at 2.691 ns at the slow corner).
+
+The ring-clock skew is the miss left. The change on the routed database balances the top's registers
+against the partitions' ring pins by taking delay buffers out on the late side, and here the late side is
+inside the partitions, where the top can take nothing out. The top's ring registers need delay instead, or
+the partitions' ring pins an earlier arrival.
+
 Results
 -------
 
@@ -200,4 +222,5 @@ What was not run
 ----------------
 
 The run is not from an empty build folder, and the closing run is still to come. The clock split came after
-the run: only the survey and the checks listed under After the run were run on it, not the full sign-off.
+the run, and the top's full sign-off was not run on it (see After the run). The scan shift, the four-state
+check and ``make handoff`` were not repeated on the rebuilt levels.

@@ -11,13 +11,14 @@ formatter. Every sample clock can stop and restart on its own while the other gr
 **Status: not signed off.** Both levels are routed to GDS at full size, and the whole sign-off ran as one
 command, `RECORD=1 make signoff`, at commit 82f036d (run `third_pass`, record in `runs/closure.rst`). The
 top's setup and electrical misses of run `second_pass` and both mutant bars are closed there. Both levels
-FAIL on their clock trees: the partition's core-clock root drives 16 buffers against a fanout limit of 8,
-two of the top's ring leaves give 198 ps of clock slew against 150 at the typical corner, and the top's
-levels check follows the partition's verdict. The flat ring-clock skew is 0.605 ns against 0.6. The change
-on the routed database now splits such clock nets (commit 4166eeb). Both levels were rebuilt with it after
-the run, and only the checks listed under Open items were run on that build. `signoff/pending` is empty. The
-RTL is frozen at commit 7344e57 with the partition outline of 1,883.04 x 797.58 um, which the sign-off
-limits hold as a goal on die area.
+failed on their clock trees: the partition's core-clock root drove 16 buffers against a fanout limit of 8,
+and two of the top's ring leaves gave 198 ps of clock slew against 150 at the typical corner. The change on
+the routed database now splits such clock nets (commit 4166eeb). With both levels rebuilt on it, the
+partition's full sign-off says SIGNOFF PASS, and the top passes every check that was run on it, levels and
+clocks among them, but not yet DRC, LVS or a full run. The flat ring-clock skew across the levels, a check
+of the project's own, is 0.656 ns against 0.6 on that build (0.605 ns in run `third_pass`). The RTL is
+frozen at commit 7344e57 with the partition outline of 1,883.04 x 797.58 um, which the sign-off limits
+hold as a goal on die area.
 
 ## Targets and measured results
 
@@ -124,22 +125,23 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 
 ## Open items
 
-- Run `third_pass` fails on clock trees at both levels: the partition's core-clock root drives 16 buffers
-  (fanout limit 8), and two of the top's ring leaves, spread over 0.9 and 1.5 mm, give 198 ps of clock slew
-  at the typical corner against 150. The top's levels check fails with the partition's run. The change on
-  the routed database now splits such clock nets (commit 4166eeb). Both levels were rebuilt with it after
-  the run; on that build sign-off's parasitics, corners, slack, electrical, clocks, crossings, equiv and
-  gatesim checks pass at the partition, and the checks listed in `runs/closure.rst` (After the run) were
-  run on the top. DRC, the full sign-off and the closing run from an empty build folder have not been run
-  on it.
-- The flat ring-clock skew of the top is 0.605 ns against 0.6 in run `third_pass` (a top register at
-  1.972 ns, a partition register at 2.578 ns). The change on the routed database removes delay buffers only
-  on the late side, and here the top's registers are the early side.
+- Run `third_pass` failed on clock trees at both levels: the partition's core-clock root drove 16 buffers
+  (fanout limit 8), and two of the top's ring leaves gave 198 ps of clock slew at the typical corner against
+  150; the top's levels check failed with the partition. The change on the routed database now splits such
+  clock nets (commit 4166eeb). After the run, both levels were rebuilt with it: the partition's full
+  sign-off passes, and the top passes parasitics, corners, slack, electrical, clocks, crossings, equiv,
+  gatesim, antenna, routing and levels. The top's DRC, LVS, power and IR checks, the scan shift, the
+  four-state check and the hand-off were not repeated on that build, and the closing run from an empty
+  build folder has not been made.
+- The flat ring-clock skew of the top is 0.656 ns against 0.6 on the rebuilt levels (0.605 ns in run
+  `third_pass`): the top's ring registers arrive at 2.0 ns and the partitions' latest at 2.7 ns. The change
+  on the routed database only takes delay buffers out on the late side, and the late side is inside the
+  partitions.
 - Fences that keep each group of the top between its partition and its memory cost 1.4 ns of setup at
-  placement (run `third_pass` record), so the top is placed without them.
+  placement (`runs/closure.rst`), so the top is placed without them.
 - `INIT_FREQ` from 0x52 to 0x7F wraps the initial step of the timing loop to almost zero (review finding
   R21). The RTL is frozen, and the interface gives the usable range.
 - Five of the twelve bench runs are not compared bit for bit, because their soft resets arrive at a sample
   set by the ring crossing, which the models leave out.
-- The top's DRC with the extra rules takes 40 minutes and the partition's 30, most of it in the latch-up rules, so
-  `make signoff` takes about two hours after the flows.
+- The top's DRC with the extra rules takes 40 minutes and the partition's 30, most of it in the latch-up
+  rules, so `make signoff` takes about two hours after the flows.
