@@ -24,6 +24,7 @@ SDC := constraints/$(LEVEL).sdc
 ifeq ($(LEVEL),rch_top)
 BLOCK_VIEWS := build/rch_pair/views/rch_pair.lef build/rch_pair/views/rch_pair_slow.lib build/rch_pair/views/rch_pair_fast.lib
 BLOCK_GDS := build/rch_pair/final.gds
+BLOCK_CLOCKS := flow/block_clocks.tcl
 $(BLOCK_VIEWS) &: FORCE
 	$(MAKE) LEVEL=rch_pair views
 $(BLOCK_GDS): FORCE
@@ -54,7 +55,7 @@ $(BUILD)/stamps/scan: flow/scan.tcl flow/queries.tcl $(SETTINGS) $(BUILD)/4_glob
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/detail_place: flow/detail_place.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/4_scan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(BUILD)/stamps/cts: flow/cts.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/5_place.odb FORCE
+$(BUILD)/stamps/cts: flow/cts.tcl $(BLOCK_CLOCKS) $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/5_place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/reports: flow/report_timing.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/5_place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)

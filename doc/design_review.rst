@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was read against the requirements by readers who had no part in it, in three passes: ordinary
+The plan was read against the requirements, apart from its writing, in three passes: ordinary
 operation; limits, errors and mode changes; and budgets. A second reading added R11 to R14, the first routed
 pass and its checks added R15 to R17, the first full sign-off added R18 to R20, and the closure runs and
-the bit-exact bench added R21 to R23. Each finding below has a
+the bit-exact bench added R21 to R23, and the ring-clock skew of the closure rebuild added R24. Each finding below has a
 failing case that was worked through the plan step by step. The specification carries every fix.
 
 .. list-table::
@@ -203,6 +203,19 @@ failing case that was worked through the plan step by step. The specification ca
        on top at slow and typical, and a 0.8 ns data slew limit until routing.
      - ``make correlation``: the top's worst loss from global route to extraction is 0.17 ns (run
        ``third_pass``)
+   * - R24
+     - The tree builder ended each partition's ring branch at a buffer in the west channel and left the
+       wire on to the pin unbuffered. Partitions block Metal1 to TopMetal1, so the wire ran 0.4 to 2.1 mm
+       round them, at 0.20 to 0.61 ns of slew at the slow corner. Each partition's registers then came 0.05
+       to 0.16 ns later than its timing view says, by a different amount. On the rebuild after the clock
+       split the flat rclk skew was 0.656 ns, with the top's ring registers early and no delay buffer to
+       take out on the late side.
+     - medium
+     - After the tree is built, a partition clock pin more than 800 um from its driver along the channels
+       gets a repeater every 800 um and one beside the pin. On the routed top, where no delay buffer can
+       be taken out and the range of arrivals is within 50 ps of the limit, each early group (the top's
+       own registers, or one partition pin) gets buffers until its centre meets the latest group's centre.
+     - flat clock check (``make checks``), rclk skew in the closing run (``runs/release_1_0.rst``)
 
 Also checked and found sound: the output rate (0.234 words per core cycle), the SRAM read path at the slow
 corner with about 0.4 ns to spare, the one-cycle ACS and the 8-cycle timing loop (no margin left), the port

@@ -637,6 +637,12 @@ partition's clock pin early by that partition's internal insertion delay. The tr
 partitions' pins on placement estimates, which overrate the long wires to them. On the routed top, its
 delay buffers on the late side of a clock are therefore taken out while the range of arrivals narrows,
 with each partition's registers counted at its pin plus the insertion delay of its slow timing view (R19).
+Partitions block Metal1 to TopMetal1, so the wire from a partition's last tree buffer to its clock pin runs
+round them in the channels: a pin more than 800 um from that buffer gets a repeater every 800 um and one
+beside the pin, so that the slew at the pin, and with it the partition's insertion delay, stays what its
+timing view says. Where no delay buffer can be taken out and the range still comes within 50 ps of the
+skew limit, each early group (the top's own registers, or one partition's pin) gets buffers ahead of its own
+branch until its centre meets the latest group's (R24).
 
 Resets
 ------

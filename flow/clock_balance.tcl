@@ -4,7 +4,8 @@
 # ring registers stood 0.5 to 0.7 ns after the partitions' registers once routed (flat check). Here,
 # on the extracted routes, the range of arrivals is taken per clock, a partition's registers counted
 # at its pin plus the insertion delay of its slow timing view, and the tree builder's delay buffers
-# on the late side are taken out while that narrows the range by 20 ps or more.
+# on the late side are taken out while that narrows the range by 20 ps or more. Where none can be, the
+# early groups get delay instead (align_clock_groups).
 proc view_insertion {lib_file} {
   set insertion {}
   set pin ""
@@ -174,8 +175,112 @@ proc balance_block_clocks {} {
     foreach inst $chosen {
       lappend rewired [bypass_buffer $inst]
     }
+    if {[llength $chosen] == 0 && $spread > $::skew_limit - 0.05} {
+      lappend rewired {*}[align_clock_groups $clock $members]
+    }
   }
   return $rewired
+}
+
+# Where no delay buffer can be taken out and the range still comes within 50 ps of the 0.6 ns skew
+# limit, the clock's groups are aligned by adding delay: the top's own registers form one group and each
+# partition pin one more, and every group but the latest gets buffers of the tree's root kind until its
+# centre meets the latest group's centre. They go ahead of the first buffer that all of the group passes
+# and no other group does, or, for a partition pin without one, beside the pin. On run third_pass's rebuild
+# the top's ring registers stood at 2.04 to 2.11 ns and the partitions' at 2.32 to 2.69 (flat check),
+# with nothing to take out. Returns the nets made or rewired.
+set skew_limit 0.6
+proc align_clock_groups {clock members} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+
+  # a step is the median delay of the tree builder's delay buffers on this clock, each with its wire to
+  # the next, as timed on the extracted routes (the first of a chain also carries its input's slew)
+  set steps {}
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_*_$clock [$inst getName]]} {
+      lappend steps [expr {[sta_arrival [$inst getName]/X] - [sta_arrival [$inst getName]/A]}]
+    }
+  }
+  set steps [lsort -real $steps]
+  set step [expr {[llength $steps] ? [lindex $steps [expr {[llength $steps] / 2}]] : 0.1}]
+
+  set groups {}
+  foreach member $members {
+    lassign $member side pin early late
+    set key [expr {$side eq "register" ? "registers" : "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
+    dict lappend groups $key $member
+  }
+  set centre {}
+  set ancestors {}
+  dict for {key list} $groups {
+    set values {}
+    foreach member $list {
+      lassign $member side pin early late
+      lappend values $early $late
+      foreach inst [clock_ancestors $pin] {
+        dict set ancestors $key [$inst getName] [expr {[dict exists $ancestors $key [$inst getName]] ? [dict get $ancestors $key [$inst getName]] + 1 : 1}]
+      }
+    }
+    dict set centre $key [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $centre]]
+  set made {}
+  dict for {key list} $groups {
+    set count [expr {int(round(([dict get $centre $key] - $target) / -$step))}]
+    if {$count <= 0} {
+      continue
+    }
+    # the group's own first buffer, else the partition pin itself
+    set first NULL
+    set first_arrival 1e9
+    dict for {name passes} [expr {[dict exists $ancestors $key] ? [dict get $ancestors $key] : {}}] {
+      if {$passes != [llength $list]} {
+        continue
+      }
+      set shared 0
+      dict for {other names} $ancestors {
+        if {$other ne $key && [dict exists $names $name]} {
+          set shared 1
+        }
+      }
+      if {!$shared && [sta_arrival $name/A] < $first_arrival} {
+        set first [$block findInst $name]
+        set first_arrival [sta_arrival $name/A]
+      }
+    }
+    if {$first ne "NULL"} {
+      set pin [$first findITerm A]
+      set location [$first getLocation]
+    } elseif {[llength $list] == 1} {
+      set pin [lindex $list 0 1]
+      set box [$pin getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+      puts "balance $clock: $key has no buffer of its own, left as it is"
+      continue
+    }
+    set input [$pin getNet]
+    lappend made $input
+    for {set index 0} {$index < $count} {incr index} {
+      set name delayalign_[regsub -all {[^A-Za-z0-9]} $key _]_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      $pin disconnect
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $net
+      $pin connect $net
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set input $net
+      lappend made $net
+    }
+    puts [format "balance %s: %s at %.3f ns gets %d buffers of %.3f ns %s, towards %.3f ns" $clock $key \
+      [dict get $centre $key] $count $step [expr {$first ne "NULL" ? "ahead of [$first getName]" : "beside the pin"}] $target]
+  }
+  return $made
 }
 
 # The tree builder leaves a few registers on trunk nets, which also drive clock buffers and run hundreds

@@ -73,6 +73,12 @@ foreach entry $memory_clocks {
   $pin connect $best
   puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
 }
+
+# a partition's clock pin far from the tree's last buffer gets repeaters along the channels to it
+if {[llength $hard_blocks]} {
+  source flow/block_clocks.tcl
+  repeat_block_clocks
+}
 detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again

@@ -24,21 +24,27 @@ verdict() {
   "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"
 }
 
-step flow_pair make LEVEL=rch_pair THREADS=$threads final views picture-final
-step flow_top make LEVEL=rch_top THREADS=$threads final picture-final
-step floorplan_pair make LEVEL=rch_pair THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
-step floorplan_top make LEVEL=rch_top THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
 # RECORD=1 writes the run's figures to runs/signoff.csv, for a run that is to be committed
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
+
+# steps that read only finished databases run beside the next flow: the partition's sign-off beside the
+# top's flow, and the own checks, hand-off and scan beside the top's sign-off. The two sign-off runs never
+# overlap, since each one records into the same file
+step flow_pair make LEVEL=rch_pair THREADS=$threads final views picture-final
+step flow_top make LEVEL=rch_top THREADS=$threads final picture-final &
+step floorplan_pair make LEVEL=rch_pair THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
 step signoff_pair verdict signoff run signoff/rch_pair.toml -j $threads "${record[@]}"
-step signoff_top verdict signoff run signoff/rch_top.toml -j $threads "${record[@]}"
+wait
+step floorplan_top make LEVEL=rch_top THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
+step signoff_top verdict signoff run signoff/rch_top.toml -j $threads "${record[@]}" &
 step checks make checks
 step handoff make THREADS=$threads handoff
 step scan tests/scan/run.sh final
 step xcheck tests/xcheck/run.sh final
+wait
 
 failed=$(grep -l "^FAIL" "$out"/*.result | wc -l)
 passed=$(grep -l "^PASS" "$out"/*.result | wc -l)
