@@ -215,7 +215,7 @@ failing case that was worked through the plan step by step. The specification ca
        gets a repeater every 800 um and one beside the pin. On the routed top, where no delay buffer can
        be taken out and the range of arrivals is within 50 ps of the limit, each early group (the top's
        own registers, or one partition pin) gets buffers until its centre meets the latest group's centre.
-     - flat clock check (``make checks``), rclk skew in the closing run (``runs/release_1_0.rst``)
+     - flat clock check (``make checks``), rclk skew 0.560 ns (run ``release_1_0``)
 
 Also checked and found sound: the output rate (0.234 words per core cycle), the SRAM read path at the slow
 corner with about 0.4 ns to spare, the one-cycle ACS and the 8-cycle timing loop (no margin left), the port

@@ -120,32 +120,34 @@ Clock (SDC)  Top port     Func (ns)  Shift (ns)  Reaches
 The clocks are asynchronous to each other. The top has no clock buffer on ``sN_clk``: the pin drives the
 root buffer of ``u_pairN`` directly, over 0.19 pF of wire at the slow corner.
 
-Each timing model carries the level's clock insertion as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on every clock pin: the earliest and latest arrival at any register or memory clock
-pin, counted from an ideal edge at the pin, without the chip's driver and without derates. The partition's
-values are ``write_timing_model``'s own. That command stops at a partition's clock pin, and the partition's
-values, taken with an ideal edge at its pin, miss the slew that the top's tree delivers there, which adds up
-to 0.17 ns (``ring_clk``, slow corner). The top's values are therefore those of a flat run of both netlists at
-each corner. The table gives them with the skew within each domain (latest less earliest arrival on the
-late path), from ``make handoff`` on the hand-off build:
+Each timing model carries the level's clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
+on every clock pin: the earliest and latest arrival at any register or memory clock pin, counted from an
+ideal edge at the pin, without the chip's driver and without derates. The partition's values are
+``write_timing_model``'s own. That command stops at a partition's clock pin, and the partition's values,
+taken with an ideal edge at its pin, miss the slew that the top's tree delivers there, which added up to
+0.17 ns at ``ring_clk`` (slow corner) on a build before the top put repeaters on the wires to those pins.
+The top's values are therefore those of a flat run of both netlists at each corner. The table gives them
+with the skew within each domain (latest less earliest arrival on the late path), from ``make handoff`` in
+run ``release_1_0`` (``checks/clocks.txt``):
 
 ============ ============== ============== ============== ============== =================
 Level        Clock pin      Slow (ns)      Typical (ns)   Fast (ns)      Skew, slow (ns)
 ============ ============== ============== ============== ============== =================
-``rch_pair`` ``smp_clk``    2.010 to 2.327 1.308 to 1.491 0.910 to 1.054 0.317
-``rch_pair`` ``core_clk``   0.400 to 0.512 0.260 to 0.339 0.186 to 0.244 0.112
-``rch_pair`` ``ring_clk``   0.408 to 0.440 0.265 to 0.290 0.185 to 0.205 0.032
-``rch_top``  ``s0_clk``     2.125 to 2.454 1.403 to 1.599 0.990 to 1.143 0.329
-``rch_top``  ``s1_clk``..3  2.027 to 2.344 1.323 to 1.506 0.922 to 1.066 0.317
-``rch_top``  ``core_clk``   1.727 to 2.185 1.115 to 1.472 0.782 to 1.073 0.458
-``rch_top``  ``ring_clk``   2.009 to 2.325 1.286 to 1.607 0.907 to 1.181 0.316
+``rch_pair`` ``smp_clk``    2.014 to 2.412 1.309 to 1.546 0.911 to 1.092 0.398
+``rch_pair`` ``core_clk``   0.490 to 0.521 0.317 to 0.345 0.221 to 0.249 0.031
+``rch_pair`` ``ring_clk``   0.419 to 0.448 0.275 to 0.298 0.193 to 0.212 0.029
+``rch_top``  ``s0_clk``     2.153 to 2.566 1.423 to 1.675 1.007 to 1.198 0.413
+``rch_top``  ``s1_clk``..3  2.031 to 2.429 1.324 to 1.561 0.923 to 1.104 0.398
+``rch_top``  ``core_clk``   1.732 to 2.210 1.114 to 1.462 0.783 to 1.046 0.478
+``rch_top``  ``ring_clk``   1.458 to 2.032 0.949 to 1.400 0.675 to 1.030 0.574
 ============ ============== ============== ============== ============== =================
 
 The chip's driver comes on top. With the ``sg13g2_buf_4`` that the constraints assume at every input, the
 slow corner adds about 0.3 ns at ``sN_clk``: 0.21 ns in the driver and about 0.1 ns more in the partition's
-first buffer, since the slew at the pin is 0.31 ns. The chip must balance its own registers that talk to
-the top against the mean arrival at the top's registers, which the hand-off SDC names with its latency. At the slow corner,
-with the driver and the 5% derates, these are 1.92 to 2.12 ns for ``cclk`` and 2.10 to 2.33 ns for ``rclk``.
+first buffer, since the slew at the pin is 0.31 ns. The chip must balance its own registers that talk to the
+top against the mean arrival at the top's registers, which the hand-off SDC names with its latency. At the
+slow corner, with the driver and the 5% derates, these are 1.93 to 2.14 ns for ``cclk`` and 1.89 to 2.09 ns
+for ``rclk`` (run ``release_1_0``).
 
 Resets
 ------
@@ -227,7 +229,8 @@ same width and pitch across the die, which join the partitions' TopMetal1 pins a
 pins (47 ``VDD`` and 46 ``VSS``, running east to west from x = 17.28 to 1,959.78 um).
 
 The static IR-drop limit of 3% is shared as 1.5% to the partition's grid and 1.5% to the top's, since their
-drops add. Both were met in run ``second_pass`` with the supply held ideal over every pin shape. The chip's
+drops add. Both were met in run ``release_1_0`` with the supply held ideal over every pin shape: 0.133% in
+the partition and 0.243% in the top. The chip's
 grid must therefore reach every TopMetal2 strap of the top, and its own drop comes on top of the 3%.
 
 Floorplan
@@ -265,13 +268,13 @@ chain 5 of 134 on ``ring_clk``, 3,387 in all. The top holds 16,866 scan flops wi
 Status of the hand-off
 ----------------------
 
-``make handoff`` ran as a step of run ``third_pass`` (commit 82f036d) and passed both its checks. That
-build is not signed off: the partition's core-clock root drives 16 buffers against a fanout limit of 8, and
-two of the top's ring leaves reach 198 ps of clock slew at the typical corner against 150. The change on the
-routed database that splits such nets came after the run. The views must not be used for chip timing
-closure before a build passes the whole sign-off, and the package must then be made again from that build.
-The insertion figures in the table above come from the build of commit 0a4d957 and move by tens of
-picoseconds between builds; ``checks/clocks.txt`` of each package gives its own.
+Release 1.0 (commit 17447a1, built on commit 3fd3b96) is signed off at both levels: run ``release_1_0``
+built both levels from an empty build folder and gave ``SIGNOFF PASS`` at ``rch_pair`` and at ``rch_top``,
+and ``make handoff`` ran in the same command on those databases and passed both of its checks (its record,
+"Run release_1_0: closing run and release 1.0"). The package of that run is the one to hand over; every
+figure in these notes that names a run comes from it. A package made from a later build must be checked
+again by the same command, since clock insertion moves by tens of picoseconds between builds;
+``checks/clocks.txt`` of each package gives its own.
 
 The abstracts' antenna areas are new in this package. Sign-off of the top noted that it could not check the
 antennas of the partition's inputs for want of them, and the flow still places its own diodes, because it

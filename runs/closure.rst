@@ -1,5 +1,11 @@
-Closure work and run third_pass
-===============================
+Closure work, run third_pass and the closing run
+================================================
+
+This record follows the closure work by violation class: setup at the top, wire estimates, placement,
+mutants, the partition's floorplan, scan chains, clock trees and the ring-clock skew. Run ``third_pass``
+measured the state after most of it; the closing run ``release_1_0`` (``release_1_0.rst``), from an empty
+build folder on commit 3fd3b96, gave SIGNOFF PASS at both levels with every own check passing. Its figures
+stand beside the earlier runs' under Results.
 
 Run ``third_pass`` is ``RECORD=1 make signoff`` on 8 threads at commit 82f036d, with the frozen RTL
 (commit 7344e57). It rebuilt both levels from synthesis, since the flow's settings had changed, then ran
@@ -191,36 +197,88 @@ against the partitions' ring pins by taking delay buffers out on the late side, 
 inside the partitions, where the top can take nothing out. The top's ring registers need delay instead, or
 the partitions' ring pins an earlier arrival.
 
+Ring-clock skew
+---------------
+
+The flat clock check of ``make checks`` failed on the rebuild after the clock split::
+
+    flat  slow  rclk         589     2.035     2.691   0.656  FAIL    u_pair3/_2349_/CLK
+    FAIL clocks flat slow rclk: skew 0.656 ns over 0.6 ns, u_regs.locked_ring[0]_reg/CLK to u_pair3/_2349_/CLK
+
+Every ring sink of that build, read at the slow corner: the top's own ring registers at 2.035 to 2.108 ns,
+and the partitions' at 2.32 (``u_pair1``), 2.55 (``u_pair2``), 2.57 (``u_pair0``) and 2.69 ns
+(``u_pair3``). The four partitions alone spread over 0.37 ns, although they are one hardened block. The
+cause is the wire from the tree's last buffer to each partition's ``ring_clk`` pin. The tree builder ended
+both partition branches at buffers in the west channel, and partitions block Metal1 to TopMetal1, so the
+wire runs round them in the channels: 0.4 to 2.1 mm, unbuffered, with 0.20 to 0.61 ns of slew at the pins
+(``u_pair3`` the worst). Each partition's registers then came 0.05 to 0.16 ns later than its timing view
+says. The change on the routed database could not help, since it only takes delay buffers out on the late
+side, and here the late side is inside the partitions (review finding R24).
+
+Two changes, both in the top's flow:
+
+- After the tree is built, a partition clock pin more than 800 um from its driver along the channels gets
+  a repeater every 800 um and one beside the pin (``flow/block_clocks.tcl``). The core clock, which reaches
+  its pins over at most 0.73 mm at 0.15 ns of slew, is left as it is.
+- On the routed database, where no delay buffer can be taken out and the range of arrivals comes within
+  50 ps of the limit, the clock's groups (the top's own registers, and each partition pin) are aligned to
+  the latest group's centre by buffers ahead of each group's own branch, in steps of the median delay of
+  the tree builder's delay buffers (``align_clock_groups`` in ``flow/clock_balance.tcl``).
+
+On the levels of the rebuild (the partition unchanged, the top rerun from its clock tree), the repeaters
+brought the partitions' pins to 0.1 ns or less of slew, and the balance then gave the top's registers 7
+buffers of 0.108 ns, ``u_pair1``'s pin 6 and ``u_pair0``'s and ``u_pair2``'s 2 each. The flat check then
+read:
+
+======================================== ============== ==============
+Figure (slow corner, flat)               Before         After
+======================================== ============== ==============
+rclk earliest and latest register        2.035, 2.691   2.713, 2.856
+rclk skew                                **0.656 ns**   0.143 ns
+cclk skew                                0.380 ns       0.410 ns
+top setup, hold (sign-off, --only)       +0.295, +0.077 +0.348, +0.101
+flat timing, both modes, both corners    met            met
+======================================== ============== ==============
+
+The top's sign-off on that build passed slack, electrical, clocks, power, IR drop, antenna, routing and
+levels (``--only``). The closing run rebuilt both levels from an empty folder with these changes: there the
+change on the routed database estimated the ring range at 0.545 ns, under its 0.55 ns threshold, and added
+nothing, and the flat check read 0.560 ns with the repeaters alone (see Results).
+
 Results
 -------
 
-============================================ ========================== ==========================
-Figure                                       second_pass                third_pass
-============================================ ========================== ==========================
-rch_pair verdict                             OPEN (mutants)             FAIL (electrical: clock root fanout 16)
-rch_top verdict                              FAIL (slack, electrical)   FAIL (clocks: slew 198 ps; levels)
-rch_pair setup, hold                         +0.697, +0.081 ns          +0.683, +0.051 ns
-rch_top setup, hold                          -0.708, +0.041 ns          +0.121, +0.086 ns
-rch_top electrical limits                    1 net over                 met
-flat timing, both modes, slow and fast       cclk -0.708 ns at slow     met, worst setup +0.192 ns, hold +0.027 ns
-flat skew sclk, cclk, rclk (slow)            0.356, 0.516, 0.380 ns     0.465, 0.527, **0.605** ns
-longest insertion (slow)                     2.995 ns                   3.081 ns
-mutants rch_pair, all and control            19 of 30, 14 of 20         27 of 30, 20 of 20
-mutants rch_top, all and control             21 of 30, 17 of 20         28 of 30, 20 of 20
-static IR drop rch_pair, rch_top             pass                       0.11%, 0.23%
-power rch_pair, rch_top                      62.3, 289.4 mW             63.3, 293.3 mW
-cell area rch_pair, rch_top                  540,551, 437,490 um2       546,067, 443,156 um2
-DRC with the extra rules                     pass                       pass (rch_pair 30 min)
-scan shift, four-state check, hand-off       pass, pass, not run        pass, pass, pass
-============================================ ========================== ==========================
+The closing run, ``release_1_0`` (record in ``release_1_0.rst``), rebuilt both levels from an empty build
+folder on commit 3fd3b96 and signed off both. The ring-clock changes above are in it.
 
-.. image:: third_pass/rch_top_final.png
+============================================ ========================== ========================================= ===============================
+Figure                                       second_pass                third_pass                                release_1_0 (closing run)
+============================================ ========================== ========================================= ===============================
+rch_pair verdict                             OPEN (mutants)             FAIL (electrical: clock root fanout 16)   PASS (29 passed)
+rch_top verdict                              FAIL (slack, electrical)   FAIL (clocks: slew 198 ps; levels)        PASS (30 passed)
+rch_pair setup, hold                         +0.697, +0.081 ns          +0.683, +0.051 ns                         +0.803, +0.105 ns
+rch_top setup, hold                          -0.708, +0.041 ns          +0.121, +0.086 ns                         +0.314, +0.101 ns
+rch_top electrical limits                    1 net over                 met                                       met
+clock slew at registers, typical             pass                       partition pass, top 198 ps                33.7 ps, 119.9 ps
+flat timing, both modes, slow and fast       cclk -0.708 ns at slow     met, setup +0.192 ns, hold +0.027 ns      met, setup +0.441 ns, hold +0.101 ns
+flat skew sclk, cclk, rclk (slow)            0.356, 0.516, 0.380 ns     0.465, 0.527, **0.605** ns                0.441, 0.502, 0.560 ns
+longest insertion (slow)                     2.995 ns                   3.081 ns                                  3.149 ns
+mutants rch_pair, all and control            19 of 30, 14 of 20         27 of 30, 20 of 20                        27 of 30, 20 of 20
+mutants rch_top, all and control             21 of 30, 17 of 20         28 of 30, 20 of 20                        28 of 30, 20 of 20
+static IR drop rch_pair, rch_top             pass                       0.11%, 0.23%                              0.133%, 0.243%
+power rch_pair, rch_top                      62.3, 289.4 mW             63.3, 293.3 mW                            62.9, 291.6 mW
+cell area rch_pair, rch_top                  540,551, 437,490 um2       546,067, 443,156 um2                      544,690, 442,503 um2
+DRC with the extra rules                     pass                       pass (rch_pair 30 min)                    pass (32 and 41 min)
+scan shift, four-state check, hand-off       pass, pass, not run        pass, pass, pass                          pass, pass, pass
+build folder                                 not empty                  not empty                                 empty, fresh clone
+============================================ ========================== ========================================= ===============================
 
-.. image:: third_pass/rch_pair_final.png
+.. image:: release_1_0/rch_top_final.png
+
+.. image:: release_1_0/rch_pair_final.png
 
 What was not run
 ----------------
 
-The run is not from an empty build folder, and the closing run is still to come. The clock split came after
-the run, and the top's full sign-off was not run on it (see After the run). The scan shift, the four-state
-check and ``make handoff`` were not repeated on the rebuilt levels.
+Runs ``second_pass`` and ``third_pass`` were made in a build folder that held earlier builds. The closing
+run was made from an empty one; what it did not run is listed in ``release_1_0.rst``.

@@ -21,12 +21,16 @@ second  rch_pair   final        all           +0.697   0       +0.081     0     
 second  rch_top    final        cclk          -0.708   -8.932  +0.041     0         pass    437,490
 third   rch_pair   final        all           +0.683   0       +0.051     0         pass    546,067
 third   rch_top    final        all           +0.121   0       +0.086     0         pass    443,156
+release rch_pair   final        all           +0.803   0       +0.105     0         pass    544,690
+release rch_top    final        all           +0.314   0       +0.101     0         pass    442,503
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
 
 Records: :doc:`trial` (the first full-size synthesis and placement of both levels), :doc:`first_pass`
 (``first`` in the table: both levels routed to GDS and signed off with every miss listed),
 :doc:`second_pass` (``second``: the whole sign-off as one command, ``make signoff``) and :doc:`closure`
 (``third``: run ``third_pass`` after the closure work on setup, wire estimates, the routed-database change,
-the bit-exact bench and the hand-off package; both levels fail on clock trees). For ``first``,
-``second`` and ``third``, clocks are propagated and DRC is the kit's deck with the extra rules. The top's figures are the
-flat timing across both levels for ``first`` and sign-off's for ``second`` and ``third``.
+the bit-exact bench and the hand-off package; both levels fail on clock trees) and :doc:`release_1_0`
+(``release``: the closing run from an empty build folder and the release runs of release 1.0; SIGNOFF PASS
+at both levels). For ``first``, ``second``, ``third`` and ``release``, clocks are propagated and DRC is the
+kit's deck with the extra rules. The top's figures are the flat timing across both levels for ``first`` and
+sign-off's for ``second``, ``third`` and ``release``.

@@ -1,0 +1,120 @@
+Release notes: Djerba-RCH 1.0
+=============================
+
+Release
+-------
+
+Release 1.0 of Djerba-RCH, the eight-track read channel (``rch_top`` with four copies of the hardened
+partition ``rch_pair``), is commit 17447a1. Its RTL (frozen at commit 7344e57), constraints, flow and
+checks are those of commit 3fd3b96, on which the release build was made; 17447a1 adds only the figures that
+the run recorded in ``runs/signoff.csv``. The release run, ``release_1_0`` (its record: "Run release_1_0:
+closing run and release 1.0"), was made from a fresh clone with an empty build folder:
+
+- ``RECORD=1 make signoff`` on commit 3fd3b96: ``SIGNOFF PASS rch_pair: 29 passed`` and ``SIGNOFF PASS
+  rch_top: 30 passed``, with the floorplan check, ``make checks``, ``make handoff``, the scan shift and the
+  four-state check all passing.
+- ``signoff run --release`` on commit 17447a1 and the same build, partition first: ``SIGNOFF PASS
+  rch_pair: 30 passed`` and ``SIGNOFF PASS rch_top: 31 passed``. At a release of this size sign-off leaves
+  the kit's extra DRC rules out; the recording runs ran them and passed.
+
+Nothing is listed as pending: ``signoff/pending`` is empty, and the project has no ``tb/pending``.
+
+What is handed over
+-------------------
+
+``make handoff`` writes the package into ``build/handoff/`` from the signed-off databases, with a manifest
+of every file, its level, kind, corner or mode, size, SHA-256 digest and commit. For each level:
+
+- GDS (the top with the partition's layout merged in, and a copy with ``rch_pair`` as an empty cell);
+- the LEF abstract with antenna gate and diffusion areas on every signal pin;
+- Liberty timing views at the slow, typical and fast corners, with clock insertion on each clock pin;
+- Verilog netlists with and without supply pins;
+- SPEF at the three corners, scaled as sign-off scales the kit's nominal extraction;
+- stand-alone SDC for modes ``func`` and ``shift`` at each corner, checked against the project's SDC to 1 ps.
+
+The run records under ``runs/``, the specification, the interface specification and the integration notes
+(``doc/integration.rst``) go with it.
+
+Measured against the targets
+----------------------------
+
+All from run ``release_1_0``; slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
+
+=========================================== ===================== ==============================================
+Target                                      Specification         Measured
+=========================================== ===================== ==============================================
+sample and core clocks                      7.5 ns, three corners met: setup +0.803 (partition), +0.314 (top),
+                                                                  +0.441 ns flat; hold +0.105, +0.101, +0.101 ns
+ring clock                                  40 ns                 met, +17.569 ns flat at slow
+output rate                                 225 words per 1,000   234.1
+stop and restart                            gate within 32 sample 9 sample cycles; aligned data from sync mark 1
+                                            cycles, aligned from  or 2; 25,198 cycles; at RTL and on the final
+                                            the second sync mark  netlists
+flat clock skew                             0.6 ns per domain     sclk 0.441, cclk 0.502, rclk 0.560 ns (slow)
+insertion delay                             5.1 ns                3.149 ns
+clock slew, typical                         150 ps                33.7 ps (partition), 119.9 ps (top)
+reset release                               4 cycles              3 cycles at all 16,866 reset pins
+static IR drop                              1.5% per level        0.133% (partition), 0.243% (top)
+DRC with extra rules, LVS, antennas         clean                 clean
+coverage, lines and branches                90%                   100% at both levels (sign-off's count)
+mutants, all and control                    85% of 30, 70% of 20  27 and 28 of 30; 20 of 20 at both levels
+partition utilization                       52% once routed       52.27%
+channels between partitions                 50 um                 40 um
+power                                       none                  62.9 mW (partition), 291.6 mW (top)
+=========================================== ===================== ==============================================
+
+What is closed
+--------------
+
+The closure work (record "Closure work, run third_pass and the closing run") closed, each at its cause: the
+top's setup misses of the second pass (wire estimates fitted to the extraction, a data slew limit before
+routing, hold repair that keeps the setup margin), the mutant bars (a bit-exact comparison of every
+delivered word against models of both levels), the partition's floorplan section (rewritten to the placement
+as built and held by the floorplan check), scan flops left out of chains by repair, the clock tree's fanout
+and slew misses at both levels (clock nets split on the routed database), and the flat ring-clock skew
+(repeaters on the channel wires to the partitions' clock pins, review finding R24).
+
+What is open
+------------
+
+- The flat ring-clock skew has 40 ps of margin (0.560 ns against 0.6). On the routed database the flow adds
+  delay to a clock's early groups only where its estimate of the range comes within 50 ps of the limit.
+  The estimate counts each partition at its pin plus its timing view's insertion, and has missed the flat
+  figure by up to 0.2 ns on earlier builds (15 ps on this one). It read 0.545 ns here, so the flow added
+  nothing. A rule that aligns wherever alignment narrows the range by a third of the limit or more would
+  have aligned here, but it was not run through a full build before the release and is not in it.
+- The top is placed without group fences: they cost 1.4 ns of setup at placement. Part of group 0's code
+  strip stands 1 mm from its input buffers, and timing is met without the fences.
+- ``INIT_FREQ`` from 0x52 to 0x7F wraps the initial timing step (R21). The RTL is frozen; the interface
+  specification gives the usable range (0x80 to 0x51).
+- Five of the bench's twelve runs compare only decoded data with the data written, not every word bit for
+  bit, because their soft resets land on a sample that the ring crossing sets and the models leave out.
+- Mutant survivors, which no port shows in the bench's runs: in the partition, the error history that is
+  never reset, the sample release condition stuck at 1 and ``scan_mode`` stuck at 0 at the stop gate's test
+  pin; in the top, ``scan_mode`` stuck at 0 in a core reset distribution and an ``INIT_MAIN`` event flag
+  stuck at 0.
+
+Known limits of the checks
+--------------------------
+
+From the sign-off notes of run ``release_1_0``:
+
+- Equivalence and the RTL comparison were made with ``scan_en`` at 0 and without the ``scan_out`` ports;
+  in the top, 8 of 10,850 compare points (the sync detectors' ``match_late``) rest on 20,000 random cycles,
+  not a proof. The scan shift is covered by ``tests/scan/run.sh`` instead.
+- Crossings: structure only (Gray coding, pulse widths and data stability are left to the bench); mode
+  ``shift`` was not searched; ``por_n`` and the ``sN_clk_stable`` inputs are listed with a reason and not
+  verified; crossings inside the memories and, from the top, inside ``rch_pair`` are not seen.
+- The top is timed with the partition's Liberty views, not flat; the project's ``make checks`` times both
+  levels flat.
+- Antennas: the top could not check the partition's inputs, whose flow abstract has no antenna areas; the
+  flow places a diode beside each. The stricter antenna deck that sign-off's notes give for IHP was not run.
+- DRC and LVS treat the kit's memories as black boxes, and the top treats ``rch_pair`` as one, passed in
+  its own run. Density was not checked.
+- The router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the
+  LEF's spacing, not to that rule's.
+- Power: activity from a run without cell delays, so glitch power is left out. IR drop: static, with ideal
+  supplies over every pin shape (TopMetal1 at the partition, TopMetal2 at the top).
+- The extraction rules are nominal only; the slow and fast corners scale capacitance by 1.12 and 0.88.
+- Electrical limits count antenna diodes as capacitance, not as fanout.
+- Coverage leaves out 4 points in constant functions.

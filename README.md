@@ -6,56 +6,57 @@ group's sample clock, and write into an elastic buffer. A top (`rch_top`) on the
 aligns the tracks, strips the modulation code, de-interleaves each frame pair and streams 32-bit words to the
 formatter. Every sample clock can stop and restart on its own while the other groups stay bit-exact.
 
-![rch_top after routing (run third_pass)](runs/third_pass/rch_top_final.png)
+![rch_top after routing (run release_1_0)](runs/release_1_0/rch_top_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size, and the whole sign-off ran as one
-command, `RECORD=1 make signoff`, at commit 82f036d (run `third_pass`, record in `runs/closure.rst`). The
-top's setup and electrical misses of run `second_pass` and both mutant bars are closed there. Both levels
-failed on their clock trees: the partition's core-clock root drove 16 buffers against a fanout limit of 8,
-and two of the top's ring leaves gave 198 ps of clock slew against 150 at the typical corner. The change on
-the routed database now splits such clock nets (commit 4166eeb). With both levels rebuilt on it, the
-partition's full sign-off says SIGNOFF PASS, and the top passes every check that was run on it, levels and
-clocks among them, but not yet DRC, LVS or a full run. The flat ring-clock skew across the levels, a check
-of the project's own, is 0.656 ns against 0.6 on that build (0.605 ns in run `third_pass`). The RTL is
-frozen at commit 7344e57 with the partition outline of 1,883.04 x 797.58 um, which the sign-off limits
-hold as a goal on die area.
+**Status: release 1.0, signed off at both levels.** Release 1.0 is commit 17447a1. Its design, constraints
+and flow are those of commit 3fd3b96, on which the closing run built both levels; 17447a1 adds only the
+figures that run recorded in `runs/signoff.csv`. From a fresh clone with an empty build folder, `RECORD=1
+make signoff` on 8 threads built both levels from RTL to GDS and gave `SIGNOFF PASS rch_pair: 29 passed`
+and `SIGNOFF PASS rch_top: 30 passed`. The project's own checks in the same run (flat timing, clock trees
+and reset release across both levels, the floorplan check, the scan shift through every chain, the
+four-state check) and the hand-off package all passed. On commit 17447a1 and the same build, `signoff run
+--release` then gave `SIGNOFF PASS rch_pair: 30 passed` and `SIGNOFF PASS rch_top: 31 passed`.
+`signoff/pending` is empty, and the project has no `tb/pending`. The run's record is
+`runs/release_1_0.rst`, the release notes `doc/release_notes.rst`, and the hand-off is described in
+`doc/integration.rst`. The RTL is frozen at commit 7344e57 with the partition outline of 1,883.04 x
+797.58 um, which the sign-off limits hold as a goal on die area.
 
 ## Targets and measured results
 
-Figures are from run `third_pass` unless the Run column says otherwise. Slow is 1.08 V and 125 C, fast
-1.32 V and -40 C, with the extraction scaled as sign-off scales it (1.12 and 0.88 times the nominal
-capacitance).
+Every figure is from run `release_1_0` (the closing and release run, `runs/release_1_0.rst`). Slow is
+1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C, with the extraction scaled as sign-off
+scales it (1.12, 1.0 and 0.88 times the nominal capacitance).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sample and core clocks | 133 MHz (7.5 ns), slow corner, OCV | met at both levels in both modes at three corners: partition setup +0.683, hold +0.051 ns; top setup +0.121, hold +0.086 ns; flat setup +0.192, hold +0.027 ns | third_pass |
-| Ring clock | 25 MHz | met at both levels, flat too | third_pass |
-| Output rate | at least 225 words per 1,000 core cycles | 234.1 | `test=workload`, third_pass |
-| Stop and restart | running groups bit-exact, gate within 32 sample cycles, aligned data from the second sync mark, in a sustained read of under 50,000 cycles | `test=stop_restart`: 25,198 core cycles, every group compared bit for bit with the models; longest gate latency 9 sample cycles; first aligned data at mark 1 (group 0, both stops), 1 (group 1), 2 (group 2) and 1 (group 3); passes at RTL and on both levels' netlists (gatesim) | third_pass |
-| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.465, cclk 0.527, rclk **0.605** ns (slow corner) | third_pass, `make checks` |
-| Clock slew | 150 ps at the typical corner | partition met; top **198 ps** at 7 ring registers | third_pass |
-| Insertion delay | at most 5.1 ns from the top pin | 3.081 ns at most (slow corner) | third_pass, `make checks` |
-| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 16,866 reset pins | third_pass, `make checks` |
-| Partition utilization | 52% | 51.97% (core 1,848.48 x 759.78 um) | first_pass |
-| Channels between partitions | at most 50 um | 40 um | third_pass, `make check-floorplan` |
-| Static IR drop | 1.5% per level | partition 0.11%, top 0.23% | third_pass |
-| Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | third_pass |
-| Electrical limits | Liberty's | top met; partition **one clock buffer** at a fanout of 16 against 8 | third_pass |
-| Code coverage | 90% of lines and branches | 99.3% of lines, 99.5% of branches | third_pass |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 27 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | third_pass |
-| Power | none given | partition 63.3 mW, top 293.3 mW with its partitions | third_pass |
-| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top; synthesized 30,524 and 19,435 logic cells | third_pass |
+| Sample and core clocks | 133 MHz (7.5 ns), slow corner, OCV | met at both levels in both modes at three corners: partition setup +0.803, hold +0.105 ns; top setup +0.314, hold +0.101 ns; flat across both levels setup +0.441, hold +0.101 ns | sign-off; `make checks` |
+| Ring clock | 25 MHz | met at both levels and flat (setup +17.569 ns flat at slow) | sign-off; `make checks` |
+| Output rate | at least 225 words per 1,000 core cycles | 234.1 | `test=workload` |
+| Stop and restart | running groups bit-exact, gate within 32 sample cycles, aligned data from the second sync mark, in a sustained read of under 50,000 cycles | `test=stop_restart` of `tb/rch_tb.sv`: 25,198 core cycles, every group compared bit for bit with the models; longest gate latency 9 sample cycles; first aligned data at sync mark 1 (group 0, both stops), 1 (group 1), 2 (group 2) and 1 (group 3). The same figures at RTL and on the final netlists of both levels (sign-off's `gatesim`, four seeds each) | sign-off bench and gatesim |
+| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.441, cclk 0.502, rclk 0.560 ns at slow; 0.196, 0.277, 0.386 ns at fast | `make checks` |
+| Clock slew | 150 ps at the typical corner | partition 33.7 ps, top 119.9 ps | sign-off |
+| Insertion delay | at most 5.1 ns from the top pin | 3.149 ns at most (sclk0, slow) | `make checks` |
+| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 16,866 reset pins | `make checks` |
+| Partition utilization | 52% once routed | 52.27% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | sign-off |
+| Channels between partitions | at most 50 um | 40 um | `make check-floorplan` |
+| Static IR drop | 1.5% per level | partition 0.133%, top 0.243% | sign-off |
+| Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | sign-off |
+| Electrical limits | Liberty's | met at both levels | sign-off |
+| Code coverage | 90% of lines and branches | 100% of lines and branches at both levels (sign-off's count, which leaves out 4 points in constant functions) | sign-off |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 27 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off |
+| Power | none given | partition 62.9 mW, top 291.6 mW with its partitions | sign-off |
+| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top; synthesized 30,524 and 19,435 logic cells | sign-off |
 
 The flat timing of `make checks` also gives the worst recovery and removal slack over every asynchronous
 reset pin of both levels (16,866 pins) and the setup and hold slack at the enable of each partition's stop
-gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `third_pass`):
+gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `release_1_0`):
 
 | Mode | Corner | Recovery | Removal | Stop gate setup | Stop gate hold |
 |---|---|---|---|---|---|
-| func | slow | 2.968 | 0.719 | 3.964 | 2.706 |
-| func | fast | 5.612 | 0.207 | 5.877 | 1.115 |
-| shift | slow | 32.601 | not timed | 35.489 | 2.706 |
-| shift | fast | 37.087 | not timed | 37.402 | 1.115 |
+| func | slow | 2.687 | 0.647 | 3.881 | 2.761 |
+| func | fast | 5.538 | 0.214 | 5.846 | 1.137 |
+| shift | slow | 32.357 | not timed | 35.406 | 2.761 |
+| shift | fast | 36.981 | not timed | 37.371 | 1.137 |
 
 Removal is not timed where `por_n` clears a flop directly, because the constraints make its hold paths
 false. In func these are the 54 flops of the reset tree, which `por_n` clears from its port. In shift the
@@ -80,7 +81,11 @@ project's own checks:
     make signoff
 
 `RECORD=1 make signoff` also writes the run's figures to `runs/signoff.csv`, which the record check
-compares later runs with.
+compares later runs with. The partition's sign-off runs beside the top's flow, and the own checks,
+hand-off, scan shift and four-state check beside the top's sign-off; from an empty build folder on 8
+threads the whole command took about 1 hour 33 minutes in run `release_1_0`, of which the top's DRC with the
+extra rules took 41 minutes. A release then runs `signoff run signoff/rch_pair.toml --release` and
+`signoff run signoff/rch_top.toml --release` on the same build, in that order.
 
 Stages one at a time: `make LEVEL=rch_pair final views` (synthesis to GDS and the timing views, one
 session per corner), `make LEVEL=rch_top final` (builds the partition first), `make picture-final`,
@@ -123,25 +128,21 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/index.rst`: the table of runs and their records.
 
-## Open items
+## Open items and known limits
 
-- Run `third_pass` failed on clock trees at both levels: the partition's core-clock root drove 16 buffers
-  (fanout limit 8), and two of the top's ring leaves gave 198 ps of clock slew at the typical corner against
-  150; the top's levels check failed with the partition. The change on the routed database now splits such
-  clock nets (commit 4166eeb). After the run, both levels were rebuilt with it: the partition's full
-  sign-off passes, and the top passes parasitics, corners, slack, electrical, clocks, crossings, equiv,
-  gatesim, antenna, routing and levels. The top's DRC, LVS, power and IR checks, the scan shift, the
-  four-state check and the hand-off were not repeated on that build, and the closing run from an empty
-  build folder has not been made.
-- The flat ring-clock skew of the top is 0.656 ns against 0.6 on the rebuilt levels (0.605 ns in run
-  `third_pass`): the top's ring registers arrive at 2.0 ns and the partitions' latest at 2.7 ns. The change
-  on the routed database only takes delay buffers out on the late side, and the late side is inside the
-  partitions.
+Nothing is pending. What the release leaves open, and the limits of the checks, are listed in
+`doc/release_notes.rst`; in short:
+
+- The flat ring-clock skew is 0.560 ns against 0.6. The change on the routed database adds delay to the
+  early groups of a clock only where its estimate of the range comes within 50 ps of the limit, and on this
+  build it estimated 0.545 ns and added nothing. The estimate has missed the flat figure by up to 0.2 ns on
+  earlier builds, so a rebuild after any change can land over the limit; `make checks` would show it.
 - Fences that keep each group of the top between its partition and its memory cost 1.4 ns of setup at
   placement (`runs/closure.rst`), so the top is placed without them.
 - `INIT_FREQ` from 0x52 to 0x7F wraps the initial step of the timing loop to almost zero (review finding
   R21). The RTL is frozen, and the interface gives the usable range.
 - Five of the twelve bench runs are not compared bit for bit, because their soft resets arrive at a sample
   set by the ring crossing, which the models leave out.
-- The top's DRC with the extra rules takes 40 minutes and the partition's 30, most of it in the latch-up
-  rules, so `make signoff` takes about two hours after the flows.
+- Mutant survivors: the partition's error history that is never reset, its sample release condition stuck
+  at 1 and `scan_mode` stuck at 0 on the stop gate's test pin; the top's core distribution release in scan
+  mode and an `INIT_MAIN` event flag stuck at 0. No port shows them in the bench's runs.
