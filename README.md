@@ -126,7 +126,9 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 - `doc/specification.rst`: the design, data format, read channel, clocks, resets, stop and restart, floorplan.
 - `doc/interface.rst`: ports, ring registers and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `runs/index.rst`: the table of runs and their records.
+- `doc/integration.rst`: the hand-off package and what the chip must provide.
+- `doc/release_notes.rst`: release 1.0, its figures, what is open and the limits of the checks.
+- `runs/index.rst`: the table of runs and their records; `runs/release_1_0.rst` is the release run.
 
 ## Open items and known limits
 
