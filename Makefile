@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE correlation picture picture-final model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan place-variant ci-place signoff clean
+.PHONY: FORCE digest digest-compare correlation picture picture-final model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan place-variant ci-place signoff clean
 
 RTL_DIRS_rch_pair := common pair
 RTL_DIRS_rch_top := common pair top
@@ -146,6 +146,14 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views
 	$(call run,views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
 $(BUILD)/views/$(LEVEL)_%.lib: $(BUILD)/stamps/views
 	$(call run,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
+
+# stage digests of this level's build (scripts/digest.py), and their comparison with a run's committed
+# digests, which names the first stage that differs
+DIGESTS ?= runs/release_1_0_1
+digest:
+	@python3 scripts/digest.py write $(BUILD) $(LEVEL) $(BUILD)/digests.txt
+digest-compare: digest
+	python3 scripts/digest.py compare $(DIGESTS)/digests_$(LEVEL).txt $(BUILD)/digests.txt
 
 # placement checks for CI: constraints, endpoints, macros and supplies in both modes
 check-place: $(BUILD)/5_place.odb

@@ -30,12 +30,15 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm SCE]
   set driver [[$pin getNet] getFirstOutput]
   if {$driver ne "NULL"} {
-    lappend tie_cells [$driver getInst]
+    lappend tie_cells [[$driver getInst] getName]
   }
   $pin disconnect
   $pin connect $scan_enable
 }
-foreach inst [lsort -unique $tie_cells] {
+# by name: an object's handle holds its address, and sorting handles ordered the removals, and so the
+# database's reuse of their slots, differently from one run to the next
+foreach name [lsort -unique $tie_cells] {
+  set inst [$block findInst $name]
   set net [[$inst findITerm [lindex $tielo 1]] getNet]
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $inst

@@ -5,9 +5,15 @@ set -eu
 handoff=$1
 shift
 
-commit=$(git rev-parse HEAD)
-if [ -n "$(git status --porcelain)" ]; then
-  commit=$commit-dirty
+# the commit that the build was made from: make signoff names it before a recording run rewrites the
+# figures file; alone, the checkout as it stands
+if [ -n "${SOURCE_COMMIT:-}" ]; then
+  commit=$SOURCE_COMMIT
+else
+  commit=$(git rev-parse HEAD)
+  if [ -n "$(git status --porcelain)" ]; then
+    commit=$commit-dirty
+  fi
 fi
 
 manifest=$handoff/MANIFEST

@@ -24,6 +24,14 @@ verdict() {
   "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"
 }
 
+# the commit that this run builds, named before a recording run rewrites runs/signoff.csv, for the
+# hand-off manifest
+SOURCE_COMMIT=$(git rev-parse HEAD)
+if [ -n "$(git status --porcelain)" ]; then
+  SOURCE_COMMIT=$SOURCE_COMMIT-dirty
+fi
+export SOURCE_COMMIT
+
 # RECORD=1 writes the run's figures to runs/signoff.csv, for a run that is to be committed
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
@@ -39,6 +47,14 @@ step floorplan_pair make LEVEL=rch_pair THREADS=$threads check-floorplan FLOORPL
 step signoff_pair verdict signoff run signoff/rch_pair.toml -j $threads "${record[@]}"
 wait
 step floorplan_top make LEVEL=rch_top THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
+# the stage digests of both levels; DIGESTS=folder compares them with a run's committed ones
+for level in rch_pair rch_top; do
+  if [ -n "${DIGESTS:-}" ]; then
+    step digests_$level make LEVEL=$level THREADS=$threads digest-compare DIGESTS="$DIGESTS"
+  else
+    step digests_$level make LEVEL=$level THREADS=$threads digest
+  fi
+done
 step signoff_top verdict signoff run signoff/rch_top.toml -j $threads "${record[@]}" &
 step checks make checks
 step handoff make THREADS=$threads handoff
