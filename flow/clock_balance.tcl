@@ -4,8 +4,8 @@
 # ring registers stood 0.5 to 0.7 ns after the partitions' registers once routed (flat check). Here,
 # on the extracted routes, the range of arrivals is taken per clock, a partition's registers counted
 # at its pin plus the insertion delay of its slow timing view, and the tree builder's delay buffers
-# on the late side are taken out while that narrows the range by 20 ps or more. Where none can be, the
-# early groups get delay instead (align_clock_groups).
+# on the late side are taken out while that narrows the range by 20 ps or more. The second round of the
+# change then delays what is still early (pad_clock_trees).
 proc view_insertion {lib_file} {
   set insertion {}
   set pin ""
@@ -175,112 +175,8 @@ proc balance_block_clocks {} {
     foreach inst $chosen {
       lappend rewired [bypass_buffer $inst]
     }
-    if {[llength $chosen] == 0 && $spread > $::skew_limit - 0.05} {
-      lappend rewired {*}[align_clock_groups $clock $members]
-    }
   }
   return $rewired
-}
-
-# Where no delay buffer can be taken out and the range still comes within 50 ps of the 0.6 ns skew
-# limit, the clock's groups are aligned by adding delay: the top's own registers form one group and each
-# partition pin one more, and every group but the latest gets buffers of the tree's root kind until its
-# centre meets the latest group's centre. They go ahead of the first buffer that all of the group passes
-# and no other group does, or, for a partition pin without one, beside the pin. On run third_pass's rebuild
-# the top's ring registers stood at 2.04 to 2.11 ns and the partitions' at 2.32 to 2.69 (flat check),
-# with nothing to take out. Returns the nets made or rewired.
-set skew_limit 0.6
-proc align_clock_groups {clock members} {
-  global clock_buffers
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
-
-  # a step is the median delay of the tree builder's delay buffers on this clock, each with its wire to
-  # the next, as timed on the extracted routes (the first of a chain also carries its input's slew)
-  set steps {}
-  foreach inst [$block getInsts] {
-    if {[string match delaybuf_*_$clock [$inst getName]]} {
-      lappend steps [expr {[sta_arrival [$inst getName]/X] - [sta_arrival [$inst getName]/A]}]
-    }
-  }
-  set steps [lsort -real $steps]
-  set step [expr {[llength $steps] ? [lindex $steps [expr {[llength $steps] / 2}]] : 0.1}]
-
-  set groups {}
-  foreach member $members {
-    lassign $member side pin early late
-    set key [expr {$side eq "register" ? "registers" : "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
-    dict lappend groups $key $member
-  }
-  set centre {}
-  set ancestors {}
-  dict for {key list} $groups {
-    set values {}
-    foreach member $list {
-      lassign $member side pin early late
-      lappend values $early $late
-      foreach inst [clock_ancestors $pin] {
-        dict set ancestors $key [$inst getName] [expr {[dict exists $ancestors $key [$inst getName]] ? [dict get $ancestors $key [$inst getName]] + 1 : 1}]
-      }
-    }
-    dict set centre $key [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
-  }
-  set target [tcl::mathfunc::max {*}[dict values $centre]]
-  set made {}
-  dict for {key list} $groups {
-    set count [expr {int(round(([dict get $centre $key] - $target) / -$step))}]
-    if {$count <= 0} {
-      continue
-    }
-    # the group's own first buffer, else the partition pin itself
-    set first NULL
-    set first_arrival 1e9
-    dict for {name passes} [expr {[dict exists $ancestors $key] ? [dict get $ancestors $key] : {}}] {
-      if {$passes != [llength $list]} {
-        continue
-      }
-      set shared 0
-      dict for {other names} $ancestors {
-        if {$other ne $key && [dict exists $names $name]} {
-          set shared 1
-        }
-      }
-      if {!$shared && [sta_arrival $name/A] < $first_arrival} {
-        set first [$block findInst $name]
-        set first_arrival [sta_arrival $name/A]
-      }
-    }
-    if {$first ne "NULL"} {
-      set pin [$first findITerm A]
-      set location [$first getLocation]
-    } elseif {[llength $list] == 1} {
-      set pin [lindex $list 0 1]
-      set box [$pin getBBox]
-      set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    } else {
-      puts "balance $clock: $key has no buffer of its own, left as it is"
-      continue
-    }
-    set input [$pin getNet]
-    lappend made $input
-    for {set index 0} {$index < $count} {incr index} {
-      set name delayalign_[regsub -all {[^A-Za-z0-9]} $key _]_$index
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      $pin disconnect
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm X] connect $net
-      $pin connect $net
-      $buffer setLocation {*}$location
-      $buffer setPlacementStatus PLACED
-      set input $net
-      lappend made $net
-    }
-    puts [format "balance %s: %s at %.3f ns gets %d buffers of %.3f ns %s, towards %.3f ns" $clock $key \
-      [dict get $centre $key] $count $step [expr {$first ne "NULL" ? "ahead of [$first getName]" : "beside the pin"}] $target]
-  }
-  return $made
 }
 
 # The tree builder leaves a few registers on trunk nets, which also drive clock buffers and run hundreds
@@ -402,4 +298,258 @@ proc split_clock_net {net} {
   }
   puts "split clock net [$net getName]: [llength $loads] loads behind $groups buffers"
   return $nets
+}
+
+# Skew by design. On the extracted routes, every sink of a clock (a register or memory clock pin, and at
+# the top each partition clock pin, whose registers stand at the pin's arrival plus the minimum to
+# maximum insertion delay of the partition's timing view) is timed at the slow and the fast corner. At
+# each corner the clock's latest sink sets a window: every sink is to arrive within clock_skew_target
+# of it. From the clock's root down, a buffer or inverter of the tree, or a sink, whose whole subtree is
+# early and fits into both windows once delayed gets a chain of buffers ahead of its clock input, as
+# many as its place in the slow window asks; a subtree too wide to fit is opened and its branches taken
+# one by one. Clock gates are never delayed, only their branches. The target sits below sign-off's
+# 0.6 ns by what the change from this estimate to the final extraction has been seen to move a range
+# (the clocking section of the specification).
+proc tree_cell {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_*lgcp_* $name]}]
+}
+
+proc delayable_cell {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]}]
+}
+
+proc tree_input {inst} {
+  foreach name {A CLK} {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL"} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# a pin's rising arrival at the slow and at the fast corner, from the arrivals of every corner loaded
+proc corner_arrivals {name} {
+  # the property brings the timing up to date after an edit; the iterator alone does not
+  sta_arrival $name
+  set vertex [lindex [sta::Pin_vertices [get_pins $name]] 0]
+  set arrivals {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    lappend arrivals [sta::time_sta_ui [[$paths next] arrival]]
+  }
+  $paths finish
+  if {![llength $arrivals]} {
+    utl::error FLW 46 "no clock arrival at $name"
+  }
+  return [list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+}
+
+# the sinks of each clock: clock -> list of {key pin {slow early, late} {fast early, late}}
+proc clock_tree_sinks {} {
+  global hard_blocks
+  set block [ord::get_db_block]
+  set views {}
+  foreach name $hard_blocks {
+    foreach corner {slow fast} {
+      dict set views $name $corner [view_insertion [block_view lib $name $corner]]
+    }
+  }
+  set sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal] || [tree_cell [$pin getInst]]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      set port [[$pin getMTerm] getName]
+      set full [$inst getName]/$port
+      set delays {slow {min 0.0 max 0.0} fast {min 0.0 max 0.0}}
+      if {[$master isBlock]} {
+        if {![dict exists $views [$master getName] slow $port]} {
+          continue
+        }
+        foreach corner {slow fast} {
+          set view [dict get $views [$master getName] $corner]
+          if {![dict exists $view $port min] || ![dict exists $view $port max]} {
+            utl::error FLW 45 "$full: the $corner timing view gives no minimum and maximum insertion delay"
+          }
+          dict set delays $corner [dict get $view $port]
+        }
+      } elseif {![get_property [get_pins $full] is_register_clock]} {
+        continue
+      }
+      set clocks [pin_clocks $full]
+      if {[llength $clocks] != 1} {
+        continue
+      }
+      set ranges {}
+      foreach corner {slow fast} arrival [corner_arrivals $full] {
+        lappend ranges [list [expr {$arrival + [dict get $delays $corner min]}] [expr {$arrival + [dict get $delays $corner max]}]]
+      }
+      dict lappend sinks [lindex $clocks 0] [list $full $pin {*}$ranges]
+    }
+  }
+  return $sinks
+}
+
+proc widen {a b} {
+  lassign $a a_low a_high
+  lassign $b b_low b_high
+  return [list [expr {min($a_low, $b_low)}] [expr {max($a_high, $b_high)}]]
+}
+
+# one clock's tree above its sinks: node -> parent ("" at a root), node -> children, node -> ranges of
+# its subtree at slow and fast, node -> the clock input to delay it at; a node is a tree cell's name or
+# a sink's key
+proc clock_tree_nodes {members} {
+  set parent {}
+  set children {}
+  set range {}
+  set handle {}
+  foreach member $members {
+    lassign $member key pin slow fast
+    dict set range $key [list $slow $fast]
+    dict set handle $key $pin
+    set node $key
+    set input $pin
+    while {1} {
+      set net [$input getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} {
+        dict set parent $node ""
+        break
+      }
+      set name [[$driver getInst] getName]
+      dict set parent $node $name
+      dict lappend children $name $node
+      if {[dict exists $range $name]} {
+        # the rest of the way up is known: widen it
+        for {set up $name} {$up ne ""} {set up [dict get $parent $up]} {
+          lassign [dict get $range $up] up_slow up_fast
+          dict set range $up [list [widen $up_slow $slow] [widen $up_fast $fast]]
+        }
+        break
+      }
+      dict set range $name [list $slow $fast]
+      set input [tree_input [$driver getInst]]
+      dict set handle $name $input
+      set node $name
+    }
+  }
+  return [list $parent $children $range $handle]
+}
+
+# a chain of buffers ahead of an input pin, standing at the pin's cell; returns the nets made or rewired
+proc delay_chain {pin count master prefix} {
+  set block [ord::get_db_block]
+  lassign [[$pin getInst] getLocation] x y
+  set input [$pin getNet]
+  set made [list $input]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
+    $net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $net
+    lappend made $net
+  }
+  return $made
+}
+
+# the range of each clock at slow and fast, as {clock slow_range fast_range}
+proc clock_ranges {sinks} {
+  set result {}
+  dict for {clock members} $sinks {
+    set slow [lindex $members 0 2]
+    set fast [lindex $members 0 3]
+    foreach member $members {
+      set slow [widen $slow [lindex $member 2]]
+      set fast [widen $fast [lindex $member 3]]
+    }
+    lappend result [list $clock $slow $fast]
+  }
+  return $result
+}
+
+proc clocks_within {target} {
+  set within 1
+  foreach entry [clock_ranges [clock_tree_sinks]] {
+    lassign $entry clock slow fast
+    set widths [list [expr {[lindex $slow 1] - [lindex $slow 0]}] [expr {[lindex $fast 1] - [lindex $fast 0]}]]
+    puts [format "skew %s: %.3f ns at slow, %.3f ns at fast" $clock {*}$widths]
+    if {[tcl::mathfunc::max {*}$widths] > $target} {
+      set within 0
+    }
+  }
+  return $within
+}
+
+proc pad_clock_trees {target} {
+  global clock_pad_buffer clock_pad_step
+  set master [[ord::get_db] findMaster $clock_pad_buffer]
+  set made {}
+  set sinks [clock_tree_sinks]
+  foreach entry [clock_ranges $sinks] {
+    lassign $entry clock slow fast
+    lassign [clock_tree_nodes [dict get $sinks $clock]] parent children range handle
+    set latest(slow) [lindex $slow 1]
+    set latest(fast) [lindex $fast 1]
+    puts [format "pad %s: %d sinks, %.3f to %.3f ns at slow (range %.3f), %.3f to %.3f ns at fast (range %.3f)" \
+      $clock [llength [dict get $sinks $clock]] {*}$slow [expr {[lindex $slow 1] - [lindex $slow 0]}] \
+      {*}$fast [expr {[lindex $fast 1] - [lindex $fast 0]}]]
+    set queue {}
+    dict for {node up} $parent {
+      if {$up eq ""} {
+        lappend queue $node
+      }
+    }
+    set chains 0
+    set buffers 0
+    while {[llength $queue]} {
+      set node [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set fits 1
+      set wanted 0
+      foreach corner {slow fast} subtree [dict get $range $node] {
+        lassign $subtree low high
+        set step [dict get $clock_pad_step $corner]
+        set need($corner) [expr {max(0.0, $latest($corner) - $target - $low) / $step}]
+        set room($corner) [expr {($latest($corner) - $high) / $step}]
+      }
+      if {$need(slow) <= 0 && $need(fast) <= 0} {
+        continue
+      }
+      # in steps: at least what either corner needs, at most what either has room for, aiming at the
+      # middle of the slow corner's span
+      set low_count [expr {int(ceil(max($need(slow), $need(fast)) - 0.25))}]
+      set high_count [expr {int(floor(min($room(slow), $room(fast))))}]
+      set count [expr {min($high_count, max($low_count, int(round(($need(slow) + $room(slow)) / 2.0))))}]
+      set delayable [expr {[dict exists $children $node] ? [delayable_cell [[dict get $handle $node] getInst]] : 1}]
+      if {$delayable && $count >= 1 && $count >= $low_count} {
+        set prefix delaypad_[regsub -all {[^A-Za-z0-9]} $node _]
+        lappend made {*}[delay_chain [dict get $handle $node] $count $master $prefix]
+        incr chains
+        incr buffers $count
+      } elseif {[dict exists $children $node]} {
+        lappend queue {*}[dict get $children $node]
+      } else {
+        puts [format "pad %s: %s at %.3f to %.3f ns (slow) cannot be brought into the window" $clock $node \
+          {*}[lindex [dict get $range $node] 0]]
+      }
+    }
+    puts "pad $clock: $buffers buffers of $clock_pad_buffer in $chains chains"
+  }
+  return $made
 }

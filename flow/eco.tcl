@@ -30,7 +30,7 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco round %s on %s: setup %.3f ns, hold %.3f ns, %d nets over a limit" $env(ROUND) $input \
   $setup $hold [electrical_violations]]
-if {$env(ROUND) > 1 && $setup >= 0 && $hold >= 0 && [electrical_violations] == 0} {
+if {$env(ROUND) > 1 && $setup >= 0 && $hold >= 0 && [electrical_violations] == 0 && [clocks_within $clock_skew_target]} {
   write_db $build/$env(OUTPUT).odb
   exit
 }
@@ -41,10 +41,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# clock trees on the routed database
+# clock trees on the routed database: in the first round, delay buffers that make a side late come out
+# and registers leave trunk nets; in the second, on the first one's extraction, what is still early is
+# delayed into the skew window
 set rewired {}
 if {$env(ROUND) == 1} {
   set rewired [concat [balance_block_clocks] [move_trunk_sinks]]
+} else {
+  set rewired [pad_clock_trees $clock_skew_target]
 }
 
 # capacitance and slew on the scaled routes: repair_design sizes a net on wire-load estimates, since

@@ -109,3 +109,9 @@ set memories_on_register_tree 1
 # extracted routes
 set design_margin 10
 set eco_hold_margin 0.1
+# skew by design on the routed database (flow/clock_balance.tcl): the window that every sink of a clock
+# is delayed into, and the chains' buffer with its delay per stage at slow and fast, as timed in a chain
+# of four ahead of a tree buffer of the partition (build of commit 5a90863 on its first change)
+set clock_skew_target 0.40
+set clock_pad_buffer sg13g2_buf_4
+set clock_pad_step {slow 0.135 fast 0.057}
