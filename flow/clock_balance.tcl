@@ -446,10 +446,17 @@ proc clock_tree_nodes {members} {
   return [list $parent $children $range $handle]
 }
 
-# a chain of buffers ahead of an input pin, standing at the pin's cell; returns the nets made or rewired
+# a chain of buffers ahead of an input pin, standing at the pin's cell, or beside the pin of a partition;
+# returns the nets made or rewired
 proc delay_chain {pin count master prefix} {
   set block [ord::get_db_block]
-  lassign [[$pin getInst] getLocation] x y
+  if {[[[$pin getInst] getMaster] isBlock]} {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [[$pin getInst] getLocation] x y
+  }
   set input [$pin getNet]
   set made [list $input]
   for {set index 0} {$index < $count} {incr index} {
@@ -496,6 +503,17 @@ proc clocks_within {target} {
   return $within
 }
 
+proc subtree_sinks {node children} {
+  if {![dict exists $children $node]} {
+    return 1
+  }
+  set count 0
+  foreach child [dict get $children $node] {
+    incr count [subtree_sinks $child $children]
+  }
+  return $count
+}
+
 proc pad_clock_trees {target} {
   global clock_pad_buffer clock_pad_step
   set master [[ord::get_db] findMaster $clock_pad_buffer]
@@ -540,6 +558,9 @@ proc pad_clock_trees {target} {
       if {$delayable && $count >= 1 && $count >= $low_count} {
         set prefix delaypad_[regsub -all {[^A-Za-z0-9]} $node _]
         lappend made {*}[delay_chain [dict get $handle $node] $count $master $prefix]
+        puts [format "pad %s: %d ahead of %s, %s (%d sinks) at %.3f to %.3f ns" $clock $count \
+          [expr {[dict exists $children $node] ? "tree cell" : "sink"}] $node [subtree_sinks $node $children] \
+          {*}[lindex [dict get $range $node] 0]]
         incr chains
         incr buffers $count
       } elseif {[dict exists $children $node]} {

@@ -42,13 +42,10 @@ foreach inst [$block getInsts] {
 }
 
 # clock trees on the routed database: in the first round, delay buffers that make a side late come out
-# and registers leave trunk nets; in the second, on the first one's extraction, what is still early is
-# delayed into the skew window
+# and registers leave trunk nets
 set rewired {}
 if {$env(ROUND) == 1} {
   set rewired [concat [balance_block_clocks] [move_trunk_sinks]]
-} else {
-  set rewired [pad_clock_trees $clock_skew_target]
 }
 
 # capacitance and slew on the scaled routes: repair_design sizes a net on wire-load estimates, since
@@ -129,6 +126,15 @@ if {$env(ROUND) == 1} {
     }
   }
   close $survey
+}
+
+# in the second round, on the first one's extraction, what is still early is delayed into the skew
+# window; the chains' nets are made here, where global routing sees them (made before, the top's were
+# left without guides and unrouted)
+if {$env(ROUND) > 1} {
+  lappend rewired {*}[pad_clock_trees $clock_skew_target]
+  puts "skew estimated after the chains, their new nets unextracted:"
+  clocks_within $clock_skew_target
 }
 buffer_violating_nets $build/reports/eco_electrical_$env(ROUND).txt
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin

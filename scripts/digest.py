@@ -5,9 +5,11 @@
     digest.py compare REFERENCE CURRENT name the first stage whose digests differ
 
 Each stage output is split into parts that are digested on their own (SHA-256, first 16 hex digits):
-a netlist whole, a database file whole and, written as DEF, its its instances (name, master, place, orientation, status),
-ports, net connectivity, net wires, supply nets and the rest (rows, tracks, vias, regions), a parasitics
-file without its date, a timing view without its date, a GDS with its time stamps zeroed.
+a netlist whole; a database file whole and, written as DEF, its instances (name, master, place,
+orientation, status), ports, net connectivity, net wires, supply nets and the rest (rows, tracks, vias,
+regions), with its global routing guides and the order of each net's pins in the database; a parasitics
+file without its date; a timing view without its date; a GDS with its time stamps zeroed. Where a
+database file differs and every part of its contents agrees, the comparison notes it and goes on.
 """
 import hashlib
 import os
@@ -147,16 +149,21 @@ def odb_parts(path, keep):
         whole = short(hashlib.sha256(handle.read()))
     with tempfile.TemporaryDirectory() as folder:
         def_file = os.path.join(folder, "stage.def")
-        environment = dict(os.environ, DIGEST_DATABASE=path, DIGEST_DEF=def_file)
+        guides_file = os.path.join(folder, "stage.guides")
+        order_file = os.path.join(folder, "stage.order")
+        environment = dict(os.environ, DIGEST_DATABASE=path, DIGEST_DEF=def_file, DIGEST_GUIDES=guides_file,
+                           DIGEST_ORDER=order_file)
         result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", "scripts/digest_def.tcl"],
                                 env=environment, capture_output=True, text=True)
-        if result.returncode != 0 or not os.path.exists(def_file):
-            raise SystemExit(f"digest: {path}: DEF not written\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+        if result.returncode != 0 or not all(os.path.exists(name) for name in (def_file, guides_file, order_file)):
+            raise SystemExit(f"digest: {path}: DEF or guides not written\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+        guides = text_parts(guides_file)[0]
+        order = text_parts(order_file)[0]
         if keep:
             os.makedirs(keep, exist_ok=True)
             os.replace(def_file, os.path.join(keep, os.path.basename(path).replace(".odb", ".def")))
             def_file = os.path.join(keep, os.path.basename(path).replace(".odb", ".def"))
-        return [("file", whole, os.path.getsize(path))] + def_parts(def_file)
+        return [("file", whole, os.path.getsize(path))] + def_parts(def_file) + [("guides",) + guides[1:], ("pin_order",) + order[1:]]
 
 
 def digest_file(stage, path, kind, keep):
@@ -219,6 +226,13 @@ def compare(reference_path, current_path):
             continue
         differing = [part for part in sorted(set(reference[stage]) | set(current[stage]))
                      if reference[stage].get(part) != current[stage].get(part)]
+        # a database file that differs while every part of its contents, pin order included, agrees is
+        # noted, not failed: the global route stage's file was seen to differ so between two runs on one
+        # input, and the next stage's file was then the same byte for byte
+        if differing == ["file"] and len(reference[stage]) > 1:
+            print(f"SAME {stage}: contents equal, database file differs ({reference[stage]['file'][0]}/"
+                  f"{current[stage]['file'][0]})")
+            continue
         if differing:
             details = ", ".join(f"{part} {reference[stage].get(part, ('-', '-'))[0]}/"
                                 f"{current[stage].get(part, ('-', '-'))[0]}" for part in differing)
