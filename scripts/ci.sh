@@ -25,6 +25,7 @@ verdict() {
 
 step lock signoff lock
 step model make model-check
+step digest tests/digest/run.sh
 step unit_detector tests/unit/detector/run.sh
 step unit_track tests/unit/track/run.sh
 step unit_pair tests/unit/pair/run.sh
@@ -50,4 +51,4 @@ for result in $(grep -l "^FAIL" build/ci/*.result); do
   tail -n 30 "build/ci/$name.log"
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
