@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements, apart from its writing, in three passes: ordinary
 operation; limits, errors and mode changes; and budgets. A second reading added R11 to R14, the first routed
 pass and its checks added R15 to R17, the first full sign-off added R18 to R20, and the closure runs and
-the bit-exact bench added R21 to R23, and the ring-clock skew of the closure rebuild added R24. Each finding below has a
+the bit-exact bench added R21 to R23, the ring-clock skew of the closure rebuild added R24, and a
+rebuild of release 1.0 added R25. Each finding below has a
 failing case that was worked through the plan step by step. The specification carries every fix.
 
 .. list-table::
@@ -216,6 +217,20 @@ failing case that was worked through the plan step by step. The specification ca
        be taken out and the range of arrivals is within 50 ps of the limit, each early group (the top's
        own registers, or one partition pin) gets buffers until its centre meets the latest group's centre.
      - flat clock check (``make checks``), rclk skew 0.560 ns (run ``release_1_0``)
+   * - R25
+     - A rebuild of release 1.0 from its commit gave another layout: two builds of one commit on one machine
+       parted at the floorplan, where spare tie cells were removed in the order of their object handles,
+       which hold addresses, so the database reused their slots differently in each run and global
+       placement read another pin order. The rebuild's flat core-clock skew was 0.620 ns against
+       release 1.0's 0.502: no step of the flow acted on the core clock after the tree builder, whose
+       balance varies with the build.
+     - high
+     - The tie cells go in name order, and stage digests of every build are committed with a release and
+       compared by ``make digest-compare``. On the routed database every clock's sinks are timed at slow
+       and fast, and early subtrees get buffer chains until every sink lies within 0.30 ns (partition)
+       or 0.40 ns (top) of the latest.
+     - two builds compared stage by stage (run ``release_1_0_1``); flat clock check, cclk 0.284 and
+       rclk 0.262 ns at slow (run ``skew_trial``)
 
 Also checked and found sound: the output rate (0.234 words per core cycle), the SRAM read path at the slow
 corner with about 0.4 ns to spare, the one-cycle ACS and the 8-cycle timing loop (no margin left), the port

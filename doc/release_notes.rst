@@ -1,6 +1,20 @@
 Release notes: Djerba-RCH 1.0
 =============================
 
+Release 1.0 does not rebuild to its signed-off layout
+-----------------------------------------------------
+
+Two builds of commit 5a90863 (release 1.0's design and flow) on one machine, at 8 threads from empty build
+folders, parted at the floorplan's database and placed differently from global placement on (run
+``rebuild``, record "Rebuilds of release 1.0: where two builds parted, and skew by design"). A rebuild of
+the same commit on another machine of the same kind gave 544,510 um2 of partition cell area against
+544,690, failed sign-off's ``record`` at both levels (excepted endpoints 20,872 against the recorded
+20,878 in the partition, 13,506 against 13,558 in the top), and failed the flat clock check with a
+core-clock skew of 0.620 ns at slow, from ``u_group3.u_buffer_b/entry[14]_reg/CLK`` (2.067 ns) to
+``u_group2.u_strip_b/user[17]_reg/CLK`` (2.687 ns). The layout and verdicts below are those of the one
+build that release 1.0 recorded; its committed scripts do not rebuild that layout. The cause in the flow
+(spare tie cells removed in the order of their object handles) is fixed for release 1.0.1.
+
 Release
 -------
 

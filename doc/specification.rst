@@ -640,9 +640,23 @@ with each partition's registers counted at its pin plus the insertion delay of i
 Partitions block Metal1 to TopMetal1, so the wire from a partition's last tree buffer to its clock pin runs
 round them in the channels: a pin more than 800 um from that buffer gets a repeater every 800 um and one
 beside the pin, so that the slew at the pin, and with it the partition's insertion delay, stays what its
-timing view says. Where no delay buffer can be taken out and the range still comes within 50 ps of the
-skew limit, each early group (the top's own registers, or one partition's pin) gets buffers ahead of its own
-branch until its centre meets the latest group's (R24).
+timing view says (R24).
+
+Skew is closed by design at both levels, not left to the tree builder. In the second round of the change
+on the routed database, every sink of every clock (register and memory clock pins, and at the top each
+partition clock pin counted at its arrival plus its timing view's minimum to maximum insertion delay, which
+is where the partition's registers stand in flat timing) is timed on the extracted routes at the slow and
+the fast corner. Every sink is then brought to within a window below the clock's latest sink: from the
+root down, a tree buffer or a sink whose whole subtree is early and fits into the window at both corners
+gets a chain of ``sg13g2_buf_4`` ahead of its clock input, and a subtree too wide to fit is opened. Clock
+gates are not delayed, only their branches. The window is 0.30 ns in the partition and 0.40 ns at the top.
+The partition's is narrower because its range appears whole inside the top's, for the sample clocks (which
+have no other sinks) and for the core and ring clocks. The 0.2 ns between the top's window and the 0.6 ns
+limit is room for what the estimate misses: the chains' new nets are timed unextracted, and the round's
+hold repair and rerouting move the final extraction. Two builds of one commit give the same layout (see
+Builds), so the margin need not cover a difference between builds. It is set to the largest error seen
+in an estimate of the routed top's clock ranges before this work (0.2 ns); on the first build with the
+chains (run ``skew_trial``) the ranges moved 0.016 ns at most from the estimate to the flat check (R25).
 
 Resets
 ------
@@ -835,3 +849,17 @@ The sign-off limits hold the outline as a goal on the partition's die area, betw
 1,501,880 um2 (the outline gives 1,501,875). Their cell counts of 38,000 per partition and 24,000 in
 the top are ceilings against a runaway synthesis. The planned sizes are the corrected ones above,
 30,500 cells per partition and 19,500 in the top's own logic.
+
+Builds
+------
+
+A build of one commit at one thread count gives the same layout every time: the same synthesized netlist,
+stage databases, parasitics, timing views and GDS. The thread count is part of the build: the OpenROAD stages take it
+from ``THREADS`` (8 by default), and no stage stops on a wall-clock limit. Synthesis gave the same netlist
+in every build made so far. The
+flow orders, sorts and keys its own edits by object names, never by object handles, whose text holds an
+address. Each release commits the stage digests of its build (``make digest``, ``scripts/digest.py``), and a
+rebuild is compared with them stage by stage (``make digest-compare``), which names the first stage that
+differs. A database file that differs while every part of its contents agrees (instances, connectivity,
+pin order, wires, guides) is noted and not counted: the global route stage's file was seen to differ so
+between two runs side by side on one input, and the next stage's file was the same byte for byte (R25).

@@ -8,7 +8,18 @@ formatter. Every sample clock can stop and restart on its own while the other gr
 
 ![rch_top after routing (run release_1_0)](runs/release_1_0/rch_top_final.png)
 
-**Status: release 1.0, signed off at both levels.** Release 1.0 is commit 17447a1. Its design, constraints
+**Status: release 1.0 does not rebuild to its signed-off layout; release 1.0.1 is being built.** Two builds
+of commit 5a90863 (release 1.0's design and flow) on one machine, at 8 threads from empty build folders,
+parted at the floorplan's database and placed differently from global placement on (run `rebuild`,
+`runs/rebuild.rst`). A rebuild of the same commit on another machine of the same kind gave a partition cell
+area of 544,510 um2 against release 1.0's 544,690, failed sign-off's `record` at both levels (20,872
+excepted endpoints recorded as 20,878 in the partition, 13,506 as 13,558 in the top) and the flat
+core-clock skew (0.620 ns against 0.6). The cause, spare tie cells removed in the order of their object
+handles, is fixed; stage digests now show where two builds part (`make digest-compare`), and the skew of
+every clock is closed by design on the routed database. Release 1.0.1 carries these changes to the flow;
+its RTL is release 1.0's.
+
+Release 1.0, as signed off: release 1.0 is commit 17447a1. Its design, constraints
 and flow are those of commit 3fd3b96, on which the closing run built both levels; 17447a1 adds only the
 figures that run recorded in `runs/signoff.csv`. From a fresh clone with an empty build folder, `RECORD=1
 make signoff` on 8 threads built both levels from RTL to GDS and gave `SIGNOFF PASS rch_pair: 29 passed`
