@@ -8,19 +8,19 @@ rch_pair,bench_restart_mark_group2_stop0,2
 rch_pair,bench_restart_mark_group3_stop1,1
 rch_pair,bench_stop_restart_cycles,25198
 rch_pair,bench_words_per_kcycle,234.1
-rch_pair,cell_area_um2,544690
+rch_pair,cell_area_um2,544550
 rch_pair,core_area_um2,1.40444e+06
 rch_pair,die_area_um2,1.50188e+06
-rch_pair,excepted_endpoints,20878
+rch_pair,excepted_endpoints,20872
 rch_pair,exceptions,20
-rch_pair,hold_slack_ns,0.105399
+rch_pair,hold_slack_ns,0.098683
 rch_pair,max_delays_ns,47.5
 rch_pair,period_ns,7.5
-rch_pair,power_mw,62.8727
-rch_pair,setup_slack_ns,0.803063
+rch_pair,power_mw,62.8661
+rch_pair,setup_slack_ns,0.695644
 rch_pair,synth_cells,32687
-rch_pair,timed_endpoints,20672
-rch_pair,wire_length_um,1.2253e+06
+rch_pair,timed_endpoints,20669
+rch_pair,wire_length_um,1.22346e+06
 rch_top,bench_cycles,18643
 rch_top,bench_gate_latency_cycles,9
 rch_top,bench_restart_mark_group0_stop0,1
