@@ -30,16 +30,16 @@ rch_top,bench_restart_mark_group2_stop0,2
 rch_top,bench_restart_mark_group3_stop1,1
 rch_top,bench_stop_restart_cycles,25198
 rch_top,bench_words_per_kcycle,234.1
-rch_top,cell_area_um2,442503
+rch_top,cell_area_um2,442126
 rch_top,core_area_um2,8.27755e+06
 rch_top,die_area_um2,8.48832e+06
-rch_top,excepted_endpoints,13558
+rch_top,excepted_endpoints,13506
 rch_top,exceptions,12
-rch_top,hold_slack_ns,0.10086
+rch_top,hold_slack_ns,0.091275
 rch_top,max_delays_ns,47.5
 rch_top,period_ns,7.5
-rch_top,power_mw,291.585
-rch_top,setup_slack_ns,0.313671
+rch_top,power_mw,291.439
+rch_top,setup_slack_ns,0.338897
 rch_top,synth_cells,20670
-rch_top,timed_endpoints,20771
-rch_top,wire_length_um,1.42672e+06
+rch_top,timed_endpoints,20745
+rch_top,wire_length_um,1.4009e+06
