@@ -10,8 +10,10 @@ Hand-off package
 
 ``make handoff`` writes the package of both levels into ``build/handoff/``, one folder for each level, from
 the finished databases in ``build/rch_pair/`` and ``build/rch_top/``. ``build/handoff/MANIFEST`` lists every
-file with its level, kind, corner or mode, size, SHA-256 digest and the commit of the scripts that wrote it
-(with ``-dirty`` when the working tree differed from that commit). Each step runs in a session of its own
+file with its level, kind, corner or mode, size, SHA-256 digest and the commit of the scripts that wrote it:
+under ``make signoff`` the commit that the run started from, named before a recording run rewrites
+``runs/signoff.csv``, and alone the checkout's commit (with ``-dirty`` when the working tree differed from
+it). Each step runs in a session of its own
 with its log in ``build/handoff/logs/``, and a step that fails or leaves no output fails the target.
 
 ======================================== =================================================================
@@ -128,26 +130,26 @@ taken with an ideal edge at its pin, miss the slew that the top's tree delivers 
 0.17 ns at ``ring_clk`` (slow corner) on a build before the top put repeaters on the wires to those pins.
 The top's values are therefore those of a flat run of both netlists at each corner. The table gives them
 with the skew within each domain (latest less earliest arrival on the late path), from ``make handoff`` in
-run ``release_1_0`` (``checks/clocks.txt``):
+build a of run ``release_1_0_1`` (``checks/clocks.txt``):
 
 ============ ============== ============== ============== ============== =================
 Level        Clock pin      Slow (ns)      Typical (ns)   Fast (ns)      Skew, slow (ns)
 ============ ============== ============== ============== ============== =================
-``rch_pair`` ``smp_clk``    2.014 to 2.412 1.309 to 1.546 0.911 to 1.092 0.398
-``rch_pair`` ``core_clk``   0.490 to 0.521 0.317 to 0.345 0.221 to 0.249 0.031
-``rch_pair`` ``ring_clk``   0.419 to 0.448 0.275 to 0.298 0.193 to 0.212 0.029
-``rch_top``  ``s0_clk``     2.153 to 2.566 1.423 to 1.675 1.007 to 1.198 0.413
-``rch_top``  ``s1_clk``..3  2.031 to 2.429 1.324 to 1.561 0.923 to 1.104 0.398
-``rch_top``  ``core_clk``   1.732 to 2.210 1.114 to 1.462 0.783 to 1.046 0.478
-``rch_top``  ``ring_clk``   1.458 to 2.032 0.949 to 1.400 0.675 to 1.030 0.574
+``rch_pair`` ``smp_clk``    2.260 to 2.420 1.461 to 1.548 1.012 to 1.094 0.160
+``rch_pair`` ``core_clk``   0.492 to 0.513 0.318 to 0.334 0.222 to 0.237 0.020
+``rch_pair`` ``ring_clk``   0.429 to 0.446 0.284 to 0.298 0.200 to 0.214 0.017
+``rch_top``  ``s0_clk``     2.374 to 2.537 1.557 to 1.647 1.092 to 1.174 0.162
+``rch_top``  ``s1_clk``..3  2.274 to 2.434 1.473 to 1.560 1.022 to 1.103 0.159
+``rch_top``  ``core_clk``   1.926 to 2.188 1.249 to 1.429 0.877 to 1.030 0.262
+``rch_top``  ``ring_clk``   1.811 to 2.092 1.165 to 1.445 0.820 to 1.066 0.281
 ============ ============== ============== ============== ============== =================
 
 The chip's driver comes on top. With the ``sg13g2_buf_4`` that the constraints assume at every input, the
 slow corner adds about 0.3 ns at ``sN_clk``: 0.21 ns in the driver and about 0.1 ns more in the partition's
 first buffer, since the slew at the pin is 0.31 ns. The chip must balance its own registers that talk to the
 top against the mean arrival at the top's registers, which the hand-off SDC names with its latency. At the
-slow corner, with the driver and the 5% derates, these are 1.93 to 2.14 ns for ``cclk`` and 1.89 to 2.09 ns
-for ``rclk`` (run ``release_1_0``).
+slow corner, with the driver and the 5% derates, these are 2.06 to 2.28 ns for ``cclk`` and 2.17 to 2.40 ns
+for ``rclk`` (run ``release_1_0_1``, build a).
 
 Resets
 ------
@@ -229,8 +231,8 @@ same width and pitch across the die, which join the partitions' TopMetal1 pins a
 pins (47 ``VDD`` and 46 ``VSS``, running east to west from x = 17.28 to 1,959.78 um).
 
 The static IR-drop limit of 3% is shared as 1.5% to the partition's grid and 1.5% to the top's, since their
-drops add. Both were met in run ``release_1_0`` with the supply held ideal over every pin shape: 0.133% in
-the partition and 0.243% in the top. The chip's
+drops add. Both were met in run ``release_1_0_1`` with the supply held ideal over every pin shape: 0.120%
+in the partition and 0.252% in the top. The chip's
 grid must therefore reach every TopMetal2 strap of the top, and its own drop comes on top of the 3%.
 
 Floorplan
@@ -268,13 +270,16 @@ chain 5 of 134 on ``ring_clk``, 3,387 in all. The top holds 16,866 scan flops wi
 Status of the hand-off
 ----------------------
 
-Release 1.0 (commit 17447a1, built on commit 3fd3b96) is signed off at both levels: run ``release_1_0``
-built both levels from an empty build folder and gave ``SIGNOFF PASS`` at ``rch_pair`` and at ``rch_top``,
-and ``make handoff`` ran in the same command on those databases and passed both of its checks (its record,
-"Run release_1_0: closing run and release 1.0"). The package of that run is the one to hand over; every
-figure in these notes that names a run comes from it. A package made from a later build must be checked
-again by the same command, since clock insertion moves by tens of picoseconds between builds;
-``checks/clocks.txt`` of each package gives its own.
+Release 1.0.1 (commit 9e4b838, built on commit 24d5061) is signed off at both levels: build a of run
+``release_1_0_1`` built both levels from an empty build folder and gave ``SIGNOFF PASS`` at ``rch_pair``
+and at ``rch_top``, and ``make handoff`` ran in the same command on those databases and passed both of its
+checks (its record, "Run release_1_0_1: release 1.0.1, built twice"). The package of that build is the one
+to hand over; every figure in these notes that names a run comes from it. Its manifest names commit
+24d5061. A second build of the same commit, build b, gave the same stage digests at every stage of both
+levels, so the committed scripts rebuild this layout; ``make digest-compare DIGESTS=runs/release_1_0_1``
+checks a later build against it. A package made from a build that differs must be checked again by the
+same command, since clock insertion moves between builds; ``checks/clocks.txt`` of each package gives its
+own. Release 1.0's package (commit 17447a1) cannot be rebuilt from its commit and is replaced by this one.
 
 The abstracts' antenna areas are new in this package. Sign-off of the top noted that it could not check the
 antennas of the partition's inputs for want of them, and the flow still places its own diodes, because it

@@ -1,8 +1,84 @@
-Release notes: Djerba-RCH 1.0
-=============================
+Release notes: Djerba-RCH
+=========================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 of Djerba-RCH is commit 9e4b838. It is a new build of release 1.0's design: the RTL is release
+1.0's (frozen at commit 7344e57), and the constraints are release 1.0's. The flow and the project's scripts
+changed, for two reasons found on a rebuild of release 1.0 (record "Rebuilds of release 1.0: where two
+builds parted, and skew by design"):
+
+- Builds repeat. The floorplan stage removed spare tie cells in the order of their object handles, whose
+  text holds an address, so the database reused their slots differently in each run and two builds of one
+  commit parted at global placement. The cells now go in name order. Every build's stage outputs are
+  digested (``make digest``), a release commits its digests (``runs/release_1_0_1/digests_*.txt``), and
+  ``make digest-compare`` names the first stage where a build differs from them. ``make signoff`` writes the
+  digests of both levels, or compares them when ``DIGESTS`` names a run's folder.
+- Every clock's skew has margin by design. In the second round of the change on the routed database, each
+  clock's sinks are timed on the extracted routes at slow and fast (at the top, each partition pin with its
+  timing view's insertion delay), and early subtrees get chains of ``sg13g2_buf_4`` until every sink is
+  within 0.30 ns (partition) or 0.40 ns (top) of the latest; the 0.2 ns below the 0.6 ns limit covers the
+  estimate's error, 0.016 ns at most on this build. This replaces release 1.0's alignment of the ring
+  clock's groups, which acted only near the limit, and reaches the core clock, on which nothing acted after
+  the tree builder.
+- The hand-off manifest names the commit that the run started from, before a recording run rewrites
+  ``runs/signoff.csv`` (release 1.0's read ``3fd3b96-dirty``).
+
+The release run, ``release_1_0_1`` (record "Run release_1_0_1: release 1.0.1, built twice"), made two
+builds of commit 24d5061 at 8 threads, each in a fresh clone with an empty build folder:
+
+- Build a, ``RECORD=1 make signoff``: ``SIGNOFF PASS rch_pair: 29 passed`` and ``SIGNOFF PASS rch_top:
+  30 passed``, with the floorplan check, the stage digests, ``make checks``, ``make handoff``, the scan
+  shift and the four-state check all passing (12 of 12 steps).
+- ``signoff run --release`` on commit 9e4b838 and build a: ``SIGNOFF PASS rch_pair: 30
+  passed`` and ``SIGNOFF PASS rch_top: 31 passed``.
+- Build b, ``DIGESTS=runs/release_1_0_1 make signoff`` without ``RECORD``, on the commits that hold build
+  a's recorded figures: ``SIGNOFF PASS rch_pair: 30 passed`` and ``SIGNOFF PASS rch_top: 31 passed``, with
+  ``record`` passing against build a's figures, the same sign-off figures and items as build a, and every
+  own check passing with the same reports (12 of 12 steps). Its flows were built from commit 24d5061 beside
+  build a, and its clone moved to those commits (files under ``runs/`` only) for sign-off.
+- The hand-off package is made as for release 1.0 (below), by ``make handoff`` in build a; its manifest
+  names commit 24d5061, clean.
+- The stage digests of the two builds are the same at every stage of both levels, from the synthesized
+  netlist to the GDS and the partition's timing views. The global route stage's database file differed
+  while all of its contents agreed, and the next stage's file was the same (see the record).
+
+Measured on build a (and, where sign-off and the own checks give them, the same on build b):
+
+=========================================== ===================== ==============================================
+Target                                      Specification         Measured
+=========================================== ===================== ==============================================
+sample and core clocks                      7.5 ns, three corners met: setup +0.696 (partition), +0.339 (top),
+                                                                  +0.496 ns flat; hold +0.099, +0.091, +0.046 ns
+ring clock                                  40 ns                 met, +18.092 ns flat at slow
+flat clock skew, slow                       0.6 ns per domain     sclk 0.163 to 0.174, cclk 0.284, rclk 0.262 ns
+flat clock skew, fast                       0.6 ns per domain     sclk 0.080 to 0.085, cclk 0.160, rclk 0.271 ns
+insertion delay                             5.1 ns                3.026 ns (sclk0, slow)
+reset release                               4 cycles              3 cycles at all 16,866 reset pins
+static IR drop                              1.5% per level        0.120% (partition), 0.252% (top)
+mutants, all and control                    85% of 30, 70% of 20  27 and 28 of 30; 20 of 20 at both levels
+power                                       none                  62.9 mW (partition), 291.4 mW (top)
+=========================================== ===================== ==============================================
+
+Open in release 1.0.1, beyond what release 1.0 lists below:
+
+- The flat hold slack of the core clock at the fast corner is +0.046 ns (release 1.0: +0.101). The second
+  change round's hold repair works on the first round's extraction with the skew chains' nets unextracted,
+  and its 0.1 ns margin did not survive to the final extraction. It is met, with less room than before.
+- The global route stage's database file can differ between two runs on one input when they run side by
+  side, in data outside every part that the digests read; which record differs was not found. The next
+  stage's file was the same in every case seen, and the comparison notes such a file rather than failing.
+- A build on another machine was not compared with these digests in this work; ``make digest-compare`` on
+  a later machine is the check.
+- The ring clock's group alignment and its 40 ps margin, listed open in release 1.0, are closed: the ring
+  clock's flat skew is 0.262 ns.
+
+Release 1.0
+-----------
 
 Release 1.0 does not rebuild to its signed-off layout
------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two builds of commit 5a90863 (release 1.0's design and flow) on one machine, at 8 threads from empty build
 folders, parted at the floorplan's database and placed differently from global placement on (run
@@ -16,7 +92,7 @@ build that release 1.0 recorded; its committed scripts do not rebuild that layou
 (spare tie cells removed in the order of their object handles) is fixed for release 1.0.1.
 
 Release
--------
+~~~~~~~
 
 Release 1.0 of Djerba-RCH, the eight-track read channel (``rch_top`` with four copies of the hardened
 partition ``rch_pair``), is commit 17447a1. Its RTL (frozen at commit 7344e57), constraints, flow and
@@ -34,7 +110,7 @@ closing run and release 1.0"), was made from a fresh clone with an empty build f
 Nothing is listed as pending: ``signoff/pending`` is empty, and the project has no ``tb/pending``.
 
 What is handed over
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes the package into ``build/handoff/`` from the signed-off databases, with a manifest
 of every file, its level, kind, corner or mode, size, SHA-256 digest and commit. For each level:
@@ -50,7 +126,7 @@ The run records under ``runs/``, the specification, the interface specification 
 (``doc/integration.rst``) go with it.
 
 Measured against the targets
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All from run ``release_1_0``; slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 
@@ -78,7 +154,7 @@ power                                       none                  62.9 mW (parti
 =========================================== ===================== ==============================================
 
 What is closed
---------------
+~~~~~~~~~~~~~~
 
 The closure work (record "Closure work, run third_pass and the closing run") closed, each at its cause: the
 top's setup misses of the second pass (wire estimates fitted to the extraction, a data slew limit before
@@ -89,7 +165,7 @@ and slew misses at both levels (clock nets split on the routed database), and th
 (repeaters on the channel wires to the partitions' clock pins, review finding R24).
 
 What is open
-------------
+~~~~~~~~~~~~
 
 - The flat ring-clock skew has 40 ps of margin (0.560 ns against 0.6). On the routed database the flow adds
   delay to a clock's early groups only where its estimate of the range comes within 50 ps of the limit.
@@ -109,7 +185,7 @@ What is open
   stuck at 0.
 
 Known limits of the checks
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the sign-off notes of run ``release_1_0``:
 

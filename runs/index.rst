@@ -23,6 +23,8 @@ third   rch_pair   final        all           +0.683   0       +0.051     0     
 third   rch_top    final        all           +0.121   0       +0.086     0         pass    443,156
 release rch_pair   final        all           +0.803   0       +0.105     0         pass    544,690
 release rch_top    final        all           +0.314   0       +0.101     0         pass    442,503
+1.0.1   rch_pair   final        all           +0.696   0       +0.099     0         pass    544,550
+1.0.1   rch_top    final        all           +0.339   0       +0.091     0         pass    442,126
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
 
 Records: :doc:`trial` (the first full-size synthesis and placement of both levels), :doc:`first_pass`
@@ -31,6 +33,9 @@ Records: :doc:`trial` (the first full-size synthesis and placement of both level
 (``third``: run ``third_pass`` after the closure work on setup, wire estimates, the routed-database change,
 the bit-exact bench and the hand-off package; both levels fail on clock trees) and :doc:`release_1_0`
 (``release``: the closing run from an empty build folder and the release runs of release 1.0; SIGNOFF PASS
-at both levels). For ``first``, ``second``, ``third`` and ``release``, clocks are propagated and DRC is the
+at both levels), :doc:`rebuild` (runs ``rebuild``, ``repeat`` and ``skew_trial``: two builds of release
+1.0's commit that parted at the floorplan, the stage repeats that found why, two builds of the fixed flow,
+and the first build with skew closed by design) and :doc:`release_1_0_1` (``1.0.1``: build a of the release
+run of release 1.0.1, built twice to the same stage digests; SIGNOFF PASS at both levels). For ``first``, ``second``, ``third``, ``release`` and ``1.0.1``, clocks are propagated and DRC is the
 kit's deck with the extra rules. The top's figures are the flat timing across both levels for ``first`` and
-sign-off's for ``second``, ``third`` and ``release``.
+sign-off's for ``second``, ``third``, ``release`` and ``1.0.1``.

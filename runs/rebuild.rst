@@ -31,8 +31,9 @@ Where two builds of release 1.0's flow part (run ``rebuild``)
 ---------------------------------------------------------------
 
 Commit 5a90863 was built twice on this machine from empty build folders, side by side, at ``THREADS=8``
-(builds a and b). Their partition digests up to the clock tree (``rebuild/release_1_0_flow_build_a_rch_pair.txt``,
-``..._build_b_rch_pair.txt``, compared in ``rebuild/release_1_0_flow_compare.txt``):
+(builds a and b). Their partition digests up to the clock tree
+(``rebuild/release_1_0_flow_build_a_rch_pair.txt`` and ``..._build_b_rch_pair.txt``, compared in
+``rebuild/release_1_0_flow_compare.txt``):
 
 ============== =================================================================================
 Stage          Builds a and b
