@@ -41,25 +41,17 @@ index 8dfc729..ad824ca 100644
      words[centre // 4] |= ((init_main & 0xFF) << 6) << (16 * (centre % 4))
      words[2] |= frequency << 32
 diff --git a/tb/rch_tb.sv b/tb/rch_tb.sv
-index 6e50b86..b11b94c 100644
+index 6e50b86..5da8eae 100644
 --- a/tb/rch_tb.sv
 +++ b/tb/rch_tb.sv
-@@ -842,6 +842,205 @@ module rch_tb;
+@@ -842,6 +842,195 @@ module rch_tb;
      ring_write(group, INIT_MAIN, 8'h00);
    endtask
  
-+  // test=init_freq (ECO init_freq, release 1.1): INIT_FREQ across its range. A group that starts from a
-+  // slot never saved loads the initial step 0xFAE1 + 16 x INIT_FREQ (Q0.16), which saturates at 0xFFFF for
-+  // 0x52 to 0x7F; tests/cases/init_freq.hex holds the reference model's step for each value (model/exact.py,
-+  // from pair_model.initial_words). No port shows the step, so the 24-bit step register of each track's
-+  // rch_timing_loop is seen by tb/rch_tb_step_peek.sv, which binds into the RTL and calls init_freq_peek;
-+  // the sign-off bench (this file alone) and netlists have no such view, and the run then fails. A load is
-+  // the register's first value other than 0 after the group reset clears it, and must be the model's
-+  // step with the 8 lower bits clear. Acquisition is judged where the
-+  // specification gives it, for a start within 0.5% of the bit rate (0.98 within 0.5%, acquired from the
-+  // initial values), here INIT_FREQ 0xF0 to 0x10 on groups within 0.1% of 0.98: the frame pair of the
-+  // second mark after the start must arrive, and the scoreboard holds every frame pair to the data
-+  // written. Other values are tried last and only loaded, since a loop that slips delivers wrong words.
++  // initial timing step against the model's, tests/cases/init_freq.hex. no port shows the step, so
++  // tb/rch_tb_step_peek.sv reports each track's step register, and without it the run fails. acquisition
++  // is judged only for starts within 0.5% of the bit rate (0xF0 to 0x10 here); other values are loaded
++  // and then restarted, since a loop that slips can deliver frame pairs of wrong words
 +  localparam int INIT_FREQ_TRIES = 48;
 +  localparam int INIT_FREQ_HOLD = 300;
 +  localparam int INIT_FREQ_MARGIN = 1500;
@@ -81,7 +73,7 @@ index 6e50b86..b11b94c 100644
 +  logic [23:0] init_freq_seen [INIT_FREQ_TRIES][2];
 +  int init_freq_frame [INIT_FREQ_TRIES];
 +
-+  // called by tb/rch_tb_step_peek.sv with its instance name, which holds u_pairN and u_track_a or u_track_b
++  // a load is the first value other than 0 after the group reset clears the register
 +  function automatic void init_freq_peek(string path, logic [23:0] step, bit found);
 +    int group = -1;
 +    int track = -1;
@@ -104,10 +96,8 @@ index 6e50b86..b11b94c 100644
 +    end
 +  endfunction
 +
-+  // one start of a group from the unsaved slot 6 with INIT_FREQ = value: a restart after a stop, with the
-+  // value written while the clock is stopped, or a sample soft reset, with the value written while the
-+  // group runs. A judged start comes SETTLE samples before the first mark of frame; frame -1 starts at
-+  // once, and frame -2 is a soft reset posted right behind the write (sweep).
++  // start from the unsaved slot 6, SETTLE samples before the mark of frame; frame -1 starts at once,
++  // and -2 posts the soft reset right behind the write
 +  task automatic init_freq_try(int group, int value, bit stopped, int frame);
 +    int number = init_freq_tries;
 +    int loads [2];
@@ -165,8 +155,7 @@ index 6e50b86..b11b94c 100644
 +      init_freq_seen[number][t] = init_freq_loads[group][t] == loads[t] + 1 ? init_freq_step[group][t] : 24'hxxxxxx;
 +  endtask
 +
-+  // four judged starts, then, once the frame pair of the last one's second mark (11) is in, the other
-+  // values after a stop and written running, and a sweep of loads
++  // judged starts, then loads once frame pair 11 is complete
 +  task automatic init_freq_tries_of(int group);
 +    for (int n = 0; n < 4; n++)
 +      init_freq_try(group, init_freq_judged[group][n], (group + n) % 2 == 0, 1 + 3 * n);
@@ -177,8 +166,6 @@ index 6e50b86..b11b94c 100644
 +      init_freq_try(group, init_freq_sweep[i], 0, -2);
 +  endtask
 +
-+  // 0x00 and 0xFF start groups after a stop and written running, and are judged with six more values from
-+  // 0xF0 to 0x10; 0x51, 0x52, 0x7F and 0x80 start groups both ways, and 16 other values are swept
 +  task automatic run_init_freq();
 +    int last = 0;
 +    int bad = 0;
@@ -207,6 +194,8 @@ index 6e50b86..b11b94c 100644
 +      ring_write(g, RESTORE_SLOT, 8'h06);
 +    end
 +    set_final(11);
++
++    // delivered frame pairs
 +    fork
 +      forever begin
 +        @(negedge core_clk);
@@ -223,6 +212,7 @@ index 6e50b86..b11b94c 100644
 +    join
 +    wait_index(0, last + INIT_FREQ_MARGIN);
 +
++    // one line per try
 +    for (int n = 0; n < init_freq_tries; n++) begin
 +      judged = init_freq_frame[n] >= 0 && (init_freq_value[n] <= 'h10 || init_freq_value[n] >= 'hf0);
 +      loaded = init_freq_seen[n][0] === {init_freq_model[init_freq_value[n]], 8'h00}
@@ -250,7 +240,7 @@ index 6e50b86..b11b94c 100644
    // runs
    task automatic run_workload();
      real rate = 0.0;
-@@ -1652,6 +1851,7 @@ module rch_tb;
+@@ -1652,6 +1841,7 @@ module rch_tb;
        "por_stopped": run_por_stopped();
        "skew": run_skew();
        "backpressure": run_backpressure();
@@ -260,20 +250,17 @@ index 6e50b86..b11b94c 100644
        "drop_then_scan": run_drop_then_scan();
 diff --git a/tb/rch_tb_step_peek.sv b/tb/rch_tb_step_peek.sv
 new file mode 100644
-index 0000000..769dbec
+index 0000000..c75d678
 --- /dev/null
 +++ b/tb/rch_tb_step_peek.sv
-@@ -0,0 +1,11 @@
-+// RTL view for test=init_freq of tb/rch_tb.sv: the step register of each track's timing loop
-+// (rch_timing_loop, the specification's timing loop, 24 bits; u_pairN/u_track_a or u_track_b/
-+// u_timing_loop/step in the partition's netlist), reported to the bench on every change. The sign-off
-+// bench keeps to the design's ports and compiles tb/rch_tb.sv alone, so this file is compiled only by
-+// runs that want the view (eco/init_freq/bench.sh), after tb/rch_tb.sv and with the RTL.
+@@ -0,0 +1,8 @@
 +module rch_tb_step_peek (input logic [23:0] step);
 +  initial rch_tb.init_freq_peek($sformatf("%m"), 24'h0, 1);
 +  always @(step) rch_tb.init_freq_peek($sformatf("%m"), step, 0);
 +endmodule
 +
++// step register of every timing loop for test=init_freq of tb/rch_tb.sv. the sign-off bench keeps to the
++// ports and leaves this file out, so only eco/init_freq/bench.sh compiles it, with the RTL
 +bind rch_timing_loop rch_tb_step_peek u_init_freq_peek (.step(step));
 diff --git a/tests/cases/init_freq.hex b/tests/cases/init_freq.hex
 new file mode 100644

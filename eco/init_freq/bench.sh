@@ -1,12 +1,6 @@
 #!/bin/bash
 # usage, from anywhere in the checkout: eco/init_freq/bench.sh DIR [unpatched]
-#
-# Builds a copy of rtl/, tb/, model/ and tests/ under DIR, applies eco/init_freq/rtl.patch to it (not with
-# "unpatched", which keeps release 1.0.1's RTL) and eco/init_freq/bench.patch, checks that the patch's
-# reference steps are the patched model's, and runs +test=init_freq there with Verilator, the bench
-# compiled with its RTL view of the step registers (tb/rch_tb_step_peek.sv, which the sign-off bench
-# leaves out). TESTS="init_freq workload ..." runs those tests instead, on the same build. Exits non-zero
-# unless every run ends in BENCH PASS. Logs: DIR/build.log and DIR/TEST.log.
+# TESTS="init_freq workload ..." runs those tests on the same build; logs are DIR/build.log and DIR/TEST.log
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 eco=$root/eco/init_freq
@@ -21,6 +15,7 @@ dir=$(cd "$dir" && pwd)
 src=$dir/src
 rm -rf "$src" "$dir/obj"
 mkdir -p "$src"
+# a copy with release 1.0.1's RTL, or with rtl.patch, and the bench
 cp -a "$root/rtl" "$root/tb" "$root/model" "$root/tests" "$src/" || exit 1
 cd "$src" || exit 1
 if [ "$rtl" = patched ]; then
@@ -33,8 +28,9 @@ cp tests/cases/init_freq.hex "$dir/init_freq.patch.hex"
 (cd model && python3 -c "import exact; exact.init_freq_steps()") || { echo "bench.sh: the model does not run"; exit 1; }
 cmp -s tests/cases/init_freq.hex "$dir/init_freq.patch.hex" || { echo "bench.sh: tests/cases/init_freq.hex of bench.patch is not the model's"; exit 1; }
 
+# the step registers are seen through tb/rch_tb_step_peek.sv, which the sign-off bench leaves out
 start=$(date +%s)
-verilator --binary --timing -j 8 -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+verilator --binary --timing -j 3 -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
   -Wno-ZERODLY --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --top-module rch_tb --Mdir "$dir/obj" -o rch_tb \
   tests/unit/pair/sg13g2_slgcp_1.v \
