@@ -182,9 +182,12 @@ failing case that was worked through the plan step by step. The specification ca
        0x10001 and the loop starts at a step of 0x0001, about 1/65,000 of the nominal rate, and does not
        acquire.
      - low
-     - The RTL is frozen and the register's reset value (0x00) is clear of the wrap, so the interface
-       gives the usable range, 0x80 to 0x51 (-128 to +81). A saturating sum is left to a later RTL change.
-     - bit-exact reference model of the state store (every ``INIT_FREQ`` tried in the limit search)
+     - Releases 1.0 and 1.0.1 restrict ``INIT_FREQ`` to 0x80 to 0x51 (-128 to +81), as their interface
+       states. Release 1.1 makes the sum saturate at 0xFFFF, by a change on 1.0.1's routed partition
+       (``eco/init_freq``).
+     - bench run ``test=init_freq`` (0x00, 0x51, 0x52, 0x7F, 0x80 and 0xFF in a running and a restarted
+       group, the loaded step against the model), at RTL and on the changed partition's netlist (run
+       ``eco_init_freq``)
    * - R22
      - The change on the routed database repaired hold with setup misses allowed. On the top it put four
        delay cells (2.8 ns) on the path from ``u_arbiter/count[2]_reg`` to

@@ -46,8 +46,10 @@ read from tape. Groups with a complete frame pair are served round robin in the 
 group served last. A frame pair is never sent in part, except when a core soft reset cuts it short, and
 then ``fmt_valid`` falls without ``fmt_last``, so the formatter must discard the partial frame pair.
 
-The top delivers only complete, error-free frame pairs that it aligned: a frame pair whose sync marks were
-not both found, or in which a restart mark arrived, is dropped and never sent. ``fmt_ready`` may stay low
+The top delivers only complete frame pairs that it aligned: a frame pair whose sync marks were not both
+found, or in which a restart mark arrived, is dropped and never sent. The top checks the sync marks, within
+``SYNC_TOL``, and not the data between them, so a track whose timing loop slips bits between two marks that
+are found delivers a frame pair with wrong data. ``fmt_ready`` may stay low
 for any time. The top then stops reading the elastic buffers, and once a group's elastic buffer overflows
 (after about 4,000 sample cycles) that group loses data and re-acquires, as after a restart.
 
@@ -137,8 +139,7 @@ Addr   Name              Access Reset    Fields
 0x05   ``LMS_CONFIG``    RW     0x07     [3:0] step shift, [4] freeze adaptation
 0x06   ``LOOP_CONFIG``   RW     0x91     [3:0] proportional gain shift, [7:4] integral gain shift
 0x07   ``INIT_MAIN``     RW     0x80     initial own-track centre tap, ``INIT_MAIN`` x 2^6 in Q2.13 (0x80 is 1.0)
-0x08   ``INIT_FREQ``     RW     0x00     initial timing frequency, signed: step = 0xFAE1 + 16 x ``INIT_FREQ`` in Q0.16,
-                                         modulo 2^16, so only 0x80 to 0x51 (-128 to +81) give a usable step
+0x08   ``INIT_FREQ``     RW     0x00     initial timing frequency, signed; the initial step (Q0.16) is given below
 0x09   ``STATUS``        RO/W1C 0x00     [0] stopped (gate closed), [1] track A overflow (W1C), [2] track B
                                          overflow (W1C), [3] last restore came from a valid slot, [4] state
                                          loaded since the last group reset
@@ -146,6 +147,23 @@ Addr   Name              Access Reset    Fields
 
 The gains behind ``LMS_CONFIG`` and ``LOOP_CONFIG`` are derived in the specification's section Equalizer,
 timing recovery and detection.
+
+A group that starts from a slot that was never saved loads its timing step from ``INIT_FREQ``. The step is
+0xFAE1 + 16 x ``INIT_FREQ`` (``INIT_FREQ`` read as signed), except where that sum passes 0xFFFF:
+
+================= =============== ========================= =========================================
+``INIT_FREQ``     Signed value    Step, release 1.1         Step, releases 1.0 and 1.0.1
+================= =============== ========================= =========================================
+0x80 to 0xFF      -128 to -1      0xF2E1 to 0xFAD1          the same
+0x00 to 0x51      0 to +81        0xFAE1 to 0xFFF1          the same
+0x52 to 0x7F      +82 to +127     0xFFFF (saturated)        0x0001 to 0x02D1 (the sum modulo 2^16)
+================= =============== ========================= =========================================
+
+One unit of ``INIT_FREQ`` is about 0.025% of the nominal rate. The front end's bit rate is 0.98 of the
+sample rate within 0.5%, which ``INIT_FREQ`` from 0xEC to 0x14 covers, and the loop is designed to acquire
+from a start in that range. In releases 1.0 and 1.0.1 a value from 0x52 to 0x7F gives about 1/65,000 to
+1/90 of the nominal rate, and in release 1.1 it gives 0xFFFF, 2% above it. Neither acquires in the bench's
+nominal channel, where starts from 0xE0 to 0x30 did (run ``eco_init_freq``).
 
 Top registers (node 4)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -336,6 +336,15 @@ registers, with the lower bits cleared. After a restart the loop state is restor
 phase of the resumed stream is unrelated to the saved phase. The timing loop therefore runs the
 acquisition period after every group reset.
 
+A slot that was never saved loads the initial words instead: the own centre tap from ``INIT_MAIN``, the
+frequency field from ``INIT_FREQ`` and every other field 0. The frequency field is 0xFAE1 + 16 x
+``INIT_FREQ``, with ``INIT_FREQ`` signed, and in release 1.1 it saturates at 0xFFFF where that sum carries
+out of 16 bits (``INIT_FREQ`` from 0x52 to 0x7F). Releases 1.0 and 1.0.1 keep the sum modulo 2^16, as the
+interface's table gives. Release 1.1 makes this change on release 1.0.1's routed partition
+(``eco/init_freq``): the initial words leave the state store on ``state_load_data``, and 16 OR gates
+set the frequency field (bits 32 to 47) to all ones when the sum carries, no slot is restored and the
+word being loaded is the frequency word.
+
 Latencies
 ~~~~~~~~~
 

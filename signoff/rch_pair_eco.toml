@@ -1,0 +1,34 @@
+include = ["signoff/rch_pair.limits.toml", "signoff/rch_pair.crossings.toml", "signoff/rch_pair.common.toml"]
+name = "rch_pair-eco"
+design = "designs/rch_pair_eco.json"
+
+# equivalence against the patched RTL synthesised as the flow synthesises it
+[files]
+synth = "build/rch_pair_eco/1_synth.v"
+odb = "build/rch_pair_eco/final.odb"
+gds = "build/rch_pair_eco/final.gds"
+
+[frozen]
+start = "build/rch_pair/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*"]
+reason = "the change places its cells in free rows, where fill gives way, and fills the rows again"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the patch is 24 cells as synthesised (16 OR gates, 6 for the saturation condition, 2 buffers that
+# keep its fanout at 8), and each rerouted net may need one antenna diode
+[[goal]]
+figure = "cells_added"
+max = 75
+
+# 16 field nets cut in two, the 11 control nets that the condition reads, and 8 nets inside the patch
+[[goal]]
+figure = "nets_rerouted"
+max = 51

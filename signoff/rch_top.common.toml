@@ -1,0 +1,74 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/rch_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rch_top.sdc"]
+vars = { MODE = "shift" }
+
+# scan ports, and the specification's port budgets held in shift as in func
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "s*_data*"
+modes = ["shift"]
+input_ns = [3.4, 3.4]
+
+[[timing.port]]
+name = "fmt_ready"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "fmt_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# memories of both levels, with the kit's own views, which the flow reads too
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, "u_pair0/scan_in[4]" = 0, "u_pair2/scan_in[4]" = 0, "u_pair3/scan_in[5]" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow joins every scan flop's enable to scan_en and stitches the chains after placement; it threads the top's own scan segments ahead of three partition chains, so those partitions' scan inputs come from a top flop in place of a port and are held like the ports in the functional comparison (tests/scan/run.sh traces and shifts every chain)"

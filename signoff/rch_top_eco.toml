@@ -1,0 +1,22 @@
+include = ["signoff/rch_top.limits.toml", "signoff/rch_top.crossings.toml", "signoff/rch_top.common.toml"]
+name = "rch_top-eco"
+design = "designs/rch_top_eco.json"
+
+# the released top, streamed again with the changed partition's layout
+[files]
+synth = "build/rch_top/1_synth.v"
+odb = "build/rch_top/final.odb"
+gds = "build/rch_top_eco/final.gds"
+
+[frozen]
+start = "build/rch_top/final.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the top is the released database; only the partition inside it changed"
+
+# the changed partition, from the change's build and its sign-off run
+[[macro]]
+name = "rch_pair"
+lef = "build/rch_pair_eco/views/rch_pair.lef"
+gds = "build/rch_pair_eco/final.gds"
+lib = { slow = "build/rch_pair_eco/views/rch_pair_slow.lib", typical = "build/rch_pair_eco/views/rch_pair_typ.lib", fast = "build/rch_pair_eco/views/rch_pair_fast.lib" }
+report = "build/signoff/rch_pair-eco/report.json"
