@@ -63,6 +63,7 @@ class Run:
     resets: object = None
     negate: object = None
     top_events: object = None
+    holds: object = None
 
 
 class Timing:
@@ -219,6 +220,18 @@ def drop_then_scan_last(timing):
     return max(timing.nth_mark_frame(g, resets[g][1][1], 2) for g in range(GROUPS))
 
 
+def drop_then_scan_holds(timing):
+    """The flags of test=drop_then_scan that fall in scan_mode with every clock kept, SCAN_HOLD samples
+    after the release, and rise again under the return to func."""
+    released = drop_then_scan_resets(timing)[0][0][1]
+    time = wait_time(0, released + SCAN_HOLD)
+    return [[sample_at(g, time)] for g in range(GROUPS)]
+
+
+# samples from the release in scan_mode to the fall of the held flags
+SCAN_HOLD = 200
+
+
 def drop_then_scan_negate(timing):
     start = timing.mark_start(0, 0, 2)
     return [(start + 4, start + 28), (-1, -1), (-1, -1), (-1, -1)]
@@ -247,7 +260,7 @@ RUNS = {
     "skew": Run(case="skew", noise_milli=(2800,) * GROUPS, last_frame=3),
     "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
     "drop_then_scan": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=drop_then_scan_last,
-                          resets=drop_then_scan_resets, negate=drop_then_scan_negate),
+                          resets=drop_then_scan_resets, negate=drop_then_scan_negate, holds=drop_then_scan_holds),
     "stop_restart": Run(case="nominal", noise_milli=(2500,) * GROUPS, last_frame=10, stops=stop_restart_stops),
 }
 
@@ -305,6 +318,7 @@ def simulate(run, group, stops, samples, words):
     plan = list(stops)
     resets = list(run.resets[group]) if run.resets else []
     negate = run.negate[group] if run.negate else (-1, -1)
+    holds = list(run.holds[group]) if run.holds else []
     stop = None
     flag = 1
     gain = 16
@@ -319,6 +333,9 @@ def simulate(run, group, stops, samples, words):
             stop, flag = None, 1
         if index < released:
             continue
+        if holds and index == holds[0] + 1:
+            holds.pop(0)
+            flag = 0
         if plan and index == plan[0].fall + 1:
             stop = plan.pop(0)
             flag = 0
@@ -409,6 +426,7 @@ def generate(name, run):
     timing = Timing(run.case, run.upper_source)
     stops = run.stops(timing) if run.stops else [[] for _ in range(GROUPS)]
     run = dataclasses.replace(run, resets=run.resets(timing) if run.resets else None,
+                              holds=run.holds(timing) if run.holds else None,
                               negate=run.negate(timing) if run.negate else None,
                               top_events=run.top_events(timing) if run.top_events else None,
                               last_frame=run.last_frame if isinstance(run.last_frame, int) else run.last_frame(timing))

@@ -19,6 +19,7 @@ module rch_tb;
   localparam int LATENCY_MARGIN = 250;
   localparam int SETTLE = 1100;
   localparam int SWEEP_EDGES = 40;
+  localparam int SCAN_HOLD = 200;
   // soft reset 4, release 3, restore wait 4, restore 8 (six reads and the two load stages)
   localparam int SKIP_WINDOW = 19;
   localparam int TOP_NODE = 4;
@@ -1469,6 +1470,7 @@ module rch_tb;
   task automatic run_scan_bypass(int frame);
     int from [GROUPS];
     int tickets [GROUPS + 1];
+    int released;
     logic [7:0] data;
     logic [7:0] status;
     set_final(frame + 1);
@@ -1496,6 +1498,7 @@ module rch_tb;
     por_ring_cycle = ring_cycle;
     por_n = 1;
     fmt_reset_until = core_cycle + 10;
+    released = tape_index[0] + 1;
     if (exact_run)
       check_planned_reset(0, 1);
     ring_wait(tickets[0], data, status);
@@ -1511,6 +1514,7 @@ module rch_tb;
     for (int g = 0; g < GROUPS; g++)
       outage(g, from[g], tape_index[g], 2);
     set_final(latest_mark_frame(2));
+    hold_in_scan(released);
     wait_final();
 
     // back to func under por_n, at the reference's sample when it has one
@@ -1525,6 +1529,7 @@ module rch_tb;
     por_n = 0;
     #1;
     scan_mode = 0;
+    clk_stable = '1;
     pulse_por(POR_WIDTH);
     if (exact_run)
       check_planned_reset(1, 1);
@@ -1534,6 +1539,18 @@ module rch_tb;
       outage(g, from[g], tape_index[g], 2);
     set_final(latest_mark_frame(2));
     wait_final();
+  endtask
+
+  // every flag falls with its clock kept, so each group saves and closes its stop gate; the test pin
+  // holds the gate open in scan_mode and the bypass holds off the group reset, so the datapaths run on
+  // bit for bit until por_n returns to func, which raises the flags again
+  task automatic hold_in_scan(int released);
+    wait_index(0, released + SCAN_HOLD);
+    for (int g = 0; g < GROUPS; g++)
+      request_stop(g, 1);
+    wait_samples(0, 50);
+    for (int g = 0; g < GROUPS; g++)
+      ring_expect(g, STATUS, 8'h01, 8'h01, "STATUS.stopped of a group held in scan_mode");
   endtask
 
   // slot 5 is saved from a group frozen on a zero centre tap, so only a restore that reads slot 3
