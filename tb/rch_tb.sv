@@ -20,6 +20,9 @@ module rch_tb;
   localparam int SETTLE = 1100;
   localparam int SWEEP_EDGES = 40;
   localparam int SCAN_HOLD = 200;
+  // sample edges from a clock's return to the gated edge that takes a value written while it was stopped:
+  // flag 8, synchronizer 2, release sequence 4, gated synchronizer 2
+  localparam int LANDED_EDGE = 16;
   // soft reset 4, release 3, restore wait 4, restore 8 (six reads and the two load stages)
   localparam int SKIP_WINDOW = 19;
   localparam int TOP_NODE = 4;
@@ -835,6 +838,31 @@ module rch_tb;
     check_still_stopped(group);
   endtask
 
+  // byte 2 of a write passes the node of group g 7 - g ring cycles after the edge at which it is posted
+  // into an empty queue; here it passes in the first ring cycle after the value written while the clock was
+  // stopped has landed, before the stop controller's restore loads the initial values. The sender holds a
+  // write until the last one is seen, so the restore must still take the value written while stopped.
+  task automatic write_in_restore(int group, logic [7:0] address, logic [7:0] value);
+    realtime landed = 1.3 * group + 0.4 + (restart_index[group] + LANDED_EDGE) * sample_period(group);
+    longint passing = longint'($ceil((landed + 1.0 + RING_PERIOD / 2.0) / RING_PERIOD));
+    longint post = passing - (7 - group);
+    int ticket;
+    logic [7:0] data;
+    logic [7:0] status;
+    if (ring_cycle >= post)
+      fail($sformatf("bench: write to group %0d in its restore planned in the past", group));
+    while (ring_cycle < post)
+      @(posedge ring_clk);
+    #1;
+    if (ring_sent < ring_posted)
+      fail("bench: the ring is busy where the write in the restore is posted");
+    ticket = ring_post(1, group, address, value);
+    ring_wait(ticket, data, status);
+    if (status !== ACK)
+      fail($sformatf("write of group %0d register %h in its restore: status %h", group, address, status));
+    settings_shadow[group][address - LMS_CONFIG] = value;
+  endtask
+
   // frozen adaptation and a zero initial centre tap let the group recover only from a correctly saved slot
   task automatic freeze_adaptation(int group);
     logic [7:0] config_value;
@@ -875,8 +903,10 @@ module rch_tb;
     stop_for(0, settled_fall(0, 3, 300), 300, save_slot[0]);
     expect_restored(0, 1);
 
-    // first restore of a slot never saved
+    // first restore of a slot never saved, from an INIT_MAIN written while stopped and not from the
+    // default that follows it into the restore
     stop_for(1, settled_fall(1, 4, 300), 300, save_slot[1]);
+    write_in_restore(1, INIT_MAIN, 8'h80);
     expect_restored(1, 0);
 
     // the earlier track's mark falls in the first cycles after the flag rises
