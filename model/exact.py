@@ -51,6 +51,7 @@ class Stop:
     settings: dict = field(default_factory=dict)
     gain: int = 16
     last_gated: int = 0
+    keep_clock: bool = False
 
 
 @dataclass
@@ -241,6 +242,24 @@ def drop_then_scan_negate(timing):
 SCAN_MARGIN = 1500
 
 
+def por_stopped_plan(timing):
+    """Samples of test=por_stopped: every flag falls at once, POR_STOPPED_LEAD samples before group 0's
+    mark of frame 2; groups 0 and 1 lose their clocks and 2 and 3 keep them. por_n pulses
+    POR_STOPPED_DELAY samples later, and each group returns POR_STOPPED_BACK samples after its first edge
+    after the release."""
+    time = wait_time(0, timing.first_mark(0, 2) - POR_STOPPED_LEAD)
+    falls = [sample_at(g, time) for g in range(GROUPS)]
+    start = core_edge_time(falls[0] + POR_STOPPED_DELAY)
+    resets = resets_at(start, start + POR_WIDTH, False)
+    stops = [[Stop(falls[g], resets[g][1] + POR_STOPPED_BACK, keep_clock=g >= 2)] for g in range(GROUPS)]
+    return stops, [[reset] for reset in resets]
+
+
+POR_STOPPED_LEAD = 2000
+POR_STOPPED_DELAY = 700
+POR_STOPPED_BACK = 300
+
+
 def ring_stops(timing):
     """The two stops of group 1 in test=ring: slot 1 saved and restored, then slot 4."""
     stops = [[] for _ in range(GROUPS)]
@@ -259,6 +278,9 @@ RUNS = {
     "por_running": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, resets=por_running_resets),
     "skew": Run(case="skew", noise_milli=(2800,) * GROUPS, last_frame=3),
     "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
+    "por_stopped": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3,
+                       stops=lambda timing: por_stopped_plan(timing)[0],
+                       resets=lambda timing: por_stopped_plan(timing)[1]),
     "drop_then_scan": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=drop_then_scan_last,
                           resets=drop_then_scan_resets, negate=drop_then_scan_negate, holds=drop_then_scan_holds),
     "stop_restart": Run(case="nominal", noise_milli=(2500,) * GROUPS, last_frame=10, stops=stop_restart_stops),
@@ -330,7 +352,8 @@ def simulate(run, group, stops, samples, words):
             model.por(scan_mode)
             spans[-1][1] = index - 1
             spans.append([len(model.segments), None])
-            stop, flag = None, 1
+            if stop is None or stop.restart < index:
+                stop, flag = None, 1
         if index < released:
             continue
         if holds and index == holds[0] + 1:
@@ -341,7 +364,11 @@ def simulate(run, group, stops, samples, words):
             flag = 0
             model.config.update(save_slot=stop.save_slot, restore_slot=stop.restore_slot)
             model.config.update(stop.settings)
-        if stop is not None:
+        if stop is not None and stop.keep_clock:
+            if index == stop.restart + 1:
+                flag = 1
+                stop = None
+        elif stop is not None:
             if stop.fall + STOP_EDGES < index < stop.restart:
                 continue
             if index == stop.restart + 1:

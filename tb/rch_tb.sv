@@ -1147,22 +1147,31 @@ module rch_tb;
     wait_final();
   endtask
 
+  // por_n and the returns come at the reference's samples when it has them
   task automatic run_por_stopped();
     int back;
     set_final(3);
-    wait_index(0, first_mark(0, 2) - 1600);
+    wait_index(0, first_mark(0, 2) - 2000);
     for (int g = 0; g < GROUPS; g++)
       request_stop(g, g >= 2);
     wait_clock_stopped(0);
     wait_clock_stopped(1);
     ring_expect(2, SLOT_VALID, 8'h01, 8'h01, "SLOT_VALID after the stop of group 2");
+    if (exact_run) begin
+      if (tape_index[0] > reset_word(0, 0, 0))
+        fail("bench: the power-on reset is planned in the past");
+      wait_index(0, reset_word(0, 0, 0));
+      check_planned_reset(0, 0);
+    end
     pulse_por(POR_WIDTH);
+    if (exact_run)
+      check_planned_reset(0, 1);
     wait_ring_release();
     ring_expect(TOP_NODE, TOP_ID, 8'hff, 8'hd8, "TOP_ID in the first ring cycle after por_n");
     for (int g = 0; g < GROUPS; g++)
       ring_expect(g, SLOT_VALID, 8'hff, 8'h00, "SLOT_VALID after por_n");
     for (int g = 0; g < GROUPS; g++) begin
-      back = tape_index[g] + 50;
+      back = exact_run ? stop_word(g, 0, 1) : tape_index[g] + 50;
       restart(g, back);
       outage(g, fall_index[g], back + FLAG_DELAY, 2);
     end
@@ -1675,7 +1684,8 @@ module rch_tb;
     $readmemh({"tests/cases/", case_name, "/frames.hex"}, expected, 0, GROUPS * frame_count * PAIR_WORDS - 1);
     $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
     $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
-    if (test_name inside {"workload", "stop_restart", "reset_core", "por_running", "skew", "ring", "drop_then_scan"})
+    if (test_name inside {"workload", "stop_restart", "reset_core", "por_running", "por_stopped", "skew", "ring",
+                          "drop_then_scan"})
       load_exact();
 
     // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
