@@ -11,7 +11,9 @@ the frame pair count, the added noise in thousandths of an LSB, the stop count, 
 for MAX_STOPS stops (sample of the flag's fall, sample of the clock's return, LMS_CONFIG to
 INIT_FREQ in bytes 0 to 3, front-end gain in sixteenths from the return, last gated edge), the
 power-on reset count, three words per reset for MAX_RESETS resets (last sample edge before por_n
-falls, first edge after it rises, scan_mode), and then each frame pair's frame number and 128 words.
+falls, first edge after it rises, scan_mode), the ring write count, three words per write for
+MAX_WRITES writes (sample edge at which the group takes it, register address, data), and then each
+frame pair's frame number and 128 words.
 """
 import argparse
 import dataclasses
@@ -31,6 +33,8 @@ MAX_STOPS = 4
 STOP_WORDS = 5
 MAX_RESETS = 2
 RESET_WORDS = 3
+MAX_WRITES = 6
+WRITE_WORDS = 3
 
 # testbench timing in sample periods: the first sample edge after por_n rises, the edges that the
 # clock keeps after the flag falls, and the edges from the clock's return to the flag's rise
@@ -65,6 +69,7 @@ class Run:
     negate: object = None
     top_events: object = None
     holds: object = None
+    writes: object = None
 
 
 class Timing:
@@ -278,6 +283,9 @@ RUNS = {
     "por_running": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, resets=por_running_resets),
     "skew": Run(case="skew", noise_milli=(2800,) * GROUPS, last_frame=3),
     "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
+    "reset_sample": Run(case="nominal", noise_milli=(2700,) * GROUPS,
+                        last_frame=lambda timing: reset_sample_plan(timing)[1],
+                        writes=lambda timing: reset_sample_plan(timing)[0]),
     "por_stopped": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3,
                        stops=lambda timing: por_stopped_plan(timing)[0],
                        resets=lambda timing: por_stopped_plan(timing)[1]),
@@ -285,6 +293,66 @@ RUNS = {
                           resets=drop_then_scan_resets, negate=drop_then_scan_negate, holds=drop_then_scan_holds),
     "stop_restart": Run(case="nominal", noise_milli=(2500,) * GROUPS, last_frame=10, stops=stop_restart_stops),
 }
+
+
+# ring cycles between the writes of a planned sequence, room for one access and its answer
+RING_ACCESS = 10
+ADDRESSES = dict(command=0x01, lms_config=0x05, loop_config=0x06, init_main=0x07, init_freq=0x08)
+
+
+def ring_cycle_after(time):
+    """Number of the first ring clock edge after a time; edge c rises at c periods less half a period."""
+    return (time + RING_PERIOD // 2) // RING_PERIOD + 1
+
+
+def ring_edge_time(cycle):
+    return cycle * RING_PERIOD - RING_PERIOD // 2
+
+
+def taken_edge(group, cycle):
+    """The sample edge at which a group takes a write posted into an empty ring at ring edge cycle:
+    byte 2 passes its node 7 - group cycles later, and the toggle's two synchronizer stages and
+    the register behind them take the three sample edges after that."""
+    return edge_after(group, ring_edge_time(cycle + 7 - group)) + 2
+
+
+def planned_writes(time, writes):
+    """Writes posted RING_ACCESS cycles apart from the first ring edge after a time, as the
+    testbench's planned_write posts them: the group, sample edge, register name and data of each,
+    and the ring cycle of the last post."""
+    cycle = ring_cycle_after(time)
+    result = []
+    for group, name, value in writes:
+        result.append((group, taken_edge(group, cycle), name, value))
+        last = cycle
+        cycle += RING_ACCESS
+    return result, last
+
+
+def reset_sample_plan(timing):
+    """The soft resets and register writes of test=reset_sample, and its last frame pair: group 1 in
+    mid-frame 1, the other groups in mid-frame 2, then groups 0 and 2 with a start frequency far off and
+    the largest LMS step, and again with the defaults RESET_SAMPLE_FAR samples later."""
+    writes = [[] for _ in range(GROUPS)]
+    plan = []
+    plan += planned_writes(wait_time(1, timing.mid_frame(1, 1)), [(1, "command", 1)])[0]
+    plan += planned_writes(wait_time(0, timing.mid_frame(0, 2)), [(g, "command", 1) for g in (0, 2, 3)])[0]
+    third = max(timing.frame_end(g, 5) for g in range(GROUPS)) + RESET_SAMPLE_LAG
+    far, cycle = planned_writes(wait_time(0, third), [(0, "init_freq", 0x7F), (2, "lms_config", 0x00),
+                                                        (0, "command", 1), (2, "command", 1)])
+    back = sample_at(2, ring_edge_time(cycle) + 1000) + RESET_SAMPLE_FAR
+    near, cycle = planned_writes(wait_time(2, back), [(0, "init_freq", 0x00), (2, "lms_config", 0x07),
+                                                      (0, "command", 1), (2, "command", 1)])
+    for group, edge, name, value in plan + far + near:
+        writes[group].append((edge, name, value))
+    time = ring_edge_time(cycle + RING_ACCESS)
+    last = max(timing.nth_mark_frame(g, sample_at(g, time), 2) for g in range(GROUPS)) + 1
+    return writes, last
+
+
+# samples from the end of frame 5 to the third step of test=reset_sample, and the span of its far-off settings
+RESET_SAMPLE_LAG = 800
+RESET_SAMPLE_FAR = 4400
 
 
 def noise(group, index, lane, milli):
@@ -341,6 +409,9 @@ def simulate(run, group, stops, samples, words):
     resets = list(run.resets[group]) if run.resets else []
     negate = run.negate[group] if run.negate else (-1, -1)
     holds = list(run.holds[group]) if run.holds else []
+    writes = {}
+    for edge, name, value in run.writes[group] if run.writes else []:
+        writes.setdefault(edge, []).append((name, value))
     stop = None
     flag = 1
     gain = 16
@@ -376,7 +447,12 @@ def simulate(run, group, stops, samples, words):
             if index == stop.restart + FLAG_DELAY:
                 flag = 1
                 stop = None
-        model.edge(index, flag, front_end(words, run, group, index - 1, gain, negate))
+        taken = writes.pop(index, [])
+        request = any(name == "command" for name, _ in taken)
+        landing = [(name, value) for name, value in taken if name != "command"]
+        model.edge(index, flag, front_end(words, run, group, index - 1, gain, negate), request, landing)
+    if writes:
+        raise ValueError(f"group {group}: writes at samples {sorted(writes)} were never taken")
 
     for stop in stops:
         closing = [last for first, _, last in model.segments if first <= stop.fall + STOP_EDGES and last > stop.fall]
@@ -454,6 +530,7 @@ def generate(name, run):
     stops = run.stops(timing) if run.stops else [[] for _ in range(GROUPS)]
     run = dataclasses.replace(run, resets=run.resets(timing) if run.resets else None,
                               holds=run.holds(timing) if run.holds else None,
+                              writes=run.writes(timing) if run.writes else None,
                               negate=run.negate(timing) if run.negate else None,
                               top_events=run.top_events(timing) if run.top_events else None,
                               last_frame=run.last_frame if isinstance(run.last_frame, int) else run.last_frame(timing))
@@ -469,6 +546,9 @@ def generate(name, run):
         lines += [len(delivered), run.noise_milli[group]] + stop_words(stops[group]) + [len(resets)]
         lines += [value for reset in resets for value in (reset[0], reset[1], int(reset[2]))]
         lines += [0] * (RESET_WORDS * (MAX_RESETS - len(resets)))
+        writes = run.writes[group] if run.writes else []
+        lines += [len(writes)] + [value for edge, name, data in writes for value in (edge, ADDRESSES[name], data)]
+        lines += [0] * (WRITE_WORDS * (MAX_WRITES - len(writes)))
         for frame, pair_words in delivered:
             lines += [frame] + [int(w) for w in pair_words]
     lines = [len(lines) + 2] + lines + [len(lines) + 2]

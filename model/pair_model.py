@@ -126,6 +126,11 @@ class Pair:
         self.bits = [[], []]
         self.bit_edges = [[], []]
 
+    def configure(self, lms_config, loop_config):
+        for track in self.tracks:
+            track.lms_shift, track.lms_freeze = lms_config & 15, (lms_config >> 4) & 1
+            track.kp_shift, track.ki_shift = loop_config & 15, loop_config >> 4
+
     def step(self, word, loads=(None, None)):
         x = [signed6((self.register >> (6 * lane)) & 63) for lane in range(4)]
         inputs = [(x[1], x[0], x[2]), (x[2], x[1], x[3])]
@@ -172,10 +177,12 @@ class Pair:
 class Group:
     """rch_pair on its ungated sample clock: rch_stop_ctrl, rch_state_store, the stop gate and
     the datapath, from the release of por_n. edge() takes the level of smp_clk_stable as the
-    stop controller's synchronizer samples it and the sample word on smp_data.
+    stop controller's synchronizer samples it, the sample word on smp_data, whether the soft
+    reset request is high ahead of the edge, and the ring registers that land in the gated
+    domain at the edge.
     """
 
-    STOPPED, RELEASE, WAIT, RESTORE, RUN, SAVE, CLOSE = range(7)
+    STOPPED, RELEASE, WAIT, RESTORE, RUN, SAVE, CLOSE, SOFT_RESET = range(8)
 
     # the stop gate opens for scan_mode on its test pin
     scan_opens_gate = True
@@ -200,6 +207,7 @@ class Group:
         self.restore_from_slot = 0
         self.state_loaded = 0
         self.slot_valid = 0
+        self.soft_reset_pending = 0
         self.group_reset = True
         self.config = dict(lms_config=0x07, loop_config=0x91, init_main=0x80, init_freq=0x00,
                            save_slot=0, restore_slot=0)
@@ -214,7 +222,7 @@ class Group:
         self.load_index = 0
         self.read_word = 0
 
-    def edge(self, index, stable_level, sample_word):
+    def edge(self, index, stable_level, sample_word, request=False, landing=()):
         # resets from por_n: two synchronizer stages, then the distribution registers
         self.por_edges += 1
         sync_released = self.por_edges >= 3 or self.scan_mode
@@ -266,22 +274,32 @@ class Group:
             self.read_word = read_word if read_word is not None else 0
             self.word = word
 
+        # ring registers land only on a gated edge
+        for name, value in landing:
+            if not gated:
+                raise AssertionError(f"{name} lands at sample {index} while the stop gate is closed")
+            self.config[name] = value
+            if self.pair is not None:
+                self.pair.configure(self.config["lms_config"], self.config["loop_config"])
+
         # group reset distribution register, then the stop controller on the ungated clock
         self.group_reset = not (sync_released and self.group_release) and not self.scan_mode
         if self.group_reset:
             self.pair = None
             self.reset_store()
         if control_released:
-            self.stop_control(index, self.stable_sync[1], done, save_active)
+            self.stop_control(index, self.stable_sync[1], done, save_active, request)
             self.stable_sync = [stable_level, self.stable_sync[0]]
 
     def initial_word(self, select):
         return initial_words(self.config["init_main"], self.config["init_freq"])[select]
 
-    def stop_control(self, index, stable, done, save_active):
+    def stop_control(self, index, stable, done, save_active, request):
         state = self.state
         step = self.step_count
+        pending = self.soft_reset_pending
         self.step_count = (step + 1) & 7
+        self.soft_reset_pending = int(self.gate_enable and (pending or request))
         if save_active and done:
             self.slot_valid |= 1 << self.active_slot
         if state == self.STOPPED:
@@ -309,8 +327,17 @@ class Group:
         elif state == self.RUN:
             if not stable:
                 self.state, self.active_slot = self.SAVE, self.config["save_slot"]
+            elif pending:
+                self.state, self.step_count, self.gate_enable = self.SOFT_RESET, 0, 0
         elif state == self.SAVE:
             if done:
                 self.state, self.gate_enable = self.CLOSE, 0
         elif state == self.CLOSE:
             self.state, self.group_release, self.state_loaded = self.STOPPED, 0, 0
+        elif state == self.SOFT_RESET:
+            if not stable:
+                self.state, self.group_release, self.state_loaded = self.STOPPED, 0, 0
+            elif step == 0:
+                self.group_release, self.state_loaded = 0, 0
+            elif step == 3:
+                self.state, self.step_count = self.RELEASE, 0

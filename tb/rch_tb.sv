@@ -11,8 +11,11 @@ module rch_tb;
   localparam int STOP_WORDS = 5;
   localparam int MAX_RESETS = 2;
   localparam int RESET_WORDS = 3;
+  localparam int MAX_WRITES = 6;
+  localparam int WRITE_WORDS = 3;
   localparam int RESETS_AT = 3 + MAX_STOPS * STOP_WORDS;
-  localparam int EXACT_HEADER = RESETS_AT + 1 + MAX_RESETS * RESET_WORDS;
+  localparam int WRITES_AT = RESETS_AT + 1 + MAX_RESETS * RESET_WORDS;
+  localparam int EXACT_HEADER = WRITES_AT + 1 + MAX_WRITES * WRITE_WORDS;
   localparam int EXACT_SIZE = 2 + GROUPS * (EXACT_HEADER + MAX_FRAMES * (1 + PAIR_WORDS));
   localparam int STOP_EDGES = 32;
   localparam int FLAG_DELAY = 8;
@@ -23,6 +26,9 @@ module rch_tb;
   // sample edges from a clock's return to the gated edge that takes a value written while it was stopped:
   // flag 8, synchronizer 2, release sequence 4, gated synchronizer 2
   localparam int LANDED_EDGE = 16;
+  localparam int RING_ACCESS = 10;
+  localparam int RESET_SAMPLE_LAG = 800;
+  localparam int RESET_SAMPLE_FAR = 4400;
   // soft reset 4, release 3, restore wait 4, restore 8 (six reads and the two load stages)
   localparam int SKIP_WINDOW = 19;
   localparam int TOP_NODE = 4;
@@ -115,6 +121,7 @@ module rch_tb;
   int exact_next [GROUPS] = '{default: 0};
   int exact_stops [GROUPS] = '{default: 0};
   int exact_stop_next [GROUPS] = '{default: 0};
+  int exact_write_next [GROUPS] = '{default: 0};
   int restart_gain [GROUPS] = '{default: 16};
   int delivered_frames [GROUPS][MAX_FRAMES];
   logic [7:0] settings_shadow [GROUPS][4] = '{default: '{8'h07, 8'h91, 8'h80, 8'h00}};
@@ -125,6 +132,10 @@ module rch_tb;
 
   function automatic int reset_word(int reset, int group, int index);
     return int'(exact[exact_base[group] + RESETS_AT + 1 + reset * RESET_WORDS + index]);
+  endfunction
+
+  function automatic int write_word(int group, int write, int index);
+    return int'(exact[exact_base[group] + WRITES_AT + 1 + write * WRITE_WORDS + index]);
   endfunction
 
   function automatic int exact_frame(int group, int index);
@@ -863,6 +874,58 @@ module rch_tb;
     settings_shadow[group][address - LMS_CONFIG] = value;
   endtask
 
+  // writes of a planned sequence are posted into an empty ring RING_ACCESS ring cycles apart, from the
+  // first ring edge after the sequence starts; byte 2 passes the node of group g 7 - g cycles after the
+  // post, and the group takes the write at its third sample edge after that (two synchronizer stages and
+  // the register behind them), which the reference plans to the sample
+  longint planned_cycle = 0;
+
+  task automatic planned_post(bit first, int group, logic [7:0] address, logic [7:0] value,
+                              output int ticket, output int posted);
+    realtime passing;
+    real edges;
+    int taken;
+    planned_cycle = first ? ring_cycle + 1 : planned_cycle + RING_ACCESS;
+    if (ring_cycle >= planned_cycle)
+      fail($sformatf("bench: planned write of group %0d register %h falls in the past", group, address));
+    while (ring_cycle < planned_cycle)
+      @(posedge ring_clk);
+    #1;
+    if (ring_sent < ring_posted)
+      fail("bench: the ring is busy where a planned write is posted");
+    posted = tape_index[group];
+    passing = (planned_cycle + 7 - group) * RING_PERIOD - RING_PERIOD / 2.0;
+    edges = (passing - 1.3 * group - 0.4) / sample_period(group);
+    if (edges - $floor(edges) < 0.01 || edges - $floor(edges) > 0.99)
+      fail($sformatf("bench: a planned write passes the node of group %0d at one of its sample edges", group));
+    taken = int'($floor(edges)) + 3;
+    if (exact_run)
+      check_planned_write(group, taken, address, value);
+    ticket = ring_post(1, group, address, value);
+  endtask
+
+  task automatic planned_write(bit first, int group, logic [7:0] address, logic [7:0] value, output int posted);
+    int ticket;
+    logic [7:0] data;
+    logic [7:0] status;
+    planned_post(first, group, address, value, ticket, posted);
+    ring_wait(ticket, data, status);
+    if (status !== ACK)
+      fail($sformatf("planned write of group %0d register %h: status %h", group, address, status));
+  endtask
+
+  function automatic void check_planned_write(int group, int taken, logic [7:0] address, logic [7:0] value);
+    int write = exact_write_next[group];
+    if (write >= int'(exact[exact_base[group] + WRITES_AT]))
+      fail($sformatf("bench: write %0d of group %0d is not in the reference", write, group));
+    else if (write_word(group, write, 0) != taken || write_word(group, write, 1) != int'(address)
+             || write_word(group, write, 2) != int'(value))
+      fail($sformatf("bench: group %0d takes register %h = %h at sample %0d, the reference plans %h = %h at %0d",
+                     group, address, value, taken, write_word(group, write, 1), write_word(group, write, 2),
+                     write_word(group, write, 0)));
+    exact_write_next[group]++;
+  endfunction
+
   // frozen adaptation and a zero initial centre tap let the group recover only from a correctly saved slot
   task automatic freeze_adaptation(int group);
     logic [7:0] config_value;
@@ -973,17 +1036,21 @@ module rch_tb;
       fail($sformatf("the stop and restart read takes %0d cycles, beyond 50,000", core_cycle));
   endtask
 
+  // every soft reset and register write is posted at a planned ring edge, so that the reference knows the
+  // sample at which each group takes it
   task automatic run_reset_sample();
     int group_from [GROUPS];
     int from;
+    int third;
     int command;
     int follow;
+    int posted;
     logic [7:0] data;
     logic [7:0] status;
     set_final(3);
     wait_index(1, mid_frame(1, 1));
     from = tape_index[1];
-    command = ring_post(1, 1, COMMAND, 8'h01);
+    planned_post(1, 1, COMMAND, 8'h01, command, posted);
     follow = ring_post(1, 1, SAVE_SLOT, 8'h04);
     ring_wait(command, data, status);
     if (status !== ACK)
@@ -1004,7 +1071,7 @@ module rch_tb;
     for (int g = 0; g < GROUPS; g++)
       if (g != 1) begin
         group_from[g] = tape_index[g];
-        ring_write(g, COMMAND, 8'h01);
+        planned_write(g == 0, g, COMMAND, 8'h01, posted);
         outage(g, group_from[g], tape_index[g] + 60, 2);
         forbid_cut(g, group_from[g]);
       end
@@ -1015,22 +1082,31 @@ module rch_tb;
 
     // a start frequency far off on group 0 and the largest LMS step on group 2 each keep their group
     // from any frame pair until the defaults return
+    third = 0;
+    for (int g = 0; g < GROUPS; g++)
+      if (frame_end(g, 5) > third)
+        third = frame_end(g, 5);
+    third += RESET_SAMPLE_LAG;
+    if (tape_index[0] >= third)
+      fail("bench: the far-off settings are planned in the past");
+    wait_index(0, third);
     set_final(latest_mark_frame(4));
-    ring_write(0, INIT_FREQ, 8'h7f);
-    ring_write(2, LMS_CONFIG, 8'h00);
+    planned_write(1, 0, INIT_FREQ, 8'h7f, posted);
+    planned_write(0, 2, LMS_CONFIG, 8'h00, posted);
     for (int g = 0; g < GROUPS; g += 2) begin
-      group_from[g] = tape_index[g];
-      ring_write(g, COMMAND, 8'h01);
+      planned_write(0, g, COMMAND, 8'h01, posted);
+      group_from[g] = posted;
       forbid_cut(g, group_from[g]);
       for (int frame = 0; frame < frame_count; frame++)
-        if (first_mark(g, frame) > group_from[g] + 100 && frame_end(g, frame) + LATENCY_MARGIN < group_from[g] + 4400)
+        if (first_mark(g, frame) > group_from[g] + 100
+            && frame_end(g, frame) + LATENCY_MARGIN < group_from[g] + RESET_SAMPLE_FAR)
           forbidden[g][frame] = 1;
     end
-    wait_index(2, group_from[2] + 4400);
-    ring_write(0, INIT_FREQ, 8'h00);
-    ring_write(2, LMS_CONFIG, 8'h07);
+    wait_index(2, group_from[2] + RESET_SAMPLE_FAR);
+    planned_write(1, 0, INIT_FREQ, 8'h00, posted);
+    planned_write(0, 2, LMS_CONFIG, 8'h07, posted);
     for (int g = 0; g < GROUPS; g += 2) begin
-      ring_write(g, COMMAND, 8'h01);
+      planned_write(0, g, COMMAND, 8'h01, posted);
       outage(g, group_from[g], tape_index[g] + 60, 2);
     end
     set_final(latest_mark_frame(2));
@@ -1660,7 +1736,8 @@ module rch_tb;
       exact_pairs[g] = int'(exact[base]);
       noise_milli[g] = int'(exact[base + 1]);
       exact_stops[g] = int'(exact[base + 2]);
-      if (exact_pairs[g] > MAX_FRAMES || exact_stops[g] > MAX_STOPS || int'(exact[base + RESETS_AT]) > MAX_RESETS)
+      if (exact_pairs[g] > MAX_FRAMES || exact_stops[g] > MAX_STOPS || int'(exact[base + RESETS_AT]) > MAX_RESETS
+          || int'(exact[base + WRITES_AT]) > MAX_WRITES)
         fail($sformatf("bench: reference of test %s is too large for group %0d", test_name, g));
       base += EXACT_HEADER + exact_pairs[g] * (1 + PAIR_WORDS);
     end
@@ -1684,8 +1761,8 @@ module rch_tb;
     $readmemh({"tests/cases/", case_name, "/frames.hex"}, expected, 0, GROUPS * frame_count * PAIR_WORDS - 1);
     $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
     $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
-    if (test_name inside {"workload", "stop_restart", "reset_core", "por_running", "por_stopped", "skew", "ring",
-                          "drop_then_scan"})
+    if (test_name inside {"workload", "stop_restart", "reset_sample", "reset_core", "por_running", "por_stopped",
+                          "skew", "ring", "drop_then_scan"})
       load_exact();
 
     // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
