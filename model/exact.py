@@ -283,6 +283,10 @@ RUNS = {
     "por_running": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, resets=por_running_resets),
     "skew": Run(case="skew", noise_milli=(2800,) * GROUPS, last_frame=3),
     "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
+    "reset_save": Run(case="nominal", noise_milli=(2700,) * GROUPS,
+                      last_frame=lambda timing: reset_save_plan(timing)[2],
+                      stops=lambda timing: reset_save_plan(timing)[0],
+                      writes=lambda timing: reset_save_plan(timing)[1]),
     "reset_sample": Run(case="nominal", noise_milli=(2700,) * GROUPS,
                         last_frame=lambda timing: reset_sample_plan(timing)[1],
                         writes=lambda timing: reset_sample_plan(timing)[0]),
@@ -297,7 +301,8 @@ RUNS = {
 
 # ring cycles between the writes of a planned sequence, room for one access and its answer
 RING_ACCESS = 10
-ADDRESSES = dict(command=0x01, lms_config=0x05, loop_config=0x06, init_main=0x07, init_freq=0x08)
+ADDRESSES = dict(command=0x01, save_slot=0x02, restore_slot=0x03, lms_config=0x05, loop_config=0x06, init_main=0x07,
+                 init_freq=0x08)
 
 
 def ring_cycle_after(time):
@@ -353,6 +358,34 @@ def reset_sample_plan(timing):
 # samples from the end of frame 5 to the third step of test=reset_sample, and the span of its far-off settings
 RESET_SAMPLE_LAG = 800
 RESET_SAMPLE_FAR = 4400
+
+
+def reset_save_plan(timing):
+    """The stop, soft resets and register writes of group 2 in test=reset_save, and its last frame pair.
+    A soft reset is posted so that its byte 2 passes the node 26 ns after the flag falls and arrives
+    inside the save, which absorbs it; the stop freezes adaptation on a zero initial centre tap and
+    restores slot 2. Later a soft reset onto the frozen initial values delivers nothing until the
+    defaults return RESET_SAVE_FROZEN samples after it."""
+    stops = [[] for _ in range(GROUPS)]
+    writes = [[] for _ in range(GROUPS)]
+    (cut, cycle) = planned_writes(wait_time(2, timing.settled_fall(2, 2, 400) - 5 * 8), [(2, "command", 1)])
+    fall = sample_at(2, ring_edge_time(cycle + 7 - 2) - 26000)
+    frozen = dict(lms_config=0x17, init_main=0x00)
+    stops[2].append(Stop(fall, fall + 400, 2, 2, settings=frozen))
+    second = timing.frame_end(2, 3) + RESET_SAVE_LAG
+    onto, cycle = planned_writes(wait_time(2, second), [(2, "restore_slot", 7), (2, "command", 1)])
+    back = sample_at(2, ring_edge_time(cycle) + 1000) + RESET_SAVE_FROZEN
+    defaults, cycle = planned_writes(wait_time(2, back), [(2, "lms_config", 0x07), (2, "init_main", 0x80),
+                                                          (2, "command", 1)])
+    writes[2] = [(edge, name, value) for _, edge, name, value in cut + onto + defaults]
+    last = timing.nth_mark_frame(2, sample_at(2, ring_edge_time(cycle + RING_ACCESS)) + 60, 2) + 1
+    return stops, writes, last
+
+
+# samples from the end of group 2's frame 3 to the soft reset onto frozen initial values, and the span
+# of those values
+RESET_SAVE_LAG = 800
+RESET_SAVE_FROZEN = 5000
 
 
 def noise(group, index, lane, milli):

@@ -274,9 +274,9 @@ class Group:
             self.read_word = read_word if read_word is not None else 0
             self.word = word
 
-        # ring registers land only on a gated edge
+        # the slot registers land on the ungated clock, the others only on a gated edge
         for name, value in landing:
-            if not gated:
+            if not gated and name not in ("save_slot", "restore_slot"):
                 raise AssertionError(f"{name} lands at sample {index} while the stop gate is closed")
             self.config[name] = value
             if self.pair is not None:

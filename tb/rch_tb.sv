@@ -29,6 +29,8 @@ module rch_tb;
   localparam int RING_ACCESS = 10;
   localparam int RESET_SAMPLE_LAG = 800;
   localparam int RESET_SAMPLE_FAR = 4400;
+  localparam int RESET_SAVE_LAG = 800;
+  localparam int RESET_SAVE_FROZEN = 5000;
   // soft reset 4, release 3, restore wait 4, restore 8 (six reads and the two load stages)
   localparam int SKIP_WINDOW = 19;
   localparam int TOP_NODE = 4;
@@ -882,8 +884,8 @@ module rch_tb;
 
   task automatic planned_post(bit first, int group, logic [7:0] address, logic [7:0] value,
                               output int ticket, output int posted);
-    realtime passing;
-    real edges;
+    longint passing;
+    longint period;
     int taken;
     planned_cycle = first ? ring_cycle + 1 : planned_cycle + RING_ACCESS;
     if (ring_cycle >= planned_cycle)
@@ -894,11 +896,14 @@ module rch_tb;
     if (ring_sent < ring_posted)
       fail("bench: the ring is busy where a planned write is posted");
     posted = tape_index[group];
-    passing = (planned_cycle + 7 - group) * RING_PERIOD - RING_PERIOD / 2.0;
-    edges = (passing - 1.3 * group - 0.4) / sample_period(group);
-    if (edges - $floor(edges) < 0.01 || edges - $floor(edges) > 0.99)
+
+    // in ps from the first sample edge
+    passing = (planned_cycle + 7 - group) * longint'(RING_PERIOD * 1000.0) - longint'(RING_PERIOD * 500.0)
+              - 1300 * group - 400;
+    period = longint'(sample_period(group) * 1000.0);
+    if (passing % period == 0)
       fail($sformatf("bench: a planned write passes the node of group %0d at one of its sample edges", group));
-    taken = int'($floor(edges)) + 3;
+    taken = int'(passing / period) + 3;
     if (exact_run)
       check_planned_write(group, taken, address, value);
     ticket = ring_post(1, group, address, value);
@@ -1152,6 +1157,8 @@ module rch_tb;
     int command;
     int fall;
     int from;
+    int second;
+    int posted;
     logic [7:0] data;
     logic [7:0] status;
     set_final(3);
@@ -1159,11 +1166,9 @@ module rch_tb;
     ring_write(2, RESTORE_SLOT, 8'h02);
     wait_index(2, settled_fall(2, 2, 400) - 5 * 8);
 
-    // byte 2 passes the group 2 node five ring cycles after the header enters; the flag falls so that
-    // the command reaches the sample domain about six cycles after the fall, inside the six save writes
-    @(posedge ring_clk);
-    #1;
-    command = ring_post(1, 2, COMMAND, 8'h01);
+    // byte 2 passes the group 2 node five ring cycles after the post; the flag falls so that the command
+    // reaches the sample domain about six cycles after the fall, inside the six save writes
+    planned_post(1, 2, COMMAND, 8'h01, command, posted);
     #(5 * RING_PERIOD - 1.0 - 26.0);
     fall = tape_index[2];
     request_stop(2, 0);
@@ -1174,24 +1179,31 @@ module rch_tb;
       fail("sample soft reset command was not acknowledged");
     wait_clock_stopped(2);
     expect_stopped(2, 2);
-    freeze_adaptation(2);
+    if (exact_run)
+      apply_planned_settings(2);
+    else
+      freeze_adaptation(2);
     expect_restored(2, 1);
     wait_final();
 
     // a soft reset onto the frozen initial values, whose zero centre tap must deliver nothing
-    ring_write(2, RESTORE_SLOT, 8'h07);
-    from = tape_index[2];
-    set_final(nth_mark_frame(2, from + 5000, 2));
-    ring_write(2, COMMAND, 8'h01);
+    second = frame_end(2, 3) + RESET_SAVE_LAG;
+    if (tape_index[2] >= second)
+      fail("bench: the soft reset onto the frozen initial values is planned in the past");
+    wait_index(2, second);
+    planned_write(1, 2, RESTORE_SLOT, 8'h07, posted);
+    planned_write(0, 2, COMMAND, 8'h01, posted);
+    from = posted;
+    set_final(nth_mark_frame(2, from + RESET_SAVE_FROZEN, 2));
     for (int frame = 0; frame < frame_count; frame++)
-      if (first_mark(2, frame) > from + 100 && frame_end(2, frame) + LATENCY_MARGIN < from + 5000)
+      if (first_mark(2, frame) > from + 100 && frame_end(2, frame) + LATENCY_MARGIN < from + RESET_SAVE_FROZEN)
         forbidden[2][frame] = 1;
-    wait_index(2, from + 5000);
+    wait_index(2, from + RESET_SAVE_FROZEN);
 
     // defaults back, so that adaptation recovers the group
-    ring_write(2, LMS_CONFIG, 8'h07);
-    ring_write(2, INIT_MAIN, 8'h80);
-    ring_write(2, COMMAND, 8'h01);
+    planned_write(1, 2, LMS_CONFIG, 8'h07, posted);
+    planned_write(0, 2, INIT_MAIN, 8'h80, posted);
+    planned_write(0, 2, COMMAND, 8'h01, posted);
     outage(2, from, tape_index[2] + 60, 2);
     set_final(nth_mark_frame(2, tape_index[2] + 60, 2));
     wait_final();
@@ -1761,8 +1773,8 @@ module rch_tb;
     $readmemh({"tests/cases/", case_name, "/frames.hex"}, expected, 0, GROUPS * frame_count * PAIR_WORDS - 1);
     $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
     $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
-    if (test_name inside {"workload", "stop_restart", "reset_sample", "reset_core", "por_running", "por_stopped",
-                          "skew", "ring", "drop_then_scan"})
+    if (test_name inside {"workload", "stop_restart", "reset_sample", "reset_core", "reset_save", "por_running",
+                          "por_stopped", "skew", "ring", "drop_then_scan"})
       load_exact();
 
     // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
