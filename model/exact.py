@@ -13,7 +13,8 @@ INIT_FREQ in bytes 0 to 3, front-end gain in sixteenths from the return, last ga
 power-on reset count, three words per reset for MAX_RESETS resets (last sample edge before por_n
 falls, first edge after it rises, scan_mode), the ring write count, three words per write for
 MAX_WRITES writes (sample edge at which the group takes it, register address, data), and then each
-frame pair's frame number and 128 words.
+frame pair's frame number and 128 words. A group that the run compares only with the data written
+has the frame pair count ffffffff, no noise, no stops, resets or writes, and no frame pairs.
 """
 import argparse
 import dataclasses
@@ -70,6 +71,7 @@ class Run:
     top_events: object = None
     holds: object = None
     writes: object = None
+    exact_groups: tuple = (True,) * 4
 
 
 class Timing:
@@ -283,6 +285,8 @@ RUNS = {
     "por_running": Run(case="nominal", noise_milli=(2700,) * GROUPS, last_frame=3, resets=por_running_resets),
     "skew": Run(case="skew", noise_milli=(2800,) * GROUPS, last_frame=3),
     "ring": Run(case="nominal", noise_milli=(2600,) * GROUPS, last_frame=4, stops=ring_stops),
+    "side_by_side": Run(case="nominal", noise_milli=(2700, 0, 0, 0), last_frame=7, upper_source=(2, 1, 2, 3),
+                        exact_groups=(True, False, False, False)),
     "reset_save": Run(case="nominal", noise_milli=(2700,) * GROUPS,
                       last_frame=lambda timing: reset_save_plan(timing)[2],
                       stops=lambda timing: reset_save_plan(timing)[0],
@@ -530,15 +534,19 @@ def top_pairs(buffer_words, ready, end, events):
 EVENT_GUARD = 200
 
 
-def expected_pairs(run, group, stops, samples, words, written):
+def expected_pairs(run, group, stops, samples, words, written_all):
     delivered = []
     errors = 0
     events = run.top_events if run.top_events else []
+
+    # track B carries the odd codeword words, from the group that feeds samples [23:12]
+    written = written_all[group].copy()
+    written[:, 1::2] = written_all[run.upper_source[group], :, 1::2]
     for buffer_words, ready, end in simulate(run, group, stops, samples, words):
         for cycle, pair_words in top_pairs(buffer_words, ready, end, events):
             if end is not None and cycle > end - DELIVERY_MARGIN:
                 raise ValueError(f"group {group}: a frame pair completes {end - cycle} samples before a reset")
-            distance = [bit_count(pair_words ^ written[group, k]) for k in range(written.shape[1])]
+            distance = [bit_count(pair_words ^ written[k]) for k in range(written.shape[0])]
             frame = int(np.argmin(distance))
             if frame > run.last_frame:
                 break
@@ -570,6 +578,11 @@ def generate(name, run):
     path = ROOT / "tests" / "cases" / run.case / f"exact_{name}.hex"
     lines = []
     for group in range(GROUPS):
+        if not run.exact_groups[group]:
+            lines += [MASK, 0, 0] + [0] * (STOP_WORDS * MAX_STOPS) + [0] * (1 + RESET_WORDS * MAX_RESETS)
+            lines += [0] * (1 + WRITE_WORDS * MAX_WRITES)
+            print(f"{name} group {group}: compared with the data written")
+            continue
         delivered, errors = expected_pairs(run, group, stops[group], samples, words, written)
         bits = len(delivered) * fmt.WORDS_PER_PAIR * 32
         frames = [frame for frame, _ in delivered]

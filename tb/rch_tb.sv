@@ -118,6 +118,7 @@ module rch_tb;
   // reference of the bit-exact runs from model/exact.py: per group a header, then the frame pairs
   logic [31:0] exact [EXACT_SIZE];
   bit exact_run = 0;
+  bit exact_group [GROUPS] = '{default: 0};
   int exact_base [GROUPS];
   int exact_pairs [GROUPS] = '{default: 0};
   int exact_next [GROUPS] = '{default: 0};
@@ -316,7 +317,7 @@ module rch_tb;
       if (tape_index[group] == restart_index[group]) begin
         if (!clock_running[group]) begin
           clock_running[group] = 1;
-          if (exact_run)
+          if (exact_group[group])
             gain_sixteenths[group] = restart_gain[group];
           return_index[group] = tape_index[group];
           flag_countdown[group] = FLAG_DELAY;
@@ -374,7 +375,7 @@ module rch_tb;
     if (index <= tape_index[group])
       fail($sformatf("bench: restart of group %0d planned in the past", group));
     restart_index[group] = index;
-    if (exact_run)
+    if (exact_group[group])
       check_planned_stop(group, index);
   endtask
 
@@ -667,7 +668,7 @@ module rch_tb;
     int frame = int'(id[15:0]);
     int mismatches = 0;
     int first_bad = -1;
-    if (exact_run) begin
+    if (exact_group[group]) begin
       check_exact_pair();
       return;
     end
@@ -836,7 +837,7 @@ module rch_tb;
     outage(group, fall, fall + hold + FLAG_DELAY, 2);
     wait_clock_stopped(group);
     expect_stopped(group, slot);
-    if (exact_run)
+    if (exact_group[group])
       apply_planned_settings(group);
   endtask
 
@@ -904,7 +905,7 @@ module rch_tb;
     if (passing % period == 0)
       fail($sformatf("bench: a planned write passes the node of group %0d at one of its sample edges", group));
     taken = int'(passing / period) + 3;
-    if (exact_run)
+    if (exact_group[group])
       check_planned_write(group, taken, address, value);
     ticket = ring_post(1, group, address, value);
   endtask
@@ -1179,7 +1180,7 @@ module rch_tb;
       fail("sample soft reset command was not acknowledged");
     wait_clock_stopped(2);
     expect_stopped(2, 2);
-    if (exact_run)
+    if (exact_group[2])
       apply_planned_settings(2);
     else
       freeze_adaptation(2);
@@ -1726,7 +1727,8 @@ module rch_tb;
     run_scan_bypass(6);
   endtask
 
-  // the reference also fixes the added noise, which must act from the first sample
+  // the reference also fixes the added noise, which must act from the first sample; a group whose frame
+  // pair count reads ffffffff is compared only with the data written, without noise
   task automatic load_exact();
     string path = {"tests/cases/", case_name, "/exact_", test_name, ".hex"};
     int file = $fopen(path, "r");
@@ -1745,7 +1747,8 @@ module rch_tb;
       if ($isunknown(exact[base]) || $isunknown(exact[base + 1]) || $isunknown(exact[base + 2]))
         fail($sformatf("bench: reference of test %s has no valid header for group %0d", test_name, g));
       exact_base[g] = base;
-      exact_pairs[g] = int'(exact[base]);
+      exact_group[g] = exact[base] !== 32'hffffffff;
+      exact_pairs[g] = exact_group[g] ? int'(exact[base]) : 0;
       noise_milli[g] = int'(exact[base + 1]);
       exact_stops[g] = int'(exact[base + 2]);
       if (exact_pairs[g] > MAX_FRAMES || exact_stops[g] > MAX_STOPS || int'(exact[base + RESETS_AT]) > MAX_RESETS
@@ -1774,7 +1777,7 @@ module rch_tb;
     $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
     $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
     if (test_name inside {"workload", "stop_restart", "reset_sample", "reset_core", "reset_save", "por_running",
-                          "por_stopped", "skew", "ring", "drop_then_scan"})
+                          "por_stopped", "skew", "ring", "side_by_side", "drop_then_scan"})
       load_exact();
 
     // por_n falls only after every clock has run 3 cycles with it high, so that the reset distribution
