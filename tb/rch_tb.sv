@@ -852,10 +852,8 @@ module rch_tb;
     check_still_stopped(group);
   endtask
 
-  // byte 2 of a write passes the node of group g 7 - g ring cycles after the edge at which it is posted
-  // into an empty queue; here it passes in the first ring cycle after the value written while the clock was
-  // stopped has landed, before the stop controller's restore loads the initial values. The sender holds a
-  // write until the last one is seen, so the restore must still take the value written while stopped.
+  // byte 2 passes in the first ring cycle after the value written while stopped has landed, ahead of the
+  // restore's loads; the sender holds a write until the last one is seen, so the restore takes the old value
   task automatic write_in_restore(int group, logic [7:0] address, logic [7:0] value);
     realtime landed = 1.3 * group + 0.4 + (restart_index[group] + LANDED_EDGE) * sample_period(group);
     longint passing = longint'($ceil((landed + 1.0 + RING_PERIOD / 2.0) / RING_PERIOD));
@@ -877,10 +875,8 @@ module rch_tb;
     settings_shadow[group][address - LMS_CONFIG] = value;
   endtask
 
-  // writes of a planned sequence are posted into an empty ring RING_ACCESS ring cycles apart, from the
-  // first ring edge after the sequence starts; byte 2 passes the node of group g 7 - g cycles after the
-  // post, and the group takes the write at its third sample edge after that (two synchronizer stages and
-  // the register behind them), which the reference plans to the sample
+  // planned writes go into an empty ring RING_ACCESS cycles apart; byte 2 passes group g's node 7 - g
+  // cycles after the post, and the group takes it at its third sample edge after that
   longint planned_cycle = 0;
 
   task automatic planned_post(bit first, int group, logic [7:0] address, logic [7:0] value,
