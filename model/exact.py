@@ -8,13 +8,14 @@ frame pairs that rch_top must deliver, bit errors included.
 
 The file holds 32-bit hex words. Its word count comes first and last, and between them, per group:
 the frame pair count, the added noise in thousandths of an LSB, the stop count, five words per stop
-for MAX_STOPS stops (sample of the flag's fall, sample of the clock's return, LMS_CONFIG to
-INIT_FREQ in bytes 0 to 3, front-end gain in sixteenths from the return, last gated edge), the
-power-on reset count, three words per reset for MAX_RESETS resets (last sample edge before por_n
-falls, first edge after it rises, scan_mode), the ring write count, three words per write for
-MAX_WRITES writes (sample edge at which the group takes it, register address, data), and then each
-frame pair's frame number and 128 words. A group that the run compares only with the data written
-has the frame pair count ffffffff, no noise, no stops, resets or writes, and no frame pairs.
+for MAX_STOPS stops (sample of the flag's fall, sample of the return, where a stopped clock runs
+again or a kept clock's flag rises, LMS_CONFIG to INIT_FREQ in bytes 0 to 3, front-end gain in
+sixteenths from the return, last gated edge), the power-on reset count, three words per reset for
+MAX_RESETS resets (last sample edge before por_n falls, first edge after it rises, scan_mode), the
+ring write count, three words per write for MAX_WRITES writes (sample edge at which the group takes
+it, register address, data), and then each frame pair's frame number and 128 words. A group that
+the run compares only with the data written has the frame pair count ffffffff, no noise, no stops,
+resets or writes, and no frame pairs.
 """
 import argparse
 import dataclasses
