@@ -11,8 +11,6 @@ gds = "build/rch_pair_eco/final.gds"
 [frozen]
 start = "build/rch_pair/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "the change places its cells in free rows, where fill gives way, and fills the rows again"
 
 [[goal]]
 figure = "cells_moved"

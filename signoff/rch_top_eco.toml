@@ -2,10 +2,10 @@ include = ["signoff/rch_top.limits.toml", "signoff/rch_top.crossings.toml", "sig
 name = "rch_top-eco"
 design = "designs/rch_top_eco.json"
 
-# the released top, streamed again with the changed partition's layout
+# the released top, its database copied and its layout streamed again with the changed partition's
 [files]
 synth = "build/rch_top/1_synth.v"
-odb = "build/rch_top/final.odb"
+odb = "build/rch_top_eco/final.odb"
 gds = "build/rch_top_eco/final.gds"
 
 [frozen]

@@ -1,8 +1,6 @@
-diff --git a/model/exact.py b/model/exact.py
-index 28d2b4f..2dfca50 100644
 --- a/model/exact.py
 +++ b/model/exact.py
-@@ -430,12 +430,20 @@ def generate(name, run):
+@@ -602,12 +602,20 @@
      path.write_text("".join(f"{value:08x}\n" for value in lines))
  
  
@@ -23,11 +21,9 @@ index 28d2b4f..2dfca50 100644
  
  
  if __name__ == "__main__":
-diff --git a/model/pair_model.py b/model/pair_model.py
-index 8dfc729..ad824ca 100644
 --- a/model/pair_model.py
 +++ b/model/pair_model.py
-@@ -102,9 +102,10 @@ def signed6(value):
+@@ -102,9 +102,10 @@
  
  
  def initial_words(init_main, init_freq):
@@ -40,11 +36,9 @@ index 8dfc729..ad824ca 100644
      words = [0, 0, 0]
      words[centre // 4] |= ((init_main & 0xFF) << 6) << (16 * (centre % 4))
      words[2] |= frequency << 32
-diff --git a/tb/rch_tb.sv b/tb/rch_tb.sv
-index 6e50b86..5da8eae 100644
 --- a/tb/rch_tb.sv
 +++ b/tb/rch_tb.sv
-@@ -842,6 +842,195 @@ module rch_tb;
+@@ -936,6 +936,195 @@
      ring_write(group, INIT_MAIN, 8'h00);
    endtask
  
@@ -240,7 +234,7 @@ index 6e50b86..5da8eae 100644
    // runs
    task automatic run_workload();
      real rate = 0.0;
-@@ -1652,6 +1841,7 @@ module rch_tb;
+@@ -1797,6 +1986,7 @@
        "por_stopped": run_por_stopped();
        "skew": run_skew();
        "backpressure": run_backpressure();
@@ -248,9 +242,6 @@ index 6e50b86..5da8eae 100644
        "ring": run_ring();
        "side_by_side": run_side_by_side();
        "drop_then_scan": run_drop_then_scan();
-diff --git a/tb/rch_tb_step_peek.sv b/tb/rch_tb_step_peek.sv
-new file mode 100644
-index 0000000..c75d678
 --- /dev/null
 +++ b/tb/rch_tb_step_peek.sv
 @@ -0,0 +1,8 @@
@@ -262,9 +253,6 @@ index 0000000..c75d678
 +// step register of every timing loop for test=init_freq of tb/rch_tb.sv. the sign-off bench keeps to the
 +// ports and leaves this file out, so only eco/init_freq/bench.sh compiles it, with the RTL
 +bind rch_timing_loop rch_tb_step_peek u_init_freq_peek (.step(step));
-diff --git a/tests/cases/init_freq.hex b/tests/cases/init_freq.hex
-new file mode 100644
-index 0000000..bc04fbc
 --- /dev/null
 +++ b/tests/cases/init_freq.hex
 @@ -0,0 +1,256 @@

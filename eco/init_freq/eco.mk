@@ -15,7 +15,7 @@ define eco_run
 	@mkdir -p $(PAIR_ECO)/logs
 	@echo "eco $(1)"
 	@start=$$(date +%s); \
-	  $(2) > $(PAIR_ECO)/logs/$(1).log 2>&1 || { tail -n 40 $(PAIR_ECO)/logs/$(1).log; exit 1; }; \
+	  $(2) > $(CURDIR)/$(PAIR_ECO)/logs/$(1).log 2>&1 || { tail -n 40 $(CURDIR)/$(PAIR_ECO)/logs/$(1).log; exit 1; }; \
 	  echo "eco $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -100,14 +100,19 @@ eco-root:
 	ln -s $(CURDIR)/$(PAIR_ECO) $(ECO_ROOT)/build/rch_pair
 	ln -s $(CURDIR)/$(TOP_ECO) $(ECO_ROOT)/build/rch_top
 
-# the released top, frozen whole, streamed again with the changed partition's layout
-ECO_TOP_KEPT := final.odb final.def final.v final.spef 1_synth.v
+# the released top, frozen whole, streamed again with the changed partition's layout. Its database is a
+# copy of the release's, which holds the partition's abstract; that stands only while the change's
+# abstract is the release's, byte for byte
+ECO_TOP_KEPT := final.def final.v final.spef 1_synth.v
 eco-top: $(TOP_ECO)/final.gds
 $(TOP_ECO)/stamps/gds: flow/gds.tcl flow/stream.py $(SETTINGS) build/rch_top/final.odb $(PAIR_ECO)/final.gds $(PAIR_ECO)/views/rch_pair.lef FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(TOP_ECO)/final.gds: $(TOP_ECO)/stamps/gds
 	$(MAKE) --no-print-directory eco-root
+	cmp build/rch_pair/views/rch_pair.lef $(PAIR_ECO)/views/rch_pair.lef
 	for name in $(ECO_TOP_KEPT); do ln -sf $(CURDIR)/build/rch_top/$$name $(TOP_ECO)/$$name; done
+	rm -f $(TOP_ECO)/final.odb
+	cp build/rch_top/final.odb $(TOP_ECO)/final.odb
 	$(call eco_run,top_gds,cd $(ECO_ROOT) && LEVEL=rch_top BUILD=build/rch_top THREADS=$(THREADS) $(OPENROAD) flow/gds.tcl)
 
 # the partition with the new cells marked
