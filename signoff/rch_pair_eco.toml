@@ -20,13 +20,16 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the patch is 24 cells as synthesised (16 OR gates, 6 for the saturation condition, 2 buffers that
-# keep its fanout at 8), and each rerouted net may need one antenna diode
+# the patch is 24 cells as synthesised (16 OR gates, 6 for the saturation condition and 2 buffers that
+# keep its own fanout at 8), one buffer for each net of the start that it would take past the fanout
+# limit, and at most one antenna diode for each of the 51 nets that it reconnects
 [[goal]]
 figure = "cells_added"
-max = 75
+max = 76
 
-# 16 field nets cut in two, the 11 control nets that the condition reads, and 8 nets inside the patch
+# the 51 nets that the change reconnects (16 field nets cut in two, the 10 control nets that the
+# condition reads, 8 nets inside the patch and one split net), and at most as many neighbours whose
+# wires the detailed router moves to make room
 [[goal]]
 figure = "nets_rerouted"
-max = 51
+max = 102

@@ -1,7 +1,7 @@
 # the saturating initial timing step as a change on release 1.0.1's routed partition: the patched sources
 # in a copy, the patch from their synthesis, the patch placed and routed on the released database, and
 # the partition's views; the top takes the new partition's layout and views as they are
-.PHONY: eco eco-source eco-synth eco-start eco-route eco-final eco-views eco-top eco-root eco-picture
+.PHONY: eco eco-source eco-synth eco-start eco-route eco-final eco-views eco-top eco-root eco-picture eco-bench
 
 ECO_DIR := eco/init_freq
 ECO_SOURCE := build/eco_init_freq
@@ -121,3 +121,7 @@ $(PAIR_ECO)/rch_pair_eco.png: $(PAIR_ECO)/final.odb $(ECO_DIR)/picture.py
 	$(call eco_run,picture,DATABASE=$< $(ECO_OPENROAD) flow/picture.tcl)
 	klayout -zz -r $(ECO_DIR)/picture.py -rd def_file=$(PAIR_ECO)/picture.def -rd lefs=$(PAIR_ECO)/picture.lefs \
 	  -rd cells=$(PAIR_ECO)/patch_cells.txt -rd png=$@
+
+# the run that programs INIT_FREQ over its range, at RTL with the patch
+eco-bench:
+	$(ECO_DIR)/bench.sh build/eco_bench/rtl
