@@ -70,7 +70,7 @@ else
   step flow_pair make LEVEL=rch_pair THREADS=$threads final views
   step flow_top make LEVEL=rch_top THREADS=$threads final &
   step digests_rch_pair make LEVEL=rch_pair THREADS=$threads digest-compare DIGESTS=runs/release_1_0_1
-  step eco_pair make THREADS=$threads eco-views eco-picture
+  step eco_pair make THREADS=$threads eco-pair
   step eco_bench make eco-bench &
   step signoff_pair_eco verdict signoff run signoff/rch_pair_eco.toml -j $threads "${record[@]}"
   wait

@@ -1,7 +1,7 @@
 # the saturating initial timing step as a change on release 1.0.1's routed partition: the patched sources
 # in a copy, the patch from their synthesis, the patch placed and routed on the released database, and
 # the partition's views; the top takes the new partition's layout and views as they are
-.PHONY: eco eco-source eco-synth eco-start eco-route eco-final eco-views eco-top eco-root eco-picture eco-bench
+.PHONY: eco eco-pair eco-source eco-synth eco-start eco-route eco-final eco-views eco-top eco-root eco-picture eco-bench
 
 ECO_DIR := eco/init_freq
 ECO_SOURCE := build/eco_init_freq
@@ -19,7 +19,10 @@ define eco_run
 	  echo "eco $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-eco: eco-start eco-views eco-top eco-picture
+eco: eco-start eco-pair eco-top
+
+# the changed partition with everything that its sign-off reads
+eco-pair: eco-source eco-synth eco-views eco-picture
 
 # patched copy of the design, bench and models
 ECO_PATCHES := $(wildcard $(ECO_DIR)/*.patch)
@@ -36,7 +39,8 @@ $(ECO_SOURCE)/applied: $(ECO_SOURCE)/stamp
 eco-source: $(ECO_SOURCE)/applied
 
 # the patched partition synthesised as the flow synthesises it, which equivalence compares with
-ECO_RTL_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv) $(wildcard $(ECO_SOURCE)/rtl/pair/*.sv))
+# the copy's files are listed by the shell, since make reads its folders before the copy exists
+ECO_RTL_FILES = $$(ls $(ECO_SOURCE)/rtl/common/*.sv $(ECO_SOURCE)/rtl/pair/*.sv | sort)
 eco-synth: $(PAIR_ECO)/1_synth.v
 $(PAIR_ECO)/stamps/synth: flow/synth.tcl flow/scan_flop.v flow/platform.tcl flow/rch_pair.tcl $(ECO_SOURCE)/applied FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO_RTL_FILES)
