@@ -348,7 +348,7 @@ def reset_sample_plan(timing):
     plan += planned_writes(wait_time(1, timing.mid_frame(1, 1)), [(1, "command", 1)])[0]
     plan += planned_writes(wait_time(0, timing.mid_frame(0, 2)), [(g, "command", 1) for g in (0, 2, 3)])[0]
     third = max(timing.frame_end(g, 5) for g in range(GROUPS)) + RESET_SAMPLE_LAG
-    far, cycle = planned_writes(wait_time(0, third), [(0, "init_freq", 0x7F), (2, "lms_config", 0x00),
+    far, cycle = planned_writes(wait_time(0, third), [(0, "init_freq", 0x80), (2, "lms_config", 0x00),
                                                         (0, "command", 1), (2, "command", 1)])
     back = sample_at(2, ring_edge_time(cycle) + 1000) + RESET_SAMPLE_FAR
     near, cycle = planned_writes(wait_time(2, back), [(0, "init_freq", 0x00), (2, "lms_config", 0x07),

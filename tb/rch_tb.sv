@@ -1093,7 +1093,7 @@ module rch_tb;
       fail("bench: the far-off settings are planned in the past");
     wait_index(0, third);
     set_final(latest_mark_frame(4));
-    planned_write(1, 0, INIT_FREQ, 8'h7f, posted);
+    planned_write(1, 0, INIT_FREQ, 8'h80, posted);
     planned_write(0, 2, LMS_CONFIG, 8'h00, posted);
     for (int g = 0; g < GROUPS; g += 2) begin
       planned_write(0, g, COMMAND, 8'h01, posted);
