@@ -22,7 +22,7 @@ endef
 eco: eco-start eco-pair eco-top
 
 # the changed partition with everything that its sign-off reads
-eco-pair: eco-source eco-synth eco-views eco-picture
+eco-pair: eco-source eco-synth eco-final eco-views eco-picture
 
 # patched copy of the design, bench and models
 ECO_PATCHES := $(wildcard $(ECO_DIR)/*.patch)
@@ -121,11 +121,12 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/stamps/gds
 
 # the partition with the new cells marked
 eco-picture: $(PAIR_ECO)/rch_pair_eco.png
-$(PAIR_ECO)/rch_pair_eco.png: $(PAIR_ECO)/final.odb $(ECO_DIR)/picture.py
+$(PAIR_ECO)/rch_pair_eco.png: $(PAIR_ECO)/final.odb scripts/picture.py
 	$(call eco_run,picture,DATABASE=$< $(ECO_OPENROAD) flow/picture.tcl)
-	klayout -zz -r $(ECO_DIR)/picture.py -rd def_file=$(PAIR_ECO)/picture.def -rd lefs=$(PAIR_ECO)/picture.lefs \
-	  -rd cells=$(PAIR_ECO)/patch_cells.txt -rd png=$@
+	klayout -zz -r scripts/picture.py -rd def_file=$(PAIR_ECO)/picture.def -rd lefs=$(PAIR_ECO)/picture.lefs \
+	  -rd cells=$(PAIR_ECO)/patch_cells.txt -rd width=1600 -rd png=$@
 
-# the run that programs INIT_FREQ over its range, at RTL with the patch
-eco-bench:
+# the run that programs INIT_FREQ over its range, at RTL with the patch and on the change's final netlist
+eco-bench: $(PAIR_ECO)/final.odb
 	$(ECO_DIR)/bench.sh build/eco_bench/rtl
+	$(ECO_DIR)/bench_gates.sh build/eco_bench/gates eco
