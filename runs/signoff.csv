@@ -21,6 +21,28 @@ rch_pair,setup_slack_ns,0.695644
 rch_pair,synth_cells,32687
 rch_pair,timed_endpoints,20669
 rch_pair,wire_length_um,1.22346e+06
+rch_pair-eco,bench_cycles,18643
+rch_pair-eco,bench_gate_latency_cycles,9
+rch_pair-eco,bench_restart_mark_group0_stop0,1
+rch_pair-eco,bench_restart_mark_group0_stop1,1
+rch_pair-eco,bench_restart_mark_group1_stop0,1
+rch_pair-eco,bench_restart_mark_group2_stop0,2
+rch_pair-eco,bench_restart_mark_group3_stop1,1
+rch_pair-eco,bench_stop_restart_cycles,25198
+rch_pair-eco,bench_words_per_kcycle,234.1
+rch_pair-eco,cell_area_um2,544806
+rch_pair-eco,core_area_um2,1.40444e+06
+rch_pair-eco,die_area_um2,1.50188e+06
+rch_pair-eco,excepted_endpoints,20872
+rch_pair-eco,exceptions,20
+rch_pair-eco,hold_slack_ns,0.098727
+rch_pair-eco,max_delays_ns,47.5
+rch_pair-eco,period_ns,7.5
+rch_pair-eco,power_mw,62.8689
+rch_pair-eco,setup_slack_ns,0.696138
+rch_pair-eco,synth_cells,32688
+rch_pair-eco,timed_endpoints,20669
+rch_pair-eco,wire_length_um,1.22723e+06
 rch_top,bench_cycles,18643
 rch_top,bench_gate_latency_cycles,9
 rch_top,bench_restart_mark_group0_stop0,1
