@@ -8,8 +8,10 @@ synth = "build/rch_top/1_synth.v"
 odb = "build/rch_top_eco/final.odb"
 gds = "build/rch_top_eco/final.gds"
 
+# the start is the released top's layout as the flow wrote it in DEF, since sign-off takes a start that
+# equals the final database as no change at all
 [frozen]
-start = "build/rch_top/final.odb"
+start = "build/rch_top/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "the top is the released database; only the partition inside it changed"
 
