@@ -65,3 +65,25 @@ rch_top,setup_slack_ns,0.338897
 rch_top,synth_cells,20670
 rch_top,timed_endpoints,20745
 rch_top,wire_length_um,1.4009e+06
+rch_top-eco,bench_cycles,18643
+rch_top-eco,bench_gate_latency_cycles,9
+rch_top-eco,bench_restart_mark_group0_stop0,1
+rch_top-eco,bench_restart_mark_group0_stop1,1
+rch_top-eco,bench_restart_mark_group1_stop0,1
+rch_top-eco,bench_restart_mark_group2_stop0,2
+rch_top-eco,bench_restart_mark_group3_stop1,1
+rch_top-eco,bench_stop_restart_cycles,25198
+rch_top-eco,bench_words_per_kcycle,234.1
+rch_top-eco,cell_area_um2,442126
+rch_top-eco,core_area_um2,8.27755e+06
+rch_top-eco,die_area_um2,8.48832e+06
+rch_top-eco,excepted_endpoints,13506
+rch_top-eco,exceptions,12
+rch_top-eco,hold_slack_ns,0.091275
+rch_top-eco,max_delays_ns,47.5
+rch_top-eco,period_ns,7.5
+rch_top-eco,power_mw,291.45
+rch_top-eco,setup_slack_ns,0.33869
+rch_top-eco,synth_cells,20670
+rch_top-eco,timed_endpoints,20745
+rch_top-eco,wire_length_um,1.4009e+06
