@@ -16,6 +16,13 @@ under ``make signoff`` the commit that the run started from, named before a reco
 it). Each step runs in a session of its own
 with its log in ``build/handoff/logs/``, and a step that fails or leaves no output fails the target.
 
+Release 1.1 is release 1.0.1 with a change on the routed partition (``eco/init_freq``). Its package comes from
+the changed partition and the released top: ``make eco`` builds them, and ``make eco-root`` makes
+``build/eco_root/``, a copy of the project whose ``build/rch_pair`` and ``build/rch_top`` are the change's
+folders, in which ``make handoff`` writes ``build/eco_root/build/handoff/``. ``make signoff`` does both. The
+partition's abstract is the same as release 1.0.1's byte for byte; its GDS, netlists, extraction and timing
+views change.
+
 ======================================== =================================================================
 File (LEVEL is rch_pair or rch_top)      Content and how it is made
 ======================================== =================================================================
@@ -269,6 +276,15 @@ chain 5 of 134 on ``ring_clk``, 3,387 in all. The top holds 16,866 scan flops wi
 
 Status of the hand-off
 ----------------------
+
+Release 1.1 (commit 4b079eb) is signed off at both levels: run ``release_1_1`` built release 1.0.1's
+databases from an empty build folder to release 1.0.1's stage digests, applied the change on the partition
+and gave ``SIGNOFF PASS`` at ``rch_pair-eco`` and ``rch_top-eco``, and ``make handoff`` passed both of its
+checks on the changed design (record "Run release_1_1"). Its package, in ``build/eco_root/build/handoff/``
+of that build, is the one to hand over; its manifest names commit ae1ef0b. The partition's abstract is
+unchanged from release 1.0.1; its layout, netlists, extraction and timing views are new, and the chip must
+take all of them together. The clock insertion and skew figures below, from release 1.0.1, moved by 1 ps
+at most (``runs/release_1_1/handoff_clocks.txt`` gives this package's own).
 
 Release 1.0.1 (commit 9e4b838, built on commit 24d5061) is signed off at both levels: build a of run
 ``release_1_0_1`` built both levels from an empty build folder and gave ``SIGNOFF PASS`` at ``rch_pair``

@@ -162,8 +162,10 @@ A group that starts from a slot that was never saved loads its timing step from 
 One unit of ``INIT_FREQ`` is about 0.025% of the nominal rate. The front end's bit rate is 0.98 of the
 sample rate within 0.5%, which ``INIT_FREQ`` from 0xEC to 0x14 covers, and the loop is designed to acquire
 from a start in that range. In releases 1.0 and 1.0.1 a value from 0x52 to 0x7F gives about 1/65,000 to
-1/90 of the nominal rate, and in release 1.1 it gives 0xFFFF, 2% above it. Neither acquires in the bench's
-nominal channel, where starts from 0xE0 to 0x30 did (run ``eco_init_freq``).
+1/90 of the nominal rate, and in release 1.1 it gives 0xFFFF, 2% above it, from which the loop is not
+expected to acquire. The bench's ``test=init_freq`` judges acquisition from 0xF0 to 0x10, where every start
+acquired; in a trial of the bench with its data check made non-fatal, on the nominal channel, starts from
+0xE0 to 0x30 acquired and 0xD0, 0xD8, 0x40, 0x51, 0x52 and 0x80 did not (run ``eco_init_freq``).
 
 Top registers (node 4)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,94 @@
 Release notes: Djerba-RCH
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 of Djerba-RCH is commit 4b079eb. It changes one expression of the partition, as a change on
+release 1.0.1's routed database: the initial timing step that a group loads from ``INIT_FREQ`` saturates at
+0xFFFF, where releases 1.0 and 1.0.1 wrap it modulo 2^16 for ``INIT_FREQ`` 0x52 to 0x7F (review finding
+R21). ``INIT_FREQ`` can now be programmed over its whole range; the interface's table gives the step for
+each part of it. The change is ``eco/init_freq`` (record "Run eco_init_freq"):
+
+- Release 1.0.1's RTL, flow and constraints are unchanged, and make still builds its databases, which are
+  checked against release 1.0.1's stage digests before the change runs. The RTL change and the bench's
+  run for it are patches that make applies to a copy under ``build/eco_init_freq/``.
+- The changed logic is synthesised on its own and placed beside the state store's outputs: 24 cells and
+  one buffer that keeps a net of the start at the fanout limit, 25 cells added, none moved, resized or
+  removed, the clock tree's cells unchanged. Only the nets of the new cells were unrouted; the router
+  rerouted them and moved the wires of 41 neighbours (92 nets in sign-off's count).
+- The partition's abstract is unchanged, and the top is release 1.0.1's database, streamed again with the
+  changed partition's layout and read with its new timing views.
+- Sign-off configurations ``rch_pair-eco`` and ``rch_top-eco`` (``signoff/rch_pair_eco.toml`` and
+  ``rch_top_eco.toml``) carry the same locked limits, a ``[frozen]`` table against release 1.0.1's
+  databases and the change's own ceilings: no cell moved or resized, at most 76 cells added and 102 nets
+  rerouted. The 1.0.1 configurations stay as they were and describe release 1.0.1.
+- The bench's run ``test=init_freq`` (``eco/init_freq/bench.sh``, and ``bench_gates.sh`` on the final
+  netlists) starts groups from 40 values, among them 0x00, 0x51, 0x52, 0x7F, 0x80 and 0xFF, and compares the
+  loaded step with the model bit for bit. It passes on the patched RTL and on the change's netlist, and
+  fails on release 1.0.1's for every value from 0x52 to 0x7F. It stays outside sign-off, which allows no
+  view into the design and twelve runs, both of which the bench already uses.
+
+The bench also changed for both releases: ten of its twelve runs are now compared bit for bit (por_stopped,
+reset_sample and reset_save joined, and group 0 of side_by_side), two more mutant survivors are caught, and
+``reset_sample`` starts group 0 at 0x80 in place of 0x7F, whose wrap it relied on.
+
+The release run, ``release_1_1`` (record "Run release_1_1"), built commit ae1ef0b at 8 threads in a fresh
+clone with an empty build folder:
+
+- ``RECORD=1 make signoff``, first on commit 36dbc3c and then, with the GDS step added to ``make eco-pair``,
+  on commit ae1ef0b in the same build folder: the stage digests of both levels equal release 1.0.1's at every
+  stage, ``SIGNOFF PASS rch_pair-eco: 30 passed``, and the own checks (floorplan check, ``make checks``,
+  scan shift, four-state check), the hand-off and the bench's ``test=init_freq`` at RTL and on the final
+  netlists passing. The top's sign-off in that command failed at ``frozen`` alone, whose start was then the
+  final database itself; with the start taken as the released top's DEF (commit fe9d8ed) it was run again
+  with ``--record``: ``SIGNOFF PASS rch_top-eco: 31 passed``.
+- ``signoff run --release``: ``SIGNOFF PASS rch_pair-eco: 31 passed`` and ``SIGNOFF PASS rch_top-eco: 32 passed``.
+- The hand-off package (``build/eco_root/build/handoff/``) names commit ae1ef0b, clean.
+
+Measured in run ``release_1_1``:
+
+=========================================== ===================== ==============================================
+Target                                      Specification         Measured
+=========================================== ===================== ==============================================
+sample and core clocks                      7.5 ns, three corners met: setup +0.696 (partition), +0.339 (top),
+                                                                  +0.496 ns flat; hold +0.099, +0.091, +0.046 ns
+ring clock                                  40 ns                 met, +18.092 ns flat at slow
+flat clock skew, slow                       0.6 ns per domain     sclk 0.163 to 0.174, cclk 0.284, rclk 0.262 ns
+flat clock skew, fast                       0.6 ns per domain     sclk 0.080 to 0.085, cclk 0.160, rclk 0.271 ns
+insertion delay                             5.1 ns                3.027 ns (sclk0, slow)
+reset release                               4 cycles              3 cycles at all 16,866 reset pins
+static IR drop                              1.5% per level        0.120% (partition), 0.252% (top)
+mutants, all and control                    85% of 30, 70% of 20  28 and 29 of 30; 20 of 20 at both levels
+code coverage                               90%                   lines 100%, branches 99.7% (partition; the
+                                                                  saturating branch is reached only by
+                                                                  ``test=init_freq``, outside sign-off)
+the change                                  no cell moved         25 cells added, 0 moved, resized or removed;
+                                                                  92 nets rerouted
+power                                       none                  62.9 mW (partition), 291.5 mW (top)
+=========================================== ===================== ==============================================
+
+Open in release 1.1:
+
+- The detailed router of the change moved the wires of 41 nets that the change did not touch, among them
+  clock nets and the skew chains' nets. The clock tree's cells, places and sinks are unchanged, and skew and
+  insertion were measured again. Holding those wires needs them made special wires in a scratch database,
+  which was not done.
+- In a trial on the bench's nominal channel the timing loop acquired from ``INIT_FREQ`` 0xE0 to 0x30 (the
+  bench judges 0xF0 to 0x10), which covers the front end's 0.5% (0xEC to 0x14). The saturated step, 2%
+  fast, is defined but did not acquire.
+- The top checks sync marks, not the data between them, so a track whose loop slips delivers a frame pair
+  with wrong data; the interface now says so.
+- Three mutant survivors stay, which no sequence at the ports can show: the partition's error history that
+  is never reset, its sample release condition stuck at 1, and the top's core reset distribution released
+  one cycle late in scan mode. The specification's section Testbench gives the reasons.
+- ``backpressure`` and groups 1 to 3 of ``side_by_side`` are still compared with the data written, not bit
+  for bit: the models leave out the elastic buffer's flow control and the shared ring traffic of the four
+  sequences.
+- ``STATUS.stopped`` reads 1 in scan mode while the group keeps delivering, since it only shows the gate's
+  enable. A second write to a partition register while the first still crosses lands 15 to 20 sample edges
+  later, so an ``INIT_MAIN`` or ``INIT_FREQ`` written just after a restart misses that restore.
+
 Release 1.0.1
 -------------
 

@@ -847,12 +847,67 @@ from the north edge can only run down that column or the west strip. The top may
 partitions' TopMetal1 pins. The static IR-drop limit of 3% is shared as 1.5% to the partition and 1.5% to
 the top, since their drops add.
 
+Testbench
+---------
+
+``tb/rch_tb.sv`` drives all four sample clocks, the core clock and the ring from the ports of ``rch_top``,
+and checks every delivered frame pair. A run named bit-exact compares every delivered word with the word
+that the models (``model/``) predict for the case; the others compare the decoded data with the data
+written. Sign-off runs twelve runs at most, and all twelve below are in ``designs/rch_pair.json`` and
+``rch_top.json``.
+
+================ ============================================================================ ================
+Run              Sequence                                                                     Comparison
+================ ============================================================================ ================
+workload         a sustained read of every group                                              bit-exact
+stop_restart     stops and restarts with saves and restores, ``INIT_MAIN`` written during a   bit-exact
+                 restore
+reset_sample     sample soft resets and register writes at planned ring edges, a far-off      bit-exact
+                 start frequency (``INIT_FREQ`` 0x80) and the largest LMS step
+reset_core       core soft reset                                                              bit-exact
+reset_save       a soft reset absorbed by a save, then one onto the initial values            bit-exact
+por_running      ``por_n`` with every clock running                                           bit-exact
+por_stopped      ``por_n`` with sample clocks stopped                                         bit-exact
+skew             late-aligned tracks and sync mark errors                                     bit-exact
+backpressure     ``fmt_ready`` in bursts and held low until the elastic buffers overflow      data written
+ring             every register of every node                                                 bit-exact
+side_by_side     loop limits, an early stop, the scan bypass and a restore into another group group 0
+                 in the four groups at once                                                   bit-exact,
+                                                                                              others data
+                                                                                              written
+drop_then_scan   a mark drop, then scan mode with every clock kept and every flag low         bit-exact
+================ ============================================================================ ================
+
+``backpressure`` is not bit-exact because the models leave out the elastic buffer's flow control, which
+decides the words that the overflow drops and the word that carries the restart mark. Groups 1 to 3 of
+``side_by_side`` share the ring, so the cycle at which each sequence's writes go out depends on the others'
+traffic, and the sweep of group 2 chooses each stop from the last result.
+
+Three of the mutants that sign-off draws survive, since no sequence at the ports can show them:
+
+- The partition's error history never reset (``rch_error``): every reset that would clear it also clears
+  the timing loop's acquisition count, the LMS adds no error until ``tracking`` rises 256 bits later, and the
+  history is overwritten within six bits.
+- The partition's sample release condition stuck at 1: it differs only in the first two sample edges after
+  ``por_n`` rises, while the stop gate is shut and passes no edge. In scan mode the distribution registers
+  take ``por_n`` itself.
+- The top's core reset distribution released one cycle late in scan mode: only the core cycle at which group
+  0's reads start can change, which the interface does not fix and the models, which work in words, do not
+  predict.
+
+Release 1.1 adds ``test=init_freq`` (``eco/init_freq/bench.patch``), which starts groups from 40 values of
+``INIT_FREQ`` and compares each track's loaded step with the model. It reads the step registers through a
+view into the design, which sign-off's bench does not allow, so it runs from ``eco/init_freq/bench.sh`` at
+RTL and ``bench_gates.sh`` on the final netlists.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 7344e57, the last change to ``rtl/``, with the partition outline of
 1,883.04 x 797.58 um given above. The routed partition measures 51.97% on that outline (run
-``first_pass``). A later RTL change needs a reason from a report, a review finding or a failing test.
+``first_pass``). A later RTL change needs a reason from a report, a review finding or a failing test. Release 1.1 makes
+one such change, for review finding R21, as a change on release 1.0.1's routed partition and a patch to a
+copy of the RTL (``eco/init_freq``); ``rtl/`` stays at the freeze.
 
 The sign-off limits hold the outline as a goal on the partition's die area, between 1,501,870 and
 1,501,880 um2 (the outline gives 1,501,875). Their cell counts of 38,000 per partition and 24,000 in

@@ -25,6 +25,9 @@ release rch_pair   final        all           +0.803   0       +0.105     0     
 release rch_top    final        all           +0.314   0       +0.101     0         pass    442,503
 1.0.1   rch_pair   final        all           +0.696   0       +0.099     0         pass    544,550
 1.0.1   rch_top    final        all           +0.339   0       +0.091     0         pass    442,126
+eco     rch_pair   change       all           +0.696   0       +0.099     0         pass    544,806
+1.1     rch_pair   change       all           +0.696   0       +0.099     0         pass    544,806
+1.1     rch_top    final        all           +0.339   0       +0.091       0         pass    442,126
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
 
 Records: :doc:`trial` (the first full-size synthesis and placement of both levels), :doc:`first_pass`
@@ -36,6 +39,8 @@ the bit-exact bench and the hand-off package; both levels fail on clock trees) a
 at both levels), :doc:`rebuild` (runs ``rebuild``, ``repeat`` and ``skew_trial``: two builds of release
 1.0's commit that parted at the floorplan, the stage repeats that found why, two builds of the fixed flow,
 and the first build with skew closed by design) and :doc:`release_1_0_1` (``1.0.1``: build a of the release
-run of release 1.0.1, built twice to the same stage digests; SIGNOFF PASS at both levels). For ``first``, ``second``, ``third``, ``release`` and ``1.0.1``, clocks are propagated and DRC is the
+run of release 1.0.1, built twice to the same stage digests; SIGNOFF PASS at both levels), :doc:`eco_init_freq`
+(``eco``: the change of release 1.1 on release 1.0.1's routed partition, its patch, checks and bench run)
+and :doc:`release_1_1` (``1.1``: the release run of release 1.1; SIGNOFF PASS at both levels). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
 kit's deck with the extra rules. The top's figures are the flat timing across both levels for ``first`` and
-sign-off's for ``second``, ``third``, ``release`` and ``1.0.1``.
+sign-off's for ``second``, ``third``, ``release``, ``1.0.1`` and ``1.1``.

@@ -8,39 +8,36 @@ formatter. Every sample clock can stop and restart on its own while the other gr
 
 ![rch_top after routing (run release_1_0_1)](runs/release_1_0_1/rch_top_final.png)
 
-**Status: release 1.0.1, signed off at both levels and built twice to the same layout.** Release 1.0.1 is
-commit 9e4b838: the design and flow of commit 24d5061 and the figures that its recording build wrote. Its
-RTL is release 1.0's (frozen at commit 7344e57 with the partition outline of 1,883.04 x 797.58 um, which the
-sign-off limits hold as a goal on die area); its flow builds the same layout every time at a given thread
-count, and closes every clock's skew by design. Run `release_1_0_1` (`runs/release_1_0_1.rst`) made two
-builds of commit 24d5061 from empty build folders at 8 threads:
+**Status: release 1.1, signed off at both levels.** Release 1.1 is commit 4b079eb: release 1.0.1 with
+one change, made on its routed partition, that lets `INIT_FREQ` take its whole range (the initial timing
+step saturates at 0xFFFF where 1.0.1 wraps it, review finding R21). Release 1.0.1's RTL, flow and
+constraints are unchanged; the change is `eco/init_freq` (record `runs/eco_init_freq.rst`): 25 cells added
+in free rows beside the state store's outputs, none moved, resized or removed, and the top is release
+1.0.1's database with the changed partition's layout and views. Run `release_1_1` (`runs/release_1_1.rst`)
+built commit ae1ef0b from an empty build folder at 8 threads with `RECORD=1 make signoff`:
 
-- Build a, `RECORD=1 make signoff`: `SIGNOFF PASS rch_pair: 29 passed` and `SIGNOFF PASS rch_top: 30
-  passed`, with the project's own checks (flat timing, clock trees and reset release across both levels,
-  the floorplan check, the scan shift through every chain, the four-state check) and the hand-off package
-  all passing. On commit 9e4b838 and that build, `signoff run --release` gave `SIGNOFF PASS rch_pair: 30 passed` and `SIGNOFF PASS
-  rch_top: 31 passed`.
-- Build b, `DIGESTS=runs/release_1_0_1 make signoff` without `RECORD`: the same stage digests as build a
-  at every stage of both levels, `SIGNOFF PASS rch_pair: 30 passed` and `SIGNOFF PASS rch_top: 31
-  passed` with `record` comparing every figure with build a's, and every own check passing with the same
-  reports (12 of 12 steps). Its flows were built from commit 24d5061 beside build a; its clone then moved to
-  the commits that hold build a's figures (files under `runs/` only) for sign-off, as the run's record
-  describes.
+- Both levels of release 1.0.1 were rebuilt to release 1.0.1's stage digests at every stage (21 and 17),
+  on a machine other than the one that made them.
+- `SIGNOFF PASS rch_pair-eco: 30 passed` and, once the top's frozen start was taken as its DEF (commit
+  fe9d8ed), `SIGNOFF PASS rch_top-eco: 31 passed`; `signoff run --release` gave `SIGNOFF PASS rch_pair-eco: 31 passed` and `SIGNOFF PASS rch_top-eco: 32 passed`.
+- The own checks on the changed design (flat timing, clock trees and reset release across both levels,
+  the floorplan check, the scan shift through every chain, the four-state check), the hand-off package and
+  the bench's `test=init_freq` at RTL and on the final netlists all passed.
 
 `signoff/pending` is empty, and the project has no `tb/pending`. The release notes are
-`doc/release_notes.rst`, and the hand-off is described in `doc/integration.rst`.
+`doc/release_notes.rst`, and the hand-off is described in `doc/integration.rst`. Release 1.0.1 (commit
+9e4b838, record `runs/release_1_0_1.rst`) is built and signed off alone by `RELEASE=1.0.1 make signoff`,
+with its own configurations `signoff/rch_pair.toml` and `signoff/rch_top.toml`.
 
 Release 1.0 (commit 17447a1) does not rebuild to its signed-off layout. Two builds of its design and flow
 (commit 5a90863) on one machine parted at the floorplan's database and placed differently from global
-placement on (run `rebuild`, `runs/rebuild.rst`); a rebuild on another machine of the same kind gave a
-partition cell area of 544,510 um2 against 544,690, failed sign-off's `record` at both levels (20,872
-excepted endpoints recorded as 20,878 in the partition, 13,506 as 13,558 in the top) and the flat
-core-clock skew (0.620 ns against 0.6). The cause, spare tie cells removed in the order of their object
-handles, is fixed in release 1.0.1. Release 1.0's own record is `runs/release_1_0.rst`.
+placement on (run `rebuild`, `runs/rebuild.rst`); the cause, spare tie cells removed in the order of their
+object handles, is fixed in release 1.0.1. Release 1.0's own record is `runs/release_1_0.rst`.
 
 ## Targets and measured results
 
-Every figure is from build a of run `release_1_0_1` (the release run of release 1.0.1, `runs/release_1_0_1.rst`); build b gave the same layout. Slow is
+Every figure is from run `release_1_1` (the release run of release 1.1, `runs/release_1_1.rst`), on the
+changed partition inside release 1.0.1's top. Slow is
 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C, with the extraction scaled as sign-off
 scales it (1.12, 1.0 and 0.88 times the nominal capacitance).
 
@@ -52,28 +49,30 @@ scales it (1.12, 1.0 and 0.88 times the nominal capacitance).
 | Stop and restart | running groups bit-exact, gate within 32 sample cycles, aligned data from the second sync mark, in a sustained read of under 50,000 cycles | `test=stop_restart` of `tb/rch_tb.sv`: 25,198 core cycles, every group compared bit for bit with the models; longest gate latency 9 sample cycles; first aligned data at sync mark 1 (group 0, both stops), 1 (group 1), 2 (group 2) and 1 (group 3). The same figures at RTL and on the final netlists of both levels (sign-off's `gatesim`, four seeds each) | sign-off bench and gatesim |
 | Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.163 to 0.174, cclk 0.284, rclk 0.262 ns at slow; 0.080 to 0.085, 0.160, 0.271 ns at fast; closed by design on the routed database (windows of 0.30 ns in the partition and 0.40 ns at the top) | `make checks` |
 | Clock slew | 150 ps at the typical corner | partition 42.8 ps, top 133.6 ps | sign-off |
-| Insertion delay | at most 5.1 ns from the top pin | 3.026 ns at most (sclk0, slow) | `make checks` |
+| Insertion delay | at most 5.1 ns from the top pin | 3.027 ns at most (sclk0, slow) | `make checks` |
 | Reset release | within 4 cycles at every leaf | 3 cycles at every one of 16,866 reset pins | `make checks` |
-| Partition utilization | 52% once routed | 52.26% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | sign-off |
+| Partition utilization | 52% once routed | 52.28% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | sign-off |
 | Channels between partitions | at most 50 um | 40 um | `make check-floorplan` |
 | Static IR drop | 1.5% per level | partition 0.120%, top 0.252% | sign-off |
 | Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | sign-off |
 | Electrical limits | Liberty's | met at both levels | sign-off |
-| Code coverage | 90% of lines and branches | 100% of lines and branches at both levels (sign-off's count, which leaves out 4 points in constant functions) | sign-off |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 27 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off |
-| Power | none given | partition 62.9 mW, top 291.4 mW with its partitions | sign-off |
+| Code coverage | 90% of lines and branches | partition 100% of lines and 99.7% of branches (the saturating branch of the change is reached only by `test=init_freq`, outside sign-off), top 100% and 99.8% (sign-off's count, which leaves out 4 points in constant functions) | sign-off |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 28 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off |
+| Power | none given | partition 62.9 mW, top 291.5 mW with its partitions | sign-off |
 | Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top; synthesized 30,524 and 19,435 logic cells | sign-off |
+| `INIT_FREQ` over its whole range (release 1.1) | step 0xFAE1 + 16 x `INIT_FREQ`, saturating at 0xFFFF | loaded step as the model for 40 values in all four groups, after stops and soft resets, at RTL and on the final netlists; fails on release 1.0.1 for 0x52 to 0x7F | `make eco-bench` |
+| The change on the routed partition | no cell of the start moved | 25 cells added, 0 moved, resized or removed; 92 nets rerouted (51 reconnected) | sign-off `frozen` and goals |
 
 The flat timing of `make checks` also gives the worst recovery and removal slack over every asynchronous
 reset pin of both levels (16,866 pins) and the setup and hold slack at the enable of each partition's stop
-gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `release_1_0_1`, build a):
+gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `release_1_1`):
 
 | Mode | Corner | Recovery | Removal | Stop gate setup | Stop gate hold |
 |---|---|---|---|---|---|
-| func | slow | 2.210 | 0.825 | 3.909 | 2.685 |
-| func | fast | 5.386 | 0.281 | 5.906 | 1.061 |
-| shift | slow | 31.926 | not timed | 35.434 | 2.685 |
-| shift | fast | 36.844 | not timed | 37.431 | 1.061 |
+| func | slow | 2.210 | 0.824 | 3.909 | 2.686 |
+| func | fast | 5.386 | 0.281 | 5.906 | 1.062 |
+| shift | slow | 31.918 | not timed | 35.434 | 2.686 |
+| shift | fast | 36.841 | not timed | 37.431 | 1.062 |
 
 Removal is not timed where `por_n` clears a flop directly, because the constraints make its hold paths
 false. In func these are the 54 flops of the reset tree, which `por_n` clears from its port. In shift the
@@ -92,10 +91,14 @@ It runs the unit benches, the reference model check, line and branch coverage (`
 its constraint and supply checks, `signoff run --early` at both levels and the floorplan check, and closes
 with a count of passed and failed steps.
 
-The whole sign-off, from RTL to GDS at both levels, then the `signoff` command on each level and the
-project's own checks:
+The whole sign-off of release 1.1: both levels of release 1.0.1 from RTL to GDS, their stage digests held to
+release 1.0.1's, the change on the routed partition (`make eco`), the `signoff` command on both of the
+change's configurations and the project's own checks on the changed design:
 
     make signoff
+
+`RELEASE=1.0.1 make signoff` builds and signs off release 1.0.1 alone, with `signoff/rch_pair.toml` and
+`signoff/rch_top.toml`, as its release run did.
 
 `RECORD=1 make signoff` also writes the run's figures to `runs/signoff.csv`, which the record check
 compares later runs with. The partition's sign-off runs beside the top's flow, and the own checks,
@@ -111,6 +114,16 @@ wires and guides). With `DIGESTS=runs/release_1_0_1` it compares them with that 
 (`make digest-compare`), and names the first stage that differs; a build of the same commit at the same
 thread count gives the same digests. `scripts/repeat_stage.sh` runs one stage twice on one input and
 compares the outputs.
+
+The change of release 1.1 (`eco/init_freq`): `make eco` compares the released databases' digests
+(`make eco-start`), applies `rtl.patch` and `bench.patch` to a copy in `build/eco_init_freq/`, synthesises
+the patched partition for equivalence, derives the patch by synthesis of the changed logic
+(`saturate.sv`), places and routes it on `build/rch_pair/final.odb` into `build/rch_pair_eco/`, checks it,
+writes its GDS, abstract and views, a picture with the new cells marked, and the top's layout with the
+changed partition in `build/rch_top_eco/`. `make eco-root` makes `build/eco_root/`, a copy of the project
+whose build folder holds the changed design, where `make checks`, `make handoff` and the scan and
+four-state runs work unchanged. `make eco-bench` runs the bench's `test=init_freq` at RTL and with the four
+partitions as the change's final netlist (`eco/init_freq/bench.sh`, `bench_gates.sh`).
 
 Stages one at a time: `make LEVEL=rch_pair final views` (synthesis to GDS and the timing views, one
 session per corner), `make LEVEL=rch_top final` (builds the partition first), `make picture-final`,
@@ -161,20 +174,25 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 Nothing is pending. What the release leaves open, and the limits of the checks, are listed in
 `doc/release_notes.rst`; in short:
 
-- The flat hold slack of the core clock at the fast corner is +0.046 ns (release 1.0: +0.101). The second
-  change round repairs hold with a 0.1 ns margin on the first round's extraction, with the skew chains' new
-  nets unextracted; the margin did not survive to the final extraction.
+- The change's detailed route moved the wires of 41 nets that it did not touch, clock nets and the skew
+  chains' nets among them (92 rerouted in sign-off's count, 51 reconnected). The clock tree's cells, places
+  and sinks are unchanged, and skew and insertion moved by 1 ps at most.
+- In a trial on the bench's nominal channel the timing loop acquired from `INIT_FREQ` 0xE0 to 0x30 (the
+  bench judges 0xF0 to 0x10); the saturated step of 0x52 to 0x7F (2% fast) is defined but did not acquire.
+  The top checks sync marks, not the data between them, so a track whose loop slips delivers wrong data in a
+  frame pair.
+- `test=init_freq` runs outside sign-off, which allows no view into the design and twelve runs; the
+  saturating branch is the one branch that sign-off's coverage misses (99.7%).
+- The flat hold slack of the core clock at the fast corner is +0.046 ns, as in release 1.0.1.
 - The global route stage's database file can differ between two runs on one input run side by side, in
   data outside every part that the digests read (which record was not found); the next stage's file was the
   same each time, and the digest comparison notes such a file rather than failing.
-- Build b of release 1.0.1 was made on the same machine as build a; no build on another machine has been
-  compared with the committed digests yet.
 - Fences that keep each group of the top between its partition and its memory cost 1.4 ns of setup at
   placement (`runs/closure.rst`), so the top is placed without them.
-- `INIT_FREQ` from 0x52 to 0x7F wraps the initial step of the timing loop to almost zero (review finding
-  R21). The RTL is frozen, and the interface gives the usable range.
-- Five of the twelve bench runs are not compared bit for bit, because their soft resets arrive at a sample
-  set by the ring crossing, which the models leave out.
-- Mutant survivors: the partition's error history that is never reset, its sample release condition stuck
-  at 1 and `scan_mode` stuck at 0 on the stop gate's test pin; the top's core distribution release in scan
-  mode and an `INIT_MAIN` event flag stuck at 0. No port shows them in the bench's runs.
+- `backpressure` and groups 1 to 3 of `side_by_side` are not compared bit for bit (the models leave out the
+  elastic buffer's flow control and the four sequences' shared ring traffic); the other ten runs are.
+- Three mutant survivors that no sequence at the ports can show: the partition's error history that is
+  never reset, its sample release condition stuck at 1, and the top's core reset distribution released one
+  cycle late in scan mode (reasons in the specification's section Testbench).
+- `STATUS.stopped` reads 1 in scan mode while the group keeps delivering, and a second write to a partition
+  register while the first still crosses lands 15 to 20 sample edges later.
