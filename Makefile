@@ -1,13 +1,22 @@
 LEVEL ?= rch_pair
 THREADS ?= 8
 RTL_ROOT ?= rtl
-BUILD := build/$(LEVEL)
-export LEVEL THREADS BUILD
 export TMPDIR ?= /tmp
+
+# a speed grade other than the released one (GRADE=150) builds release 1.1's sources, patched in a copy
+# that is brought up to date before the file lists are read, into build folders of its own
+GRADE ?=
+ifneq ($(GRADE),)
+GRADE_SUFFIX := _g$(GRADE)
+RTL_ROOT := build/grade_$(GRADE)/rtl
+$(shell $(MAKE) --no-print-directory GRADE= grade-source-$(GRADE) >&2)
+endif
+BUILD := build/$(LEVEL)$(GRADE_SUFFIX)
+export LEVEL THREADS BUILD GRADE
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE digest digest-compare correlation picture picture-final model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan place-variant ci-place signoff clean
+.PHONY: FORCE views-stage digest digest-compare correlation picture picture-final model model-check ci all synth floorplan pdn place cts route eco final views reports check-place check-floorplan place-variant ci-place signoff clean
 
 RTL_DIRS_rch_pair := common pair
 RTL_DIRS_rch_top := common pair top
@@ -17,16 +26,22 @@ export RTL_FILES
 YOSYS := yosys -c
 OPENROAD := openroad -exit -no_init
 STAMP := flow/stamp
-SETTINGS := flow/platform.tcl flow/load.tcl flow/wire_rc.tcl flow/$(LEVEL).tcl
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+SETTINGS := flow/platform.tcl flow/load.tcl flow/wire_rc.tcl flow/$(LEVEL).tcl $(GRADE_SETTINGS)
 SDC := constraints/$(LEVEL).sdc
 
-# the top places the partition from its abstract and timing views
+# the top places the partition from its abstract and timing views, of the routed partition or, with
+# BLOCK_VIEW_STAGE, of an earlier stage
+BLOCK_VIEW_STAGE ?=
+BLOCK_VIEW_FOLDER := views$(if $(BLOCK_VIEW_STAGE),_$(BLOCK_VIEW_STAGE))
+export BLOCK_VIEW_FOLDER
 ifeq ($(LEVEL),rch_top)
-BLOCK_VIEWS := build/rch_pair/views/rch_pair.lef build/rch_pair/views/rch_pair_slow.lib build/rch_pair/views/rch_pair_fast.lib
-BLOCK_GDS := build/rch_pair/final.gds
+BLOCK_BUILD := build/rch_pair$(GRADE_SUFFIX)
+BLOCK_VIEWS := $(foreach view,rch_pair.lef rch_pair_slow.lib rch_pair_fast.lib,$(BLOCK_BUILD)/$(BLOCK_VIEW_FOLDER)/$(view))
+BLOCK_GDS := $(BLOCK_BUILD)/final.gds
 BLOCK_CLOCKS := flow/block_clocks.tcl
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) LEVEL=rch_pair views
+	$(MAKE) LEVEL=rch_pair $(if $(BLOCK_VIEW_STAGE),views-stage VIEW_STAGE=$(BLOCK_VIEW_STAGE),views)
 $(BLOCK_GDS): FORCE
 	$(MAKE) LEVEL=rch_pair final
 endif
@@ -42,8 +57,18 @@ endef
 
 all: place
 
+# design, bench and models copied and patched
+define patched_copy
+	rm -rf $(1)/rtl $(1)/tb $(1)/model $(1)/tests
+	mkdir -p $(1)/tests
+	cp -r rtl tb model $(1)/
+	cp -r tests/cases $(1)/tests/
+	for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+	touch $(1)/applied
+endef
+
 # stage stamps hold a digest of each stage's inputs, so a stage reruns on content, not dates
-$(BUILD)/stamps/synth: flow/synth.tcl flow/scan_flop.v flow/platform.tcl flow/$(LEVEL).tcl $(RTL_FILES) FORCE
+$(BUILD)/stamps/synth: flow/synth.tcl flow/scan_flop.v flow/platform.tcl flow/$(LEVEL).tcl $(GRADE_SETTINGS) $(RTL_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/floorplan: flow/floorplan.tcl flow/queries.tcl flow/$(LEVEL)_macros.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/1_synth.v FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -147,6 +172,17 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views
 $(BUILD)/views/$(LEVEL)_%.lib: $(BUILD)/stamps/views
 	$(call run,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
 
+# the same views of an earlier stage (VIEW_STAGE=7_global_route), with parasitics estimated from it
+VIEW_STAGE ?= 7_global_route
+STAGE_VIEWS := $(BUILD)/views_$(VIEW_STAGE)
+views-stage: $(STAGE_VIEWS)/$(LEVEL).lef $(STAGE_VIEWS)/$(LEVEL)_slow.lib $(STAGE_VIEWS)/$(LEVEL)_typ.lib $(STAGE_VIEWS)/$(LEVEL)_fast.lib
+$(BUILD)/stamps/views_$(VIEW_STAGE): flow/views.tcl $(SETTINGS) $(SDC) $(BUILD)/$(VIEW_STAGE).odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(STAGE_VIEWS)/$(LEVEL).lef: $(BUILD)/stamps/views_$(VIEW_STAGE)
+	$(call run,views_$(VIEW_STAGE)_lef,VIEW=lef VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/views.tcl)
+$(STAGE_VIEWS)/$(LEVEL)_%.lib: $(BUILD)/stamps/views_$(VIEW_STAGE)
+	$(call run,views_$(VIEW_STAGE)_$*,VIEW=$* VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/views.tcl)
+
 # stage digests of this level's build (scripts/digest.py), and their comparison with a run's committed
 # digests, which names the first stage that differs
 DIGESTS ?= runs/release_1_0_1
@@ -214,3 +250,4 @@ endif
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/init_freq/eco.mk
+include scripts/grade.mk

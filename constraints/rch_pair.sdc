@@ -4,12 +4,18 @@ set mode func
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
 }
+# speed grade: 133 MHz as released, 150 MHz with GRADE=150
+set grade 133
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
+set func_period [dict get {133 7.5 150 6.667} $grade]
 if {$mode eq "shift"} {
   set sample_period 40.0
   set core_period 40.0
 } else {
-  set sample_period 7.5
-  set core_period 7.5
+  set sample_period $func_period
+  set core_period $func_period
 }
 set ring_period 40.0
 

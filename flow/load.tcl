@@ -6,11 +6,17 @@ if {![info exists ::env(MODE)]} {
   set ::env(MODE) func
 }
 
+# a grade's top reads the partition of its own grade, from the views of the stage that BLOCK_VIEW_FOLDER names
 proc block_view {kind name {corner slow}} {
+  set folder build/$name[grade_suffix]/$::block_views
   switch $kind {
-    lef { return build/$name/views/$name.lef }
-    lib { return build/$name/views/${name}_$corner.lib }
+    lef { return $folder/$name.lef }
+    lib { return $folder/${name}_$corner.lib }
   }
+}
+set block_views views
+if {[info exists ::env(BLOCK_VIEW_FOLDER)] && $::env(BLOCK_VIEW_FOLDER) ne ""} {
+  set block_views $::env(BLOCK_VIEW_FOLDER)
 }
 
 proc read_physical_views {} {

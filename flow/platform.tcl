@@ -51,3 +51,11 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 set klayout_tech $platform_dir/sg13g2.lyt
 set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+# build folders of a speed grade other than the released one carry its name
+proc grade_suffix {} {
+  if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    return _g$::env(GRADE)
+  }
+  return ""
+}

@@ -115,3 +115,8 @@ set eco_hold_margin 0.1
 set clock_skew_target 0.40
 set clock_pad_buffer sg13g2_buf_4
 set clock_pad_step {slow 0.135 fast 0.057}
+
+# a speed grade's own values
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/grade_$::env(GRADE).tcl
+}

@@ -68,7 +68,7 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib(slow) {*}$abc_dont_use \
-  -constr $build/abc.constr -D [expr {int($synthesis_period * 1000)}]
+  -constr $build/abc.constr -D [expr {round($synthesis_period * 1000)}]
 
 splitnets
 opt_clean -purge

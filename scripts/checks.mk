@@ -1,14 +1,14 @@
 # flat timing, clock trees and reset release across both levels, from the finished databases
 .PHONY: checks check-flat-timing check-clocks check-reset test-checks
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 STA := sta -no_init -no_splash -exit
 CHECK_TOP_NETLIST ?= build/rch_top/final.v
 CHECK_PAIR_NETLIST ?= build/rch_pair/final.v
 # each corner reads the nominal extraction scaled as sign-off scales it (% stands for the corner)
 CHECK_TOP_SPEF ?= $(CHECKS)/rch_top_%.spef
 CHECK_PAIR_SPEF ?= $(CHECKS)/rch_pair_%.spef
-CHECK_SCALED := $(foreach level,rch_top rch_pair,$(foreach corner,slow fast,$(CHECKS)/$(level)_$(corner).spef))
+CHECK_SCALED ?= $(foreach level,rch_top rch_pair,$(foreach corner,slow fast,$(CHECKS)/$(level)_$(corner).spef))
 cap_scale_slow := 1.12
 cap_scale_fast := 0.88
 CHECK_INPUTS = OUT=$(CHECKS) TOP_NETLIST=$(CHECK_TOP_NETLIST) PAIR_NETLIST=$(CHECK_PAIR_NETLIST)

@@ -171,3 +171,30 @@ proc unannotated_drivers {} {
   }
   return [list $counted $drivers]
 }
+
+# libraries, both levels linked, the top's constraints with the partitions' crossings, and parasitics
+proc load_flat_timing {corner} {
+  read_libraries $corner
+  set partitions [link_flat]
+  read_sdc [readable [setting TOP_SDC constraints/rch_top.sdc]]
+
+  # the top's constraints see each partition as a timing view, so the crossings inside it are added
+  # here once per group, as the partition's own constraints state them
+  set sample_period [get_property [get_clocks sclk0] period]
+  set core_period [get_property [get_clocks cclk] period]
+  set ring_period [get_property [get_clocks rclk] period]
+  foreach group {0 1 2 3} {
+    set sample [get_clocks sclk$group]
+    set_max_delay $core_period -ignore_clock_latency -from $sample -to [get_clocks cclk]
+    set_false_path -hold -from $sample -to [get_clocks cclk]
+    set_max_delay $sample_period -ignore_clock_latency -from [get_clocks cclk] -to $sample
+    set_false_path -hold -from [get_clocks cclk] -to $sample
+    set_max_delay $sample_period -ignore_clock_latency -from [get_clocks rclk] -to $sample
+    set_false_path -hold -from [get_clocks rclk] -to $sample
+    set_max_delay $ring_period -ignore_clock_latency -from $sample -to [get_clocks rclk]
+    set_false_path -hold -from $sample -to [get_clocks rclk]
+  }
+
+  set_propagated_clock [all_clocks]
+  read_flat_parasitics $corner $partitions
+}

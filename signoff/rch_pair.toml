@@ -1,4 +1,4 @@
-include = ["signoff/rch_pair.limits.toml", "signoff/rch_pair.crossings.toml", "signoff/rch_pair.common.toml"]
+include = ["signoff/rch_pair.limits.toml", "signoff/rch_pair.crossings.toml", "signoff/rch_pair.modes.toml", "signoff/rch_pair.common.toml"]
 design = "designs/rch_pair.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/rch_pair.limits.toml", "signoff/rch_pair.crossings.toml", "signoff/rch_pair.common.toml"]
+include = ["signoff/rch_pair.limits.toml", "signoff/rch_pair.crossings.toml", "signoff/rch_pair.modes.toml", "signoff/rch_pair.common.toml"]
 name = "rch_pair-eco"
 design = "designs/rch_pair_eco.json"
 

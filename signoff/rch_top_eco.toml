@@ -1,4 +1,4 @@
-include = ["signoff/rch_top.limits.toml", "signoff/rch_top.crossings.toml", "signoff/rch_top.common.toml"]
+include = ["signoff/rch_top.limits.toml", "signoff/rch_top.crossings.toml", "signoff/rch_top.modes.toml", "signoff/rch_top.common.toml"]
 name = "rch_top-eco"
 design = "designs/rch_top_eco.json"
 

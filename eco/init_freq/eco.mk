@@ -30,12 +30,7 @@ ECO_COPIED := $(sort $(wildcard rtl/*/*.sv) $(wildcard tb/*) $(wildcard model/*.
 $(ECO_SOURCE)/stamp: $(ECO_PATCHES) $(ECO_COPIED) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(ECO_SOURCE)/applied: $(ECO_SOURCE)/stamp
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb model $(ECO_SOURCE)/
-	cp -r tests/cases $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	touch $@
+	$(call patched_copy,$(ECO_SOURCE),$(ECO_PATCHES))
 eco-source: $(ECO_SOURCE)/applied
 
 # the patched partition synthesised as the flow synthesises it, which equivalence compares with
