@@ -84,7 +84,7 @@ $(BUILD)/stamps/cts: flow/cts.tcl $(BLOCK_CLOCKS) $(SETTINGS) $(SDC) $(BLOCK_VIE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/reports: flow/report_timing.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/5_place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(BUILD)/stamps/global_route: flow/global_route.tcl flow/block_diodes.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/6_cts.odb FORCE
+$(BUILD)/stamps/global_route: flow/global_route.tcl flow/block_diodes.tcl $(if $(GRADE),flow/useful_skew.tcl flow/clock_balance.tcl) $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/6_cts.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/detail_route: flow/detail_route.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/7_global_route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)

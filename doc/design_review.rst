@@ -240,6 +240,74 @@ corner with about 0.4 ns to spare, the one-cycle ACS and the 8-cycle timing loop
 budgets, reset recovery and removal across the die, insertion delay (about 3 to 3.5 ns estimated for the
 longest tree), the IR-drop split, pin counts per edge and the 40 um channels.
 
+Speed grade 150
+---------------
+
+The plan's derivative at 150 MHz (sample and core clocks at 6.667 ns, release 1.1's function, outline and
+pins) was read against the requirements, the grade's limits and release 1.1's records, bench and
+constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench took only the core period from ``+period_ns``. At the grade's 6.667 ns the sample clocks
+       stayed at 7.496 to 7.504 ns, 12.5% off the stated period, ``words_per_kcycle`` fell to about 208
+       against 225, and the sample data change 3.4 ns after the rise landed past the fall, so a locked
+       bench could never pass the grade.
+     - high
+     - Every sample period follows ``+period_ns`` with the bench's offsets (0, -4, +4 and -2 ps), the data
+       change is scheduled 3.4 ns after the rise on its own, and the model writes reference plans for each
+       period the bench runs at.
+     - all twelve runs and ``test=init_freq`` at 7.5 ns compared line by line with release 1.1's bench,
+       and all passing at 6.667 ns on release 1.1's RTL (run ``grade_150_trial``); sign-off's bench,
+       coverage and mutants at both grades' configurations
+   * - G2
+     - The release run's thread budget could push release 1.1 off the count its stage digests were made
+       at: its ``make signoff`` runs two levels side by side, and fitted beside the grade in 15 cores it
+       would fall under 8 threads, where its detailed route was never shown to repeat.
+     - high
+     - Release 1.1 is always built at 8 threads. The grade's builds pin their own count (8), and the two
+       release commands run one after the other or side by side, each whole.
+     - ``make digest-compare DIGESTS=runs/release_1_0_1`` of a base build at 8 threads after the grade's
+       changes to shared files (run ``grade_150_trial``); again in the grade's release run
+   * - G3
+     - Both ways offered to keep the base RTL reached the base build. The base designs and the Makefile
+       read every ``*.sv`` under ``rtl/``: a grade copy of a module there is a duplicate, a new module
+       changes the base's synthesis, mutants and coverage, and a parameter edits frozen files and renames
+       objects of the netlist, so every later digest changes.
+     - high
+     - ``rtl/`` stays byte-identical. ``GRADE=150`` builds from a copy in ``build/grade_150`` with the
+       ``INIT_FREQ`` change applied and then any patch of ``grade/150``, named by the grade's own designs.
+     - base digests equal after the grade's changes (run ``grade_150_trial``); the grade's equivalence and
+       bench on the copy in the closure job
+   * - G4
+     - The budget left out the top's worst sign-off path, ``u_pair0`` to ``scan_out[1]`` in ``func``
+       against the project's 0.5 ns functional budget for the scan ports: +0.339 ns at 7.5 ns, about
+       -0.47 ns scaled to 6.667 ns, with 3.64 ns of partition insertion and clock-to-output and 2.49 ns of
+       buffers from the south partition to the north pins.
+     - high
+     - The class is timed in the grade's trial and the route is buffered by the flow's repair at the
+       grade's period. The functional budget of the scan ports was derived again for the grade and kept
+       at 0.5 ns, since the buffered route meets it (run ``grade_150_trial``).
+     - the trial's class table; the grade's top sign-off in the closure job
+   * - G5
+     - The grade's top had no frozen start in a clean build. A ``[frozen]`` start naming release 1.1's top
+       database is made only by a build of release 1.1 in the same tree, so ``frozen`` could not run, as
+       the same item had stopped release 1.1's top sign-off.
+     - medium
+     - The start is ``grade/150/rch_top_outline.def``, release 1.1's outline, rows, port pins and macro
+       places written from its database by ``scripts/outline_def.tcl`` and committed.
+     - ``frozen`` passed 4 of 4 with this start against release 1.1's top (run ``grade_150_trial``); the
+       grade's top sign-off from a clean checkout in the closure job
+
+
 Architecture changes since the plan
 -----------------------------------
 

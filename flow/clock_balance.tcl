@@ -347,9 +347,24 @@ proc corner_arrivals {name} {
   return [list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
 }
 
+# the buffers of a useful-skew chain ahead of a sink
+proc intended_steps {pin} {
+  set count 0
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match skew_* [[$driver getInst] getName]]} {
+      break
+    }
+    incr count
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $count
+}
+
 # the sinks of each clock: clock -> list of {key pin {slow early, late} {fast early, late}}
 proc clock_tree_sinks {} {
-  global hard_blocks
+  global hard_blocks clock_pad_step
   set block [ord::get_db_block]
   set views {}
   foreach name $hard_blocks {
@@ -389,8 +404,11 @@ proc clock_tree_sinks {} {
       if {[llength $clocks] != 1} {
         continue
       }
+      # a register made late on purpose (flow/useful_skew.tcl) counts at its arrival without its chain
+      set intended [intended_steps $pin]
       set ranges {}
       foreach corner {slow fast} arrival [corner_arrivals $full] {
+        set arrival [expr {$arrival - $intended * [dict get $clock_pad_step $corner]}]
         lappend ranges [list [expr {$arrival + [dict get $delays $corner min]}] [expr {$arrival + [dict get $delays $corner max]}]]
       }
       dict lappend sinks [lindex $clocks 0] [list $full $pin {*}$ranges]

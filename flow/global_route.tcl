@@ -39,6 +39,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+if {[info exists useful_skew_steps]} {
+  global_route -start_incremental
+  source flow/useful_skew.tcl
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_useful_skew.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement

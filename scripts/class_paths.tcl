@@ -1,18 +1,36 @@
-# worst setup path of each class of paths across both levels, from the flat timing's session: the
+# worst setup path of each class of paths, flat across both levels from the flat timing's session (sta),
+# or in one level on the flow's own estimate of a stage (openroad, with LEVEL, BUILD and STAGE set); the
 # classes are named by where the path starts and ends, the first rule that matches wins
-source scripts/flat_load.tcl
-set corner [setting CORNER slow]
-set mode [setting MODE func]
-set ::env(MODE) $mode
-set out [setting OUT build/checks]
-file mkdir $out
-
-if {[catch {
-  load_flat_timing $corner
-} message]} {
-  puts "FAIL classes $mode $corner: $message"
-  exit 1
+if {[info exists ::env(STAGE)]} {
+  set ::clock_tree_built 1
+  source flow/load.tcl
+  set corner slow
+  set mode $::env(MODE)
+  set out $::env(OUT)
+  set corners [list $corner]
+  if {[catch {
+    load_stage $build/$::env(STAGE).odb
+    estimate_parasitics -global_routing
+  } message]} {
+    puts "FAIL classes $mode $corner: $message"
+    exit 1
+  }
+  set report_name classes_${top}_$mode
+} else {
+  source scripts/flat_load.tcl
+  set corner [setting CORNER slow]
+  set mode [setting MODE func]
+  set ::env(MODE) $mode
+  set out [setting OUT build/checks]
+  if {[catch {
+    load_flat_timing $corner
+  } message]} {
+    puts "FAIL classes $mode $corner: $message"
+    exit 1
+  }
+  set report_name classes_${mode}_$corner
 }
+file mkdir $out
 
 proc pin_or_port {name} {
   if {[port_name $name]} {
@@ -37,7 +55,7 @@ proc path_class {start end role gate} {
   if {$gate} {
     return "stop gate enable"
   }
-  if {[port_name $start] && [regexp {^s\d_data} $start]} {
+  if {[port_name $start] && [regexp {^(s\d_|smp_)data} $start]} {
     return "sample inputs"
   }
   if {[port_name $start] && [string match fmt_* $start] || [port_name $end] && [string match fmt_* $end]} {
@@ -95,7 +113,7 @@ foreach path_end $ends {
   }
 }
 
-set report [open $out/classes_${mode}_$corner.txt w]
+set report [open $out/$report_name.txt w]
 set line_format "%-26s %9s %8s %8s  %-6s %7s %7s  %s"
 foreach handle [list stdout $report] {
   puts $handle [format $line_format class worst_ns failing ends clock skew capture "start -> end"]
@@ -113,7 +131,7 @@ close $report
 
 # the worst path of each class in full
 set unreported {}
-sta::redirect_file_begin $out/classes_${mode}_${corner}_paths.txt
+sta::redirect_file_begin $out/${report_name}_paths.txt
 foreach class [lsort [array names worst]] {
   lassign $worst($class) slack start end
   puts "class $class"

@@ -10,7 +10,8 @@ build/grade_150/applied: build/grade_150/stamp
 grade-source-150: build/grade_150/applied
 
 # flat timing of both levels of the grade at global route, before either is routed: netlists and
-# parasitics estimated from the global routes of each level, corner by corner
+# parasitics estimated from the global routes of each level, corner by corner, and the worst path of
+# each class at slow
 .PHONY: grade-stage-checks
 GRADE_STAGE ?= 7_global_route
 GRADE_CHECKS := build/checks_g150_$(GRADE_STAGE)
@@ -26,3 +27,14 @@ grade-stage-checks:
 	$(MAKE) --no-print-directory check-flat-timing GRADE=150 CHECKS=$(GRADE_CHECKS) CHECK_SCALED= \
 	  CHECK_TOP_NETLIST=$(GRADE_CHECKS)/stage/rch_top.v CHECK_PAIR_NETLIST=$(GRADE_CHECKS)/stage/rch_pair.v \
 	  CHECK_TOP_SPEF=$(GRADE_CHECKS)/stage/rch_top_%.spef CHECK_PAIR_SPEF=$(GRADE_CHECKS)/stage/rch_pair_%.spef
+	MODE=func CORNER=slow GRADE=150 OUT=$(GRADE_CHECKS) TOP_NETLIST=$(GRADE_CHECKS)/stage/rch_top.v \
+	  PAIR_NETLIST=$(GRADE_CHECKS)/stage/rch_pair.v TOP_SPEF=$(GRADE_CHECKS)/stage/rch_top_slow.spef \
+	  PAIR_SPEF=$(GRADE_CHECKS)/stage/rch_pair_slow.spef $(STA) scripts/class_paths.tcl \
+	  > $(GRADE_CHECKS)/logs/classes_func_slow.log 2>&1 || { tail -n 20 $(GRADE_CHECKS)/logs/classes_func_slow.log; exit 1; }
+	grep -v "^Warning" $(GRADE_CHECKS)/logs/classes_func_slow.log
+	for level in rch_pair rch_top; do \
+	  LEVEL=$$level BUILD=build/$${level}_g150 GRADE=150 STAGE=$(GRADE_STAGE) BLOCK_VIEW_FOLDER=views_$(GRADE_STAGE) MODE=func \
+	    OUT=$(GRADE_CHECKS) $(OPENROAD) scripts/class_paths.tcl > $(GRADE_CHECKS)/logs/classes_$$level.log 2>&1 \
+	    || { tail -n 20 $(GRADE_CHECKS)/logs/classes_$$level.log; exit 1; }; \
+	  grep -v "^\[\|^Warning\|^OpenROAD\|^Features\|^This program\|^Components" $(GRADE_CHECKS)/logs/classes_$$level.log; \
+	done
