@@ -38,3 +38,19 @@ grade-stage-checks:
 	    || { tail -n 20 $(GRADE_CHECKS)/logs/classes_$$level.log; exit 1; }; \
 	  grep -v "^\[\|^Warning\|^OpenROAD\|^Features\|^This program\|^Components" $(GRADE_CHECKS)/logs/classes_$$level.log; \
 	done
+
+# pictures of both levels at global route, the useful-skew buffers ringed
+.PHONY: grade-pictures
+grade-pictures:
+	for level in rch_pair rch_top; do \
+	  build=build/$${level}_g150; \
+	  LEVEL=$$level BUILD=$$build GRADE=150 BLOCK_VIEW_FOLDER=views_$(GRADE_STAGE) DATABASE=$$build/$(GRADE_STAGE).odb \
+	    $(OPENROAD) flow/picture.tcl > $$build/logs/picture_$(GRADE_STAGE).log 2>&1 || exit 1; \
+	  awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" && $$2 ~ /^skew_/ { for (i = 3; i < NF; i++) if ($$i == "(") { print $$2, $$3, $$(i + 1) / 1000, $$(i + 2) / 1000; break } }' \
+	    $$build/picture.def > $$build/skew_cells.txt; \
+	  echo "$$level: $$(wc -l < $$build/skew_cells.txt) useful-skew buffers"; \
+	  klayout -zz -r scripts/picture.py -rd def_file=$$build/picture.def -rd lefs=$$build/picture.lefs \
+	    -rd cells=$$build/skew_cells.txt -rd width=1600 -rd png=$$build/$${level}_$(GRADE_STAGE).png > /dev/null 2>&1 || exit 1; \
+	done
+	klayout -zz -r scripts/unit_picture.py -rd def_file=build/rch_top_g150/picture.def -rd lefs=build/rch_top_g150/picture.lefs \
+	  -rd png=build/rch_top_g150/rch_top_units.png > /dev/null 2>&1
