@@ -190,13 +190,16 @@ signoff:
 clean:
 	rm -rf $(BUILD)
 
-# reference model: writes the bench's cases, and CI checks that the committed ones are current
+# reference model: writes the bench's cases and the plans of its bit-exact runs at every period in
+# model/exact.py, and CI checks that the committed ones are current and that none is left out
 model:
 	python3 model/generate.py
 	python3 model/exact.py
 
 model-check: model
 	git diff --exit-code --stat -- tests/cases
+	@test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" || \
+	  { git status --short --untracked-files=all -- tests/cases; echo "model-check: files of tests/cases that are not committed"; exit 1; }
 
 ci:
 	scripts/ci.sh

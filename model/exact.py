@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Expected formatter output of the testbench's bit-exact runs.
 
-Writes tests/cases/CASE/exact_RUN.hex, which is generated and committed with this script. The
-partition model (pair_model) detects both tracks of each group from the samples that the testbench
-drives, with its added noise, and the top model (top_model) finds the sync marks and builds the
-frame pairs that rch_top must deliver, bit errors included.
+Writes tests/cases/CASE/exact_RUN.hex for the testbench at 7.5 ns and exact_RUN_PERIODps.hex at each
+other period in PERIODS (exact_workload_6667ps.hex at 6.667 ns), which are generated and committed
+with this script. The partition model (pair_model) detects both tracks of each group from the samples
+that the testbench drives, with its added noise, and the top model (top_model) finds the sync marks
+and builds the frame pairs that rch_top must deliver, bit errors included. The runs are planned in
+sample edges, which the testbench's clocks in ps place on the ring clock's edges, so that a plan
+holds at one period only.
 
 The file holds 32-bit hex words. Its word count comes first and last, and between them, per group:
 the frame pair count, the added noise in thousandths of an LSB, the stop count, five words per stop
@@ -38,9 +41,8 @@ RESET_WORDS = 3
 MAX_WRITES = 6
 WRITE_WORDS = 3
 
-# testbench timing in sample periods: the first sample edge after por_n rises, the edges that the
-# clock keeps after the flag falls, and the edges from the clock's return to the flag's rise
-POR_EDGE = 67
+# testbench timing in sample periods: the edges that the clock keeps after the flag falls, and the
+# edges from the clock's return to the flag's rise
 STOP_EDGES = 32
 FLAG_DELAY = 8
 SETTLE = 1100
@@ -145,15 +147,38 @@ def stop_restart_stops(timing):
     return stops
 
 
-# testbench clocks in ps: the first edge of each sample clock and its period, the core and ring clocks
+# testbench clocks in ps: the first edge of each sample clock and the offset of its period from the
+# core clock's, the ring clock, and the release of the first power-on reset
 SAMPLE_START = tuple(400 + 1300 * g for g in range(GROUPS))
-SAMPLE_PERIOD = (7500, 7496, 7504, 7498)
-CORE_PERIOD = 7500
+SAMPLE_OFFSET = (0, -4, 4, -2)
 RING_PERIOD = 40000
 POR_WIDTH = 100000
-
-
+POR_RELEASE = 500000
 DATA_DELAY = 3400
+
+# core clock periods in ps at which the testbench runs; the first is the base, whose plans keep the
+# plain names and which sets the leads that other periods scale
+PERIODS = (7500, 6667)
+BASE_PERIOD = PERIODS[0]
+CORE_PERIOD = BASE_PERIOD
+SAMPLE_PERIOD = tuple(BASE_PERIOD + offset for offset in SAMPLE_OFFSET)
+
+
+def use_period(period):
+    global CORE_PERIOD, SAMPLE_PERIOD
+    CORE_PERIOD = period
+    SAMPLE_PERIOD = tuple(period + offset for offset in SAMPLE_OFFSET)
+
+
+def at_period(base):
+    """A lead in ps that the base period sets in sample periods, at_period of the testbench."""
+    return (base * CORE_PERIOD + BASE_PERIOD // 2) // BASE_PERIOD
+
+
+def ring_room(samples):
+    """Samples that the base period sets as room for ring accesses, at the period in use. The ring clock
+    is the same at every period, so the room keeps its time rather than its count."""
+    return samples * BASE_PERIOD // CORE_PERIOD
 
 
 def edge_after(group, time):
@@ -209,7 +234,7 @@ def drop_then_scan_resets(timing):
 
 def por_running_resets(timing):
     """The power-on reset of test=por_running, after its two ring writes in mid-frame 1."""
-    start = core_edge_time(timing.mid_frame(0, 1) + POR_RUNNING_DELAY)
+    start = core_edge_time(timing.mid_frame(0, 1) + ring_room(POR_RUNNING_DELAY))
     return [[reset] for reset in resets_at(start, start + POR_WIDTH, False)]
 
 
@@ -219,9 +244,9 @@ POR_RUNNING_DELAY = 300
 
 def reset_core_events(timing):
     """SYNC_TOL of 1 and the core soft reset of test=reset_core, which follow mid-frame 1 by the
-    time of a ring write and of a posted command, about 50 and 90 samples."""
+    time of a ring write and of a posted command, about 50 and 90 samples at 7.5 ns."""
     start = timing.mid_frame(0, 1)
-    return [(start + 50, "tolerance", 1), (start + 90, "clear", None)]
+    return [(start + ring_room(50), "tolerance", 1), (start + ring_room(90), "clear", None)]
 
 
 def drop_then_scan_last(timing):
@@ -254,12 +279,12 @@ def por_stopped_plan(timing):
     """Samples of test=por_stopped: every flag falls at once, POR_STOPPED_LEAD samples before group 0's
     mark of frame 2; groups 0 and 1 lose their clocks and 2 and 3 keep them. por_n pulses
     POR_STOPPED_DELAY samples later, and each group returns POR_STOPPED_BACK samples after its first edge
-    after the release."""
+    after the release, both counts at 7.5 ns, which leave room for the ring accesses between."""
     time = wait_time(0, timing.first_mark(0, 2) - POR_STOPPED_LEAD)
     falls = [sample_at(g, time) for g in range(GROUPS)]
-    start = core_edge_time(falls[0] + POR_STOPPED_DELAY)
+    start = core_edge_time(falls[0] + ring_room(POR_STOPPED_DELAY))
     resets = resets_at(start, start + POR_WIDTH, False)
-    stops = [[Stop(falls[g], resets[g][1] + POR_STOPPED_BACK, keep_clock=g >= 2)] for g in range(GROUPS)]
+    stops = [[Stop(falls[g], resets[g][1] + ring_room(POR_STOPPED_BACK), keep_clock=g >= 2)] for g in range(GROUPS)]
     return stops, [[reset] for reset in resets]
 
 
@@ -367,14 +392,14 @@ RESET_SAMPLE_FAR = 4400
 
 def reset_save_plan(timing):
     """The stop, soft resets and register writes of group 2 in test=reset_save, and its last frame pair.
-    A soft reset is posted so that its byte 2 passes the node 26 ns after the flag falls and arrives
-    inside the save, which absorbs it; the stop freezes adaptation on a zero initial centre tap and
+    A soft reset is posted so that its byte 2 passes the node 26 ns after the flag falls (at 7.5 ns, in
+    proportion at other periods) and arrives inside the save, which absorbs it; the stop freezes adaptation on a zero initial centre tap and
     restores slot 2. Later a soft reset onto the frozen initial values delivers nothing until the
     defaults return RESET_SAVE_FROZEN samples after it."""
     stops = [[] for _ in range(GROUPS)]
     writes = [[] for _ in range(GROUPS)]
     (cut, cycle) = planned_writes(wait_time(2, timing.settled_fall(2, 2, 400) - 5 * 8), [(2, "command", 1)])
-    fall = sample_at(2, ring_edge_time(cycle + 7 - 2) - 26000)
+    fall = sample_at(2, ring_edge_time(cycle + 7 - 2) - at_period(26000))
     frozen = dict(lms_config=0x17, init_main=0x00)
     stops[2].append(Stop(fall, fall + 400, 2, 2, settings=frozen))
     second = timing.frame_end(2, 3) + RESET_SAVE_LAG
@@ -453,9 +478,9 @@ def simulate(run, group, stops, samples, words):
     stop = None
     flag = 1
     gain = 16
-    released = POR_EDGE
+    released = edge_after(group, POR_RELEASE)
     spans = [[0, None]]
-    for index in range(POR_EDGE, samples):
+    for index in range(released, samples):
         if resets and index == resets[0][0] + 1:
             _, released, scan_mode = resets.pop(0)
             model.por(scan_mode)
@@ -566,6 +591,11 @@ def stop_words(stops):
     return lines + [0] * (STOP_WORDS * (MAX_STOPS - len(stops)))
 
 
+def plan_path(case, name):
+    suffix = "" if CORE_PERIOD == BASE_PERIOD else f"_{CORE_PERIOD}ps"
+    return ROOT / "tests" / "cases" / case / f"exact_{name}{suffix}.hex"
+
+
 def generate(name, run):
     samples, words, written = read_case(run.case)
     timing = Timing(run.case, run.upper_source)
@@ -576,18 +606,18 @@ def generate(name, run):
                               negate=run.negate(timing) if run.negate else None,
                               top_events=run.top_events(timing) if run.top_events else None,
                               last_frame=run.last_frame if isinstance(run.last_frame, int) else run.last_frame(timing))
-    path = ROOT / "tests" / "cases" / run.case / f"exact_{name}.hex"
+    path = plan_path(run.case, name)
     lines = []
     for group in range(GROUPS):
         if not run.exact_groups[group]:
             lines += [MASK, 0, 0] + [0] * (STOP_WORDS * MAX_STOPS) + [0] * (1 + RESET_WORDS * MAX_RESETS)
             lines += [0] * (1 + WRITE_WORDS * MAX_WRITES)
-            print(f"{name} group {group}: compared with the data written")
+            print(f"{name} at {CORE_PERIOD} ps group {group}: compared with the data written")
             continue
         delivered, errors = expected_pairs(run, group, stops[group], samples, words, written)
         bits = len(delivered) * fmt.WORDS_PER_PAIR * 32
         frames = [frame for frame, _ in delivered]
-        print(f"{name} group {group}: frame pairs {frames}, {errors} user bit errors in {bits} "
+        print(f"{name} at {CORE_PERIOD} ps group {group}: frame pairs {frames}, {errors} user bit errors in {bits} "
               f"({errors / max(bits, 1):.1e})")
         resets = run.resets[group] if run.resets else []
         lines += [len(delivered), run.noise_milli[group]] + stop_words(stops[group]) + [len(resets)]
@@ -604,10 +634,13 @@ def generate(name, run):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--period", type=int, action="append", choices=PERIODS, help="core clock period in ps")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     args = parser.parse_args()
-    for name in args.runs:
-        generate(name, RUNS[name])
+    for period in args.period or PERIODS:
+        use_period(period)
+        for name in args.runs:
+            generate(name, RUNS[name])
 
 
 if __name__ == "__main__":

@@ -35,7 +35,7 @@ module rch_tb;
   localparam int SKIP_WINDOW = 19;
   localparam int TOP_NODE = 4;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
-  localparam real DATA_DELAY = 3.4;
+  localparam longint DATA_DELAY_PS = 3400;
   localparam real RING_PERIOD = 40.0;
   localparam real POR_WIDTH = 100.0;
 
@@ -262,18 +262,36 @@ module rch_tb;
   endfunction
 
   // clocks
-  real core_period = 7.5;
+  // +period_ns sets the core clock, and each sample clock keeps its own offset from it in ps. A clock whose
+  // period is an odd number of ps is high for the shorter half
+  localparam longint BASE_PERIOD_PS = 7500;
+  longint period_ps = period_from_plusargs();
+  bit period_given = $test$plusargs("period_ns=");
+
+  function automatic longint period_from_plusargs();
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      return BASE_PERIOD_PS;
+    return longint'(period_ns * 1000.0);
+  endfunction
+
+  function automatic real in_ns(longint time_ps);
+    return real'(time_ps) / 1000.0;
+  endfunction
+
+  // a lead that the base period sets in sample periods, at the period of the run
+  function automatic longint at_period(longint base_ps);
+    return (base_ps * period_ps + BASE_PERIOD_PS / 2) / BASE_PERIOD_PS;
+  endfunction
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 7.5;
     forever begin
-      #(core_period / 2.0);
+      #(in_ns(period_ps / 2));
       core_clk = 1;
       core_cycle++;
       if (core_cycle > watchdog_cycle)
         fail("watchdog: the run did not finish in time");
-      #(core_period / 2.0);
+      #(in_ns(period_ps - period_ps / 2));
       core_clk = 0;
     end
   end
@@ -288,13 +306,17 @@ module rch_tb;
     end
   end
 
-  function automatic real sample_period(int group);
+  function automatic longint sample_period_ps(int group);
     case (group)
-      0: return 7.500;
-      1: return 7.496;
-      2: return 7.504;
-      default: return 7.498;
+      0: return period_ps;
+      1: return period_ps - 4;
+      2: return period_ps + 4;
+      default: return period_ps - 2;
     endcase
+  endfunction
+
+  function automatic real sample_period(int group);
+    return in_ns(sample_period_ps(group));
   endfunction
 
   // sample clocks and the tape
@@ -310,8 +332,23 @@ module rch_tb;
   int flag_rise_index [GROUPS] = '{default: 0};
   realtime last_edge_time [GROUPS] = '{default: 0.0};
 
+  // the front end's word and the flag change DATA_DELAY_PS after an edge
+  function automatic void change_sample(int group, bit rose);
+    if (rose)
+      sample_data[group] = front_end_word(group, tape_index[group]);
+    if (flag_countdown[group] > 0) begin
+      flag_countdown[group]--;
+      if (flag_countdown[group] == 0) begin
+        clk_stable[group] = 1;
+        flag_rise_index[group] = tape_index[group];
+      end
+    end
+  endfunction
+
   task automatic drive_sample_clock(int group);
-    real period = sample_period(group);
+    longint period = sample_period_ps(group);
+    longint high = period / 2;
+    bit rose;
     #(1.3 * group + 0.4);
     forever begin
       if (tape_index[group] == restart_index[group]) begin
@@ -326,6 +363,7 @@ module rch_tb;
           flag_countdown[group] = 1;
         end
       end
+      rose = clock_running[group];
       if (clock_running[group]) begin
         sample_clk[group] = 1;
         last_edge_time[group] = $realtime;
@@ -337,19 +375,22 @@ module rch_tb;
           end
         end
       end
-      #(DATA_DELAY);
-      if (sample_clk[group])
-        sample_data[group] = front_end_word(group, tape_index[group]);
-      if (flag_countdown[group] > 0) begin
-        flag_countdown[group]--;
-        if (flag_countdown[group] == 0) begin
-          clk_stable[group] = 1;
-          flag_rise_index[group] = tape_index[group];
-        end
+
+      // the data change and the fall are separate events, and below 6.8 ns the fall comes first
+      if (DATA_DELAY_PS <= high) begin
+        #(in_ns(DATA_DELAY_PS));
+        change_sample(group, rose);
+        #(in_ns(high - DATA_DELAY_PS));
+        sample_clk[group] = 0;
+        #(in_ns(period - high));
       end
-      #(period / 2.0 - DATA_DELAY);
-      sample_clk[group] = 0;
-      #(period / 2.0);
+      else begin
+        #(in_ns(high));
+        sample_clk[group] = 0;
+        #(in_ns(DATA_DELAY_PS - high));
+        change_sample(group, rose);
+        #(in_ns(period - DATA_DELAY_PS));
+      end
       tape_index[group]++;
       if (sample_count > 0 && tape_index[group] >= sample_count)
         fail($sformatf("group %0d ran past the end of case %s", group, case_name));
@@ -897,7 +938,7 @@ module rch_tb;
     // in ps from the first sample edge
     passing = (planned_cycle + 7 - group) * longint'(RING_PERIOD * 1000.0) - longint'(RING_PERIOD * 500.0)
               - 1300 * group - 400;
-    period = longint'(sample_period(group) * 1000.0);
+    period = sample_period_ps(group);
     if (passing % period == 0)
       fail($sformatf("bench: a planned write passes the node of group %0d at one of its sample edges", group));
     taken = int'(passing / period) + 3;
@@ -1163,10 +1204,11 @@ module rch_tb;
     ring_write(2, RESTORE_SLOT, 8'h02);
     wait_index(2, settled_fall(2, 2, 400) - 5 * 8);
 
-    // byte 2 passes the group 2 node five ring cycles after the post; the flag falls so that the command
-    // reaches the sample domain about six cycles after the fall, inside the six save writes
+    // byte 2 passes the group 2 node five ring cycles after the post; the flag falls 26 ns before it at
+    // 7.5 ns, and as many sample periods before at other periods, so that the command reaches the sample
+    // domain about six cycles after the fall, inside the six save writes
     planned_post(1, 2, COMMAND, 8'h01, command, posted);
-    #(5 * RING_PERIOD - 1.0 - 26.0);
+    #(5 * RING_PERIOD - 1.0 - in_ns(at_period(26000)));
     fall = tape_index[2];
     request_stop(2, 0);
     restart(2, fall + 400);
@@ -1542,8 +1584,9 @@ module rch_tb;
     stop_on_return(2, 10, 6);
     expect_restored(2, 1);
 
-    // the flag falls 28 ns after byte 2 passes the group 2 node, so that the synchronized fall
-    // reaches the sequence inside its four soft reset cycles (15 to 40 ns all do)
+    // the flag falls 28 ns after byte 2 passes the group 2 node at 7.5 ns, and as many sample periods
+    // after at other periods, so that the synchronized fall reaches the sequence inside its four soft
+    // reset cycles (2 to 5 sample periods all do)
     // other groups share the ring, so the command is posted only into an empty queue to keep its timing
     wait_samples(2, 200);
     do begin
@@ -1551,7 +1594,7 @@ module rch_tb;
       #1;
     end while (ring_sent < ring_posted);
     command = ring_post(1, 2, COMMAND, 8'h01);
-    #(5 * RING_PERIOD - 1.0 + 28.0);
+    #(5 * RING_PERIOD - 1.0 + in_ns(at_period(28000)));
     fall = tape_index[2];
     request_stop(2, 0);
     restart(2, fall + 300);
@@ -1725,13 +1768,16 @@ module rch_tb;
 
   // the reference also fixes the added noise, which must act from the first sample; a group whose frame
   // pair count reads ffffffff is compared only with the data written, without noise
+  // the model plans every run at each period that the bench runs at, and names all but 7.5 ns by the period
   task automatic load_exact();
-    string path = {"tests/cases/", case_name, "/exact_", test_name, ".hex"};
+    string period_name = period_ps == BASE_PERIOD_PS ? "" : $sformatf("_%0dps", period_ps);
+    string path = {"tests/cases/", case_name, "/exact_", test_name, period_name, ".hex"};
     int file = $fopen(path, "r");
     int base = 1;
     int length;
     if (file == 0)
-      fail($sformatf("bench: no reference %s", path));
+      fail($sformatf("bench: no reference %s, which the model writes for test %s at %.3f ns", path, test_name,
+                     in_ns(period_ps)));
     $fclose(file);
     $readmemh(path, exact);
 
@@ -1771,7 +1817,9 @@ module rch_tb;
     $readmemh({"tests/cases/", case_name, "/samples.hex"}, samples, 0, sample_count - 1);
     $readmemh({"tests/cases/", case_name, "/frames.hex"}, expected, 0, GROUPS * frame_count * PAIR_WORDS - 1);
     $readmemh({"tests/cases/", case_name, "/timing.hex"}, timing, 0, GROUPS * 2 * frame_count * 2 - 1);
-    $display("test %s on case %s, core clock %.3f ns", test_name, case_name, core_period);
+    $display("test %s on case %s, core clock %.3f ns %s, sample clocks %.3f %.3f %.3f %.3f ns", test_name, case_name,
+             in_ns(period_ps), period_given ? "from +period_ns" : "by default", sample_period(0), sample_period(1),
+             sample_period(2), sample_period(3));
     if (test_name inside {"workload", "stop_restart", "reset_sample", "reset_core", "reset_save", "por_running",
                           "por_stopped", "skew", "ring", "side_by_side", "drop_then_scan"})
       load_exact();

@@ -1,6 +1,6 @@
 --- a/model/exact.py
 +++ b/model/exact.py
-@@ -602,12 +602,20 @@
+@@ -632,6 +632,13 @@
      path.write_text("".join(f"{value:08x}\n" for value in lines))
  
  
@@ -13,10 +13,11 @@
 +
  def main():
      parser = argparse.ArgumentParser()
-     parser.add_argument("runs", nargs="*", default=list(RUNS))
-     args = parser.parse_args()
-     for name in args.runs:
-         generate(name, RUNS[name])
+     parser.add_argument("--period", type=int, action="append", choices=PERIODS, help="core clock period in ps")
+@@ -641,6 +648,7 @@
+         use_period(period)
+         for name in args.runs:
+             generate(name, RUNS[name])
 +    init_freq_steps()
  
  
@@ -38,7 +39,7 @@
      words[2] |= frequency << 32
 --- a/tb/rch_tb.sv
 +++ b/tb/rch_tb.sv
-@@ -936,6 +936,195 @@
+@@ -977,6 +977,195 @@
      ring_write(group, INIT_MAIN, 8'h00);
    endtask
  
@@ -234,7 +235,7 @@
    // runs
    task automatic run_workload();
      real rate = 0.0;
-@@ -1797,6 +1986,7 @@
+@@ -1845,6 +2034,7 @@
        "por_stopped": run_por_stopped();
        "skew": run_skew();
        "backpressure": run_backpressure();
