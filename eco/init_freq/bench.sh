@@ -1,12 +1,14 @@
 #!/bin/bash
 # usage, from anywhere in the checkout: eco/init_freq/bench.sh DIR [unpatched]
 # TESTS="init_freq workload ..." runs those tests on the same build; logs are DIR/build.log and DIR/TEST.log
+# PERIOD=6.667 runs them at another period than 7.5 ns
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 eco=$root/eco/init_freq
 dir=${1:?usage: eco/init_freq/bench.sh DIR [unpatched]}
 rtl=${2:-patched}
 tests=${TESTS:-init_freq}
+period=${PERIOD:-7.5}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 [ "$rtl" = patched ] || [ "$rtl" = unpatched ] || { echo "bench.sh: the second argument is 'unpatched' or nothing"; exit 2; }
 
@@ -45,14 +47,14 @@ status=0
 for test in $tests; do
   log=$dir/$test.log
   start=$(date +%s.%N)
-  timeout 300 "$dir/obj/rch_tb" +test="$test" +verilator+seed+1 > "$log" 2>&1
+  timeout 300 "$dir/obj/rch_tb" +test="$test" +verilator+seed+1 +period_ns="$period" > "$log" 2>&1
   code=$?
   seconds=$(python3 -c 'import sys; print(f"{float(sys.argv[2]) - float(sys.argv[1]):.1f}")' "$start" "$(date +%s.%N)")
   grep "^INIT_FREQ " "$log"
   if [ $code -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
-    echo "PASS $test ($rtl RTL) in $seconds s"
+    echo "PASS $test ($rtl RTL, $period ns) in $seconds s"
   else
-    echo "FAIL $test ($rtl RTL) in $seconds s: $(grep -m 1 "BENCH FAIL" "$log" || echo "exit code $code, no BENCH PASS") (see $log)"
+    echo "FAIL $test ($rtl RTL, $period ns) in $seconds s: $(grep -m 1 "BENCH FAIL" "$log" || echo "exit code $code, no BENCH PASS") (see $log)"
     status=1
   fi
 done
