@@ -39,7 +39,7 @@
      words[2] |= frequency << 32
 --- a/tb/rch_tb.sv
 +++ b/tb/rch_tb.sv
-@@ -977,6 +977,195 @@
+@@ -977,6 +977,201 @@
      ring_write(group, INIT_MAIN, 8'h00);
    endtask
  
@@ -68,6 +68,12 @@
 +  logic [23:0] init_freq_seen [INIT_FREQ_TRIES][2];
 +  int init_freq_frame [INIT_FREQ_TRIES];
 +
++  // the hold of a stop leaves room for the group's ring accesses, which the other groups' tries share, so
++  // it keeps its time at every period rather than its count
++  function automatic int init_freq_hold();
++    return int'(INIT_FREQ_HOLD * BASE_PERIOD_PS / period_ps);
++  endfunction
++
 +  // a load is the first value other than 0 after the group reset clears the register
 +  function automatic void init_freq_peek(string path, logic [23:0] step, bit found);
 +    int group = -1;
@@ -95,6 +101,7 @@
 +  // and -2 posts the soft reset right behind the write
 +  task automatic init_freq_try(int group, int value, bit stopped, int frame);
 +    int number = init_freq_tries;
++    int hold = init_freq_hold();
 +    int loads [2];
 +    int from;
 +    int tickets [2];
@@ -104,13 +111,12 @@
 +    if (number >= INIT_FREQ_TRIES)
 +      fail("bench: too many INIT_FREQ tries");
 +    if (frame >= 0
-+        && tape_index[group] >= first_mark(group, frame) - SETTLE - (stopped ? FLAG_DELAY + INIT_FREQ_HOLD : 600))
++        && tape_index[group] >= first_mark(group, frame) - SETTLE - (stopped ? FLAG_DELAY + hold : 600))
 +      fail($sformatf("bench: the start of group %0d before frame %0d is planned in the past", group, frame));
 +    for (int t = 0; t < 2; t++)
 +      loads[t] = init_freq_loads[group][t];
 +    if (stopped) begin
-+      stop_for(group, frame >= 0 ? settled_fall(group, frame, INIT_FREQ_HOLD) : tape_index[group] + 1,
-+               INIT_FREQ_HOLD, 1);
++      stop_for(group, frame >= 0 ? settled_fall(group, frame, hold) : tape_index[group] + 1, hold, 1);
 +      ring_write(group, INIT_FREQ, 8'(value));
 +      check_still_stopped(group);
 +      from = restart_index[group] + FLAG_DELAY;
@@ -235,7 +241,7 @@
    // runs
    task automatic run_workload();
      real rate = 0.0;
-@@ -1845,6 +2034,7 @@
+@@ -1845,6 +2040,7 @@
        "por_stopped": run_por_stopped();
        "skew": run_skew();
        "backpressure": run_backpressure();
