@@ -284,6 +284,12 @@ module rch_tb;
     return (base_ps * period_ps + BASE_PERIOD_PS / 2) / BASE_PERIOD_PS;
   endfunction
 
+  // samples that the base period sets as room for ring accesses, at the period of the run. The ring clock
+  // is the same at every period, so the room keeps its time rather than its count
+  function automatic int ring_room(int samples);
+    return int'(samples * BASE_PERIOD_PS / period_ps);
+  endfunction
+
   initial begin
     forever begin
       #(in_ns(period_ps / 2));
@@ -1555,6 +1561,8 @@ module rch_tb;
 
   task automatic stop_on_return(int group, int cycles, int slot);
     int fall;
+    if (clk_stable[group])
+      fail($sformatf("bench: the flag of group %0d rose before its stop on the return was planned", group));
     wait_flag_high(group);
     wait_samples(group, cycles);
     fall = tape_index[group];
@@ -1578,7 +1586,10 @@ module rch_tb;
     set_final(7);
     ring_write(2, SAVE_SLOT, 8'h06);
     ring_write(2, RESTORE_SLOT, 8'h06);
-    stop_for(2, settled_fall(2, 2, 300), 300, 6);
+
+    // the first stop holds the clock while its checks and the freeze cross the ring, so that the next
+    // stop sees the flag rise
+    stop_for(2, settled_fall(2, 2, ring_room(300)), ring_room(300), 6);
     freeze_adaptation(2);
     stop_on_return(2, 1, 6);
     stop_on_return(2, 10, 6);

@@ -39,7 +39,7 @@
      words[2] |= frequency << 32
 --- a/tb/rch_tb.sv
 +++ b/tb/rch_tb.sv
-@@ -977,6 +977,201 @@
+@@ -983,6 +983,195 @@
      ring_write(group, INIT_MAIN, 8'h00);
    endtask
  
@@ -68,12 +68,6 @@
 +  logic [23:0] init_freq_seen [INIT_FREQ_TRIES][2];
 +  int init_freq_frame [INIT_FREQ_TRIES];
 +
-+  // the hold of a stop leaves room for the group's ring accesses, which the other groups' tries share, so
-+  // it keeps its time at every period rather than its count
-+  function automatic int init_freq_hold();
-+    return int'(INIT_FREQ_HOLD * BASE_PERIOD_PS / period_ps);
-+  endfunction
-+
 +  // a load is the first value other than 0 after the group reset clears the register
 +  function automatic void init_freq_peek(string path, logic [23:0] step, bit found);
 +    int group = -1;
@@ -101,7 +95,7 @@
 +  // and -2 posts the soft reset right behind the write
 +  task automatic init_freq_try(int group, int value, bit stopped, int frame);
 +    int number = init_freq_tries;
-+    int hold = init_freq_hold();
++    int hold = ring_room(INIT_FREQ_HOLD);
 +    int loads [2];
 +    int from;
 +    int tickets [2];
@@ -241,7 +235,7 @@
    // runs
    task automatic run_workload();
      real rate = 0.0;
-@@ -1845,6 +2040,7 @@
+@@ -1856,6 +2045,7 @@
        "por_stopped": run_por_stopped();
        "skew": run_skew();
        "backpressure": run_backpressure();
