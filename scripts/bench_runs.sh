@@ -58,17 +58,18 @@ for test in $tests; do
   log=$dir/runs/$test.log
   if [ "$test" = init_freq ]; then
     PERIOD=$period TESTS=init_freq "$tree/eco/init_freq/bench.sh" "$dir/init_freq" > "$dir/init_freq.txt" 2>&1
-    cp "$dir/init_freq/init_freq.log" "$log" 2> /dev/null
+    code=$?
+    cp "$dir/init_freq/init_freq.log" "$log" 2> /dev/null || { tail -n 5 "$dir/init_freq.txt"; code=1; }
   else
     timeout 120 "$dir/obj/rch_tb" +test="$test" +verilator+seed+1 +period_ns="$period" > "$log" 2>&1
+    code=$?
   fi
-  code=$?
   if [ $code -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
     echo "PASS $test at $period ns"
   else
-    echo "FAIL $test at $period ns: $(grep -m 1 "BENCH FAIL" "$log" || echo "exit code $code, no BENCH PASS") (see $log)"
+    echo "FAIL $test at $period ns: $(grep -m 1 "BENCH FAIL" "$log" 2> /dev/null || echo "exit code $code, no BENCH PASS") (see $log)"
     status=1
   fi
-  grep "^FIGURE " "$log" | sed "s/^/  /"
+  grep "^FIGURE " "$log" 2> /dev/null | sed "s/^/  /"
 done
 exit $status
