@@ -284,7 +284,8 @@ def por_stopped_plan(timing):
     falls = [sample_at(g, time) for g in range(GROUPS)]
     start = core_edge_time(falls[0] + ring_room(POR_STOPPED_DELAY))
     resets = resets_at(start, start + POR_WIDTH, False)
-    stops = [[Stop(falls[g], resets[g][1] + ring_room(POR_STOPPED_BACK), keep_clock=g >= 2)] for g in range(GROUPS)]
+    back = ring_room(POR_STOPPED_BACK)
+    stops = [[Stop(falls[g], resets[g][1] + back, keep_clock=g >= 2)] for g in range(GROUPS)]
     return stops, [[reset] for reset in resets]
 
 
@@ -393,9 +394,9 @@ RESET_SAMPLE_FAR = 4400
 def reset_save_plan(timing):
     """The stop, soft resets and register writes of group 2 in test=reset_save, and its last frame pair.
     A soft reset is posted so that its byte 2 passes the node 26 ns after the flag falls (at 7.5 ns, in
-    proportion at other periods) and arrives inside the save, which absorbs it; the stop freezes adaptation on a zero initial centre tap and
-    restores slot 2. Later a soft reset onto the frozen initial values delivers nothing until the
-    defaults return RESET_SAVE_FROZEN samples after it."""
+    proportion at other periods) and arrives inside the save, which absorbs it; the stop freezes
+    adaptation on a zero initial centre tap and restores slot 2. Later a soft reset onto the frozen
+    initial values delivers nothing until the defaults return RESET_SAVE_FROZEN samples after it."""
     stops = [[] for _ in range(GROUPS)]
     writes = [[] for _ in range(GROUPS)]
     (cut, cycle) = planned_writes(wait_time(2, timing.settled_fall(2, 2, 400) - 5 * 8), [(2, "command", 1)])

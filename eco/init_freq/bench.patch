@@ -1,6 +1,6 @@
 --- a/model/exact.py
 +++ b/model/exact.py
-@@ -632,6 +632,13 @@
+@@ -633,6 +633,13 @@
      path.write_text("".join(f"{value:08x}\n" for value in lines))
  
  
@@ -14,7 +14,7 @@
  def main():
      parser = argparse.ArgumentParser()
      parser.add_argument("--period", type=int, action="append", choices=PERIODS, help="core clock period in ps")
-@@ -641,6 +648,7 @@
+@@ -642,6 +649,7 @@
          use_period(period)
          for name in args.runs:
              generate(name, RUNS[name])
