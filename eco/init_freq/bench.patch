@@ -1,6 +1,6 @@
 --- a/model/exact.py
 +++ b/model/exact.py
-@@ -602,12 +602,20 @@
+@@ -633,6 +633,13 @@
      path.write_text("".join(f"{value:08x}\n" for value in lines))
  
  
@@ -13,10 +13,11 @@
 +
  def main():
      parser = argparse.ArgumentParser()
-     parser.add_argument("runs", nargs="*", default=list(RUNS))
-     args = parser.parse_args()
-     for name in args.runs:
-         generate(name, RUNS[name])
+     parser.add_argument("--period", type=int, action="append", choices=PERIODS, help="core clock period in ps")
+@@ -642,6 +649,7 @@
+         use_period(period)
+         for name in args.runs:
+             generate(name, RUNS[name])
 +    init_freq_steps()
  
  
@@ -38,7 +39,7 @@
      words[2] |= frequency << 32
 --- a/tb/rch_tb.sv
 +++ b/tb/rch_tb.sv
-@@ -936,6 +936,195 @@
+@@ -983,6 +983,195 @@
      ring_write(group, INIT_MAIN, 8'h00);
    endtask
  
@@ -94,6 +95,7 @@
 +  // and -2 posts the soft reset right behind the write
 +  task automatic init_freq_try(int group, int value, bit stopped, int frame);
 +    int number = init_freq_tries;
++    int hold = ring_room(INIT_FREQ_HOLD);
 +    int loads [2];
 +    int from;
 +    int tickets [2];
@@ -103,13 +105,12 @@
 +    if (number >= INIT_FREQ_TRIES)
 +      fail("bench: too many INIT_FREQ tries");
 +    if (frame >= 0
-+        && tape_index[group] >= first_mark(group, frame) - SETTLE - (stopped ? FLAG_DELAY + INIT_FREQ_HOLD : 600))
++        && tape_index[group] >= first_mark(group, frame) - SETTLE - (stopped ? FLAG_DELAY + hold : 600))
 +      fail($sformatf("bench: the start of group %0d before frame %0d is planned in the past", group, frame));
 +    for (int t = 0; t < 2; t++)
 +      loads[t] = init_freq_loads[group][t];
 +    if (stopped) begin
-+      stop_for(group, frame >= 0 ? settled_fall(group, frame, INIT_FREQ_HOLD) : tape_index[group] + 1,
-+               INIT_FREQ_HOLD, 1);
++      stop_for(group, frame >= 0 ? settled_fall(group, frame, hold) : tape_index[group] + 1, hold, 1);
 +      ring_write(group, INIT_FREQ, 8'(value));
 +      check_still_stopped(group);
 +      from = restart_index[group] + FLAG_DELAY;
@@ -234,7 +235,7 @@
    // runs
    task automatic run_workload();
      real rate = 0.0;
-@@ -1797,6 +1986,7 @@
+@@ -1856,6 +2045,7 @@
        "por_stopped": run_por_stopped();
        "skew": run_skew();
        "backpressure": run_backpressure();
