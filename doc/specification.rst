@@ -900,6 +900,19 @@ Release 1.1 adds ``test=init_freq`` (``eco/init_freq/bench.patch``), which start
 view into the design, which sign-off's bench does not allow, so it runs from ``eco/init_freq/bench.sh`` at
 RTL and ``bench_gates.sh`` on the final netlists.
 
+The bench runs at the period that ``+period_ns`` gives: the core clock at that period and the four sample
+clocks at it plus 0, -4, +4 and -2 ps, with the sample data changing 3.4 ns after each rise. The models write
+a plan of each bit-exact run for each period the bench runs at (``exact_RUN.hex`` at 7.5 ns,
+``exact_RUN_6667ps.hex`` at 6.667 ns), and a run at a period without a plan fails. Waits that leave room for
+ring accesses keep their time rather than their count of samples. ``scripts/bench_runs.sh`` runs the twelve
+runs and ``test=init_freq`` of one commit at a period, and ``scripts/bench_compare.sh`` compares two commits
+line by line.
+
+The bit-exact runs do not apply the rule of the data-written runs that every frame pair from the second sync
+mark after a disturbance is delivered. At 6.667 ns ``reset_save`` loses group 2's frame pair 8, which that
+rule requires, and its plan loses it too; the loss follows where the soft reset that restores the defaults
+lands on the tape, and the same reset 120 samples later loses it at 7.5 ns.
+
 RTL freeze
 ----------
 

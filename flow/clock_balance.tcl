@@ -200,11 +200,12 @@ proc move_trunk_sinks {} {
       set inst [$pin getInst]
       if {[[$inst getMaster] getName] eq $scan_flop_cell} {
         lappend sinks $pin
-      } elseif {[$inst findITerm X] ne "NULL"} {
+      } elseif {[$inst findITerm X] ne "NULL" && ![string match skew_* [$inst getName]]} {
         incr buffers
       }
     }
-    if {[llength $sinks] == 0} {
+    # a useful-skew chain (flow/useful_skew.tcl) is no trunk, and its register's net takes no other sink
+    if {[llength $sinks] == 0 || [string match skew_* [$net getName]]} {
       continue
     }
     if {$buffers > 0} {

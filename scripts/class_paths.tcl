@@ -43,11 +43,15 @@ proc port_name {pin} {
   return [expr {[string first / $pin] < 0}]
 }
 
-proc path_class {start end role gate} {
+proc path_class {start end role gate clock} {
+  global top
   set pair_start [regexp {^u_pair\d/} $start]
   set pair_end [regexp {^u_pair\d/} $end]
   if {[port_name $start] && [string match scan_in* $start] || [port_name $end] && [string match scan_out* $end]} {
     return "scan ports"
+  }
+  if {[regexp {/SCD$|/scan_in\[\d+\]$} $end] || [regexp {/scan_out\[\d+\]$} $start]} {
+    return "scan chains"
   }
   if {$role eq "recovery"} {
     return "reset recovery"
@@ -60,6 +64,9 @@ proc path_class {start end role gate} {
   }
   if {[port_name $start] && [string match fmt_* $start] || [port_name $end] && [string match fmt_* $end]} {
     return "formatter port"
+  }
+  if {$clock eq "rclk"} {
+    return "ring"
   }
   foreach {pattern name} {
     /u_state_store/u_sram/ "state-store SRAM"
@@ -83,7 +90,13 @@ proc path_class {start end role gate} {
       return $name
     }
   }
-  return [expr {$pair_end ? "partition other" : "top other"}]
+  if {[regexp {u_track_[ab]/} $end]} {
+    return "track other"
+  }
+  if {$pair_end || $top eq "rch_pair"} {
+    return [expr {[string match sclk* $clock] ? "EB write side and glue" : "EB read side and glue"}]
+  }
+  return "top other"
 }
 
 # one search over every endpoint, read at once, since the next search invalidates the paths
@@ -97,9 +110,9 @@ foreach path_end $ends {
   if {$inst ne "NULL" && [$inst liberty_cell] ne "NULL"} {
     set gate [string match sg13g2_*lgcp_* [sta::LibertyCell_name [$inst liberty_cell]]]
   }
-  set class [path_class $start $end [$path_end check_role] $gate]
   set clock [$path_end target_clk]
   set clock [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
+  set class [path_class $start $end [$path_end check_role] $gate $clock]
   set slack [sta::time_sta_ui [$path_end slack]]
   if {![info exists worst($class)]} {
     set worst($class) [list $slack $start $end $clock [sta::time_sta_ui [$path_end clk_skew]] \

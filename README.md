@@ -29,6 +29,14 @@ built commit ae1ef0b from an empty build folder at 8 threads with `RECORD=1 make
 9e4b838, record `runs/release_1_0_1.rst`) is built and signed off alone by `RELEASE=1.0.1 make signoff`,
 with its own configurations `signoff/rch_pair.toml` and `signoff/rch_top.toml`.
 
+**Speed grade 150 is in its trial.** The grade is release 1.1's function with the sample and core clocks
+at 6.667 ns in the same outlines and pins (`signoff/rch_pair_g150.toml`, `signoff/rch_top_g150.toml`). Run
+`grade_150_trial` (`runs/grade_150_trial.rst`) made the bench serve the grade's clocks and built both levels
+through global route: after one round of fixes (commit b3ad8f7) every class of paths meets at slow, the
+partition by +0.023 ns and the top by +0.106 ns on the flow's estimate, flat across both levels by +0.111 ns
+(setup) and +0.093 ns (hold, fast). The grade is not routed, signed off or released yet; release 1.1 stays
+the base grade and is built as before.
+
 Release 1.0 (commit 17447a1) does not rebuild to its signed-off layout. Two builds of its design and flow
 (commit 5a90863) on one machine parted at the floorplan's database and placed differently from global
 placement on (run `rebuild`, `runs/rebuild.rst`); the cause, spare tie cells removed in the order of their
@@ -125,6 +133,16 @@ whose build folder holds the changed design, where `make checks`, `make handoff`
 four-state runs work unchanged. `make eco-bench` runs the bench's `test=init_freq` at RTL and with the four
 partitions as the change's final netlist (`eco/init_freq/bench.sh`, `bench_gates.sh`).
 
+Speed grade 150: `make GRADE=150 LEVEL=rch_pair ...` and `make GRADE=150 LEVEL=rch_top ...` build the
+grade from a copy of release 1.1's sources (`build/grade_150`, `rtl/` with every patch of `eco/init_freq`,
+then any of `grade/150`) into `build/rch_pair_g150` and `build/rch_top_g150`, with the grade's period taken
+from `GRADE` by both constraints files and its own settings from `flow/grade_150.tcl`; its builds run at 8
+threads. `BLOCK_VIEW_STAGE=7_global_route` places the top around the partition's views of its global-route
+database. `make grade-stage-checks` times both levels flat at global route with the scripts of `make checks`
+and reports the worst path of each class of paths (`scripts/class_paths.tcl`), and `make grade-pictures`
+draws both levels there. The bench runs at any period from `+period_ns` (`scripts/bench_runs.sh`,
+`scripts/bench_compare.sh`).
+
 Stages one at a time: `make LEVEL=rch_pair final views` (synthesis to GDS and the timing views, one
 session per corner), `make LEVEL=rch_top final` (builds the partition first), `make picture-final`,
 `make check-floorplan FLOORPLAN_STAGE=final`. A stage reruns when the content of its inputs changes.
@@ -171,6 +189,10 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 
 ## Open items and known limits
 
+Speed grade 150 is in its trial (figures of commit b3ad8f7, `runs/grade_150_trial.rst`): its closure,
+sign-off and release are the next job, and the useful-skew chains of its partition and top still have to be
+seen through the routed database's clock balancing and sign-off's skew.
+
 Nothing is pending. What the release leaves open, and the limits of the checks, are listed in
 `doc/release_notes.rst`; in short:
 
@@ -191,6 +213,9 @@ Nothing is pending. What the release leaves open, and the limits of the checks, 
   placement (`runs/closure.rst`), so the top is placed without them.
 - `backpressure` and groups 1 to 3 of `side_by_side` are not compared bit for bit (the models leave out the
   elastic buffer's flow control and the four sequences' shared ring traffic); the other ten runs are.
+- The bit-exact runs do not apply the rule that every frame pair from the second sync mark after a
+  disturbance is delivered: at 6.667 ns `reset_save` loses group 2's frame pair 8, as its plan does, and the
+  same soft reset 120 samples later loses it at 7.5 ns (`runs/grade_150_trial.rst`).
 - Three mutant survivors that no sequence at the ports can show: the partition's error history that is
   never reset, its sample release condition stuck at 1, and the top's core reset distribution released one
   cycle late in scan mode (reasons in the specification's section Testbench).
