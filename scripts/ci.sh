@@ -40,6 +40,9 @@ step bench_pair verdict signoff run signoff/rch_pair.toml --only lock,design,ben
   step early_pair verdict signoff run signoff/rch_pair.toml --early build/rch_pair/5_place.odb --out build/signoff/ci_pair_early
   step early_top verdict signoff run signoff/rch_top.toml --early build/rch_top/1_synth.v --out build/signoff/ci_top_early
   step floorplan_pair make LEVEL=rch_pair check-floorplan THREADS=6
+  step synth_grade_150 bash -c 'make GRADE=150 LEVEL=rch_pair synth && make GRADE=150 LEVEL=rch_top synth'
+  step early_pair_g150 verdict signoff run signoff/rch_pair_g150.toml --early build/rch_pair_g150/1_synth.v --out build/signoff/ci_pair_g150_early
+  step early_top_g150 verdict signoff run signoff/rch_top_g150.toml --early build/rch_top_g150/1_synth.v --out build/signoff/ci_top_g150_early
 ) &
 wait
 
@@ -51,4 +54,4 @@ for result in $(grep -l "^FAIL" build/ci/*.result); do
   tail -n 30 "build/ci/$name.log"
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 17 ]

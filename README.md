@@ -96,8 +96,9 @@ The test command, which CI runs on every landing:
 
 It runs the unit benches, the reference model check, line and branch coverage (`scripts/coverage.sh`),
 `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with
-its constraint and supply checks, `signoff run --early` at both levels and the floorplan check, and closes
-with a count of passed and failed steps.
+its constraint and supply checks, `signoff run --early` at both levels and the floorplan check, the same
+early run on the synthesized netlists of both levels of speed grade 150, and closes with a count of passed
+and failed steps.
 
 The whole sign-off of release 1.1: both levels of release 1.0.1 from RTL to GDS, their stage digests held to
 release 1.0.1's, the change on the routed partition (`make eco`), the `signoff` command on both of the
