@@ -1,5 +1,5 @@
 LEVEL ?= rch_pair
-THREADS ?= 8
+THREADS ?= $(if $(GRADE),$(GRADE_THREADS),8)
 RTL_ROOT ?= rtl
 export TMPDIR ?= /tmp
 

@@ -268,7 +268,34 @@ Recovery at every one of the 16,866 reset pins met by +1.347 ns (slow, ``func``)
 Routed check
 ------------
 
-ROUTED
+To see the useful-skew chains through the routed database's clock balancing, the grade's partition of
+round 1 was taken on through detailed routing, the flow's two rounds of change on the extracted routes and
+the final steps (``make GRADE=150 LEVEL=rch_pair final``, 8 threads). The first attempt showed that the
+balancing's move of registers off trunk nets took every leaf net that fed a chain for a trunk, and a chain's
+last net for a leaf with room: 22 registers were moved onto the chains' nets, which would have given them
+the intended delay too. The move now leaves the chains and their nets alone; the run was repeated from
+global route (the stage reads the same file) and gave::
+
+    eco round 1 on 8_route: setup 0.078 ns, hold 0.079 ns, 3 nets over a limit
+    eco round 2 on 9_eco_1: setup 0.070 ns, hold 0.071 ns, 0 nets over a limit
+    skew sclk: 0.442 ns at slow, 0.197 ns at fast
+    pad sclk: 2 buffers of sg13g2_buf_4 in 1 chains
+    final slow: setup 0.099 ns, hold 0.281 ns
+    final fast: setup 1.457 ns, hold 0.074 ns
+    Design area 738780 um^2 53% utilization.
+
+The skew lines count each chained register at its arrival without its chain. Measured on the final
+extraction at slow, the sample clock's 3,140 sinks arrive within 0.329 ns, and within 0.149 ns with the five
+chained registers counted without their chains. Sign-off's timing groups on this database (``signoff run
+signoff/rch_pair_g150.toml --only parasitics,slack,clocks,electrical``)::
+
+    PASS  parasitics   3 of 3 items passed, 49 s
+    PASS  electrical   19 of 19 items passed, 49 s
+    PASS  slack        39 of 39 items passed, 49 s
+    PASS  clocks       22 of 22 items passed, 95 s
+    figures: period_ns=6.667 setup_slack_ns=0.09867 hold_slack_ns=0.074023
+
+This is a look ahead, not the grade's sign-off: the top was not routed, and no other group was run on it.
 
 The base grade
 --------------

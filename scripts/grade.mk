@@ -2,6 +2,9 @@
 # patches from grade/150 in name order
 .PHONY: grade-source-150
 
+# the grade's own thread count, at which every build whose figures it records is made
+GRADE_THREADS := 8
+
 GRADE_PATCHES_150 := $(ECO_PATCHES) $(sort $(wildcard grade/150/*.patch))
 build/grade_150/stamp: $(GRADE_PATCHES_150) $(ECO_COPIED) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
