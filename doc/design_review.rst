@@ -276,7 +276,8 @@ constraints.
      - Release 1.1 is always built at 8 threads. The grade's builds pin their own count (8), and the two
        release commands run one after the other or side by side, each whole.
      - ``make digest-compare DIGESTS=runs/release_1_0_1`` of a base build at 8 threads after the grade's
-       changes to shared files (run ``grade_150_trial``); again in the grade's release run
+       changes to shared files, 21 and 17 stages equal (run ``grade_150_trial``); again in the grade's
+       release run
    * - G3
      - Both ways offered to keep the base RTL reached the base build. The base designs and the Makefile
        read every ``*.sv`` under ``rtl/``: a grade copy of a module there is a duplicate, a new module
@@ -306,6 +307,10 @@ constraints.
        places written from its database by ``scripts/outline_def.tcl`` and committed.
      - ``frozen`` passed 4 of 4 with this start against release 1.1's top (run ``grade_150_trial``); the
        grade's top sign-off from a clean checkout in the closure job
+
+Also noted: sign-off's bench never reaches the saturating ``INIT_FREQ`` branch, so a grade built without the
+change would still pass it. The grade runs ``test=init_freq`` at RTL at both periods (run
+``grade_150_trial``) and must run it on its final netlists in the closure job.
 
 
 Architecture changes since the plan

@@ -140,8 +140,8 @@ Every other class met at both levels and flat. The scan port path of review find
 ``scan_out[1]`` in ``func``, met with +0.108 ns: 3.644 ns of the partition's clock insertion and
 clock-to-output, then 1.72 ns of buffers to the north pin where release 1.1 had 2.49 ns, since the repair
 at 6.667 ns buffered the 2.6 mm route. The partition-to-top core paths, about -0.31 ns in the plan's
-scaling, met with +1.3 ns (the worst core-clock path at the top is the de-interleave memory's read into
-``read_data``, +0.106 ns).
+scaling, met with more than +1.3 ns (+1.567 ns flat after round 1); the worst core-clock path at the top is
+the de-interleave memory's read into ``read_data``, +0.106 ns.
 
 Ideas tried and dropped
 -----------------------
@@ -149,16 +149,16 @@ Ideas tried and dropped
 Three changes to synthesis were judged at global route on the partition alone, in a scratch checkout, and
 dropped:
 
-========================================== ============================================================
-Change                                     Result
-========================================== ============================================================
-Booth-encoded multipliers (``synth -booth``) placement -0.255 ns, global route -1.19 ns (TNS -19.97 ns), all
-                                           of it in the interpolator
-ABC with SOP balancing (``&if -g``,        30% more cell area (652,659 against 503,989 um2), global
-``&synch2``) after the mapping             route stopped on congestion (GRT-0116)
-A tighter delay target for ABC             no change: the project's ABC script has no ``{D}`` placeholder,
-(``synthesis_period`` 5.5 ns)              so the netlist was the same byte for byte
-========================================== ============================================================
+============================================= ============================================================
+Change                                        Result
+============================================= ============================================================
+Booth-encoded multipliers (``synth -booth``)  placement -0.255 ns, global route -1.19 ns (TNS -19.97 ns),
+                                              34 of the 37 endpoints under +0.1 ns in the interpolator
+ABC with SOP balancing (``&if -g``,           30% more cell area (652,659 against 503,989 um2), global
+``&synch2``) after the mapping                route stopped on congestion (GRT-0116)
+A tighter delay target for ABC                no change: the project's ABC script has no ``{D}``
+(``synthesis_period`` 5.5 ns)                 placeholder, so the netlist was the same byte for byte
+============================================= ============================================================
 
 Round 1: clock arrival by design
 --------------------------------
@@ -300,7 +300,22 @@ This is a look ahead, not the grade's sign-off: the top was not routed, and no o
 The base grade
 --------------
 
-DIGESTS
+The grade changed files that the base grade shares: the Makefile, both constraints files, ``flow/load.tcl``,
+``platform.tcl``, ``rch_pair.tcl``, ``rch_top.tcl``, ``synth.tcl``, ``views.tcl``, ``global_route.tcl`` and
+``clock_balance.tcl``. Each change is inert without ``GRADE``. Release 1.0.1, the start of release 1.1, was
+built again in the same tree at 8 threads beside the trial, every stage of both levels rerun since
+synthesis and the later stages read the changed files, and compared with the release's stage digests
+(``runs/grade_150_trial/base_digests.txt``)::
+
+    SAME global_route: contents equal, database file differs (145e6c968bc8db7a/f503f739ef94bf48)
+    PASS digests: 21 stages equal        (rch_pair)
+    SAME global_route: contents equal, database file differs (26ec4a8f2f4d7467/ec370b79b3589b91)
+    PASS digests: 17 stages equal        (rch_top)
+
+The flow and constraints are those of commit 23aa192, unchanged since, and ``make`` found nothing to rerun
+after the comparison. The top's first comparison failed on four stages missing from the reference, since
+this build also wrote the top's timing views, which release 1.0.1's release run never made; with them set
+aside every reference stage is equal.
 
 RTL changes for the next job
 ----------------------------
@@ -312,4 +327,19 @@ release within 4, aligned data from the second sync mark) are unchanged.
 What was not run
 ----------------
 
-NOTRUN
+- The grade's top was not routed, and neither grade configuration was signed off: equivalence, gatesim, DRC,
+  LVS, antenna, IR drop, power, the goals and ``frozen`` on the grade's own top were not run (``frozen``
+  ran once against release 1.1's top, above). The partition's routed look-ahead ran only the four timing
+  groups named there.
+- ``make checks`` was not run on the grade: the flat timing ran at global route from estimated parasitics,
+  but the flat clock check (insertion and skew per domain) and the count of reset release at every pin need
+  the routed levels.
+- Gatesim at 6.667 ns and ``test=init_freq`` on the final netlists at 6.667 ns were not run
+  (``eco/init_freq/bench_gates.sh`` takes no period yet).
+- The bench comparisons used one seed and one Verilator build for both sides.
+- The first trial's level figures of classes that neither path list reached are bounds, and its flat column
+  predates the rules that separate scan chains, the ring and the partitions' own logic.
+- The flat figures read the SPEF written from the global routes, about 6% lighter on the nets of the
+  interpolator's worst path than the flow's own estimate; they were not correlated with an extraction.
+- A second pass of the useful-skew step, after the last incremental route, was not tried; it would take the
+  partition's worst endpoint at global route (+0.023 ns).

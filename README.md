@@ -138,7 +138,8 @@ Speed grade 150: `make GRADE=150 LEVEL=rch_pair ...` and `make GRADE=150 LEVEL=r
 grade from a copy of release 1.1's sources (`build/grade_150`, `rtl/` with every patch of `eco/init_freq`,
 then any of `grade/150`) into `build/rch_pair_g150` and `build/rch_top_g150`, with the grade's period taken
 from `GRADE` by both constraints files and its own settings from `flow/grade_150.tcl`; its builds run at 8
-threads. `BLOCK_VIEW_STAGE=7_global_route` places the top around the partition's views of its global-route
+threads. The grade's sign-off configurations read that copy, so it must be current before a sign-off run
+(`make grade-source-150`, which every `make GRADE=150` call runs first). `BLOCK_VIEW_STAGE=7_global_route` places the top around the partition's views of its global-route
 database. `make grade-stage-checks` times both levels flat at global route with the scripts of `make checks`
 and reports the worst path of each class of paths (`scripts/class_paths.tcl`), and `make grade-pictures`
 draws both levels there. The bench runs at any period from `+period_ns` (`scripts/bench_runs.sh`,
