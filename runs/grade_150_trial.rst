@@ -102,12 +102,13 @@ Each level was timed on the flow's own estimate of its global routes (the wire p
 extraction, scaled 1.12 at slow and 10% design margin on top, the same as the flow's repair sees), and both
 levels together flat in ``sta`` with the scripts of ``make checks`` (``make grade-stage-checks``): each
 level's netlist and the SPEF that ``estimate_parasitics -global_routing -spef_file`` wrote from its global
-routes, one corner a session. The flat figures read about 0.3 ns better than the level's own estimate on the
+routes, one corner a session. The flat figures read about 0.35 ns better than the level's own estimate on the
 interpolator's worst path (5.87 against 6.22 ns of data path), because the written SPEF carries about 6% less
 load on the same nets. Both are given below. ``scripts/class_paths.tcl`` names each setup path's class by its
 start and end and reports the worst of each class, with its full path in a second file.
 
-``signoff run --early`` passed its groups at both grade configurations on the global-route databases, the
+``signoff run --early`` passed its groups at both grade configurations on the global-route databases of the
+first trial and again of round 1 (the same counts), the
 top with the partition's views of that stage (``-D pair_views=views_7_global_route``)::
 
     PASS  constrained  19 of 19 items passed           (rch_pair_g150)
@@ -133,8 +134,8 @@ Two classes failed, each at a few endpoints:
   product of ``horner`` and ``mu_delayed``. Synthesis made the 14 by 7 bit product an array whose sum bits
   ripple through eight ``sg13g2_xnor2_1`` in series (about 0.27 ns each, and the kit has no stronger XNOR),
   followed by the adder's carry network: 6.22 ns of data path with 0.05 ns lost to skew.
-- Sync detect: ``match_late`` of one group's track A, from ``mismatch_early``, about thirty levels of NAND
-  logic that compare the mismatch count with its threshold.
+- Sync detect: ``match_late`` of group 1's track A, a population count of the 30 bits in which the window
+  differs from the mark, compared with the tolerance, about thirty levels of logic.
 
 Every other class met at both levels and flat. The scan port path of review finding G4, ``u_pair0`` to
 ``scan_out[1]`` in ``func``, met with +0.108 ns: 3.644 ns of the partition's clock insertion and

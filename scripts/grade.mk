@@ -57,3 +57,16 @@ grade-pictures:
 	done
 	klayout -zz -r scripts/unit_picture.py -rd def_file=build/rch_top_g150/picture.def -rd lefs=build/rch_top_g150/picture.lefs \
 	  -rd png=build/rch_top_g150/rch_top_units.png > /dev/null 2>&1
+
+# the own checks of make checks on the grade's routed levels, each extraction scaled per corner first
+.PHONY: grade-checks
+GRADE_FINAL_CHECKS := build/checks_g150
+grade-checks:
+	@mkdir -p $(GRADE_FINAL_CHECKS)
+	for level in rch_top rch_pair; do \
+	  python3 flow/scale_spef.py build/$${level}_g150/final.spef $(GRADE_FINAL_CHECKS)/$${level}_slow.spef $(cap_scale_slow) || exit 1; \
+	  python3 flow/scale_spef.py build/$${level}_g150/final.spef $(GRADE_FINAL_CHECKS)/$${level}_fast.spef $(cap_scale_fast) || exit 1; \
+	done
+	$(MAKE) --no-print-directory checks GRADE=150 CHECKS=$(GRADE_FINAL_CHECKS) CHECK_SCALED= \
+	  CHECK_TOP_NETLIST=build/rch_top_g150/final.v CHECK_PAIR_NETLIST=build/rch_pair_g150/final.v \
+	  CHECK_TOP_SPEF=$(GRADE_FINAL_CHECKS)/rch_top_%.spef CHECK_PAIR_SPEF=$(GRADE_FINAL_CHECKS)/rch_pair_%.spef
