@@ -5,8 +5,9 @@ Speed grade 150 is release 1.1's function with the sample clocks and the core cl
 setup uncertainty 0.2 ns and hold 50 ps, the ring clock and scan shift at 40 ns, inside release 1.1's
 partition outline and top outline, pins and pin order. Its sign-off configurations are
 ``signoff/rch_pair_g150.toml`` and ``signoff/rch_top_g150.toml``. This run makes the bench serve the grade,
-builds both levels of the grade through global route, and finds by class what stands between the layout and
-6.667 ns. The closure, the grade's sign-off and its release are the next job.
+builds both levels of the grade through global route, finds by class what stands between the layout and
+6.667 ns, and, as a look ahead, takes round 1 through routing. The grade's sign-off and its release are the
+next job.
 
 The bench at a grade's clocks
 -----------------------------
@@ -266,8 +267,8 @@ rclk hold         +0.388    +0.093    +0.388     +0.093
 Recovery at every one of the 16,866 reset pins met by +1.347 ns (slow, ``func``) and removal by +0.275 ns
 (fast), and the four stop gates' enables by +2.912 ns setup and +1.126 ns hold.
 
-Routed check
-------------
+Routed look-ahead
+-----------------
 
 To see the useful-skew chains through the routed database's clock balancing, the grade's partition of
 round 1 was taken on through detailed routing, the flow's two rounds of change on the extracted routes and
@@ -296,7 +297,47 @@ signoff/rch_pair_g150.toml --only parasitics,slack,clocks,electrical``)::
     PASS  clocks       22 of 22 items passed, 95 s
     figures: period_ns=6.667 setup_slack_ns=0.09867 hold_slack_ns=0.074023
 
-This is a look ahead, not the grade's sign-off: the top was not routed, and no other group was run on it.
+The grade's top was then built on the routed partition's final views, through detailed routing, the two
+rounds of change and the final steps (``make GRADE=150 LEVEL=rch_top final``, 8 threads;
+``runs/grade_150_trial/lookahead_rch_top_flow.txt``, picture ``rch_top_lookahead_final.png``)::
+
+    eco round 1 on 8_route: setup 0.099 ns, hold 0.072 ns, 3 nets over a limit
+    eco round 2 on 9_eco_1: setup 0.131 ns, hold 0.095 ns, 0 nets over a limit
+    final slow: setup 0.164 ns, hold 0.281 ns
+    final fast: setup 2.311 ns, hold 0.095 ns
+
+Sign-off's groups ``frozen,parasitics,slack,clocks,electrical`` on it, with the committed frozen start of
+release 1.1's outline (``lookahead_rch_top_signoff.txt``)::
+
+    PASS  frozen       4 of 4 items passed, 30 s
+    PASS  parasitics   3 of 3 items passed, 65 s
+    PASS  electrical   19 of 19 items passed, 65 s
+    PASS  slack        39 of 39 items passed, 65 s
+    PASS  clocks       16 of 16 items passed, 122 s
+    figures: period_ns=6.667 setup_slack_ns=0.16372 hold_slack_ns=0.094939
+
+The own checks of ``make checks`` on both routed levels (``make grade-checks``, ``lookahead_checks.txt``)
+all passed. Flat worst slack in ns:
+
+================= ========= ========= ========== ==========
+Clock and check   func slow func fast shift slow shift fast
+================= ========= ========= ========== ==========
+sclk0 to 3 setup  +0.402    +3.633    +17.235    +20.466
+sclk0 to 3 hold   +0.247    +0.058    +0.247     +0.058
+cclk setup        +0.098    +2.308    +19.147    +21.327
+cclk hold         +0.281    +0.095    +0.281     +0.095
+rclk setup        +17.939   +20.940   +17.939    +20.940
+rclk hold         +0.366    +0.139    +0.366     +0.139
+================= ========= ========= ========== ==========
+
+Clock insertion and skew flat across both levels, at slow (fast): the sample clocks 0.329 ns (0.138) of
+skew, the latest sink an interpolator register with its chain; the core clock 0.464 ns (0.211), the latest
+sink ``match_late`` of group 1 with its chain; the ring clock 0.370 ns (0.184); insertion at most 3.240 ns,
+against 0.6 ns and 5.1 ns. Reset release within 3 cycles of ``por_n`` in ``func``, recovery +1.358 ns and
+removal +0.179 ns. The flat hold of the sample clocks at fast, +0.058 ns, is the thinnest figure.
+
+This is a look ahead, not the grade's sign-off: equivalence, gatesim, DRC, LVS, antenna, IR drop, power and
+the goals were not run on these databases.
 
 The base grade
 --------------
@@ -328,13 +369,10 @@ release within 4, aligned data from the second sync mark) are unchanged.
 What was not run
 ----------------
 
-- The grade's top was not routed, and neither grade configuration was signed off: equivalence, gatesim, DRC,
-  LVS, antenna, IR drop, power, the goals and ``frozen`` on the grade's own top were not run (``frozen``
-  ran once against release 1.1's top, above). The partition's routed look-ahead ran only the four timing
-  groups named there.
-- ``make checks`` was not run on the grade: the flat timing ran at global route from estimated parasitics,
-  but the flat clock check (insertion and skew per domain) and the count of reset release at every pin need
-  the routed levels.
+- Neither grade configuration was signed off: equivalence, gatesim, DRC, LVS, antenna, IR drop, power and
+  the goals were not run. The routed look-ahead ran only the sign-off groups named there.
+- The class table comes from global route; the look-ahead's routed paths were read only as the worst
+  figures above, not by class.
 - Gatesim at 6.667 ns and ``test=init_freq`` on the final netlists at 6.667 ns were not run
   (``eco/init_freq/bench_gates.sh`` takes no period yet).
 - The bench comparisons used one seed and one Verilator build for both sides.

@@ -34,8 +34,10 @@ at 6.667 ns in the same outlines and pins (`signoff/rch_pair_g150.toml`, `signof
 `grade_150_trial` (`runs/grade_150_trial.rst`) made the bench serve the grade's clocks and built both levels
 through global route: after one round of fixes (commit b3ad8f7) every class of paths meets at slow, the
 partition by +0.023 ns and the top by +0.106 ns on the flow's estimate, flat across both levels by +0.111 ns
-(setup) and +0.093 ns (hold, fast). The grade is not routed, signed off or released yet; release 1.1 stays
-the base grade and is built as before.
+(setup) and +0.093 ns (hold, fast). Taken on through routing as a look ahead, both levels passed sign-off's
+timing groups (partition +0.099/+0.074 ns, top +0.164/+0.095 ns setup/hold) and the own flat checks (flat
+hold +0.058 ns at fast, skew at most 0.464 ns). The grade is not signed off or released yet; release 1.1
+stays the base grade and is built as before.
 
 Release 1.0 (commit 17447a1) does not rebuild to its signed-off layout. Two builds of its design and flow
 (commit 5a90863) on one machine parted at the floorplan's database and placed differently from global
@@ -191,9 +193,10 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 
 ## Open items and known limits
 
-Speed grade 150 is in its trial (figures of commit b3ad8f7, `runs/grade_150_trial.rst`): its closure,
-sign-off and release are the next job, and the useful-skew chains of its partition and top still have to be
-seen through the routed database's clock balancing and sign-off's skew.
+Speed grade 150 is in its trial (figures of commit b3ad8f7, `runs/grade_150_trial.rst`): its sign-off and
+release are the next job. A routed look-ahead of round 1 met sign-off's timing groups and the own flat
+checks, with the flat hold of the sample clocks at +0.058 ns (fast) the thinnest figure; gatesim and
+`test=init_freq` on the netlists at 6.667 ns were not run.
 
 Nothing is pending. What the release leaves open, and the limits of the checks, are listed in
 `doc/release_notes.rst`; in short:
