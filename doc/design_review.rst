@@ -297,7 +297,8 @@ constraints.
      - The class is timed in the grade's trial and the route is buffered by the flow's repair at the
        grade's period. The functional budget of the scan ports was derived again for the grade and kept
        at 0.5 ns, since the buffered route meets it (run ``grade_150_trial``).
-     - the trial's class table; the grade's top sign-off in the closure job
+     - the trial's class table, +0.108 ns at global route, and sign-off's slack on the routed look-ahead of
+       the grade's top (run ``grade_150_trial``); the grade's top sign-off in the closure job
    * - G5
      - The grade's top had no frozen start in a clean build. A ``[frozen]`` start naming release 1.1's top
        database is made only by a build of release 1.1 in the same tree, so ``frozen`` could not run, as
@@ -305,8 +306,9 @@ constraints.
      - medium
      - The start is ``grade/150/rch_top_outline.def``, release 1.1's outline, rows, port pins and macro
        places written from its database by ``scripts/outline_def.tcl`` and committed.
-     - ``frozen`` passed 4 of 4 with this start against release 1.1's top (run ``grade_150_trial``); the
-       grade's top sign-off from a clean checkout in the closure job
+     - ``frozen`` passed 4 of 4 with this start against release 1.1's top and against the grade's own
+       routed top (run ``grade_150_trial``); the grade's top sign-off from a clean checkout in the closure
+       job
 
 Also noted: sign-off's bench never reaches the saturating ``INIT_FREQ`` branch, so a grade built without the
 change would still pass it. The grade runs ``test=init_freq`` at RTL at both periods (run
