@@ -219,9 +219,10 @@ ci-place:
 	$(MAKE) LEVEL=rch_pair place check-place
 	$(MAKE) LEVEL=rch_top synth
 
-# both levels to GDS, then the sign-off command and the project's own checks
+# both levels to GDS, then the sign-off command and the project's own checks, of the release or of a
+# speed grade (GRADE=150)
 signoff:
-	scripts/signoff.sh
+	$(if $(GRADE),scripts/grade_signoff.sh,scripts/signoff.sh)
 
 clean:
 	rm -rf $(BUILD)

@@ -70,3 +70,18 @@ grade-checks:
 	$(MAKE) --no-print-directory checks GRADE=150 CHECKS=$(GRADE_FINAL_CHECKS) CHECK_SCALED= \
 	  CHECK_TOP_NETLIST=build/rch_top_g150/final.v CHECK_PAIR_NETLIST=build/rch_pair_g150/final.v \
 	  CHECK_TOP_SPEF=$(GRADE_FINAL_CHECKS)/rch_top_%.spef CHECK_PAIR_SPEF=$(GRADE_FINAL_CHECKS)/rch_pair_%.spef
+
+# a copy of the checkout whose build folder holds a grade's levels under the released names, so that
+# the own checks and the hand-off read them as they read the release's
+.PHONY: grade-root
+GRADE_ROOT_OF ?= 150
+GRADE_ROOT := build/grade_$(GRADE_ROOT_OF)_root
+grade-root:
+	rm -rf $(GRADE_ROOT)
+	mkdir -p $(GRADE_ROOT)/build
+	for entry in $(ECO_ROOT_ENTRIES) grade; do ln -s $(CURDIR)/$$entry $(GRADE_ROOT)/$$entry; done
+	for level in rch_pair rch_top; do \
+	  ln -s $(CURDIR)/build/$${level}_g$(GRADE_ROOT_OF) $(GRADE_ROOT)/build/$$level; \
+	  ln -s $(CURDIR)/build/$${level}_g$(GRADE_ROOT_OF) $(GRADE_ROOT)/build/$${level}_g$(GRADE_ROOT_OF); \
+	done
+	ln -s $(CURDIR)/build/grade_$(GRADE_ROOT_OF) $(GRADE_ROOT)/build/grade_$(GRADE_ROOT_OF)

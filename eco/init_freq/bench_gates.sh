@@ -1,13 +1,14 @@
 #!/bin/bash
 # usage, from anywhere in the checkout: eco/init_freq/bench_gates.sh DIR [eco|release]
 # the four partitions are ECO_NETLIST (default build/rch_pair_eco/final.v) or RELEASE_NETLIST
-# (default build/rch_pair/final.v), the top is RTL; TESTS and the logs are as for bench.sh
+# (default build/rch_pair/final.v), the top is RTL; TESTS, PERIOD and the logs are as for bench.sh
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 eco=$root/eco/init_freq
 dir=${1:?usage: eco/init_freq/bench_gates.sh DIR [eco|release]}
 which=${2:-eco}
 tests=${TESTS:-init_freq}
+period=${PERIOD:-7.5}
 case $which in
   eco) netlist=${ECO_NETLIST:-build/rch_pair_eco/final.v} ;;
   release) netlist=${RELEASE_NETLIST:-build/rch_pair/final.v} ;;
@@ -59,14 +60,14 @@ status=0
 for test in $tests; do
   log=$dir/$test.log
   start=$(date +%s.%N)
-  timeout 300 "$dir/obj/rch_tb" +test="$test" +verilator+seed+1 > "$log" 2>&1
+  timeout 300 "$dir/obj/rch_tb" +test="$test" +verilator+seed+1 +period_ns="$period" > "$log" 2>&1
   code=$?
   seconds=$(python3 -c 'import sys; print(f"{float(sys.argv[2]) - float(sys.argv[1]):.1f}")' "$start" "$(date +%s.%N)")
   grep "^INIT_FREQ " "$log"
   if [ $code -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
-    echo "PASS $test ($which netlist) in $seconds s"
+    echo "PASS $test ($which netlist, $period ns) in $seconds s"
   else
-    echo "FAIL $test ($which netlist) in $seconds s: $(grep -m 1 "BENCH FAIL" "$log" || echo "exit code $code, no BENCH PASS") (see $log)"
+    echo "FAIL $test ($which netlist, $period ns) in $seconds s: $(grep -m 1 "BENCH FAIL" "$log" || echo "exit code $code, no BENCH PASS") (see $log)"
     status=1
   fi
 done
