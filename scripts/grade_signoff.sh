@@ -36,7 +36,7 @@ if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
 
-period=$(python3 -c "import json; print(json.load(open('designs/rch_pair_g$grade.json'))['clocks'][0]['period'])" 2>/dev/null) \
+period=$(python3 -c "import json; print(json.load(open('designs/rch_pair_g$grade.json'))['clocks'][0]['period_ns'])" 2>/dev/null) \
   || { echo "grade_signoff.sh: no period in designs/rch_pair_g$grade.json"; exit 1; }
 grade_make=(make GRADE=$grade THREADS=$threads)
 
