@@ -56,6 +56,18 @@ of ``LEVEL_power.v`` against the GDS is not part of the target. Two checks run o
   the top flat with its four partitions). The top's model takes its values from that flat run, so for the
   top the check only confirms that they are carried. The table is ``checks/clocks.txt``.
 
+Speed grade 150
+~~~~~~~~~~~~~~~
+
+``GRADE=150 make signoff`` writes the grade's package into ``build/grade_150_root/build/handoff/``, from
+``build/rch_pair_g150/`` and ``build/rch_top_g150/`` by way of ``make grade-root``, with the same files and
+checks. Its constraints give the sample and core clocks 6.667 ns in ``func``; every budget in ns and the
+whole of ``shift`` are as in release 1.1. ``scripts/handoff_grades.py`` compares the two packages: both
+levels' abstracts have the same outline, pins, pin order, pin shapes and obstructions, so the chip places
+and routes to either grade alike, and only their antenna values differ. Every other file differs: the
+layouts, netlists, extraction and timing views, because the grade is placed and routed anew, and the
+constraints, by the clock periods and the clock latencies of each build.
+
 Abstracts
 ~~~~~~~~~
 

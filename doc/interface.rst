@@ -10,10 +10,11 @@ Top ports
 ================== ====== ===== ========== =====================================================================
 Port               Dir    Width Clock      Function
 ================== ====== ===== ========== =====================================================================
-``sN_clk``         in     1     own        sample clock of group N (N = 0 to 3), 133 MHz, may stop
+``sN_clk``         in     1     own        sample clock of group N (N = 0 to 3), 133 MHz (150 MHz in speed
+                                           grade 150), may stop
 ``sN_clk_stable``  in     1     async      high while the clock is stable; its fall requests a stop
 ``sN_data``        in     24    sN_clk     four 6-bit samples, valid 3.4 ns after ``sN_clk`` at the pin
-``core_clk``       in     1     own        core clock, 133 MHz
+``core_clk``       in     1     own        core clock, 133 MHz (150 MHz in speed grade 150)
 ``fmt_data``       out    32    core_clk   output word
 ``fmt_group``      out    2     core_clk   group of the frame pair being sent
 ``fmt_last``       out    1     core_clk   last (128th) word of a frame pair
@@ -33,6 +34,12 @@ Port               Dir    Width Clock      Function
 ``[17:12]``, the outer neighbor above ``[23:18]``, each two's complement. West edge pins run south to
 north, group 0 first. ``fmt_*`` and ``core_clk`` are on the east edge, the ring, reset and scan pins on the
 north edge.
+
+Speed grade 150 has the same ports, pins, pin order and registers, with the sample and core clocks at
+6.667 ns and the ring clock at 25 MHz. Every rule below that is given in cycles holds at both grades, and a
+rule given in ns (the 3.4 ns data offset, the port budgets of the integration notes) is the same number at
+both. Where a ring transfer or another crossing meets a sample or core clock, the cycle in which it lands
+moves with the ratio of the periods, within the bounds given here.
 
 Formatter stream
 ~~~~~~~~~~~~~~~~

@@ -384,8 +384,8 @@ last bit error after a restart, initial values (124 runs)              bit 1008
 bit errors from bit 544, 3 runs of 294,000 bits at 0.5 to 1 LSB        0
 ====================================================================== ===========================
 
-The slowest restart from the initial values, at 1.5 LSB of noise, still ends well before the second
-sync mark, which follows the restart by at least one frame of 2,144 bits.
+After a restart from the initial values the sync detector can find the first mark before the loop has
+settled, so a slip after that mark can cost the second mark's frame pair (see Clock stop and restart).
 
 Bit detector
 ------------
@@ -745,14 +745,44 @@ centre tap from ``INIT_MAIN``, other taps 0, frequency from ``INIT_FREQ``, phase
 before the restore ends cancels it, and the save in that stop is skipped.
 
 The first elastic-buffer word written after the restart carries the restart mark, at the next address. The
-top drops any partial frame of that group when it reads the mark and re-acquires. The group delivers
-aligned data from the second sync mark after the clock returns. The other groups' output is unaffected, bit
-for bit.
+top drops any partial frame of that group when it reads the mark and re-acquires. A restart that restores
+a saved slot delivers aligned data from the second sync mark after the clock returns. The other groups'
+output is unaffected, bit for bit.
 
 A sample soft reset runs the same sequence without a save: it closes the gate, asserts the group reset for
 4 cycles, releases it, opens the gate and restores. ``rch_stop_ctrl`` defers a soft reset that arrives
 during a save or a restore until that operation has finished. A soft reset requested while the group is
 stopped is absorbed, since the restart resets the group anyway.
+
+Restart onto the initial values. A sample soft reset, and a stop whose restore slot was never saved, start
+the timing loop at the step that ``INIT_FREQ`` gives and at phase 0. The loop then pulls in over a few
+thousand sample cycles. The sync detector needs only 32 correct bits after the restart word, so it can find
+the first mark within about 100 sample cycles of the mark's start, while the loop is still pulling in. A
+slip of one bit in the frame pair that this mark opens fails the flywheel check of the next mark, and that
+mark's frame pair is lost (the partner track's held mark is dropped after the window W). Such a restart
+therefore delivers every frame pair from the third sync mark after it, counted on each track from the
+sample on which the reset takes effect and taken on the later track. The frame pairs of the first two
+marks may be lost, and one that is delivered may carry wrong data. Which case occurs depends on where the
+restart lands on the tape and on the noise, not on the clock period. This misses the requirements'
+figure of the second sync mark, and stands as an open item.
+
+The figures come from the model alone (``model/reset_trace.py``), on the nominal case's group 2 at 0.1%
+frequency offset, moving ``reset_save``'s reset onto the initial values across one frame period. They are
+what was seen at these positions, not a bound.
+
+==================== ============ ============================ ==========================
+Added noise, LSB rms Positions    Second mark's frame pair     Every frame pair from
+                                  lost or wrong
+==================== ============ ============================ ==========================
+1.0                  69           0                            second mark
+2.0                  69           1                            third mark
+2.7 (the bench's)    274          13                           third mark
+==================== ============ ============================ ==========================
+
+In ``reset_save`` itself the reset lands in frame pair 6, 132 bits ahead of track B's mark 7 at 6.667 ns
+and 151 bits ahead at 7.5 ns. At 6.667 ns track B finds mark 7 before its loop tracks, slips one bit inside
+frame pair 7, fails the check of mark 8 and loses frame pair 8; at 7.5 ns the reset lands 19 samples
+earlier and nothing slips. Both plans and the RTL agree on this.
 
 State store layout. Each slot is a 32-word region at ``{slot[2:0], word[4:0]}``. Words 0 to 2 hold track A
 and words 3 to 5 track B, four signed 16-bit fields per word, field i of a track in word ``i div 4`` at
@@ -910,8 +940,10 @@ line by line.
 
 The bit-exact runs do not apply the rule of the data-written runs that every frame pair from the second sync
 mark after a disturbance is delivered. At 6.667 ns ``reset_save`` loses group 2's frame pair 8, which that
-rule requires, and its plan loses it too; the loss follows where the soft reset that restores the defaults
-lands on the tape, and the same reset 120 samples later loses it at 7.5 ns.
+rule requires, and its plan loses it too. The cause is the restart onto the initial values described in
+Clock stop and restart, after which only the frame pairs from the third sync mark are assured; the same
+reset 120 samples later loses the frame pair at 7.5 ns as well. The bench is locked for the speed grade,
+so its rule is not narrowed to that case.
 
 RTL freeze
 ----------
@@ -940,3 +972,46 @@ rebuild is compared with them stage by stage (``make digest-compare``), which na
 differs. A database file that differs while every part of its contents agrees (instances, connectivity,
 pin order, wires, guides) is noted and not counted: the global route stage's file was seen to differ so
 between two runs side by side on one input, and the next stage's file was the same byte for byte (R25).
+
+Speed grade 150
+---------------
+
+Speed grade 150 is release 1.1's design with the four sample clocks and the core clock at 150 MHz. Its
+function, RTL (``rtl/`` with the change of ``eco/init_freq``), memories, outlines, pins, pin order, macro
+places, scan chains and port budgets are those of release 1.1. Its layout is built anew from the RTL at
+the grade's period, so its netlists, extraction, timing views and GDS are its own.
+
+============================== ======================== ========================
+Item                           Release 1.1              Speed grade 150
+============================== ======================== ========================
+``sclk0`` to 3, ``cclk``       7.5 ns (133 MHz)         6.667 ns (150 MHz)
+setup uncertainty (3%)         0.225 ns                 0.200 ns
+hold uncertainty               0.05 ns                  0.05 ns
+``rclk``                       40 ns                    40 ns
+mode ``shift``, every clock    40 ns                    40 ns
+port budgets                   as in the integration    the same, in ns
+                               notes
+synthesis target               7.5 ns                   6.667 ns
+layout                         release 1.0.1's, with    built anew in release
+                               the change placed on     1.1's outline and pins
+                               the routed partition
+sign-off configurations        ``rch_pair-eco``,        ``rch_pair_g150``,
+                               ``rch_top-eco``          ``rch_top_g150``
+============================== ======================== ========================
+
+``GRADE=150`` builds from a copy of the sources in ``build/grade_150`` (``rtl/`` with every patch of
+``eco/init_freq`` and then any of ``grade/150``, of which there is none), into build folders of its own.
+Both constraints files take the period from ``GRADE``, and ``flow/grade_150.tcl`` holds the grade's own
+settings. The grade's thread count is 8.
+
+Useful skew. The flow closes the grade's critical loops at global route by delaying the clock of a
+register that still misses setup after repair, where that register's launch and hold have room: up to
+two ``sg13g2_buf_4`` (cells named ``skew_*``) ahead of its clock pin. These chains are intended skew. The
+clock balancing on the routed database leaves them in place and counts their sinks without their delay,
+and the flat clock check counts them, so skew within 0.6 ns holds with the chains in. In the trial they
+delayed five interpolator registers of the partition and two ``match_late`` registers of the top's sync
+detectors.
+
+The top's frozen start is ``grade/150/rch_top_outline.def``, release 1.1's outline, rows, port pins and
+macro places written from its database by ``scripts/outline_def.tcl``, so that the chip takes either grade
+in the same place.
