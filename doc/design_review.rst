@@ -267,7 +267,8 @@ constraints.
        period the bench runs at.
      - all twelve runs and ``test=init_freq`` at 7.5 ns compared line by line with release 1.1's bench,
        and all passing at 6.667 ns on release 1.1's RTL (run ``grade_150_trial``); sign-off's bench,
-       coverage and mutants at both grades' configurations
+       coverage and mutants at both grades' configurations; the grade's sign-off bench and gatesim at
+       6.667 ns and ``test=init_freq`` at RTL and on its final netlists (run ``release_1_2``)
    * - G2
      - The release run's thread budget could push release 1.1 off the count its stage digests were made
        at: its ``make signoff`` runs two levels side by side, and fitted beside the grade in 15 cores it
@@ -276,8 +277,8 @@ constraints.
      - Release 1.1 is always built at 8 threads. The grade's builds pin their own count (8), and the two
        release commands run one after the other or side by side, each whole.
      - ``make digest-compare DIGESTS=runs/release_1_0_1`` of a base build at 8 threads after the grade's
-       changes to shared files, 21 and 17 stages equal (run ``grade_150_trial``); again in the grade's
-       release run
+       changes to shared files, 21 and 17 stages equal (run ``grade_150_trial``); release 1.1's release
+       command at 8 threads beside the grade's (run ``release_1_2``)
    * - G3
      - Both ways offered to keep the base RTL reached the base build. The base designs and the Makefile
        read every ``*.sv`` under ``rtl/``: a grade copy of a module there is a duplicate, a new module
@@ -287,7 +288,7 @@ constraints.
      - ``rtl/`` stays byte-identical. ``GRADE=150`` builds from a copy in ``build/grade_150`` with the
        ``INIT_FREQ`` change applied and then any patch of ``grade/150``, named by the grade's own designs.
      - base digests equal after the grade's changes (run ``grade_150_trial``); the grade's equivalence and
-       bench on the copy in the closure job
+       bench on the copy (run ``release_1_2``)
    * - G4
      - The budget left out the top's worst sign-off path, ``u_pair0`` to ``scan_out[1]`` in ``func``
        against the project's 0.5 ns functional budget for the scan ports: +0.339 ns at 7.5 ns, about
@@ -298,7 +299,7 @@ constraints.
        grade's period. The functional budget of the scan ports was derived again for the grade and kept
        at 0.5 ns, since the buffered route meets it (run ``grade_150_trial``).
      - the trial's class table, +0.108 ns at global route, and sign-off's slack on the routed look-ahead of
-       the grade's top (run ``grade_150_trial``); the grade's top sign-off in the closure job
+       the grade's top (run ``grade_150_trial``); the grade's top sign-off (run ``release_1_2``)
    * - G5
      - The grade's top had no frozen start in a clean build. A ``[frozen]`` start naming release 1.1's top
        database is made only by a build of release 1.1 in the same tree, so ``frozen`` could not run, as
@@ -307,12 +308,26 @@ constraints.
      - The start is ``grade/150/rch_top_outline.def``, release 1.1's outline, rows, port pins and macro
        places written from its database by ``scripts/outline_def.tcl`` and committed.
      - ``frozen`` passed 4 of 4 with this start against release 1.1's top and against the grade's own
-       routed top (run ``grade_150_trial``); the grade's top sign-off from a clean checkout in the closure
-       job
+       routed top (run ``grade_150_trial``); the grade's top sign-off from a clean checkout (run
+       ``release_1_2``)
+   * - G6
+     - ``reset_save`` loses group 2's frame pair 8 at 6.667 ns, which the rule that every frame pair from
+       the second sync mark after a disturbance is delivered requires. Its reset onto the initial values
+       lands 132 bits ahead of track B's mark 7. The detector finds mark 7 before the timing loop tracks,
+       the loop slips one bit inside frame pair 7, the flywheel check of mark 8 fails and frame pair 8 is
+       lost. The plan loses it too, and bit-exact runs do not apply the rule, so the run passes. The same
+       reset 120 samples later loses it at 7.5 ns.
+     - medium
+     - No RTL or bench change. The specification states that a restart onto the initial values delivers
+       every frame pair from the third sync mark after it, and that a restart from a saved slot delivers
+       from the second. The miss of the requirements' figure stands as the open item
+       ``requirements:restart_second_mark``.
+     - ``model/reset_trace.py`` on both periods' plans, and its sweep of the reset across one frame period
+       (run ``grade_150``)
 
 Also noted: sign-off's bench never reaches the saturating ``INIT_FREQ`` branch, so a grade built without the
 change would still pass it. The grade runs ``test=init_freq`` at RTL at both periods (run
-``grade_150_trial``) and must run it on its final netlists in the closure job.
+``grade_150_trial``) and at 6.667 ns on its final netlists (run ``release_1_2``).
 
 
 Architecture changes since the plan
