@@ -1,21 +1,32 @@
 # worst setup path of each class of paths, flat across both levels from the flat timing's session (sta),
 # or in one level on the flow's own estimate of a stage (openroad, with LEVEL, BUILD and STAGE set); the
 # classes are named by where the path starts and ends, the first rule that matches wins
+# DELAY=min gives the worst hold path of each class instead, and a level reads SPEF when it is given
+set delay [expr {[info exists ::env(DELAY)] ? $::env(DELAY) : "max"}]
+if {$delay ni {max min}} {
+  puts "FAIL classes: DELAY is max or min, not $delay"
+  exit 1
+}
+set suffix [expr {$delay eq "min" ? "_hold" : ""}]
 if {[info exists ::env(STAGE)]} {
   set ::clock_tree_built 1
   source flow/load.tcl
-  set corner slow
+  set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
   set mode $::env(MODE)
   set out $::env(OUT)
   set corners [list $corner]
   if {[catch {
     load_stage $build/$::env(STAGE).odb
-    estimate_parasitics -global_routing
+    if {[info exists ::env(SPEF)]} {
+      read_spef $::env(SPEF)
+    } else {
+      estimate_parasitics -global_routing
+    }
   } message]} {
     puts "FAIL classes $mode $corner: $message"
     exit 1
   }
-  set report_name classes_${top}_$mode
+  set report_name classes_${top}_$mode[expr {$corner eq "slow" ? "" : "_$corner"}]$suffix
 } else {
   source scripts/flat_load.tcl
   set corner [setting CORNER slow]
@@ -28,7 +39,7 @@ if {[info exists ::env(STAGE)]} {
     puts "FAIL classes $mode $corner: $message"
     exit 1
   }
-  set report_name classes_${mode}_$corner
+  set report_name classes_${mode}_$corner$suffix
 }
 file mkdir $out
 
@@ -100,7 +111,7 @@ proc path_class {start end role gate clock} {
 }
 
 # one search over every endpoint, read at once, since the next search invalidates the paths
-set ends [sta::find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
+set ends [sta::find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 \
   -unique_paths_to_endpoint -sort_by_slack]
 foreach path_end $ends {
   set end [get_full_name [$path_end pin]]
@@ -149,7 +160,7 @@ foreach class [lsort [array names worst]] {
   lassign $worst($class) slack start end
   puts "class $class"
   set through [expr {[port_name $start] ? "-from" : "-through"}]
-  if {[catch {report_checks -path_delay max $through [pin_or_port $start] -to [pin_or_port $end] -format full_clock_expanded \
+  if {[catch {report_checks -path_delay $delay $through [pin_or_port $start] -to [pin_or_port $end] -format full_clock_expanded \
     -fields {fanout cap slew} -digits 3} message]} {
     puts "no path report: $message"
     lappend unreported $class

@@ -85,3 +85,30 @@ grade-root:
 	  ln -s $(CURDIR)/build/$${level}_g$(GRADE_ROOT_OF) $(GRADE_ROOT)/build/$${level}_g$(GRADE_ROOT_OF); \
 	done
 	ln -s $(CURDIR)/build/grade_$(GRADE_ROOT_OF) $(GRADE_ROOT)/build/grade_$(GRADE_ROOT_OF)
+
+# the worst setup path (slow) and hold path (fast) of each class of paths on the grade's final
+# extraction, scaled per corner by make checks in the grade's copy: each level alone and both flat
+.PHONY: grade-classes
+GRADE_CLASSES := $(GRADE_ROOT)/build/classes
+GRADE_SCALED := $(GRADE_ROOT)/build/checks
+grade-classes:
+	@mkdir -p $(GRADE_CLASSES)/logs
+	@for level in rch_pair rch_top; do \
+	  for corner in slow fast; do \
+	    delay=$$([ $$corner = slow ] && echo max || echo min); \
+	    LEVEL=$$level BUILD=build/$${level}_g$(GRADE_ROOT_OF) GRADE=$(GRADE_ROOT_OF) BLOCK_VIEW_FOLDER=views STAGE=final \
+	      SPEF=$(GRADE_SCALED)/$${level}_$$corner.spef CORNER=$$corner DELAY=$$delay MODE=func THREADS=$(THREADS) \
+	      OUT=$(GRADE_CLASSES) $(OPENROAD) scripts/class_paths.tcl > $(GRADE_CLASSES)/logs/$${level}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(GRADE_CLASSES)/logs/$${level}_$$corner.log; exit 1; }; \
+	    grep "^PASS\|^FAIL" $(GRADE_CLASSES)/logs/$${level}_$$corner.log; \
+	  done; \
+	done
+	@for corner in slow fast; do \
+	  delay=$$([ $$corner = slow ] && echo max || echo min); \
+	  MODE=func CORNER=$$corner DELAY=$$delay GRADE=$(GRADE_ROOT_OF) OUT=$(GRADE_CLASSES) \
+	    TOP_NETLIST=build/rch_top_g$(GRADE_ROOT_OF)/final.v PAIR_NETLIST=build/rch_pair_g$(GRADE_ROOT_OF)/final.v \
+	    TOP_SPEF=$(GRADE_SCALED)/rch_top_$$corner.spef PAIR_SPEF=$(GRADE_SCALED)/rch_pair_$$corner.spef \
+	    $(STA) scripts/class_paths.tcl > $(GRADE_CLASSES)/logs/flat_$$corner.log 2>&1 \
+	    || { tail -n 20 $(GRADE_CLASSES)/logs/flat_$$corner.log; exit 1; }; \
+	  grep "^PASS\|^FAIL" $(GRADE_CLASSES)/logs/flat_$$corner.log; \
+	done
