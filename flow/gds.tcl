@@ -13,7 +13,7 @@ foreach master [concat $macros $block_macros] {
 }
 foreach name $hard_blocks {
   puts $lefs [file normalize [block_view lef $name]]
-  puts $layouts [file normalize build/$name/final.gds]
+  puts $layouts [file normalize build/$name[grade_suffix]/final.gds]
 }
 close $lefs
 close $layouts
