@@ -66,6 +66,7 @@ step floorplan_top "${grade_make[@]}" LEVEL=rch_top check-floorplan FLOORPLAN_ST
 step signoff_top verdict signoff run signoff/rch_top_g$grade.toml -j $threads "${record[@]}" &
 step root make grade-root GRADE_ROOT_OF=$grade
 step checks make -C $root GRADE=$grade THREADS=$threads checks
+step classes make grade-classes GRADE_ROOT_OF=$grade THREADS=$threads
 step handoff make -C $root GRADE=$grade THREADS=$threads handoff
 step scan bash -c "cd $root && tests/scan/run.sh final"
 step xcheck bash -c "cd $root && tests/xcheck/run.sh final"
