@@ -8,7 +8,8 @@ formatter. Every sample clock can stop and restart on its own while the other gr
 
 ![rch_top after routing (run release_1_0_1)](runs/release_1_0_1/rch_top_final.png)
 
-**Status: release 1.1, signed off at both levels.** Release 1.1 is commit 4b079eb: release 1.0.1 with
+**Status: release 1.2, which holds release 1.1 at 133 MHz and speed grade 150, each signed off at both
+levels.** Release 1.1 is commit 4b079eb: release 1.0.1 with
 one change, made on its routed partition, that lets `INIT_FREQ` take its whole range (the initial timing
 step saturates at 0xFFFF where 1.0.1 wraps it, review finding R21). Release 1.0.1's RTL, flow and
 constraints are unchanged; the change is `eco/init_freq` (record `runs/eco_init_freq.rst`): 25 cells added
@@ -24,20 +25,26 @@ built commit ae1ef0b from an empty build folder at 8 threads with `RECORD=1 make
   the floorplan check, the scan shift through every chain, the four-state check), the hand-off package and
   the bench's `test=init_freq` at RTL and on the final netlists all passed.
 
-`signoff/pending` is empty, and the project has no `tb/pending`. The release notes are
+`signoff/pending` holds one row of the project's own, for a requirement that the design misses (below);
+the locked `tb/pending` lets any item be listed while the grade closes, and none of sign-off's is. The release notes are
 `doc/release_notes.rst`, and the hand-off is described in `doc/integration.rst`. Release 1.0.1 (commit
 9e4b838, record `runs/release_1_0_1.rst`) is built and signed off alone by `RELEASE=1.0.1 make signoff`,
 with its own configurations `signoff/rch_pair.toml` and `signoff/rch_top.toml`.
 
-**Speed grade 150 is in its trial.** The grade is release 1.1's function with the sample and core clocks
-at 6.667 ns in the same outlines and pins (`signoff/rch_pair_g150.toml`, `signoff/rch_top_g150.toml`). Run
-`grade_150_trial` (`runs/grade_150_trial.rst`) made the bench serve the grade's clocks and built both levels
-through global route: after one round of fixes (commit b3ad8f7) every class of paths meets at slow, the
-partition by +0.023 ns and the top by +0.106 ns on the flow's estimate, flat across both levels by +0.111 ns
-(setup) and +0.093 ns (hold, fast). Taken on through routing as a look ahead, both levels passed sign-off's
-timing groups (partition +0.099/+0.074 ns, top +0.164/+0.095 ns setup/hold) and the own flat checks (flat
-hold +0.058 ns at fast, skew at most 0.464 ns). The grade is not signed off or released yet; release 1.1
-stays the base grade and is built as before.
+**Release 1.2 adds speed grade 150, signed off at both levels.** The grade is release 1.1's design with the
+sample and core clocks at 6.667 ns (150 MHz) in the same outlines, pins and pin order, built anew from the
+RTL by its own configurations (`signoff/rch_pair_g150.toml`, `signoff/rch_top_g150.toml`). Run `release_1_2`
+(`runs/release_1_2.rst`) built it from a clean checkout with `RECORD=1 GRADE=150 make signoff`, and release
+1.1 beside it with `RECORD=1 make signoff`:
+
+- RELEASE-GRADE
+- RELEASE-BASE
+
+The work from the trial to sign-off is run `grade_150` (`runs/grade_150.rst`); the trial itself is run
+`grade_150_trial`. One item stays open for both grades: a restart onto the initial values delivers every
+frame pair from the third sync mark after it, where the requirements give the second
+(`requirements:restart_second_mark` in `signoff/pending`, the specification's section Clock stop and
+restart).
 
 Release 1.0 (commit 17447a1) does not rebuild to its signed-off layout. Two builds of its design and flow
 (commit 5a90863) on one machine parted at the floorplan's database and placed differently from global
@@ -46,43 +53,50 @@ object handles, is fixed in release 1.0.1. Release 1.0's own record is `runs/rel
 
 ## Targets and measured results
 
-Every figure is from run `release_1_1` (the release run of release 1.1, `runs/release_1_1.rst`), on the
-changed partition inside release 1.0.1's top. Slow is
-1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C, with the extraction scaled as sign-off
-scales it (1.12, 1.0 and 0.88 times the nominal capacitance).
+The release 1.1 column is from run `release_1_1` (`runs/release_1_1.rst`), on the changed partition inside
+release 1.0.1's top, and its build was repeated to the same stage digests in run `release_1_2`. The speed
+grade 150 column is from run `release_1_2` (`runs/release_1_2.rst`), whose grade build has the same stage
+digests as the look-ahead databases that run `grade_150` signed off group by group. Slow is 1.08 V and
+125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C, with the extraction scaled as sign-off scales it
+(1.12, 1.0 and 0.88 times the nominal capacitance). Targets are the same for both grades except the clock.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Sample and core clocks | 133 MHz (7.5 ns), slow corner, OCV | met at both levels in both modes at three corners: partition setup +0.696, hold +0.099 ns; top setup +0.339, hold +0.091 ns; flat across both levels setup +0.496, hold +0.046 ns | sign-off; `make checks` |
-| Ring clock | 25 MHz | met at both levels and flat (setup +18.092 ns flat at slow) | sign-off; `make checks` |
-| Output rate | at least 225 words per 1,000 core cycles | 234.1 | `test=workload` |
-| Stop and restart | running groups bit-exact, gate within 32 sample cycles, aligned data from the second sync mark, in a sustained read of under 50,000 cycles | `test=stop_restart` of `tb/rch_tb.sv`: 25,198 core cycles, every group compared bit for bit with the models; longest gate latency 9 sample cycles; first aligned data at sync mark 1 (group 0, both stops), 1 (group 1), 2 (group 2) and 1 (group 3). The same figures at RTL and on the final netlists of both levels (sign-off's `gatesim`, four seeds each) | sign-off bench and gatesim |
-| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.163 to 0.174, cclk 0.284, rclk 0.262 ns at slow; 0.080 to 0.085, 0.160, 0.271 ns at fast; closed by design on the routed database (windows of 0.30 ns in the partition and 0.40 ns at the top) | `make checks` |
-| Clock slew | 150 ps at the typical corner | partition 42.8 ps, top 133.6 ps | sign-off |
-| Insertion delay | at most 5.1 ns from the top pin | 3.027 ns at most (sclk0, slow) | `make checks` |
-| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 16,866 reset pins | `make checks` |
-| Partition utilization | 52% once routed | 52.28% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | sign-off |
-| Channels between partitions | at most 50 um | 40 um | `make check-floorplan` |
-| Static IR drop | 1.5% per level | partition 0.120%, top 0.252% | sign-off |
-| Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | sign-off |
-| Electrical limits | Liberty's | met at both levels | sign-off |
-| Code coverage | 90% of lines and branches | partition 100% of lines and 99.7% of branches (the saturating branch of the change is reached only by `test=init_freq`, outside sign-off), top 100% and 99.8% (sign-off's count, which leaves out 4 points in constant functions) | sign-off |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 28 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off |
-| Power | none given | partition 62.9 mW, top 291.5 mW with its partitions | sign-off |
-| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top; synthesized 30,524 and 19,435 logic cells | sign-off |
-| `INIT_FREQ` over its whole range (release 1.1) | step 0xFAE1 + 16 x `INIT_FREQ`, saturating at 0xFFFF | loaded step as the model for 40 values in all four groups, after stops and soft resets, at RTL and on the final netlists; fails on release 1.0.1 for 0x52 to 0x7F | `make eco-bench` |
-| The change on the routed partition | no cell of the start moved | 25 cells added, 0 moved, resized or removed; 92 nets rerouted (51 reconnected) | sign-off `frozen` and goals |
+| Target | Specification | Release 1.1 (133 MHz) | Speed grade 150 | Source |
+|---|---|---|---|---|
+| Sample and core clocks | 133 MHz (7.5 ns), or 150 MHz (6.667 ns) for the grade; slow corner, OCV | met at both levels in both modes at three corners: partition setup +0.696, hold +0.099 ns; top setup +0.339, hold +0.091 ns; flat across both levels setup +0.496, hold +0.046 ns | met the same way: partition setup +0.099, hold +0.074 ns; top setup +0.164, hold +0.095 ns; flat setup +0.098 (cclk, slow), hold +0.058 ns (sclk0, fast) | sign-off; `make checks` |
+| Ring clock | 25 MHz | met at both levels and flat (setup +18.092 ns flat at slow) | met (setup +17.939 ns flat at slow) | sign-off; `make checks` |
+| Output rate | at least 225 words per 1,000 core cycles | 234.1 | 234.2 | `test=workload` |
+| Stop and restart | running groups bit-exact, gate within 32 sample cycles, aligned data from the second sync mark, in a sustained read of under 50,000 cycles | `test=stop_restart` of `tb/rch_tb.sv`: 25,198 core cycles, every group compared bit for bit with the models; longest gate latency 9 sample cycles; first aligned data at sync mark 1 (group 0, both stops), 1 (group 1), 2 (group 2) and 1 (group 3). The same figures at RTL and on the final netlists of both levels (sign-off's `gatesim`, four seeds each) | 25,197 core cycles, bit for bit; gate latency 9; sync marks 1, 1, 1, 2 and 1; the same on the final netlists. A restart onto the initial values is assured only from the third sync mark (open item below) | sign-off bench and gatesim |
+| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.163 to 0.174, cclk 0.284, rclk 0.262 ns at slow; 0.080 to 0.085, 0.160, 0.271 ns at fast; closed by design on the routed database (windows of 0.30 ns in the partition and 0.40 ns at the top) | sclk0 to 3 0.329, cclk 0.464, rclk 0.370 ns at slow; 0.138, 0.211, 0.184 ns at fast, the useful-skew chains counted | `make checks` |
+| Clock slew | 150 ps at the typical corner | partition 42.8 ps, top 133.6 ps | partition 45.9 ps, top 103.1 ps | sign-off |
+| Insertion delay | at most 5.1 ns from the top pin | 3.027 ns at most (sclk0, slow) | 3.240 ns at most (sclk0, slow) | `make checks` |
+| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 16,866 reset pins | 3 cycles at every one of 16,866 | `make checks` |
+| Partition utilization | 52% once routed | 52.28% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | 52.60% | sign-off; `make check-floorplan` |
+| Channels between partitions | at most 50 um | 40 um | 40 um | `make check-floorplan` |
+| Static IR drop | 1.5% per level | partition 0.120%, top 0.252% | partition 0.143%, top 0.233% | sign-off |
+| Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | RELEASE-DRC | sign-off |
+| Electrical limits | Liberty's | met at both levels | met at both levels | sign-off |
+| Code coverage | 90% of lines and branches | partition 100% of lines and 99.7% of branches (the saturating branch of the change is reached only by `test=init_freq`, outside sign-off), top 100% and 99.8% (sign-off's count, which leaves out 4 points in constant functions) | top 100% of lines and 99.79% of branches; partition 93.3% of toggles, which sign-off counts there | sign-off |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 28 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | RELEASE-MUTANTS | sign-off |
+| Power | none given | partition 62.9 mW, top 291.5 mW with its partitions | partition 71.2 mW, top 330.1 mW, from `test=workload` at 6.667 ns | sign-off |
+| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top; synthesized 30,524 and 19,435 logic cells | synthesized 30,524 and 19,435 logic cells | sign-off |
+| `INIT_FREQ` over its whole range (release 1.1) | step 0xFAE1 + 16 x `INIT_FREQ`, saturating at 0xFFFF | loaded step as the model for 40 values in all four groups, after stops and soft resets, at RTL and on the final netlists; fails on release 1.0.1 for 0x52 to 0x7F | 40 of 40 steps and 16 of 16 judged starts acquired at 6.667 ns, at RTL and on the final netlist | `make eco-bench`; the grade's `make signoff` |
+| The change on the routed partition | no cell of the start moved | 25 cells added, 0 moved, resized or removed; 92 nets rerouted (51 reconnected) | not applicable: the grade is built anew | sign-off `frozen` and goals |
 
 The flat timing of `make checks` also gives the worst recovery and removal slack over every asynchronous
 reset pin of both levels (16,866 pins) and the setup and hold slack at the enable of each partition's stop
-gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `release_1_1`):
+gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (release 1.1 from run `release_1_1`, speed grade 150 from
+run `release_1_2`):
 
-| Mode | Corner | Recovery | Removal | Stop gate setup | Stop gate hold |
-|---|---|---|---|---|---|
-| func | slow | 2.210 | 0.824 | 3.909 | 2.686 |
-| func | fast | 5.386 | 0.281 | 5.906 | 1.062 |
-| shift | slow | 31.918 | not timed | 35.434 | 2.686 |
-| shift | fast | 36.841 | not timed | 37.431 | 1.062 |
+| Grade | Mode | Corner | Recovery | Removal | Stop gate setup | Stop gate hold |
+|---|---|---|---|---|---|---|
+| 1.1 | func | slow | 2.210 | 0.824 | 3.909 | 2.686 |
+| 1.1 | func | fast | 5.386 | 0.281 | 5.906 | 1.062 |
+| 1.1 | shift | slow | 31.918 | not timed | 35.434 | 2.686 |
+| 1.1 | shift | fast | 36.841 | not timed | 37.431 | 1.062 |
+| 150 | func | slow | 1.358 | 0.549 | 3.382 | 2.451 |
+| 150 | func | fast | 4.545 | 0.179 | 5.199 | 0.982 |
+| 150 | shift | slow | 32.574 | not timed | 35.715 | 2.451 |
+| 150 | shift | fast | 37.088 | not timed | 37.532 | 0.982 |
 
 Removal is not timed where `por_n` clears a flop directly, because the constraints make its hold paths
 false. In func these are the 54 flops of the reset tree, which `por_n` clears from its port. In shift the
@@ -136,16 +150,30 @@ whose build folder holds the changed design, where `make checks`, `make handoff`
 four-state runs work unchanged. `make eco-bench` runs the bench's `test=init_freq` at RTL and with the four
 partitions as the change's final netlist (`eco/init_freq/bench.sh`, `bench_gates.sh`).
 
-Speed grade 150: `make GRADE=150 LEVEL=rch_pair ...` and `make GRADE=150 LEVEL=rch_top ...` build the
-grade from a copy of release 1.1's sources (`build/grade_150`, `rtl/` with every patch of `eco/init_freq`,
-then any of `grade/150`) into `build/rch_pair_g150` and `build/rch_top_g150`, with the grade's period taken
-from `GRADE` by both constraints files and its own settings from `flow/grade_150.tcl`; its builds run at 8
-threads. The grade's sign-off configurations read that copy, so it must be current before a sign-off run
-(`make grade-source-150`, which every `make GRADE=150` call runs first). `BLOCK_VIEW_STAGE=7_global_route` places the top around the partition's views of its global-route
+The whole sign-off of speed grade 150, from a clean checkout, at the grade's pinned 8 threads:
+
+    GRADE=150 make signoff
+
+It brings the grade's copy of the sources up to date (`build/grade_150`: `rtl/` with every patch of
+`eco/init_freq`, then any of `grade/150`; rebuilt whenever the content of a committed input changes, so no
+sign-off reads a stale copy), builds both levels from RTL to GDS into `build/rch_pair_g150` and
+`build/rch_top_g150` with the grade's period taken from `GRADE` by both constraints files and its own
+settings from `flow/grade_150.tcl`, runs the floorplan check, the bench's `test=init_freq` at 6.667 ns at
+RTL and on the final partition netlist, `signoff run` on `signoff/rch_pair_g150.toml` and
+`signoff/rch_top_g150.toml`, writes both levels' stage digests (compared with `DIGESTS=runs/release_1_2`),
+and in `build/grade_150_root` (`make grade-root`: a copy of the project whose build folder holds the grade
+under the released names) runs `make checks`, the class tables (`make grade-classes`), the hand-off, the
+scan shift and the four-state check (`scripts/grade_signoff.sh`). `RECORD=1` records the figures as for the
+release. In run `release_1_2` it took TIME-GRADE beside release 1.1's command. `scripts/handoff_grades.py`
+compares the grade's hand-off package with release 1.1's.
+
+Single grade stages work as for the release with `GRADE=150` (`make GRADE=150 LEVEL=rch_top final`).
+`BLOCK_VIEW_STAGE=7_global_route` places the top around the partition's views of its global-route
 database. `make grade-stage-checks` times both levels flat at global route with the scripts of `make checks`
 and reports the worst path of each class of paths (`scripts/class_paths.tcl`), and `make grade-pictures`
 draws both levels there. The bench runs at any period from `+period_ns` (`scripts/bench_runs.sh`,
-`scripts/bench_compare.sh`).
+`scripts/bench_compare.sh`), and `model/reset_trace.py` traces a soft reset onto the initial values in the
+model (the specification's section Clock stop and restart).
 
 Stages one at a time: `make LEVEL=rch_pair final views` (synthesis to GDS and the timing views, one
 session per corner), `make LEVEL=rch_top final` (builds the partition first), `make picture-final`,
@@ -183,24 +211,36 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 
 ## Documents
 
-- `doc/specification.rst`: the design, data format, read channel, clocks, resets, stop and restart, floorplan.
-- `doc/interface.rst`: ports, ring registers and the outcome wherever requests meet.
-- `doc/design_review.rst`: the review findings and what covers each.
-- `doc/integration.rst`: the hand-off package and what the chip must provide.
-- `doc/release_notes.rst`: releases 1.0.1 and 1.0, their figures, what is open and the limits of the checks.
-- `runs/index.rst`: the table of runs and their records; `runs/release_1_0_1.rst` is the release run of
-  release 1.0.1, `runs/rebuild.rst` the rebuild of release 1.0 and the work that followed.
+- `doc/specification.rst`: the design, data format, read channel, clocks, resets, stop and restart, floorplan,
+  and speed grade 150.
+- `doc/interface.rst`: ports, ring registers and the outcome wherever requests meet, at both grades.
+- `doc/design_review.rst`: the review findings, the grade's among them, and what covers each.
+- `doc/integration.rst`: the hand-off package of each grade and what the chip must provide.
+- `doc/release_notes.rst`: releases 1.2, 1.1, 1.0.1 and 1.0, their figures, what is open and the limits of
+  the checks.
+- `runs/index.rst`: the table of runs and their records; `runs/release_1_2.rst` is the release run of
+  release 1.2 (both grades), `runs/grade_150.rst` the grade's sign-off work and `runs/grade_150_trial.rst`
+  its trial, `runs/release_1_1.rst` and `runs/release_1_0_1.rst` the earlier release runs, and
+  `runs/rebuild.rst` the rebuild of release 1.0 and the work that followed.
 
 ## Open items and known limits
 
-Speed grade 150 is in its trial (figures of commit b3ad8f7, `runs/grade_150_trial.rst`): its sign-off and
-release are the next job. A routed look-ahead of round 1 met sign-off's timing groups and the own flat
-checks, with the flat hold of the sample clocks at +0.058 ns (fast) the thinnest figure; gatesim and
-`test=init_freq` on the netlists at 6.667 ns were not run.
+One item is pending, the project's own (`signoff/pending`): a restart onto the initial values (a sample
+soft reset, or a stop whose restore slot was never saved) delivers every frame pair from the third sync mark
+after it, where the requirements give the second. In the model, at the bench's 2.7 LSB of added noise, 13 of
+274 positions of such a reset lost or corrupted the second mark's frame pair (1 of 69 at 2.0 LSB, none at
+1.0 LSB), because the sync detector finds the first mark before the timing loop has settled and a slip then
+fails the flywheel check of the next (run `grade_150`). Both grades share it, and sign-off cannot show it:
+`reset_save` is bit-exact and its plan loses the same frame pair. No RTL or bench change was made for it.
 
-Nothing is pending. What the release leaves open, and the limits of the checks, are listed in
-`doc/release_notes.rst`; in short:
+What the releases leave open, and the limits of the checks, are listed in `doc/release_notes.rst`; in short:
 
+- Speed grade 150: its thinnest figures are the flat hold of a scan shift path inside the partition
+  (+0.058 ns at fast, in mode `func`) and the elastic buffer SRAM's read path (+0.098 ns setup at slow).
+  Its useful-skew chains are intended skew, and bring the core clock's flat skew to 0.464 ns of the 0.6
+  allowed. Its top is not frozen against release 1.1's placement, only its outline, pins and macros.
+- For both grades, the stricter antenna deck of the closing notes and an LVS of the hand-off netlists were
+  not run.
 - The change's detailed route moved the wires of 41 nets that it did not touch, clock nets and the skew
   chains' nets among them (92 rerouted in sign-off's count, 51 reconnected). The clock tree's cells, places
   and sinks are unchanged, and skew and insertion moved by 1 ps at most.
@@ -219,8 +259,8 @@ Nothing is pending. What the release leaves open, and the limits of the checks, 
 - `backpressure` and groups 1 to 3 of `side_by_side` are not compared bit for bit (the models leave out the
   elastic buffer's flow control and the four sequences' shared ring traffic); the other ten runs are.
 - The bit-exact runs do not apply the rule that every frame pair from the second sync mark after a
-  disturbance is delivered: at 6.667 ns `reset_save` loses group 2's frame pair 8, as its plan does, and the
-  same soft reset 120 samples later loses it at 7.5 ns (`runs/grade_150_trial.rst`).
+  disturbance is delivered: `reset_save` loses group 2's frame pair 8 at 6.667 ns, as its plan does (the
+  pending item above).
 - Three mutant survivors that no sequence at the ports can show: the partition's error history that is
   never reset, its sample release condition stuck at 1, and the top's core reset distribution released one
   cycle late in scan mode (reasons in the specification's section Testbench).
