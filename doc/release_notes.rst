@@ -1,6 +1,57 @@
 Release notes: Djerba-RCH
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 of Djerba-RCH adds speed grade 150: release 1.1's design with the four sample clocks and the
+core clock at 6.667 ns (150 MHz), in release 1.1's outlines, pins, pin order and macro places, with the same
+ring clock, scan and port budgets. The grade is built anew from the RTL at its own period and has its own
+sign-off configurations (``signoff/rch_pair_g150.toml``, ``signoff/rch_top_g150.toml``), build folders,
+stage digests (``runs/release_1_2``) and hand-off package, whose abstracts equal release 1.1's in outline,
+pins, pin order, shapes and obstructions. Release 1.1 itself is unchanged and was built again in the same
+release run. What differs from release 1.1:
+
+- The flow synthesizes for 6.667 ns and, at global route only, delays the clock of a register that still
+  misses setup by up to two ``sg13g2_buf_4`` where its launch and hold have room (useful skew). These
+  chains are intended skew, which the clock balancing and the flat clock check count.
+- The top streams its partition's layout from the partition's build of its own grade (``flow/gds.tcl``),
+  which the grade's first top sign-off showed to be missing.
+- ``GRADE=150 make signoff`` builds and signs off the grade whole, with the own checks and the hand-off.
+- ``eco/init_freq/bench_gates.sh`` takes the period as ``bench.sh`` does.
+
+The specification now states what a restart onto the initial values assures: every frame pair from the
+third sync mark after it (review finding G6). This misses the requirements' second sync mark for such a
+restart, at both grades, and stands as the open item ``requirements:restart_second_mark``.
+
+The release run, ``release_1_2`` (record "Run release_1_2"):
+
+- RELNOTES-VERDICTS
+
+Measured in run ``release_1_2``, speed grade 150:
+
+=========================================== ===================== ==============================================
+Target                                      Specification         Measured
+=========================================== ===================== ==============================================
+sample and core clocks                      6.667 ns, three       met: setup +0.099 (partition), +0.164 (top),
+                                            corners               +0.098 ns flat; hold +0.074, +0.095, +0.058 ns
+ring clock                                  40 ns                 met, +17.939 ns flat at slow
+flat clock skew, slow                       0.6 ns per domain     sclk 0.329, cclk 0.464, rclk 0.370 ns
+flat clock skew, fast                       0.6 ns per domain     sclk 0.138, cclk 0.211, rclk 0.184 ns
+insertion delay                             5.1 ns                3.240 ns (sclk0, slow)
+reset release                               4 cycles              3 cycles at all 16,866 reset pins
+static IR drop                              1.5% per level        partition 0.143%, top 0.233% (1.1: 0.120%,
+                                                                  0.252%)
+power, ``test=workload``                    none given            partition 71.2 mW, top 330.1 mW (1.1: 62.9,
+                                                                  291.5 mW)
+output rate                                 225 words per kcycle  234.2
+partition utilization                       52%                   52.60%
+=========================================== ===================== ==============================================
+
+Open in release 1.2, besides the list of release 1.1: the restart onto the initial values above; the
+grade's thinnest figures, the flat hold of a scan shift path inside the partition (+0.058 ns at fast) and
+the elastic buffer SRAM's read path (+0.098 ns at slow).
+
 Release 1.1
 -----------
 

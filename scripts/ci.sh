@@ -25,6 +25,7 @@ verdict() {
 
 step lock signoff lock
 step model make model-check
+step reset_trace python3 model/reset_trace.py --step 0
 step digest tests/digest/run.sh
 step unit_detector tests/unit/detector/run.sh
 step unit_track tests/unit/track/run.sh

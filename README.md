@@ -110,7 +110,8 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the unit benches, the reference model check, line and branch coverage (`scripts/coverage.sh`),
+It runs the unit benches, the reference model check, the model's trace of `reset_save`'s soft reset
+against both periods' plans (`model/reset_trace.py --step 0`), line and branch coverage (`scripts/coverage.sh`),
 `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with
 its constraint and supply checks, `signoff run --early` at both levels and the floorplan check, the same
 early run on the synthesized netlists of both levels of speed grade 150, and closes with a count of passed
