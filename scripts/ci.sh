@@ -55,4 +55,4 @@ for result in $(grep -l "^FAIL" build/ci/*.result); do
   tail -n 30 "build/ci/$name.log"
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 17 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
