@@ -26,7 +26,17 @@ restart, at both grades, and stands as the open item ``requirements:restart_seco
 
 The release run, ``release_1_2`` (record "Run release_1_2"):
 
-- RELNOTES-VERDICTS
+- ``RECORD=1 GRADE=150 make signoff`` on commit bd6ae58 in a fresh clone with an empty build folder, in
+  2 hours 24 minutes: ``SIGNOFF PASS rch_pair_g150: 28 passed`` and ``SIGNOFF PASS rch_top_g150: 30
+  passed``, the floorplan check, ``make checks``, the hand-off, the scan shift, the four-state check and
+  ``test=init_freq`` at 6.667 ns at RTL and on the final netlist all passing (17 of 17 steps).
+- ``signoff run --release`` on the recorded figures (commits 1cf74e4 and 77f0fbe): ``SIGNOFF PASS
+  rch_pair_g150: 30 passed`` and TOP-RELEASE.
+- ``RECORD=1 make signoff`` of release 1.1 on commit 35195ec beside it, at 8 threads in its own clone and
+  build folder, in 3 hours 3 minutes: release 1.0.1's stage digests at every stage (21 and 17),
+  ``SIGNOFF PASS rch_pair-eco: 29 passed``, ``SIGNOFF PASS rch_top-eco: 30 passed`` and every own check
+  passing (15 of 15 steps).
+- The grade's hand-off package names commit bd6ae58, clean. Its stage digests are ``runs/release_1_2``.
 
 Measured in run ``release_1_2``, speed grade 150:
 
@@ -50,7 +60,9 @@ partition utilization                       52%                   52.60%
 
 Open in release 1.2, besides the list of release 1.1: the restart onto the initial values above; the
 grade's thinnest figures, the flat hold of a scan shift path inside the partition (+0.058 ns at fast) and
-the elastic buffer SRAM's read path (+0.098 ns at slow).
+the elastic buffer SRAM's read path (+0.098 ns at slow); and the partition's typical timing view, whose two
+arcs of one pin came out in the other order in the release build than in the look-ahead build of the same
+flow, so that a digest comparison can name that stage while the layout is the same.
 
 Release 1.1
 -----------

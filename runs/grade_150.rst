@@ -43,9 +43,14 @@ first start of ``GRADE=150 make signoff`` ``grade_signoff.sh`` read the period u
 ========================================= ================================================ ===================================
 
 Every other group passed on the look-ahead databases: at the partition 29 of 30 with ``record`` failing
-(``runs/grade_150/rch_pair_g150_signoff_first.txt``), at the top all 21 groups that ran before ``lvs``
-(``rch_top_g150_signoff_first.txt``) and the groups run again after the fix (``rch_top_g150_signoff_fixed.txt``).
-No RTL, constraint or flow setting changed for the grade in this run.
+(``runs/grade_150/rch_pair_g150_signoff_first.txt``), and at the top the 21 groups that ran before ``lvs``
+(``rch_top_g150_signoff_first.txt``). After the fix the top's GDS was streamed again and ``--only
+lvs,ir,gatesim,macros,levels,goals`` run (``rch_top_g150_signoff_fixed.txt``): ``gds/macros`` passed, and
+what still failed was the partition's own verdict, which ``lvs`` (``inside/rch_pair``) and ``levels`` need to
+be PASS on the same GDS while its run had failed on ``record``, and ``goals``, whose bench figure an
+``--only`` run without the bench does not measure. The top's ``drc``, ``mutants``, ``rtl``, ``levels``,
+``goals`` and ``record`` were therefore judged first in the release run. No RTL, constraint or flow setting
+changed for the grade in this run besides the fix.
 
 Class table
 -----------
@@ -100,7 +105,47 @@ is a scan shift path of the partition, from ``u_stop_ctrl`` into the FIR's scan 
 Own checks
 ----------
 
-INCLUDE-CHECKS
+Every own check passed on the look-ahead databases, as they did again in the release run on its own build
+(run ``release_1_2``). Flat across both levels (``make checks`` in ``build/grade_150_root``; tables in
+``runs/grade_150/checks_flat.txt`` and ``checks_clocks.txt``), worst slack in ns over the four sample clocks:
+
+====== ====== ============ ======== ======== ============ ========= ===============
+Mode   Corner sclk setup   cclk     sclk     cclk hold    Recovery  Stop gate
+                           setup    hold                            setup / hold
+====== ====== ============ ======== ======== ============ ========= ===============
+func   slow   +0.402       +0.098   +0.247   +0.281       +1.358    +3.382 / +2.451
+func   fast   +3.633       +2.308   +0.058   +0.095       +4.545    +5.199 / +0.982
+====== ====== ============ ======== ======== ============ ========= ===============
+
+Removal is +0.549 ns at slow and +0.179 ns at fast over the 16,812 timed reset pins; shift meets with more
+than 20 ns of setup. Clock insertion and skew per domain, flat, the useful-skew chains counted at their
+sinks (the core clock's latest sink is ``u_group1.u_sync_a/match_late_reg`` at the end of its chain):
+
+=========== ================== ================== ==================
+Domain      Slow: arrival, ns  Slow: skew, ns     Fast: skew, ns
+=========== ================== ================== ==================
+``sclk0``   2.911 to 3.240     0.329              0.138
+``sclk1-3`` 2.699 to 3.029     0.329              0.138
+``cclk``    1.964 to 2.428     0.464              0.211
+``rclk``    2.226 to 2.596     0.370              0.184
+=========== ================== ================== ==================
+
+The other own checks:
+
+- Reset release: every one of the 16,866 reset pins released within 3 cycles of 6.667 ns in ``func``
+  (the requirement is 4), and directly in ``shift``.
+- Floorplan check at both levels: ``PASS floorplan and scan targets`` (partition utilization 52.60% against
+  52%, channels 40 um, keep-out, pin sides, macro orientation and layers).
+- Scan shift through every chain (6 in the partition alone, 19 at the top over all 16,866 flops): ``SCAN PASS``.
+- Four-state run: ``XCHECK PASS: no unknown control value in 192 core, 20 ring and 768 sample cycles``.
+- Hand-off with stand-alone constraints at 6.667 ns in both modes: ``PASS hand-off constraints: 0
+  differences over 1 ps or missing`` and ``PASS clock insertion of the timing views: 0 misses over 20 ps``.
+  ``scripts/handoff_grades.py`` against release 1.1's package: outline, pins, pin order, pin shapes and
+  obstructions equal at both levels, antenna values and every other file different. The script was seen to
+  fail on a copy with one pin moved by 0.48 um (``abstract pin shapes differs``), with two pins swapped
+  (``abstract pin order differs``) and on a missing package.
+- ``test=init_freq`` at 6.667 ns: 40 of 40 loaded steps as the model and 16 of 16 judged starts acquired,
+  at RTL and with the four partitions as the final netlist.
 
 Soft reset onto the initial values
 ----------------------------------
@@ -151,8 +196,21 @@ tape, one noise sequence and one frequency offset, not a bound; no RTL was simul
 stop onto the initial values was not simulated. The script exits 1 on a period without a plan, a landing
 too late for four marks, and a plan changed by one bit (each seen).
 
+Pictures
+--------
+
+Both final levels of the grade as run ``release_1_2`` built them (``make picture-final``), with the same
+stage digests as the look-ahead databases apart from the partition's typical timing view:
+
+.. image:: grade_150/rch_pair_g150_final.png
+
+.. image:: grade_150/rch_top_g150_final.png
+
+The partition's cells cluster round the datapath as in release 1.1, and the top's own logic stands in the
+east column beside its de-interleave memories, with the four partitions in release 1.1's places.
+
 Not run
 -------
 
-- DRC of the look-ahead top after the fix; the release run's sign-off ran it.
+- DRC of the look-ahead top after the fix; the release run's sign-off ran it on the same layout (DRC clean).
 - The stricter antenna deck of the closing notes, and LVS of the hand-off netlists.

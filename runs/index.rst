@@ -34,6 +34,10 @@ g150-2  rch_pair   global route all           +0.023   0       +0.10      0     
 g150-2  rch_top    global route all           +0.106   0       +0.10      0         not run not read
 g150-r  rch_pair   final        all           +0.099   0       +0.074     0         not run not read
 g150-r  rch_top    final        all           +0.164   0       +0.095     0         not run not read
+g150    rch_pair   final        all           +0.099   0       +0.074     0         pass    549,333
+g150    rch_top    final        all           +0.164   0       +0.095     0         not run not read
+1.2     rch_pair   final        all           +0.099   0       +0.074     0         pass    549,333
+1.2     rch_top    final        all           RELTS    0       RELTH      0         RELTD   RELTA
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
 
 Records: :doc:`trial` (the first full-size synthesis and placement of both levels), :doc:`first_pass`
@@ -50,6 +54,10 @@ run of release 1.0.1, built twice to the same stage digests; SIGNOFF PASS at bot
 and :doc:`release_1_1` (``1.1``: the release run of release 1.1; SIGNOFF PASS at both levels), and
 :doc:`grade_150_trial` (``g150-1`` and ``g150-2``: speed grade 150 at 6.667 ns, the first trial and round 1,
 each level on the flow's own estimate of its global routes with the clock trees built; ``g150-r``: round 1
-routed as a look ahead, sign-off's slack; the bench at the grade's clocks). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
+routed as a look ahead, sign-off's slack; the bench at the grade's clocks), :doc:`grade_150` (``g150``:
+every sign-off group and own check on the look-ahead databases, the fix of the top's partition layout, the
+class tables on the final extraction and the soft reset onto the initial values) and :doc:`release_1_2`
+(``1.2``: the release run of release 1.2, speed grade 150 from a clean checkout beside release 1.1's
+command; the grade's figures are sign-off's at 6.667 ns). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
 kit's deck with the extra rules. The top's figures are the flat timing across both levels for ``first`` and
 sign-off's for ``second``, ``third``, ``release``, ``1.0.1`` and ``1.1``.

@@ -37,8 +37,16 @@ RTL by its own configurations (`signoff/rch_pair_g150.toml`, `signoff/rch_top_g1
 (`runs/release_1_2.rst`) built it from a clean checkout with `RECORD=1 GRADE=150 make signoff`, and release
 1.1 beside it with `RECORD=1 make signoff`:
 
-- RELEASE-GRADE
-- RELEASE-BASE
+- Speed grade 150, commit bd6ae58, in 2 hours 24 minutes: `SIGNOFF PASS rch_pair_g150: 28 passed` and
+  `SIGNOFF PASS rch_top_g150: 30 passed` with its figures recorded (commits 1cf74e4 and 77f0fbe), and all
+  17 steps passing: both flows, the floorplan check, `test=init_freq` at 6.667 ns at RTL and on the final
+  netlist, `make checks`, the class tables, the hand-off, the scan shift and the four-state check. Then
+  `signoff run --release`: `SIGNOFF PASS rch_pair_g150: 30 passed` and TOP-RELEASE.
+- Release 1.1, commit 35195ec, in 3 hours 3 minutes: release 1.0.1's stage digests at every stage (21 and
+  17 stages equal), `SIGNOFF PASS rch_pair-eco: 29 passed` and `SIGNOFF PASS rch_top-eco: 30 passed`
+  (its clone stood where sign-off's `lock` could not find the locked files, so `lock` was not applicable
+  there; it passes in the project's tree), the floorplan check, `make checks`, the hand-off, the scan shift,
+  the four-state check and `test=init_freq` at RTL and on the final netlists all passing.
 
 The work from the trial to sign-off is run `grade_150` (`runs/grade_150.rst`); the trial itself is run
 `grade_150_trial`. One item stays open for both grades: a restart onto the initial values delivers every
@@ -73,9 +81,9 @@ digests as the look-ahead databases that run `grade_150` signed off group by gro
 | Partition utilization | 52% once routed | 52.28% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | 52.60% | sign-off; `make check-floorplan` |
 | Channels between partitions | at most 50 um | 40 um | 40 um | `make check-floorplan` |
 | Static IR drop | 1.5% per level | partition 0.120%, top 0.252% | partition 0.143%, top 0.233% | sign-off |
-| Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | RELEASE-DRC | sign-off |
+| Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | clean at both levels | sign-off |
 | Electrical limits | Liberty's | met at both levels | met at both levels | sign-off |
-| Code coverage | 90% of lines and branches | partition 100% of lines and 99.7% of branches (the saturating branch of the change is reached only by `test=init_freq`, outside sign-off), top 100% and 99.8% (sign-off's count, which leaves out 4 points in constant functions) | top 100% of lines and 99.79% of branches; partition 93.3% of toggles, which sign-off counts there | sign-off |
+| Code coverage | 90% of lines and branches | partition 100% of lines and 99.7% of branches (the saturating branch of the change is reached only by `test=init_freq`, outside sign-off), top 100% and 99.8% (sign-off's count, which leaves out 4 points in constant functions) | partition 100% of lines and 99.68% of branches, top 100% and 99.79%, the same misses as release 1.1 | sign-off |
 | Mutants | 85% of 30 and 70% of 20 in control | partition 28 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | RELEASE-MUTANTS | sign-off |
 | Power | none given | partition 62.9 mW, top 291.5 mW with its partitions | partition 71.2 mW, top 330.1 mW, from `test=workload` at 6.667 ns | sign-off |
 | Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top; synthesized 30,524 and 19,435 logic cells | synthesized 30,524 and 19,435 logic cells | sign-off |
@@ -165,7 +173,8 @@ RTL and on the final partition netlist, `signoff run` on `signoff/rch_pair_g150.
 and in `build/grade_150_root` (`make grade-root`: a copy of the project whose build folder holds the grade
 under the released names) runs `make checks`, the class tables (`make grade-classes`), the hand-off, the
 scan shift and the four-state check (`scripts/grade_signoff.sh`). `RECORD=1` records the figures as for the
-release. In run `release_1_2` it took TIME-GRADE beside release 1.1's command. `scripts/handoff_grades.py`
+release. In run `release_1_2` it took 2 hours 24 minutes from an empty build folder, beside release 1.1's command for
+most of it (which took 3 hours 3 minutes). `scripts/handoff_grades.py`
 compares the grade's hand-off package with release 1.1's.
 
 Single grade stages work as for the release with `GRADE=150` (`make GRADE=150 LEVEL=rch_top final`).
