@@ -31,7 +31,7 @@ The release run, ``release_1_2`` (record "Run release_1_2"):
   passed``, the floorplan check, ``make checks``, the hand-off, the scan shift, the four-state check and
   ``test=init_freq`` at 6.667 ns at RTL and on the final netlist all passing (17 of 17 steps).
 - ``signoff run --release`` on the recorded figures (commits 1cf74e4 and 77f0fbe): ``SIGNOFF PASS
-  rch_pair_g150: 30 passed`` and TOP-RELEASE.
+  rch_pair_g150: 30 passed`` and ``SIGNOFF PASS rch_top_g150: 32 passed``.
 - ``RECORD=1 make signoff`` of release 1.1 on commit 35195ec beside it, at 8 threads in its own clone and
   build folder, in 3 hours 3 minutes: release 1.0.1's stage digests at every stage (21 and 17),
   ``SIGNOFF PASS rch_pair-eco: 29 passed``, ``SIGNOFF PASS rch_top-eco: 30 passed`` and every own check

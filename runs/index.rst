@@ -37,7 +37,7 @@ g150-r  rch_top    final        all           +0.164   0       +0.095     0     
 g150    rch_pair   final        all           +0.099   0       +0.074     0         pass    549,333
 g150    rch_top    final        all           +0.164   0       +0.095     0         not run not read
 1.2     rch_pair   final        all           +0.099   0       +0.074     0         pass    549,333
-1.2     rch_top    final        all           RELTS    0       RELTH      0         RELTD   RELTA
+1.2     rch_top    final        all           +0.164   0       +0.095     0         pass    442,763
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
 
 Records: :doc:`trial` (the first full-size synthesis and placement of both levels), :doc:`first_pass`

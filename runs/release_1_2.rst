@@ -51,7 +51,8 @@ scan shift, four-state check                 pass, pass                         
 the whole command                            ``signoff flow, grade 150: 17 passed, 0 failed``     8,651 s
 ``signoff run`` rch_pair_g150 ``--release``  ``SIGNOFF PASS rch_pair_g150: 30 passed``; N/A:      565 s
                                              frozen, rebuilt, levels, faults
-``signoff run`` rch_top_g150 ``--release``   TOPREL
+``signoff run`` rch_top_g150 ``--release``   ``SIGNOFF PASS rch_top_g150: 32 passed``; N/A:       478 s
+                                             rebuilt, faults
 **Release 1.1**                              ``make signoff``, commit 35195ec
 flows, ``rch_pair`` (1.0.1)                  pass                                                 2,457 s
 stage digests against release 1.0.1          pass: 21 and 17 stages equal                         26, 17 s
@@ -103,8 +104,8 @@ words per 1,000 core cycles                 234.1                            234
 stop and restart, core cycles               25,198                           25,197
 partition utilization                       52.28%                           52.60%
 partition cells (logic), cell area          30,524 + 25; 544,806 um2         30,524; 549,333 um2
-top cell area                               442,126 um2                      442,760 um2
-mutants, partition / top                    28 / 29 of 30, 20 / 20           28 / MUTTOP of 30, 20 / 20
+top cell area                               442,126 um2                      442,763 um2
+mutants, partition / top                    28 / 29 of 30, 20 / 20           28 / 29 of 30, 20 / 20
 DRC with the extra rules, LVS, antennas     clean                            clean
 =========================================== ================================ ================================
 

@@ -41,7 +41,7 @@ RTL by its own configurations (`signoff/rch_pair_g150.toml`, `signoff/rch_top_g1
   `SIGNOFF PASS rch_top_g150: 30 passed` with its figures recorded (commits 1cf74e4 and 77f0fbe), and all
   17 steps passing: both flows, the floorplan check, `test=init_freq` at 6.667 ns at RTL and on the final
   netlist, `make checks`, the class tables, the hand-off, the scan shift and the four-state check. Then
-  `signoff run --release`: `SIGNOFF PASS rch_pair_g150: 30 passed` and TOP-RELEASE.
+  `signoff run --release`: `SIGNOFF PASS rch_pair_g150: 30 passed` and `SIGNOFF PASS rch_top_g150: 32 passed`.
 - Release 1.1, commit 35195ec, in 3 hours 3 minutes: release 1.0.1's stage digests at every stage (21 and
   17 stages equal), `SIGNOFF PASS rch_pair-eco: 29 passed` and `SIGNOFF PASS rch_top-eco: 30 passed`
   (its clone stood where sign-off's `lock` could not find the locked files, so `lock` was not applicable
@@ -84,7 +84,7 @@ digests as the look-ahead databases that run `grade_150` signed off group by gro
 | Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | clean at both levels | sign-off |
 | Electrical limits | Liberty's | met at both levels | met at both levels | sign-off |
 | Code coverage | 90% of lines and branches | partition 100% of lines and 99.7% of branches (the saturating branch of the change is reached only by `test=init_freq`, outside sign-off), top 100% and 99.8% (sign-off's count, which leaves out 4 points in constant functions) | partition 100% of lines and 99.68% of branches, top 100% and 99.79%, the same misses as release 1.1 | sign-off |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 28 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | RELEASE-MUTANTS | sign-off |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 28 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | partition 28 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off |
 | Power | none given | partition 62.9 mW, top 291.5 mW with its partitions | partition 71.2 mW, top 330.1 mW, from `test=workload` at 6.667 ns | sign-off |
 | Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top; synthesized 30,524 and 19,435 logic cells | synthesized 30,524 and 19,435 logic cells | sign-off |
 | `INIT_FREQ` over its whole range (release 1.1) | step 0xFAE1 + 16 x `INIT_FREQ`, saturating at 0xFFFF | loaded step as the model for 40 values in all four groups, after stops and soft resets, at RTL and on the final netlists; fails on release 1.0.1 for 0x52 to 0x7F | 40 of 40 steps and 16 of 16 judged starts acquired at 6.667 ns, at RTL and on the final netlist | `make eco-bench`; the grade's `make signoff` |
