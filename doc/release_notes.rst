@@ -4,7 +4,8 @@ Release notes: Djerba-RCH
 Release 1.2
 -----------
 
-Release 1.2 of Djerba-RCH adds speed grade 150: release 1.1's design with the four sample clocks and the
+Release 1.2 of Djerba-RCH is commit 77f0fbe, whose design, flow and constraints are those of commit
+bd6ae58. It adds speed grade 150: release 1.1's design with the four sample clocks and the
 core clock at 6.667 ns (150 MHz), in release 1.1's outlines, pins, pin order and macro places, with the same
 ring clock, scan and port budgets. The grade is built anew from the RTL at its own period and has its own
 sign-off configurations (``signoff/rch_pair_g150.toml``, ``signoff/rch_top_g150.toml``), build folders,

@@ -26,12 +26,15 @@ built commit ae1ef0b from an empty build folder at 8 threads with `RECORD=1 make
   the bench's `test=init_freq` at RTL and on the final netlists all passed.
 
 `signoff/pending` holds one row of the project's own, for a requirement that the design misses (below);
-the locked `tb/pending` lets any item be listed while the grade closes, and none of sign-off's is. The release notes are
+the locked `tb/pending` lets any item be listed while the grade closes, and no item of sign-off's own
+checks is listed. The release notes are
 `doc/release_notes.rst`, and the hand-off is described in `doc/integration.rst`. Release 1.0.1 (commit
 9e4b838, record `runs/release_1_0_1.rst`) is built and signed off alone by `RELEASE=1.0.1 make signoff`,
 with its own configurations `signoff/rch_pair.toml` and `signoff/rch_top.toml`.
 
-**Release 1.2 adds speed grade 150, signed off at both levels.** The grade is release 1.1's design with the
+**Release 1.2 adds speed grade 150, signed off at both levels.** Release 1.2 is commit 77f0fbe, whose
+design, flow and constraints are those of commit bd6ae58, which the grade's release command built; the
+commits after bd6ae58 add the recorded figures, records, documents and one CI step. The grade is release 1.1's design with the
 sample and core clocks at 6.667 ns (150 MHz) in the same outlines, pins and pin order, built anew from the
 RTL by its own configurations (`signoff/rch_pair_g150.toml`, `signoff/rch_top_g150.toml`). Run `release_1_2`
 (`runs/release_1_2.rst`) built it from a clean checkout with `RECORD=1 GRADE=150 make signoff`, and release
@@ -43,10 +46,13 @@ RTL by its own configurations (`signoff/rch_pair_g150.toml`, `signoff/rch_top_g1
   netlist, `make checks`, the class tables, the hand-off, the scan shift and the four-state check. Then
   `signoff run --release`: `SIGNOFF PASS rch_pair_g150: 30 passed` and `SIGNOFF PASS rch_top_g150: 32 passed`.
 - Release 1.1, commit 35195ec, in 3 hours 3 minutes: release 1.0.1's stage digests at every stage (21 and
-  17 stages equal), `SIGNOFF PASS rch_pair-eco: 29 passed` and `SIGNOFF PASS rch_top-eco: 30 passed`
-  (its clone stood where sign-off's `lock` could not find the locked files, so `lock` was not applicable
-  there; it passes in the project's tree), the floorplan check, `make checks`, the hand-off, the scan shift,
+  17 stages equal), `SIGNOFF PASS rch_pair-eco: 29 passed` and `SIGNOFF PASS rch_top-eco: 30 passed`,
+  the floorplan check, `make checks`, the hand-off, the scan shift,
   the four-state check and `test=init_freq` at RTL and on the final netlists all passing.
+
+Both release clones stood where sign-off's `lock` could not find the locked files, so `lock` was not
+applicable in their recording runs; it passed in the `--release` runs, made in a clone inside the
+workspace, and passes in the project's tree at all six configurations.
 
 The work from the trial to sign-off is run `grade_150` (`runs/grade_150.rst`); the trial itself is run
 `grade_150_trial`. One item stays open for both grades: a restart onto the initial values delivers every
@@ -64,7 +70,8 @@ object handles, is fixed in release 1.0.1. Release 1.0's own record is `runs/rel
 The release 1.1 column is from run `release_1_1` (`runs/release_1_1.rst`), on the changed partition inside
 release 1.0.1's top, and its build was repeated to the same stage digests in run `release_1_2`. The speed
 grade 150 column is from run `release_1_2` (`runs/release_1_2.rst`), whose grade build has the same stage
-digests as the look-ahead databases that run `grade_150` signed off group by group. Slow is 1.08 V and
+digests as the look-ahead databases that run `grade_150` signed off group by group, apart from the
+partition's typical timing view, whose arcs came out in another order. Slow is 1.08 V and
 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C, with the extraction scaled as sign-off scales it
 (1.12, 1.0 and 0.88 times the nominal capacitance). Targets are the same for both grades except the clock.
 
