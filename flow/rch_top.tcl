@@ -41,8 +41,10 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # partitions: u_pair0 east of the keep-out, the others in a column above it, with a strip of rows
 # along the west edge for the sample ports' buffers, which cannot stand over a partition
 set pair_x(0) [expr {$site_width * ceil(([lindex $keepout 2] + $keepout_gap) / $site_width)}]
-set pair_y(0) $margin_y
 set pair_y(1) [expr {$row_height * ceil(([lindex $keepout 3] + $keepout_strip) / $row_height)}]
+
+# u_pair0 is raised to face u_pair1 across a channel of pair_gap, rounded down to rows
+set pair_y(0) [expr {$row_height * floor(($pair_y(1) - $pair_gap - $pair_height) / $row_height)}]
 foreach group {1 2 3} {
   set pair_x($group) [expr {$margin_x + $west_strip}]
   if {$group > 1} {
