@@ -3,7 +3,7 @@ THREADS ?= $(if $(GRADE),$(GRADE_THREADS),8)
 RTL_ROOT ?= rtl
 export TMPDIR ?= /tmp
 
-# a speed grade other than the released one (GRADE=150) builds release 1.1's sources, patched in a copy
+# a speed grade (GRADE=150) builds the sources patched in a copy
 # that is brought up to date before the file lists are read, into build folders of its own
 GRADE ?=
 ifneq ($(GRADE),)

@@ -1,11 +1,11 @@
-# speed grade 150: release 1.1's sources, every change of eco/init_freq applied, then the grade's own
-# patches from grade/150 in name order
+# speed grade 150: the sources with the bench's test of INIT_FREQ (eco/init_freq/bench.patch), then the
+# grade's own patches from grade/150 in name order
 .PHONY: grade-source-150
 
 # the grade's own thread count, at which every build whose figures it records is made
 GRADE_THREADS := 8
 
-GRADE_PATCHES_150 := $(ECO_PATCHES) $(sort $(wildcard grade/150/*.patch))
+GRADE_PATCHES_150 := $(ECO_DIR)/bench.patch $(sort $(wildcard grade/150/*.patch))
 build/grade_150/stamp: $(GRADE_PATCHES_150) $(ECO_COPIED) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 build/grade_150/applied: build/grade_150/stamp
