@@ -178,22 +178,26 @@ released 3 cycles after the rise of ``por_n`` (4 when the first synchronizer sta
 the chip sees the top's ports come out of reset within 4 cycles of each clock. ``core_rst_n`` and
 ``ring_rst_n`` of the partitions come from the top's own synchronizers and are not chip ports.
 
-In simulation, hold ``por_n`` high for at least 3 cycles of every clock before its first fall. Flops behind a
-closed stop gate see their asynchronous reset only when the reset distribution register falls, and in an
-event-driven simulator a distribution register that starts at 0 never falls. Silicon, where the reset pin
-is level-sensitive, needs no such sequence.
+In simulation, pulse ``por_n`` twice, each time after at least 3 cycles of every clock with ``por_n`` high.
+Flops behind a closed stop gate see their asynchronous reset only when the reset distribution register
+falls, and in an event-driven simulator a distribution register that starts at 0 never falls. A two-state
+simulator that starts every flop at a random value can start a stop controller in a save or a restore with
+its gate closed and its group reset asserted, which holds those registers at 0. The first pulse resets the
+stop controllers, whose reset releases the group tree for the second. Silicon, where the reset pin is
+level-sensitive, needs no such sequence.
 
 Stop and restart
 ----------------
 
 A group's front end requests a stop by lowering ``sN_clk_stable``. It must keep ``sN_clk`` running for at
-least 32 cycles after the fall at the pin. The partition synchronizes the flag, saves its state and closes
-the stop gate at most 11 cycles after the fall, so the 32 cycles hold a margin of 21.
+least 32 cycles after the fall at the pin. The flag stays low while the clock is stopped, for any time, and
+a low pulse shorter than 2 sample cycles may be missed. The partition synchronizes the flag, saves its
+state and closes the stop gate at most 11 cycles after the fall, so the 32 cycles hold a margin of 21.
 
 To restart, the front end starts ``sN_clk`` and then raises ``sN_clk_stable``. The flag passes a two-flop
-synchronizer on the ungated branch, so the clock must already run when the flag rises. The first gated edge
-comes 5 cycles after the synchronized rise, the saved state is restored 4 gated cycles later, and the group
-delivers aligned data from the second sync mark after the restart. A new fall of the flag before the
+synchronizer on the ungated branch, so it may rise once the clock has run for one cycle. The first gated
+edge comes 5 cycles after the synchronized rise, the saved state is restored 4 gated cycles later, and the
+group delivers aligned data from the second sync mark after the restart. A new fall of the flag before the
 restore ends cancels the restore and skips that stop's save. The other groups are not affected.
 
 Port budgets

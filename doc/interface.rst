@@ -35,6 +35,9 @@ Port               Dir    Width Clock      Function
 north, group 0 first. ``fmt_*`` and ``core_clk`` are on the east edge, the ring, reset and scan pins on the
 north edge.
 
+``sN_clk_stable`` is low while ``sN_clk`` is stopped, for any time, and a low pulse shorter than 2 sample
+cycles may be missed. It may rise once the clock has run for one cycle.
+
 Speed grade 150 has the same ports, pins, pin order and registers, with the sample and core clocks at
 6.667 ns and the ring clock at 25 MHz. Every rule below that is given in cycles holds at both grades, and a
 rule given in ns (the 3.4 ns data offset, the port budgets of the integration notes) is the same number at
@@ -48,10 +51,11 @@ A word transfers at a rising edge of ``core_clk`` where ``fmt_valid`` and ``fmt_
 While ``fmt_valid`` is high and ``fmt_ready`` low, ``fmt_data``, ``fmt_group`` and ``fmt_last`` hold their
 values. ``fmt_valid`` never falls without a transfer, except in a core reset. Each frame pair is sent as
 128 consecutive transfers of one group in codeword order, with ``fmt_last`` on the last, and frame pairs of
-different groups are never interleaved. Frame pairs of one group leave in the order in which they were
-read from tape. Groups with a complete frame pair are served round robin in the order 0, 1, 2, 3 after the
-group served last. A frame pair is never sent in part, except when a core soft reset cuts it short, and
-then ``fmt_valid`` falls without ``fmt_last``, so the formatter must discard the partial frame pair.
+different groups are never interleaved. ``fmt_valid`` may be low between the transfers of a frame pair.
+Frame pairs of one group leave in the order in which they were read from tape. Groups with a complete frame
+pair are served round robin in the order 0, 1, 2, 3 after the group served last. A frame pair is never sent
+in part, except when a core soft reset cuts it short. Every frame pair is the 128 transfers that end with
+``fmt_last``, and the formatter must discard any transfers before them since the previous ``fmt_last``.
 
 The top delivers only complete frame pairs that it aligned: a frame pair whose sync marks were not both
 found, or in which a restart mark arrived, is dropped and never sent. The top checks the sync marks, within
@@ -73,9 +77,9 @@ Port                Dir    Width Clock      Function
 ``core_rst_n``      in     1     async      power-on reset of the core domain, from the top's synchronizer
 ``core_clear``      in     1     core_clk   core soft reset, a synchronous clear, registered on entry
 ``eb_word``         out    31    core_clk   elastic-buffer word, bit 0 detected first
-``eb_restart``      out    1     core_clk   the word is the first after a restart or an overflow
+``eb_restart``      out    1     core_clk   the word is the first after ``por_n``, a restart or an overflow
 ``eb_track``        out    1     core_clk   0 for track A (2N), 1 for track B (2N+1)
-``eb_valid``        out    1     core_clk   a word is presented; the top takes every such word
+``eb_valid``        out    1     core_clk   a word is presented (see the transfer rule below)
 ``eb_ready``        in     2     core_clk   per track, the top has room; registered on entry
 ``ring_clk``        in     1     own        ring clock
 ``ring_rst_n``      in     1     async      power-on reset of the ring domain, from the top's synchronizer
@@ -95,14 +99,16 @@ and ``core_clear`` go straight into registers.
 Elastic-buffer transfer rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eb_valid`` alone marks a transfer: the top takes every word presented with ``eb_valid`` high, at that
-edge. ``eb_ready[t]`` is permission for the partition to start reads of track t. If ``eb_ready[t]`` is low
+``eb_valid`` alone marks a transfer: outside a core soft reset, the top takes every word presented with
+``eb_valid`` high, at that edge. ``eb_ready[t]`` is permission for the partition to start reads of track t. If ``eb_ready[t]`` is low
 at core edges n, n+1 and onward, at most 3 words of track t are presented after edge n, all of them at
 edges n+1 to n+3. The top therefore lowers ``eb_ready[t]`` while its input buffer for track t has fewer
 than 4 free entries beyond the words already requested. Words of one track are presented in FIFO order.
 When both tracks have words and permission, the partition alternates between them, so a held track never
-blocks its partner. While ``core_clear`` or ``core_rst_n`` is active, or within the 8 core cycles of a core
-soft reset, the partition presents no word.
+blocks its partner. While ``core_rst_n`` is active the partition presents no word. ``core_clear`` is
+registered on entry, so a word can still be presented at the first two edges at which ``core_clear`` is
+high. The top clears its input buffers at those edges and does not take it. From the third such edge to
+the end of the 8 core cycles of a core soft reset, the partition presents no word.
 
 Ring
 ----
@@ -117,9 +123,10 @@ Byte   Content
 0      header: bit 7 = 1 (start), bit 6 = 1 for a write, bits 5:3 node (0 to 3 the partition of that
        ``grp_id``, 4 the top), bits 2:0 = 0
 1      register address
-2      write data, or for a read 0x00 on entry and the register's value on exit
-3      status: 0x00 on entry. The addressed node sets bit 0 (acknowledge) when the access is done, or
-       bit 1 (error) for an unmapped address or a write to a read-only register
+2      write data, passed on unchanged, or for a read 0x00 on entry and the register's value on exit (0x00
+       for an unmapped address)
+3      status: 0x00 on entry. The addressed node returns 0x01 when the access is done, or 0x02 (bit 0
+       clear) for an unmapped address or a write to a read-only register
 ====== =====================================================================================================
 
 A node that sees a byte with bit 7 set while it expects a header takes the next three bytes as the rest of
@@ -131,6 +138,8 @@ Ring writes reach another clock domain as held data with a synchronized toggle, 
 A register written several times while its destination clock is stopped delivers only its last value.
 Sample-side copies land within 4 gated sample cycles after the destination clock runs. Read-only status
 bits are synchronized into the ring domain with two flops each.
+
+In the register tables below, bits outside the listed fields ignore writes and read as 0.
 
 Partition registers (node ``grp_id``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,15 +156,18 @@ Addr   Name              Access Reset    Fields
 0x06   ``LOOP_CONFIG``   RW     0x91     [3:0] proportional gain shift, [7:4] integral gain shift
 0x07   ``INIT_MAIN``     RW     0x80     initial own-track centre tap, ``INIT_MAIN`` x 2^6 in Q2.13 (0x80 is 1.0)
 0x08   ``INIT_FREQ``     RW     0x00     initial timing frequency, signed; the initial step (Q0.16) is given below
-0x09   ``STATUS``        RO/W1C 0x00     [0] stopped (gate closed), [1] track A overflow (W1C), [2] track B
+0x09   ``STATUS``        RO/W1C 0x01     [0] stopped (gate closed), [1] track A overflow (W1C), [2] track B
                                          overflow (W1C), [3] last restore came from a valid slot, [4] state
                                          loaded since the last group reset
 ====== ================= ====== ======== =============================================================================
 
+``por_n`` closes the stop gate, so ``STATUS[0]`` reads 1 until the group's ``sN_clk_stable`` is seen high
+and the gate opens, and stays 1 for a group whose flag is low.
+
 The gains behind ``LMS_CONFIG`` and ``LOOP_CONFIG`` are derived in the specification's section Equalizer,
 timing recovery and detection.
 
-A group that starts from a slot that was never saved loads its timing step from ``INIT_FREQ``. The step is
+A group that starts from a slot that is not valid loads its timing step from ``INIT_FREQ``. The step is
 0xFAE1 + 16 x ``INIT_FREQ`` (``INIT_FREQ`` read as signed), except where that sum passes 0xFFFF:
 
 ================= =============== ========================= =========================================
@@ -184,8 +196,13 @@ Addr   Name              Access Reset    Fields
 0x01   ``COMMAND``       WO     0x00     [0] write 1 for a core soft reset; reads 0x00
 0x02   ``SYNC_TOL``      RW     0x03     [2:0] sync mark error tolerance in bits
 0x03   ``LOCK_STATUS``   RO     0x00     [3:0] group N has an aligned frame pair in progress
-0x04   ``DROP_STATUS``   RW1C   0x00     [3:0] group N dropped a frame pair since last cleared
+0x04   ``DROP_STATUS``   RW1C   0x00     [3:0] group N lost its alignment since last cleared
 ====== ================= ====== ======== =============================================================================
+
+A ``DROP_STATUS`` flag is set when its group, while aligned (its ``LOCK_STATUS`` bit set), loses its
+alignment: a failed flywheel check, a restart mark, or a held mark dropped after the window W (see the
+specification's section Sync, alignment and de-interleave). A group that has not aligned since ``por_n``, a
+core soft reset or its last loss sets no flag, and a core soft reset sets none.
 
 Contention
 ----------

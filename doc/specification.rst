@@ -336,7 +336,7 @@ registers, with the lower bits cleared. After a restart the loop state is restor
 phase of the resumed stream is unrelated to the saved phase. The timing loop therefore runs the
 acquisition period after every group reset.
 
-A slot that was never saved loads the initial words instead: the own centre tap from ``INIT_MAIN``, the
+A slot that is not valid loads the initial words instead: the own centre tap from ``INIT_MAIN``, the
 frequency field from ``INIT_FREQ`` and every other field 0. The frequency field is 0xFAE1 + 16 x
 ``INIT_FREQ``, with ``INIT_FREQ`` signed, and in release 1.1 it saturates at 0xFFFF where that sum carries
 out of 16 bits (``INIT_FREQ`` from 0x52 to 0x7F). Releases 1.0 and 1.0.1 keep the sum modulo 2^16, as the
@@ -368,7 +368,8 @@ Performance
 The figures below come from the unit testbench of ``rch_track`` with ``rch_npml`` and ``rch_error``, and
 from its bit-exact model, on a channel with a PR2 readback of 4.6 to 5.4 LSB per unit, 0 to 10%
 crosstalk from each neighbor, up to 6% of pre-cursor and 10% of extra post-cursor, a bit rate of 0.98 of
-the sample rate within 0.5%, and Gaussian noise of 0.5 to 2 LSB. Each of the 124 runs reads 10,000
+the sample rate within 0.5%, and Gaussian noise of 0.5 to 2 LSB. The 124 runs use ``OWN_TAPS`` = 5,
+against 3 in the shipped top, and draw each channel parameter at random within its range. Each reads 10,000
 sample cycles from power-up and 6,000 after a restart mid-data at a random phase. The timing figures
 come from the model at 0.5 LSB of noise.
 
@@ -383,6 +384,9 @@ last bit error after a restart, restored state (124 runs)              bit 89
 last bit error after a restart, initial values (124 runs)              bit 1008
 bit errors from bit 544, 3 runs of 294,000 bits at 0.5 to 1 LSB        0
 ====================================================================== ===========================
+
+The table is a sample of the ranges, not a bound. At their combined extremes, and as the noise nears
+2 LSB, bit errors can occur, as the Results of the Bit detector show at twice the operating noise.
 
 After a restart from the initial values the sync detector can find the first mark before the loop has
 settled, so a slip after that mark can cost the second mark's frame pair (see Clock stop and restart).
@@ -754,17 +758,17 @@ A sample soft reset runs the same sequence without a save: it closes the gate, a
 during a save or a restore until that operation has finished. A soft reset requested while the group is
 stopped is absorbed, since the restart resets the group anyway.
 
-Restart onto the initial values. A sample soft reset, and a stop whose restore slot was never saved, start
-the timing loop at the step that ``INIT_FREQ`` gives and at phase 0. The loop then pulls in over a few
-thousand sample cycles. The sync detector needs only 32 correct bits after the restart word, so it can find
-the first mark within about 100 sample cycles of the mark's start, while the loop is still pulling in. A
-slip of one bit in the frame pair that this mark opens fails the flywheel check of the next mark, and that
-mark's frame pair is lost (the partner track's held mark is dropped after the window W). Such a restart
-therefore delivers every frame pair from the third sync mark after it, counted on each track from the
-sample on which the reset takes effect and taken on the later track. The frame pairs of the first two
-marks may be lost, and one that is delivered may carry wrong data. Which case occurs depends on where the
-restart lands on the tape and on the noise, not on the clock period. This misses the requirements'
-figure of the second sync mark, and stands as an open item.
+Restart onto the initial values. A sample soft reset or a restart loads the initial values only when its
+restore slot is not valid, and then starts the timing loop at the step that ``INIT_FREQ`` gives and at
+phase 0. The loop then pulls in over a few thousand sample cycles. The sync detector needs only 32 correct
+bits after the restart word, so it can find the first mark within about 100 sample cycles of the mark's
+start, while the loop is still pulling in. A slip of one bit in the frame pair that this mark opens fails
+the flywheel check of the next mark, and that mark's frame pair is lost (the partner track's held mark is
+dropped after the window W). Such a restart therefore delivers every frame pair from the third sync mark
+after it, counted on each track from the sample on which the reset takes effect and taken on the later
+track. The frame pairs of the first two marks may be lost, and one that is delivered may carry wrong data.
+Which case occurs depends on where the restart lands on the tape and on the noise, not on the clock period.
+This misses the requirements' figure of the second sync mark, and stands as an open item.
 
 The figures come from the model alone (``model/reset_trace.py``), on the nominal case's group 2 at 0.1%
 frequency offset, moving ``reset_save``'s reset onto the initial values across one frame period. They are

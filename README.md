@@ -242,13 +242,14 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 
 ## Open items and known limits
 
-One item is pending, the project's own (`signoff/pending`): a restart onto the initial values (a sample
-soft reset, or a stop whose restore slot was never saved) delivers every frame pair from the third sync mark
-after it, where the requirements give the second. In the model, at the bench's 2.7 LSB of added noise, 13 of
-274 positions of such a reset lost or corrupted the second mark's frame pair (1 of 69 at 2.0 LSB, none at
-1.0 LSB), because the sync detector finds the first mark before the timing loop has settled and a slip then
-fails the flywheel check of the next (run `grade_150`). Both grades share it, and sign-off cannot show it:
-`reset_save` is bit-exact and its plan loses the same frame pair. No RTL or bench change was made for it.
+One item is pending, the project's own (`signoff/pending`): a restart onto the initial values (a sample soft
+reset, or a restart after a stop, whose restore slot is not valid) delivers every frame pair from the third
+sync mark after it, where the requirements give the second. In the model, at the bench's 2.7 LSB of added
+noise, 13 of 274 positions of such a reset lost or corrupted the second mark's frame pair (1 of 69 at 2.0
+LSB, none at 1.0 LSB), because the sync detector finds the first mark before the timing loop has settled and
+a slip then fails the flywheel check of the next (run `grade_150`). Both grades share it, and sign-off
+cannot show it: `reset_save` is bit-exact and its plan loses the same frame pair. No RTL or bench change was
+made for it.
 
 What the releases leave open, and the limits of the checks, are listed in `doc/release_notes.rst`; in short:
 
