@@ -226,14 +226,71 @@ foreach inst [$block getInsts] {
   }
 }
 
-# partition channels and the keep-out gaps
-if {[info exists pair_x]} {
-  foreach group {1 2} {
-    set gap [expr {$pair_y([expr {$group + 1}]) - $pair_y($group) - $pair_height}]
-    if {$gap > 50.0} {
-      fail [format "macros: the channel above u_pair%d is %.2f um, over 50" $group $gap]
+# channels between partitions that face each other, measured on the placed instances: two outlines face
+# across a gap where their spans overlap along it and no third partition stands in between
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $hard_blocks} {
+    lappend partitions $inst
+  }
+}
+set channels {}
+foreach first $partitions {
+  foreach second $partitions {
+    if {[string compare [$first getName] [$second getName]] >= 0} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    foreach axis {y x} {
+      if {$axis eq "y"} {
+        set low [expr {max([$a xMin], [$b xMin])}]
+        set high [expr {min([$a xMax], [$b xMax])}]
+        set gap [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]
+        set gap_low [expr {min([$a yMax], [$b yMax])}]
+      } else {
+        set low [expr {max([$a yMin], [$b yMin])}]
+        set high [expr {min([$a yMax], [$b yMax])}]
+        set gap [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]
+        set gap_low [expr {min([$a xMax], [$b xMax])}]
+      }
+      if {$high <= $low || $gap < 0} {
+        continue
+      }
+      set blocked 0
+      foreach other $partitions {
+        if {$other eq $first || $other eq $second} {
+          continue
+        }
+        set c [$other getBBox]
+        if {$axis eq "y"} {
+          set inside [expr {[$c xMin] < $high && [$c xMax] > $low && [$c yMin] < $gap_low + $gap && [$c yMax] > $gap_low}]
+        } else {
+          set inside [expr {[$c yMin] < $high && [$c yMax] > $low && [$c xMin] < $gap_low + $gap && [$c xMax] > $gap_low}]
+        }
+        if {$inside} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      set width [ord::dbu_to_microns $gap]
+      set along [expr {$axis eq "y" ? "x" : "y"}]
+      lappend channels [format "channel %s to %s: %.2f um across %s, facing over %s %s to %s" [$first getName] \
+        [$second getName] $width $axis $along [microns $low] [microns $high]]
+      if {$width > 50.0} {
+        fail [format "macros: the channel between %s and %s is %.2f um, over 50" [$first getName] [$second getName] $width]
+      }
     }
   }
+}
+if {[llength $partitions] > 1 && ![llength $channels]} {
+  fail "macros: no two partitions face each other, so no channel was measured"
+}
+
+# keep-out gaps
+if {[info exists pair_x]} {
   if {$pair_x(0) < [lindex $keepout 2] + $keepout_gap - 0.005} {
     fail "macros: u_pair0 is less than $keepout_gap um east of the keep-out"
   }
@@ -421,6 +478,9 @@ if {[llength $datapath_rows]} {
   foreach row $datapath_rows {
     puts $row
   }
+}
+foreach channel $channels {
+  puts $channel
 }
 foreach note $notes {
   puts "note: $note"
