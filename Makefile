@@ -253,5 +253,4 @@ ifeq ($(LEVEL),rch_top)
 endif
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/init_freq/eco.mk
 include scripts/grade.mk

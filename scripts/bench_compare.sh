@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage, from anywhere in the checkout: scripts/bench_compare.sh BEFORE AFTER [DIR]
-# runs the sign-off runs and test=init_freq of two commits' benches on release 1.1's RTL (scripts/bench_runs.sh,
+# runs the sign-off runs and test=init_freq of two commits' benches on the RTL with the change of eco/init_freq (scripts/bench_runs.sh,
 # PERIOD as there, 7.5 ns by default) and compares their logs line by line (scripts/bench_compare.py)
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -26,7 +26,7 @@ done
 
 # every run that both were given, whether it passed or not
 runs=$(python3 -c 'import json, sys; print(" ".join(p.removeprefix("+test=") for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-  "$root/designs/rch_top_eco.json") || { echo "COMPARE FAIL cannot read the runs of designs/rch_top_eco.json"; exit 1; }
+  "$root/designs/rch_top.json") || { echo "COMPARE FAIL cannot read the runs of designs/rch_top.json"; exit 1; }
 python3 "$root/scripts/bench_compare.py" "$dir/before/runs" "$dir/after/runs" ${TESTS:-$runs init_freq}
 status=$?
 [ $before_status -eq 0 ] && [ $after_status -eq 0 ] && [ $status -eq 0 ]

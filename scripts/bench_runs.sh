@@ -26,16 +26,19 @@ else
 fi
 cat "$dir/commit.txt"
 
-# the sign-off runs, from the design's list; release 1.1 is the RTL and bench with every patch of the change
-# applied, as make eco-source applies them
+# the sign-off runs, from the design's list, on the RTL with the change of eco/init_freq (applied where the
+# commit's RTL lacks it) and the bench with its test of INIT_FREQ
 runs=$(python3 -c 'import json, sys; print(" ".join(p.removeprefix("+test=") for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-  "$root/designs/rch_top_eco.json") || { echo "bench_runs.sh: cannot read the runs of designs/rch_top_eco.json"; exit 1; }
+  "$root/designs/rch_top.json") || { echo "bench_runs.sh: cannot read the runs of designs/rch_top.json"; exit 1; }
 tests=${TESTS:-$runs init_freq}
 copy=$dir/copy
 rm -rf "$copy"
 mkdir -p "$copy/tests"
 cp -r "$tree/rtl" "$tree/tb" "$tree/model" "$copy/" && cp -r "$tree/tests/cases" "$copy/tests/" || exit 1
 for patch in "$tree"/eco/init_freq/*.patch; do
+  if [ "$(basename "$patch")" = rtl.patch ] && patch -s -f -R -p1 --dry-run -d "$copy" < "$patch" > /dev/null 2>&1; then
+    continue
+  fi
   patch -s -p1 -d "$copy" < "$patch" > "$dir/patch.log" 2>&1 || { cat "$dir/patch.log"; echo "bench_runs.sh: $patch does not apply"; exit 1; }
 done
 

@@ -5,8 +5,9 @@
 # the grade's own thread count, at which every build whose figures it records is made
 GRADE_THREADS := 8
 
-GRADE_PATCHES_150 := $(ECO_DIR)/bench.patch $(sort $(wildcard grade/150/*.patch))
-build/grade_150/stamp: $(GRADE_PATCHES_150) $(ECO_COPIED) FORCE
+GRADE_COPIED := $(sort $(wildcard rtl/*/*.sv) $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*/*))
+GRADE_PATCHES_150 := eco/init_freq/bench.patch $(sort $(wildcard grade/150/*.patch))
+build/grade_150/stamp: $(GRADE_PATCHES_150) $(GRADE_COPIED) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 build/grade_150/applied: build/grade_150/stamp
 	$(call patched_copy,build/grade_150,$(GRADE_PATCHES_150))
@@ -76,10 +77,11 @@ grade-checks:
 .PHONY: grade-root
 GRADE_ROOT_OF ?= 150
 GRADE_ROOT := build/grade_$(GRADE_ROOT_OF)_root
+GRADE_ROOT_ENTRIES := Makefile constraints designs doc eco flow grade model rtl runs scripts signoff tb tests .git
 grade-root:
 	rm -rf $(GRADE_ROOT)
 	mkdir -p $(GRADE_ROOT)/build
-	for entry in $(ECO_ROOT_ENTRIES) grade; do ln -s $(CURDIR)/$$entry $(GRADE_ROOT)/$$entry; done
+	for entry in $(GRADE_ROOT_ENTRIES); do ln -s $(CURDIR)/$$entry $(GRADE_ROOT)/$$entry; done
 	for level in rch_pair rch_top; do \
 	  ln -s $(CURDIR)/build/$${level}_g$(GRADE_ROOT_OF) $(GRADE_ROOT)/build/$$level; \
 	  ln -s $(CURDIR)/build/$${level}_g$(GRADE_ROOT_OF) $(GRADE_ROOT)/build/$${level}_g$(GRADE_ROOT_OF); \

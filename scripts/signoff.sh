@@ -38,57 +38,31 @@ if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
 
-# release 1.0.1 as it was released, or (the default) release 1.1: the change on 1.0.1's routed partition
-release=${RELEASE:-1.1}
-
 # steps that read only finished databases run beside the next flow. Two sign-off runs never overlap,
 # since each one records into the same file
-if [ "$release" = 1.0.1 ]; then
-  step flow_pair make LEVEL=rch_pair THREADS=$threads final views picture-final
-  step flow_top make LEVEL=rch_top THREADS=$threads final picture-final &
-  step floorplan_pair make LEVEL=rch_pair THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
-  step signoff_pair verdict signoff run signoff/rch_pair.toml -j $threads "${record[@]}"
-  wait
-  step floorplan_top make LEVEL=rch_top THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
-  # the stage digests of both levels; DIGESTS=folder compares them with a run's committed ones
-  for level in rch_pair rch_top; do
-    if [ -n "${DIGESTS:-}" ]; then
-      step digests_$level make LEVEL=$level THREADS=$threads digest-compare DIGESTS="$DIGESTS"
-    else
-      step digests_$level make LEVEL=$level THREADS=$threads digest
-    fi
-  done
-  step signoff_top verdict signoff run signoff/rch_top.toml -j $threads "${record[@]}" &
-  step checks make checks
-  step handoff make THREADS=$threads handoff
-  step scan tests/scan/run.sh final
-  step xcheck tests/xcheck/run.sh final
-  wait
-else
-  # 1.0.1's databases, each level's stage digests held to the release's, then the change on the partition
-  # beside the top's flow, and the change's sign-off beside the top's
-  step flow_pair make LEVEL=rch_pair THREADS=$threads final views
-  step flow_top make LEVEL=rch_top THREADS=$threads final &
-  step digests_rch_pair make LEVEL=rch_pair THREADS=$threads digest-compare DIGESTS=runs/release_1_0_1
-  step eco_pair make THREADS=$threads eco-pair
-  step eco_bench make eco-bench &
-  step signoff_pair_eco verdict signoff run signoff/rch_pair_eco.toml -j $threads "${record[@]}"
-  wait
-  step digests_rch_top make LEVEL=rch_top THREADS=$threads digest-compare DIGESTS=runs/release_1_0_1
-  step eco_top make THREADS=$threads eco-top
-  # the own checks on the changed design run in a copy whose build folder holds it (make eco-root)
-  step signoff_top_eco verdict signoff run signoff/rch_top_eco.toml -j $threads "${record[@]}" &
-  root=build/eco_root
-  step floorplan_pair make -C $root LEVEL=rch_pair THREADS=$threads check-floorplan FLOORPLAN_STAGE=final \
-    -o build/rch_pair/final.odb
-  step floorplan_top make -C $root LEVEL=rch_top THREADS=$threads check-floorplan FLOORPLAN_STAGE=final \
-    -o build/rch_top/final.odb
-  step checks make -C $root checks
-  step handoff make -C $root THREADS=$threads handoff
-  step scan bash -c "cd $root && tests/scan/run.sh final"
-  step xcheck bash -c "cd $root && tests/xcheck/run.sh final"
-  wait
-fi
+step flow_pair make LEVEL=rch_pair THREADS=$threads final views picture-final
+step flow_top make LEVEL=rch_top THREADS=$threads final picture-final &
+step floorplan_pair make LEVEL=rch_pair THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
+step init_freq_rtl eco/init_freq/bench.sh build/init_freq_bench/rtl
+step init_freq_gates eco/init_freq/bench_gates.sh build/init_freq_bench/gates release
+step signoff_pair verdict signoff run signoff/rch_pair.toml -j $threads "${record[@]}"
+wait
+step floorplan_top make LEVEL=rch_top THREADS=$threads check-floorplan FLOORPLAN_STAGE=final
+
+# the stage digests of both levels; DIGESTS=folder compares them with a run's committed ones
+for level in rch_pair rch_top; do
+  if [ -n "${DIGESTS:-}" ]; then
+    step digests_$level make LEVEL=$level THREADS=$threads digest-compare DIGESTS="$DIGESTS"
+  else
+    step digests_$level make LEVEL=$level THREADS=$threads digest
+  fi
+done
+step signoff_top verdict signoff run signoff/rch_top.toml -j $threads "${record[@]}" &
+step checks make checks
+step handoff make THREADS=$threads handoff
+step scan tests/scan/run.sh final
+step xcheck tests/xcheck/run.sh final
+wait
 
 failed=$(grep -l "^FAIL" "$out"/*.result | wc -l)
 passed=$(grep -l "^PASS" "$out"/*.result | wc -l)

@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage, from anywhere in the checkout: eco/init_freq/bench.sh DIR [unpatched]
+# rtl.patch is applied unless the RTL holds it already or 'unpatched' is given
 # TESTS="init_freq workload ..." runs those tests on the same build; logs are DIR/build.log and DIR/TEST.log
 # PERIOD=6.667 runs them at another period than 7.5 ns
 set -u
@@ -17,10 +18,12 @@ dir=$(cd "$dir" && pwd)
 src=$dir/src
 rm -rf "$src" "$dir/obj"
 mkdir -p "$src"
-# a copy with release 1.0.1's RTL, or with rtl.patch, and the bench
+# a copy of the RTL, with rtl.patch where it lacks it, and the bench
 cp -a "$root/rtl" "$root/tb" "$root/model" "$root/tests" "$src/" || exit 1
 cd "$src" || exit 1
-if [ "$rtl" = patched ]; then
+if [ "$rtl" = patched ] && patch -p1 -R -s -f --dry-run < "$eco/rtl.patch" > /dev/null 2>&1; then
+  echo "the RTL holds rtl.patch already" > "$dir/patch.log"
+elif [ "$rtl" = patched ]; then
   patch -p1 --no-backup-if-mismatch < "$eco/rtl.patch" > "$dir/patch.log" 2>&1 || { cat "$dir/patch.log"; echo "bench.sh: rtl.patch does not apply"; exit 1; }
 fi
 patch -p1 --no-backup-if-mismatch < "$eco/bench.patch" >> "$dir/patch.log" 2>&1 || { cat "$dir/patch.log"; echo "bench.sh: bench.patch does not apply"; exit 1; }
