@@ -7,6 +7,8 @@ PAYLOAD_BITS = fmt.FRAME_BITS - 32
 PAYLOAD_STEPS = PAYLOAD_BITS // 2
 FRAME_STEPS = fmt.FRAME_BITS // 2
 WINDOW_STEPS = 512
+IDLE_CYCLES = 4
+WAIT_RATE = 251
 SEARCH, HOLD, FRAME = range(3)
 
 
@@ -70,6 +72,8 @@ class SyncTrack:
         else:
             self.advance = False
         self.restart_step = self.advance and self.need_word and restart
+        self.pop = self.advance and self.need_word
+        self.idle = self.state != HOLD and not available
         self.lost = self.restart_step and self.payload
 
         fill_before = 0 if self.restart_step else self.fill
@@ -142,7 +146,8 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
     if not words[0] or not words[1]:
         return []
     last = max(ready[0][-1], ready[1][-1]) + 8 if until is None else until
-    skew = 0
+    skew = quiet = phase = 0
+    backlog = False
     filling = False
     result = []
     for cycle in range(int(last)):
@@ -156,7 +161,8 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
                 for track in tracks:
                     while track.next_word < len(track.words) and track.ready[track.next_word] <= cycle:
                         track.next_word += 1
-                skew = 0
+                skew = quiet = phase = 0
+                backlog = False
                 filling = False
         for track in tracks:
             track.combine(cycle)
@@ -164,16 +170,28 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
         found = [track.found for track in tracks]
         held = found[0] != found[1]
         partner = tracks[1] if found[0] else tracks[0]
-        timeout = held and skew == WINDOW_STEPS and not partner.finding
+        caught_up = quiet == IDLE_CYCLES
+        backlog_found = not caught_up and not backlog and partner.pop and quiet == 0
+        timeout = held and caught_up and skew == WINDOW_STEPS and not partner.finding
         start = found[0] and found[1] and not filling
         drop = [found[t] and timeout for t in range(2)]
         lost = [track.lost for track in tracks]
         abandon = [lost[1], lost[0]]
 
         if not held or timeout:
-            skew = 0
-        elif partner.advance:
-            skew += 1
+            skew = quiet = phase = 0
+            backlog = False
+        else:
+            step = phase + WAIT_RATE >= 512 if backlog and not caught_up else partner.advance
+            if backlog_found:
+                skew //= 2
+            elif step and skew != WINDOW_STEPS:
+                skew += 1
+            if not caught_up:
+                quiet = quiet + 1 if partner.idle else 0
+                if backlog:
+                    phase = (phase + WAIT_RATE) % 512
+                backlog = backlog or backlog_found
         if start:
             filling = True
         elif lost[0] or lost[1]:

@@ -29,6 +29,7 @@ module rch_group (
   logic [1:0]       advance;
   logic [1:0]       leaving;
   logic [1:0]       lost;
+  logic [1:0]       idle;
   logic [1:0]       drop;
   logic [1:0]       abandon;
   logic             start;
@@ -68,6 +69,7 @@ module rch_group (
     .advance(advance[0]),
     .leaving(leaving[0]),
     .lost(lost[0]),
+    .idle(idle[0]),
     .start(start),
     .drop(drop[0]),
     .abandon(abandon[0]),
@@ -114,6 +116,7 @@ module rch_group (
     .advance(advance[1]),
     .leaving(leaving[1]),
     .lost(lost[1]),
+    .idle(idle[1]),
     .start(start),
     .drop(drop[1]),
     .abandon(abandon[1]),
@@ -143,6 +146,8 @@ module rch_group (
     .advance(advance),
     .leaving(leaving),
     .lost(lost),
+    .idle(idle),
+    .pop(pop),
     .half_free(half_free),
     .start(start),
     .drop(drop),

@@ -13,6 +13,7 @@ module rch_sync_detect (
   output logic        advance,
   output logic        leaving,
   output logic        lost,
+  output logic        idle,
   input  logic        start,
   input  logic        drop,
   input  logic        abandon,
@@ -121,6 +122,7 @@ module rch_sync_detect (
   end
 
   assign lost = restart_step && payload;
+  assign idle = state != HOLD && !available;
   assign leaving = (found && drop)
                 || (state == FRAME && restart_step)
                 || (abandon && payload)
