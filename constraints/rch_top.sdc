@@ -114,9 +114,11 @@ set_max_delay $sample_period -ignore_clock_latency -from [get_ports s*_clk_stabl
 set_false_path -hold -from [get_ports s*_clk_stable]
 
 # clock domain crossings
-# ring registers, held and qualified by a synchronized toggle, into the core domain
+# ring registers into the core domain: the SYNC_TOL Gray index and the command toggle through two-flop
+# synchronizers, the SYNC_TOL entries loaded only after their index has passed both stages
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks cclk]
-# core-domain status, held and qualified by a synchronized toggle, into the ring domain
+# core-domain drop toggles and lock flags, one register each, through two-flop synchronizers into the ring
+# domain
 set_max_delay $ring_period -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks cclk] -to [get_clocks rclk]

@@ -46,7 +46,13 @@ reason = "one toggle per ring register marks new held data for the sample domain
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.save_slot_seen", "u_regs.restore_slot_seen", "u_regs.slot_valid_seen", "u_regs.lms_config_seen", "u_regs.loop_config_seen", "u_regs.init_main_seen", "u_regs.init_freq_seen", "u_regs.status_seen"]
-reason = "the sample side returns its toggle reference, so the ring side can send a later write again"
+reason = "the sample side returns its toggle reference, so the ring side sends a later write on a toggle of its own once the last one has landed"
+
+# configuration mailbox indexes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.save_slot_index", "u_regs.restore_slot_index", "u_regs.lms_config_index", "u_regs.loop_config_index", "u_regs.init_main_index", "u_regs.init_freq_index"]
+reason = "each index moves one Gray step for a write made while a transfer is outstanding, and writes are at least 4 ring cycles apart, so at most one bit changes at any sample edge and the synchronizer gives the old or the new index"
 
 # status flags into the ring domain
 [[crossing]]
@@ -58,13 +64,13 @@ reason = "every flag is a register of its own and is read on its own, so two flo
 # held ring data
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.save_slot_held", "u_regs.restore_slot_held"]
-reason = "the stop controller's copies of the slot numbers load on the toggle update"
+from = ["u_regs.save_slot_entries", "u_regs.restore_slot_entries"]
+reason = "the stop controller's copies of the slot numbers load the entry that the synchronized index names, on the toggle update and the two edges after it. An entry is written only with a new toggle or with an index step, at least two sample periods before it can be loaded, and is not written while its transfer is outstanding, because a later write goes into the next entry."
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.lms_config_held", "u_regs.loop_config_held", "u_regs.init_main_held", "u_regs.init_freq_held"]
-reason = "the gated copies of the configuration load on the toggle update"
+from = ["u_regs.lms_config_entries", "u_regs.loop_config_entries", "u_regs.init_main_entries", "u_regs.init_freq_entries"]
+reason = "the gated copies of the configuration load the entry that the synchronized index names, on the toggle update and the two edges after it. An entry is written only with a new toggle or with an index step, at least two sample periods before it can be loaded, and is not written while its transfer is outstanding, because a later write goes into the next entry."
 
 [[crossing]]
 scheme = "qualified"

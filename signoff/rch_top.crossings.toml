@@ -24,11 +24,21 @@ scheme = "reset"
 from = ["por_n"]
 reason = "por_n asserts every flop at once and is released through the core and ring reset synchronizers and their distribution registers"
 
-# toggles and status between ring and core
+# toggles, indexes and status between ring and core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.tolerance_toggle", "u_regs.command_toggle"]
 reason = "one toggle per ring register marks a write for the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.tolerance_seen"]
+reason = "the core side returns the SYNC_TOL toggle reference, so the ring side sends a later write on a toggle of its own once the last one has landed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.tolerance_index"]
+reason = "the SYNC_TOL index moves one Gray step for a write made while a transfer is outstanding, and writes are at least 4 ring cycles apart, so at most one bit changes at any core edge and the synchronizer gives the old or the new index"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -43,5 +53,5 @@ reason = "each group's lock flag is registered in the core domain and read on it
 # held ring data
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.tolerance_ring"]
-reason = "the core copy of SYNC_TOL loads on the synchronized toggle"
+from = ["u_regs.tolerance_entries"]
+reason = "the core copy of SYNC_TOL loads the entry that the synchronized index names, on the toggle update and the two edges after it. An entry is written only with a new toggle or with an index step, at least two core periods before it can be loaded, and is not written while its transfer is outstanding, because a later write goes into the next entry."

@@ -48,12 +48,27 @@ module rch_pair_regs #(
   localparam logic [7:0] INIT_MAIN_DEFAULT = 8'h80;
   localparam logic [7:0] INIT_FREQ_DEFAULT = 8'h00;
 
-  logic [2:0]  save_slot_held;
-  logic [2:0]  restore_slot_held;
-  logic [4:0]  lms_config_held;
-  logic [7:0]  loop_config_held;
-  logic [7:0]  init_main_held;
-  logic [7:0]  init_freq_held;
+  logic [3:0][2:0] save_slot_entries;
+  logic [3:0][2:0] restore_slot_entries;
+  logic [3:0][4:0] lms_config_entries;
+  logic [3:0][7:0] loop_config_entries;
+  logic [3:0][7:0] init_main_entries;
+  logic [3:0][7:0] init_freq_entries;
+
+  logic [1:0]  save_slot_index;
+  logic [1:0]  restore_slot_index;
+  logic [1:0]  lms_config_index;
+  logic [1:0]  loop_config_index;
+  logic [1:0]  init_main_index;
+  logic [1:0]  init_freq_index;
+
+  logic [2:0]  save_slot_ring;
+  logic [2:0]  restore_slot_ring;
+  logic [4:0]  lms_config_ring;
+  logic [7:0]  loop_config_ring;
+  logic [7:0]  init_main_ring;
+  logic [7:0]  init_freq_ring;
+
   logic [7:0]  slot_clear_held;
   logic [1:0]  overflow_clear_held;
 
@@ -68,12 +83,6 @@ module rch_pair_regs #(
   logic        status_toggle;
 
   logic        command_update;
-  logic        save_slot_update;
-  logic        restore_slot_update;
-  logic        lms_config_update;
-  logic        loop_config_update;
-  logic        init_main_update;
-  logic        init_freq_update;
   logic        slot_valid_update;
   logic        status_update;
 
@@ -94,7 +103,7 @@ module rch_pair_regs #(
   logic [7:0]  loop_config;
   logic [1:0]  overflow;
 
-  // held data and one toggle per register
+  // soft reset toggle
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       command_toggle <= 1'b0;
@@ -103,7 +112,8 @@ module rch_pair_regs #(
     end
   end
 
-  rch_config_send #(
+  // configuration mailboxes
+  rch_mailbox_send #(
     .WIDTH(3)
   ) u_save_slot_send (
     .clk(ring_clk),
@@ -111,11 +121,13 @@ module rch_pair_regs #(
     .write(reg_write && reg_address == SAVE_SLOT),
     .write_data(reg_write_data[2:0]),
     .seen(save_slot_seen),
-    .value(save_slot_held),
-    .toggle(save_slot_toggle)
+    .entries(save_slot_entries),
+    .index(save_slot_index),
+    .toggle(save_slot_toggle),
+    .value(save_slot_ring)
   );
 
-  rch_config_send #(
+  rch_mailbox_send #(
     .WIDTH(3)
   ) u_restore_slot_send (
     .clk(ring_clk),
@@ -123,11 +135,13 @@ module rch_pair_regs #(
     .write(reg_write && reg_address == RESTORE_SLOT),
     .write_data(reg_write_data[2:0]),
     .seen(restore_slot_seen),
-    .value(restore_slot_held),
-    .toggle(restore_slot_toggle)
+    .entries(restore_slot_entries),
+    .index(restore_slot_index),
+    .toggle(restore_slot_toggle),
+    .value(restore_slot_ring)
   );
 
-  rch_config_send #(
+  rch_mailbox_send #(
     .WIDTH(5),
     .RESET_VALUE(LMS_CONFIG_DEFAULT)
   ) u_lms_config_send (
@@ -136,11 +150,13 @@ module rch_pair_regs #(
     .write(reg_write && reg_address == LMS_CONFIG),
     .write_data(reg_write_data[4:0]),
     .seen(lms_config_seen),
-    .value(lms_config_held),
-    .toggle(lms_config_toggle)
+    .entries(lms_config_entries),
+    .index(lms_config_index),
+    .toggle(lms_config_toggle),
+    .value(lms_config_ring)
   );
 
-  rch_config_send #(
+  rch_mailbox_send #(
     .WIDTH(8),
     .RESET_VALUE(LOOP_CONFIG_DEFAULT)
   ) u_loop_config_send (
@@ -149,11 +165,13 @@ module rch_pair_regs #(
     .write(reg_write && reg_address == LOOP_CONFIG),
     .write_data(reg_write_data),
     .seen(loop_config_seen),
-    .value(loop_config_held),
-    .toggle(loop_config_toggle)
+    .entries(loop_config_entries),
+    .index(loop_config_index),
+    .toggle(loop_config_toggle),
+    .value(loop_config_ring)
   );
 
-  rch_config_send #(
+  rch_mailbox_send #(
     .WIDTH(8),
     .RESET_VALUE(INIT_MAIN_DEFAULT)
   ) u_init_main_send (
@@ -162,11 +180,13 @@ module rch_pair_regs #(
     .write(reg_write && reg_address == INIT_MAIN),
     .write_data(reg_write_data),
     .seen(init_main_seen),
-    .value(init_main_held),
-    .toggle(init_main_toggle)
+    .entries(init_main_entries),
+    .index(init_main_index),
+    .toggle(init_main_toggle),
+    .value(init_main_ring)
   );
 
-  rch_config_send #(
+  rch_mailbox_send #(
     .WIDTH(8),
     .RESET_VALUE(INIT_FREQ_DEFAULT)
   ) u_init_freq_send (
@@ -175,10 +195,13 @@ module rch_pair_regs #(
     .write(reg_write && reg_address == INIT_FREQ),
     .write_data(reg_write_data),
     .seen(init_freq_seen),
-    .value(init_freq_held),
-    .toggle(init_freq_toggle)
+    .entries(init_freq_entries),
+    .index(init_freq_index),
+    .toggle(init_freq_toggle),
+    .value(init_freq_ring)
   );
 
+  // clear masks and one toggle each
   rch_clear_send #(
     .WIDTH(8)
   ) u_slot_valid_send (
@@ -220,13 +243,13 @@ module rch_pair_regs #(
   always_comb begin
     case (reg_address)
       PAIR_ID: reg_read_data = {4'(OWN_TAPS), 2'b00, grp_id};
-      SAVE_SLOT: reg_read_data = {5'b00000, save_slot_held};
-      RESTORE_SLOT: reg_read_data = {5'b00000, restore_slot_held};
+      SAVE_SLOT: reg_read_data = {5'b00000, save_slot_ring};
+      RESTORE_SLOT: reg_read_data = {5'b00000, restore_slot_ring};
       SLOT_VALID: reg_read_data = slot_valid_ring;
-      LMS_CONFIG: reg_read_data = {3'b000, lms_config_held};
-      LOOP_CONFIG: reg_read_data = loop_config_held;
-      INIT_MAIN: reg_read_data = init_main_held;
-      INIT_FREQ: reg_read_data = init_freq_held;
+      LMS_CONFIG: reg_read_data = {3'b000, lms_config_ring};
+      LOOP_CONFIG: reg_read_data = loop_config_ring;
+      INIT_MAIN: reg_read_data = init_main_ring;
+      INIT_FREQ: reg_read_data = init_freq_ring;
       STATUS: reg_read_data = {3'b000, status_ring};
       default: reg_read_data = 8'h00;
     endcase
@@ -243,22 +266,6 @@ module rch_pair_regs #(
     .seen()
   );
 
-  rch_toggle_event u_save_slot_event (
-    .clk(sample_clk),
-    .rst_n(sample_rst_n),
-    .toggle(save_slot_toggle),
-    .update(save_slot_update),
-    .seen(save_slot_seen)
-  );
-
-  rch_toggle_event u_restore_slot_event (
-    .clk(sample_clk),
-    .rst_n(sample_rst_n),
-    .toggle(restore_slot_toggle),
-    .update(restore_slot_update),
-    .seen(restore_slot_seen)
-  );
-
   rch_toggle_event u_slot_valid_event (
     .clk(sample_clk),
     .rst_n(sample_rst_n),
@@ -270,51 +277,81 @@ module rch_pair_regs #(
   assign soft_reset_request = command_update;
   assign slot_clear = slot_valid_update ? slot_clear_held : 8'h00;
 
-  always_ff @(posedge sample_clk or negedge sample_rst_n) begin
-    if (!sample_rst_n) begin
-      save_slot <= 3'd0;
-      restore_slot <= 3'd0;
-    end else begin
-      if (save_slot_update) begin
-        save_slot <= save_slot_held;
-      end
-      if (restore_slot_update) begin
-        restore_slot <= restore_slot_held;
-      end
-    end
-  end
+  rch_mailbox_receive #(
+    .WIDTH(3)
+  ) u_save_slot_receive (
+    .clk(sample_clk),
+    .rst_n(sample_rst_n),
+    .entries(save_slot_entries),
+    .index(save_slot_index),
+    .toggle(save_slot_toggle),
+    .seen(save_slot_seen),
+    .value(save_slot)
+  );
+
+  rch_mailbox_receive #(
+    .WIDTH(3)
+  ) u_restore_slot_receive (
+    .clk(sample_clk),
+    .rst_n(sample_rst_n),
+    .entries(restore_slot_entries),
+    .index(restore_slot_index),
+    .toggle(restore_slot_toggle),
+    .seen(restore_slot_seen),
+    .value(restore_slot)
+  );
 
   // gated sample side, for the datapath
-  rch_toggle_event u_lms_config_event (
+  rch_mailbox_receive #(
+    .WIDTH(5),
+    .RESET_VALUE(LMS_CONFIG_DEFAULT)
+  ) u_lms_config_receive (
     .clk(gated_clk),
     .rst_n(gated_rst_n),
+    .entries(lms_config_entries),
+    .index(lms_config_index),
     .toggle(lms_config_toggle),
-    .update(lms_config_update),
-    .seen(lms_config_seen)
+    .seen(lms_config_seen),
+    .value(lms_config)
   );
 
-  rch_toggle_event u_loop_config_event (
+  rch_mailbox_receive #(
+    .WIDTH(8),
+    .RESET_VALUE(LOOP_CONFIG_DEFAULT)
+  ) u_loop_config_receive (
     .clk(gated_clk),
     .rst_n(gated_rst_n),
+    .entries(loop_config_entries),
+    .index(loop_config_index),
     .toggle(loop_config_toggle),
-    .update(loop_config_update),
-    .seen(loop_config_seen)
+    .seen(loop_config_seen),
+    .value(loop_config)
   );
 
-  rch_toggle_event u_init_main_event (
+  rch_mailbox_receive #(
+    .WIDTH(8),
+    .RESET_VALUE(INIT_MAIN_DEFAULT)
+  ) u_init_main_receive (
     .clk(gated_clk),
     .rst_n(gated_rst_n),
+    .entries(init_main_entries),
+    .index(init_main_index),
     .toggle(init_main_toggle),
-    .update(init_main_update),
-    .seen(init_main_seen)
+    .seen(init_main_seen),
+    .value(init_main)
   );
 
-  rch_toggle_event u_init_freq_event (
+  rch_mailbox_receive #(
+    .WIDTH(8),
+    .RESET_VALUE(INIT_FREQ_DEFAULT)
+  ) u_init_freq_receive (
     .clk(gated_clk),
     .rst_n(gated_rst_n),
+    .entries(init_freq_entries),
+    .index(init_freq_index),
     .toggle(init_freq_toggle),
-    .update(init_freq_update),
-    .seen(init_freq_seen)
+    .seen(init_freq_seen),
+    .value(init_freq)
   );
 
   rch_toggle_event u_status_event (
@@ -324,28 +361,6 @@ module rch_pair_regs #(
     .update(status_update),
     .seen(status_seen)
   );
-
-  always_ff @(posedge gated_clk or negedge gated_rst_n) begin
-    if (!gated_rst_n) begin
-      lms_config <= LMS_CONFIG_DEFAULT;
-      loop_config <= LOOP_CONFIG_DEFAULT;
-      init_main <= INIT_MAIN_DEFAULT;
-      init_freq <= INIT_FREQ_DEFAULT;
-    end else begin
-      if (lms_config_update) begin
-        lms_config <= lms_config_held;
-      end
-      if (loop_config_update) begin
-        loop_config <= loop_config_held;
-      end
-      if (init_main_update) begin
-        init_main <= init_main_held;
-      end
-      if (init_freq_update) begin
-        init_freq <= init_freq_held;
-      end
-    end
-  end
 
   assign lms_shift = lms_config[3:0];
   assign lms_freeze = lms_config[4];

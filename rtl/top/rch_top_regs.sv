@@ -25,16 +25,17 @@ module rch_top_regs (
   logic [7:0] reg_read_data;
   logic       reg_error;
 
+  logic [3:0][2:0] tolerance_entries;
+  logic [1:0] tolerance_index;
   logic [2:0] tolerance_ring;
   logic       tolerance_toggle;
+  logic       tolerance_seen;
   logic       command_toggle;
   logic [3:0] drop_flag;
   logic [3:0] drop_seen;
   logic [3:0] drop_ring;
   logic [3:0] locked_ring;
   logic [3:0] drop_toggle;
-  logic       tolerance_toggle_core;
-  logic       tolerance_seen;
   logic       command_toggle_core;
   logic       command_seen;
 
@@ -67,6 +68,21 @@ module rch_top_regs (
                   || (reg_write && (reg_address == ADDRESS_TOP_ID || reg_address == ADDRESS_LOCK_STATUS));
 
   // ring side
+  rch_mailbox_send #(
+    .WIDTH(3),
+    .RESET_VALUE(3'd3)
+  ) u_tolerance_send (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .write(reg_write && reg_address == ADDRESS_SYNC_TOL),
+    .write_data(reg_write_data[2:0]),
+    .seen(tolerance_seen),
+    .entries(tolerance_entries),
+    .index(tolerance_index),
+    .toggle(tolerance_toggle),
+    .value(tolerance_ring)
+  );
+
   rch_sync_2ff #(
     .WIDTH(4)
   ) u_locked_sync (
@@ -88,17 +104,11 @@ module rch_top_regs (
   // a new drop in the same cycle as a write of 1 leaves the flag set
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      tolerance_ring <= 3'd3;
-      tolerance_toggle <= 1'b0;
       command_toggle <= 1'b0;
       drop_flag <= '0;
       drop_seen <= '0;
     end else begin
       drop_seen <= drop_ring;
-      if (reg_write && reg_address == ADDRESS_SYNC_TOL) begin
-        tolerance_ring <= reg_write_data[2:0];
-        tolerance_toggle <= !tolerance_toggle;
-      end
       if (reg_write && reg_address == ADDRESS_COMMAND && reg_write_data[0]) begin
         command_toggle <= !command_toggle;
       end
@@ -111,11 +121,17 @@ module rch_top_regs (
   end
 
   // core side, reset only at power-on
-  rch_sync_2ff u_tolerance_sync (
+  rch_mailbox_receive #(
+    .WIDTH(3),
+    .RESET_VALUE(3'd3)
+  ) u_tolerance_receive (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .d(tolerance_toggle),
-    .q(tolerance_toggle_core)
+    .entries(tolerance_entries),
+    .index(tolerance_index),
+    .toggle(tolerance_toggle),
+    .seen(tolerance_seen),
+    .value(sync_tolerance)
   );
 
   rch_sync_2ff u_command_sync (
@@ -129,17 +145,11 @@ module rch_top_regs (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      tolerance_seen <= 1'b0;
-      sync_tolerance <= 3'd3;
       command_seen <= 1'b0;
       drop_toggle <= '0;
     end else begin
-      tolerance_seen <= tolerance_toggle_core;
       command_seen <= command_toggle_core;
       drop_toggle <= drop_toggle ^ drop_event;
-      if (tolerance_toggle_core != tolerance_seen) begin
-        sync_tolerance <= tolerance_ring;
-      end
     end
   end
 

@@ -18,6 +18,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$root/rtl/common/rch_sync_2ff.sv" "$root/rtl/common/rch_reset_sync.sv" "$root/rtl/common/rch_clock_gate.sv" \
   "$root/rtl/common/rch_ring_node.sv" "$root/rtl/common/rch_sram_sp256x64.sv" "$root/rtl/common/rch_sram_tp256x32.sv" \
+  "$root/rtl/common/rch_mailbox_send.sv" "$root/rtl/common/rch_mailbox_receive.sv" \
   "$root"/rtl/pair/*.sv "$here/rch_pair_unit_tb.sv" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 

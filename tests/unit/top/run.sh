@@ -16,6 +16,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$here/rch_top_unit_pkg.sv" "$here/rch_pair_model.sv" \
   "$root/rtl/common/rch_reset_sync.sv" "$root/rtl/common/rch_sync_2ff.sv" \
   "$root/rtl/common/rch_ring_node.sv" "$root/rtl/common/rch_sram_sp256x32.sv" \
+  "$root/rtl/common/rch_mailbox_send.sv" "$root/rtl/common/rch_mailbox_receive.sv" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$root"/rtl/top/*.sv "$here/rch_top_unit_tb.sv" > "$out/build.log" 2>&1
 
