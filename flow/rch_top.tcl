@@ -5,6 +5,10 @@ set hard_blocks {rch_pair}
 set block_macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set block_parameters {OWN_TAPS}
 set keep_hierarchy_cost 400
+
+# units that stay flat whatever their cost, so that the top keeps the names that its constraints, crossings
+# and checks use
+set synthesis_flatten {rch_group rch_top_regs}
 set synthesis_period 7.5
 # state machines keep their RTL encoding and flops the names of their register bits: the first full
 # pass re-encoded the eight sync-detector state machines, and the comparison with the RTL then

@@ -34,6 +34,11 @@ foreach name $hard_blocks {
   rtlil::set_attr -mod -uint $name gate_cost_equivalent 1
 }
 keep_hierarchy -min_cost $keep_hierarchy_cost
+if {[info exists synthesis_flatten]} {
+  foreach name $synthesis_flatten {
+    setattr -mod -unset keep_hierarchy $name*
+  }
+}
 
 # reset distribution and clear registers are replicated on purpose, one copy among each group of loads,
 # so flattening must not merge them
