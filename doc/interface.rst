@@ -134,8 +134,13 @@ the packet. Packets may follow each other with no idle byte between them. A pack
 exist comes back with status 0x00. A write takes effect in the ring domain at the cycle in which byte 2
 passes the node, and a read returns the value at that cycle.
 
-Ring writes reach another clock domain as held data with a synchronized toggle, one toggle per register.
-A register written several times while its destination clock is stopped delivers only its last value.
+``SAVE_SLOT``, ``RESTORE_SLOT``, ``LMS_CONFIG``, ``LOOP_CONFIG``, ``INIT_MAIN``, ``INIT_FREQ`` and
+``SYNC_TOL`` reach their clock domain through a mailbox of four entries with a Gray-coded index and a
+synchronized toggle. An entry never changes while the destination can still load it, so each value is
+loaded whole. A register written several times while its destination clock is stopped delivers only its
+last value. A write made before the previous one has been acknowledged is delivered on a toggle of its own
+after the acknowledgement. Clear masks and soft reset commands cross as held data with a synchronized
+toggle.
 Sample-side copies land within 4 gated sample cycles after the destination clock runs. Read-only status
 bits are synchronized into the ring domain with two flops each.
 

@@ -72,7 +72,9 @@ Unit                    Clock        Function
 ``rch_stop_ctrl``       ungated sclk stop and restart sequence, stop gate enable, group reset, slot valid flags
 ``rch_pair_regs``       rclk         the partition's ring registers and their crossings
 ``rch_ring_node``       rclk         one ring stage with packet decoding (shared by both levels)
-``rch_config_send``     rclk         ring side of a configuration register crossing, with acknowledge
+``rch_mailbox_send``    rclk         ring side of a configuration register crossing: four entries, Gray index,
+                                     toggle with acknowledge (shared by both levels)
+``rch_mailbox_receive`` any          receiving side of a mailbox: index and toggle synchronizers, loaded copy
 ``rch_clear_send``      rclk         ring side of a write-1-to-clear crossing, with acknowledge
 ``rch_toggle_event``    any          receiving side of a toggle crossing: synchronizer and reference
 ======================= ============ ===========================================================================
@@ -604,11 +606,19 @@ clears the search window, so 32 new bits are needed before a match. When two win
 earlier one wins.
 
 ``rch_track_align`` pairs the two marks of a group, at every frame, in search and in flywheel alike. The
-track that finds its mark first is held, and consumes no more bits until its partner's mark is found. W is
-counted in the partner's consumed bits from the cycle in which the held mark is found, and a partner mark
-that ends exactly at bit 1,024 still pairs. When the partner consumes W = 1,024 channel bits without finding
-its own mark, the held mark is dropped and only the held track returns to search. W is about half a frame and covers a static track skew of up to 1,024 bits, which the elastic
-buffer holds with room for backpressure (1,024 bits are 34 words of the 128).
+track that finds its mark first is held, and consumes no more bits until its partner's mark is found. W =
+1,024 channel bits is measured along the tape from the cycle in which the held mark is found. It advances
+with the partner's consumed bits, except while the partner works off a backlog, since a partner with a
+backlog consumes faster than the tape moves. The backlog phase starts when the partner takes a new word
+without having had an idle cycle before it, and ends when the partner has had no bit to consume for 4
+consecutive core cycles. During that phase W advances with time, at 251 steps of 2 bits per 512 core
+cycles, the channel's 0.98 bit per cycle at equal sample and core clock frequencies, and the steps that
+the partner took from its head register before the backlog showed are halved. The held mark is dropped,
+and only the held track returns to search, once W has passed and the partner has caught up without
+finding its own mark. A partner mark found before that pairs. W is about half a frame and covers a static
+track skew of up to 1,024 bits whatever the backlogs of the two tracks. A held track waits for W or until
+its partner has caught up, whichever is later, so its backlog stays below 2 W (66 of the elastic buffer's
+128 words), which leaves room for backpressure.
 
 ``rch_code_strip`` removes the inserted bit of each block, descrambles and packs the 32 user bits into a
 word. ``rch_deinterleave`` writes each track's block k into the half being filled at
@@ -637,8 +647,16 @@ every clock runs at 25 MHz from the tester, the reset synchronizers are bypassed
 forced open by ``scan_mode``. A stopped group only removes paths, so ``func`` timing covers every subset of
 stopped groups.
 
-Crossings use two-flop synchronizers, Gray pointers for the elastic buffers, and held data qualified by a
-synchronized toggle for ring registers. Every crossing has a ``set_max_delay`` of one destination period
+Crossings use two-flop synchronizers, Gray pointers for the elastic buffers, mailboxes for the
+configuration registers, and held data qualified by a synchronized toggle for the clear masks and
+commands. A mailbox keeps four entries and a Gray-coded index beside the toggle and its acknowledge. Every
+write goes into an entry next to the one that the index names and moves the index one step at the same
+ring edge, and the entry of an outstanding transfer is never written. Writes are at least 4 ring cycles
+apart, so the index synchronizer gives the old or the new index, and an entry is loaded at least two
+destination periods after it was written. The destination loads the entry of the synchronized index on
+the toggle update and on the two edges after it, so it always loads a whole value, and a register written
+several times while its destination is stopped delivers its last value. A write made before the previous
+one has been acknowledged is sent on a toggle of its own after the acknowledgement. Every crossing has a ``set_max_delay`` of one destination period
 with ``-ignore_clock_latency`` and a hold false path. There are no clock groups and no blanket false paths.
 
 Each sample clock enters its partition at ``smp_clk``, passes the stop gate (one ``rch_clock_gate`` at the
@@ -863,18 +881,20 @@ equalizer at 0.70), so a median may stand up to 80 um outside its region.
 The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps over the SRAMs and
 TopMetal1 straps, with its supply pins on TopMetal1.
 
-Top. The four partitions stand in a column along the west edge, ``u_pair0`` at the south, 40 um apart
-(the limit is 50). The southwest keep-out, a sixth of the die width by a quarter of its height with no
-cells and no Metal1 to Metal5, covers the slot of ``u_pair0``, so ``u_pair0`` is moved east of it with a
-40 um gap. ``u_pair1`` starts 30 um above the keep-out, and the group 0 sample wires run from their pins in
-that strip along the channel between ``u_pair0`` and ``u_pair1``. With partitions of 1,535 x 795 um,
+Top. The four partitions stand in a column along the west edge, ``u_pair0`` at the south, with channels
+of 40 um rounded up to rows (41.58 um, the limit is 50). The southwest keep-out, a sixth of the die width
+by a quarter of its height with no cells and no Metal1 to Metal5, covers the slot of ``u_pair0``, so
+``u_pair0`` is moved east of it with a 40 um gap. ``u_pair1`` starts 30 um above the keep-out, and
+``u_pair0`` is raised to face it across the same channel, which leaves 30 um of rows below ``u_pair0``. The
+group 0 sample wires run from their pins in that strip along the channel between ``u_pair0`` and
+``u_pair1``. The floorplan check measures every channel between two partitions that face each other. With partitions of 1,535 x 795 um,
 ``u_pair0`` needs the keep-out at least 845 um tall, and the column above it needs three quarters of the
 die for 2,535 um, so both give a die height of 3,380 um. The top's own logic fills a column about 500 um
 wide east of the partitions, each group's logic level with its partition, and the formatter port on the
 east edge. Beside ``u_pair0`` that column is only about 140 um wide, so group 0's de-interleave SRAM is
 stacked with group 1's, level with ``u_pair1``. The first estimate of the die was 2,150 x 3,400 um. With
 the wider partition the flow derives the die from the partition outline as 2,475.84 x 3,428.46 um, with a
-keep-out of 412.64 x 857.12 um. A channel of 40 um also runs above ``u_pair3``, and a strip of rows 20 um
+keep-out of 412.64 x 857.12 um. A channel of 45.36 um runs above ``u_pair3`` to the core edge, and a strip of rows 20 um
 wide along the west edge holds the sample ports' buffers, since no top cell can stand over a partition. The
 north pins stand above the top's own column, because the partitions block Metal1 to TopMetal1 and a wire
 from the north edge can only run down that column or the west strip. The top may use every layer. Its grid is TopMetal1 in its own region and TopMetal2 across the die, joined to the
