@@ -17,7 +17,23 @@ module rch_timing_loop #(
   output logic [15:0]       phase
 );
 
+  // lock blocks of 2^BLOCK_LOG2 bits, at most 2^ACQUIRE_LOG2, each scored from -128 to 128
+  localparam int BLOCK_LOG2 = 7;
+  localparam logic signed [8:0] LOCK_SCORE = 9'sd24;
+  localparam logic signed [8:0] LOSS_SCORE = 9'sd0;
+  localparam int LOSS_BLOCKS = 4;
+  localparam int LOSS_WIDTH = $clog2(LOSS_BLOCKS);
+
   logic [ACQUIRE_LOG2:0] acquire_count;
+  logic                  block_end;
+  logic [3:0]            remainder;
+  logic                  near;
+  logic                  far;
+  logic signed [8:0]     score;
+  logic signed [8:0]     score_sum;
+  logic                  alternate;
+  logic                  pattern;
+  logic [LOSS_WIDTH-1:0] losses;
   logic signed [2:0]     decision;
   logic signed [2:0]     level;
   logic signed [7:0]     y_current;
@@ -36,14 +52,47 @@ module rch_timing_loop #(
   logic [24:0]           phase_sum;
   logic [5:0]            distance;
 
-  // acquisition uses sign decisions, which have no false lock at half a bit
-  assign tracking = acquire_count[ACQUIRE_LOG2];
+  // lock detector on the distance of y from the nearest multiple of 16, which is the slicer's
+  // distance for |y| up to 40; a block with more near than far bits counts toward lock
+  assign remainder = y[3:0];
+  assign near = remainder <= 4'd2 || remainder >= 4'd14;
+  assign far = remainder >= 4'd6 && remainder <= 4'd10;
+  assign score_sum = score + (near ? 9'sd1 : far ? -9'sd1 : 9'sd0);
 
+  // the preamble also counts as lock, because coherent crosstalk and the untrained gain can hold
+  // its levels halfway between the slicer's; its signs alternate at a lag of two bits
+  assign alternate = y[7] != y_previous[7];
+  assign block_end = acquire_count[ACQUIRE_LOG2] && &acquire_count[BLOCK_LOG2-1:0];
+
+  // acquisition uses sign decisions, which have no false lock at half a bit, for at least
+  // 2^ACQUIRE_LOG2 bits and until a block shows lock; a run of blocks out of lock in tracking
+  // returns to acquisition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acquire_count <= '0;
-    end else if (y_valid && !tracking) begin
+      score <= '0;
+      pattern <= 1'b1;
+      tracking <= 1'b0;
+      losses <= '0;
+    end else if (y_valid && !acquire_count[ACQUIRE_LOG2]) begin
       acquire_count <= acquire_count + 1'b1;
+    end else if (y_valid) begin
+      acquire_count[BLOCK_LOG2-1:0] <= acquire_count[BLOCK_LOG2-1:0] + 1'b1;
+      score <= block_end ? 9'sd0 : score_sum;
+      pattern <= block_end || (pattern && alternate);
+      if (block_end) begin
+        if (!tracking) begin
+          tracking <= score_sum >= LOCK_SCORE || (pattern && alternate);
+        end else if (score_sum >= LOSS_SCORE) begin
+          losses <= '0;
+        end else if (losses != LOSS_WIDTH'(LOSS_BLOCKS - 1)) begin
+          losses <= losses + 1'b1;
+        end else begin
+          acquire_count <= '0;
+          tracking <= 1'b0;
+          losses <= '0;
+        end
+      end
     end
   end
 

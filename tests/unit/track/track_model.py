@@ -7,6 +7,10 @@ FRACTION = 9
 ERROR_DELAY = 5
 FINAL_DELAY = 24
 ACQUIRE_BITS = 256
+LOCK_BLOCK = 128
+LOCK_SCORE = 24
+LOSS_SCORE = 0
+LOSS_BLOCKS = 4
 
 
 def saturate(value, bits):
@@ -101,6 +105,10 @@ class Track:
         self.y_valid = 0
         self.y_near = 0
         self.acquire_count = 0
+        self.score = 0
+        self.pattern = 1
+        self.tracking = 0
+        self.losses = 0
         self.y_current = self.y_previous = 0
         self.decision_current = self.decision_previous = 0
         self.pair_valid = 0
@@ -142,7 +150,7 @@ class Track:
         taps = [a >> (FRACTION + 6) for a in self.coefficient_register]
 
         # lms
-        tracking = self.acquire_count >= ACQUIRE_BITS
+        tracking = self.tracking
         width = 16 + FRACTION
         coefficient_next = list(self.coefficient_register)
         if self.update:
@@ -208,11 +216,33 @@ class Track:
         y_next = saturate((self.full + 8) >> 4, 8)
 
         # timing error detector
-        if self.acquire_count < ACQUIRE_BITS:
-            decision = -1 if self.y < 0 else 1
-        else:
-            decision = slicer(self.y)
-        acquire_next = self.acquire_count + int(self.y_valid and self.acquire_count < ACQUIRE_BITS)
+        decision = slicer(self.y) if self.tracking else -1 if self.y < 0 else 1
+
+        # lock detector, from the distance of y to the nearest multiple of 16, or the preamble's
+        # signs, which alternate at a lag of two bits
+        remainder = self.y & 15
+        distance = min(remainder, 16 - remainder)
+        vote = int(distance <= 2) - int(distance >= 6)
+        alternate = (self.y < 0) != (self.y_previous < 0)
+        acquire_next, score_next, pattern_next = self.acquire_count, self.score, self.pattern
+        tracking_next, losses_next = self.tracking, self.losses
+        if self.y_valid and self.acquire_count < ACQUIRE_BITS:
+            acquire_next += 1
+        elif self.y_valid:
+            acquire_next = ACQUIRE_BITS + (self.acquire_count + 1) % LOCK_BLOCK
+            score_next = self.score + vote
+            pattern_next = int(self.pattern and alternate)
+            if self.acquire_count % LOCK_BLOCK == LOCK_BLOCK - 1:
+                score, preamble = score_next, pattern_next
+                score_next, pattern_next = 0, 1
+                if not self.tracking:
+                    tracking_next = int(score >= LOCK_SCORE or preamble)
+                elif score >= LOSS_SCORE:
+                    losses_next = 0
+                elif self.losses < LOSS_BLOCKS - 1:
+                    losses_next = self.losses + 1
+                else:
+                    acquire_next, tracking_next, losses_next = 0, 0, 0
         timing_error = 0
         if self.pair_valid:
             timing_error = (self.decision_current * self.y_previous
@@ -263,6 +293,8 @@ class Track:
         self.near_delayed = [int(self.mu >= 0), self.near_delayed[0]]
         self.mu_delayed = self.mu
         self.acquire_count = acquire_next
+        self.score, self.pattern = score_next, pattern_next
+        self.tracking, self.losses = tracking_next, losses_next
         self.integral = timing_error << (15 - self.ki_shift)
         self.proportional = timing_error << (15 - self.kp_shift)
         self.step_register, self.increment = step_next, increment_next
