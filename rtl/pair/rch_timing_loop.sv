@@ -25,6 +25,7 @@ module rch_timing_loop #(
   localparam int LOSS_WIDTH = $clog2(LOSS_BLOCKS);
 
   logic [ACQUIRE_LOG2:0] acquire_count;
+  logic                  scoring;
   logic                  block_end;
   logic [3:0]            remainder;
   logic                  near;
@@ -62,7 +63,12 @@ module rch_timing_loop #(
   // the preamble also counts as lock, because coherent crosstalk and the untrained gain can hold
   // its levels halfway between the slicer's; its signs alternate at a lag of two bits
   assign alternate = y[7] != y_previous[7];
-  assign block_end = acquire_count[ACQUIRE_LOG2] && &acquire_count[BLOCK_LOG2-1:0];
+
+  // the first block is the last of the acquisition period, so a loop that is locked on the preamble
+  // tracks from 2^ACQUIRE_LOG2 bits; in data the score only counts from the next block, because a loop
+  // that still slips slowly can score as locked
+  assign scoring = acquire_count >= (ACQUIRE_LOG2+1)'(2 ** ACQUIRE_LOG2 - 2 ** BLOCK_LOG2);
+  assign block_end = scoring && &acquire_count[BLOCK_LOG2-1:0];
 
   // acquisition uses sign decisions, which have no false lock at half a bit, for at least
   // 2^ACQUIRE_LOG2 bits and until a block shows lock; a run of blocks out of lock in tracking
@@ -74,15 +80,19 @@ module rch_timing_loop #(
       pattern <= 1'b1;
       tracking <= 1'b0;
       losses <= '0;
-    end else if (y_valid && !acquire_count[ACQUIRE_LOG2]) begin
-      acquire_count <= acquire_count + 1'b1;
     end else if (y_valid) begin
-      acquire_count[BLOCK_LOG2-1:0] <= acquire_count[BLOCK_LOG2-1:0] + 1'b1;
-      score <= block_end ? 9'sd0 : score_sum;
-      pattern <= block_end || (pattern && alternate);
+      if (!acquire_count[ACQUIRE_LOG2]) begin
+        acquire_count <= acquire_count + 1'b1;
+      end else begin
+        acquire_count[BLOCK_LOG2-1:0] <= acquire_count[BLOCK_LOG2-1:0] + 1'b1;
+      end
+      if (scoring) begin
+        score <= block_end ? 9'sd0 : score_sum;
+        pattern <= block_end || (pattern && alternate);
+      end
       if (block_end) begin
         if (!tracking) begin
-          tracking <= score_sum >= LOCK_SCORE || (pattern && alternate);
+          tracking <= (acquire_count[ACQUIRE_LOG2] && score_sum >= LOCK_SCORE) || (pattern && alternate);
         end else if (score_sum >= LOSS_SCORE) begin
           losses <= '0;
         end else if (losses != LOSS_WIDTH'(LOSS_BLOCKS - 1)) begin

@@ -230,13 +230,14 @@ class Track:
             acquire_next += 1
         elif self.y_valid:
             acquire_next = ACQUIRE_BITS + (self.acquire_count + 1) % LOCK_BLOCK
+        if self.y_valid and self.acquire_count >= ACQUIRE_BITS - LOCK_BLOCK:
             score_next = self.score + vote
             pattern_next = int(self.pattern and alternate)
             if self.acquire_count % LOCK_BLOCK == LOCK_BLOCK - 1:
                 score, preamble = score_next, pattern_next
                 score_next, pattern_next = 0, 1
                 if not self.tracking:
-                    tracking_next = int(score >= LOCK_SCORE or preamble)
+                    tracking_next = int((self.acquire_count >= ACQUIRE_BITS and score >= LOCK_SCORE) or preamble)
                 elif score >= LOSS_SCORE:
                     losses_next = 0
                 elif self.losses < LOSS_BLOCKS - 1:
