@@ -26,6 +26,7 @@ verdict() {
 step lock signoff lock
 step model make model-check
 step reset_trace python3 model/reset_trace.py --step 0
+step initial_restart python3 model/initial_restart.py
 step digest tests/digest/run.sh
 step unit_detector tests/unit/detector/run.sh
 step unit_track tests/unit/track/run.sh
@@ -55,4 +56,4 @@ for result in $(grep -l "^FAIL" build/ci/*.result); do
   tail -n 30 "build/ci/$name.log"
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]

@@ -444,11 +444,143 @@ module rch_pair_unit_tb;
     endcase
   end
 
+  // crossing checks: six mailboxes, each with its sender and receiver, and the two clear senders
+  int crossing_checks = 0;
+  int crossing_active = 0;
+  int crossing_violations = 0;
+  int mailbox_sent = 0;
+  int mailbox_taken = 0;
+  int mailbox_loads = 0;
+  int clear_sent = 0;
+
+  task automatic count_send(input int transfers, input int violations);
+    crossing_checks++;
+    crossing_active += transfers > 0;
+    crossing_violations += violations;
+    mailbox_sent += transfers;
+  endtask
+
+  task automatic count_receive(input int transfers, input int loads, input int violations);
+    crossing_checks++;
+    crossing_active += transfers > 0;
+    crossing_violations += violations;
+    mailbox_taken += transfers;
+    mailbox_loads += loads;
+  endtask
+
+  task automatic count_clear(input int transfers, input int changes);
+    crossing_checks++;
+    crossing_active += transfers > 0;
+    crossing_violations += changes;
+    clear_sent += transfers;
+  endtask
+
+  task automatic crossing_summary();
+    crossing_checks = 0;
+    crossing_active = 0;
+    crossing_violations = 0;
+    mailbox_sent = 0;
+    mailbox_taken = 0;
+    mailbox_loads = 0;
+    clear_sent = 0;
+    count_send(dut.u_regs.u_save_slot_send.u_send_check.transfers, dut.u_regs.u_save_slot_send.u_send_check.violations);
+    count_send(dut.u_regs.u_restore_slot_send.u_send_check.transfers, dut.u_regs.u_restore_slot_send.u_send_check.violations);
+    count_send(dut.u_regs.u_lms_config_send.u_send_check.transfers, dut.u_regs.u_lms_config_send.u_send_check.violations);
+    count_send(dut.u_regs.u_loop_config_send.u_send_check.transfers, dut.u_regs.u_loop_config_send.u_send_check.violations);
+    count_send(dut.u_regs.u_init_main_send.u_send_check.transfers, dut.u_regs.u_init_main_send.u_send_check.violations);
+    count_send(dut.u_regs.u_init_freq_send.u_send_check.transfers, dut.u_regs.u_init_freq_send.u_send_check.violations);
+    count_receive(dut.u_regs.u_save_slot_receive.u_receive_check.transfers,
+                  dut.u_regs.u_save_slot_receive.u_receive_check.loads,
+                  dut.u_regs.u_save_slot_receive.u_receive_check.violations);
+    count_receive(dut.u_regs.u_restore_slot_receive.u_receive_check.transfers,
+                  dut.u_regs.u_restore_slot_receive.u_receive_check.loads,
+                  dut.u_regs.u_restore_slot_receive.u_receive_check.violations);
+    count_receive(dut.u_regs.u_lms_config_receive.u_receive_check.transfers,
+                  dut.u_regs.u_lms_config_receive.u_receive_check.loads,
+                  dut.u_regs.u_lms_config_receive.u_receive_check.violations);
+    count_receive(dut.u_regs.u_loop_config_receive.u_receive_check.transfers,
+                  dut.u_regs.u_loop_config_receive.u_receive_check.loads,
+                  dut.u_regs.u_loop_config_receive.u_receive_check.violations);
+    count_receive(dut.u_regs.u_init_main_receive.u_receive_check.transfers,
+                  dut.u_regs.u_init_main_receive.u_receive_check.loads,
+                  dut.u_regs.u_init_main_receive.u_receive_check.violations);
+    count_receive(dut.u_regs.u_init_freq_receive.u_receive_check.transfers,
+                  dut.u_regs.u_init_freq_receive.u_receive_check.loads,
+                  dut.u_regs.u_init_freq_receive.u_receive_check.violations);
+    count_clear(dut.u_regs.u_slot_valid_send.u_held_check.transfers, dut.u_regs.u_slot_valid_send.u_held_check.changes);
+    count_clear(dut.u_regs.u_status_send.u_held_check.transfers, dut.u_regs.u_status_send.u_held_check.changes);
+    $display("crossings: %0d mailbox transfers sent, %0d taken with %0d loads, %0d clear transfers, %0d violations",
+             mailbox_sent, mailbox_taken, mailbox_loads, clear_sent, crossing_violations);
+    if (crossing_violations != 0) fail($sformatf("%0d crossing violations", crossing_violations));
+    if (mailbox_sent == 0 || mailbox_taken == 0) fail("no mailbox transfer was checked");
+  endtask
+
+  // two writes to each held register while the sample clock is stopped, then the restart
+  task automatic held_writes();
+    power_on(0);
+    smp_cycles(20);
+    smp_run = 0;
+    ring_write(8'h08, 8'hf8);
+    ring_write(8'h08, 8'h08);
+    init_freq_model = 8'h08;
+    ring_write(8'h03, 8'h03);
+    ring_write(8'h03, 8'h04);
+    ring_write(8'h07, 8'h40);
+    ring_write(8'h07, 8'h90);
+    init_main_model = 8'h90;
+    ring_write(8'h05, 8'h06);
+    ring_write(8'h05, 8'h05);
+    ring_write(8'h06, 8'h82);
+    ring_write(8'h06, 8'h73);
+    ring_write(8'h02, 8'h01);
+    ring_write(8'h02, 8'h02);
+    save_slot_model = 2;
+    ring_write(8'h04, 8'h10);
+    ring_write(8'h04, 8'h20);
+    ring_write(8'h09, 8'h02);
+    ring_write(8'h09, 8'h04);
+    ring_expect(8'h08, 8'h08);
+    ring_expect(8'h03, 8'h04);
+    clock_on();
+
+    ready_mode = 0;
+    restart(3'd4, 0);
+    if (dut.active_slot !== 3'd4) fail($sformatf("restored slot %0d, expected 4", dut.active_slot));
+    if (dut.init_freq !== 8'h08) fail($sformatf("INIT_FREQ landed as %02x, expected 08", dut.init_freq));
+    if (dut.init_main !== 8'h90) fail($sformatf("INIT_MAIN landed as %02x, expected 90", dut.init_main));
+    if (dut.lms_shift !== 4'h5 || dut.kp_shift !== 4'h3 || dut.ki_shift !== 4'h7) fail("configuration copies");
+    if (dut.save_slot !== 3'd2) fail($sformatf("SAVE_SLOT landed as %0d, expected 2", dut.save_slot));
+    smp_cycles(500);
+    stop(1);
+    clock_on();
+    check_slot_valid();
+    ring_expect(8'h08, 8'h08);
+    ring_expect(8'h03, 8'h04);
+
+    crossing_summary();
+    if (crossing_active < crossing_checks) begin
+      fail($sformatf("only %0d of %0d crossing checks saw a transfer", crossing_active, crossing_checks));
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  string test = "sequence";
+
   initial begin
     int pin_edge;
     logic [7:0] value;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     for (int t = 0; t < 2; t++) mark[t] = 1;
+    void'($value$plusargs("test=%s", test));
+    if (test == "held") begin
+      #200;
+      held_writes();
+    end else if (test != "sequence") begin
+      fail($sformatf("unknown test %s", test));
+      $finish;
+    end
 
     // power-on with the flag low; por_n starts high for a few cycles of every clock, because a
     // two-state simulator starts the reset distribution low and would give it no falling edge
@@ -705,9 +837,12 @@ module rch_pair_unit_tb;
     ring_write(8'h04, 8'h00);
     check_slot_valid();
 
-    // overflow: the top stops reading
+    // overflow: the top stops reading. On random samples the loop stays in acquisition, where the bit
+    // rate wanders, so each track is given up to 6,000 cycles to fill its buffer
     ready_mode = 2;
     smp_cycles(4600);
+    for (int n = 0; n < 1400 && (dropped_words[0] == 0 || dropped_words[1] == 0); n++) smp_cycles(1);
+    smp_cycles(20);
     ring_expect(8'h09, 8'h16);
     if (dropped_words[0] == 0 || dropped_words[1] == 0) fail("no overflow");
     ready_mode = 0;
@@ -794,6 +929,7 @@ module rch_pair_unit_tb;
                t, presented[t], dropped_words[t], lost_at_stop[t], marks_seen[t]);
     end
     $display("latest word: %0d edges after its ready was first seen low", late_max);
+    crossing_summary();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -806,3 +942,136 @@ module rch_pair_unit_tb;
   end
 
 endmodule
+
+// the held data of a ring crossing stays unchanged from its toggle's flip until the destination's
+// reference returns, because the destination may take it at any edge in between
+module held_data_check #(
+  parameter int WIDTH = 8
+) (
+  input logic             clk,
+  input logic             rst_n,
+  input logic [WIDTH-1:0] value,
+  input logic             toggle,
+  input logic             seen
+);
+
+  int               transfers = 0;
+  int               changes = 0;
+  logic [WIDTH-1:0] value_before;
+  logic             toggle_before;
+  bit               outstanding_before = 0;
+  bit               started = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      started = 0;
+    end else begin
+      if (started && value !== value_before && outstanding_before) begin
+        changes++;
+        $display("BENCH FAIL at %0t: %m: held value %0h changed to %0h while its transfer was outstanding",
+                 $time, value_before, value);
+      end
+      if (started && toggle !== toggle_before) transfers++;
+      started = 1;
+    end
+    value_before = value;
+    toggle_before = toggle;
+    outstanding_before = toggle !== seen;
+  end
+
+endmodule
+
+// the entry of a mailbox transfer stays unchanged until the sender has seen the transfer taken
+module mailbox_send_check #(
+  parameter int WIDTH = 8
+) (
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic [3:0][WIDTH-1:0] entries,
+  input logic [1:0]            sent_index,
+  input logic                  toggle,
+  input logic                  seen_sync
+);
+
+  int               transfers = 0;
+  int               violations = 0;
+  logic [WIDTH-1:0] entry_before;
+  logic [1:0]       index_before;
+  logic             toggle_before;
+  bit               outstanding_before = 0;
+  bit               started = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      started = 0;
+    end else begin
+      if (started && outstanding_before && entries[index_before] !== entry_before) begin
+        violations++;
+        $display("BENCH FAIL at %0t: %m: entry %0d changed from %0h to %0h while its transfer was outstanding",
+                 $time, index_before, entry_before, entries[index_before]);
+      end
+      if (started && toggle !== toggle_before) transfers++;
+      started = 1;
+    end
+    entry_before = entries[sent_index];
+    index_before = sent_index;
+    toggle_before = toggle;
+    outstanding_before = rst_n && toggle !== seen_sync;
+  end
+
+endmodule
+
+// every entry that the receiver loads has been settled for a destination clock period, the max delay
+// allowed on the entries. The period is the shortest edge spacing seen, because a stopped clock leaves
+// a long gap before its first edge.
+module mailbox_receive_check #(
+  parameter int WIDTH = 8
+) (
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic [3:0][WIDTH-1:0] entries,
+  input logic [1:0]            index_sync,
+  input logic                  update,
+  input logic [1:0]            update_delayed
+);
+
+  int                    transfers = 0;
+  int                    loads = 0;
+  int                    violations = 0;
+  realtime               changed_at [4];
+  logic [3:0][WIDTH-1:0] entries_before;
+  realtime               last_edge = -1.0;
+  realtime               period = 0.0;
+
+  always @(entries) begin
+    for (int i = 0; i < 4; i++) begin
+      if (entries[i] !== entries_before[i]) changed_at[i] = $realtime;
+    end
+    entries_before = entries;
+  end
+
+  always @(posedge clk) begin
+    if (last_edge >= 0.0 && (period == 0.0 || $realtime - last_edge < period)) period = $realtime - last_edge;
+    last_edge = $realtime;
+    if (rst_n && (update || update_delayed != 2'b00)) begin
+      loads++;
+      if (update) transfers++;
+      if (period == 0.0 || $realtime - changed_at[index_sync] < period) begin
+        violations++;
+        $display("BENCH FAIL at %0t: %m: entry %0d loaded %0.3f ns after it changed, within the %0.3f ns period",
+                 $time, index_sync, $realtime - changed_at[index_sync], period);
+      end
+    end
+  end
+
+endmodule
+
+bind rch_clear_send held_data_check #(.WIDTH(WIDTH)) u_held_check (
+  .clk(clk), .rst_n(rst_n), .value(held), .toggle(toggle), .seen(seen));
+
+bind rch_mailbox_send mailbox_send_check #(.WIDTH(WIDTH)) u_send_check (
+  .clk(clk), .rst_n(rst_n), .entries(entries), .sent_index(sent_index), .toggle(toggle), .seen_sync(seen_sync));
+
+bind rch_mailbox_receive mailbox_receive_check #(.WIDTH(WIDTH)) u_receive_check (
+  .clk(clk), .rst_n(rst_n), .entries(entries), .index_sync(index_sync), .update(update),
+  .update_delayed(update_delayed));

@@ -23,13 +23,21 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   || { tail -30 "$out/build.log"; exit 1; }
 
 status=0
-for seed in $seeds; do
-  "$out/rch_pair_unit_tb" +seed="$seed" > "$out/seed_$seed.log" 2>&1 || true
-  if grep -q "^BENCH PASS" "$out/seed_$seed.log" && ! grep -q "BENCH FAIL" "$out/seed_$seed.log"; then
-    echo "PASS seed $seed"
+verdict() {
+  if grep -q "^BENCH PASS" "$2" && ! grep -q "BENCH FAIL" "$2"; then
+    echo "PASS $1"
   else
-    echo "FAIL seed $seed (see $out/seed_$seed.log)"
+    echo "FAIL $1 (see $2)"
     status=1
   fi
+}
+
+for seed in $seeds; do
+  "$out/rch_pair_unit_tb" +seed="$seed" > "$out/seed_$seed.log" 2>&1 || true
+  verdict "seed $seed" "$out/seed_$seed.log"
 done
+
+# ring writes repeated while the sample clock is stopped
+"$out/rch_pair_unit_tb" +test=held > "$out/held.log" 2>&1 || true
+verdict held "$out/held.log"
 exit $status

@@ -104,6 +104,9 @@ module rch_pair #(
           if (errors == 0 && mark_errors_max[group] > 0) begin
             errors = $urandom % (mark_errors_max[group] + 1);
           end
+          if (frame[track] < 64 && mark_missed[group][track][frame[track]]) begin
+            errors = 4 + frame[track] % 3;
+          end
           make_frame(group, track, frame[track], errors, frame_bits[track]);
         end
         value = frame_bits[track][position[track]];
@@ -116,6 +119,14 @@ module rch_pair #(
     endcase
     return value;
   endfunction
+
+  // a restart inside the data keeps both tracks where the tape has moved them, so their skew stays
+  task automatic resume_stream(int track);
+    bit skipped;
+    repeat (resume_gap_bits[group]) skipped = next_bit(track);
+    pack_count[track] = 0;
+    restart_pending[track] = 1;
+  endtask
 
   // a stop discards the partial words, and the tape has moved on three frames at the restart
   always @(posedge smp_clk or negedge por_n) begin
@@ -136,9 +147,14 @@ module rch_pair #(
     end else begin
       if (!running) begin
         running = 1;
-        start_stream(0);
-        start_stream(1);
-        first_frame_after_restart[group] = next_frame;
+        if (resume_in_data[group] && mode[0] != STOPPED && mode[1] != STOPPED) begin
+          resume_stream(0);
+          resume_stream(1);
+        end else begin
+          start_stream(0);
+          start_stream(1);
+          first_frame_after_restart[group] = next_frame;
+        end
       end
       accumulator += 98;
       if (accumulator >= 100) begin
@@ -159,6 +175,11 @@ module rch_pair #(
           end
         end
       end
+    end
+    for (int track = 0; track < 2; track++) begin
+      in_frames[group][track] = mode[track] == FRAME;
+      tape_frame[group][track] = mode[track] == FRAME ? frame[track] : next_frame - 1;
+      tape_position[group][track] = position[track];
     end
   end
 

@@ -7,9 +7,21 @@ package rch_top_unit_pkg;
   int mark_errors_max [4];
   int mark_errors_next [4][2];
 
+  // marks beyond any tolerance, one bit per frame of each track
+  bit [63:0] mark_missed [4][2];
+
+  // a restart resumes inside the data, the tape having moved on by this many bits
+  bit resume_in_data [4];
+  int resume_gap_bits [4];
+
   // what the partition models report
   int first_frame_after_restart [4];
   int overflows [4];
+
+  // each track's place on the tape: frame, and bit within it once the frames have begun
+  bit in_frames [4][2];
+  int tape_frame [4][2];
+  int tape_position [4][2];
 
   // frame number in bits 31:20, so the bench can tell which frame pair it receives
   function automatic bit [31:0] user_word(int group, int track, int frame, int block);

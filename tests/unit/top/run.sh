@@ -6,7 +6,7 @@ root=$(pwd)
 here=$root/tests/unit/top
 out=${OUT:-$root/build/top/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests=${*:-"workload errors skew skew_limit restart backpressure ring soft_reset"}
+tests=${*:-"workload errors skew skew_limit restart backpressure ring soft_reset skew_marks skew_restart skew_restart@6.667 sync_tol_hold"}
 mkdir -p "$out"
 
 # the model's frame builder is kept as a loop, because unrolling it takes Verilator several minutes
@@ -21,8 +21,11 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$root"/rtl/top/*.sv "$here/rch_top_unit_tb.sv" > "$out/build.log" 2>&1
 
 status=0
+# a test named test@period runs at that clock period in ns
 for test in $tests; do
-  "$out/rch_top_unit_tb" +test="$test" > "$out/$test.log" 2>&1 || true
+  period=${test#*@}
+  [ "$period" = "$test" ] && period=7.5
+  "$out/rch_top_unit_tb" +test="${test%@*}" +period_ns="$period" > "$out/$test.log" 2>&1 || true
   if grep -q "^BENCH PASS" "$out/$test.log" && ! grep -q "BENCH FAIL" "$out/$test.log"; then
     echo "PASS $test"
   else
