@@ -175,19 +175,18 @@ timing recovery and detection.
 A group that starts from a slot that is not valid loads its timing step from ``INIT_FREQ``. The step is
 0xFAE1 + 16 x ``INIT_FREQ`` (``INIT_FREQ`` read as signed), except where that sum passes 0xFFFF:
 
-================= =============== ========================= =========================================
-``INIT_FREQ``     Signed value    Step, release 1.1         Step, releases 1.0 and 1.0.1
-================= =============== ========================= =========================================
-0x80 to 0xFF      -128 to -1      0xF2E1 to 0xFAD1          the same
-0x00 to 0x51      0 to +81        0xFAE1 to 0xFFF1          the same
-0x52 to 0x7F      +82 to +127     0xFFFF (saturated)        0x0001 to 0x02D1 (the sum modulo 2^16)
-================= =============== ========================= =========================================
+================= =============== =========================
+``INIT_FREQ``     Signed value    Step
+================= =============== =========================
+0x80 to 0xFF      -128 to -1      0xF2E1 to 0xFAD1
+0x00 to 0x51      0 to +81        0xFAE1 to 0xFFF1
+0x52 to 0x7F      +82 to +127     0xFFFF (saturated)
+================= =============== =========================
 
 One unit of ``INIT_FREQ`` is about 0.025% of the nominal rate. The front end's bit rate is 0.98 of the
 sample rate within 0.5%, which ``INIT_FREQ`` from 0xEC to 0x14 covers, and the loop is designed to acquire
-from a start in that range. In releases 1.0 and 1.0.1 a value from 0x52 to 0x7F gives about 1/65,000 to
-1/90 of the nominal rate, and in release 1.1 it gives 0xFFFF, 2% above it, from which the loop is not
-expected to acquire. The bench's ``test=init_freq`` judges acquisition from 0xF0 to 0x10, where every start
+from a start in that range. A value from 0x52 to 0x7F gives 0xFFFF, 2% above the nominal rate, from which
+the loop is not expected to acquire. The bench's ``test=init_freq`` judges acquisition from 0xF0 to 0x10, where every start
 acquired; in a trial of the bench with its data check made non-fatal, on the nominal channel, starts from
 0xE0 to 0x30 acquired and 0xD0, 0xD8, 0x40, 0x51, 0x52 and 0x80 did not (run ``eco_init_freq``).
 

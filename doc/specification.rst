@@ -255,14 +255,35 @@ The timing error detector is of the Mueller and Muller type:
 
     t[k] = a[k] y[k-1] - a[k-1] y[k]
 
-For the first 256 bits after the group reset, ``a`` is the sign of ``y`` (+1 or -1, with +1 for a
-``y`` of 0). The detector then has no stable point half a bit away from the correct phase, on the
-preamble or in random data. After those bits ``a`` is the PR2 level in units of 2G, from a slicer with
-thresholds at 8 and 24 (-2 to 2). A threshold belongs to the larger level in magnitude, so 8 gives 1 and
--24 gives -2.
-Level decisions have a steeper characteristic and a smaller self noise, but lock falsely half a bit away
-from the correct phase, which the acquisition period avoids. The flag ``tracking`` marks the change and
-also enables the LMS.
+For at least 256 bits after the group reset, and until the lock detector shows lock, ``a`` is the sign
+of ``y`` (+1 or -1, with +1 for a ``y`` of 0). The detector then has no stable point half a bit away from
+the correct phase, on the preamble or in random data. In tracking, ``a`` is the PR2 level in units of 2G,
+from a slicer with thresholds at 8 and 24 (-2 to 2). A threshold belongs to the larger level in
+magnitude, so 8 gives 1 and -24 gives -2. Level decisions have a steeper characteristic and a smaller self
+noise, but lock falsely half a bit away from the correct phase. The loop therefore changes to them only
+once a block of bits shows lock. The flag ``tracking`` marks the change and also enables the LMS.
+
+The lock detector counts bits in blocks of 128, the first being bits 128 to 255 after the group reset.
+Each bit votes by the distance of ``y`` from the nearest multiple of 16, which is the slicer's distance
+for a ``|y|`` of up to 40: +1 for a distance of 2 or less, -1 for 6 or more and 0 otherwise. A block's
+score is the sum of its votes. At the correct phase the score is near 128 at low noise and about 28 with
+2.7 LSB of sample noise, and a phase half a bit away scores about 0, because half of its samples lie
+halfway between levels.
+
+===================== ==================================================================================
+Lock detector         Rule
+===================== ==================================================================================
+enter tracking        at the end of bit 255, a block in which the sign of every ``y`` differs from that of
+                      the bit two before it (the preamble, 1100); at the end of any later block, that or a
+                      score of 24 or more
+leave tracking        4 blocks in a row with a score below 0
+===================== ==================================================================================
+
+The sign rule recognizes the preamble, whose levels can lie halfway between the slicer's before the LMS
+has trained the gain, because the neighbors' preambles add coherently as crosstalk. A power-up on the
+preamble therefore tracks from bit 256. The score does not count in the first block, because a loop that
+still slips slowly can score as locked. Leaving tracking restarts acquisition, with sign decisions for at
+least 256 bits and the LMS held, and keeps the step and the phase.
 
 The loop filter is proportional and integral, with shift gains:
 
@@ -325,8 +346,9 @@ taps drift slowly toward a shifted response. The other own taps and both neighbo
 
 A tap of 2.0 or more, or below -2.0, is only moved toward zero. It is recognized by the two top bits of
 its accumulator, which differ. An update cannot overflow the accumulator.
-``lms_freeze`` stops all updates. The LMS also holds while the timing loop acquires, because decisions
-in that period are unreliable.
+``lms_freeze`` stops all updates. The LMS adapts only while ``tracking`` is set. It holds during
+acquisition and again after a loss of lock, because decisions in those periods are unreliable, and an
+update made while the timing is wrong moves the taps toward a response that the loop can then lock to.
 
 State save and restore
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -340,12 +362,8 @@ acquisition period after every group reset.
 
 A slot that is not valid loads the initial words instead: the own centre tap from ``INIT_MAIN``, the
 frequency field from ``INIT_FREQ`` and every other field 0. The frequency field is 0xFAE1 + 16 x
-``INIT_FREQ``, with ``INIT_FREQ`` signed, and in release 1.1 it saturates at 0xFFFF where that sum carries
-out of 16 bits (``INIT_FREQ`` from 0x52 to 0x7F). Releases 1.0 and 1.0.1 keep the sum modulo 2^16, as the
-interface's table gives. Release 1.1 makes this change on release 1.0.1's routed partition
-(``eco/init_freq``): the initial words leave the state store on ``state_load_data``, and 16 OR gates
-set the frequency field (bits 32 to 47) to all ones when the sum carries, no slot is restored and the
-word being loaded is the frequency word.
+``INIT_FREQ``, with ``INIT_FREQ`` signed, and it saturates at 0xFFFF where that sum carries out of 16 bits
+(``INIT_FREQ`` from 0x52 to 0x7F).
 
 Latencies
 ~~~~~~~~~
@@ -940,7 +958,7 @@ traffic, and the sweep of group 2 chooses each stop from the last result.
 Three of the mutants that sign-off draws survive, since no sequence at the ports can show them:
 
 - The partition's error history never reset (``rch_error``): every reset that would clear it also clears
-  the timing loop's acquisition count, the LMS adds no error until ``tracking`` rises 256 bits later, and the
+  the timing loop's acquisition count, the LMS adds no error until ``tracking`` rises, at least 256 bits later, and the
   history is overwritten within six bits.
 - The partition's sample release condition stuck at 1: it differs only in the first two sample edges after
   ``por_n`` rises, while the stop gate is shut and passes no edge. In scan mode the distribution registers
