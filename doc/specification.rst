@@ -405,7 +405,10 @@ last bit error after a restart, initial values (124 runs)              bit 1008
 bit errors from bit 544, 3 runs of 294,000 bits at 0.5 to 1 LSB        0
 ====================================================================== ===========================
 
-The table is a sample of the ranges, not a bound. At their combined extremes, and as the noise nears
+The runs were made on the timing loop of release 1.2, which changed to level decisions at a fixed 256
+bits. With the lock detector a power-up on the preamble still tracks from bit 256, but the rows for
+restarts, where tracking now starts at the first block that shows lock, were not measured again. The
+table is a sample of the ranges, not a bound. At their combined extremes, and as the noise nears
 2 LSB, bit errors can occur, as the Results of the Bit detector show at twice the operating noise.
 
 After a restart from the initial values the sync detector can find the first mark before the loop has
@@ -796,33 +799,32 @@ stopped is absorbed, since the restart resets the group anyway.
 
 Restart onto the initial values. A sample soft reset or a restart loads the initial values only when its
 restore slot is not valid, and then starts the timing loop at the step that ``INIT_FREQ`` gives and at
-phase 0. The loop then pulls in over a few thousand sample cycles. The sync detector needs only 32 correct
-bits after the restart word, so it can find the first mark within about 100 sample cycles of the mark's
-start, while the loop is still pulling in. A slip of one bit in the frame pair that this mark opens fails
-the flywheel check of the next mark, and that mark's frame pair is lost (the partner track's held mark is
-dropped after the window W). Such a restart therefore delivers every frame pair from the third sync mark
-after it, counted on each track from the sample on which the reset takes effect and taken on the later
-track. The frame pairs of the first two marks may be lost, and one that is delivered may carry wrong data.
-Which case occurs depends on where the restart lands on the tape and on the noise, not on the clock period.
-This misses the requirements' figure of the second sync mark, and stands as an open item.
+phase 0. The loop pulls in with sign decisions and changes to level decisions, and starts the LMS, only
+once its lock detector shows lock, so the taps are never trained while the loop is off the tape's rate.
+The sync detector needs only 32 correct bits after the restart word, so it can find the first mark while
+the loop is still pulling in. A slip of one bit in the frame pair that this mark opens fails the flywheel
+check of the next mark, and that mark's frame pair is lost. Such a restart delivers every frame pair from
+the third sync mark after it at worst, counted on each track from the sample on which the reset takes
+effect and taken on the later track, and in most positions from the second. Which case occurs depends on
+where the restart lands on the tape and on the noise. Where the second mark's frame pair is lost, the
+requirements' figure is missed, which stands as an open item.
 
 The figures come from the model alone (``model/reset_trace.py``), on the nominal case's group 2 at 0.1%
 frequency offset, moving ``reset_save``'s reset onto the initial values across one frame period. They are
 what was seen at these positions, not a bound.
 
-==================== ============ ============================ ==========================
-Added noise, LSB rms Positions    Second mark's frame pair     Every frame pair from
-                                  lost or wrong
-==================== ============ ============================ ==========================
-1.0                  69           0                            second mark
-2.0                  69           1                            third mark
-2.7 (the bench's)    274          13                           third mark
-==================== ============ ============================ ==========================
+==================== ============ ============================ ============================ ============
+Added noise, LSB rms Positions    Second mark's frame pair     Second mark's frame pair     Every frame
+                                  lost or wrong, 7.5 ns        lost or wrong, 6.667 ns      pair from
+==================== ============ ============================ ============================ ============
+1.0                  69           0                            0                            second mark
+2.0                  69           0                            0                            second mark
+2.7 (the bench's)    274          1                            0                            third mark
+==================== ============ ============================ ============================ ============
 
 In ``reset_save`` itself the reset lands in frame pair 6, 132 bits ahead of track B's mark 7 at 6.667 ns
-and 151 bits ahead at 7.5 ns. At 6.667 ns track B finds mark 7 before its loop tracks, slips one bit inside
-frame pair 7, fails the check of mark 8 and loses frame pair 8; at 7.5 ns the reset lands 19 samples
-earlier and nothing slips. Both plans and the RTL agree on this.
+and 151 bits ahead at 7.5 ns, and every frame pair from mark 7 is delivered at both periods. Both plans and
+the RTL agree on this.
 
 State store layout. Each slot is a 32-word region at ``{slot[2:0], word[4:0]}``. Words 0 to 2 hold track A
 and words 3 to 5 track B, four signed 16-bit fields per word, field i of a track in word ``i div 4`` at
