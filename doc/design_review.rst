@@ -3,10 +3,10 @@ Design review
 
 The plan was read against the requirements, apart from its writing, in three passes: ordinary
 operation; limits, errors and mode changes; and budgets. A second reading added R11 to R14, the first routed
-pass and its checks added R15 to R17, the first full sign-off added R18 to R20, and the closure runs and
-the bit-exact bench added R21 to R23, the ring-clock skew of the closure rebuild added R24, and a
-rebuild of release 1.0 added R25. Each finding below has a
-failing case that was worked through the plan step by step. The specification carries every fix.
+pass and its checks added R15 to R17, the first full sign-off added R18 to R20, the closure runs and the
+bit-exact bench added R21 to R23, the ring-clock skew of the closure rebuild added R24, a rebuild of
+release 1.0 added R25, speed grade 150 added G1 to G6, and the verification of release 1.2 added F1 to
+F4. Each finding below has a failing case that was worked through the plan step by step. The specification carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +324,38 @@ constraints.
        ``requirements:restart_second_mark``.
      - ``model/reset_trace.py`` on both periods' plans, and its sweep of the reset across one frame period
        (run ``grade_150``)
+   * - F1
+     - A restart onto the initial values in random data, 0.2% off the tape's rate: the timing loop changed
+       to level decisions at a fixed 256 bits while still pulling in, the LMS moved the centre tap from
+       0x2000 to 0x0B17 and the group delivered no frame pair until its next reset.
+     - high
+     - A lock detector sets ``tracking`` (specification, Timing loop), and the LMS adapts only in tracking.
+       Release 1.3.
+     - ``model/initial_restart.py``; the sweep of ``model/reset_trace.py`` (run ``release_1_3``)
+   * - F2
+     - Track 5 700 bits behind track 4, marks of frames 3, 7 and 11 missed by track 4: frame pair 4 was lost
+       as well, because W counted the partner's consumed bits while it worked off the backlog of its own
+       hold. With 872 bits of skew and restarts from a slot, a group delivered nothing after its third
+       restart.
+     - high
+     - W is measured along the tape: it advances with time while the partner works off a backlog
+       (specification, Sync, alignment and de-interleave). Release 1.3.
+     - ``skew_marks`` and ``skew_restart`` of the top's unit bench
+   * - F3
+     - A second ring write to ``INIT_FREQ`` less than one sample period before the gated edge that loads the
+       first changed the held byte while it crossed, so the sample side could load 0x78 from 0xF8 and 0x08.
+     - high
+     - Mailboxes of four entries with a Gray index; the entry of an outstanding transfer is never written
+       (specification, Clocks and modes). Release 1.3.
+     - ``+test=held`` of the partition's unit bench and ``sync_tol_hold`` of the top's, with checkers bound
+       to every mailbox
+   * - F4
+     - The top's channel between ``u_pair0`` and ``u_pair1`` was 71.82 um against the requirements' 50, and
+       the floorplan check measured only the channels within the column.
+     - medium
+     - ``u_pair0`` is raised to face ``u_pair1`` across 41.58 um, and the check measures every channel
+       between two partitions that face each other. Release 1.3.
+     - ``make check-floorplan``, seen failing at 71.82 um (run ``release_1_3``)
 
 Also noted: sign-off's bench never reaches the saturating ``INIT_FREQ`` branch, so a grade built without the
 change would still pass it. The grade runs ``test=init_freq`` at RTL at both periods (run
