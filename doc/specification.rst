@@ -969,7 +969,7 @@ Three of the mutants that sign-off draws survive, since no sequence at the ports
   0's reads start can change, which the interface does not fix and the models, which work in words, do not
   predict.
 
-Release 1.1 adds ``test=init_freq`` (``eco/init_freq/bench.patch``), which starts groups from 40 values of
+``test=init_freq`` (``eco/init_freq/bench.patch``) starts groups from 40 values of
 ``INIT_FREQ`` and compares each track's loaded step with the model. It reads the step registers through a
 view into the design, which sign-off's bench does not allow, so it runs from ``eco/init_freq/bench.sh`` at
 RTL and ``bench_gates.sh`` on the final netlists.
@@ -983,20 +983,17 @@ runs and ``test=init_freq`` of one commit at a period, and ``scripts/bench_compa
 line by line.
 
 The bit-exact runs do not apply the rule of the data-written runs that every frame pair from the second sync
-mark after a disturbance is delivered. At 6.667 ns ``reset_save`` loses group 2's frame pair 8, which that
-rule requires, and its plan loses it too. The cause is the restart onto the initial values described in
-Clock stop and restart, after which only the frame pairs from the third sync mark are assured; the same
-reset 120 samples later loses the frame pair at 7.5 ns as well. The bench is locked for the speed grade,
-so its rule is not narrowed to that case.
+mark after a disturbance is delivered. Their plans give what the models deliver, and after a restart onto
+the initial values only the frame pairs from the third sync mark are assured (Clock stop and restart).
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 7344e57, the last change to ``rtl/``, with the partition outline of
 1,883.04 x 797.58 um given above. The routed partition measures 51.97% on that outline (run
-``first_pass``). A later RTL change needs a reason from a report, a review finding or a failing test. Release 1.1 makes
-one such change, for review finding R21, as a change on release 1.0.1's routed partition and a patch to a
-copy of the RTL (``eco/init_freq``); ``rtl/`` stays at the freeze.
+``first_pass``). A later RTL change needs a reason from a report, a review finding or a failing test.
+Release 1.3 changes the RTL for review findings R21 (the saturating initial step, which release 1.1 placed
+on the routed partition as ``eco/init_freq``) and F1 to F3, and both grades are built anew from it.
 
 The sign-off limits hold the outline as a goal on the partition's die area, between 1,501,870 and
 1,501,880 um2 (the outline gives 1,501,875). Their cell counts of 38,000 per partition and 24,000 in
@@ -1020,13 +1017,13 @@ between two runs side by side on one input, and the next stage's file was the sa
 Speed grade 150
 ---------------
 
-Speed grade 150 is release 1.1's design with the four sample clocks and the core clock at 150 MHz. Its
-function, RTL (``rtl/`` with the change of ``eco/init_freq``), memories, outlines, pins, pin order, macro
-places, scan chains and port budgets are those of release 1.1. Its layout is built anew from the RTL at
-the grade's period, so its netlists, extraction, timing views and GDS are its own.
+Speed grade 150 is the design with the four sample clocks and the core clock at 150 MHz. Its function, RTL,
+memories, outlines, pins, pin order, macro places, scan chains and port budgets are those of the 133 MHz
+build. Both are built anew from the RTL, each at its own period, so the grade's netlists, extraction, timing
+views and GDS are its own.
 
 ============================== ======================== ========================
-Item                           Release 1.1              Speed grade 150
+Item                           133 MHz                  Speed grade 150
 ============================== ======================== ========================
 ``sclk0`` to 3, ``cclk``       7.5 ns (133 MHz)         6.667 ns (150 MHz)
 setup uncertainty (3%)         0.225 ns                 0.200 ns
@@ -1036,15 +1033,16 @@ mode ``shift``, every clock    40 ns                    40 ns
 port budgets                   as in the integration    the same, in ns
                                notes
 synthesis target               7.5 ns                   6.667 ns
-layout                         release 1.0.1's, with    built anew in release
-                               the change placed on     1.1's outline and pins
-                               the routed partition
-sign-off configurations        ``rch_pair-eco``,        ``rch_pair_g150``,
-                               ``rch_top-eco``          ``rch_top_g150``
+layout                         built anew from the RTL  built anew from the RTL,
+                                                        in the same outline and
+                                                        pins
+sign-off configurations        ``rch_pair``,            ``rch_pair_g150``,
+                               ``rch_top``              ``rch_top_g150``
 ============================== ======================== ========================
 
-``GRADE=150`` builds from a copy of the sources in ``build/grade_150`` (``rtl/`` with every patch of
-``eco/init_freq`` and then any of ``grade/150``, of which there is none), into build folders of its own.
+``GRADE=150`` builds from a copy of the sources in ``build/grade_150`` (the RTL and the bench with
+``eco/init_freq/bench.patch``, which adds ``test=init_freq``, and then any patch of ``grade/150``, of which
+there is none), into build folders of its own.
 Both constraints files take the period from ``GRADE``, and ``flow/grade_150.tcl`` holds the grade's own
 settings. The grade's thread count is 8.
 
@@ -1057,5 +1055,6 @@ layout they delay five interpolator registers of the partition (nine buffers) an
 registers of the top's sync detectors (four buffers).
 
 The top's frozen start is ``grade/150/rch_top_outline.def``, release 1.1's outline, rows, port pins and
-macro places written from its database by ``scripts/outline_def.tcl``, so that the chip takes either grade
-in the same place.
+macro places written from its database by ``scripts/outline_def.tcl``. Sign-off holds the grade's ports,
+pins, pin order and outline to it, so that the chip takes either grade in the same place. Its place of
+``u_pair0`` is release 1.2's, 30.24 um below the present one, and macro places are not compared.
