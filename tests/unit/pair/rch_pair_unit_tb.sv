@@ -261,11 +261,11 @@ module rch_pair_unit_tb;
 
   function automatic logic [63:0] init_word(int select);
     logic [63:0] w = 0;
-    logic [15:0] f;
+    int f;
     if (select == 0) w[47:32] = {2'b00, init_main_model, 6'b0};
     if (select == 2) begin
-      f = 16'hFAE1 + 16'($signed(init_freq_model) * 16);
-      w[47:32] = f;
+      f = int'(16'hFAE1) + 16 * int'($signed(init_freq_model));
+      w[47:32] = f > 'hFFFF ? 16'hFFFF : 16'(f);
     end
     return w;
   endfunction
@@ -515,6 +515,97 @@ module rch_pair_unit_tb;
     if (mailbox_sent == 0 || mailbox_taken == 0) fail("no mailbox transfer was checked");
   endtask
 
+  // held registers: SAVE_SLOT, RESTORE_SLOT, LMS_CONFIG, LOOP_CONFIG, INIT_MAIN and INIT_FREQ
+  localparam logic [7:0] HELD_ADDRESS [6] = '{8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h08};
+  localparam logic [7:0] HELD_MASK [6] = '{8'h07, 8'h07, 8'h1f, 8'hff, 8'hff, 8'hff};
+
+  function automatic logic [7:0] held_landed(int i);
+    case (i)
+      0: return {5'b00000, dut.save_slot};
+      1: return {5'b00000, dut.restore_slot};
+      2: return {3'b000, dut.lms_freeze, dut.lms_shift};
+      3: return {dut.ki_shift, dut.kp_shift};
+      4: return dut.init_main;
+      default: return dut.init_freq;
+    endcase
+  endfunction
+
+  function automatic bit held_pending(int i);
+    case (i)
+      0: return dut.u_regs.save_slot_toggle !== dut.u_regs.save_slot_seen || dut.u_regs.u_save_slot_send.dirty;
+      1: return dut.u_regs.restore_slot_toggle !== dut.u_regs.restore_slot_seen || dut.u_regs.u_restore_slot_send.dirty;
+      2: return dut.u_regs.lms_config_toggle !== dut.u_regs.lms_config_seen || dut.u_regs.u_lms_config_send.dirty;
+      3: return dut.u_regs.loop_config_toggle !== dut.u_regs.loop_config_seen || dut.u_regs.u_loop_config_send.dirty;
+      4: return dut.u_regs.init_main_toggle !== dut.u_regs.init_main_seen || dut.u_regs.u_init_main_send.dirty;
+      default: return dut.u_regs.init_freq_toggle !== dut.u_regs.init_freq_seen || dut.u_regs.u_init_freq_send.dirty;
+    endcase
+  endfunction
+
+  logic [7:0] held_value [6];
+
+  task automatic held_write(int i, logic [7:0] data);
+    ring_write(HELD_ADDRESS[i], data);
+    held_value[i] = data & HELD_MASK[i];
+    case (i)
+      0: save_slot_model = held_value[i][2:0];
+      1: restore_slot_model = held_value[i][2:0];
+      4: init_main_model = held_value[i];
+      5: init_freq_model = held_value[i];
+      default: ;
+    endcase
+  endtask
+
+  // the last value lands and its transfers are acknowledged within 40 sample cycles
+  task automatic held_check(int i);
+    int n = 0;
+    while ((held_landed(i) !== held_value[i] || held_pending(i)) && n < 40) begin
+      @(posedge smp_clk);
+      n++;
+    end
+    if (held_landed(i) !== held_value[i]) begin
+      fail($sformatf("register %02x landed as %02x, expected %02x", HELD_ADDRESS[i], held_landed(i), held_value[i]));
+    end
+    if (held_pending(i)) fail($sformatf("register %02x still has a transfer pending", HELD_ADDRESS[i]));
+  endtask
+
+  // each held register steps forward through its four entries with every bit set and then cleared, then
+  // turns back once from each entry, on the fifth of five writes made while stopped. The odd count of
+  // the first part leaves every toggle high into the stops, so a receiver that loads without a transfer
+  // shows the stale entry of its index.
+  task automatic mailbox_walk();
+    ready_mode = 0;
+    restart(restore_slot_model, slot_valid_model[restore_slot_model]);
+    for (int k = 0; k < 9; k++) begin
+      for (int i = 0; i < 6; i++) begin
+        held_write(i, k < 4 ? 8'hff : k < 8 ? 8'h00 : 8'ha5);
+        held_check(i);
+      end
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      smp_cycles(200);
+      stop(1);
+      for (int k = 1; k <= 5; k++) begin
+        for (int i = 0; i < 6; i++) held_write(i, held_value[i] ^ (8'h11 * k));
+      end
+      for (int i = 0; i < 6; i++) ring_expect(HELD_ADDRESS[i], held_value[i]);
+      clock_on();
+      restart(restore_slot_model, slot_valid_model[restore_slot_model]);
+      if (dut.active_slot !== restore_slot_model) begin
+        fail($sformatf("restored slot %0d, expected %0d", dut.active_slot, restore_slot_model));
+      end
+      for (int i = 0; i < 6; i++) held_check(i);
+
+      // two more transfers step every index on by one entry for the next round
+      for (int i = 0; i < 6; i++) begin
+        held_write(i, ~held_value[i]);
+        held_check(i);
+        held_write(i, held_value[i] ^ 8'h3c);
+        held_check(i);
+      end
+    end
+  endtask
+
   // two writes to each held register while the sample clock is stopped, then the restart
   task automatic held_writes();
     power_on(0);
@@ -525,6 +616,7 @@ module rch_pair_unit_tb;
     init_freq_model = 8'h08;
     ring_write(8'h03, 8'h03);
     ring_write(8'h03, 8'h04);
+    restore_slot_model = 4;
     ring_write(8'h07, 8'h40);
     ring_write(8'h07, 8'h90);
     init_main_model = 8'h90;
@@ -556,6 +648,7 @@ module rch_pair_unit_tb;
     check_slot_valid();
     ring_expect(8'h08, 8'h08);
     ring_expect(8'h03, 8'h04);
+    mailbox_walk();
 
     crossing_summary();
     if (crossing_active < crossing_checks) begin
@@ -981,13 +1074,16 @@ module held_data_check #(
 
 endmodule
 
-// the entry of a mailbox transfer stays unchanged until the sender has seen the transfer taken
+// the entry of a mailbox transfer stays unchanged until the sender has seen the transfer taken, and
+// the index moves exactly one Gray step on every write and never otherwise
 module mailbox_send_check #(
   parameter int WIDTH = 8
 ) (
   input logic                  clk,
   input logic                  rst_n,
+  input logic                  write,
   input logic [3:0][WIDTH-1:0] entries,
+  input logic [1:0]            index,
   input logic [1:0]            sent_index,
   input logic                  toggle,
   input logic                  seen_sync
@@ -997,6 +1093,8 @@ module mailbox_send_check #(
   int               violations = 0;
   logic [WIDTH-1:0] entry_before;
   logic [1:0]       index_before;
+  logic [1:0]       step_before;
+  logic             write_before;
   logic             toggle_before;
   bit               outstanding_before = 0;
   bit               started = 0;
@@ -1010,11 +1108,18 @@ module mailbox_send_check #(
         $display("BENCH FAIL at %0t: %m: entry %0d changed from %0h to %0h while its transfer was outstanding",
                  $time, index_before, entry_before, entries[index_before]);
       end
+      if (started && (write_before ? $countones(index ^ step_before) != 1 : index !== step_before)) begin
+        violations++;
+        if (write_before) $display("BENCH FAIL at %0t: %m: a write moved the index from %0d to %0d", $time, step_before, index);
+        else $display("BENCH FAIL at %0t: %m: index moved from %0d to %0d without a write", $time, step_before, index);
+      end
       if (started && toggle !== toggle_before) transfers++;
       started = 1;
     end
     entry_before = entries[sent_index];
     index_before = sent_index;
+    step_before = index;
+    write_before = write;
     toggle_before = toggle;
     outstanding_before = rst_n && toggle !== seen_sync;
   end
@@ -1023,7 +1128,8 @@ endmodule
 
 // every entry that the receiver loads has been settled for a destination clock period, the max delay
 // allowed on the entries. The period is the shortest edge spacing seen, because a stopped clock leaves
-// a long gap before its first edge.
+// a long gap before its first edge. The value may change only on the edge that flips seen and on the
+// two edges after it.
 module mailbox_receive_check #(
   parameter int WIDTH = 8
 ) (
@@ -1032,7 +1138,9 @@ module mailbox_receive_check #(
   input logic [3:0][WIDTH-1:0] entries,
   input logic [1:0]            index_sync,
   input logic                  update,
-  input logic [1:0]            update_delayed
+  input logic [1:0]            update_delayed,
+  input logic [WIDTH-1:0]      value,
+  input logic                  seen
 );
 
   int                    transfers = 0;
@@ -1042,6 +1150,9 @@ module mailbox_receive_check #(
   logic [3:0][WIDTH-1:0] entries_before;
   realtime               last_edge = -1.0;
   realtime               period = 0.0;
+  logic [WIDTH-1:0]      value_before;
+  logic [2:0]            seen_before;
+  int                    edges_out_of_reset = 0;
 
   always @(entries) begin
     for (int i = 0; i < 4; i++) begin
@@ -1049,6 +1160,9 @@ module mailbox_receive_check #(
     end
     entries_before = entries;
   end
+
+  // the reset may come and go while the clock is stopped
+  always @(negedge rst_n) edges_out_of_reset = 0;
 
   always @(posedge clk) begin
     if (last_edge >= 0.0 && (period == 0.0 || $realtime - last_edge < period)) period = $realtime - last_edge;
@@ -1062,6 +1176,20 @@ module mailbox_receive_check #(
                  $time, index_sync, $realtime - changed_at[index_sync], period);
       end
     end
+
+    // value changes only with a transfer
+    if (!rst_n) begin
+      edges_out_of_reset = 0;
+    end else begin
+      if (edges_out_of_reset >= 3 && value !== value_before && seen_before === {3{seen}}) begin
+        violations++;
+        $display("BENCH FAIL at %0t: %m: value changed from %0h to %0h with no transfer taken", $time,
+                 value_before, value);
+      end
+      edges_out_of_reset++;
+    end
+    value_before = value;
+    seen_before = {seen_before[1:0], seen};
   end
 
 endmodule
@@ -1070,8 +1198,9 @@ bind rch_clear_send held_data_check #(.WIDTH(WIDTH)) u_held_check (
   .clk(clk), .rst_n(rst_n), .value(held), .toggle(toggle), .seen(seen));
 
 bind rch_mailbox_send mailbox_send_check #(.WIDTH(WIDTH)) u_send_check (
-  .clk(clk), .rst_n(rst_n), .entries(entries), .sent_index(sent_index), .toggle(toggle), .seen_sync(seen_sync));
+  .clk(clk), .rst_n(rst_n), .write(write), .entries(entries), .index(index), .sent_index(sent_index),
+  .toggle(toggle), .seen_sync(seen_sync));
 
 bind rch_mailbox_receive mailbox_receive_check #(.WIDTH(WIDTH)) u_receive_check (
   .clk(clk), .rst_n(rst_n), .entries(entries), .index_sync(index_sync), .update(update),
-  .update_delayed(update_delayed));
+  .update_delayed(update_delayed), .value(value), .seen(seen));
