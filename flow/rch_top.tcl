@@ -9,6 +9,7 @@ set keep_hierarchy_cost 400
 # units that stay flat whatever their cost, so that the top keeps the names that its constraints, crossings
 # and checks use
 set synthesis_flatten {rch_group rch_top_regs}
+set synthesis_share {rch_sync_detect}
 set synthesis_period 7.5
 # state machines keep their RTL encoding and flops the names of their register bits: the first full
 # pass re-encoded the eight sync-detector state machines, and the comparison with the RTL then

@@ -40,6 +40,19 @@ if {[info exists synthesis_flatten]} {
   }
 }
 
+# copies of a unit that the elaboration made for each instance are mapped once: every instance takes
+# the first copy, because the mapper can build identical copies differently, and slower
+if {[info exists synthesis_share]} {
+  foreach name $synthesis_share {
+    set copies [lsort [tee -q -s result.string select -list-mod $name*]]
+    foreach copy [lrange $copies 1 end] {
+      chtype -set [lindex $copies 0] t:$copy
+    }
+    puts "synthesis: [llength $copies] copies of $name mapped as [lindex $copies 0]"
+  }
+  hierarchy -top $top
+}
+
 # reset distribution and clear registers are replicated on purpose, one copy among each group of loads,
 # so flattening must not merge them
 setattr -set keep 1 {rch_reset_sync*/t:$*dff*} {rch_core_reset*/t:$*dff*}
