@@ -969,6 +969,13 @@ Three of the mutants that sign-off draws survive, since no sequence at the ports
   0's reads start can change, which the interface does not fix and the models, which work in words, do not
   predict.
 
+Four mutants of the mailboxes survive the sign-off bench, which writes each register only a few times. The
+partition's unit bench kills three of them with its walk through every entry of every mailbox (a sender's
+Gray step stuck, a receiver's entry bit stuck at 0, a receiver's acknowledge stuck at 0). The fourth, a
+sender's send condition stuck at 1 in the logic of the sent entry's index, is equivalent: with no transfer
+outstanding the sent index already equals the index, which a k-induction proof of the mutant against the
+original shows (``runs/release_1_3/mutant_92``).
+
 ``test=init_freq`` (``eco/init_freq/bench.patch``) starts groups from 40 values of
 ``INIT_FREQ`` and compares each track's loaded step with the model. It reads the step registers through a
 view into the design, which sign-off's bench does not allow, so it runs from ``eco/init_freq/bench.sh`` at
