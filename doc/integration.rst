@@ -16,12 +16,8 @@ under ``make signoff`` the commit that the run started from, named before a reco
 it). Each step runs in a session of its own
 with its log in ``build/handoff/logs/``, and a step that fails or leaves no output fails the target.
 
-Release 1.1 is release 1.0.1 with a change on the routed partition (``eco/init_freq``). Its package comes from
-the changed partition and the released top: ``make eco`` builds them, and ``make eco-root`` makes
-``build/eco_root/``, a copy of the project whose ``build/rch_pair`` and ``build/rch_top`` are the change's
-folders, in which ``make handoff`` writes ``build/eco_root/build/handoff/``. ``make signoff`` does both. The
-partition's abstract is the same as release 1.0.1's byte for byte; its GDS, netlists, extraction and timing
-views change.
+Both grades are built anew from the RTL, so ``make signoff`` and ``GRADE=150 make signoff`` each write
+their package from their own build.
 
 ======================================== =================================================================
 File (LEVEL is rch_pair or rch_top)      Content and how it is made
@@ -62,7 +58,7 @@ Speed grade 150
 ``GRADE=150 make signoff`` writes the grade's package into ``build/grade_150_root/build/handoff/``, from
 ``build/rch_pair_g150/`` and ``build/rch_top_g150/`` by way of ``make grade-root``, with the same files and
 checks. Its constraints give the sample and core clocks 6.667 ns in ``func``; every budget in ns and the
-whole of ``shift`` are as in release 1.1. ``scripts/handoff_grades.py`` compares the two packages: both
+whole of ``shift`` are as at 133 MHz. ``scripts/handoff_grades.py`` compares the two packages: both
 levels' abstracts have the same outline, pins, pin order, pin shapes and obstructions, so the chip places
 and routes to either grade alike, and only their antenna values differ. Every other file differs: the
 layouts, netlists, extraction and timing views, because the grade is placed and routed anew, and the
@@ -124,7 +120,7 @@ Level               Edge  Layer    Pins, in order                               
 =================== ===== ======== ========================================================== ==================
 
 The top's outline is 2,475.84 x 3,428.46 um and the partition's 1,883.04 x 797.58 um. The partitions stand
-at (452.64, 18.90) for ``u_pair0`` and at x = 37.44 with y = 888.30, 1,727.46 and 2,566.62 um for
+at (452.64, 49.14) for ``u_pair0`` and at x = 37.44 with y = 888.30, 1,727.46 and 2,566.62 um for
 ``u_pair1`` to ``u_pair3``, all unrotated.
 
 Clocks
@@ -148,27 +144,26 @@ ideal edge at the pin, without the chip's driver and without derates. The partit
 taken with an ideal edge at its pin, miss the slew that the top's tree delivers there, which added up to
 0.17 ns at ``ring_clk`` (slow corner) on a build before the top put repeaters on the wires to those pins.
 The top's values are therefore those of a flat run of both netlists at each corner. The table gives them
-with the skew within each domain (latest less earliest arrival on the late path), from ``make handoff`` in
-build a of run ``release_1_0_1`` (``checks/clocks.txt``):
+with the skew within each domain (latest less earliest arrival on the late path), from ``make handoff`` of
+the 133 MHz build in run ``release_1_3`` (``checks/clocks.txt``; the grade's package has its own):
 
 ============ ============== ============== ============== ============== =================
 Level        Clock pin      Slow (ns)      Typical (ns)   Fast (ns)      Skew, slow (ns)
 ============ ============== ============== ============== ============== =================
-``rch_pair`` ``smp_clk``    2.260 to 2.420 1.461 to 1.548 1.012 to 1.094 0.160
-``rch_pair`` ``core_clk``   0.492 to 0.513 0.318 to 0.334 0.222 to 0.237 0.020
-``rch_pair`` ``ring_clk``   0.429 to 0.446 0.284 to 0.298 0.200 to 0.214 0.017
-``rch_top``  ``s0_clk``     2.374 to 2.537 1.557 to 1.647 1.092 to 1.174 0.162
-``rch_top``  ``s1_clk``..3  2.274 to 2.434 1.473 to 1.560 1.022 to 1.103 0.159
-``rch_top``  ``core_clk``   1.926 to 2.188 1.249 to 1.429 0.877 to 1.030 0.262
-``rch_top``  ``ring_clk``   1.811 to 2.092 1.165 to 1.445 0.820 to 1.066 0.281
+``rch_pair`` ``smp_clk``    2.469 to 2.586 1.587 to 1.654 1.098 to 1.166 0.117
+``rch_pair`` ``core_clk``   0.491 to 0.526 0.317 to 0.349 0.221 to 0.252 0.035
+``rch_pair`` ``ring_clk``   0.519 to 0.545 0.346 to 0.364 0.248 to 0.261 0.027
+``rch_top``  ``s0_clk``     2.590 to 2.708 1.689 to 1.757 1.183 to 1.250 0.118
+``rch_top``  ``s1_clk``..3  2.482 to 2.599 1.598 to 1.665 1.108 to 1.175 0.117
+``rch_top``  ``core_clk``   1.996 to 2.341 1.279 to 1.538 0.895 to 1.123 0.345
+``rch_top``  ``ring_clk``   2.112 to 2.386 1.389 to 1.669 0.976 to 1.239 0.274
 ============ ============== ============== ============== ============== =================
 
 The chip's driver comes on top. With the ``sg13g2_buf_4`` that the constraints assume at every input, the
 slow corner adds about 0.3 ns at ``sN_clk``: 0.21 ns in the driver and about 0.1 ns more in the partition's
 first buffer, since the slew at the pin is 0.31 ns. The chip must balance its own registers that talk to the
-top against the mean arrival at the top's registers, which the hand-off SDC names with its latency. At the
-slow corner, with the driver and the 5% derates, these are 2.06 to 2.28 ns for ``cclk`` and 2.17 to 2.40 ns
-for ``rclk`` (run ``release_1_0_1``, build a).
+top against the mean arrival at the top's registers, which the hand-off SDC of each build names with its
+latency, with the driver and the 5% derates counted.
 
 Resets
 ------
@@ -278,41 +273,32 @@ are those traced in the hand-off netlists.
 ============ ================ ========= ===============================================================
 Chains       Clock            Length    Order
 ============ ================ ========= ===============================================================
-0 to 3       ``s0_clk``       785 each  chains 0 to 3 of ``u_pair0``
-4 to 7       ``s1_clk``       785 each  chains 0 to 3 of ``u_pair1``
-8 to 11      ``s2_clk``       785 each  chains 0 to 3 of ``u_pair2``
-12 to 15     ``s3_clk``       785 each  chains 0 to 3 of ``u_pair3``
-16           ``core_clk``     1,859     the top's first core segment, then chain 4 of ``u_pair0`` and ``u_pair1``
-17           ``core_clk``     1,858     the top's second core segment, then chain 4 of ``u_pair2`` and ``u_pair3``
-18           ``ring_clk``     589       the top's ring segment, then chain 5 of ``u_pair3`` down to ``u_pair0``
+0 to 3       ``s0_clk``       801, 800  chains 0 to 3 of ``u_pair0``
+4 to 7       ``s1_clk``       801, 800  chains 0 to 3 of ``u_pair1``
+8 to 11      ``s2_clk``       801, 800  chains 0 to 3 of ``u_pair2``
+12 to 15     ``s3_clk``       801, 800  chains 0 to 3 of ``u_pair3``
+16           ``core_clk``     1,888     the top's first core segment, then chain 4 of ``u_pair0`` and ``u_pair1``
+17           ``core_clk``     1,887     the top's second core segment, then chain 4 of ``u_pair2`` and ``u_pair3``
+18           ``ring_clk``     1,121     the top's ring segment, then chain 5 of ``u_pair3`` down to ``u_pair0``
 ============ ================ ========= ===============================================================
 
-The partition alone has chains 0 to 3 of 785 flops on ``smp_clk``, chain 4 of 113 on ``core_clk`` and
-chain 5 of 134 on ``ring_clk``, 3,387 in all. The top holds 16,866 scan flops with its partitions.
+Within each group of four, the even chains hold 801 flops and the odd ones 800. The partition alone has
+chains 0 to 3 of 801, 800, 801 and 800 flops on ``smp_clk``, chain 4 of 113 on ``core_clk`` and chain 5 of
+263 on ``ring_clk``, 3,578 in all. The top holds 17,704 scan flops with its partitions. The lengths are
+those of both grades' builds in run ``release_1_3``.
 
 Status of the hand-off
 ----------------------
 
-Release 1.1 (commit 4b079eb) is signed off at both levels: run ``release_1_1`` built release 1.0.1's
-databases from an empty build folder to release 1.0.1's stage digests, applied the change on the partition
-and gave ``SIGNOFF PASS`` at ``rch_pair-eco`` and ``rch_top-eco``, and ``make handoff`` passed both of its
-checks on the changed design (record "Run release_1_1"). Its package, in ``build/eco_root/build/handoff/``
-of that build, is the one to hand over; its manifest names commit ae1ef0b. The partition's abstract is
-unchanged from release 1.0.1; its layout, netlists, extraction and timing views are new, and the chip must
-take all of them together. The clock insertion and skew figures below, from release 1.0.1, moved by 1 ps
-at most (``runs/release_1_1/handoff_clocks.txt`` gives this package's own).
+Release 1.3 (the design, flow and constraints of commit d954acf) is signed off at both levels at 133 MHz and as speed grade 150: run
+``release_1_3`` built both grades from the RTL and gave ``SIGNOFF PASS`` at ``rch_pair``, ``rch_top``,
+``rch_pair_g150`` and ``rch_top_g150``, and ``make handoff`` passed both of its checks on each build
+(record "Run release_1_3"). The packages of that run are the ones to hand over, ``build/handoff/`` of the
+133 MHz build and ``build/grade_150_root/build/handoff/`` of the grade's; their manifests name commit
+d954acf. Every layout, netlist, extraction and timing view is new against release 1.2, and the abstracts
+keep release 1.2's outline, pins and pin order, so the chip must take each package whole. A package made from
+a build that differs must be checked again by the same command, since clock insertion moves between builds;
+``checks/clocks.txt`` of each package gives its own. Earlier releases' packages are replaced by these.
 
-Release 1.0.1 (commit 9e4b838, built on commit 24d5061) is signed off at both levels: build a of run
-``release_1_0_1`` built both levels from an empty build folder and gave ``SIGNOFF PASS`` at ``rch_pair``
-and at ``rch_top``, and ``make handoff`` ran in the same command on those databases and passed both of its
-checks (its record, "Run release_1_0_1: release 1.0.1, built twice"). The package of that build is the one
-to hand over; every figure in these notes that names a run comes from it. Its manifest names commit
-24d5061. A second build of the same commit, build b, gave the same stage digests at every stage of both
-levels, so the committed scripts rebuild this layout; ``make digest-compare DIGESTS=runs/release_1_0_1``
-checks a later build against it. A package made from a build that differs must be checked again by the
-same command, since clock insertion moves between builds; ``checks/clocks.txt`` of each package gives its
-own. Release 1.0's package (commit 17447a1) cannot be rebuilt from its commit and is replaced by this one.
-
-The abstracts' antenna areas are new in this package. Sign-off of the top noted that it could not check the
-antennas of the partition's inputs for want of them, and the flow still places its own diodes, because it
-reads the flow's abstract, which has none.
+The hand-off abstracts carry antenna areas. The flow still places its own diodes beside the partitions'
+inputs, because it reads the flow's abstract, which has none.

@@ -1,6 +1,71 @@
 Release notes: Djerba-RCH
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 of Djerba-RCH holds the design, flow and constraints of commit d954acf; the commits after it
+add the recorded figures, records and documents. It holds the design at 133 MHz and as speed grade 150,
+both built anew from the RTL in release 1.2's outlines, pins and pin order, and signed off at both levels.
+It mends four faults of release 1.2 (design review F1 to F4):
+
+- A lock detector starts the timing loop's level decisions and the LMS, which a fixed count of 256 bits did
+  before, so a restart onto the initial values no longer trains the taps while the loop is off the tape's
+  rate. Four blocks out of lock return the loop to acquisition.
+- The pairing window W is measured along the tape while the partner works off a backlog, so a missed mark
+  loses only its own frame pair and a restart from a saved slot pairs from the second mark, for skews up to
+  1,024 bits.
+- The configuration registers and ``SYNC_TOL`` cross through mailboxes of four entries with a Gray index,
+  so the destination always loads a whole value and a register written several times while stopped still
+  delivers its last value.
+- ``u_pair0`` faces ``u_pair1`` across 41.58 um (71.82 um before), and the floorplan check measures every
+  channel between facing partitions.
+
+Release 1.1's saturating initial step is now in ``rtl/``, so ``make signoff`` builds the 133 MHz design
+from the RTL as ``GRADE=150 make signoff`` builds the grade, and ``eco/init_freq`` runs at release 1.2's
+commit. The top's synthesis maps the eight sync detectors once, since one of eight copies came out
+1 ns slower. The bench's bit-exact plans were regenerated from the models: two frame pairs are gained and
+two mended after mid-data resets, ``por_running`` at 7.5 ns loses group 1's first-mark pair after ``por_n``,
+and bit errors from the added noise moved in 67 pairs (record "Run release_1_3").
+
+The release run, ``release_1_3`` (record "Run release_1_3"), made both release commands side by side, each
+in a fresh clone at 8 threads. Their first start was stopped once the grade's top missed setup by 0.842 ns
+on one sync detector that synthesis had mapped unlike the other seven; after commit d954acf both commands
+ran again in the same build folders:
+
+- ``RECORD=1 THREADS=8 make signoff``, in 2 hours 43 minutes: ``SIGNOFF PASS rch_pair: 29 passed`` and
+  ``SIGNOFF PASS rch_top: 30 passed``, and 14 of 14 steps passing. ``signoff run --release``: ``SIGNOFF
+  PASS rch_pair: 30 passed`` and the top's run on the same build «B_TOPREL».
+- ``RECORD=1 GRADE=150 make signoff``, in 2 hours 45 minutes: ``SIGNOFF PASS rch_pair_g150: 29 passed`` and
+  ``SIGNOFF PASS rch_top_g150: 31 passed``, and 17 of 17 steps passing. ``signoff run --release``:
+  ``SIGNOFF PASS rch_pair_g150: 30 passed`` and the top's run on the same build «G_TOPREL».
+
+Measured in run ``release_1_3``:
+
+=========================================== ===================== ============================ ==========================
+Target                                      Specification         133 MHz                      Speed grade 150
+=========================================== ===================== ============================ ==========================
+sample and core clocks                      7.5 or 6.667 ns,      setup +0.704 (partition),    setup +0.302, +0.162,
+                                            three corners         +0.249 (top), +0.233 ns      +0.162 ns; hold +0.056,
+                                                                  flat; hold +0.076, +0.100,   +0.101, +0.044 ns
+                                                                  +0.059 ns
+ring clock                                  40 ns                 met, +18.555 ns flat         met, +18.279 ns flat
+flat clock skew, slow                       0.6 ns per domain     sclk 0.128, cclk 0.373,      sclk 0.306, cclk 0.359,
+                                                                  rclk 0.287 ns                rclk 0.261 ns
+insertion delay                             5.1 ns                3.236 ns (sclk0, slow)       3.231 ns (sclk0, slow)
+reset release                               4 cycles              3 cycles, 17,704 pins        3 cycles, 17,704 pins
+static IR drop                              1.5% per level        0.142%, 0.306%               0.197%, 0.323%
+power, ``test=workload``                    none given            64.3 mW, 298.9 mW            72.7 mW, 337.1 mW
+output rate                                 225 words per kcycle  234.1                        234.2
+partition utilization                       52% within 3          54.06%                       54.31%
+channels between partitions                 50 um                 41.58 um                     41.58 um
+=========================================== ===================== ============================ ==========================
+
+Open in release 1.3: the restart onto the initial values is assured from the third sync mark (the second
+mark's pair was lost at 1 of 274 positions in the model at 7.5 ns); the new tests run in the unit benches
+and the model, outside sign-off's locked bench; the Performance table's restart rows are release 1.2's;
+and the items of release 1.2's list that the faults above do not close.
+
 Release 1.2
 -----------
 

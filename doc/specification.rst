@@ -1057,9 +1057,9 @@ Useful skew. The flow closes the grade's critical loops at global route by delay
 register that still misses setup after repair, where that register's launch and hold have room: up to
 two ``sg13g2_buf_4`` (cells named ``skew_*``) ahead of its clock pin. These chains are intended skew. The
 clock balancing on the routed database leaves them in place and counts their sinks without their delay,
-and the flat clock check counts them, so skew within 0.6 ns holds with the chains in. In the released
-layout they delay five interpolator registers of the partition (nine buffers) and two ``match_late``
-registers of the top's sync detectors (four buffers).
+and the flat clock check counts them, so skew within 0.6 ns holds with the chains in. In release 1.3's
+layout they delay eleven interpolator registers of the partition (twelve buffers) and the ``match_late``
+and ``match_early`` registers of one of the top's sync detectors (one buffer each).
 
 The top's frozen start is ``grade/150/rch_top_outline.def``, release 1.1's outline, rows, port pins and
 macro places written from its database by ``scripts/outline_def.tcl``. Sign-off holds the grade's ports,

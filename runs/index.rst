@@ -38,6 +38,10 @@ g150    rch_pair   final        all           +0.099   0       +0.074     0     
 g150    rch_top    final        all           +0.164   0       +0.095     0         not run not read
 1.2     rch_pair   final        all           +0.099   0       +0.074     0         pass    549,333
 1.2     rch_top    final        all           +0.164   0       +0.095     0         pass    442,763
+1.3     rch_pair   final        all           +0.704   0       +0.076     0         pass    569,747
+1.3     rch_top    final        all           +0.249   0       +0.100     0         pass    453,879
+1.3-150 rch_pair   final        all           +0.302   0       +0.056     0         pass    573,320
+1.3-150 rch_top    final        all           +0.162   0       +0.101     0         pass    455,028
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
 
 Records: :doc:`trial` (the first full-size synthesis and placement of both levels), :doc:`first_pass`
@@ -58,6 +62,8 @@ routed as a look ahead, sign-off's slack; the bench at the grade's clocks), :doc
 every sign-off group and own check on the look-ahead databases, the fix of the top's partition layout, the
 class tables on the final extraction and the soft reset onto the initial values) and :doc:`release_1_2`
 (``1.2``: the release run of release 1.2, speed grade 150 from a clean checkout beside release 1.1's
-command; the grade's figures are sign-off's at 6.667 ns). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
+command; the grade's figures are sign-off's at 6.667 ns) and :doc:`release_1_3` (``1.3`` and ``1.3-150``:
+the release run of release 1.3, both grades built anew from the RTL after four faults of release 1.2 were
+mended; sign-off's figures at 7.5 and 6.667 ns). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
 kit's deck with the extra rules. The top's figures are the flat timing across both levels for ``first`` and
 sign-off's for ``second``, ``third``, ``release``, ``1.0.1`` and ``1.1``.
