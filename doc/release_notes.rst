@@ -35,10 +35,10 @@ ran again in the same build folders:
 
 - ``RECORD=1 THREADS=8 make signoff``, in 2 hours 43 minutes: ``SIGNOFF PASS rch_pair: 29 passed`` and
   ``SIGNOFF PASS rch_top: 30 passed``, and 14 of 14 steps passing. ``signoff run --release``: ``SIGNOFF
-  PASS rch_pair: 30 passed`` and the top's run on the same build «B_TOPREL».
+  PASS rch_pair: 30 passed`` and ``SIGNOFF PASS rch_top: 31 passed``.
 - ``RECORD=1 GRADE=150 make signoff``, in 2 hours 45 minutes: ``SIGNOFF PASS rch_pair_g150: 29 passed`` and
   ``SIGNOFF PASS rch_top_g150: 31 passed``, and 17 of 17 steps passing. ``signoff run --release``:
-  ``SIGNOFF PASS rch_pair_g150: 30 passed`` and the top's run on the same build «G_TOPREL».
+  ``SIGNOFF PASS rch_pair_g150: 30 passed`` and ``SIGNOFF PASS rch_top_g150: 32 passed``.
 
 Measured in run ``release_1_3``:
 

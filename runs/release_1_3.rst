@@ -1,5 +1,5 @@
 Run release_1_3: release 1.3, four faults of release 1.2 mended, both grades built anew
-======================================================================================
+=======================================================================================
 
 Release 1.3 mends three faults of release 1.2's RTL and one of its top floorplan (design review F1 to F4),
 takes release 1.1's saturating initial step into ``rtl/``, and builds both grades, 133 MHz and speed grade
@@ -136,7 +136,8 @@ scan shift, four-state check                 pass, pass                         
 the whole command                            ``signoff flow: 14 passed, 0 failed``                9,769 s
 ``signoff run`` rch_pair ``--release``       ``SIGNOFF PASS rch_pair: 30 passed``; N/A: frozen,   38 min
                                              rebuilt, levels, faults
-``signoff run`` rch_top ``--release``        «B_TOPREL_V»
+``signoff run`` rch_top ``--release``        ``SIGNOFF PASS rch_top: 31 passed``; N/A: frozen,    17 min
+                                             rebuilt, faults
 **Speed grade 150**                          ``RECORD=1 GRADE=150 make signoff``, commit d954acf
 flows, ``rch_pair_g150``, to views           pass (synthesis only; the same netlist as before)    49 s
 floorplan check, partition                   pass (utilization 54.31%)                            11 s
@@ -155,7 +156,8 @@ scan shift, four-state check                 pass, pass                         
 the whole command                            ``signoff flow, grade 150: 17 passed, 0 failed``     9,876 s
 ``signoff run`` rch_pair_g150 ``--release``  ``SIGNOFF PASS rch_pair_g150: 30 passed``; N/A:      38 min
                                              frozen, rebuilt, levels, faults
-``signoff run`` rch_top_g150 ``--release``   «G_TOPREL_V»
+``signoff run`` rch_top_g150 ``--release``   ``SIGNOFF PASS rch_top_g150: 32 passed``; N/A:       17 min
+                                             rebuilt, faults
 ============================================ ==================================================== ==========
 
 ``lock`` passed in both clones, which stood inside the workspace. The partitions' ``--release`` runs were
@@ -180,7 +182,7 @@ flat skew at slow: sclk, cclk, rclk         0.114 to 0.128, 0.373, 0.287     0.3
 flat skew at fast: sclk, cclk, rclk         0.064 to 0.070, 0.240, 0.301     0.142, 0.163, 0.230
 insertion at slow, at most                  3.236 (sclk0)                    3.231 (sclk0)
 reset release, 17,704 pins                  3 cycles                         3 cycles
-static IR drop, partition / top             0.142% / 0.306%                 0.197% / 0.323%
+static IR drop, partition / top             0.142% / 0.306%                  0.197% / 0.323%
 power, partition / top (``test=workload``)  64.3 / 298.9 mW                  72.7 / 337.1 mW
 words per 1,000 core cycles                 234.1                            234.2
 stop and restart, core cycles               25,198                           25,197

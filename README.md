@@ -33,10 +33,10 @@ Both grades are built from `rtl/`, which now holds release 1.1's saturating init
 - 133 MHz, `RECORD=1 THREADS=8 make signoff`: `SIGNOFF PASS rch_pair: 29 passed` and `SIGNOFF PASS
   rch_top: 30 passed`, with the floorplan check, `test=init_freq` at RTL and on the final partition netlist,
   `make checks`, the hand-off, the scan shift and the four-state check passing (14 of 14 steps). Then
-  `signoff run --release`: `SIGNOFF PASS rch_pair: 30 passed` and the top's run on the same build «B_TOPREL».
+  `signoff run --release`: `SIGNOFF PASS rch_pair: 30 passed` and `SIGNOFF PASS rch_top: 31 passed`.
 - Speed grade 150, `RECORD=1 GRADE=150 make signoff`: `SIGNOFF PASS rch_pair_g150: 29 passed` and
   `SIGNOFF PASS rch_top_g150: 31 passed`, with the class tables as well (17 of 17 steps). Then
-  `signoff run --release`: `SIGNOFF PASS rch_pair_g150: 30 passed` and the top's run on the same build «G_TOPREL».
+  `signoff run --release`: `SIGNOFF PASS rch_pair_g150: 30 passed` and `SIGNOFF PASS rch_top_g150: 32 passed`.
 - The first start of both commands was stopped after the grade's top missed setup by 0.842 ns on one
   path, the mark match of one of the eight sync detectors, which synthesis had mapped unlike the other
   seven; the top's synthesis now maps them once (commit d954acf), and both commands were started again in
