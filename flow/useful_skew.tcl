@@ -44,7 +44,7 @@ foreach name $late_ends {
     puts [format "useful skew: %s left, setup %.3f, launch %.3f, hold %.3f ns" $name $setup $launch $hold]
     continue
   }
-  set clock_pin [[$block findInst $name] findITerm CLK]
+  set clock_pin [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
   delay_chain $clock_pin $count $skew_master skew_[regsub -all {[^A-Za-z0-9]} $name _]
   incr skewed
   puts [format "useful skew: %s later by %d buffers, setup %.3f, launch %.3f, hold %.3f ns before" $name $count $setup $launch $hold]

@@ -27,6 +27,10 @@ TAIL_FRAMES = 4.6
 # which covers the detector's lag and the last partial word
 COMPLETE_MARGIN = 120
 
+# bit errors above which a delivered frame pair is placed by its time instead of its data (a random
+# pair differs from every frame in about 2,048 of 4,096 bits)
+GARBLED_BITS = 400
+
 
 class Failure(Exception):
     pass
@@ -122,13 +126,20 @@ def detect(run):
 
 
 def delivered_frames(run, words, ready):
+    """The delivered frame pairs by frame, each with its fewest bit errors and its core cycle. A pair
+    that matches no written frame closely, as one from before the loop has locked can, is taken as the
+    frame that ended last before it, so that it cannot stand in for a frame delivered elsewhere."""
     written = run["codewords"]
+    ends = [max(run["marks"][t][k + 1] for t in range(2)) for k in range(len(run["marks"][0]) - 1)]
     frames = {}
     for cycle, pair_words in top_model.group_pairs(words, ready):
         difference = np.bitwise_xor(written, np.asarray(pair_words, dtype=np.uint32)[None, :])
         errors = np.unpackbits(difference.view(np.uint8), axis=1).sum(axis=1)
         frame = int(np.argmin(errors))
-        frames[frame] = (int(errors[frame]), cycle)
+        if errors[frame] > GARBLED_BITS:
+            frame = max([k for k, end in enumerate(ends) if end <= cycle] or [0])
+        if frame not in frames or errors[frame] < frames[frame][0]:
+            frames[frame] = (int(errors[frame]), cycle)
     return frames
 
 
@@ -159,35 +170,40 @@ def check_run(seed, rate, noise, resets, listed=()):
                 skew=run["skew"], seconds=time.time() - start)
 
 
-# runs in which release 1.2 lost frame pairs from the third mark: seed, bit rate, noise, the resets of
-# the tape and the positions of the resets that lost them
+# runs that lost frame pairs from the third mark: seed, bit rate, noise, the resets of the tape and the
+# positions of the resets that lost them; release 1.2 lost the first four, release 1.3 the last two,
+# on a track that entered tracking on a block that scored while the loop still pulled in
 FOUND = [
     (1081, 0.97559, 0.2, 17, (28659,)),
     (1090, 0.97559, 0.1, 17, (48485,)),
     (2008, 0.9751, 0.4, 17, (37213,)),
     (2016, 0.9849, 0.2, 17, (64006,)),
+    (17018992, 0.97559, 0.146, 6, (41060,)),
+    (428789704, 0.9751, 0.347, 6, (63550,)),
 ]
-RATES = (0.98 * 0.995, 0.98 * 0.9955, 0.98, 0.98 * 1.0006, 0.98 * 1.005)
+
+# 0.98 and 0.1% to 0.45% either side, each rate in turn
+RATES = tuple(0.98 * (1 + offset) for offset in (0, -0.001, 0.001, -0.002, 0.002, -0.003, 0.003, -0.0045, 0.0045))
 
 
 def cases(extra, resets):
     listed = list(FOUND)
     rng = np.random.RandomState(20261)
-    for _ in range(extra):
-        listed.append((int(rng.randint(1, 1 << 30)), float(RATES[rng.randint(len(RATES))]),
+    for index in range(extra):
+        listed.append((int(rng.randint(1, 1 << 30)), float(RATES[index % len(RATES)]),
                        float(rng.uniform(0.1, 0.6)), resets, ()))
     return listed
 
 
 def main():
     parser = argparse.ArgumentParser(description="soft resets onto the initial values at random positions")
-    parser.add_argument("--random", type=int, default=2, help="random runs besides the listed ones")
+    parser.add_argument("--random", type=int, default=54, help="random runs besides the listed ones, in turn at each rate")
     parser.add_argument("--resets", type=int, default=6, help="soft resets per random run")
     parser.add_argument("--run", nargs=3, type=float, action="append", default=[], metavar=("SEED", "RATE", "NOISE"),
                         help="one run instead of the listed ones")
     parser.add_argument("--at", type=int, nargs="+", default=[], metavar="SAMPLE",
                         help="reset positions for the runs given with --run, on the tape of --resets random ones")
-    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.jobs < 1 or args.resets < 1 or args.random < 0:
         raise Failure("--jobs and --resets must be positive, --random not negative")

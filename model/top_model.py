@@ -6,9 +6,12 @@ SYNC_MARK = fmt.SYNC_MARK
 PAYLOAD_BITS = fmt.FRAME_BITS - 32
 PAYLOAD_STEPS = PAYLOAD_BITS // 2
 FRAME_STEPS = fmt.FRAME_BITS // 2
-WINDOW_STEPS = 512
-IDLE_CYCLES = 4
-WAIT_RATE = 251
+WINDOW_BITS = 1032
+HEAD_CYCLES = 8
+STOPPED_CYCLES = 64
+CAUGHT_CYCLES = 48
+TAPE_RATE = 4014
+WORD_BITS = 31
 SEARCH, HOLD, FRAME = range(3)
 
 
@@ -146,8 +149,26 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
     if not words[0] or not words[1]:
         return []
     last = max(ready[0][-1], ready[1][-1]) + 8 if until is None else until
-    skew = quiet = phase = 0
-    backlog = False
+    # a word is taken into the input buffer in the cycle before the detector can read it
+    arrivals = [{} for _ in range(2)]
+    for t in range(2):
+        for index, cycle in enumerate(ready[t]):
+            arrivals[t].setdefault(cycle - 1, []).append(index)
+    tape_fraction = carry = 0
+    behind = [0, 0]
+    placed = [False, False]
+    pending = [False, False]
+    shifting = [False, False]
+    popped = [False, False]
+    shift = 0
+    arrived = [False, False]
+    arrived_restart = [False, False]
+    arrived_head = [False, False]
+    anchor = [0, 0]
+    ahead = [False, False]
+    late = [False, False]
+    waiting = [0, 0]
+    since_head = [63, 63]
     filling = False
     result = []
     for cycle in range(int(last)):
@@ -161,37 +182,87 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
                 for track in tracks:
                     while track.next_word < len(track.words) and track.ready[track.next_word] <= cycle:
                         track.next_word += 1
-                skew = quiet = phase = 0
-                backlog = False
+                placed = [False, False]
+                pending = [False, False]
+                shifting = [False, False]
+                popped = [False, False]
+                arrived = [False, False]
+                arrived_head = [False, False]
+                waiting = [0, 0]
+                since_head = [63, 63]
                 filling = False
         for track in tracks:
             track.combine(cycle)
             track.match_early_before = track.match_early
         found = [track.found for track in tracks]
+
+        # places along the tape, as rch_track_align keeps them: the bits by which each track's last
+        # consumed bit lies behind the tape clock
+        arriving = [arrivals[t].get(cycle, []) for t in range(2)]
+        at_head = arrived_head
+        new_restart = [arrived[t] and arrived_restart[t] and not arrived_head[t] for t in range(2)]
+        caught = [waiting[t] != 0 or since_head[t] < CAUGHT_CYCLES for t in range(2)]
+        stopped = [waiting[t] >= STOPPED_CYCLES for t in range(2)]
+
         held = found[0] != found[1]
-        partner = tracks[1] if found[0] else tracks[0]
-        caught_up = quiet == IDLE_CYCLES
-        backlog_found = not caught_up and not backlog and partner.pop and quiet == 0
-        timeout = held and caught_up and skew == WINDOW_STEPS and not partner.finding
-        start = found[0] and found[1] and not filling
-        drop = [found[t] and timeout for t in range(2)]
+        held_track = 1 if found[1] else 0
+        partner = 1 - held_track
+        in_window = ahead == [False, False]
+        start = found == [True, True] and placed == [True, True] and in_window and not filling
+        drop = [False, False]
+        if found == [True, True]:
+            if placed != [True, True]:
+                drop = [not placed[0], not placed[1]]
+            elif not in_window:
+                drop = [not ahead[0], not ahead[1]]
+        elif held:
+            passed = (stopped[partner] or ahead[partner]) if placed[partner] else late[held_track]
+            if not placed[held_track] or passed:
+                drop = found
         lost = [track.lost for track in tracks]
         abandon = [lost[1], lost[0]]
 
-        if not held or timeout:
-            skew = quiet = phase = 0
-            backlog = False
-        else:
-            step = phase + WAIT_RATE >= 512 if backlog and not caught_up else partner.advance
-            if backlog_found:
-                skew //= 2
-            elif step and skew != WINDOW_STEPS:
-                skew += 1
-            if not caught_up:
-                quiet = quiet + 1 if partner.idle else 0
-                if backlog:
-                    phase = (phase + WAIT_RATE) % 512
-                backlog = backlog or backlog_found
+        # register updates
+        tick = carry
+        tape_fraction += TAPE_RATE
+        carry = tape_fraction >> 12
+        tape_fraction &= 0xFFF
+        remaining = [track.remaining for track in tracks]
+        consumed = [2 if track.advance else 0 for track in tracks]
+        next_shifting = [at_head[1 - t] and not arrived_restart[1 - t] and placed[1 - t] and placed[t] and not caught[t]
+                         for t in range(2)]
+        new_behind = [behind[t] + tick - consumed[t] for t in range(2)]
+        next_popped = [tracks[t].restart_step and (pending[t] or new_restart[t]) for t in range(2)]
+        for t in range(2):
+            restarted = tracks[t].restart_step
+            if at_head[t]:
+                new_behind[t] = anchor[t] + tick - consumed[t]
+                placed[t] = True
+            elif popped[t]:
+                # a restart word that was not at the head: the model has no overflow, so it is not placed
+                placed[t] = False
+            elif shifting[t]:
+                new_behind[t] -= shift
+            if restarted:
+                pending[t] = pending[t] and new_restart[t]
+            elif new_restart[t]:
+                pending[t] = True
+        shifting = next_shifting
+        popped = next_popped
+        for t in range(2):
+            if arrived[t]:
+                shift = behind[t] - anchor[t]
+        arrived_head = [bool(arriving[t]) and waiting[t] >= HEAD_CYCLES for t in range(2)]
+        arrived = [bool(arriving[t]) for t in range(2)]
+        arrived_restart = [bool(arriving[t]) and tracks[t].words[arriving[t][0]][1] for t in range(2)]
+        anchor = [tick + WORD_BITS + remaining[t] for t in range(2)]
+        ahead = [behind[1] - behind[0] > WINDOW_BITS, behind[0] - behind[1] > WINDOW_BITS]
+        late = [behind[t] > WINDOW_BITS for t in range(2)]
+        behind = new_behind
+        for t in range(2):
+            waiting[t] = min(waiting[t] + 1, 127) if tracks[t].idle else 0
+            since_head[t] = 0 if at_head[t] else min(since_head[t] + 1, 63)
+
         if start:
             filling = True
         elif lost[0] or lost[1]:

@@ -26,7 +26,8 @@ verdict() {
 step lock signoff lock
 step model make model-check
 step reset_trace python3 model/reset_trace.py --step 0
-step initial_restart python3 model/initial_restart.py
+# the model's restarts onto the initial values take about five minutes on four processes, beside the rest
+step initial_restart python3 model/initial_restart.py &
 step digest tests/digest/run.sh
 step unit_detector tests/unit/detector/run.sh
 step unit_track tests/unit/track/run.sh

@@ -20,9 +20,14 @@ module rch_timing_loop #(
   // lock blocks of 2^BLOCK_LOG2 bits, at most 2^ACQUIRE_LOG2, each scored from -128 to 128
   localparam int BLOCK_LOG2 = 7;
   localparam logic signed [8:0] LOCK_SCORE = 9'sd24;
-  localparam logic signed [8:0] LOSS_SCORE = 9'sd0;
+  localparam logic signed [8:0] LOSS_SCORE = 9'sd12;
   localparam int LOSS_BLOCKS = 4;
   localparam int LOSS_WIDTH = $clog2(LOSS_BLOCKS);
+
+  // bound on the timing error summed over a block in acquisition, 0.075 bit of mean error at the
+  // detector's 10 units per bit in random data (24 LSB of frequency at the default ki_shift); in the
+  // model a locked loop stays within it in 3 of 4 blocks and one that still pulls in or slips in 1 of 6
+  localparam logic signed [17:0] LOCK_DRIFT = 18'sd96;
 
   logic [ACQUIRE_LOG2:0] acquire_count;
   logic                  scoring;
@@ -35,6 +40,10 @@ module rch_timing_loop #(
   logic                  alternate;
   logic                  pattern;
   logic [LOSS_WIDTH-1:0] losses;
+  logic                  locked;
+  logic                  settled;
+  logic signed [17:0]    drift;
+  logic signed [17:0]    drift_sum;
   logic signed [2:0]     decision;
   logic signed [2:0]     level;
   logic signed [7:0]     y_current;
@@ -59,20 +68,28 @@ module rch_timing_loop #(
   assign near = remainder <= 4'd2 || remainder >= 4'd14;
   assign far = remainder >= 4'd6 && remainder <= 4'd10;
   assign score_sum = score + (near ? 9'sd1 : far ? -9'sd1 : 9'sd0);
+  assign locked = score_sum >= LOCK_SCORE;
 
   // the preamble also counts as lock, because coherent crosstalk and the untrained gain can hold
   // its levels halfway between the slicer's; its signs alternate at a lag of two bits
   assign alternate = y[7] != y_previous[7];
 
   // the first block is the last of the acquisition period, so a loop that is locked on the preamble
-  // tracks from 2^ACQUIRE_LOG2 bits; in data the score only counts from the next block, because a loop
-  // that still slips slowly can score as locked
+  // tracks from 2^ACQUIRE_LOG2 bits
   assign scoring = acquire_count >= (ACQUIRE_LOG2+1)'(2 ** ACQUIRE_LOG2 - 2 ** BLOCK_LOG2);
   assign block_end = scoring && &acquire_count[BLOCK_LOG2-1:0];
 
+  // timing error summed over the block
+  assign drift_sum = drift + 18'(timing_error);
+
+  // in data a block shows lock only with the loop no longer pulling in, because at low noise a loop
+  // that slips slowly or still holds a large phase error scores 24 and more, and level decisions
+  // taken there can settle half a bit away
+  assign settled = drift_sum >= -LOCK_DRIFT && drift_sum <= LOCK_DRIFT;
+
   // acquisition uses sign decisions, which have no false lock at half a bit, for at least
-  // 2^ACQUIRE_LOG2 bits and until a block shows lock; a run of blocks out of lock in tracking
-  // returns to acquisition
+  // 2^ACQUIRE_LOG2 bits and until a block shows lock; 4 blocks in a row below LOSS_SCORE in tracking
+  // return to acquisition, which also catches a loop whose scores lie on both sides of 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acquire_count <= '0;
@@ -80,27 +97,31 @@ module rch_timing_loop #(
       pattern <= 1'b1;
       tracking <= 1'b0;
       losses <= '0;
-    end else if (y_valid) begin
-      if (!acquire_count[ACQUIRE_LOG2]) begin
-        acquire_count <= acquire_count + 1'b1;
-      end else begin
-        acquire_count[BLOCK_LOG2-1:0] <= acquire_count[BLOCK_LOG2-1:0] + 1'b1;
-      end
-      if (scoring) begin
-        score <= block_end ? 9'sd0 : score_sum;
-        pattern <= block_end || (pattern && alternate);
-      end
-      if (block_end) begin
-        if (!tracking) begin
-          tracking <= (acquire_count[ACQUIRE_LOG2] && score_sum >= LOCK_SCORE) || (pattern && alternate);
-        end else if (score_sum >= LOSS_SCORE) begin
-          losses <= '0;
-        end else if (losses != LOSS_WIDTH'(LOSS_BLOCKS - 1)) begin
-          losses <= losses + 1'b1;
+      drift <= '0;
+    end else begin
+      drift <= ((y_valid && block_end) || !scoring) ? 18'sd0 : drift_sum;
+      if (y_valid) begin
+        if (!acquire_count[ACQUIRE_LOG2]) begin
+          acquire_count <= acquire_count + 1'b1;
         end else begin
-          acquire_count <= '0;
-          tracking <= 1'b0;
-          losses <= '0;
+          acquire_count[BLOCK_LOG2-1:0] <= acquire_count[BLOCK_LOG2-1:0] + 1'b1;
+        end
+        if (scoring) begin
+          score <= block_end ? 9'sd0 : score_sum;
+          pattern <= block_end || (pattern && alternate);
+        end
+        if (block_end) begin
+          if (!tracking) begin
+            tracking <= (acquire_count[ACQUIRE_LOG2] && locked && settled) || (pattern && alternate);
+          end else if (score_sum >= LOSS_SCORE) begin
+            losses <= '0;
+          end else if (losses != LOSS_WIDTH'(LOSS_BLOCKS - 1)) begin
+            losses <= losses + 1'b1;
+          end else begin
+            acquire_count <= '0;
+            tracking <= 1'b0;
+            losses <= '0;
+          end
         end
       end
     end

@@ -25,11 +25,14 @@ module rch_group (
   logic [1:0][31:0] head_word;
   logic [1:0]       pop;
   logic [1:0]       found;
-  logic [1:0]       finding;
-  logic [1:0]       advance;
   logic [1:0]       leaving;
   logic [1:0]       lost;
   logic [1:0]       idle;
+  logic [1:0]       advance;
+  logic [1:0]       restarted;
+  logic [1:0][2:0]  buffered;
+  logic [1:0][4:0]  remaining;
+  logic [1:0]       arrival;
   logic [1:0]       drop;
   logic [1:0]       abandon;
   logic             start;
@@ -43,6 +46,8 @@ module rch_group (
   logic [1:0]       word_taken;
 
   // index 0 is track A, 1 track B
+  assign arrival = {eb_valid && eb_track, eb_valid && !eb_track};
+
   rch_input_buffer u_buffer_a (
     .clk(clk),
     .rst_n(rst_n),
@@ -53,6 +58,7 @@ module rch_group (
     .ready(eb_ready[0]),
     .head_valid(head_valid[0]),
     .head_word(head_word[0]),
+    .count(buffered[0]),
     .pop(pop[0])
   );
 
@@ -65,11 +71,13 @@ module rch_group (
     .head_word(head_word[0]),
     .pop(pop[0]),
     .found(found[0]),
-    .finding(finding[0]),
+    .finding(),
     .advance(advance[0]),
     .leaving(leaving[0]),
     .lost(lost[0]),
     .idle(idle[0]),
+    .remaining(remaining[0]),
+    .restarted(restarted[0]),
     .start(start),
     .drop(drop[0]),
     .abandon(abandon[0]),
@@ -100,6 +108,7 @@ module rch_group (
     .ready(eb_ready[1]),
     .head_valid(head_valid[1]),
     .head_word(head_word[1]),
+    .count(buffered[1]),
     .pop(pop[1])
   );
 
@@ -112,11 +121,13 @@ module rch_group (
     .head_word(head_word[1]),
     .pop(pop[1]),
     .found(found[1]),
-    .finding(finding[1]),
+    .finding(),
     .advance(advance[1]),
     .leaving(leaving[1]),
     .lost(lost[1]),
     .idle(idle[1]),
+    .remaining(remaining[1]),
+    .restarted(restarted[1]),
     .start(start),
     .drop(drop[1]),
     .abandon(abandon[1]),
@@ -141,13 +152,16 @@ module rch_group (
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
+    .arrival(arrival),
+    .arrival_restart(eb_restart),
+    .buffered(buffered),
+    .remaining(remaining),
     .found(found),
-    .finding(finding),
     .advance(advance),
+    .restarted(restarted),
     .leaving(leaving),
     .lost(lost),
     .idle(idle),
-    .pop(pop),
     .half_free(half_free),
     .start(start),
     .drop(drop),

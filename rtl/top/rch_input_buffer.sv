@@ -10,6 +10,7 @@ module rch_input_buffer (
 
   output logic        head_valid,
   output logic [31:0] head_word,
+  output logic [2:0]  count,
   input  logic        pop
 );
 
@@ -18,7 +19,6 @@ module rch_input_buffer (
   logic [31:0] entry [DEPTH];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
-  logic [2:0]  count;
   logic [2:0]  count_next;
 
   // the pop arrives late from the detector, so it moves only the read pointer

@@ -14,6 +14,8 @@ module rch_sync_detect (
   output logic        leaving,
   output logic        lost,
   output logic        idle,
+  output logic [4:0]  remaining,
+  output logic        restarted,
   input  logic        start,
   input  logic        drop,
   input  logic        abandon,
@@ -34,7 +36,6 @@ module rch_sync_detect (
 
   state_t      state;
   logic [30:0] head;
-  logic [4:0]  remaining;
   logic [30:0] window;
   logic [4:0]  fill;
   logic        match_early;
@@ -88,6 +89,7 @@ module rch_sync_detect (
   assign remaining_next = !need_word ? remaining - 5'd2 : head_empty ? 5'd29 : 5'd30;
 
   assign restart_step = advance && need_word && restart_word;
+  assign restarted = restart_step;
   assign pop = advance && need_word;
 
   // the new bits of a step come late through the feeder, so they only select among limits already

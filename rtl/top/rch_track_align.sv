@@ -1,95 +1,272 @@
 module rch_track_align (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       clear,
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            clear,
 
-  input  logic [1:0] found,
-  input  logic [1:0] finding,
-  input  logic [1:0] advance,
-  input  logic [1:0] leaving,
-  input  logic [1:0] lost,
-  input  logic [1:0] idle,
-  input  logic [1:0] pop,
-  input  logic       half_free,
+  input  logic [1:0]      arrival,
+  input  logic            arrival_restart,
+  input  logic [1:0][2:0] buffered,
+  input  logic [1:0][4:0] remaining,
+  input  logic [1:0]      found,
+  input  logic [1:0]      advance,
+  input  logic [1:0]      restarted,
+  input  logic [1:0]      leaving,
+  input  logic [1:0]      lost,
+  input  logic [1:0]      idle,
+  input  logic            half_free,
 
-  output logic       start,
-  output logic [1:0] drop,
-  output logic [1:0] abandon,
-  output logic       pair_abandon,
-  output logic       locked,
-  output logic       drop_event
+  output logic            start,
+  output logic [1:0]      drop,
+  output logic [1:0]      abandon,
+  output logic            pair_abandon,
+  output logic            locked,
+  output logic            drop_event
 );
 
-  // W is 1,024 bits, two bits per step
-  localparam int WINDOW_STEPS = 512;
-  localparam int IDLE_CYCLES = 4;
-  localparam int WAIT_RATE = 251;
+  // W covers a skew of 1,024 bits with 8 bits for the error of the places; a skew from 1,032 to 1,112
+  // bits has no partner mark within W on either side, so it is never paired
+  localparam logic signed [13:0] WINDOW_BITS = 14'sd1032;
+  localparam logic [6:0]  HEAD_CYCLES = 7'd8;
+  localparam logic [6:0]  STOPPED_CYCLES = 7'd64;
+  localparam logic [5:0]  CAUGHT_CYCLES = 6'd48;
+  localparam logic [11:0] TAPE_RATE = 12'd4014;
+  localparam logic [13:0] FULL_BITS = 14'd3980;
+  localparam logic [13:0] WORD_BITS = 14'd31;
+  localparam logic [13:0] FREE_BITS = 14'd8;
+  localparam logic [7:0]  FREE_WORDS = 8'd129;
 
-  logic [9:0] skew;
-  logic [2:0] quiet;
-  logic [8:0] phase;
-  logic [9:0] wait_sum;
-  logic       backlog;
-  logic       backlog_found;
-  logic       held;
-  logic       partner_advance;
-  logic       partner_finding;
-  logic       partner_idle;
-  logic       partner_pop;
-  logic       caught_up;
-  logic       wait_step;
-  logic       timeout;
+  logic [11:0]      tape_fraction;
+  logic [12:0]      fraction_sum;
+  logic             tick;
+  logic             tick_before;
+  logic [1:0]       arrived;
+  logic             arrived_restart;
+  logic [1:0]       arrived_head;
+  logic [1:0][13:0] anchor;
+  logic [1:0][13:0] behind;
+  logic [1:0]       placed;
+  logic [1:0]       pending;
+  logic [1:0]       pending_placed;
+  logic [1:0][6:0]  waiting;
+  logic [1:0][5:0]  since_head;
+  logic [1:0]       full_seen;
+  logic [1:0]       free_valid;
+  logic [1:0][13:0] free_behind;
+  logic [1:0][7:0]  free_count;
+  logic [1:0]       ahead;
+  logic [1:0]       late;
 
+  logic [1:0][7:0]  unconsumed;
+  logic [1:0][13:0] base;
+  logic [1:0]       popped;
+  logic [1:0]       popped_placed;
+  logic [1:0][13:0] lag;
+  logic [13:0]      difference;
+  logic [1:0]       shifting;
+  logic [13:0]      shift;
+  logic [1:0]       at_head;
+  logic [1:0]       new_restart;
+  logic [1:0]       caught;
+  logic [1:0]       stopped;
+  logic             held;
+  logic             held_track;
+  logic             partner_track;
+  logic             in_window;
+
+  // tape clock, 0.98 bit per core cycle at equal sample and core periods; its carry is registered
+  assign fraction_sum = {1'b0, tape_fraction} + {1'b0, TAPE_RATE};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tape_fraction <= '0;
+      tick <= 1'b0;
+      tick_before <= 1'b0;
+    end else begin
+      tape_fraction <= fraction_sum[11:0];
+      tick <= fraction_sum[12];
+      tick_before <= tick;
+    end
+  end
+
+  // words from the partition are judged one cycle after they arrive, with the place that the arrival
+  // cycle gives
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrived <= '0;
+      arrived_restart <= 1'b0;
+      arrived_head <= '0;
+    end else begin
+      arrived <= clear ? 2'b00 : arrival;
+      arrived_restart <= arrival_restart;
+      for (int t = 0; t < 2; t++) begin
+        arrived_head[t] <= !clear && arrival[t] && waiting[t] >= HEAD_CYCLES;
+      end
+    end
+  end
+
+  // each track's place is kept as the bits by which the last bit that it consumed lies behind the tape
+  // clock; a word that arrives after the detector waited for it ends at the tape clock
+  assign difference = behind[0] - behind[1];
+
+  for (genvar t = 0; t < 2; t++) begin : g_track
+    assign unconsumed[t] = {buffered[t], 5'd0} - {5'd0, buffered[t]} + {3'd0, remaining[t]};
+    // the place before this cycle's consumption, so that the late advance only selects
+    assign base[t] = (at_head[t] ? anchor[t]
+                    : popped[t] ? free_behind[t] - 14'd2
+                    : shifting[t] ? behind[t] - shift
+                    : behind[t]) + {13'd0, tick};
+    assign at_head[t] = arrived_head[t];
+    assign new_restart[t] = arrived[t] && arrived_restart && !arrived_head[t];
+    assign caught[t] = waiting[t] != 7'd0 || since_head[t] < CAUGHT_CYCLES;
+    assign stopped[t] = waiting[t] >= STOPPED_CYCLES;
+    assign lag[t] = behind[t] - {6'd0, unconsumed[t]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        waiting[t] <= '0;
+        since_head[t] <= '1;
+      end else if (clear) begin
+        waiting[t] <= '0;
+        since_head[t] <= '1;
+      end else begin
+        waiting[t] <= !idle[t] ? 7'd0 : waiting[t] + {6'd0, waiting[t] != 7'h7f};
+        since_head[t] <= at_head[t] ? 6'd0 : since_head[t] + {5'd0, since_head[t] != 6'h3f};
+      end
+    end
+
+    // a restart word starts a new stream: at the head it is placed on arrival, and after an overflow
+    // it is placed, once the detector takes it, from the first read of the full buffer, behind which the
+    // partition stored it; a track placed at the head while its partner works off a backlog moves the
+    // partner by the same amount one cycle later, so that their distance stays what the consumed bits give
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        anchor[t] <= '0;
+      end else begin
+        anchor[t] <= {13'd0, tick} + WORD_BITS + {9'd0, remaining[t]};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        behind[t] <= '0;
+        placed[t] <= 1'b0;
+        pending[t] <= 1'b0;
+        pending_placed[t] <= 1'b0;
+      end else if (clear) begin
+        placed[t] <= 1'b0;
+        pending[t] <= 1'b0;
+      end else begin
+        behind[t] <= advance[t] ? base[t] - 14'd2 : base[t];
+        if (at_head[t]) begin
+          placed[t] <= 1'b1;
+        end else if (popped[t]) begin
+          placed[t] <= popped_placed[t];
+        end
+        if (restarted[t]) begin
+          pending[t] <= pending[t] && new_restart[t];
+          pending_placed[t] <= 1'b0;
+        end else if (new_restart[t]) begin
+          pending[t] <= 1'b1;
+          pending_placed[t] <= free_valid[t] && !pending[t];
+        end
+      end
+    end
+
+    // a restart word that was not at the head is placed one cycle after the detector took it
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        popped[t] <= 1'b0;
+        popped_placed[t] <= 1'b0;
+      end else begin
+        popped[t] <= !clear && restarted[t] && (pending[t] || new_restart[t]);
+        popped_placed[t] <= pending[t] ? pending_placed[t] && !new_restart[t] : free_valid[t];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shifting[t] <= 1'b0;
+      end else begin
+        shifting[t] <= !clear && at_head[1-t] && !arrived_restart && placed[1-t] && placed[t] && !caught[t];
+      end
+    end
+
+    // overflow watch
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        full_seen[t] <= 1'b0;
+        free_valid[t] <= 1'b0;
+        free_behind[t] <= '0;
+        free_count[t] <= '0;
+      end else if (clear || !placed[t] || pending[t] || popped[t] || (arrived[t] && arrived_restart)) begin
+        full_seen[t] <= 1'b0;
+        free_valid[t] <= 1'b0;
+        free_behind[t] <= free_behind[t] + {13'd0, tick};
+      end else if (arrived[t] && full_seen[t] && !free_valid[t]) begin
+        full_seen[t] <= 1'b0;
+        free_valid[t] <= 1'b1;
+        free_behind[t] <= FREE_BITS + {13'd0, tick_before} + {13'd0, tick};
+        free_count[t] <= '0;
+      end else begin
+        full_seen[t] <= full_seen[t] || (!lag[t][13] && lag[t] >= FULL_BITS);
+        free_behind[t] <= free_behind[t] + {13'd0, tick};
+        if (arrived[t] && free_valid[t]) begin
+          free_count[t] <= free_count[t] + 8'd1;
+          free_valid[t] <= free_count[t] != FREE_WORDS - 8'd1;
+        end
+      end
+    end
+
+    // distances are judged one cycle late, which moves them by at most one step
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ahead[t] <= 1'b0;
+        late[t] <= 1'b0;
+      end else begin
+        ahead[t] <= t == 0 ? $signed(difference) < -WINDOW_BITS : $signed(difference) > WINDOW_BITS;
+        late[t] <= $signed(behind[t]) > WINDOW_BITS;
+      end
+    end
+  end
+
+  // the partner's shift, applied one cycle after the placement at the head
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+    end else if (arrived != 2'b00) begin
+      shift <= behind[arrived[1]] - anchor[arrived[1]];
+    end
+  end
+
+  // pairing window: ahead[t] is set while track t's place lies more than W beyond its partner's
   assign held = found[0] != found[1];
-  assign partner_advance = found[0] ? advance[1] : advance[0];
-  assign partner_finding = found[0] ? finding[1] : finding[0];
-  assign partner_idle = found[0] ? idle[1] : idle[0];
-  assign partner_pop = found[0] ? pop[1] : pop[0];
-  assign caught_up = quiet == 3'(IDLE_CYCLES);
-  assign wait_sum = {1'b0, phase} + 10'(WAIT_RATE);
-  assign wait_step = wait_sum[9];
-  assign backlog_found = !caught_up && !backlog && partner_pop && quiet == 3'd0;
-  assign timeout = held && caught_up && skew == 10'(WINDOW_STEPS) && !partner_finding;
+  assign held_track = found[1];
+  assign partner_track = !held_track;
+  assign in_window = ahead == 2'b00;
 
-  assign start = found[0] && found[1] && half_free;
-  assign drop = found & {2{timeout}};
+  assign start = found == 2'b11 && placed == 2'b11 && in_window && half_free;
+
+  // a mark is dropped once the partner has read W past it, or when it cannot pair: its own track is
+  // not placed, the partner's stream has stopped, or of two marks it is the one more than W behind
+  always_comb begin
+    drop = 2'b00;
+    if (found == 2'b11) begin
+      if (placed != 2'b11) begin
+        drop = ~placed;
+      end else if (!in_window) begin
+        drop = ~ahead;
+      end
+    end else if (held) begin
+      if (!placed[held_track]
+          || (placed[partner_track] ? stopped[partner_track] || ahead[partner_track] : late[held_track])) begin
+        drop = found;
+      end
+    end
+  end
 
   // a restart mark inside one track's payload ends the partner's frame as well
   assign abandon = {lost[0], lost[1]};
   assign pair_abandon = lost[0] || lost[1];
-
-  // a partner that takes a new word without having waited for it works off a backlog and consumes
-  // faster than the tape moves, so until it runs out of bits W advances with time instead, 251 steps in
-  // 512 cycles for the channel's 0.98 bit per cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quiet <= '0;
-      phase <= '0;
-      backlog <= 1'b0;
-    end else if (clear || !held || timeout) begin
-      quiet <= '0;
-      phase <= '0;
-      backlog <= 1'b0;
-    end else if (!caught_up) begin
-      quiet <= partner_idle ? quiet + 3'd1 : 3'd0;
-      phase <= backlog ? wait_sum[8:0] : phase;
-      backlog <= backlog || backlog_found;
-    end
-  end
-
-  // the steps from the head register before a backlog shows took one cycle each, so they are halved
-  // to the count that time gives
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skew <= '0;
-    end else if (clear || !held || timeout) begin
-      skew <= '0;
-    end else if (backlog_found) begin
-      skew <= {1'b0, skew[9:1]};
-    end else if ((backlog && !caught_up ? wait_step : partner_advance) && skew != 10'(WINDOW_STEPS)) begin
-      skew <= skew + 10'd1;
-    end
-  end
 
   // lock lasts from the first aligned pair until either track returns to search
   always_ff @(posedge clk or negedge rst_n) begin

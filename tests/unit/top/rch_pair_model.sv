@@ -43,7 +43,7 @@ module rch_pair #(
     end
   end
 
-  // sample side: 0.98 bits per cycle, packed into 31-bit words of a 128-word buffer per track
+  // sample side: bit_rate bits per 100,000 cycles, packed into 31-bit words of a 128-word buffer per track
   bit [31:0]   buffer [2][$];
   int          accumulator;
   int          mode [2];
@@ -54,6 +54,8 @@ module rch_pair #(
   int          pack_count [2];
   bit          restart_pending [2];
   bit          overflow_pending [2];
+  int          word_frame [2];
+  int          word_next_mark [2];
   bit          running;
   int          next_frame;
   int          group;
@@ -81,7 +83,7 @@ module rch_pair #(
     int errors;
     case (mode[track])
       SKEW: begin
-        value = ($urandom % 2) == 1;
+        value = filler_bit(2048 - skew_length() + position[track]);
         position[track]++;
         if (position[track] >= skew_length()) begin
           mode[track] = PREAMBLE;
@@ -104,7 +106,7 @@ module rch_pair #(
           if (errors == 0 && mark_errors_max[group] > 0) begin
             errors = $urandom % (mark_errors_max[group] + 1);
           end
-          if (frame[track] < 64 && mark_missed[group][track][frame[track]]) begin
+          if (frame[track] < 1024 && mark_missed[group][track][frame[track]]) begin
             errors = 4 + frame[track] % 3;
           end
           make_frame(group, track, frame[track], errors, frame_bits[track]);
@@ -156,18 +158,31 @@ module rch_pair #(
           first_frame_after_restart[group] = next_frame;
         end
       end
-      accumulator += 98;
-      if (accumulator >= 100) begin
-        accumulator -= 100;
+      accumulator += bit_rate[group];
+      if (accumulator >= 100000) begin
+        accumulator -= 100000;
         for (int track = 0; track < 2; track++) begin
+          if (pack_count[track] == 0) begin
+            word_frame[track] = mode[track] == FRAME ? frame[track] : next_frame - 1;
+            word_next_mark[track] = mode[track] != FRAME ? next_frame
+                                    : frame[track] + (position[track] > 0 ? 1 : 0);
+          end
           pack[track][pack_count[track]] = next_bit(track);
           pack_count[track]++;
           if (pack_count[track] == 31) begin
             pack_count[track] = 0;
             if (buffer[track].size() >= 128) begin
+              if (!overflow_pending[track]) begin
+                gap_frame[group][track] = word_frame[track];
+              end
               overflow_pending[track] = 1;
               overflows[group]++;
+              track_overflows[group][track]++;
             end else begin
+              if (restart_pending[track] || overflow_pending[track]) begin
+                restart_words[group][track]++;
+                resume_frame[group][track] = word_next_mark[track];
+              end
               buffer[track].push_back({restart_pending[track] | overflow_pending[track], pack[track]});
               restart_pending[track] = 0;
               overflow_pending[track] = 0;
@@ -180,6 +195,7 @@ module rch_pair #(
       in_frames[group][track] = mode[track] == FRAME;
       tape_frame[group][track] = mode[track] == FRAME ? frame[track] : next_frame - 1;
       tape_position[group][track] = position[track];
+      buffered_bits[group][track] = buffer[track].size() * 31 + pack_count[track];
     end
   end
 

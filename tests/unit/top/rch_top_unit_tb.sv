@@ -21,6 +21,7 @@ module rch_top_unit_tb;
   string test;
   int    cycle;
   int    failures;
+  int    watchdog_us = 2000;
 
   rch_top dut (
     .s0_clk(sample_clk[0]),
@@ -109,8 +110,7 @@ module rch_top_unit_tb;
   bit [34:0] waiting_value;
   bit        watch_restart [4];
   int        first_after_restart [4];
-
-  bit        delivered [4][1024];
+  bit        pair_wrong;
 
   always @(posedge core_clk) begin
     if (waiting && !dut.core_clear[4] && !(fmt_valid && {fmt_last, fmt_group, fmt_data} == waiting_value)) begin
@@ -120,6 +120,7 @@ module rch_top_unit_tb;
     waiting_value = {fmt_last, fmt_group, fmt_data};
     if (dut.core_clear[4]) begin
       pair_word = 0;
+      pair_wrong = 0;
     end
     if (fmt_valid && fmt_ready) begin
       if (pair_word == 0) begin
@@ -128,7 +129,9 @@ module rch_top_unit_tb;
       end else if (fmt_group != 2'(pair_group)) begin
         fail("frame pairs interleaved");
       end
-      if (fmt_data != expected_word(pair_group, pair_frame, pair_word)) begin
+      // first wrong word of a pair only
+      if (fmt_data != expected_word(pair_group, pair_frame, pair_word) && !pair_wrong) begin
+        pair_wrong = 1;
         fail($sformatf("group %0d frame %0d word %0d is %h, expected %h", pair_group, pair_frame, pair_word,
                        fmt_data, expected_word(pair_group, pair_frame, pair_word)));
       end
@@ -138,14 +141,12 @@ module rch_top_unit_tb;
       pair_word++;
       if (pair_word == 128) begin
         pair_word = 0;
+        pair_wrong = 0;
         if (pairs[pair_group] > 0 && pair_frame <= last_frame[pair_group]) begin
           fail($sformatf("group %0d sent frame %0d after %0d", pair_group, pair_frame, last_frame[pair_group]));
         end
         if (contiguous[pair_group] && pairs[pair_group] > 0 && pair_frame != last_frame[pair_group] + 1) begin
           fail($sformatf("group %0d sent frame %0d after %0d", pair_group, pair_frame, last_frame[pair_group]));
-        end
-        if (pair_frame >= 0 && pair_frame < 1024) begin
-          delivered[pair_group][pair_frame] = 1;
         end
         if (watch_restart[pair_group] && pair_frame >= first_frame_after_restart[pair_group]) begin
           watch_restart[pair_group] = 0;
@@ -157,6 +158,99 @@ module rch_top_unit_tb;
         last_last_cycle[pair_group] = cycle;
         last_frame[pair_group] = pair_frame;
         pairs[pair_group]++;
+      end
+    end
+  end
+
+  // frame pairs from the ports alone: the 128 transfers that end with fmt_last, and each half named by
+  // the frames that its own words carry
+  bit [31:0] taken_word [$];
+  bit [1:0]  taken_group [$];
+  bit        whole [4][1024];
+  int        latest_whole [4] = '{-1, -1, -1, -1};
+  int        mixed_pairs;
+
+  function automatic string frame_list(int frames [$]);
+    string text;
+    text = "";
+    foreach (frames[i]) begin
+      text = {text, i == 0 ? "" : " and ", $sformatf("%0d", frames[i])};
+    end
+    return frames.size() == 0 ? "none" : text;
+  endfunction
+
+  task automatic check_pair();
+    int        first;
+    int        group;
+    int        frames [2][$];
+    int        strays [2];
+    int        distinct [$];
+    bit [31:0] word;
+    int        frame;
+    bit        known;
+    first = taken_word.size() - 128;
+    if (first < 0) begin
+      fail($sformatf("frame pair of %0d words", taken_word.size()));
+      return;
+    end
+    group = taken_group[first + 127];
+    for (int j = 0; j < 128; j++) begin
+      if (taken_group[first + j] != 2'(group)) begin
+        fail($sformatf("group %0d frame pair holds a word of group %0d", group, taken_group[first + j]));
+        return;
+      end
+    end
+
+    for (int j = 0; j < 128; j++) begin
+      word = taken_word[first + j];
+      frame = int'(word[31:20]);
+      if (word != user_word(group, j % 2, frame, (17 * (j / 2)) % 64)) begin
+        strays[j % 2]++;
+        continue;
+      end
+      known = 0;
+      foreach (frames[j % 2][i]) begin
+        known |= frames[j % 2][i] == frame;
+      end
+      if (!known) begin
+        frames[j % 2].push_back(frame);
+      end
+      known = 0;
+      foreach (distinct[i]) begin
+        known |= distinct[i] == frame;
+      end
+      if (!known) begin
+        distinct.push_back(frame);
+      end
+    end
+
+    if (distinct.size() == 1 && strays[0] == 0 && strays[1] == 0) begin
+      if (distinct[0] < 1024) begin
+        whole[group][distinct[0]] = 1;
+      end
+      if (distinct[0] > latest_whole[group]) begin
+        latest_whole[group] = distinct[0];
+      end
+      return;
+    end
+    if (distinct.size() > 1) begin
+      mixed_pairs++;
+      fail($sformatf("group %0d sent a frame pair of two frames: track A frame %s, track B frame %s, %0d stray words",
+                     group, frame_list(frames[0]), frame_list(frames[1]), strays[0] + strays[1]));
+    end else begin
+      fail($sformatf("group %0d sent a frame pair with %0d stray words: track A frame %s, track B frame %s",
+                     group, strays[0] + strays[1], frame_list(frames[0]), frame_list(frames[1])));
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (fmt_valid && fmt_ready) begin
+      taken_word.push_back(fmt_data);
+      taken_group.push_back(fmt_group);
+      if (fmt_last) begin
+        check_pair();
+        taken_word.delete();
+        taken_group.delete();
       end
     end
   end
@@ -339,7 +433,7 @@ module rch_top_unit_tb;
   endfunction
 
   function automatic bit mark_lost(int group, int frame);
-    return frame < 64 && (mark_missed[group][0][frame] || mark_missed[group][1][frame]);
+    return frame < 1024 && (mark_missed[group][0][frame] || mark_missed[group][1][frame]);
   endfunction
 
   // a stop of a group that restores its slot and resumes inside the data, with track A at bit target of a
@@ -380,7 +474,7 @@ module rch_top_unit_tb;
       end
       for (int i = 0; i < required_from[g].size() && i < required_to[g].size(); i++) begin
         for (int k = required_from[g][i]; k <= required_to[g][i]; k++) begin
-          if (!mark_lost(g, k) && (k >= 1024 || !delivered[g][k])) begin
+          if (!mark_lost(g, k) && (k >= 1024 || !whole[g][k])) begin
             lost = {lost, $sformatf(" %0d", k)};
             count++;
           end
@@ -402,6 +496,145 @@ module rch_top_unit_tb;
     end
     return text;
   endfunction
+
+  // a start of a group with a new skew and bit rate, after a stop unless it is the start after por_n;
+  // every frame pair from its second mark is required
+  task automatic start_group(int group, int skew, int rate, bit power_on, output int first);
+    if (!power_on) begin
+      @(negedge sample_clk[group]);
+      required_to[group].push_back(last_complete(group));
+      sample_clk_stable[group] = 0;
+      repeat (300) @(negedge sample_clk[group]);
+    end
+    skew_bits[group] = skew;
+    bit_rate[group] = rate;
+    sample_clk_stable[group] = 1;
+    repeat (2) @(negedge sample_clk[group]);
+    first = first_frame_after_restart[group];
+    required_from[group].push_back(first + 1);
+  endtask
+
+  // a mark must be planned before the model writes its frame
+  task automatic miss_mark(int group, int track, int frame);
+    if (in_frames[group][track] && tape_frame[group][track] >= frame) begin
+      fail($sformatf("group %0d track %0d: mark of frame %0d planned after it was written", group, track, frame));
+    end
+    mark_missed[group][track][frame] = 1;
+  endtask
+
+  task automatic wait_tape(int group, int frame, int position);
+    int waited;
+    waited = 0;
+    forever begin
+      bit reached;
+      reached = 1;
+      for (int t = 0; t < 2; t++) begin
+        reached &= in_frames[group][t] && (tape_frame[group][t] > frame
+                                           || (tape_frame[group][t] == frame && tape_position[group][t] >= position));
+      end
+      if (reached) begin
+        return;
+      end
+      if (waited == 200000) begin
+        fail($sformatf("group %0d never reached bit %0d of frame %0d", group, position, frame));
+        return;
+      end
+      @(negedge sample_clk[group]);
+      waited++;
+    end
+  endtask
+
+  // every group has sent a whole frame pair of at least the frame given
+  task automatic wait_whole(int frames [4], int cycles);
+    int waited;
+    waited = 0;
+    while (latest_whole[0] < frames[0] || latest_whole[1] < frames[1] || latest_whole[2] < frames[2]
+           || latest_whole[3] < frames[3]) begin
+      if (waited == cycles) begin
+        fail($sformatf("no whole frame pairs %0d %0d %0d %0d within %0d cycles, latest %0d %0d %0d %0d",
+                       frames[0], frames[1], frames[2], frames[3], cycles,
+                       latest_whole[0], latest_whole[1], latest_whole[2], latest_whole[3]));
+        return;
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  function automatic string buffer_fill();
+    string text;
+    text = "";
+    for (int g = 0; g < 4; g++) begin
+      text = {text, $sformatf(" %0d/%0d", buffered_bits[g][0], buffered_bits[g][1])};
+    end
+    return text;
+  endfunction
+
+  // fmt_ready stays low until an elastic buffer of the group holds the bits given, or any buffer holds
+  // 3,500 bits, which leaves room for the words written before the reads resume
+  task automatic hold_until_buffered(int group, int bits);
+    int waited;
+    bit near_full;
+    waited = 0;
+    @(negedge core_clk);
+    fmt_ready = 0;
+    forever begin
+      near_full = 0;
+      for (int g = 0; g < 4; g++) begin
+        near_full |= buffered_bits[g][0] >= 3500 || buffered_bits[g][1] >= 3500;
+      end
+      if (near_full || buffered_bits[group][0] >= bits || buffered_bits[group][1] >= bits) begin
+        break;
+      end
+      if (waited == 60000) begin
+        fail($sformatf("elastic buffers never held %0d bits:%s", bits, buffer_fill()));
+        break;
+      end
+      @(negedge core_clk);
+      waited++;
+    end
+    fmt_ready = 1;
+    $display("%0t fmt_ready held %0d cycles for %0d bits in group %0d, elastic buffers in bits:%s", $time,
+             waited, bits, group, buffer_fill());
+  endtask
+
+  // starts of each group with a skew of 1,000 to 1,024 bits and the marks of frames first + 2, 6, 10, 12
+  // and 13 missed by the earlier or the later track. Group 0 starts with the setting under which release
+  // 1.3 lost frame pair 4 at 6.667 ns.
+  int sweep_skews [12] = '{1000, 1003, 1006, 1009, 1011, 1012, 1013, 1014, 1015, 1016, 1020, 1024};
+  int sweep_rates [14] = '{97510, 97580, 97650, 97720, 97770, 97850, 97930, 98000, 98080, 98170, 98264,
+                           98350, 98420, 98490};
+  int sweep_marks [5] = '{2, 6, 10, 12, 13};
+
+  task automatic skew_sweep(int group);
+    for (int i = 0; i < 30; i++) begin
+      int block;
+      int index;
+      int skew;
+      int rate;
+      bit early;
+      int track;
+      int first;
+      block = i / 3;
+      index = (4 * (i % 3) + group + block + 5) % 12;
+      skew = block % 2 == 1 ? -sweep_skews[index] : sweep_skews[index];
+      early = !(block inside {2, 3, 7, 9});
+      case (block)
+        0, 1: rate = 97770;
+        6, 8: rate = 97510;
+        7, 9: rate = 98490;
+        default: rate = sweep_rates[(5 * index + 3 * block + group) % 14];
+      endcase
+      start_group(group, skew, rate, i == 0, first);
+      track = (skew >= 0) == early ? 0 : 1;
+      foreach (sweep_marks[k]) begin
+        miss_mark(group, track, first + sweep_marks[k]);
+      end
+      $display("%0t group %0d from frame %0d: skew %0d, %0d bits per 100,000 cycles, track %s misses marks",
+               $time, group, first, skew, rate, track == 0 ? "A" : "B");
+      wait_tape(group, first + 16, 1100);
+    end
+  endtask
 
   // words per 1,000 cycles from each group's first fmt_last to its last
   task automatic report_throughput();
@@ -694,6 +927,420 @@ module rch_top_unit_tb;
         end
       end
 
+      // skews of 1,000 to 1,024 bits either way, at bit rates across 0.98 +-0.5%, with marks missed by the
+      // earlier or the later track; only the pairs of the missed marks may be lost
+      "skew_sweep": begin
+        watchdog_us = 30000;
+        $timeformat(-6, 3, " us", 0);
+        for (int g = 0; g < 4; g++) begin
+          contiguous[g] = 0;
+        end
+        fork
+          skew_sweep(0);
+          skew_sweep(1);
+          skew_sweep(2);
+          skew_sweep(3);
+        join
+        check_required();
+      end
+
+      // fmt_ready held low until a group's elastic buffers hold 2,000 to 3,500 bits, without overflow, and a
+      // mark missed by one track of each group at the first flywheel checks after the release. Round 0 is
+      // the setting under which release 1.3 sent group 1's track B frame 6 with track A frame 7: the fall
+      // once every group has sent frame pair 2, the hold to 2,650 bits, and one track of every group
+      // missing the fourth mark after its last pair sent.
+      "backpressure_marks": begin
+        int targets [8] = '{2650, 2000, 2300, 2900, 3500, 2800, 3200, 2500};
+        int focus [8] = '{1, 0, 2, 3, 1, 0, 2, 3};
+        int gate [4];
+        int missed [4];
+        watchdog_us = 20000;
+        $timeformat(-6, 3, " us", 0);
+        skew_bits[0] = -250;
+        skew_bits[1] = 87;
+        skew_bits[2] = 400;
+        skew_bits[3] = -520;
+        bit_rate[0] = 97600;
+        bit_rate[1] = 98264;
+        bit_rate[2] = 98450;
+        bit_rate[3] = 97800;
+        for (int g = 0; g < 4; g++) begin
+          required_from[g].push_back(2);
+          contiguous[g] = 0;
+          gate[g] = 2;
+        end
+        for (int r = 0; r < 8; r++) begin
+          wait_whole(gate, 60000);
+          @(negedge core_clk);
+          for (int g = 0; g < 4; g++) begin
+            missed[g] = latest_whole[g] + 4 + (r > 0 && (r + g) % 2 == 1 ? 1 : 0);
+            miss_mark(g, (r / 2 + g + 1) % 2, missed[g]);
+            $display("%0t round %0d: group %0d sent frame pair %0d, track %s misses mark %0d", $time, r, g,
+                     latest_whole[g], (r / 2 + g + 1) % 2 == 0 ? "A" : "B", missed[g]);
+          end
+          hold_until_buffered(focus[r], targets[r]);
+          for (int g = 0; g < 4; g++) begin
+            if (overflows[g] != 0) begin
+              fail($sformatf("group %0d overflowed in a hold meant to stay below it", g));
+            end
+            gate[g] = missed[g] + 2 + r % 3;
+          end
+        end
+        wait_whole(gate, 60000);
+        check_required();
+      end
+
+      // fmt_ready held until every elastic buffer has overflowed, then released, in some rounds only for a
+      // share of the cycles so that the backlog lasts for several frames, with marks missed at the first
+      // marks after the restart words. Required are the pairs complete before each track's first
+      // dropped word, and every pair whose marks are at least the second after the restart word on both
+      // tracks, as after a restart, apart from the missed marks. Each round restarts the groups with new
+      // skews.
+      "overflow_marks": begin
+        int skews [8][4] = '{'{-120, 330, -500, 980}, '{45, -260, 500, -1000}, '{410, -75, 200, -990},
+                             '{-480, 150, -333, 1012}, '{260, -500, 90, -1024}, '{-20, 480, -410, 1000},
+                             '{0, -350, 275, -450}, '{500, -180, 60, -495}};
+        int rates [8][4] = '{'{97600, 98300, 98000, 97770}, '{98490, 97510, 97900, 98264},
+                             '{97700, 98150, 98420, 97550}, '{98050, 97770, 97650, 98380},
+                             '{97510, 98490, 98264, 97800}, '{98200, 97850, 97560, 98450},
+                             '{97770, 98000, 98490, 97510}, '{98264, 97620, 97880, 98330}};
+        int extra [8] = '{0, 900, 2600, 5200, 300, 12000, 1300, 3100};
+        int duty [8] = '{100, 40, 100, 35, 50, 40, 100, 45};
+        int gate [4];
+        int dropped [4][2];
+        bit draining;
+        int first [4];
+        int counts [4][2];
+        bit done;
+        int waited;
+        watchdog_us = 30000;
+        $timeformat(-6, 3, " us", 0);
+        for (int g = 0; g < 4; g++) begin
+          contiguous[g] = 0;
+        end
+        for (int r = 0; r < 8; r++) begin
+          fork
+            start_group(0, skews[r][0], rates[r][0], r == 0, first[0]);
+            start_group(1, skews[r][1], rates[r][1], r == 0, first[1]);
+            start_group(2, skews[r][2], rates[r][2], r == 0, first[2]);
+            start_group(3, skews[r][3], rates[r][3], r == 0, first[3]);
+          join
+          for (int g = 0; g < 4; g++) begin
+            gate[g] = first[g] + 3;
+          end
+          wait_whole(gate, 60000);
+
+          // hold until every track has dropped a word
+          @(negedge core_clk);
+          fmt_ready = 0;
+          counts = track_overflows;
+          waited = 0;
+          do begin
+            @(negedge core_clk);
+            waited++;
+            done = 1;
+            for (int g = 0; g < 4; g++) begin
+              done &= track_overflows[g][0] > counts[g][0] && track_overflows[g][1] > counts[g][1];
+            end
+          end while (!done && waited < 60000);
+          if (!done) begin
+            fail("elastic buffers did not all overflow");
+          end
+          run_cycles(extra[r]);
+          @(negedge core_clk);
+          counts = restart_words;
+          fmt_ready = 1;
+          $display("%0t round %0d: fmt_ready held %0d cycles, %0d after the last buffer overflowed, then high in %0d%%",
+                   $time, r, waited + extra[r], extra[r], duty[r]);
+          draining = 1;
+          fork
+            while (draining) begin
+              @(negedge core_clk);
+              fmt_ready = draining ? ($urandom % 100) < duty[r] : 1;
+            end
+          join_none
+          for (int g = 0; g < 4; g++) begin
+            required_to[g].push_back((gap_frame[g][0] < gap_frame[g][1] ? gap_frame[g][0] : gap_frame[g][1]) - 1);
+          end
+
+          // the restart word of each track
+          waited = 0;
+          do begin
+            @(negedge core_clk);
+            waited++;
+            done = 1;
+            for (int g = 0; g < 4; g++) begin
+              done &= restart_words[g][0] > counts[g][0] && restart_words[g][1] > counts[g][1];
+            end
+          end while (!done && waited < 30000);
+          if (!done) begin
+            fail("a track stored no restart word after the release");
+          end
+
+          // missed marks from the first flywheel check after the restart
+          for (int g = 0; g < 4; g++) begin
+            int resume;
+            int track;
+            resume = resume_frame[g][0] > resume_frame[g][1] ? resume_frame[g][0] : resume_frame[g][1];
+            track = (r / 2 + g) % 2;
+            case ((r + g) % 4)
+              0: miss_mark(g, track, resume + 1);
+              1: begin
+                miss_mark(g, track, resume + 1);
+                miss_mark(g, 1 - track, resume + 3);
+              end
+              2: begin
+                miss_mark(g, 1 - track, resume + 2);
+                miss_mark(g, track, resume + 4);
+              end
+              default: begin
+                miss_mark(g, track, resume + 1);
+                miss_mark(g, track, resume + 2);
+              end
+            endcase
+            required_from[g].push_back(resume + 1);
+            gate[g] = resume + 7;
+            $display("group %0d, skew %0d: dropped words from frames %0d and %0d, marks after restart %0d and %0d",
+                     g, skew_bits[g], gap_frame[g][0], gap_frame[g][1], resume_frame[g][0], resume_frame[g][1]);
+          end
+          dropped = track_overflows;
+          wait_whole(gate, 60000);
+          draining = 0;
+          @(negedge core_clk);
+          @(negedge core_clk);
+          if (track_overflows != dropped) begin
+            fail("an elastic buffer overflowed again before the pairs after the restart were sent");
+          end
+        end
+        check_required();
+      end
+
+      // skews of 1,016 to 1,024 bits either way at bit rates near 0.9751 and 0.9849, fmt_ready held low until
+      // an elastic buffer holds the target bits, then high for 1,000 cycles and after that in a share of the
+      // cycles, so that the later track reaches the head while the earlier one still works off its backlog.
+      // One track of each group misses a mark near the release. Each round restarts the groups with new
+      // skews and rates.
+      "skew_backlog": begin
+        int skews [6][4] = '{'{1024, -1024, 1020, -1016}, '{-1022, 1018, -1020, 1024},
+                             '{1016, -1020, 1024, -1024}, '{-1024, 1024, -1018, 1022},
+                             '{1020, -1016, 1022, -1020}, '{-1018, 1022, -1024, 1016}};
+        int rates [6][4] = '{'{97510, 97560, 98490, 97530}, '{97540, 98460, 97510, 97510},
+                             '{98490, 97510, 97530, 98440}, '{97510, 97580, 98470, 97510},
+                             '{97560, 98490, 97510, 97540}, '{98450, 97510, 97550, 97510}};
+        int targets [6] = '{3000, 3400, 3200, 3500, 3100, 3300};
+        int duty [6] = '{40, 30, 55, 35, 45, 100};
+        int first [4];
+        int gate [4];
+        int missed [4];
+        int peak;
+        bit draining;
+        watchdog_us = 30000;
+        $timeformat(-6, 3, " us", 0);
+        for (int g = 0; g < 4; g++) begin
+          contiguous[g] = 0;
+        end
+        for (int r = 0; r < 6; r++) begin
+          fork
+            start_group(0, skews[r][0], rates[r][0], r == 0, first[0]);
+            start_group(1, skews[r][1], rates[r][1], r == 0, first[1]);
+            start_group(2, skews[r][2], rates[r][2], r == 0, first[2]);
+            start_group(3, skews[r][3], rates[r][3], r == 0, first[3]);
+          join
+          for (int g = 0; g < 4; g++) begin
+            gate[g] = first[g] + 3;
+          end
+          wait_whole(gate, 60000);
+
+          // marks missed by the earlier or the later track
+          @(negedge core_clk);
+          for (int g = 0; g < 4; g++) begin
+            int track;
+            track = (r + g) % 2;
+            missed[g] = latest_whole[g] + 4 + (r + g) % 3;
+            miss_mark(g, track, missed[g]);
+            $display("%0t round %0d: group %0d, skew %0d, %0d bits per 100,000 cycles, track %s misses mark %0d",
+                     $time, r, g, skews[r][g], rates[r][g], track == 0 ? "A" : "B", missed[g]);
+          end
+
+          hold_until_buffered(r % 4, targets[r]);
+          draining = 1;
+          peak = 0;
+          fork
+            begin
+              run_cycles(1000);
+              while (draining) begin
+                @(negedge core_clk);
+                fmt_ready = draining ? ($urandom % 100) < duty[r] : 1;
+              end
+            end
+            while (draining) begin
+              @(negedge core_clk);
+              for (int g = 0; g < 4; g++) begin
+                for (int t = 0; t < 2; t++) begin
+                  if (buffered_bits[g][t] > peak) begin
+                    peak = buffered_bits[g][t];
+                  end
+                end
+              end
+            end
+          join_none
+          for (int g = 0; g < 4; g++) begin
+            gate[g] = missed[g] + 5;
+          end
+          wait_whole(gate, 60000);
+          draining = 0;
+          @(negedge core_clk);
+          @(negedge core_clk);
+          $display("%0t round %0d: fmt_ready high in %0d%% of the cycles, elastic buffers held up to %0d bits", $time,
+                   r, duty[r], peak);
+          for (int g = 0; g < 4; g++) begin
+            if (overflows[g] != 0) begin
+              fail($sformatf("group %0d overflowed in a hold meant to stay below it", g));
+            end
+          end
+        end
+        check_required();
+      end
+
+      // skews near 1,000 bits, so the earlier track of each group holds at every mark and its elastic buffer
+      // is the fuller one, and fmt_ready held low until that track of one group overflows, then released
+      // before its partner overflows. Required are the pairs complete before the first dropped word, and
+      // every pair from the second mark after the last restart word, on each group whose buffers overflowed.
+      // Each round restarts the groups with new skews and rates.
+      "overflow_one_track": begin
+        int skews [8][4] = '{'{1000, -990, 1010, -1004}, '{-1000, 996, -1012, 985},
+                             '{992, -1008, 1000, -1000}, '{-1015, 1000, -995, 1006},
+                             '{1004, -1000, 988, -1010}, '{-996, 1012, -1000, 1000},
+                             '{1008, -985, 1002, -998}, '{-1002, 1000, -1006, 994}};
+        int rates [8][4] = '{'{97600, 98300, 98000, 97770}, '{98490, 97510, 97900, 98264},
+                             '{97700, 98150, 98420, 97550}, '{98050, 97770, 97650, 98380},
+                             '{97510, 98490, 98264, 97800}, '{98200, 97850, 97560, 98450},
+                             '{97770, 98000, 98490, 97510}, '{98264, 97620, 97880, 98330}};
+        int duty [8] = '{25, 28, 30, 33, 25, 28, 30, 33};
+        int first [4];
+        int gate [4];
+        int dropped [4][2];
+        int counts [4][2];
+        int restarts [4][2];
+        bit overflowed [4][2];
+        bit draining;
+        bit done;
+        int waited;
+        int focus;
+        watchdog_us = 30000;
+        $timeformat(-6, 3, " us", 0);
+        for (int g = 0; g < 4; g++) begin
+          contiguous[g] = 0;
+        end
+        for (int r = 0; r < 8; r++) begin
+          fork
+            start_group(0, skews[r][0], rates[r][0], r == 0, first[0]);
+            start_group(1, skews[r][1], rates[r][1], r == 0, first[1]);
+            start_group(2, skews[r][2], rates[r][2], r == 0, first[2]);
+            start_group(3, skews[r][3], rates[r][3], r == 0, first[3]);
+          join
+          for (int g = 0; g < 4; g++) begin
+            gate[g] = first[g] + 3;
+          end
+          wait_whole(gate, 60000);
+
+          // hold until a track of the focus group drops a word
+          focus = r % 4;
+          @(negedge core_clk);
+          fmt_ready = 0;
+          counts = track_overflows;
+          restarts = restart_words;
+          waited = 0;
+          while (track_overflows[focus][0] == counts[focus][0] && track_overflows[focus][1] == counts[focus][1]
+                 && waited < 60000) begin
+            @(negedge core_clk);
+            waited++;
+          end
+          fmt_ready = 1;
+          $display("%0t round %0d: fmt_ready held %0d cycles until group %0d overflowed, buffers in bits:%s", $time,
+                   r, waited, focus, buffer_fill());
+          if (waited == 60000) begin
+            fail("the focus group never overflowed");
+          end
+
+          // fmt_ready stays high until the focus group has sent a frame pair, so that its later track cannot
+          // overflow while it waits for the port, and is then high in a share of the cycles near the streams'
+          // rate, so that the earlier track's buffer stays nearly full until its restart word is read
+          $display("%0t round %0d: fmt_ready high in %0d%% of the cycles after group %0d sends a frame pair", $time,
+                   r, duty[r], focus);
+          draining = 1;
+          fork
+            begin
+              int sent;
+              sent = pairs[focus];
+              while (draining && pairs[focus] == sent) begin
+                @(negedge core_clk);
+              end
+              for (int i = 0; draining && i < 6000; i++) begin
+                @(negedge core_clk);
+                fmt_ready = ($urandom % 100) < duty[r];
+              end
+              fmt_ready = 1;
+            end
+          join_none
+
+          // the restart word of every track that overflowed
+          waited = 0;
+          do begin
+            @(negedge core_clk);
+            waited++;
+            done = 1;
+            for (int g = 0; g < 4; g++) begin
+              for (int t = 0; t < 2; t++) begin
+                overflowed[g][t] = track_overflows[g][t] != counts[g][t];
+                done &= !overflowed[g][t] || restart_words[g][t] > restarts[g][t];
+              end
+            end
+          end while (!done && waited < 30000);
+          if (!done) begin
+            fail("a track stored no restart word after the release");
+          end
+          if (overflowed[focus][0] && overflowed[focus][1]) begin
+            fail($sformatf("both tracks of group %0d overflowed", focus));
+          end
+
+          for (int g = 0; g < 4; g++) begin
+            int gap;
+            int resume;
+            gap = 1 << 30;
+            resume = 0;
+            for (int t = 0; t < 2; t++) begin
+              if (overflowed[g][t] && gap_frame[g][t] < gap) begin
+                gap = gap_frame[g][t];
+              end
+              if (overflowed[g][t] && resume_frame[g][t] > resume) begin
+                resume = resume_frame[g][t];
+              end
+            end
+            gate[g] = latest_whole[g] + 4;
+            if (overflowed[g][0] || overflowed[g][1]) begin
+              required_to[g].push_back(gap - 1);
+              required_from[g].push_back(resume + 1);
+              gate[g] = resume + 6;
+            end
+            $display("group %0d, skew %0d: track A %s, track B %s", g, skew_bits[g],
+                     overflowed[g][0] ? $sformatf("dropped words from frame %0d, restarts before mark %0d",
+                                                  gap_frame[g][0], resume_frame[g][0]) : "kept every word",
+                     overflowed[g][1] ? $sformatf("dropped words from frame %0d, restarts before mark %0d",
+                                                  gap_frame[g][1], resume_frame[g][1]) : "kept every word");
+          end
+          dropped = track_overflows;
+          wait_whole(gate, 60000);
+          draining = 0;
+          @(negedge core_clk);
+          @(negedge core_clk);
+          if (track_overflows != dropped) begin
+            fail("an elastic buffer overflowed again before the pairs after the restart were sent");
+          end
+        end
+        check_required();
+      end
+
       default: begin
         fail("unknown test");
       end
@@ -713,6 +1360,7 @@ module rch_top_unit_tb;
     $display("frame pairs %0d %0d %0d %0d, grants %0d, write and read in one cycle %0d, overflows %0d %0d %0d %0d",
              pairs[0], pairs[1], pairs[2], pairs[3], grants, contention,
              overflows[0], overflows[1], overflows[2], overflows[3]);
+    $display("frame pairs of two frames %0d", mixed_pairs);
     if (failures == 0) begin
       $display("BENCH PASS");
     end
@@ -720,9 +1368,13 @@ module rch_top_unit_tb;
   end
 
   initial begin
-    #2ms;
-    fail("watchdog");
-    $finish;
+    forever begin
+      #10us;
+      if ($realtime >= watchdog_us * 1us) begin
+        fail("watchdog");
+        $finish;
+      end
+    end
   end
 
 endmodule

@@ -1,5 +1,6 @@
 import argparse
 import os
+import sys
 
 import numpy as np
 
@@ -19,6 +20,16 @@ def initial_words(own_taps):
     fields[(own_taps - 1) // 2] = 0x80 << 6
     fields[10] = 0xFAE1
     return words_of(fields)
+
+
+def new_track(exact):
+    track = Track()
+    if exact:
+        # the detector of rch_npml and rch_error bit for bit, so that y matches in every strobe
+        sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
+        import pair_model
+        track.detector = pair_model.Detector()
+    return track
 
 
 def run(track, stream, words):
@@ -52,16 +63,20 @@ def main():
     parser.add_argument('--noise', type=float, default=0.7)
     parser.add_argument('--crosstalk', type=float, default=0.10)
     parser.add_argument('--restart-initial', action='store_true')
+    parser.add_argument('--exact', action='store_true')
+    parser.add_argument('--rate', type=float, help='bits per sample instead of a random one')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     rng = np.random.default_rng(args.seed)
     parameters = group_parameters(rng, args.noise, args.crosstalk)
+    if args.rate:
+        parameters['rate'] = args.rate
     powerup_cycles, restart_cycles = args.cycles
     restart_bit = int(powerup_cycles * parameters['rate']) + RESTART_GAP_BITS
     bits = np.array([bit_stream(rng, restart_bit + restart_cycles + 200) for _ in range(5)])
 
-    track = Track()
+    track = new_track(args.exact)
     stream = samples(parameters, bits, 0, rng.uniform(0, 1), powerup_cycles, rng)
     y = run(track, stream, initial_words(track.n))
     write(args.out, 'powerup', stream, y, bits[2][:restart_bit])
@@ -69,7 +84,7 @@ def main():
     restored = initial_words(track.n) if args.restart_initial else words_of(track.fields())
     with open(os.path.join(args.out, 'restart_words.hex'), 'w') as f:
         f.writelines('%016x\n' % w for w in restored)
-    track = Track()
+    track = new_track(args.exact)
     stream = samples(parameters, bits, restart_bit, rng.uniform(0, 1), restart_cycles, rng)
     y = run(track, stream, restored)
     write(args.out, 'restart', stream, y, bits[2][restart_bit:])

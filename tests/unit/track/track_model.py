@@ -9,7 +9,8 @@ FINAL_DELAY = 24
 ACQUIRE_BITS = 256
 LOCK_BLOCK = 128
 LOCK_SCORE = 24
-LOSS_SCORE = 0
+LOCK_DRIFT = 96
+LOSS_SCORE = 12
 LOSS_BLOCKS = 4
 
 
@@ -109,6 +110,7 @@ class Track:
         self.pattern = 1
         self.tracking = 0
         self.losses = 0
+        self.drift = 0
         self.y_current = self.y_previous = 0
         self.decision_current = self.decision_previous = 0
         self.pair_valid = 0
@@ -218,36 +220,43 @@ class Track:
         # timing error detector
         decision = slicer(self.y) if self.tracking else -1 if self.y < 0 else 1
 
+        timing_error = 0
+        if self.pair_valid:
+            timing_error = (self.decision_current * self.y_previous
+                            - self.decision_previous * self.y_current)
+
         # lock detector, from the distance of y to the nearest multiple of 16, or the preamble's
-        # signs, which alternate at a lag of two bits
+        # signs, which alternate at a lag of two bits, and the timing error summed over the block
         remainder = self.y & 15
         distance = min(remainder, 16 - remainder)
         vote = int(distance <= 2) - int(distance >= 6)
         alternate = (self.y < 0) != (self.y_previous < 0)
+        drift = self.drift + timing_error
         acquire_next, score_next, pattern_next = self.acquire_count, self.score, self.pattern
         tracking_next, losses_next = self.tracking, self.losses
+        drift_next = drift
         if self.y_valid and self.acquire_count < ACQUIRE_BITS:
             acquire_next += 1
         elif self.y_valid:
             acquire_next = ACQUIRE_BITS + (self.acquire_count + 1) % LOCK_BLOCK
-        if self.y_valid and self.acquire_count >= ACQUIRE_BITS - LOCK_BLOCK:
+        scoring = self.acquire_count >= ACQUIRE_BITS - LOCK_BLOCK
+        if not scoring:
+            drift_next = 0
+        if self.y_valid and scoring:
             score_next = self.score + vote
             pattern_next = int(self.pattern and alternate)
             if self.acquire_count % LOCK_BLOCK == LOCK_BLOCK - 1:
                 score, preamble = score_next, pattern_next
-                score_next, pattern_next = 0, 1
+                score_next, pattern_next, drift_next = 0, 1, 0
                 if not self.tracking:
-                    tracking_next = int((self.acquire_count >= ACQUIRE_BITS and score >= LOCK_SCORE) or preamble)
+                    settled = abs(drift) <= LOCK_DRIFT
+                    tracking_next = int((self.acquire_count >= ACQUIRE_BITS and score >= LOCK_SCORE and settled) or preamble)
                 elif score >= LOSS_SCORE:
                     losses_next = 0
                 elif self.losses < LOSS_BLOCKS - 1:
                     losses_next = self.losses + 1
                 else:
                     acquire_next, tracking_next, losses_next = 0, 0, 0
-        timing_error = 0
-        if self.pair_valid:
-            timing_error = (self.decision_current * self.y_previous
-                            - self.decision_previous * self.y_current)
 
         # loop filter and phase
         step_next = limit(self.step_register + self.integral, 24)
@@ -296,6 +305,7 @@ class Track:
         self.acquire_count = acquire_next
         self.score, self.pattern = score_next, pattern_next
         self.tracking, self.losses = tracking_next, losses_next
+        self.drift = drift_next
         self.integral = timing_error << (15 - self.ki_shift)
         self.proportional = timing_error << (15 - self.kp_shift)
         self.step_register, self.increment = step_next, increment_next
