@@ -125,6 +125,7 @@ class Pair:
         self.edge = 0
         self.bits = [[], []]
         self.bit_edges = [[], []]
+        self.tracking_edges = [None, None]
 
     def configure(self, lms_config, loop_config):
         for track in self.tracks:
@@ -139,6 +140,8 @@ class Pair:
             if track.bit_valid:
                 self.bits[t].append(track.bit_value)
                 self.bit_edges[t].append(self.edge)
+            if track.tracking and self.tracking_edges[t] is None:
+                self.tracking_edges[t] = self.edge
         self.register = word
         self.edge += 1
 

@@ -217,7 +217,7 @@ def follow(model, tape, landing):
         bits = np.array(pair.bits[t], dtype=np.uint8)
         edges = np.array(pair.bit_edges[t]) + first
         offsets, slips = alignment(tape, t, bits, edges)
-        tracking = edges[ACQUIRE_BITS - 1] if len(edges) >= ACQUIRE_BITS else None
+        tracking = pair.tracking_edges[t] + first if pair.tracking_edges[t] is not None else None
         base = 31 * starts[t][-1]
         found = []
         for cycle, kind, consumed in events[t]:
@@ -377,10 +377,13 @@ def summarize_sweep(period, rows):
         worst = f"beyond mark {HORIZON_MARKS}"
     else:
         worst = f"mark {max(needed)}"
-    tracking = [track["tracking"] - row["landing"] for row in rows for track in row["tracks"]]
+    tracking = [track["tracking"] - row["landing"] for row in rows for track in row["tracks"]
+                if track["tracking"] is not None]
+    untracked = sum(track["tracking"] is None for row in rows for track in row["tracks"])
     slips = [(after - row["landing"], row["landing"], "AB"[t]) for row in rows
              for t, track in enumerate(row["tracks"]) for _, after, _ in track["slips"]]
-    print(f"  tracking {min(tracking)} to {max(tracking)} samples after the reset; slips at "
+    span = f"{min(tracking)} to {max(tracking)}" if tracking else "never"
+    print(f"  tracking {span} samples after the reset{f' ({untracked} tracks never)' if untracked else ''}; slips at "
           f"{len(set((landing, name) for _, landing, name in slips))} of {2 * len(rows)} track restarts, "
           f"the latest seen {max(slips)[0] if slips else '-'} samples after the reset")
     second = [row["landing"] for row in rows if row["needed"] is None or row["needed"] > 2]
