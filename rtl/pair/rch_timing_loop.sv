@@ -44,6 +44,7 @@ module rch_timing_loop #(
   logic                  settled;
   logic signed [17:0]    drift;
   logic signed [17:0]    drift_sum;
+  logic signed [10:0]    error_before;
   logic signed [2:0]     decision;
   logic signed [2:0]     level;
   logic signed [7:0]     y_current;
@@ -79,8 +80,8 @@ module rch_timing_loop #(
   assign scoring = acquire_count >= (ACQUIRE_LOG2+1)'(2 ** ACQUIRE_LOG2 - 2 ** BLOCK_LOG2);
   assign block_end = scoring && &acquire_count[BLOCK_LOG2-1:0];
 
-  // timing error summed over the block
-  assign drift_sum = drift + 18'(timing_error);
+  // timing error summed over the block, taken one cycle late from its register
+  assign drift_sum = drift + 18'(error_before);
 
   // in data a block shows lock only with the loop no longer pulling in, because at low noise a loop
   // that slips slowly or still holds a large phase error scores 24 and more, and level decisions
@@ -181,9 +182,11 @@ module rch_timing_loop #(
     if (!rst_n) begin
       integral <= '0;
       proportional <= '0;
+      error_before <= '0;
     end else begin
       integral <= 26'(timing_error) <<< (4'd15 - ki_shift);
       proportional <= 26'(timing_error) <<< (4'd15 - kp_shift);
+      error_before <= timing_error;
     end
   end
 

@@ -111,6 +111,7 @@ class Track:
         self.tracking = 0
         self.losses = 0
         self.drift = 0
+        self.error_before = 0
         self.y_current = self.y_previous = 0
         self.decision_current = self.decision_previous = 0
         self.pair_valid = 0
@@ -231,7 +232,7 @@ class Track:
         distance = min(remainder, 16 - remainder)
         vote = int(distance <= 2) - int(distance >= 6)
         alternate = (self.y < 0) != (self.y_previous < 0)
-        drift = self.drift + timing_error
+        drift = self.drift + self.error_before
         acquire_next, score_next, pattern_next = self.acquire_count, self.score, self.pattern
         tracking_next, losses_next = self.tracking, self.losses
         drift_next = drift
@@ -306,6 +307,7 @@ class Track:
         self.score, self.pattern = score_next, pattern_next
         self.tracking, self.losses = tracking_next, losses_next
         self.drift = drift_next
+        self.error_before = timing_error
         self.integral = timing_error << (15 - self.ki_shift)
         self.proportional = timing_error << (15 - self.kp_shift)
         self.step_register, self.increment = step_next, increment_next
