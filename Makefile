@@ -202,7 +202,7 @@ FLOORPLAN_DATAPATH ?= $(wildcard flow/$(LEVEL)_datapath.tcl)
 FLOORPLAN_STAGE ?= 5_place
 check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS) $(FLOORPLAN_DATAPATH)
 	$(call run,check_floorplan,DATABASE=$< SETTINGS=$(FLOORPLAN_SETTINGS) DATAPATH=$(FLOORPLAN_DATAPATH) $(OPENROAD) scripts/check_floorplan.tcl)
-	@grep -h "^PASS\|^FAIL" $(BUILD)/logs/check_floorplan.log
+	@grep -h "^PASS\|^FAIL\|^OPEN" $(BUILD)/logs/check_floorplan.log
 
 # the partition placed again at another density or without timing weights (VARIANT_TIMING=0), and the
 # floorplan check on it, which gives the spread of the track datapaths

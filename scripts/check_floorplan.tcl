@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set failures {}
 set notes {}
+set opens {}
 
 proc fail {text} {
   lappend ::failures $text
@@ -378,8 +379,14 @@ if {[info exists datapath_regions]} {
     set north [expr {$core_y + $north * $core_height}]
     set outside [expr {max($west - $x, $x - $east, $south - $y, $y - $north, 0.0)}]
     if {$outside > $datapath_tolerance} {
-      fail [format "datapath: %s has its median at (%.1f, %.1f), %.1f um outside (%.1f, %.1f) to (%.1f, %.1f)" \
+      set text [format "datapath: %s has its median at (%.1f, %.1f), %.1f um outside (%.1f, %.1f) to (%.1f, %.1f)" \
         $scope $x $y $outside $west $south $east $north]
+      set listed [lsearch -index 0 -exact [expr {[info exists datapath_open] ? $datapath_open : {}}] $scope]
+      if {$listed >= 0} {
+        lappend opens "$text, listed open: [lindex $datapath_open $listed 1]"
+      } else {
+        fail $text
+      }
     }
   }
 } elseif {[llength [array names unlisted]] == 0} {
@@ -485,10 +492,13 @@ foreach channel $channels {
 foreach note $notes {
   puts "note: $note"
 }
+foreach open $opens {
+  puts "OPEN $open"
+}
 foreach failure $failures {
   puts "FAIL $failure"
 }
 if {[llength $failures]} {
   exit 1
 }
-puts "PASS floorplan and scan targets of $top"
+puts "PASS floorplan and scan targets of $top[expr {[llength $opens] ? ", [llength $opens] listed open" : ""}]"
