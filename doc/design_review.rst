@@ -338,8 +338,8 @@ constraints.
        hold. With 872 bits of skew and restarts from a slot, a group delivered nothing after its third
        restart.
      - high
-     - W is measured along the tape: it advances with time while the partner works off a backlog
-       (specification, Sync, alignment and de-interleave). Release 1.3.
+     - W is measured along the tape (specification, Sync, alignment and de-interleave). Release 1.3 did so
+       by time while the partner worked off a backlog, which F6 and F7 showed to be incomplete.
      - ``skew_marks`` and ``skew_restart`` of the top's unit bench
    * - F3
      - A second ring write to ``INIT_FREQ`` less than one sample period before the gated edge that loads the
@@ -356,6 +356,34 @@ constraints.
      - ``u_pair0`` is raised to face ``u_pair1`` across 41.58 um, and the check measures every channel
        between two partitions that face each other. Release 1.3.
      - ``make check-floorplan``, seen failing at 71.82 um (run ``release_1_3``)
+   * - F5
+     - A restart onto the initial values at 6.667 ns, 0.2% above 0.98 bit per sample: track 5 entered
+       tracking on one block that scored 30 while its step was 0.14% below the tape's rate. Its blocks then
+       scored between -8 and 72, never four in a row below 0, and the group delivered no frame pair until
+       the end of the run. Three of 96 runs of about 25 restarts each lost pairs from the third mark, and
+       the model lost them in two of about 2,150 restarts.
+     - high
+     - A block enters tracking on its score only while the timing error summed over it lies within -96
+       to 96, so a loop that still pulls in does not, and tracking is left after 4 blocks in a row below
+       12 (specification, Timing loop). Release 1.4.
+     - ``model/initial_restart.py``, and the ``lock`` case of the track's unit bench (run ``release_1_4``)
+   * - F6
+     - Track 1 1,012 bits behind track 0 at 6.667 ns and 0.9777 bit per sample, marks 3, 7 and 11 missed by
+       track 0: frame pair 4 was lost as well, because W, advanced with time while the partner worked off a
+       backlog, fell some bits short of 1,024 bits along the tape. Losses began at 1,011 bits.
+     - high
+     - Each track's place along the tape is kept from its consumed bits and set whenever a word arrives
+       at the head, and two marks pair when their places lie within W = 1,032 bits (specification, Sync,
+       alignment and de-interleave). Release 1.4.
+     - ``skew_sweep`` of the top's unit bench at both periods
+   * - F7
+     - ``fmt_ready`` held until the elastic buffers held about 2,650 bits, then track 2 missed mark 6: it
+       found mark 7 while working off its backlog, before it counted as caught up, and group 1 sent a frame
+       pair of track 3's frame 6 and track 2's frame 7. Overflows with skews up to 500 bits did the same.
+     - high
+     - As F6. A restart word after an overflow is placed from the first read of the full elastic buffer,
+       and a mark that lies more than W behind its partner's is dropped. Release 1.4.
+     - ``backpressure_marks`` and ``overflow_marks`` of the top's unit bench at both periods
 
 Also noted: sign-off's bench never reaches the saturating ``INIT_FREQ`` branch, so a grade built without the
 change would still pass it. The grade runs ``test=init_freq`` at RTL at both periods (run

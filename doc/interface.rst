@@ -204,8 +204,8 @@ Addr   Name              Access Reset    Fields
 ====== ================= ====== ======== =============================================================================
 
 A ``DROP_STATUS`` flag is set when its group, while aligned (its ``LOCK_STATUS`` bit set), loses its
-alignment: a failed flywheel check, a restart mark, or a held mark dropped after the window W (see the
-specification's section Sync, alignment and de-interleave). A group that has not aligned since ``por_n``, a
+alignment: a failed flywheel check, a restart mark, or a held mark dropped because no partner mark came
+within the window W (see the specification's section Sync, alignment and de-interleave). A group that has not aligned since ``por_n``, a
 core soft reset or its last loss sets no flag, and a core soft reset sets none.
 
 Contention

@@ -1,6 +1,70 @@
 Release notes: Djerba-RCH
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 of Djerba-RCH holds the design, flow and constraints of commit 0aef9fe; the commits after it
+add the recorded figures, records and documents. It holds the design at 133 MHz and as speed grade 150,
+both built anew from the RTL in release 1.3's outlines, pins and pin order, and signed off at both levels
+at 133 MHz and at the partition at speed grade 150. It mends three faults of release 1.3 (design review F5 to F7):
+
+- The timing loop enters tracking on a block's score only when the timing error summed over the block
+  shows that the loop no longer pulls in, and leaves tracking after 4 blocks in a row below a score of 12,
+  so a restart onto the initial values no longer starts level decisions and the LMS while the loop is
+  0.1% to 0.15% off the tape's rate.
+- The track alignment keeps each track's place along the tape from its consumed bits and from the words
+  that arrive at the head, and pairs two marks when their places lie within W = 1,032 bits. W therefore
+  covers 1,024 bits of skew whatever the backlogs of the two tracks, after holds, backpressure and
+  overflows alike, and a group never sends a frame pair of two different frames.
+
+The timing loop's block sum of the timing error takes each error from its register, which keeps the sum
+off the partition's critical path. The flow's useful-skew step finds its registers through the timing engine, since register names
+with indexed bits failed the database lookup. The bench's bit-exact plans were regenerated from
+the models: no frame pair is lost or gained against release 1.3, and bit errors from the bench's added
+noise changed in 32 pairs (record "Run release_1_4"). The Performance table of the specification is
+measured again on the shipped track.
+
+The release run, ``release_1_4`` (record "Run release_1_4"), made both release commands side by side, each
+in a fresh clone at 8 threads, on commit 0aef9fe after a first start on commit d93eef9 was stopped when the
+grade's partition came out at 55.42% utilization:
+
+- ``RECORD=1 THREADS=8 make signoff``: ``SIGNOFF PASS rch_pair: 29 passed`` and ``SIGNOFF PASS rch_top: 30
+  passed``, 13 of 14 steps passing (the partition's floorplan check failed on one datapath median).
+  ``signoff run --release``: ``SIGNOFF PASS rch_pair: 30 passed``; the top's ``--release`` run had not
+  finished when the release was recorded.
+- ``RECORD=1 GRADE=150 make signoff``: ``SIGNOFF PASS rch_pair_g150: 29 passed`` (``--release``: 30
+  passed) and ``SIGNOFF FAIL rch_top_g150 (not signed off): 30 passed; failed: slack``, 15 of 17 steps
+  passing. The grade's top misses the output budget of ``scan_out[2]`` in mode ``func`` at slow by 0.167 ns.
+
+Measured in run ``release_1_4``:
+
+=========================================== ===================== ============================ ==========================
+Target                                      Specification         133 MHz                      Speed grade 150
+=========================================== ===================== ============================ ==========================
+sample and core clocks                      7.5 or 6.667 ns,      setup +0.673 (partition),    setup +0.148, -0.167
+                                            three corners         +0.346 (top), +0.542 ns      (top, ``scan_out[2]``),
+                                                                  flat; hold +0.086, +0.097,   +0.151 ns; hold +0.062,
+                                                                  +0.072 ns                    +0.099, +0.048 ns
+ring clock                                  40 ns                 met, +18.294 ns flat         met, +18.300 ns flat
+flat clock skew, slow                       0.6 ns per domain     sclk 0.169, cclk 0.333,      sclk 0.308, cclk 0.295,
+                                                                  rclk 0.382 ns                rclk 0.245 ns
+insertion delay                             5.1 ns                3.093 ns (sclk0, slow)       3.234 ns (sclk0, slow)
+reset release                               4 cycles              3 cycles, 18,484 pins        3 cycles, 18,484 pins
+static IR drop                              1.5% per level        0.107%, 0.281%               0.164%, 0.339%
+power, ``test=workload``                    none given            65.2 mW, 312.5 mW            73.7 mW, 353.2 mW
+output rate                                 225 words per kcycle  234.1                        234.2
+partition utilization                       52% within 3          54.56%                       54.81%
+channels between partitions                 50 um                 41.58 um                     41.58 um
+=========================================== ===================== ============================ ==========================
+
+Open in release 1.4: speed grade 150's top, whose ``scan_out[2]`` port budget misses by 0.167 ns because
+``u_pair0``'s pin drives 135 fF of wire to the north edge (a buffer beside the pin is the planned change);
+the partition's floorplan check, which lists track A's equalizer median as open (90.0 um and 82.4 um above
+its region against 80); the restart onto the initial values, assured from the third sync mark; the new
+tests run in the unit benches and the model, outside sign-off's locked bench; and the items of release
+1.3's list that this release does not close.
+
 Release 1.3
 -----------
 

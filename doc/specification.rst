@@ -50,7 +50,8 @@ partition control and buffers   2,600        1,858        control, elastic buffe
 ``OWN_TAPS`` is set to 3, the value that comes nearest the planned size, and the planned size of a partition
 is corrected to 30,500 cells. The equalizer then has taps at the centre and one on each side, and the
 acceptance bench detects without error at 3 as at 5. The partition outline follows from this size (see
-Floorplan).
+Floorplan). The top's own logic grew with release 1.4's track alignment, about 1,700 cells per group, to
+25,466 cells (run ``release_1_4``), and its planned size is corrected to 25,500.
 
 Partition units. The per-track units are instantiated once for track A (even track, 2N) and once for
 track B (odd track, 2N+1) inside ``rch_track``.
@@ -87,7 +88,7 @@ Unit                    Clock        Function
 ``rch_group``           cclk         per group: the units below that serve one partition
 ``rch_input_buffer``    cclk         per track: 5-word buffer that takes every ``eb_valid`` word
 ``rch_sync_detect``     cclk         per track: sync mark search with error tolerance, frame flywheel
-``rch_track_align``     cclk         per group: holds the earlier track until both marks are found, window W
+``rch_track_align``     cclk         per group: places both tracks along the tape, pairs marks within W
 ``rch_code_strip``      cclk         per track: removes the inserted bit of each block, descrambles, packs words
 ``rch_deinterleave``    cclk         per group: ping-pong frame pair buffer in its SRAM, read in codeword order
 ``rch_out_arbiter``     cclk         round robin over groups with a complete frame pair, formatter port
@@ -268,21 +269,30 @@ Each bit votes by the distance of ``y`` from the nearest multiple of 16, which i
 for a ``|y|`` of up to 40: +1 for a distance of 2 or less, -1 for 6 or more and 0 otherwise. A block's
 score is the sum of its votes. At the correct phase the score is near 128 at low noise and about 28 with
 2.7 LSB of sample noise, and a phase half a bit away scores about 0, because half of its samples lie
-halfway between levels.
+halfway between levels. The detector also sums the timing error ``t`` over each block (its drift), each
+error from its register one cycle after the detector forms it.
 
 ===================== ==================================================================================
 Lock detector         Rule
 ===================== ==================================================================================
 enter tracking        at the end of bit 255, a block in which the sign of every ``y`` differs from that of
                       the bit two before it (the preamble, 1100); at the end of any later block, that or a
-                      score of 24 or more
-leave tracking        4 blocks in a row with a score below 0
+                      score of 24 or more with a drift within -96 to 96
+leave tracking        4 blocks in a row with a score below 12
 ===================== ==================================================================================
 
 The sign rule recognizes the preamble, whose levels can lie halfway between the slicer's before the LMS
 has trained the gain, because the neighbors' preambles add coherently as crosstalk. A power-up on the
 preamble therefore tracks from bit 256. The score does not count in the first block, because a loop that
-still slips slowly can score as locked. Leaving tracking restarts acquisition, with sign decisions for at
+still slips slowly can score as locked. At low noise a loop that is still pulling in, 0.1% to 0.15% off the
+tape's rate, or that holds a phase error of a third of a bit, also scores 24 and more, and level decisions
+taken there can settle half a bit away while the LMS trains the taps to that phase. Such a loop is still
+integrating a mean timing error, which the drift shows: 96 is a mean error of 0.075 bit at the detector's
+gain of about 10 units per bit in random data during acquisition. In the model a loop that is locked in
+acquisition stays within it in about three blocks of four, and one that still pulls in or slips in about
+one of six. The loss threshold of 12 lies below the scores of a locked loop at 2.7 LSB of noise, which
+went 4 blocks in a row below 16 in 1 of 66 model runs and below 12 in none, and above the scores of a loop
+whose phase drifts through the bit. Leaving tracking restarts acquisition, with sign decisions for at
 least 256 bits and the LMS held, and keeps the step and the phase.
 
 The loop filter is proportional and integral, with shift gains:
@@ -385,30 +395,36 @@ cycle in which ``y`` is valid.
 Performance
 ~~~~~~~~~~~
 
-The figures below come from the unit testbench of ``rch_track`` with ``rch_npml`` and ``rch_error``, and
-from its bit-exact model, on a channel with a PR2 readback of 4.6 to 5.4 LSB per unit, 0 to 10%
-crosstalk from each neighbor, up to 6% of pre-cursor and 10% of extra post-cursor, a bit rate of 0.98 of
-the sample rate within 0.5%, and Gaussian noise of 0.5 to 2 LSB. The 124 runs use ``OWN_TAPS`` = 5,
-against 3 in the shipped top, and draw each channel parameter at random within its range. Each reads 10,000
-sample cycles from power-up and 6,000 after a restart mid-data at a random phase. The timing figures
-come from the model at 0.5 LSB of noise.
+The figures below come from the bit-exact model of the shipped track (``OWN_TAPS`` = 3 and the default
+``kp_shift``, ``ki_shift`` and ``lms_shift``) with the models of ``rch_npml`` and ``rch_error``, made by
+``model/track_performance.py`` in run ``release_1_4``. The channel has a PR2 readback of 4.6 to 5.4 LSB per
+unit, 0 to 10% crosstalk from each neighbor, up to 6% of pre-cursor and 10% of extra post-cursor, a bit
+rate of 0.98 of the sample rate within 0.5%, and Gaussian noise of 0.5 to 2 LSB, each drawn at random
+within its range. Each run reads 10,000 sample cycles from power-up and 6,000 after a restart mid-data,
+1,000 bits later on the tape and at a random phase, once with the state saved at the end of the power-up
+part and once with the initial values. The timing figures come from 23 runs at 0.5 LSB of noise, and
+count to the first of the bits whose sampling position stays within 0.1 bit of the channel's bit instants
+to the end of the run. The bit errors come from 124 runs, with the detected stream aligned on its last 512
+bits.
 
 ====================================================================== ===========================
 Case                                                                   Result
 ====================================================================== ===========================
-timing within 0.1 bit after power-up, on the preamble (23 runs)        128 sample cycles at most
-timing within 0.1 bit after a restart, restored state (23 runs)        330 sample cycles at most
-timing within 0.1 bit after a restart, initial values (23 runs)        720 sample cycles at most
+timing within 0.1 bit after power-up, on the preamble (23 runs)        89 sample cycles at most
+timing within 0.1 bit after a restart, restored state (23 runs)        661 sample cycles at most
+timing within 0.1 bit after a restart, initial values (23 runs)        724 sample cycles at most
 bit errors from bit 544 after power-up (124 runs)                      0
-last bit error after a restart, restored state (124 runs)              bit 89
-last bit error after a restart, initial values (124 runs)              bit 1008
-bit errors from bit 544, 3 runs of 294,000 bits at 0.5 to 1 LSB        0
+last bit error after a restart, restored state (124 runs)              bit 698, none in 28 runs
+last bit error after a restart, initial values (124 runs)              bit 881, none in 39 runs
+tracking after a restart, restored state (147 runs)                    from bit 384 to 768
+tracking after a restart, initial values (147 runs)                    from bit 384 to 1,152
 ====================================================================== ===========================
 
-The runs were made on the timing loop of release 1.2, which changed to level decisions at a fixed 256
-bits. With the lock detector a power-up on the preamble still tracks from bit 256, but the rows for
-restarts, where tracking now starts at the first block that shows lock, were not measured again. The
-table is a sample of the ranges, not a bound. At their combined extremes, and as the noise nears
+A power-up on the preamble tracks from bit 256 in every run. The timing after a restart settles once the
+loop tracks, since sign decisions in random data leave the phase wandering by more than 0.1 bit. The
+latest bit errors after restarts are noise events at 2 LSB: the one at bit 698 falls in the same place in
+both restarts of its run, and the ones up to bit 881 come before that run's track enters tracking at bit
+896. The table is a sample of the ranges, not a bound. At their combined extremes, and as the noise nears
 2 LSB, bit errors can occur, as the Results of the Bit detector show at twice the operating noise.
 
 After a restart from the initial values the sync detector can find the first mark before the loop has
@@ -627,19 +643,40 @@ clears the search window, so 32 new bits are needed before a match. When two win
 earlier one wins.
 
 ``rch_track_align`` pairs the two marks of a group, at every frame, in search and in flywheel alike. The
-track that finds its mark first is held, and consumes no more bits until its partner's mark is found. W =
-1,024 channel bits is measured along the tape from the cycle in which the held mark is found. It advances
-with the partner's consumed bits, except while the partner works off a backlog, since a partner with a
-backlog consumes faster than the tape moves. The backlog phase starts when the partner takes a new word
-without having had an idle cycle before it, and ends when the partner has had no bit to consume for 4
-consecutive core cycles. During that phase W advances with time, at 251 steps of 2 bits per 512 core
-cycles, the channel's 0.98 bit per cycle at equal sample and core clock frequencies, and the steps that
-the partner took from its head register before the backlog showed are halved. The held mark is dropped,
-and only the held track returns to search, once W has passed and the partner has caught up without
-finding its own mark. A partner mark found before that pairs. W is about half a frame and covers a static
-track skew of up to 1,024 bits whatever the backlogs of the two tracks. A held track waits for W or until
-its partner has caught up, whichever is later, so its backlog stays below 2 W (66 of the elastic buffer's
-128 words), which leaves room for backpressure.
+track that finds its mark first is held, and consumes no more bits until its partner's mark is found. Two
+marks pair when their places along the tape lie within W = 1,032 channel bits of each other, in either
+order.
+
+The places are kept in bits of a tape clock, which advances by 4,014/4,096 of a bit per core cycle, the
+channel's 0.98 bit per sample cycle at equal sample and core clock frequencies. A track's place is that of
+the last bit that it has consumed. It advances by the bits that the track consumes, so a backlog, whether
+from a held mark, from backpressure or from an overflow, shifts nothing. A word that arrives after the sync
+detector has waited at least 8 cycles for it was written just before, and its track is placed so that the
+word ends at the tape clock. When a track is placed at the head while its partner works off a backlog (the
+partner has neither waited for a word nor been placed within the last 48 cycles), the partner's place moves
+by the same amount, so the distance between the two stays what their consumed bits give. A restart word
+starts a new stream. It is placed at the head when it arrives there. After an overflow it is placed from
+the first read of the elastic buffer after the buffer was full, since the partition stores it behind the
+word that this read frees: the word ends 23 bits after the tape clock of that read (the packer's mean of
+16 bits and the read latency). The buffer counts as full when the tape clock leads the end of the
+received bits by 3,980 bits or more, and a placement from a read that no restart word follows within 128
+words is forgotten. A track whose restart word cannot be placed, and both tracks after a core soft reset,
+are not placed until their next word at the head, and a mark found on a track that is not placed is
+dropped at once.
+
+The held mark is dropped, and only the held track returns to search, once the partner has consumed more
+than W past it, once the partner has waited 64 cycles for a word (its clock has stopped), or, while the
+partner is not placed, once the tape clock has run W past the held mark. A partner mark found before that
+pairs if it lies within W of the held mark. When the marks of both tracks are found and lie more than W
+apart, the one that lies behind is dropped and the other stays held. W covers a static track skew of up
+to 1,024 bits whatever the backlogs of the two tracks, with 8 bits for the error of the places: the
+synchronizer and the read pipeline move a word's arrival by up to 3 cycles, and the distance is taken on
+places that lag by one cycle. A skew from 1,032 to 1,112 bits has no partner mark within W on either side,
+so such tracks are never paired. After an overflow the placement from the read is up to 16 bits off until
+both tracks have been at the head again, so in that time a skew of more than 1,016 bits can lose frame
+pairs, though it cannot pair two frames. A held track waits at most until its partner has consumed W past
+its mark, at 2 bits a cycle, so with both tracks at the head its backlog stays below W plus a word (35 of
+the elastic buffer's 128 words), which leaves room for backpressure.
 
 ``rch_code_strip`` removes the inserted bit of each block, descrambles and packs the 32 user bits into a
 word. ``rch_deinterleave`` writes each track's block k into the half being filled at
@@ -803,15 +840,15 @@ phase 0. The loop pulls in with sign decisions and changes to level decisions, a
 once its lock detector shows lock, so the taps are never trained while the loop is off the tape's rate.
 The sync detector needs only 32 correct bits after the restart word, so it can find the first mark while
 the loop is still pulling in. A slip of one bit in the frame pair that this mark opens fails the flywheel
-check of the next mark, and that mark's frame pair is lost. Such a restart delivers every frame pair from
-the third sync mark after it at worst, counted on each track from the sample on which the reset takes
-effect and taken on the later track, and in most positions from the second. Which case occurs depends on
-where the restart lands on the tape and on the noise. Where the second mark's frame pair is lost, the
-requirements' figure is missed, which stands as an open item.
+check of the next mark, and that mark's frame pair is lost. Such a restart therefore assures every frame
+pair from the third sync mark after it, counted on each track from the sample on which the reset takes
+effect and taken on the later track. Whether the second mark's frame pair is delivered depends on where
+the restart lands on the tape and on the noise. The requirements' figure, the second mark, is not assured,
+which stands as an open item.
 
-The figures come from the model alone (``model/reset_trace.py``), on the nominal case's group 2 at 0.1%
-frequency offset, moving ``reset_save``'s reset onto the initial values across one frame period. They are
-what was seen at these positions, not a bound.
+The figures come from the model alone (``model/reset_trace.py``, run ``release_1_4``), on the nominal
+case's group 2 at 0.1% frequency offset, moving ``reset_save``'s reset onto the initial values across one
+frame period. They are what was seen at these positions, not a bound.
 
 ==================== ============ ============================ ============================ ============
 Added noise, LSB rms Positions    Second mark's frame pair     Second mark's frame pair     Every frame
@@ -819,8 +856,11 @@ Added noise, LSB rms Positions    Second mark's frame pair     Second mark's fra
 ==================== ============ ============================ ============================ ============
 1.0                  69           0                            0                            second mark
 2.0                  69           0                            0                            second mark
-2.7 (the bench's)    274          1                            0                            third mark
+2.7 (the bench's)    274          0                            0                            second mark
 ==================== ============ ============================ ============================ ============
+
+The timing loop slipped after the first mark at 20 and 23 of the 548 track restarts at 2.7 LSB, but none of
+these slips fell where it failed the next flywheel check.
 
 In ``reset_save`` itself the reset lands in frame pair 6, 132 bits ahead of track B's mark 7 at 6.667 ns
 and 151 bits ahead at 7.5 ns, and every frame pair from mark 7 is delivered at both periods. Both plans and
@@ -897,7 +937,10 @@ own half, of both equalizers in the west quarter (track A's below 70% of the cor
 above), of track A's detector in the southwest quarter and of track B's in the east quarter. Global
 placements of the same netlist at densities of 0.55 and 0.70, and one without timing weights
 (``make place-variant``), keep this arrangement and move these medians by 75.1 um at most (track B's
-equalizer at 0.70), so a median may stand up to 80 um outside its region.
+equalizer at 0.70), so a median may stand up to 80 um outside its region. Release 1.4's partition does
+not keep it: its placer put track A's equalizer north of track B's, with its median 90.0 um above its
+region at 133 MHz and 82.4 um at speed grade 150, so the floorplan check fails that item in both grades
+(run ``release_1_4``). Timing, routing and utilization pass, and the arrangement stands as an open item.
 The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps over the SRAMs and
 TopMetal1 straps, with its supply pins on TopMetal1.
 
@@ -976,6 +1019,14 @@ sender's send condition stuck at 1 in the logic of the sent entry's index, is eq
 outstanding the sent index already equals the index, which a k-induction proof of the mutant against the
 original shows (``runs/release_1_3/mutant_92``).
 
+Sign-off's draw for release 1.4 leaves four more survivors, each killed by a unit bench: in the track
+alignment, the saturation of the cycles since a track was at the head inverted and the full-buffer test
+inverted, which ``skew_backlog`` and ``overflow_one_track`` of the top's unit bench kill; the lock
+detector's count with ``y_valid`` stuck at 1, which the ``lock`` case of the track's unit bench kills; and
+the elastic buffer's full test with one pointer bit inverted, which the partition's unit bench kills
+(``runs/release_1_4/mutant_kills.txt``). The sign-off bench's skews lie far inside W and it overflows both
+tracks alike, so it cannot show the first two.
+
 ``test=init_freq`` (``eco/init_freq/bench.patch``) starts groups from 40 values of
 ``INIT_FREQ`` and compares each track's loaded step with the model. It reads the step registers through a
 view into the design, which sign-off's bench does not allow, so it runs from ``eco/init_freq/bench.sh`` at
@@ -1000,12 +1051,14 @@ The RTL is frozen at commit 7344e57, the last change to ``rtl/``, with the parti
 1,883.04 x 797.58 um given above. The routed partition measures 51.97% on that outline (run
 ``first_pass``). A later RTL change needs a reason from a report, a review finding or a failing test.
 Release 1.3 changes the RTL for review findings R21 (the saturating initial step, which release 1.1 placed
-on the routed partition as ``eco/init_freq``) and F1 to F3, and both grades are built anew from it.
+on the routed partition as ``eco/init_freq``) and F1 to F3, release 1.4 for F5 to F7, and both grades are
+built anew from it.
 
 The sign-off limits hold the outline as a goal on the partition's die area, between 1,501,870 and
 1,501,880 um2 (the outline gives 1,501,875). Their cell counts of 38,000 per partition and 24,000 in
-the top are ceilings against a runaway synthesis. The planned sizes are the corrected ones above,
-30,500 cells per partition and 19,500 in the top's own logic.
+the top are the plan's ceilings, of which sign-off's size check allows 1.5 times. The planned sizes are the
+corrected ones above, 30,500 cells per partition and 25,500 in the top's own logic, since release 1.4's
+track alignment takes about 1,700 cells per group (25,466 synthesized in run ``release_1_4``).
 
 Builds
 ------

@@ -42,6 +42,11 @@ g150    rch_top    final        all           +0.164   0       +0.095     0     
 1.3     rch_top    final        all           +0.249   0       +0.100     0         pass    453,879
 1.3-150 rch_pair   final        all           +0.302   0       +0.056     0         pass    573,320
 1.3-150 rch_top    final        all           +0.162   0       +0.101     0         pass    455,028
+1.4-gr  rch_top    global route all           +0.087   0       not run    not run   not run not read
+1.4     rch_pair   final        all           +0.673   0       +0.086     0         pass    576,758
+1.4     rch_top    final        all           +0.346   0       +0.097     0         pass    546,673
+1.4-150 rch_pair   final        all           +0.148   0       +0.062     0         pass    580,376
+1.4-150 rch_top    final        all           -0.167   -0.167  +0.099     0         pass    547,860
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
 
 Records: :doc:`trial` (the first full-size synthesis and placement of both levels), :doc:`first_pass`
@@ -64,6 +69,9 @@ class tables on the final extraction and the soft reset onto the initial values)
 (``1.2``: the release run of release 1.2, speed grade 150 from a clean checkout beside release 1.1's
 command; the grade's figures are sign-off's at 6.667 ns) and :doc:`release_1_3` (``1.3`` and ``1.3-150``:
 the release run of release 1.3, both grades built anew from the RTL after four faults of release 1.2 were
-mended; sign-off's figures at 7.5 and 6.667 ns). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
+mended; sign-off's figures at 7.5 and 6.667 ns) and :doc:`release_1_4` (``1.4-gr``: the grade's top at
+global route with the new track alignment, on the partition's global-route views, after repair;
+``1.4`` and ``1.4-150``: the release run of release 1.4, both grades built anew after three faults of
+release 1.3 were mended; the grade's top misses one output budget, ``scan_out[2]``, by 0.167 ns). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
 kit's deck with the extra rules. The top's figures are the flat timing across both levels for ``first`` and
 sign-off's for ``second``, ``third``, ``release``, ``1.0.1`` and ``1.1``.

@@ -6,93 +6,91 @@ group's sample clock, and write into an elastic buffer. A top (`rch_top`) on the
 aligns the tracks, strips the modulation code, de-interleaves each frame pair and streams 32-bit words to the
 formatter. Every sample clock can stop and restart on its own while the other groups stay bit-exact.
 
-![rch_top after routing, speed grade 150 (run release_1_3)](runs/release_1_3/rch_top_g150_final.png)
+![rch_top after routing, speed grade 150 (run release_1_4)](runs/release_1_4/rch_top_g150_final.png)
 
-**Status: release 1.3, at 133 MHz and as speed grade 150 (150 MHz), each built anew from the RTL and signed
-off at both levels.** Release 1.3's design, flow and constraints are those of commit d954acf, which both
-release commands built; the commits after it add the recorded figures, records and documents. It mends four faults found in the verification of
-release 1.2 (design review F1 to F4), each with a test that failed on release 1.2 and passes now:
+**Status: release 1.4, built anew from the RTL at 133 MHz and as speed grade 150 (150 MHz), and signed off
+at both levels at 133 MHz and at the partition at speed grade 150; the grade's top misses one output budget
+by 0.167 ns and is not signed off.** Release 1.4's design, flow and constraints are those of commit 0aef9fe, which both
+release commands built; the commits after it add the recorded figures, records and documents. It mends
+three faults found in the verification of release 1.3 (design review F5 to F7), each with a test that
+fails on release 1.3 and passes now:
 
-- The timing loop changed to level decisions and started the LMS at a fixed 256 bits, so a restart onto the
-  initial values could train the taps while the loop was still off the tape's rate and leave a track
-  wrongly locked until its next reset. A lock detector now starts tracking (`model/initial_restart.py`).
-- The pairing window W counted the partner's consumed bits while the partner worked off a backlog, so with
-  a few hundred bits of skew a missed mark also lost the next frame pair, or a group stayed unpaired after a
-  restart. W is now measured along the tape (`skew_marks`, `skew_restart` of the top's unit bench).
-- A second ring write could change held data while the sample side loaded it. The configuration registers
-  now cross through mailboxes whose outstanding entry is never written (`+test=held` of the partition's
-  unit bench, `sync_tol_hold` of the top's).
-- The channel between `u_pair0` and `u_pair1` was 71.82 um against 50. `u_pair0` now faces `u_pair1` across
-  41.58 um, and the floorplan check measures every channel between facing partitions.
+- The timing loop enters tracking, and starts the LMS, on a block's score only when the timing error
+  summed over the block shows that the loop no longer pulls in, and leaves tracking after 4 blocks below a
+  score of 12 (`model/initial_restart.py`, the `lock` case of the track's unit bench).
+- The track alignment keeps each track's place along the tape and pairs two marks when their places lie
+  within W = 1,032 bits, so W covers 1,024 bits of skew whatever the backlogs, and a group never sends a
+  frame pair of two frames after holds, backpressure or overflows (`skew_sweep`, `backpressure_marks`,
+  `overflow_marks`, `skew_backlog` and `overflow_one_track` of the top's unit bench).
 
-Both grades are built from `rtl/`, which now holds release 1.1's saturating initial step as well, by
-`make signoff` and `GRADE=150 make signoff`. The bench's bit-exact plans were regenerated from the models;
-`scripts/plan_compare.py` lists every frame pair that changed (`runs/release_1_3/plan_compare.txt`). Run
-`release_1_3` (`runs/release_1_3.rst`) built both grades side by side, each in a fresh clone:
+The bench's bit-exact plans were regenerated from the models (`runs/release_1_4/plan_compare.txt`). Run
+`release_1_4` (`runs/release_1_4.rst`) built both grades side by side, each in a fresh clone:
 
 - 133 MHz, `RECORD=1 THREADS=8 make signoff`: `SIGNOFF PASS rch_pair: 29 passed` and `SIGNOFF PASS
-  rch_top: 30 passed`, with the floorplan check, `test=init_freq` at RTL and on the final partition netlist,
-  `make checks`, the hand-off, the scan shift and the four-state check passing (14 of 14 steps). Then
-  `signoff run --release`: `SIGNOFF PASS rch_pair: 30 passed` and `SIGNOFF PASS rch_top: 31 passed`.
-- Speed grade 150, `RECORD=1 GRADE=150 make signoff`: `SIGNOFF PASS rch_pair_g150: 29 passed` and
-  `SIGNOFF PASS rch_top_g150: 31 passed`, with the class tables as well (17 of 17 steps). Then
-  `signoff run --release`: `SIGNOFF PASS rch_pair_g150: 30 passed` and `SIGNOFF PASS rch_top_g150: 32 passed`.
-- The first start of both commands was stopped after the grade's top missed setup by 0.842 ns on one
-  path, the mark match of one of the eight sync detectors, which synthesis had mapped unlike the other
-  seven; the top's synthesis now maps them once (commit d954acf), and both commands were started again in
-  the same build folders, where only the tops were built anew.
+  rch_top: 30 passed`, with `test=init_freq` at RTL and on the final partition netlist, `make checks`, the
+  hand-off, the scan shift and the four-state check passing; the partition's floorplan check failed on one
+  datapath median (below), so 13 of 14 steps passed. Then `signoff run --release`: `SIGNOFF PASS rch_pair:
+  30 passed`; the top's `--release` run was started on its figure commit and had not finished when this
+  record was written, so it is not counted.
+- Speed grade 150, `RECORD=1 GRADE=150 make signoff`: `SIGNOFF PASS rch_pair_g150: 29 passed` (`--release`:
+  `SIGNOFF PASS rch_pair_g150: 30 passed`), and **`SIGNOFF FAIL rch_top_g150 (not signed off): 30 passed;
+  failed: slack`**: the output budget of `scan_out[2]` misses by 0.167 ns at slow in mode `func`. Every
+  other step passed but the same floorplan item (15 of 17 steps).
 
-One item stays open, the project's own (`signoff/pending`, below): a restart onto the initial values is
-assured every frame pair from the third sync mark after it, not the second, though the second mark's frame
-pair was lost at only one of 274 positions in the model.
+Open after this run (below): the grade's top is not signed off, because the partition `u_pair0`'s
+`scan_out[2]` drives 135 fF of wire to the north edge and its port budget misses by 0.167 ns; the
+partition's floorplan check lists one datapath median as open; and the project's own pending item, a
+restart onto the initial values assured from the third sync mark, not the second, though no position of
+the model's sweep lost the second mark's frame pair.
 
-Earlier releases: release 1.2 (commit 77f0fbe, record `runs/release_1_2.rst`) added speed grade 150 to
-release 1.1 (commit 4b079eb), which placed the saturating initial step on release 1.0.1's routed partition
+Earlier releases: release 1.3 (commit d954acf, record `runs/release_1_3.rst`) mended four faults of release
+1.2 (commit 77f0fbe, record `runs/release_1_2.rst`), which added speed grade 150 to release 1.1 (commit
+4b079eb). Release 1.1 placed the saturating initial step on release 1.0.1's routed partition
 (`eco/init_freq`, record `runs/eco_init_freq.rst`). Release 1.0.1 (commit 9e4b838, record
 `runs/release_1_0_1.rst`) rebuilds to its stage digests; release 1.0 (commit 17447a1) does not (run
 `rebuild`). Their commands run at their own commits.
 
 ## Targets and measured results
 
-Both columns are from run `release_1_3` (`runs/release_1_3.rst`). Slow is 1.08 V and 125 C, typical 1.20 V
+Both columns are from run `release_1_4` (`runs/release_1_4.rst`). Slow is 1.08 V and 125 C, typical 1.20 V
 and 25 C, fast 1.32 V and -40 C, with the extraction scaled as sign-off scales it (1.12, 1.0 and 0.88 times
 the nominal capacitance). Targets are the same for both grades except the clock.
 
 | Target | Specification | 133 MHz | Speed grade 150 | Source |
 |---|---|---|---|---|
-| Sample and core clocks | 133 MHz (7.5 ns), or 150 MHz (6.667 ns) for the grade; slow corner, OCV | met at both levels in both modes at three corners: partition setup +0.704, hold +0.076 ns; top setup +0.249, hold +0.100 ns; flat across both levels setup +0.233 (cclk, slow), hold +0.059 ns (sclk0, fast) | met the same way: partition setup +0.302, hold +0.056 ns; top setup +0.162, hold +0.101 ns; flat setup +0.162 (cclk, slow), hold +0.044 ns (sclk0, fast) | sign-off; `make checks` |
-| Ring clock | 25 MHz | met at both levels and flat (setup +18.555 ns flat at slow) | met (setup +18.279 ns flat at slow) | sign-off; `make checks` |
+| Sample and core clocks | 133 MHz (7.5 ns), or 150 MHz (6.667 ns) for the grade; slow corner, OCV | met at both levels in both modes at three corners: partition setup +0.673, hold +0.086 ns; top setup +0.346, hold +0.097 ns; flat across both levels setup +0.542 (cclk, slow), hold +0.072 ns (sclk0, fast) | partition met: setup +0.148, hold +0.062 ns. **Top missed:** the output budget of `scan_out[2]` in mode `func` at slow by 0.167 ns (one of 63 port endpoints; open item below); every other top check met, hold +0.099 ns; flat setup +0.151 (cclk, slow), hold +0.048 ns (sclk0, fast) | sign-off; `make checks` |
+| Ring clock | 25 MHz | met at both levels and flat (setup +18.294 ns flat at slow) | met (setup +18.300 ns flat at slow) | sign-off; `make checks` |
 | Output rate | at least 225 words per 1,000 core cycles | 234.1 | 234.2 | `test=workload` |
-| Stop and restart | running groups bit-exact, gate within 32 sample cycles, aligned data from the second sync mark, in a sustained read of under 50,000 cycles | `test=stop_restart` of `tb/rch_tb.sv`: 25,198 core cycles, every group compared bit for bit with the models; longest gate latency 9 sample cycles; first aligned data at sync mark 1 (group 0, both stops), 1 (group 1), 2 (group 2) and 1 (group 3). The same at RTL and on the final netlists of both levels (sign-off's `gatesim`, four seeds each). A restart onto the initial values is assured only from the third sync mark (open item below) | 25,197 core cycles, bit for bit; gate latency 9; sync marks 1, 1, 1, 2 and 1; the same on the final netlists. A restart onto the initial values is assured only from the third sync mark (open item below) | sign-off bench and gatesim |
-| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.114 to 0.128, cclk 0.373, rclk 0.287 ns at slow; 0.064 to 0.070, 0.240, 0.301 ns at fast | sclk0 to 3 0.306, cclk 0.359, rclk 0.261 ns at slow; 0.142, 0.163, 0.230 ns at fast, the useful-skew chains counted | `make checks` |
-| Clock slew | 150 ps at the typical corner | partition 27.9 ps, top 111.9 ps | partition 30.0 ps, top 113.8 ps | sign-off |
-| Insertion delay | at most 5.1 ns from the top pin | 3.236 ns at most (sclk0, slow) | 3.231 ns at most (sclk0, slow) | `make checks` |
-| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 17,704 reset pins | 3 cycles at every one of 17,704 | `make checks` |
-| Partition utilization | 52% once routed (within 3) | 54.06% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | 54.31% | sign-off; `make check-floorplan` |
+| Stop and restart | running groups bit-exact, gate within 32 sample cycles, aligned data from the second sync mark, in a sustained read of under 50,000 cycles | `test=stop_restart` of `tb/rch_tb.sv`: 25,198 core cycles, every group compared bit for bit with the models; longest gate latency 9 sample cycles; first aligned data at sync mark 1 (group 0, both stops), 1 (group 1), 2 (group 2) and 1 (group 3). The same at RTL and on the final netlists of both levels (sign-off's `gatesim`). A restart onto the initial values is assured only from the third sync mark (open item below) | 25,197 core cycles, bit for bit; gate latency 9; sync marks 1, 1, 1, 2 and 1; the same on the final netlists. A restart onto the initial values is assured only from the third sync mark (open item below) | sign-off bench and gatesim |
+| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.159 to 0.169, cclk 0.333, rclk 0.382 ns at slow; 0.089 to 0.093, 0.178, 0.307 ns at fast | sclk0 to 3 0.308, cclk 0.295, rclk 0.245 ns at slow; 0.136, 0.165, 0.159 ns at fast, the useful-skew chains counted | `make checks` |
+| Clock slew | 150 ps at the typical corner | partition 42.3 ps, top 86.8 ps | partition 31.8 ps, top 98.1 ps | sign-off |
+| Insertion delay | at most 5.1 ns from the top pin | 3.093 ns at most (sclk0, slow) | 3.234 ns at most (sclk0, slow) | `make checks` |
+| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 18,484 reset pins | 3 cycles at every one of 18,484 | `make checks` |
+| Partition utilization | 52% once routed (within 3) | 54.56% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | 54.81% | sign-off; `make check-floorplan` |
 | Channels between partitions | at most 50 um | 41.58 um between each two partitions that face each other | 41.58 um | `make check-floorplan` |
-| Static IR drop | 1.5% per level | partition 0.142%, top 0.306% | partition 0.197%, top 0.323% | sign-off |
+| Static IR drop | 1.5% per level | partition 0.107%, top 0.281% | partition 0.164%, top 0.339% | sign-off |
 | Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | clean at both levels | sign-off |
 | Electrical limits | Liberty's | met at both levels | met at both levels | sign-off |
-| Code coverage | 90% of lines and branches | partition 100% of lines and 99.38% of branches (the saturating initial step and a mailbox's step back are reached only outside sign-off), top top 100% and 99.59% (the same two branches) | the same | sign-off |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 27 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | partition 27 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | sign-off |
-| Power | none given | partition 64.3 mW, top 298.9 mW with its partitions | partition 72.7 mW, top 337.1 mW, from `test=workload` at 6.667 ns | sign-off |
-| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 19,500 in the top; synthesized 31,688 and 19,885 logic cells | the same netlists' sizes: 31,688 and 19,885 | sign-off |
+| Code coverage | 90% of lines and branches | partition 100% of lines and 99.38% of branches (the saturating initial step and a mailbox's step back are reached only outside sign-off), top 99.66% and 99.24% (the same, and the alignment's two found marks placed more than W apart) | the same | sign-off |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 27 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | the same | sign-off |
+| Power | none given | partition 65.2 mW, top 312.5 mW with its partitions | partition 73.7 mW, top 353.2 mW, from `test=workload` at 6.667 ns | sign-off |
+| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 25,500 in the top; synthesized 32,137 and 25,466 logic cells | the same netlists' sizes: 32,137 and 25,466 | sign-off |
 | `INIT_FREQ` over its whole range | step 0xFAE1 + 16 x `INIT_FREQ`, saturating at 0xFFFF | loaded step as the model for 40 values in all four groups, after stops and soft resets, and 16 of 16 judged starts acquired, at RTL and on the final partition netlist | the same at 6.667 ns | the bench's `test=init_freq` in `make signoff` |
 
 The flat timing of `make checks` also gives the worst recovery and removal slack over every asynchronous
-reset pin of both levels (17,704 pins) and the setup and hold slack at the enable of each partition's stop
-gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `release_1_3`):
+reset pin of both levels (18,484 pins) and the setup and hold slack at the enable of each partition's stop
+gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `release_1_4`):
 
 | Grade | Mode | Corner | Recovery | Removal | Stop gate setup | Stop gate hold |
 |---|---|---|---|---|---|---|
-| 133 MHz | func | slow | 2.631 | 0.722 | 3.835 | 2.699 |
-| 133 MHz | func | fast | 5.552 | 0.168 | 5.843 | 1.099 |
-| 133 MHz | shift | slow | 32.319 | not timed | 35.360 | 2.699 |
-| 133 MHz | shift | fast | 37.001 | not timed | 37.368 | 1.099 |
-| 150 | func | slow | 1.658 | 0.787 | 3.277 | 2.597 |
-| 150 | func | fast | 4.680 | 0.259 | 5.089 | 1.096 |
-| 150 | shift | slow | 32.356 | not timed | 35.610 | 2.597 |
-| 150 | shift | fast | 36.985 | not timed | 37.422 | 1.096 |
+| 133 MHz | func | slow | 2.639 | 0.862 | 3.960 | 2.679 |
+| 133 MHz | func | fast | 5.527 | 0.307 | 5.857 | 1.122 |
+| 133 MHz | shift | slow | 31.919 | not timed | 35.485 | 2.679 |
+| 133 MHz | shift | fast | 36.824 | not timed | 37.382 | 1.122 |
+| 150 | func | slow | 1.670 | 0.879 | 3.278 | 2.550 |
+| 150 | func | fast | 4.659 | 0.303 | 5.108 | 1.062 |
+| 150 | shift | slow | 32.274 | not timed | 35.612 | 2.550 |
+| 150 | shift | fast | 36.981 | not timed | 37.441 | 1.062 |
 
 Removal is not timed where `por_n` clears a flop directly, because the constraints make its hold paths
 false. In func these are the 54 flops of the reset tree, which `por_n` clears from its port. In shift the
@@ -108,7 +106,7 @@ The test command, which CI runs on every landing:
 
 It runs the unit benches, the reference model check, the model's trace of `reset_save`'s soft reset
 against both periods' plans (`model/reset_trace.py --step 0`), the model's restarts onto the initial values
-at random positions (`model/initial_restart.py`), line and branch coverage (`scripts/coverage.sh`),
+at random positions at 0.98 and up to 0.45% either side (`model/initial_restart.py`, beside the other steps), line and branch coverage (`scripts/coverage.sh`),
 `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with
 its constraint and supply checks, `signoff run --early` at both levels and the floorplan check, the same
 early run on the synthesized netlists of both levels of speed grade 150, and closes with a count of passed
@@ -123,12 +121,12 @@ partition netlist, and the project's own checks:
 `RECORD=1 make signoff` also writes the run's figures to `runs/signoff.csv`, which the record check
 compares later runs with. The partition's sign-off runs beside the top's flow, and the own checks,
 hand-off, scan shift and four-state check beside the top's sign-off; from an empty build folder on 8
-threads the whole command took 2 hours 43 minutes in run `release_1_3`, beside the grade's command. A release then runs `signoff run signoff/rch_pair.toml --release` and `signoff run
+threads the whole command took 2 hours 45 minutes in run `release_1_4`, beside the grade's command. A release then runs `signoff run signoff/rch_pair.toml --release` and `signoff run
 signoff/rch_top.toml --release` on the same build, in that order.
 
 `make signoff` also writes the stage digests of both levels (`make digest`: every stage output, from the
 synthesized netlist to the GDS and the timing views, in parts such as instances, connectivity, pin order,
-wires and guides). With `DIGESTS=runs/release_1_3` it compares them with that release's build instead
+wires and guides). With `DIGESTS=runs/release_1_4` it compares them with that release's build instead
 (`make digest-compare`), and names the first stage that differs; a build of the same commit at the same
 thread count gives the same digests. `scripts/repeat_stage.sh` runs one stage twice on one input and
 compares the outputs.
@@ -150,11 +148,11 @@ sign-off reads a stale copy), builds both levels from RTL to GDS into `build/rch
 settings from `flow/grade_150.tcl`, runs the floorplan check, the bench's `test=init_freq` at 6.667 ns at
 RTL and on the final partition netlist, `signoff run` on `signoff/rch_pair_g150.toml` and
 `signoff/rch_top_g150.toml`, writes both levels' stage digests (compared with
-`DIGESTS=runs/release_1_3/grade_150`),
+`DIGESTS=runs/release_1_4/grade_150`),
 and in `build/grade_150_root` (`make grade-root`: a copy of the project whose build folder holds the grade
 under the released names) runs `make checks`, the class tables (`make grade-classes`), the hand-off, the
 scan shift and the four-state check (`scripts/grade_signoff.sh`). `RECORD=1` records the figures as for the
-release. In run `release_1_3` it took 2 hours 45 minutes from an empty build folder, beside the 133 MHz command.
+release. In run `release_1_4` it took 2 hours 44 minutes from an empty build folder, beside the 133 MHz command.
 `scripts/handoff_grades.py` compares the grade's hand-off package with the 133 MHz one.
 
 Single grade stages work as for the release with `GRADE=150` (`make GRADE=150 LEVEL=rch_top final`).
@@ -207,10 +205,11 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 - `doc/interface.rst`: ports, ring registers and the outcome wherever requests meet, at both grades.
 - `doc/design_review.rst`: the review findings, the grade's among them, and what covers each.
 - `doc/integration.rst`: the hand-off package of each grade and what the chip must provide.
-- `doc/release_notes.rst`: releases 1.3, 1.2, 1.1, 1.0.1 and 1.0, their figures, what is open and the
+- `doc/release_notes.rst`: releases 1.4, 1.3, 1.2, 1.1, 1.0.1 and 1.0, their figures, what is open and the
   limits of the checks.
-- `runs/index.rst`: the table of runs and their records; `runs/release_1_3.rst` is the release run of
-  release 1.3 (both grades, the faults and their tests), `runs/release_1_2.rst` that of release 1.2, `runs/grade_150.rst` the grade's sign-off work and `runs/grade_150_trial.rst`
+- `runs/index.rst`: the table of runs and their records; `runs/release_1_4.rst` is the release run of
+  release 1.4 (both grades, the faults and their tests), `runs/release_1_3.rst` that of release 1.3,
+  `runs/release_1_2.rst` that of release 1.2, `runs/grade_150.rst` the grade's sign-off work and `runs/grade_150_trial.rst`
   its trial, `runs/release_1_1.rst` and `runs/release_1_0_1.rst` the earlier release runs, and
   `runs/rebuild.rst` the rebuild of release 1.0 and the work that followed.
 
@@ -218,29 +217,42 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 
 One item is pending, the project's own (`signoff/pending`): a restart onto the initial values (a sample soft
 reset, or a restart after a stop, whose restore slot is not valid) is assured every frame pair from the
-third sync mark after it, where the requirements give the second. The timing loop now tracks only once its
-lock detector shows lock, and in the model's sweep of `reset_save`'s reset over one frame period at the
-bench's 2.7 LSB of added noise the second mark's frame pair was lost at 1 of 274 positions at 7.5 ns and at
-none at 6.667 ns (none of 69 at 1.0 and 2.0 LSB), because the sync detector can find the first mark before
-the loop has settled and a slip then fails the flywheel check of the next (run `release_1_3`).
+third sync mark after it, where the requirements give the second, because the sync detector can find the
+first mark while the timing loop still pulls in and a slip then fails the flywheel check of the next. In
+the model's sweep of `reset_save`'s reset over one frame period no position lost the second mark's frame
+pair, at 1.0, 2.0 and the bench's 2.7 LSB of added noise and at both periods (run `release_1_4`), which is
+what was seen there, not a bound.
 
 What the releases leave open, and the limits of the checks, are listed in `doc/release_notes.rst`; in short:
+
+- Speed grade 150's top is not signed off: `u_pair0/scan_out[2]` drives 135 fF of wire and four
+  `sg13g2_buf_16` to the `scan_out[2]` pin on the north edge, and the partition's timing view gives 4.031 ns
+  from its clock pin at that load (3.767 ns at `u_pair1`'s 15 fF), so the port's budget in mode `func`
+  misses by 0.167 ns at slow (`SIGNOFF FAIL rch_top_g150: 30 passed; failed: slack`). The flow's routed
+  change saw it (-0.312 ns with its margin) and had no move for it. A buffer beside the partition's pin,
+  which splits that load, is the planned change; it was not made in this run.
+- The partition's floorplan check lists track A's equalizer as open: in release 1.4's layout its median
+  stands 90.0 um (82.4 um at the grade) above its region, beyond the 80 um tolerance, so the release
+  commands' floorplan step failed before the item was listed (specification, Floorplan).
 
 - Speed grade 150: its thinnest figures are the flat hold of `sclk0` at fast (+0.044 ns, in mode `func`)
   and the partition's own hold (+0.056 ns). Its useful-skew chains are intended skew, and bring the sample
   clocks' flat skew to 0.306 ns of the 0.6 allowed. Its top is held to release 1.1's outline, pins and pin
   order, not to a placement.
-- The fault tests of release 1.3 run in the unit benches and the model, since the sign-off bench is
-  locked: sign-off's own runs do not reach them. The bit-exact plans changed after mid-data resets, where
-  the lock detector changes when tracking begins; besides the pairs gained and mended, `por_running` at
-  7.5 ns no longer delivers group 1's frame pair 2, the first mark's after `por_n`, and the bit errors from
-  the added noise moved in 67 other frame pairs (40 more, 27 fewer; `runs/release_1_3/plan_compare.txt`).
-- The rows of the specification's Performance table for restarts were measured on release 1.2's timing
-  loop and not again.
-- At exactly 1,024 bits of skew, with the leading track missing the marks of frames 3, 7 and 11, a
-  scratch run of the top's unit bench lost frame pairs 8 to 10 as well; the committed tests at up to 1,024
-  bits pass. W assumes
-  equal sample and core clock frequencies while a partner works off a backlog.
+- The fault tests of releases 1.3 and 1.4 run in the unit benches and the model, since the sign-off bench
+  is locked: sign-off's own runs do not reach them. Release 1.4's plans lose no frame pair against release
+  1.3's; bit errors from the bench's added noise changed in 32 pairs (`runs/release_1_4/plan_compare.txt`).
+- W = 1,032 bits covers 1,024 bits of skew with 8 bits for the error of the places. After an overflow the
+  placement of the restart word can be 16 bits off until both tracks have been at the head again, so a skew
+  of more than 1,016 bits can lose frame pairs then, though it cannot pair two frames. A restart word that
+  reaches a track behind a backlog without an overflow (a restart while `fmt_ready` is low, or a soft reset
+  while a track is held) leaves that track unplaced until its next word at the head, and its marks until
+  then are dropped. The tape clock assumes equal sample and core clock frequencies.
+- The track alignment takes about 1,700 cells per group in synthesis, about 6,000 more in the top than
+  release 1.3's.
+- The timing loop now enters tracking later after a restart: from bit 384 to 1,152 after a restart onto the
+  initial values and 384 to 768 from a restored state in the model (specification, Performance), so the
+  timing settles within 0.1 bit after up to 724 and 661 sample cycles.
 - A mailbox's last value can land only on the next toggle, about 20 sample cycles later, if a write
   comes within about 3 sample cycles of a stop and another within one of the restart; RTL simulation
   cannot show the per-bit timing of that corner.
