@@ -78,7 +78,7 @@ $(BUILD)/stamps/global_place: flow/global_place.tcl $(SETTINGS) $(SDC) $(BLOCK_V
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/scan: flow/scan.tcl flow/queries.tcl $(SETTINGS) $(BUILD)/4_global_place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
-$(BUILD)/stamps/detail_place: flow/detail_place.tcl $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/4_scan.odb FORCE
+$(BUILD)/stamps/detail_place: flow/detail_place.tcl $(if $(filter rch_top,$(LEVEL)),flow/block_outputs.tcl $(BLOCK_CLOCKS)) $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/4_scan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/stamps/cts: flow/cts.tcl $(BLOCK_CLOCKS) $(SETTINGS) $(SDC) $(BLOCK_VIEWS) $(BUILD)/5_place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)

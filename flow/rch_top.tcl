@@ -99,6 +99,8 @@ set place_density 0.6
 set routing_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set setup_margin 0.1
+set block_output_buffer sg13g2_buf_4
+set block_output_reach 200
 
 # scan
 set scan_chains 19

@@ -169,6 +169,11 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
     late = [False, False]
     waiting = [0, 0]
     since_head = [63, 63]
+    parity = [False, False]
+    reference = 0
+    reference_valid = False
+    reference_track = 0
+    reference_parity = False
     filling = False
     result = []
     for cycle in range(int(last)):
@@ -190,6 +195,8 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
                 arrived_head = [False, False]
                 waiting = [0, 0]
                 since_head = [63, 63]
+                parity = [False, False]
+                reference_valid = False
                 filling = False
         for track in tracks:
             track.combine(cycle)
@@ -233,14 +240,39 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
                          for t in range(2)]
         new_behind = [behind[t] + tick - consumed[t] for t in range(2)]
         next_popped = [tracks[t].restart_step and (pending[t] or new_restart[t]) for t in range(2)]
+
+        # a restart word taken behind a backlog lies where the partner's of the same reset lies; the
+        # model has no overflow, so the first of the two keeps its own place
+        head_restart = [at_head[t] and arrived_restart[t] for t in range(2)]
+        stored = [reference_valid and reference_track != t and reference_parity != parity[t] for t in range(2)]
+        referenced = [popped[0] and stored[0], False]
+        setting = [head_restart[0] or (popped[0] and not referenced[0] and placed[0]), False]
+        referenced[1] = popped[1] and (stored[1] or (setting[0] and parity[0] == parity[1]))
+        setting[1] = head_restart[1] or (popped[1] and not referenced[1] and placed[1])
+        own_place = [anchor[t] if head_restart[t] else behind[t] + 2 for t in range(2)]
+        origin = [own_place[t] if not referenced[t] else reference if stored[t] else own_place[0] for t in range(2)]
+        if any(setting):
+            owner = 0 if setting[0] else 1
+            reference = own_place[owner] + tick
+            reference_valid = setting != [True, True] and not referenced[1]
+            reference_track = owner
+            reference_parity = not parity[owner]
+        else:
+            reference += tick
+            if any(referenced):
+                reference_valid = False
+        for t in range(2):
+            if head_restart[t] or popped[t]:
+                parity[t] = not parity[t]
+
         for t in range(2):
             restarted = tracks[t].restart_step
             if at_head[t]:
                 new_behind[t] = anchor[t] + tick - consumed[t]
                 placed[t] = True
             elif popped[t]:
-                # a restart word that was not at the head: the model has no overflow, so it is not placed
-                placed[t] = False
+                new_behind[t] = origin[t] - 2 + tick - consumed[t]
+                placed[t] = referenced[t] or placed[t]
             elif shifting[t]:
                 new_behind[t] -= shift
             if restarted:

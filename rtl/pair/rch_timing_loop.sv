@@ -22,7 +22,8 @@ module rch_timing_loop #(
   localparam logic signed [8:0] LOCK_SCORE = 9'sd24;
   localparam logic signed [8:0] LOSS_SCORE = 9'sd12;
   localparam int LOSS_BLOCKS = 4;
-  localparam int LOSS_WIDTH = $clog2(LOSS_BLOCKS);
+  localparam logic signed [10:0] LOSS_TOTAL = 11'(LOSS_BLOCKS) * 11'(LOSS_SCORE);
+  localparam logic signed [10:0] HISTORY_START = 11'(LOSS_BLOCKS - 1) * 11'(LOSS_SCORE);
 
   // bound on the timing error summed over a block in acquisition, 0.075 bit of mean error at the
   // detector's 10 units per bit in random data (24 LSB of frequency at the default ki_shift); in the
@@ -39,8 +40,11 @@ module rch_timing_loop #(
   logic signed [8:0]     score_sum;
   logic                  alternate;
   logic                  pattern;
-  logic [LOSS_WIDTH-1:0] losses;
+  logic                  confirmed;
+  logic signed [8:0]     history [LOSS_BLOCKS-1];
+  logic signed [10:0]    history_sum;
   logic                  locked;
+  logic                  lost;
   logic                  settled;
   logic signed [17:0]    drift;
   logic signed [17:0]    drift_sum;
@@ -88,16 +92,24 @@ module rch_timing_loop #(
   // taken there can settle half a bit away
   assign settled = drift_sum >= -LOCK_DRIFT && drift_sum <= LOCK_DRIFT;
 
+  // the last blocks in tracking, so that a loop whose scores lie on both sides of LOSS_SCORE still
+  // returns to acquisition
+  assign lost = 11'(score_sum) + history_sum < LOSS_TOTAL;
+
   // acquisition uses sign decisions, which have no false lock at half a bit, for at least
-  // 2^ACQUIRE_LOG2 bits and until a block shows lock; 4 blocks in a row below LOSS_SCORE in tracking
-  // return to acquisition, which also catches a loop whose scores lie on both sides of 0
+  // 2^ACQUIRE_LOG2 bits and until a block shows lock. Tracking that a block of data starts is on trial
+  // for one block, which must show lock as well, since a loop that still pulls in can show lock in one
+  // block. Tracking returns to acquisition when the mean score of the last LOSS_BLOCKS blocks falls below
+  // LOSS_SCORE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acquire_count <= '0;
       score <= '0;
       pattern <= 1'b1;
       tracking <= 1'b0;
-      losses <= '0;
+      confirmed <= 1'b0;
+      history <= '{default: LOSS_SCORE};
+      history_sum <= HISTORY_START;
       drift <= '0;
     end else begin
       drift <= ((y_valid && block_end) || !scoring) ? 18'sd0 : drift_sum;
@@ -114,14 +126,23 @@ module rch_timing_loop #(
         if (block_end) begin
           if (!tracking) begin
             tracking <= (acquire_count[ACQUIRE_LOG2] && locked && settled) || (pattern && alternate);
-          end else if (score_sum >= LOSS_SCORE) begin
-            losses <= '0;
-          end else if (losses != LOSS_WIDTH'(LOSS_BLOCKS - 1)) begin
-            losses <= losses + 1'b1;
-          end else begin
+            confirmed <= pattern && alternate;
+            history <= '{default: LOSS_SCORE};
+            history_sum <= HISTORY_START;
+          end else if (!confirmed && !locked) begin
             acquire_count <= '0;
             tracking <= 1'b0;
-            losses <= '0;
+          end else if (lost) begin
+            acquire_count <= '0;
+            tracking <= 1'b0;
+            confirmed <= 1'b0;
+          end else begin
+            confirmed <= 1'b1;
+            for (int i = 0; i < LOSS_BLOCKS - 2; i++) begin
+              history[i] <= history[i+1];
+            end
+            history[LOSS_BLOCKS-2] <= score_sum;
+            history_sum <= history_sum - 11'(history[0]) + 11'(score_sum);
           end
         end
       end

@@ -34,6 +34,8 @@ module rch_track_align (
   localparam logic [13:0] WORD_BITS = 14'd31;
   localparam logic [13:0] FREE_BITS = 14'd8;
   localparam logic [7:0]  FREE_WORDS = 8'd129;
+  localparam logic [7:0]  FREE_FIRST = 8'd124;
+  localparam logic signed [13:0] MATCH_BITS = 14'sd64;
 
   logic [11:0]      tape_fraction;
   logic [12:0]      fraction_sum;
@@ -55,6 +57,12 @@ module rch_track_align (
   logic [1:0][7:0]  free_count;
   logic [1:0]       ahead;
   logic [1:0]       late;
+  logic [1:0]       estimated;
+  logic [13:0]      reference;
+  logic [13:0]      reference_continued;
+  logic             reference_valid;
+  logic             reference_track;
+  logic             reference_estimated;
 
   logic [1:0][7:0]  unconsumed;
   logic [1:0][13:0] base;
@@ -68,6 +76,17 @@ module rch_track_align (
   logic [1:0]       new_restart;
   logic [1:0]       caught;
   logic [1:0]       stopped;
+  logic [1:0]       head_restart;
+  logic [1:0]       popped_free;
+  logic [1:0]       referenced;
+  logic [1:0]       setting;
+  logic [1:0][13:0] own_place;
+  logic [1:0][13:0] origin;
+  logic [1:0][13:0] continued;
+  logic [1:0][13:0] from_reference;
+  logic [13:0]      from_partner;
+  logic [1:0]       stored;
+  logic [1:0]       free_ready;
   logic             held;
   logic             held_track;
   logic             partner_track;
@@ -107,12 +126,13 @@ module rch_track_align (
   // each track's place is kept as the bits by which the last bit that it consumed lies behind the tape
   // clock; a word that arrives after the detector waited for it ends at the tape clock
   assign difference = behind[0] - behind[1];
+  assign from_partner = continued[1] - continued[0];
 
   for (genvar t = 0; t < 2; t++) begin : g_track
     assign unconsumed[t] = {buffered[t], 5'd0} - {5'd0, buffered[t]} + {3'd0, remaining[t]};
     // the place before this cycle's consumption, so that the late advance only selects
     assign base[t] = (at_head[t] ? anchor[t]
-                    : popped[t] ? free_behind[t] - 14'd2
+                    : popped[t] ? origin[t] - 14'd2
                     : shifting[t] ? behind[t] - shift
                     : behind[t]) + {13'd0, tick};
     assign at_head[t] = arrived_head[t];
@@ -120,6 +140,29 @@ module rch_track_align (
     assign caught[t] = waiting[t] != 7'd0 || since_head[t] < CAUGHT_CYCLES;
     assign stopped[t] = waiting[t] >= STOPPED_CYCLES;
     assign lag[t] = behind[t] - {6'd0, unconsumed[t]};
+    assign head_restart[t] = at_head[t] && arrived_restart;
+    assign popped_free[t] = popped[t] && popped_placed[t];
+
+    // the partition stores an overflow's restart word in the slot that the first read of the full buffer
+    // frees, behind the 127 words still in it; a restart word sooner after that read was stored before,
+    // at a group reset, and a stop's length had made the buffer look full
+    assign free_ready[t] = free_valid[t] && free_count[t] >= FREE_FIRST;
+
+    // a restart word taken behind a backlog without an overflow lies where the partner's restart word of
+    // the same group reset lies, since both tracks restart in the same sample cycles. The first of the
+    // two keeps its own place, which leaves the stop's or the reset's bits ahead of it until a word
+    // reaches the head; of two taken in one cycle, track A's is the first. Both words of one reset
+    // follow their old streams within a word of each other, which tells them from another reset's
+    assign continued[t] = behind[t] + (head_restart[t] ? 14'd0 : 14'd2);
+    assign from_reference[t] = continued[t] - reference_continued;
+    assign stored[t] = reference_valid && reference_track != t
+                       && (!placed[t] || $signed(from_reference[t]) >= -MATCH_BITS && $signed(from_reference[t]) <= MATCH_BITS);
+    assign referenced[t] = popped[t] && !popped_placed[t]
+                           && (stored[t] || t == 1 && setting[0]
+                               && (!placed[1] || $signed(from_partner) >= -MATCH_BITS && $signed(from_partner) <= MATCH_BITS));
+    assign setting[t] = head_restart[t] || popped[t] && !popped_placed[t] && !referenced[t] && placed[t];
+    assign own_place[t] = head_restart[t] ? anchor[t] : popped_free[t] ? free_behind[t] : behind[t] + 14'd2;
+    assign origin[t] = !referenced[t] ? own_place[t] : stored[t] ? reference : own_place[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -152,22 +195,31 @@ module rch_track_align (
         placed[t] <= 1'b0;
         pending[t] <= 1'b0;
         pending_placed[t] <= 1'b0;
+        estimated[t] <= 1'b0;
       end else if (clear) begin
         placed[t] <= 1'b0;
         pending[t] <= 1'b0;
+        estimated[t] <= 1'b0;
       end else begin
         behind[t] <= advance[t] ? base[t] - 14'd2 : base[t];
         if (at_head[t]) begin
           placed[t] <= 1'b1;
         end else if (popped[t]) begin
-          placed[t] <= popped_placed[t];
+          placed[t] <= popped_placed[t] || referenced[t] || placed[t];
+        end
+        if (at_head[t] || popped_free[t] || shifting[t]) begin
+          estimated[t] <= 1'b0;
+        end else if (referenced[t]) begin
+          estimated[t] <= stored[t] ? reference_estimated : !head_restart[0];
+        end else if (popped[t]) begin
+          estimated[t] <= 1'b1;
         end
         if (restarted[t]) begin
           pending[t] <= pending[t] && new_restart[t];
           pending_placed[t] <= 1'b0;
         end else if (new_restart[t]) begin
           pending[t] <= 1'b1;
-          pending_placed[t] <= free_valid[t] && !pending[t];
+          pending_placed[t] <= free_ready[t] && !pending[t];
         end
       end
     end
@@ -179,7 +231,7 @@ module rch_track_align (
         popped_placed[t] <= 1'b0;
       end else begin
         popped[t] <= !clear && restarted[t] && (pending[t] || new_restart[t]);
-        popped_placed[t] <= pending[t] ? pending_placed[t] && !new_restart[t] : free_valid[t];
+        popped_placed[t] <= pending[t] ? pending_placed[t] && !new_restart[t] : free_ready[t];
       end
     end
 
@@ -198,7 +250,7 @@ module rch_track_align (
         free_valid[t] <= 1'b0;
         free_behind[t] <= '0;
         free_count[t] <= '0;
-      end else if (clear || !placed[t] || pending[t] || popped[t] || (arrived[t] && arrived_restart)) begin
+      end else if (clear || !placed[t] || estimated[t] || pending[t] || popped[t] || (arrived[t] && arrived_restart)) begin
         full_seen[t] <= 1'b0;
         free_valid[t] <= 1'b0;
         free_behind[t] <= free_behind[t] + {13'd0, tick};
@@ -225,6 +277,31 @@ module rch_track_align (
       end else begin
         ahead[t] <= t == 0 ? $signed(difference) < -WINDOW_BITS : $signed(difference) > WINDOW_BITS;
         late[t] <= $signed(behind[t]) > WINDOW_BITS;
+      end
+    end
+  end
+
+  // place of the first restart word of a group reset, for the partner's
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference <= '0;
+      reference_continued <= '0;
+      reference_valid <= 1'b0;
+      reference_track <= 1'b0;
+      reference_estimated <= 1'b0;
+    end else if (clear) begin
+      reference_valid <= 1'b0;
+    end else if (setting != 2'b00) begin
+      reference <= own_place[setting[0] ? 0 : 1] + {13'd0, tick};
+      reference_continued <= continued[setting[0] ? 0 : 1] + {13'd0, tick};
+      reference_valid <= setting != 2'b11 && !referenced[1];
+      reference_track <= !setting[0];
+      reference_estimated <= setting[0] ? !head_restart[0] : !head_restart[1];
+    end else begin
+      reference <= reference + {13'd0, tick};
+      reference_continued <= reference_continued + {13'd0, tick};
+      if (referenced != 2'b00) begin
+        reference_valid <= 1'b0;
       end
     end
   end

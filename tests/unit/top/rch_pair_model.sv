@@ -57,6 +57,7 @@ module rch_pair #(
   int          word_frame [2];
   int          word_next_mark [2];
   bit          running;
+  int          reset_gap;
   int          next_frame;
   int          group;
 
@@ -130,10 +131,17 @@ module rch_pair #(
     restart_pending[track] = 1;
   endtask
 
+  // a sample soft reset closes the gate for 8 cycles and clears the channel's 33 bits in flight, so the
+  // tape moves on by 41 bits before the next word, which carries the restart mark; one that comes while
+  // the group is stopped is absorbed
+  localparam int RESET_GAP_CYCLES = 41;
+
   // a stop discards the partial words, and the tape has moved on three frames at the restart
   always @(posedge smp_clk or negedge por_n) begin
+    bit skipped;
     if (!por_n) begin
       running = 0;
+      reset_gap = 0;
       accumulator = 0;
       next_frame = 1;
       for (int track = 0; track < 2; track++) begin
@@ -146,9 +154,11 @@ module rch_pair #(
         next_frame = frame[0] + 3;
       end
       running = 0;
+      sample_reset[group] = 0;
     end else begin
       if (!running) begin
         running = 1;
+        reset_gap = 0;
         if (resume_in_data[group] && mode[0] != STOPPED && mode[1] != STOPPED) begin
           resume_stream(0);
           resume_stream(1);
@@ -158,8 +168,23 @@ module rch_pair #(
           first_frame_after_restart[group] = next_frame;
         end
       end
+
+      // sample soft reset
+      if (sample_reset[group]) begin
+        sample_reset[group] = 0;
+        reset_gap = RESET_GAP_CYCLES;
+        for (int track = 0; track < 2; track++) begin
+          pack_count[track] = 0;
+          restart_pending[track] = 1;
+        end
+      end
+
       accumulator += bit_rate[group];
-      if (accumulator >= 100000) begin
+      if (accumulator >= 100000 && reset_gap > 0) begin
+        accumulator -= 100000;
+        skipped = next_bit(0);
+        skipped = next_bit(1);
+      end else if (accumulator >= 100000) begin
         accumulator -= 100000;
         for (int track = 0; track < 2; track++) begin
           if (pack_count[track] == 0) begin
@@ -189,6 +214,9 @@ module rch_pair #(
             end
           end
         end
+      end
+      if (reset_gap > 0) begin
+        reset_gap--;
       end
     end
     for (int track = 0; track < 2; track++) begin

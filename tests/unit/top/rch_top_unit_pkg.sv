@@ -21,6 +21,9 @@ package rch_top_unit_pkg;
   bit resume_in_data [4];
   int resume_gap_bits [4];
 
+  // a sample soft reset (COMMAND = 0x01) that has reached the group, taken at its next sample edge
+  bit sample_reset [4];
+
   // what the partition models report
   int first_frame_after_restart [4];
   int overflows [4];

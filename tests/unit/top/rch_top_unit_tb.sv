@@ -459,6 +459,88 @@ module rch_top_unit_tb;
     end
   endtask
 
+  // restarts in a hold: a stop that restores a slot, a stop onto the initial values, a sample soft reset,
+  // which lets the tape move on without a stop, or a stop that lasts until the release and then starts
+  // on a preamble, which keeps the group's buffers empty
+  localparam int RESTORE = 0;
+  localparam int INITIAL_VALUES = 1;
+  localparam int SOFT_RESET = 2;
+  localparam int PARKED = 3;
+
+  string restart_names [4] = '{"stop with restore", "stop onto the initial values", "sample soft reset",
+                               "stop through the hold"};
+  bit    hold_released;
+  bit    restart_stored [4];
+  int    restart_behind [4][2];
+
+  // the restart comes once both elastic buffers of the group hold the bits given, or at the release; a
+  // restore and a start on a preamble require the pairs from the second mark after the clock returns, the
+  // others from the third
+  task automatic restart_in_hold(int group, int kind, int bits, int cycles, int target);
+    int words [2];
+    int waited;
+    while (kind != PARKED && !hold_released
+           && (buffered_bits[group][0] < bits || buffered_bits[group][1] < bits)) begin
+      @(negedge core_clk);
+    end
+
+    @(negedge sample_clk[group]);
+    words = restart_words[group];
+    required_to[group].push_back(last_complete(group));
+    if (kind == PARKED) begin
+      sample_clk_stable[group] = 0;
+      restart_stored[group] = 1;
+      wait (hold_released);
+      @(negedge sample_clk[group]);
+      sample_clk_stable[group] = 1;
+      repeat (2) @(negedge sample_clk[group]);
+      required_from[group].push_back(first_frame_after_restart[group] + 1);
+    end else if (kind == SOFT_RESET) begin
+      required_from[group].push_back(second_mark(group) + 1);
+      sample_reset[group] = 1;
+    end else begin
+      sample_clk_stable[group] = 0;
+      repeat (cycles) @(negedge sample_clk[group]);
+      resume_in_data[group] = 1;
+      resume_gap_bits[group] = 2144 + (target - tape_position[group][0] + 2144) % 2144;
+      sample_clk_stable[group] = 1;
+      repeat (2) @(negedge sample_clk[group]);
+      resume_in_data[group] = 0;
+      required_from[group].push_back(second_mark(group) + (kind == INITIAL_VALUES ? 1 : 0));
+    end
+    $display("%0t group %0d, skew %0d: %s%s at frame %0d bit %0d of track A, every frame pair from %0d required",
+             $time, group, skew_bits[group], restart_names[kind],
+             kind == RESTORE || kind == INITIAL_VALUES ? $sformatf(" of %0d cycles", cycles) : "",
+             tape_frame[group][0], tape_position[group][0], required_from[group][$]);
+
+    // whole words ahead of each restart word
+    waited = 0;
+    while ((restart_words[group][0] == words[0] || restart_words[group][1] == words[1]) && waited < 20000) begin
+      for (int t = 0; t < 2; t++) begin
+        if (restart_words[group][t] == words[t]) begin
+          restart_behind[group][t] = buffered_bits[group][t] / 31 * 31;
+        end
+      end
+      @(negedge sample_clk[group]);
+      waited++;
+    end
+    if (waited == 20000) begin
+      fail($sformatf("group %0d stored no restart word", group));
+    end
+    restart_stored[group] = 1;
+  endtask
+
+  function automatic string lost_pairs(int group, int from, int to);
+    string lost;
+    lost = "";
+    for (int k = from; k <= to; k++) begin
+      if (!mark_lost(group, k) && (k >= 1024 || !whole[group][k])) begin
+        lost = {lost, $sformatf(" %0d", k)};
+      end
+    end
+    return lost;
+  endfunction
+
   task automatic check_required();
     for (int g = 0; g < 4; g++) begin
       required_to[g].push_back(last_complete(g));
@@ -1336,6 +1418,186 @@ module rch_top_unit_tb;
           @(negedge core_clk);
           if (track_overflows != dropped) begin
             fail("an elastic buffer overflowed again before the pairs after the restart were sent");
+          end
+        end
+        check_required();
+      end
+
+      // fmt_ready held low until the elastic buffers hold 1,500 to 3,200 bits, without an overflow, and every
+      // group restarted while its buffers fill, so that its restart words are read behind the backlog. Some
+      // stops last 1,500 to 2,500 cycles. Group 0 of round 0 is the setting under which release 1.4 lost
+      // frame pair 7. Each round restarts the groups with new skews and rates. In the last round only
+      // group 1 runs through the hold, and it is held to 3,300 bits after a stop of 900 cycles, so that
+      // the bits of its buffer and of the stop together exceed the 3,980 of a full buffer.
+      "restart_backlog": begin
+        int skews [9][4] = '{'{62, -1000, 1024, -8}, '{-1024, 0, 1000, 300}, '{996, -62, -1016, 1024},
+                             '{-500, 1010, 15, -1024}, '{1024, -1008, -200, 0}, '{-30, 1000, -1024, 640},
+                             '{-1000, 1024, 5, -990}, '{250, -1020, 1012, -40}, '{0, 1000, 0, 0}};
+        int rates [9][4] = '{'{97930, 97600, 98300, 97510}, '{98490, 97770, 97510, 98264},
+                             '{97700, 98150, 98420, 97550}, '{98050, 97510, 97650, 98380},
+                             '{97510, 98490, 98264, 97800}, '{98200, 97850, 97560, 98450},
+                             '{97770, 98000, 98490, 97510}, '{98264, 97620, 97880, 98330},
+                             '{98000, 98200, 98000, 98000}};
+        int targets [9] = '{3000, 1500, 2400, 2800, 2000, 2700, 1800, 2400, 3300};
+        int limits [9] = '{3200, 3200, 3200, 3200, 3200, 3200, 3200, 3200, 3400};
+        int duty [9] = '{100, 100, 50, 100, 40, 100, 60, 100, 100};
+        int first [4];
+        int gate [4];
+        int kinds [4];
+        int points [4];
+        int cycles [4];
+        int places [4];
+        int counts [4];
+        int peak [4];
+        bit draining;
+        watchdog_us = 30000;
+        $timeformat(-6, 3, " us", 0);
+        for (int g = 0; g < 4; g++) begin
+          contiguous[g] = 0;
+        end
+        for (int r = 0; r < 9; r++) begin
+          // backlogs of the last round worked off, apart from the bits of a held mark
+          if (r > 0) begin
+            int waited;
+            bit busy;
+            waited = 0;
+            do begin
+              busy = 0;
+              for (int g = 0; g < 4; g++) begin
+                busy |= buffered_bits[g][0] >= 1100 || buffered_bits[g][1] >= 1100;
+              end
+              @(negedge core_clk);
+              waited++;
+            end while (busy && waited < 30000);
+            if (busy) begin
+              fail($sformatf("elastic buffers still held%s", buffer_fill()));
+            end
+          end
+
+          fork
+            start_group(0, skews[r][0], rates[r][0], r == 0, first[0]);
+            start_group(1, skews[r][1], rates[r][1], r == 0, first[1]);
+            start_group(2, skews[r][2], rates[r][2], r == 0, first[2]);
+            start_group(3, skews[r][3], rates[r][3], r == 0, first[3]);
+          join
+          for (int g = 0; g < 4; g++) begin
+            gate[g] = first[g] + 1;
+          end
+          wait_whole(gate, 60000);
+
+          // restart kinds and points, stop lengths and track A's place after a stop
+          for (int g = 0; g < 4; g++) begin
+            kinds[g] = (r + g) % 3;
+            points[g] = 31 + $urandom % (targets[r] - 1200);
+            cycles[g] = 150 + $urandom % 450;
+            if ((r + g) % 4 == 3 && kinds[g] != SOFT_RESET) begin
+              points[g] = 31 + $urandom % 300;
+              cycles[g] = 1500 + $urandom % 1000;
+            end
+            places[g] = $urandom % 2144;
+            restart_stored[g] = 0;
+            counts[g] = overflows[g];
+            peak[g] = 0;
+          end
+          if (r == 0) begin
+            points[0] = 940;
+          end
+          if (r == 8) begin
+            kinds = '{PARKED, RESTORE, PARKED, PARKED};
+            points[1] = 250;
+            cycles[1] = 900;
+          end
+
+          // hold until every restart word is stored and a buffer of a running group holds the target bits, or
+          // until any buffer reaches the limit, which leaves room for the words written before the reads resume
+          @(negedge core_clk);
+          fmt_ready = 0;
+          hold_released = 0;
+          $display("%0t round %0d: fmt_ready falls, held for %0d bits", $time, r, targets[r]);
+          fork
+            restart_in_hold(0, kinds[0], points[0], cycles[0], places[0]);
+            restart_in_hold(1, kinds[1], points[1], cycles[1], places[1]);
+            restart_in_hold(2, kinds[2], points[2], cycles[2], places[2]);
+            restart_in_hold(3, kinds[3], points[3], cycles[3], places[3]);
+            begin
+              int waited;
+              bit stored;
+              bit reached;
+              bit near_full;
+              waited = 0;
+              forever begin
+                stored = 1;
+                reached = 0;
+                near_full = 0;
+                for (int g = 0; g < 4; g++) begin
+                  stored &= restart_stored[g];
+                  reached |= kinds[g] != PARKED && (buffered_bits[g][0] >= targets[r] || buffered_bits[g][1] >= targets[r]);
+                  near_full |= buffered_bits[g][0] >= limits[r] || buffered_bits[g][1] >= limits[r];
+                end
+                if ((stored && reached) || near_full || waited == 60000) begin
+                  break;
+                end
+                @(negedge core_clk);
+                waited++;
+              end
+              fmt_ready = 1;
+              hold_released = 1;
+              $display("%0t round %0d: fmt_ready held %0d cycles, elastic buffers in bits:%s", $time, r, waited,
+                       buffer_fill());
+              if (waited == 60000) begin
+                fail("the hold never reached its target");
+              end
+            end
+          join
+
+          // release, in some rounds for a share of the cycles
+          draining = 1;
+          fork
+            begin
+              run_cycles(1000);
+              while (draining) begin
+                @(negedge core_clk);
+                fmt_ready = draining ? ($urandom % 100) < duty[r] : 1;
+              end
+            end
+            while (draining) begin
+              @(negedge core_clk);
+              for (int g = 0; g < 4; g++) begin
+                for (int t = 0; t < 2; t++) begin
+                  if (buffered_bits[g][t] > peak[g]) begin
+                    peak[g] = buffered_bits[g][t];
+                  end
+                end
+              end
+            end
+          join_none
+          for (int g = 0; g < 4; g++) begin
+            gate[g] = required_from[g][$] + 3;
+          end
+          wait_whole(gate, 60000);
+          draining = 0;
+          @(negedge core_clk);
+          @(negedge core_clk);
+
+          // pairs up to each restart and from its required mark
+          for (int g = 0; g < 4; g++) begin
+            string restart;
+            string lost;
+            int    count;
+            count = required_from[g].size();
+            restart = $sformatf("round %0d: group %0d, skew %0d, %s with restart words behind %0d/%0d bits", r, g,
+                                skew_bits[g], restart_names[kinds[g]], restart_behind[g][0], restart_behind[g][1]);
+            lost = lost_pairs(g, required_from[g][count - 2], required_to[g][count - 2]);
+            lost = lost == "" ? "" : {" up to the restart", lost};
+            lost = {lost, lost_pairs(g, required_from[g][count - 1], gate[g])};
+            $display("%s, buffers up to %0d bits after the release, every frame pair from %0d required: lost%s",
+                     restart, peak[g], required_from[g][count - 1], lost == "" ? " none" : lost);
+            if (lost != "") begin
+              fail($sformatf("%s: lost frame pairs%s", restart, lost));
+            end
+            if (overflows[g] != counts[g]) begin
+              fail($sformatf("round %0d: group %0d overflowed in a hold meant to stay below it", r, g));
+            end
           end
         end
         check_required();

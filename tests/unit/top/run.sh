@@ -6,7 +6,7 @@ root=$(pwd)
 here=$root/tests/unit/top
 out=${OUT:-$root/build/top/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests=${*:-"workload errors skew skew_limit restart backpressure ring soft_reset skew_marks skew_restart skew_restart@6.667 sync_tol_hold skew_sweep skew_sweep@6.667 backpressure_marks backpressure_marks@6.667 overflow_marks overflow_marks@6.667 skew_backlog skew_backlog@6.667 overflow_one_track overflow_one_track@6.667"}
+tests=${*:-"workload errors skew skew_limit restart backpressure ring soft_reset skew_marks skew_restart skew_restart@6.667 sync_tol_hold skew_sweep skew_sweep@6.667 backpressure_marks backpressure_marks@6.667 overflow_marks overflow_marks@6.667 skew_backlog skew_backlog@6.667 overflow_one_track overflow_one_track@6.667 restart_backlog restart_backlog@6.667"}
 mkdir -p "$out"
 
 # the model's frame builder is kept as a loop, because unrolling it takes Verilator several minutes

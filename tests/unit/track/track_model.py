@@ -109,7 +109,8 @@ class Track:
         self.score = 0
         self.pattern = 1
         self.tracking = 0
-        self.losses = 0
+        self.confirmed = 0
+        self.history = [LOSS_SCORE] * (LOSS_BLOCKS - 1)
         self.drift = 0
         self.error_before = 0
         self.y_current = self.y_previous = 0
@@ -234,7 +235,7 @@ class Track:
         alternate = (self.y < 0) != (self.y_previous < 0)
         drift = self.drift + self.error_before
         acquire_next, score_next, pattern_next = self.acquire_count, self.score, self.pattern
-        tracking_next, losses_next = self.tracking, self.losses
+        tracking_next, confirmed_next, history_next = self.tracking, self.confirmed, self.history
         drift_next = drift
         if self.y_valid and self.acquire_count < ACQUIRE_BITS:
             acquire_next += 1
@@ -251,13 +252,17 @@ class Track:
                 score_next, pattern_next, drift_next = 0, 1, 0
                 if not self.tracking:
                     settled = abs(drift) <= LOCK_DRIFT
-                    tracking_next = int((self.acquire_count >= ACQUIRE_BITS and score >= LOCK_SCORE and settled) or preamble)
-                elif score >= LOSS_SCORE:
-                    losses_next = 0
-                elif self.losses < LOSS_BLOCKS - 1:
-                    losses_next = self.losses + 1
+                    locked = self.acquire_count >= ACQUIRE_BITS and score >= LOCK_SCORE and settled
+                    tracking_next = int(locked or preamble)
+                    confirmed_next = int(preamble)
+                    history_next = [LOSS_SCORE] * (LOSS_BLOCKS - 1)
+                elif not self.confirmed and score < LOCK_SCORE:
+                    acquire_next, tracking_next = 0, 0
+                elif sum(self.history) + score < LOSS_BLOCKS * LOSS_SCORE:
+                    acquire_next, tracking_next, confirmed_next = 0, 0, 0
                 else:
-                    acquire_next, tracking_next, losses_next = 0, 0, 0
+                    confirmed_next = 1
+                    history_next = self.history[1:] + [score]
 
         # loop filter and phase
         step_next = limit(self.step_register + self.integral, 24)
@@ -305,7 +310,7 @@ class Track:
         self.mu_delayed = self.mu
         self.acquire_count = acquire_next
         self.score, self.pattern = score_next, pattern_next
-        self.tracking, self.losses = tracking_next, losses_next
+        self.tracking, self.confirmed, self.history = tracking_next, confirmed_next, history_next
         self.drift = drift_next
         self.error_before = timing_error
         self.integral = timing_error << (15 - self.ki_shift)
