@@ -28,6 +28,8 @@ step model make model-check
 step reset_trace python3 model/reset_trace.py --step 0
 # the model's restarts onto the initial values take about five minutes on four processes, beside the rest
 step initial_restart python3 model/initial_restart.py &
+# about 3,000 single-track restarts onto the initial values, about eight minutes on four processes
+step lock_stress python3 model/lock_stress.py &
 step digest tests/digest/run.sh
 step unit_detector tests/unit/detector/run.sh
 step unit_track tests/unit/track/run.sh
@@ -57,4 +59,4 @@ for result in $(grep -l "^FAIL" build/ci/*.result); do
   tail -n 30 "build/ci/$name.log"
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]

@@ -22,6 +22,7 @@ module rch_timing_loop #(
   localparam logic signed [8:0] LOCK_SCORE = 9'sd24;
   localparam logic signed [8:0] LOSS_SCORE = 9'sd12;
   localparam int LOSS_BLOCKS = 4;
+  localparam logic [1:0] TRIAL_BLOCKS = 2'd2;
   localparam logic signed [10:0] LOSS_TOTAL = 11'(LOSS_BLOCKS) * 11'(LOSS_SCORE);
   localparam logic signed [10:0] HISTORY_START = 11'(LOSS_BLOCKS - 1) * 11'(LOSS_SCORE);
 
@@ -40,7 +41,7 @@ module rch_timing_loop #(
   logic signed [8:0]     score_sum;
   logic                  alternate;
   logic                  pattern;
-  logic                  confirmed;
+  logic [1:0]            trial;
   logic signed [8:0]     history [LOSS_BLOCKS-1];
   logic signed [10:0]    history_sum;
   logic                  locked;
@@ -98,16 +99,16 @@ module rch_timing_loop #(
 
   // acquisition uses sign decisions, which have no false lock at half a bit, for at least
   // 2^ACQUIRE_LOG2 bits and until a block shows lock. Tracking that a block of data starts is on trial
-  // for one block, which must show lock as well, since a loop that still pulls in can show lock in one
-  // block. Tracking returns to acquisition when the mean score of the last LOSS_BLOCKS blocks falls below
-  // LOSS_SCORE
+  // for TRIAL_BLOCKS blocks, each of which must show lock by the same rule, since a loop that still pulls
+  // in or slips can show lock in a block now and then. Tracking returns to acquisition when the mean
+  // score of the last LOSS_BLOCKS blocks falls below LOSS_SCORE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acquire_count <= '0;
       score <= '0;
       pattern <= 1'b1;
       tracking <= 1'b0;
-      confirmed <= 1'b0;
+      trial <= '0;
       history <= '{default: LOSS_SCORE};
       history_sum <= HISTORY_START;
       drift <= '0;
@@ -126,18 +127,18 @@ module rch_timing_loop #(
         if (block_end) begin
           if (!tracking) begin
             tracking <= (acquire_count[ACQUIRE_LOG2] && locked && settled) || (pattern && alternate);
-            confirmed <= pattern && alternate;
+            trial <= (pattern && alternate) ? TRIAL_BLOCKS : 2'd0;
             history <= '{default: LOSS_SCORE};
             history_sum <= HISTORY_START;
-          end else if (!confirmed && !locked) begin
+          end else if (trial != TRIAL_BLOCKS && !(locked && settled)) begin
             acquire_count <= '0;
             tracking <= 1'b0;
           end else if (lost) begin
             acquire_count <= '0;
             tracking <= 1'b0;
-            confirmed <= 1'b0;
+            trial <= '0;
           end else begin
-            confirmed <= 1'b1;
+            trial <= trial + {1'b0, trial != TRIAL_BLOCKS};
             for (int i = 0; i < LOSS_BLOCKS - 2; i++) begin
               history[i] <= history[i+1];
             end

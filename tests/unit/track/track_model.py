@@ -12,6 +12,7 @@ LOCK_SCORE = 24
 LOCK_DRIFT = 96
 LOSS_SCORE = 12
 LOSS_BLOCKS = 4
+TRIAL_BLOCKS = 2
 
 
 def saturate(value, bits):
@@ -254,14 +255,14 @@ class Track:
                     settled = abs(drift) <= LOCK_DRIFT
                     locked = self.acquire_count >= ACQUIRE_BITS and score >= LOCK_SCORE and settled
                     tracking_next = int(locked or preamble)
-                    confirmed_next = int(preamble)
+                    confirmed_next = TRIAL_BLOCKS if preamble else 0
                     history_next = [LOSS_SCORE] * (LOSS_BLOCKS - 1)
-                elif not self.confirmed and score < LOCK_SCORE:
+                elif self.confirmed < TRIAL_BLOCKS and (score < LOCK_SCORE or abs(drift) > LOCK_DRIFT):
                     acquire_next, tracking_next = 0, 0
                 elif sum(self.history) + score < LOSS_BLOCKS * LOSS_SCORE:
                     acquire_next, tracking_next, confirmed_next = 0, 0, 0
                 else:
-                    confirmed_next = 1
+                    confirmed_next = min(self.confirmed + 1, TRIAL_BLOCKS)
                     history_next = self.history[1:] + [score]
 
         # loop filter and phase
