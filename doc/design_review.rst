@@ -384,6 +384,34 @@ constraints.
      - As F6. A restart word after an overflow is placed from the first read of the full elastic buffer,
        and a mark that lies more than W behind its partner's is dropped. Release 1.4.
      - ``backpressure_marks`` and ``overflow_marks`` of the top's unit bench at both periods
+   * - F8
+     - A restart onto the initial values at 7.5 ns, 0.9776 bit per sample cycle: track 3 entered tracking on
+       a block that scored 48 with a drift of -77 (the block before: -354) while its step was 0.09% above
+       the tape's rate. Its blocks then scored between -19 and 33, never four in a row below 12, and frame
+       pairs 2 to 4 were lost or wrong. At 0.45% above 0.98 a track did the same after a sample soft reset.
+     - high
+     - Tracking that a block of data starts is on trial, and the next block must score 24 or more. Tracking
+       is left when the mean score of the last 4 blocks falls below 12 (specification, Timing loop).
+       Release 1.5.
+     - ``model/lock_stress.py``
+   * - F9
+     - ``fmt_ready`` held until the elastic buffers held about 2,500 bits, and a stop restored a saved slot
+       meanwhile: both tracks read their restart words behind the backlog and neither was placed, so marks
+       6 and 7, the first two after the restart, were dropped and frame pair 7 was lost. A sample soft
+       reset did the same.
+     - high
+     - The first restart word of a group reset keeps its track's place as an estimate, and the partner's
+       restart word of the same reset takes its place (specification, Sync, alignment and de-interleave).
+       Release 1.5.
+     - ``restart_backlog`` of the top's unit bench at both periods
+   * - F10
+     - The same hold with a stop of 900 cycles and 3,300 bits buffered: the tape clock ran on through the
+       stop, the buffer counted as full, and the reset's restart word was placed from that read, so the
+       group sent frame pairs of two frames until the end of the run.
+     - high
+     - An overflow's restart word is placed from the read only when it arrives 124 to 128 words after it.
+       Release 1.5.
+     - round 8 of ``restart_backlog``
 
 Also noted: sign-off's bench never reaches the saturating ``INIT_FREQ`` branch, so a grade built without the
 change would still pass it. The grade runs ``test=init_freq`` at RTL at both periods (run

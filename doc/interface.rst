@@ -62,7 +62,9 @@ found, or in which a restart mark arrived, is dropped and never sent. The top ch
 ``SYNC_TOL``, and not the data between them, so a track whose timing loop slips bits between two marks that
 are found delivers a frame pair with wrong data. ``fmt_ready`` may stay low
 for any time. The top then stops reading the elastic buffers, and once a group's elastic buffer overflows
-(after about 4,000 sample cycles) that group loses data and re-acquires, as after a restart.
+(after about 4,000 sample cycles) that group loses data and re-acquires, as after a restart. A stop or a
+sample soft reset while ``fmt_ready`` is low, with the elastic buffers holding data, is delivered from the
+same sync mark as one at any other time once the top reads on.
 
 Partition ports
 ---------------

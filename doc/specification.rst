@@ -277,8 +277,10 @@ Lock detector         Rule
 ===================== ==================================================================================
 enter tracking        at the end of bit 255, a block in which the sign of every ``y`` differs from that of
                       the bit two before it (the preamble, 1100); at the end of any later block, that or a
-                      score of 24 or more with a drift within -96 to 96
-leave tracking        4 blocks in a row with a score below 12
+                      score of 24 or more with a drift within -96 to 96, on trial
+end the trial         the next 2 blocks must each score 24 or more with a drift within -96 to 96; the
+                      first that does not returns the loop to acquisition
+leave tracking        a mean score below 12 over the last 4 blocks, the trial blocks included
 ===================== ==================================================================================
 
 The sign rule recognizes the preamble, whose levels can lie halfway between the slicer's before the LMS
@@ -290,10 +292,18 @@ taken there can settle half a bit away while the LMS trains the taps to that pha
 integrating a mean timing error, which the drift shows: 96 is a mean error of 0.075 bit at the detector's
 gain of about 10 units per bit in random data during acquisition. In the model a loop that is locked in
 acquisition stays within it in about three blocks of four, and one that still pulls in or slips in about
-one of six. The loss threshold of 12 lies below the scores of a locked loop at 2.7 LSB of noise, which
-went 4 blocks in a row below 16 in 1 of 66 model runs and below 12 in none, and above the scores of a loop
-whose phase drifts through the bit. Leaving tracking restarts acquisition, with sign decisions for at
-least 256 bits and the LMS held, and keeps the step and the phase.
+one of six. Such a loop can still show a block within both bounds now and then, and so can a loop that
+slips through the bit 0.5% off the tape's rate, which scores 30 to 50 at low noise while its drift averages
+out over a slip. Tracking that a block of data starts is therefore on trial for the next 2 blocks, which
+must each show lock by the same rule. Level decisions and the LMS start with the trial, so a locked loop
+loses no time. A locked loop in tracking failed the rule in no block at 0.3 and 1.0 LSB of noise, in 0.7%
+of blocks at 2.0 LSB and in about 13% at 2.7 LSB in the model, and then acquires again. The preamble rule
+needs no trial. In tracking, the mean score of the last 4 blocks is compared with 12, so a loop whose
+scores lie on both sides of 12 also returns to acquisition. For the mean, the blocks before the first
+trial block count as 12. The threshold lies below the scores of a locked loop at 2.7 LSB of noise, whose
+4-block means stayed above 24 in the model, and above the scores of a loop whose phase drifts through the
+bit. Leaving tracking, in the trial or later, restarts acquisition, with sign decisions for at least 256
+bits and the LMS held, and keeps the step and the phase.
 
 The loop filter is proportional and integral, with shift gains:
 
@@ -397,7 +407,7 @@ Performance
 
 The figures below come from the bit-exact model of the shipped track (``OWN_TAPS`` = 3 and the default
 ``kp_shift``, ``ki_shift`` and ``lms_shift``) with the models of ``rch_npml`` and ``rch_error``, made by
-``model/track_performance.py`` in run ``release_1_4``. The channel has a PR2 readback of 4.6 to 5.4 LSB per
+``model/track_performance.py`` in run ``release_1_5``. The channel has a PR2 readback of 4.6 to 5.4 LSB per
 unit, 0 to 10% crosstalk from each neighbor, up to 6% of pre-cursor and 10% of extra post-cursor, a bit
 rate of 0.98 of the sample rate within 0.5%, and Gaussian noise of 0.5 to 2 LSB, each drawn at random
 within its range. Each run reads 10,000 sample cycles from power-up and 6,000 after a restart mid-data,
@@ -411,20 +421,25 @@ bits.
 Case                                                                   Result
 ====================================================================== ===========================
 timing within 0.1 bit after power-up, on the preamble (23 runs)        89 sample cycles at most
-timing within 0.1 bit after a restart, restored state (23 runs)        661 sample cycles at most
-timing within 0.1 bit after a restart, initial values (23 runs)        724 sample cycles at most
+timing within 0.1 bit after a restart, restored state (23 runs)        1,026 sample cycles at most
+timing within 0.1 bit after a restart, initial values (23 runs)        867 sample cycles at most
 bit errors from bit 544 after power-up (124 runs)                      0
 last bit error after a restart, restored state (124 runs)              bit 698, none in 28 runs
 last bit error after a restart, initial values (124 runs)              bit 881, none in 39 runs
 tracking after a restart, restored state (147 runs)                    from bit 384 to 768
 tracking after a restart, initial values (147 runs)                    from bit 384 to 1,152
+tracking left again after a restart (147 runs)                         in 29 (restored), 30 (initial)
 ====================================================================== ===========================
 
 A power-up on the preamble tracks from bit 256 in every run. The timing after a restart settles once the
 loop tracks, since sign decisions in random data leave the phase wandering by more than 0.1 bit. The
 latest bit errors after restarts are noise events at 2 LSB: the one at bit 698 falls in the same place in
 both restarts of its run, and the ones up to bit 881 come before that run's track enters tracking at bit
-896. The table is a sample of the ranges, not a bound. At their combined extremes, and as the noise nears
+896. After a restart, a track that leaves tracking again does so in a trial block, mostly at the upper end
+of the noise range, and acquires again. The longest settling from a restored state (1,026 sample cycles,
+seed 21) follows such a return. After power-up, 3 of the 147 runs left tracking by the mean-score rule in
+the data after the preamble and acquired again, with no wrong bit from bit 544. The table is a sample of
+the ranges, not a bound. At their combined extremes, and as the noise nears
 2 LSB, bit errors can occur, as the Results of the Bit detector show at twice the operating noise.
 
 After a restart from the initial values the sync detector can find the first mark before the loop has
@@ -656,13 +671,26 @@ word ends at the tape clock. When a track is placed at the head while its partne
 partner has neither waited for a word nor been placed within the last 48 cycles), the partner's place moves
 by the same amount, so the distance between the two stays what their consumed bits give. A restart word
 starts a new stream. It is placed at the head when it arrives there. After an overflow it is placed from
-the first read of the elastic buffer after the buffer was full, since the partition stores it behind the
-word that this read frees: the word ends 23 bits after the tape clock of that read (the packer's mean of
-16 bits and the read latency). The buffer counts as full when the tape clock leads the end of the
-received bits by 3,980 bits or more, and a placement from a read that no restart word follows within 128
-words is forgotten. A track whose restart word cannot be placed, and both tracks after a core soft reset,
-are not placed until their next word at the head, and a mark found on a track that is not placed is
-dropped at once.
+the first read of the elastic buffer after the buffer was full, since the partition stores it in the slot
+that this read frees, behind the 127 words still in the buffer: the word ends 23 bits after the tape clock
+of that read (the packer's mean of 16 bits and the read latency). The buffer counts as full when the tape
+clock leads the end of the received bits by 3,980 bits or more. Only a restart word that arrives 124 to 128
+words after that read is placed from it, because the tape clock also runs on while a stopped clock stores
+nothing, and a stop can make a buffer that holds a group reset's restart word look full.
+
+A restart word that is taken behind a backlog without an overflow was stored at a group reset (a stop or
+a sample soft reset), which both tracks of a group take in the same sample cycles, so the two restart words
+of one reset lie at the same place. The first of the two that is taken keeps its track's place, as if the
+new stream followed the old one directly, and that place counts as estimated: it still holds the bits that
+the tape ran on during the stop or the reset. The partner's restart word then takes the first one's place,
+so the two tracks stay placed exactly against each other and pair within W, and both move to the right
+place when a word of either reaches the head, by the rule above. The partner's word belongs to the same
+reset when the places that the two old streams give it lie within 64 bits of each other, since both
+streams end within a word of the reset. A restart word at the head gives its partner's word an exact
+place. While a place is estimated, the overflow watch of its track is held. A track whose restart word
+cannot be placed (its old stream was not placed and the partner's word gives no place), and both tracks
+after a core soft reset, are not placed until their next word at the head, and a mark found on a track
+that is not placed is dropped at once.
 
 The held mark is dropped, and only the held track returns to search, once the partner has consumed more
 than W past it, once the partner has waited 64 cycles for a word (its clock has stopped), or, while the
@@ -837,8 +865,11 @@ stopped is absorbed, since the restart resets the group anyway.
 Restart onto the initial values. A sample soft reset or a restart loads the initial values only when its
 restore slot is not valid, and then starts the timing loop at the step that ``INIT_FREQ`` gives and at
 phase 0. The loop pulls in with sign decisions and changes to level decisions, and starts the LMS, only
-once its lock detector shows lock, so the taps are never trained while the loop is off the tape's rate.
-The sync detector needs only 32 correct bits after the restart word, so it can find the first mark while
+once its lock detector shows lock. A loop that shows lock in one block while it is still off the tape's
+rate normally fails one of the 2 trial blocks and acquires again, so its taps are trained off the rate
+for 2 blocks at most. In about 3,000 restarts onto the initial values of one track at rates up to 0.5%
+either side of 0.98 (``model/lock_stress.py``), every step lay within 0.03% of the tape's rate from the 6th
+block in tracking on, and every bit from two frames after the restart was right. The sync detector needs only 32 correct bits after the restart word, so it can find the first mark while
 the loop is still pulling in. A slip of one bit in the frame pair that this mark opens fails the flywheel
 check of the next mark, and that mark's frame pair is lost. Such a restart therefore assures every frame
 pair from the third sync mark after it, counted on each track from the sample on which the reset takes
@@ -846,7 +877,7 @@ effect and taken on the later track. Whether the second mark's frame pair is del
 the restart lands on the tape and on the noise. The requirements' figure, the second mark, is not assured,
 which stands as an open item.
 
-The figures come from the model alone (``model/reset_trace.py``, run ``release_1_4``), on the nominal
+The figures come from the model alone (``model/reset_trace.py``, run ``release_1_5``), on the nominal
 case's group 2 at 0.1% frequency offset, moving ``reset_save``'s reset onto the initial values across one
 frame period. They are what was seen at these positions, not a bound.
 
@@ -859,7 +890,7 @@ Added noise, LSB rms Positions    Second mark's frame pair     Second mark's fra
 2.7 (the bench's)    274          0                            0                            second mark
 ==================== ============ ============================ ============================ ============
 
-The timing loop slipped after the first mark at 20 and 23 of the 548 track restarts at 2.7 LSB, but none of
+The timing loop slipped at 19 and 22 of the 548 track restarts at 2.7 LSB (7.5 and 6.667 ns), but none of
 these slips fell where it failed the next flywheel check.
 
 In ``reset_save`` itself the reset lands in frame pair 6, 132 bits ahead of track B's mark 7 at 6.667 ns
