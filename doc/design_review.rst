@@ -390,9 +390,9 @@ constraints.
        the tape's rate. Its blocks then scored between -19 and 33, never four in a row below 12, and frame
        pairs 2 to 4 were lost or wrong. At 0.45% above 0.98 a track did the same after a sample soft reset.
      - high
-     - Tracking that a block of data starts is on trial, and the next block must score 24 or more. Tracking
-       is left when the mean score of the last 4 blocks falls below 12 (specification, Timing loop).
-       Release 1.5.
+     - Tracking that a block of data starts is on trial for 2 blocks, which must each show lock by the
+       entry rule. In tracking a block below 12 counts a loss and a block of 24 or more takes one back, and
+       4 losses leave tracking (specification, Timing loop). Release 1.5.
      - ``model/lock_stress.py``
    * - F9
      - ``fmt_ready`` held until the elastic buffers held about 2,500 bits, and a stop restored a saved slot

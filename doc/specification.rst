@@ -280,7 +280,8 @@ enter tracking        at the end of bit 255, a block in which the sign of every 
                       score of 24 or more with a drift within -96 to 96, on trial
 end the trial         the next 2 blocks must each score 24 or more with a drift within -96 to 96; the
                       first that does not returns the loop to acquisition
-leave tracking        a mean score below 12 over the last 4 blocks, the trial blocks included
+leave tracking        4 losses: a block below 12 counts one, a block of 24 or more takes one back (the
+                      count starts at 0 on entry and never falls below 0)
 ===================== ==================================================================================
 
 The sign rule recognizes the preamble, whose levels can lie halfway between the slicer's before the LMS
@@ -298,11 +299,10 @@ out over a slip. Tracking that a block of data starts is therefore on trial for 
 must each show lock by the same rule. Level decisions and the LMS start with the trial, so a locked loop
 loses no time. A locked loop in tracking failed the rule in no block at 0.3 and 1.0 LSB of noise, in 0.7%
 of blocks at 2.0 LSB and in about 13% at 2.7 LSB in the model, and then acquires again. The preamble rule
-needs no trial. In tracking, the mean score of the last 4 blocks is compared with 12, so a loop whose
-scores lie on both sides of 12 also returns to acquisition. For the mean, the blocks before the first
-trial block count as 12. The threshold lies below the scores of a locked loop at 2.7 LSB of noise, whose
-4-block means stayed above 24 in the model, and above the scores of a loop whose phase drifts through the
-bit. Leaving tracking, in the trial or later, restarts acquisition, with sign decisions for at least 256
+needs no trial. In tracking, a block below 12 counts a loss and a block of 24 or more takes one back, so a
+loop whose scores lie on both sides of 12 but seldom reach 24 also returns to acquisition. The threshold
+of 12 lies below the scores of a locked loop at 2.7 LSB of noise, which scored below 24 in about 6% of
+blocks in the model, and above the scores of a loop whose phase drifts through the bit. Leaving tracking, in the trial or later, restarts acquisition, with sign decisions for at least 256
 bits and the LMS held, and keeps the step and the phase.
 
 The loop filter is proportional and integral, with shift gains:

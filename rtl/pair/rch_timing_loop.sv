@@ -22,9 +22,8 @@ module rch_timing_loop #(
   localparam logic signed [8:0] LOCK_SCORE = 9'sd24;
   localparam logic signed [8:0] LOSS_SCORE = 9'sd12;
   localparam int LOSS_BLOCKS = 4;
+  localparam int LOSS_WIDTH = $clog2(LOSS_BLOCKS);
   localparam logic [1:0] TRIAL_BLOCKS = 2'd2;
-  localparam logic signed [10:0] LOSS_TOTAL = 11'(LOSS_BLOCKS) * 11'(LOSS_SCORE);
-  localparam logic signed [10:0] HISTORY_START = 11'(LOSS_BLOCKS - 1) * 11'(LOSS_SCORE);
 
   // bound on the timing error summed over a block in acquisition, 0.075 bit of mean error at the
   // detector's 10 units per bit in random data (24 LSB of frequency at the default ki_shift); in the
@@ -42,10 +41,9 @@ module rch_timing_loop #(
   logic                  alternate;
   logic                  pattern;
   logic [1:0]            trial;
-  logic signed [8:0]     history [LOSS_BLOCKS-1];
-  logic signed [10:0]    history_sum;
+  logic [LOSS_WIDTH-1:0] losses;
   logic                  locked;
-  logic                  lost;
+  logic                  short;
   logic                  settled;
   logic signed [17:0]    drift;
   logic signed [17:0]    drift_sum;
@@ -93,15 +91,14 @@ module rch_timing_loop #(
   // taken there can settle half a bit away
   assign settled = drift_sum >= -LOCK_DRIFT && drift_sum <= LOCK_DRIFT;
 
-  // the last blocks in tracking, so that a loop whose scores lie on both sides of LOSS_SCORE still
-  // returns to acquisition
-  assign lost = 11'(score_sum) + history_sum < LOSS_TOTAL;
+  assign short = score_sum < LOSS_SCORE;
 
   // acquisition uses sign decisions, which have no false lock at half a bit, for at least
   // 2^ACQUIRE_LOG2 bits and until a block shows lock. Tracking that a block of data starts is on trial
   // for TRIAL_BLOCKS blocks, each of which must show lock by the same rule, since a loop that still pulls
-  // in or slips can show lock in a block now and then. Tracking returns to acquisition when the mean
-  // score of the last LOSS_BLOCKS blocks falls below LOSS_SCORE
+  // in or slips can show lock in a block now and then. In tracking a block below LOSS_SCORE counts a
+  // loss and a block that shows lock takes one back, so a loop whose scores lie on both sides of
+  // LOSS_SCORE also returns to acquisition once the losses reach LOSS_BLOCKS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acquire_count <= '0;
@@ -109,8 +106,7 @@ module rch_timing_loop #(
       pattern <= 1'b1;
       tracking <= 1'b0;
       trial <= '0;
-      history <= '{default: LOSS_SCORE};
-      history_sum <= HISTORY_START;
+      losses <= '0;
       drift <= '0;
     end else begin
       drift <= ((y_valid && block_end) || !scoring) ? 18'sd0 : drift_sum;
@@ -128,22 +124,21 @@ module rch_timing_loop #(
           if (!tracking) begin
             tracking <= (acquire_count[ACQUIRE_LOG2] && locked && settled) || (pattern && alternate);
             trial <= (pattern && alternate) ? TRIAL_BLOCKS : 2'd0;
-            history <= '{default: LOSS_SCORE};
-            history_sum <= HISTORY_START;
+            losses <= '0;
           end else if (trial != TRIAL_BLOCKS && !(locked && settled)) begin
             acquire_count <= '0;
             tracking <= 1'b0;
-          end else if (lost) begin
+          end else if (short && losses == LOSS_WIDTH'(LOSS_BLOCKS - 1)) begin
             acquire_count <= '0;
             tracking <= 1'b0;
             trial <= '0;
           end else begin
             trial <= trial + {1'b0, trial != TRIAL_BLOCKS};
-            for (int i = 0; i < LOSS_BLOCKS - 2; i++) begin
-              history[i] <= history[i+1];
+            if (short) begin
+              losses <= losses + 1'b1;
+            end else if (score_sum >= LOCK_SCORE && losses != '0) begin
+              losses <= losses - 1'b1;
             end
-            history[LOSS_BLOCKS-2] <= score_sum;
-            history_sum <= history_sum - 11'(history[0]) + 11'(score_sum);
           end
         end
       end

@@ -111,7 +111,7 @@ class Track:
         self.pattern = 1
         self.tracking = 0
         self.confirmed = 0
-        self.history = [LOSS_SCORE] * (LOSS_BLOCKS - 1)
+        self.losses = 0
         self.drift = 0
         self.error_before = 0
         self.y_current = self.y_previous = 0
@@ -236,7 +236,7 @@ class Track:
         alternate = (self.y < 0) != (self.y_previous < 0)
         drift = self.drift + self.error_before
         acquire_next, score_next, pattern_next = self.acquire_count, self.score, self.pattern
-        tracking_next, confirmed_next, history_next = self.tracking, self.confirmed, self.history
+        tracking_next, confirmed_next, losses_next = self.tracking, self.confirmed, self.losses
         drift_next = drift
         if self.y_valid and self.acquire_count < ACQUIRE_BITS:
             acquire_next += 1
@@ -256,14 +256,17 @@ class Track:
                     locked = self.acquire_count >= ACQUIRE_BITS and score >= LOCK_SCORE and settled
                     tracking_next = int(locked or preamble)
                     confirmed_next = TRIAL_BLOCKS if preamble else 0
-                    history_next = [LOSS_SCORE] * (LOSS_BLOCKS - 1)
+                    losses_next = 0
                 elif self.confirmed < TRIAL_BLOCKS and (score < LOCK_SCORE or abs(drift) > LOCK_DRIFT):
                     acquire_next, tracking_next = 0, 0
-                elif sum(self.history) + score < LOSS_BLOCKS * LOSS_SCORE:
+                elif score < LOSS_SCORE and self.losses == LOSS_BLOCKS - 1:
                     acquire_next, tracking_next, confirmed_next = 0, 0, 0
                 else:
                     confirmed_next = min(self.confirmed + 1, TRIAL_BLOCKS)
-                    history_next = self.history[1:] + [score]
+                    if score < LOSS_SCORE:
+                        losses_next = self.losses + 1
+                    elif score >= LOCK_SCORE and self.losses > 0:
+                        losses_next = self.losses - 1
 
         # loop filter and phase
         step_next = limit(self.step_register + self.integral, 24)
@@ -311,7 +314,7 @@ class Track:
         self.mu_delayed = self.mu
         self.acquire_count = acquire_next
         self.score, self.pattern = score_next, pattern_next
-        self.tracking, self.confirmed, self.history = tracking_next, confirmed_next, history_next
+        self.tracking, self.confirmed, self.losses = tracking_next, confirmed_next, losses_next
         self.drift = drift_next
         self.error_before = timing_error
         self.integral = timing_error << (15 - self.ki_shift)
