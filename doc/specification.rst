@@ -437,9 +437,7 @@ latest bit errors after restarts are noise events at 2 LSB: the one at bit 698 f
 both restarts of its run, and the ones up to bit 881 come before that run's track enters tracking at bit
 896. After a restart, a track that leaves tracking again does so in a trial block, mostly at the upper end
 of the noise range, and acquires again. The longest settling from a restored state (1,026 sample cycles,
-seed 21) follows such a return. After power-up, 3 of the 147 runs left tracking by the mean-score rule in
-the data after the preamble and acquired again, with no wrong bit from bit 544. The table is a sample of
-the ranges, not a bound. At their combined extremes, and as the noise nears
+seed 21) follows such a return. The table is a sample of the ranges, not a bound. At their combined extremes, and as the noise nears
 2 LSB, bit errors can occur, as the Results of the Bit detector show at twice the operating noise.
 
 After a restart from the initial values the sync detector can find the first mark before the loop has

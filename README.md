@@ -106,7 +106,9 @@ The test command, which CI runs on every landing:
 
 It runs the unit benches, the reference model check, the model's trace of `reset_save`'s soft reset
 against both periods' plans (`model/reset_trace.py --step 0`), the model's restarts onto the initial values
-at random positions at 0.98 and up to 0.45% either side (`model/initial_restart.py`, beside the other steps), line and branch coverage (`scripts/coverage.sh`),
+at random positions at 0.98 and up to 0.45% either side (`model/initial_restart.py`, beside the other steps),
+about 3,000 restarts of one track onto the initial values at rates up to 0.5% either side of 0.98
+(`model/lock_stress.py`, likewise), line and branch coverage (`scripts/coverage.sh`),
 `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through placement with
 its constraint and supply checks, `signoff run --early` at both levels and the floorplan check, the same
 early run on the synthesized netlists of both levels of speed grade 150, and closes with a count of passed
@@ -244,10 +246,12 @@ What the releases leave open, and the limits of the checks, are listed in `doc/r
   1.3's; bit errors from the bench's added noise changed in 32 pairs (`runs/release_1_4/plan_compare.txt`).
 - W = 1,032 bits covers 1,024 bits of skew with 8 bits for the error of the places. After an overflow the
   placement of the restart word can be 16 bits off until both tracks have been at the head again, so a skew
-  of more than 1,016 bits can lose frame pairs then, though it cannot pair two frames. A restart word that
-  reaches a track behind a backlog without an overflow (a restart while `fmt_ready` is low, or a soft reset
-  while a track is held) leaves that track unplaced until its next word at the head, and its marks until
-  then are dropped. The tape clock assumes equal sample and core clock frequencies.
+  of more than 1,016 bits can lose frame pairs then, though it cannot pair two frames. The tape clock
+  assumes equal sample and core clock frequencies.
+- Restart words of one group reset are told from another reset's by the places of the old streams, within
+  64 bits, so two group resets of one group closer than that on the tape would share a place. A track whose
+  old stream was not placed (after a core soft reset, before its first word at the head) and whose
+  partner's restart word gives no place stays unplaced until its next word at the head.
 - The track alignment takes about 1,700 cells per group in synthesis, about 6,000 more in the top than
   release 1.3's.
 - The timing loop now enters tracking later after a restart: from bit 384 to 1,152 after a restart onto the
