@@ -7,6 +7,7 @@ PAYLOAD_BITS = fmt.FRAME_BITS - 32
 PAYLOAD_STEPS = PAYLOAD_BITS // 2
 FRAME_STEPS = fmt.FRAME_BITS // 2
 WINDOW_BITS = 1032
+MATCH_BITS = 64
 HEAD_CYCLES = 8
 STOPPED_CYCLES = 64
 CAUGHT_CYCLES = 48
@@ -169,11 +170,12 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
     late = [False, False]
     waiting = [0, 0]
     since_head = [63, 63]
-    parity = [False, False]
+    estimated = [False, False]
     reference = 0
     reference_valid = False
+    reference_continued = 0
     reference_track = 0
-    reference_parity = False
+    reference_estimated = False
     filling = False
     result = []
     for cycle in range(int(last)):
@@ -195,7 +197,7 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
                 arrived_head = [False, False]
                 waiting = [0, 0]
                 since_head = [63, 63]
-                parity = [False, False]
+                estimated = [False, False]
                 reference_valid = False
                 filling = False
         for track in tracks:
@@ -241,29 +243,40 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
         new_behind = [behind[t] + tick - consumed[t] for t in range(2)]
         next_popped = [tracks[t].restart_step and (pending[t] or new_restart[t]) for t in range(2)]
 
-        # a restart word taken behind a backlog lies where the partner's of the same reset lies; the
-        # model has no overflow, so the first of the two keeps its own place
+        # a restart word taken behind a backlog lies where the partner's of the same reset lies, the two
+        # matched by the places that their old streams give them; the first keeps its own place as an
+        # estimate, and an estimated place takes only the partner's (the model has no overflow)
         head_restart = [at_head[t] and arrived_restart[t] for t in range(2)]
-        stored = [reference_valid and reference_track != t and reference_parity != parity[t] for t in range(2)]
+        continued = [behind[t] + (0 if head_restart[t] else 2) for t in range(2)]
+        stored = [reference_valid and reference_track != t
+                  and (not placed[t] or abs(continued[t] - reference_continued) <= MATCH_BITS) for t in range(2)]
         referenced = [popped[0] and stored[0], False]
-        setting = [head_restart[0] or (popped[0] and not referenced[0] and placed[0]), False]
-        referenced[1] = popped[1] and (stored[1] or (setting[0] and parity[0] == parity[1]))
-        setting[1] = head_restart[1] or (popped[1] and not referenced[1] and placed[1])
+        setting = [head_restart[0] or (popped[0] and not referenced[0] and placed[0] and not estimated[0]), False]
+        referenced[1] = popped[1] and (stored[1] or (setting[0] and (
+            not placed[1] or abs(continued[1] - continued[0]) <= MATCH_BITS)))
+        setting[1] = head_restart[1] or (popped[1] and not referenced[1] and placed[1] and not estimated[1])
         own_place = [anchor[t] if head_restart[t] else behind[t] + 2 for t in range(2)]
         origin = [own_place[t] if not referenced[t] else reference if stored[t] else own_place[0] for t in range(2)]
+        next_estimated = list(estimated)
+        for t in range(2):
+            if at_head[t] or shifting[t]:
+                next_estimated[t] = False
+            elif referenced[t]:
+                next_estimated[t] = reference_estimated if stored[t] else not head_restart[0]
+            elif popped[t]:
+                next_estimated[t] = True
         if any(setting):
             owner = 0 if setting[0] else 1
             reference = own_place[owner] + tick
+            reference_continued = continued[owner] + tick
             reference_valid = setting != [True, True] and not referenced[1]
             reference_track = owner
-            reference_parity = not parity[owner]
+            reference_estimated = not head_restart[owner]
         else:
             reference += tick
+            reference_continued += tick
             if any(referenced):
                 reference_valid = False
-        for t in range(2):
-            if head_restart[t] or popped[t]:
-                parity[t] = not parity[t]
 
         for t in range(2):
             restarted = tracks[t].restart_step
@@ -272,7 +285,7 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
                 placed[t] = True
             elif popped[t]:
                 new_behind[t] = origin[t] - 2 + tick - consumed[t]
-                placed[t] = referenced[t] or placed[t]
+                placed[t] = referenced[t] or (placed[t] and not estimated[t])
             elif shifting[t]:
                 new_behind[t] -= shift
             if restarted:
@@ -281,6 +294,7 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
                 pending[t] = True
         shifting = next_shifting
         popped = next_popped
+        estimated = next_estimated
         for t in range(2):
             if arrived[t]:
                 shift = behind[t] - anchor[t]

@@ -152,7 +152,9 @@ module rch_track_align (
     // the same group reset lies, since both tracks restart in the same sample cycles. The first of the
     // two keeps its own place, which leaves the stop's or the reset's bits ahead of it until a word
     // reaches the head; of two taken in one cycle, track A's is the first. Both words of one reset
-    // follow their old streams within a word of each other, which tells them from another reset's
+    // follow their old streams within a word of each other, which tells them from another reset's. An
+    // estimated place cannot tell an overflow, whose restart word follows dropped words, so a restart word
+    // on it is placed only from the partner's
     assign continued[t] = behind[t] + (head_restart[t] ? 14'd0 : 14'd2);
     assign from_reference[t] = continued[t] - reference_continued;
     assign stored[t] = reference_valid && reference_track != t
@@ -160,7 +162,7 @@ module rch_track_align (
     assign referenced[t] = popped[t] && !popped_placed[t]
                            && (stored[t] || t == 1 && setting[0]
                                && (!placed[1] || $signed(from_partner) >= -MATCH_BITS && $signed(from_partner) <= MATCH_BITS));
-    assign setting[t] = head_restart[t] || popped[t] && !popped_placed[t] && !referenced[t] && placed[t];
+    assign setting[t] = head_restart[t] || popped[t] && !popped_placed[t] && !referenced[t] && placed[t] && !estimated[t];
     assign own_place[t] = head_restart[t] ? anchor[t] : popped_free[t] ? free_behind[t] : behind[t] + 14'd2;
     assign origin[t] = !referenced[t] ? own_place[t] : stored[t] ? reference : own_place[0];
 
@@ -205,7 +207,7 @@ module rch_track_align (
         if (at_head[t]) begin
           placed[t] <= 1'b1;
         end else if (popped[t]) begin
-          placed[t] <= popped_placed[t] || referenced[t] || placed[t];
+          placed[t] <= popped_placed[t] || referenced[t] || placed[t] && !estimated[t];
         end
         if (at_head[t] || popped_free[t] || shifting[t]) begin
           estimated[t] <= 1'b0;

@@ -169,6 +169,7 @@ module rch_top_unit_tb;
   bit        whole [4][1024];
   int        latest_whole [4] = '{-1, -1, -1, -1};
   int        mixed_pairs;
+  int        mixed_group [4];
 
   function automatic string frame_list(int frames [$]);
     string text;
@@ -235,6 +236,7 @@ module rch_top_unit_tb;
     end
     if (distinct.size() > 1) begin
       mixed_pairs++;
+      mixed_group[group]++;
       fail($sformatf("group %0d sent a frame pair of two frames: track A frame %s, track B frame %s, %0d stray words",
                      group, frame_list(frames[0]), frame_list(frames[1]), strays[0] + strays[1]));
     end else begin
@@ -269,6 +271,40 @@ module rch_top_unit_tb;
   `CHECK_BUFFER(dut.u_group2.u_buffer_b)
   `CHECK_BUFFER(dut.u_group3.u_buffer_a)
   `CHECK_BUFFER(dut.u_group3.u_buffer_b)
+
+  // restart words as each aligner takes them, and how far the track's next word at the head moves its
+  // place, which is the error of the place that the restart word was given
+  string align_notes [4][2];
+  bit    head_pending [4][2];
+
+  task automatic note_align(int group, int track, bit head_restart, bit popped, bit from_full, bit referenced,
+                            bit placed, bit at_head, logic [13:0] anchor, logic [13:0] behind);
+    string how;
+    if (head_restart || popped) begin
+      how = head_restart ? "at the head" : from_full ? "from the full buffer" : referenced ? "from the partner's"
+            : placed ? "on its own place" : "unplaced";
+      align_notes[group][track] = {align_notes[group][track], $sformatf(", restart word placed %s at %t", how,
+                                                                         $realtime)};
+      head_pending[group][track] = !head_restart;
+    end else if (at_head && head_pending[group][track]) begin
+      align_notes[group][track] = {align_notes[group][track], $sformatf(", at the head at %t moved by %0d bits",
+                                                                         $realtime, $signed(anchor - behind))};
+      head_pending[group][track] = 0;
+    end
+  endtask
+
+  `define WATCH_ALIGN(group, path) \
+    always @(posedge core_clk) begin \
+      for (int t = 0; t < 2; t++) begin \
+        note_align(group, t, path.head_restart[t], path.popped[t], path.popped_placed[t], path.referenced[t], \
+                   path.placed[t], path.at_head[t], path.anchor[t], path.behind[t]); \
+      end \
+    end
+
+  `WATCH_ALIGN(0, dut.u_group0.u_align)
+  `WATCH_ALIGN(1, dut.u_group1.u_align)
+  `WATCH_ALIGN(2, dut.u_group2.u_align)
+  `WATCH_ALIGN(3, dut.u_group3.u_align)
 
   // grants go round robin over the groups with a complete frame pair
   int       grants;
@@ -528,6 +564,34 @@ module rch_top_unit_tb;
       fail($sformatf("group %0d stored no restart word", group));
     end
     restart_stored[group] = 1;
+  endtask
+
+  // a restart in the hold, if any, and then the hold until both elastic buffers of the group drop words
+  realtime dropped_at [4][2];
+
+  task automatic restart_then_overflow(int group, int kind, int bits, int cycles, int target);
+    int counts [2];
+    int waited;
+    bit seen [2];
+    if (kind >= 0) begin
+      restart_in_hold(group, kind, bits, cycles, target);
+    end
+    counts = track_overflows[group];
+    seen = '{0, 0};
+    waited = 0;
+    while (!(seen[0] && seen[1]) && waited < 60000) begin
+      @(negedge core_clk);
+      waited++;
+      for (int t = 0; t < 2; t++) begin
+        if (!seen[t] && track_overflows[group][t] != counts[t]) begin
+          dropped_at[group][t] = $realtime;
+          seen[t] = 1;
+        end
+      end
+    end
+    if (waited == 60000) begin
+      fail($sformatf("group %0d did not overflow on both tracks", group));
+    end
   endtask
 
   function automatic string lost_pairs(int group, int from, int to);
@@ -1597,6 +1661,194 @@ module rch_top_unit_tb;
             end
             if (overflows[g] != counts[g]) begin
               fail($sformatf("round %0d: group %0d overflowed in a hold meant to stay below it", r, g));
+            end
+          end
+        end
+        check_required();
+      end
+
+      // fmt_ready held low, one or two groups restarted while their buffers fill, so that their restart words
+      // lie behind the backlog, and the hold kept until both elastic buffers of every group have dropped
+      // words. The overflow's restart word of a restarted group then follows the reset's in the same
+      // backlog. Required are the pairs from the reset's required mark to the pair before the first dropped
+      // word, and every pair from the second mark after the overflow's restart word (the third after a
+      // soft reset or onto the initial values). The last round restarts no group.
+      "restart_overflow": begin
+        int skews [7][4] = '{'{0, 500, -1000, 1000}, '{-500, 0, 1000, -1000}, '{1000, -500, 0, 500},
+                             '{-1000, 1000, 500, 0}, '{500, 1000, -500, -1000}, '{0, -500, 500, 1000},
+                             '{500, 0, -1000, 1000}};
+        int rates [7][4] = '{'{97930, 97600, 98300, 97510}, '{98490, 97770, 97510, 98264},
+                             '{97700, 98150, 98420, 97550}, '{98050, 97510, 97650, 98380},
+                             '{97510, 98490, 98264, 97800}, '{98200, 97850, 97560, 98450},
+                             '{97770, 98000, 98490, 97510}};
+        int kinds [7][4] = '{'{RESTORE, -1, SOFT_RESET, -1}, '{-1, INITIAL_VALUES, -1, RESTORE},
+                             '{SOFT_RESET, RESTORE, -1, -1}, '{-1, -1, INITIAL_VALUES, -1},
+                             '{RESTORE, INITIAL_VALUES, -1, -1}, '{SOFT_RESET, -1, -1, INITIAL_VALUES},
+                             '{-1, -1, -1, -1}};
+        int points [7][4] = '{'{400, 0, 1500, 0}, '{0, 900, 0, 2000}, '{250, 1200, 0, 0}, '{0, 0, 700, 0},
+                              '{1800, 300, 0, 0}, '{1000, 0, 0, 600}, '{0, 0, 0, 0}};
+        int cycles [7][4] = '{'{300, 0, 0, 0}, '{0, 450, 0, 1800}, '{0, 2000, 0, 0}, '{0, 0, 200, 0},
+                              '{500, 1600, 0, 0}, '{0, 0, 0, 350}, '{0, 0, 0, 0}};
+        int places [7][4] = '{'{1200, 0, 0, 0}, '{0, 100, 0, 1900}, '{0, 700, 0, 0}, '{0, 0, 1500, 0},
+                              '{300, 2100, 0, 0}, '{0, 0, 0, 900}, '{0, 0, 0, 0}};
+        int extra [7] = '{0, 1500, 3000, 600, 5000, 2200, 3000};
+        int duty [7] = '{100, 100, 50, 100, 60, 100, 100};
+        int first [4];
+        int gate [4];
+        int counts [4][2];
+        int dropped [4][2];
+        int restarts [4][2];
+        int mixed [4];
+        realtime stored_at [4][2];
+        realtime released;
+        bit draining;
+        bit done;
+        int waited;
+        watchdog_us = 30000;
+        $timeformat(-6, 3, " us", 0);
+        for (int g = 0; g < 4; g++) begin
+          contiguous[g] = 0;
+        end
+        for (int r = 0; r < 7; r++) begin
+          // backlogs of the last round worked off, apart from the bits of a held mark
+          if (r > 0) begin
+            bit busy;
+            waited = 0;
+            do begin
+              busy = 0;
+              for (int g = 0; g < 4; g++) begin
+                busy |= buffered_bits[g][0] >= 1100 || buffered_bits[g][1] >= 1100;
+              end
+              @(negedge core_clk);
+              waited++;
+            end while (busy && waited < 30000);
+            if (busy) begin
+              fail($sformatf("elastic buffers still held%s", buffer_fill()));
+            end
+          end
+
+          fork
+            start_group(0, skews[r][0], rates[r][0], r == 0, first[0]);
+            start_group(1, skews[r][1], rates[r][1], r == 0, first[1]);
+            start_group(2, skews[r][2], rates[r][2], r == 0, first[2]);
+            start_group(3, skews[r][3], rates[r][3], r == 0, first[3]);
+          join
+          for (int g = 0; g < 4; g++) begin
+            gate[g] = first[g] + 1;
+          end
+          wait_whole(gate, 60000);
+
+          // hold through the restarts until every track has dropped words
+          @(negedge core_clk);
+          counts = track_overflows;
+          mixed = mixed_group;
+          for (int g = 0; g < 4; g++) begin
+            align_notes[g] = '{"", ""};
+            restart_stored[g] = 0;
+          end
+          fmt_ready = 0;
+          hold_released = 0;
+          $display("%0t round %0d: fmt_ready falls", $time, r);
+          fork
+            restart_then_overflow(0, kinds[r][0], points[r][0], cycles[r][0], places[r][0]);
+            restart_then_overflow(1, kinds[r][1], points[r][1], cycles[r][1], places[r][1]);
+            restart_then_overflow(2, kinds[r][2], points[r][2], cycles[r][2], places[r][2]);
+            restart_then_overflow(3, kinds[r][3], points[r][3], cycles[r][3], places[r][3]);
+          join
+          run_cycles(extra[r]);
+          @(negedge core_clk);
+          restarts = restart_words;
+          fmt_ready = 1;
+          hold_released = 1;
+          released = $realtime;
+          $display("%0t round %0d: fmt_ready rises %0d cycles after the last track overflowed, then high in %0d%%",
+                   $time, r, extra[r], duty[r]);
+
+          // release, in some rounds for a share of the cycles
+          draining = 1;
+          fork
+            begin
+              run_cycles(1000);
+              while (draining) begin
+                @(negedge core_clk);
+                fmt_ready = draining ? ($urandom % 100) < duty[r] : 1;
+              end
+            end
+          join_none
+
+          // the overflow's restart word of each track
+          waited = 0;
+          for (int g = 0; g < 4; g++) begin
+            stored_at[g] = '{0.0, 0.0};
+          end
+          do begin
+            @(negedge core_clk);
+            waited++;
+            done = 1;
+            for (int g = 0; g < 4; g++) begin
+              for (int t = 0; t < 2; t++) begin
+                if (stored_at[g][t] == 0.0 && restart_words[g][t] != restarts[g][t]) begin
+                  stored_at[g][t] = $realtime;
+                end
+                done &= stored_at[g][t] != 0.0;
+              end
+            end
+          end while (!done && waited < 30000);
+          if (!done) begin
+            fail("a track stored no restart word after the release");
+          end
+
+          for (int g = 0; g < 4; g++) begin
+            int gap;
+            int resume;
+            gap = gap_frame[g][0] < gap_frame[g][1] ? gap_frame[g][0] : gap_frame[g][1];
+            resume = resume_frame[g][0] > resume_frame[g][1] ? resume_frame[g][0] : resume_frame[g][1];
+            required_to[g].push_back(gap - 1);
+            required_from[g].push_back(resume + (kinds[r][g] == SOFT_RESET || kinds[r][g] == INITIAL_VALUES ? 2 : 1));
+            gate[g] = required_from[g][$] + 4;
+          end
+          dropped = track_overflows;
+          wait_whole(gate, 60000);
+          draining = 0;
+          @(negedge core_clk);
+          @(negedge core_clk);
+          for (int g = 0; g < 4; g++) begin
+            if (track_overflows[g] != dropped[g]) begin
+              fail($sformatf("group %0d overflowed again, %0d/%0d words, before the pairs after the restart were sent",
+                             g, track_overflows[g][0] - dropped[g][0], track_overflows[g][1] - dropped[g][1]));
+            end
+          end
+
+          // pairs after the reset and after the overflow, and how each track was placed
+          for (int g = 0; g < 4; g++) begin
+            string restart;
+            string lost;
+            string after;
+            int    count;
+            count = required_from[g].size();
+            restart = $sformatf("round %0d: group %0d, skew %0d, %s", r, g, skew_bits[g],
+                                kinds[r][g] < 0 ? "no restart"
+                                : $sformatf("%s with restart words behind %0d/%0d bits", restart_names[kinds[r][g]],
+                                            restart_behind[g][0], restart_behind[g][1]));
+            $display("%s, dropped %0d/%0d words from frames %0d and %0d from %t and %t, overflow's restart words stored at %t and %t before marks %0d and %0d",
+                     restart, track_overflows[g][0] - counts[g][0], track_overflows[g][1] - counts[g][1],
+                     gap_frame[g][0], gap_frame[g][1], dropped_at[g][0], dropped_at[g][1], stored_at[g][0],
+                     stored_at[g][1], resume_frame[g][0], resume_frame[g][1]);
+            $display("round %0d: group %0d track A%s", r, g, align_notes[g][0]);
+            $display("round %0d: group %0d track B%s", r, g, align_notes[g][1]);
+            lost = "";
+            if (kinds[r][g] >= 0) begin
+              lost = lost_pairs(g, required_from[g][count - 2], required_to[g][count - 2]);
+              $display("round %0d: group %0d, frame pairs %0d to %0d required after the reset, lost%s", r, g,
+                       required_from[g][count - 2], required_to[g][count - 2], lost == "" ? " none" : lost);
+            end
+            after = lost_pairs(g, required_from[g][count - 1], gate[g]);
+            $display("round %0d: group %0d, frame pairs %0d to %0d required after the overflow, lost%s, frame pairs of two frames %0d",
+                     r, g, required_from[g][count - 1], gate[g], after == "" ? " none" : after,
+                     mixed_group[g] - mixed[g]);
+            lost = {lost, after};
+            if (lost != "") begin
+              fail($sformatf("%s: lost frame pairs%s", restart, lost));
             end
           end
         end

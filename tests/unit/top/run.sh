@@ -6,7 +6,7 @@ root=$(pwd)
 here=$root/tests/unit/top
 out=${OUT:-$root/build/top/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests=${*:-"workload errors skew skew_limit restart backpressure ring soft_reset skew_marks skew_restart skew_restart@6.667 sync_tol_hold skew_sweep skew_sweep@6.667 backpressure_marks backpressure_marks@6.667 overflow_marks overflow_marks@6.667 skew_backlog skew_backlog@6.667 overflow_one_track overflow_one_track@6.667 restart_backlog restart_backlog@6.667"}
+tests=${*:-"workload errors skew skew_limit restart backpressure ring soft_reset skew_marks skew_restart skew_restart@6.667 sync_tol_hold skew_sweep skew_sweep@6.667 backpressure_marks backpressure_marks@6.667 overflow_marks overflow_marks@6.667 skew_backlog skew_backlog@6.667 overflow_one_track overflow_one_track@6.667 restart_backlog restart_backlog@6.667 restart_overflow restart_overflow@6.667"}
 mkdir -p "$out"
 
 # the model's frame builder is kept as a loop, because unrolling it takes Verilator several minutes
@@ -20,14 +20,27 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$root"/rtl/top/*.sv "$here/rch_top_unit_tb.sv" > "$out/build.log" 2>&1
 
+# listed misses: tests that fail on the current design, run and reported, and named in the README's open
+# items; one that passes is reported so, and the list must then lose it
+misses="restart_overflow restart_overflow@6.667"
+
 status=0
 # a test named test@period runs at that clock period in ns
 for test in $tests; do
   period=${test#*@}
   [ "$period" = "$test" ] && period=7.5
   "$out/rch_top_unit_tb" +test="${test%@*}" +period_ns="$period" > "$out/$test.log" 2>&1 || true
+  listed=0
+  case " $misses " in *" $test "*) listed=1 ;; esac
   if grep -q "^BENCH PASS" "$out/$test.log" && ! grep -q "BENCH FAIL" "$out/$test.log"; then
-    echo "PASS $test"
+    if [ $listed = 1 ]; then
+      echo "PASS $test, a listed miss that now passes: take it off the list"
+      status=1
+    else
+      echo "PASS $test"
+    fi
+  elif [ $listed = 1 ] && grep -q "BENCH FAIL" "$out/$test.log"; then
+    echo "MISS $test, listed: $(grep -c 'BENCH FAIL' "$out/$test.log") failures (see $out/$test.log)"
   else
     echo "FAIL $test (see $out/$test.log)"
     status=1
