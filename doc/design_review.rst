@@ -412,6 +412,16 @@ constraints.
      - An overflow's restart word is placed from the read only when it arrives 124 to 128 words after it.
        Release 1.5.
      - round 8 of ``restart_backlog``
+   * - F11
+     - On F9's first mend, ``fmt_ready`` held until the elastic buffers overflowed after a stop had landed in
+       the hold: the overflow's restart word, on a place that the stop had left estimated, was placed as if
+       it followed its old stream, short by the dropped words, and at 1,000 bits of skew the group paired
+       frame n with frame n+1 until its next restart.
+     - high
+     - A restart word on an estimated place is placed only from the partner's restart word of the same
+       reset; otherwise its track waits for a word at the head. The group still loses the first required
+       frame pair after such an overflow in some rounds, which stands as an open item. Release 1.5.
+     - ``restart_overflow`` of the top's unit bench, a listed miss
 
 Also noted: sign-off's bench never reaches the saturating ``INIT_FREQ`` branch, so a grade built without the
 change would still pass it. The grade runs ``test=init_freq`` at RTL at both periods (run

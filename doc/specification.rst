@@ -685,10 +685,13 @@ so the two tracks stay placed exactly against each other and pair within W, and 
 place when a word of either reaches the head, by the rule above. The partner's word belongs to the same
 reset when the places that the two old streams give it lie within 64 bits of each other, since both
 streams end within a word of the reset. A restart word at the head gives its partner's word an exact
-place. While a place is estimated, the overflow watch of its track is held. A track whose restart word
-cannot be placed (its old stream was not placed and the partner's word gives no place), and both tracks
-after a core soft reset, are not placed until their next word at the head, and a mark found on a track
-that is not placed is dropped at once.
+place. While a place is estimated, the overflow watch of its track is held, and a restart word that the
+track takes is placed only from the partner's restart word of the same reset, because an overflow's
+restart word, which follows dropped words, cannot be told from a reset's there. A track whose restart word
+cannot be placed (its old place is unknown or estimated and the partner's word gives no place), and both
+tracks after a core soft reset, are not placed until their next word at the head, and a mark found on a
+track that is not placed is dropped at once. An overflow that follows a restart behind a backlog before
+either track has reached the head can therefore lose frame pairs until then.
 
 The held mark is dropped, and only the held track returns to search, once the partner has consumed more
 than W past it, once the partner has waited 64 cycles for a word (its clock has stopped), or, while the
