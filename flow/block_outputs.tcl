@@ -1,7 +1,31 @@
-# A partition's output that runs to a far port drives the whole wire from its own pin, and its timing
-# view then gives a clock-to-output delay far beyond the one at a short load (4.031 ns against 3.767 at
-# u_pair0's scan_out[2] in speed grade 150), which repair cannot change at a block's pin. A buffer at the
-# pin takes the wire off it; detailed placement moves the buffer to the nearest free site.
+# A partition's output that runs to a far port drives the whole wire from its own pin once repair has
+# taken out the buffers near it, and its timing view then gives a clock-to-output delay far beyond the one
+# at a short load (4.031 ns against 3.767 at u_pair0's scan_out[2] in speed grade 150), which repair cannot
+# change at a block's pin. A buffer at the pin, kept from repair, takes the wire off it; detailed placement
+# moves it to the nearest free site.
+
+# the ports that a net reaches, directly or through buffers
+proc net_ports {net depth} {
+  set ports [$net getBTerms]
+  if {$depth == 0} {
+    return $ports
+  }
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend ports {*}[net_ports [$output getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $ports
+}
+
 proc buffer_block_outputs {master reach} {
   global hard_blocks
   set block [ord::get_db_block]
@@ -17,37 +41,25 @@ proc buffer_block_outputs {master reach} {
       if {$net eq "NULL" || ![$pin isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-
-      # nets that end at a port, directly or behind the port's buffer
-      set far 0
-      lassign [pin_centre $pin] px py
-      set ends [$net getBTerms]
-      foreach load [$net getITerms] {
-        if {$load eq $pin} {
-          continue
-        }
-        set output [[$load getInst] getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] > 0} {
-          lappend ends $load
-        }
-      }
-      foreach end $ends {
-        if {[string match *dbBTerm* $end]} {
-          set box [$end getBBox]
-          set ex [expr {([$box xMin] + [$box xMax]) / 2}]
-          set ey [expr {([$box yMin] + [$box yMax]) / 2}]
-        } else {
-          lassign [pin_centre $end] ex ey
-        }
-        if {abs($ex - $px) + abs($ey - $py) > $reach * $dbu} {
-          set far 1
-        }
-      }
-      if {!$far} {
+      set ports [net_ports $net 8]
+      if {[llength $ports] == 0} {
         continue
       }
 
+      # the farthest port that the pin reaches
+      lassign [pin_centre $pin] px py
+      set farthest 0
+      foreach port $ports {
+        set box [$port getBBox]
+        set ex [expr {([$box xMin] + [$box xMax]) / 2}]
+        set ey [expr {([$box yMin] + [$box yMax]) / 2}]
+        set farthest [expr {max($farthest, abs($ex - $px) + abs($ey - $py))}]
+      }
       set name [$inst getName]/[[$pin getMTerm] getName]
+      if {$farthest <= $reach * $dbu} {
+        continue
+      }
+
       set base blkout_[$inst getName]_[regsub -all {[^A-Za-z0-9_]} [[$pin getMTerm] getName] _]
       set buffer [odb::dbInst_create $block $buffer_master $base]
       set feed [odb::dbNet_create $block ${base}_net]
@@ -57,9 +69,12 @@ proc buffer_block_outputs {master reach} {
       [$buffer findITerm X] connect $net
       $buffer setLocation $px $py
       $buffer setPlacementStatus PLACED
-      puts [format "block output %s: buffered at (%.1f, %.1f)" $name [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+      $buffer setDoNotTouch 1
+      puts [format "block output %s: %.0f um to its farthest port, buffered at (%.1f, %.1f)" $name \
+        [expr {double($farthest) / $dbu}] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
       incr made
     }
   }
+  puts "block outputs buffered: $made"
   return $made
 }
