@@ -171,6 +171,9 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
     waiting = [0, 0]
     since_head = [63, 63]
     estimated = [False, False]
+    near_reference = [False, False]
+    near_partner = False
+    reference_fresh = False
     reference = 0
     reference_valid = False
     reference_continued = 0
@@ -199,6 +202,7 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
                 since_head = [63, 63]
                 estimated = [False, False]
                 reference_valid = False
+                reference_fresh = False
                 filling = False
         for track in tracks:
             track.combine(cycle)
@@ -249,14 +253,16 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
         head_restart = [at_head[t] and arrived_restart[t] for t in range(2)]
         continued = [behind[t] + (0 if head_restart[t] else 2) for t in range(2)]
         stored = [reference_valid and reference_track != t
-                  and (not placed[t] or abs(continued[t] - reference_continued) <= MATCH_BITS) for t in range(2)]
+                  and (not placed[t] or (near_partner if reference_fresh else near_reference[t])) for t in range(2)]
         referenced = [popped[0] and stored[0], False]
         setting = [head_restart[0] or (popped[0] and not referenced[0] and placed[0] and not estimated[0]), False]
-        referenced[1] = popped[1] and (stored[1] or (setting[0] and (
-            not placed[1] or abs(continued[1] - continued[0]) <= MATCH_BITS)))
+        referenced[1] = popped[1] and (stored[1] or (setting[0] and (not placed[1] or near_partner)))
         setting[1] = head_restart[1] or (popped[1] and not referenced[1] and placed[1] and not estimated[1])
         own_place = [anchor[t] if head_restart[t] else behind[t] + 2 for t in range(2)]
         origin = [own_place[t] if not referenced[t] else reference if stored[t] else own_place[0] for t in range(2)]
+        # the places compared one cycle ahead of their use
+        near_reference = [abs(continued[t] - reference_continued) <= MATCH_BITS for t in range(2)]
+        near_partner = abs(continued[1] - continued[0]) <= MATCH_BITS
         next_estimated = list(estimated)
         for t in range(2):
             if at_head[t] or shifting[t]:
@@ -265,6 +271,7 @@ def group_pairs(words, ready, tolerance=3, until=None, events=()):
                 next_estimated[t] = reference_estimated if stored[t] else not head_restart[0]
             elif popped[t]:
                 next_estimated[t] = True
+        reference_fresh = any(setting)
         if any(setting):
             owner = 0 if setting[0] else 1
             reference = own_place[owner] + tick

@@ -80,12 +80,15 @@ module rch_track_align (
   logic [1:0]       popped_free;
   logic [1:0]       referenced;
   logic [1:0]       setting;
-  logic [1:0][13:0] own_place;
-  logic [1:0][13:0] origin;
+  logic [1:0][13:0] own_low;
+  logic [1:0][13:0] origin_low;
   logic [1:0][13:0] continued;
   logic [1:0][13:0] from_reference;
   logic [13:0]      from_partner;
   logic [1:0]       stored;
+  logic [1:0]       near_reference;
+  logic             near_partner;
+  logic             reference_fresh;
   logic [1:0]       free_ready;
   logic             held;
   logic             held_track;
@@ -128,11 +131,21 @@ module rch_track_align (
   assign difference = behind[0] - behind[1];
   assign from_partner = continued[1] - continued[0];
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_partner <= 1'b0;
+      reference_fresh <= 1'b0;
+    end else begin
+      near_partner <= $signed(from_partner) >= -MATCH_BITS && $signed(from_partner) <= MATCH_BITS;
+      reference_fresh <= !clear && setting != 2'b00;
+    end
+  end
+
   for (genvar t = 0; t < 2; t++) begin : g_track
     assign unconsumed[t] = {buffered[t], 5'd0} - {5'd0, buffered[t]} + {3'd0, remaining[t]};
     // the place before this cycle's consumption, so that the late advance only selects
     assign base[t] = (at_head[t] ? anchor[t]
-                    : popped[t] ? origin[t] - 14'd2
+                    : popped[t] ? origin_low[t]
                     : shifting[t] ? behind[t] - shift
                     : behind[t]) + {13'd0, tick};
     assign at_head[t] = arrived_head[t];
@@ -157,14 +170,24 @@ module rch_track_align (
     // on it is placed only from the partner's
     assign continued[t] = behind[t] + (head_restart[t] ? 14'd0 : 14'd2);
     assign from_reference[t] = continued[t] - reference_continued;
+
+    // the places are compared one cycle ahead, which moves them by at most one step of the detector;
+    // a reference set in the last cycle is compared as the partner's place was then
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        near_reference[t] <= 1'b0;
+      end else begin
+        near_reference[t] <= $signed(from_reference[t]) >= -MATCH_BITS && $signed(from_reference[t]) <= MATCH_BITS;
+      end
+    end
+
     assign stored[t] = reference_valid && reference_track != t
-                       && (!placed[t] || $signed(from_reference[t]) >= -MATCH_BITS && $signed(from_reference[t]) <= MATCH_BITS);
+                       && (!placed[t] || (reference_fresh ? near_partner : near_reference[t]));
     assign referenced[t] = popped[t] && !popped_placed[t]
-                           && (stored[t] || t == 1 && setting[0]
-                               && (!placed[1] || $signed(from_partner) >= -MATCH_BITS && $signed(from_partner) <= MATCH_BITS));
+                           && (stored[t] || t == 1 && setting[0] && (!placed[1] || near_partner));
     assign setting[t] = head_restart[t] || popped[t] && !popped_placed[t] && !referenced[t] && placed[t] && !estimated[t];
-    assign own_place[t] = head_restart[t] ? anchor[t] : popped_free[t] ? free_behind[t] : behind[t] + 14'd2;
-    assign origin[t] = !referenced[t] ? own_place[t] : stored[t] ? reference : own_place[0];
+    assign own_low[t] = head_restart[t] ? anchor[t] - 14'd2 : popped_free[t] ? free_behind[t] - 14'd2 : behind[t];
+    assign origin_low[t] = !referenced[t] ? own_low[t] : stored[t] ? reference - 14'd2 : own_low[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -294,7 +317,7 @@ module rch_track_align (
     end else if (clear) begin
       reference_valid <= 1'b0;
     end else if (setting != 2'b00) begin
-      reference <= own_place[setting[0] ? 0 : 1] + {13'd0, tick};
+      reference <= own_low[setting[0] ? 0 : 1] + 14'd2 + {13'd0, tick};
       reference_continued <= continued[setting[0] ? 0 : 1] + {13'd0, tick};
       reference_valid <= setting != 2'b11 && !referenced[1];
       reference_track <= !setting[0];
