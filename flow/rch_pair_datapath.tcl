@@ -13,6 +13,4 @@ set datapath_tolerance 80.0
 
 # medians that stand outside their region in the released layout, each listed as an open item with its
 # reason: the check reports them as open instead of failing, and fails every other one
-set datapath_open {
-  {u_track_a/u_fir2d "release 1.4's placer puts track A's equalizer north of track B's"}
-}
+set datapath_open {}
