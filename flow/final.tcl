@@ -2,6 +2,20 @@ set ::clock_tree_built 1
 source flow/load.tcl
 load_stage $build/9_eco.odb
 
+# global_connect passes over cells kept from repair, such as the top's buffers at partition outputs, so
+# their supply pins are tied here
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+
 # the database and DEF are written ahead of extraction, which drops the router's patches; the
 # netlist leaves out fill, which has no function
 write_db $build/final.odb
