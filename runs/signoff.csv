@@ -74,19 +74,19 @@ rch_top,bench_restart_mark_group2_stop0,2
 rch_top,bench_restart_mark_group3_stop1,1
 rch_top,bench_stop_restart_cycles,25198
 rch_top,bench_words_per_kcycle,234.1
-rch_top,cell_area_um2,546673
+rch_top,cell_area_um2,597774
 rch_top,core_area_um2,8.27755e+06
 rch_top,die_area_um2,8.48832e+06
-rch_top,excepted_endpoints,16056
+rch_top,excepted_endpoints,16632
 rch_top,exceptions,12
-rch_top,hold_slack_ns,0.097301
+rch_top,hold_slack_ns,0.100313
 rch_top,max_delays_ns,47.5
 rch_top,period_ns,7.5
-rch_top,power_mw,312.515
-rch_top,setup_slack_ns,0.346292
-rch_top,synth_cells,26952
-rch_top,timed_endpoints,24534
-rch_top,wire_length_um,1.65856e+06
+rch_top,power_mw,317.96
+rch_top,setup_slack_ns,0.240934
+rch_top,synth_cells,30933
+rch_top,timed_endpoints,25414
+rch_top,wire_length_um,1.80358e+06
 rch_top-eco,bench_cycles,18643
 rch_top-eco,bench_gate_latency_cycles,9
 rch_top-eco,bench_restart_mark_group0_stop0,1
