@@ -1,6 +1,73 @@
 Release notes: Djerba-RCH
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 of Djerba-RCH holds the design, flow and constraints of commit fb6f0e4 (a419e23's design); the commits after it
+add the recorded figures, records and documents. It holds the design at 133 MHz and as speed grade 150,
+both built anew from the RTL in release 1.3's outlines, pins and pin order, and signed off at both levels
+at both grades (the tops' ``--release`` runs were not made). It mends two faults of release 1.4 and one of its own first mend (design review
+F8 to F11):
+
+- Tracking that a block of data starts is on trial for 2 blocks, which must each score 24 or more with the
+  drift within -96 to 96, or the loop acquires again, so a loop that still pulls in, or slips 0.5% off the
+  tape's rate, no longer keeps level decisions and the LMS off the rate. In tracking a block below 12
+  counts a loss and a block of 24 or more takes one back, and 4 losses leave tracking, so a loop whose
+  scores lie on both sides of 12 returns to acquisition as well.
+- A restart word taken behind a backlog, after a stop or a sample soft reset while ``fmt_ready`` was low or
+  a track was held, is placed: the first of a group reset keeps its track's place as an estimate and the
+  partner's takes that place, and both are corrected when a word reaches the head. An overflow's restart
+  word is placed from the first read of the full buffer only when it arrives 124 to 128 words after it,
+  since a stop made a buffer look full. A restart word on an estimated place takes only the partner's
+  place, since it may follow an overflow's dropped words.
+- The top's flow puts a buffer, kept from repair, at each partition output that reaches a port more than
+  200 um away through buffers, which takes the wire to the north edge off ``u_pair0``'s ``scan_out[2]``.
+- The alignment compares the restart places one cycle ahead of their use, which keeps the comparison off
+  the placement path.
+
+The bench's bit-exact plans were regenerated from the models: no frame pair is lost or gained against
+release 1.4, and bit errors from the bench's added noise changed in 86 pairs (record "Run release_1_5").
+The Performance table's restart rows and the sweep of ``reset_save``'s reset were measured again on the
+shipped lock rule. The new tests are ``model/lock_stress.py`` (in CI) and ``restart_backlog`` of the top's
+unit bench; ``restart_overflow`` stays in that bench as a listed miss.
+
+The release run, ``release_1_5`` (record "Run release_1_5"), made both release commands side by side, each
+in a fresh clone at 8 threads. It was stopped and resumed as the faults of the first mends were found, and
+its last steps ran by hand with the commands' own steps:
+
+- 133 MHz: ``SIGNOFF PASS rch_pair: 29 passed`` (``--release``: ``SIGNOFF PASS rch_pair: 30 passed``) and
+  ``SIGNOFF PASS rch_top: 30 passed``; the floorplan checks, ``make checks``, the hand-off, the scan shift, the four-state check and
+  ``test=init_freq`` passed.
+- Speed grade 150: ``SIGNOFF PASS rch_pair_g150: 29 passed`` (``--release``: 30 passed) and ``SIGNOFF PASS rch_top_g150: 31 passed``;
+  every other step passed.
+- The tops' ``--release`` runs were not made in this run.
+
+Measured in run ``release_1_5``:
+
+=========================================== ===================== ============================ ==========================
+Target                                      Specification         133 MHz                      Speed grade 150
+=========================================== ===================== ============================ ==========================
+sample and core clocks                      7.5 or 6.667 ns,      setup +0.927 (partition),    setup +0.153, +0.209 (top),
+                                            three corners         +0.241 (top), +0.588 ns      +0.151 ns; hold +0.098,
+                                                                  flat; hold +0.068, +0.100,   +0.097, +0.090 ns
+                                                                  +0.052 ns
+ring clock                                  40 ns                 met, +18.094 ns flat         met, +18.266 ns flat
+flat clock skew, slow                       0.6 ns per domain     sclk 0.165, cclk 0.331,      sclk 0.309, cclk 0.488,
+                                                                  rclk 0.336 ns                rclk 0.250 ns
+insertion delay                             5.1 ns                3.178 ns (sclk0, slow)       3.316 ns (sclk0, slow)
+reset release                               4 cycles              3 cycles, 18,648 pins        3 cycles, 18,648 pins
+static IR drop                              1.5% per level        0.112%, 0.238%             0.162%, 0.337%
+power, ``test=workload``                    none given            65.3 mW, 318.0 mW             73.5 mW, 358.3 mW
+output rate                                 225 words per kcycle  234.1                        234.2
+partition utilization                       52% within 3          54.65%                       54.84%
+channels between partitions                 50 um                 41.58 um                     41.58 um
+=========================================== ===================== ============================ ==========================
+
+Open: the tops' ``--release`` runs; ``restart_overflow`` of the top's unit bench, a listed miss (an overflow
+after a restart behind a backlog can lose frame pairs until a word reaches the head); and
+``requirements:restart_second_mark``.
+
 Release 1.4
 -----------
 

@@ -47,6 +47,10 @@ g150    rch_top    final        all           +0.164   0       +0.095     0     
 1.4     rch_top    final        all           +0.346   0       +0.097     0         pass    546,673
 1.4-150 rch_pair   final        all           +0.148   0       +0.062     0         pass    580,376
 1.4-150 rch_top    final        all           -0.167   -0.167  +0.099     0         pass    547,860
+1.5     rch_pair   final        all           +0.927   0       +0.068     0         pass    578,139
+1.5     rch_top    final        all           +0.241   0       +0.100     0         pass    597,774
+1.5-150 rch_pair   final        all           +0.153   0       +0.098     0         pass    580,813
+1.5-150 rch_top    final        all           +0.209   0       +0.097     0         pass    598,324
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
 
 Records: :doc:`trial` (the first full-size synthesis and placement of both levels), :doc:`first_pass`
@@ -72,6 +76,9 @@ the release run of release 1.3, both grades built anew from the RTL after four f
 mended; sign-off's figures at 7.5 and 6.667 ns) and :doc:`release_1_4` (``1.4-gr``: the grade's top at
 global route with the new track alignment, on the partition's global-route views, after repair;
 ``1.4`` and ``1.4-150``: the release run of release 1.4, both grades built anew after three faults of
-release 1.3 were mended; the grade's top misses one output budget, ``scan_out[2]``, by 0.167 ns). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
+release 1.3 were mended; the grade's top misses one output budget, ``scan_out[2]``, by 0.167 ns) and
+:doc:`release_1_5` (``1.5`` and ``1.5-150``: the release run of release 1.5, both grades built anew after
+two faults of release 1.4 and one of the first mend were mended; SIGNOFF PASS at both levels at both
+grades, the tops without ``--release``). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
 kit's deck with the extra rules. The top's figures are the flat timing across both levels for ``first`` and
 sign-off's for ``second``, ``third``, ``release``, ``1.0.1`` and ``1.1``.

@@ -98,3 +98,142 @@ which the counter does not. ``model/reset_trace.py`` swept ``reset_save``'s
 reset onto the initial values over one frame period again (``reset_trace_sweep_*``): no landing lost the
 second mark's frame pair, 0 of 274 at 2.7 LSB and 0 of 69 at 1.0 and 2.0 LSB at both periods, so
 ``requirements:restart_second_mark`` stays pending with these figures.
+
+Timing of the alignment and the grade's port budget
+---------------------------------------------------
+
+The release commands' third start (commit 4ba0ce6) placed both tops with F9's first mend, whose restart
+placement ran from ``popped`` through the 14-bit comparison of the old streams' places, the choice of the
+place and two adders into ``behind`` and ``reference``. Placement's repair strung chains of rebuffer cells
+on these paths (18 cells, 2.3 ns, on one of them), and setup missed by 0.89 ns at the 133 MHz top's
+placement and by 1.443 ns after its global route's repair, 1.88 ns after the grade's tree and 2.80 ns
+before its global route's repair. Taking out the chains on the 133 MHz tree's database recovered 0.32 ns
+and a repair another 0.13 (a trial outside the flow, not used). Both top flows were stopped, and commit
+a419e23 registers the comparisons each cycle and uses them one cycle later. With it the tops' worst setup
+after placement was +0.82 ns (133 MHz) and +0.53 ns (grade), and after global route +0.22 and +0.13 ns.
+
+Release 1.4's grade missed the output budget of ``scan_out[2]``, because ``u_pair0``'s pin drove 135 fF of
+wire to the north edge once repair had taken the buffers near it out. ``flow/block_outputs.tcl`` puts an
+``sg13g2_buf_4`` at each partition output that reaches a port more than 200 um away through up to 8
+buffers, marked do not touch, in the detailed placement stage. Its first version looked only at the
+pin's own loads and their outputs and found none (commit 48eeb34); the second (4ba0ce6) buffers 27
+outputs in each grade: every partition's scan outputs that end at ports (1,611 to 3,714 um away) and
+``u_pair0``'s eight ring outputs (4,476 um).
+
+Release run
+-----------
+
+Both release commands ran on this machine (15 cores), each in its own clone of the repository inside the
+workspace, whose ``build/`` was a link to a new, empty folder, at 8 threads, side by side:
+``RECORD=1 THREADS=8 make signoff`` and ``RECORD=1 GRADE=150 make signoff``. They were started and
+stopped several times as faults were found, and each start kept the build folder, whose stages rerun
+when the content of their inputs changes:
+
+=========== ======= ===============================================================================
+Commit      Start   What happened
+=========== ======= ===============================================================================
+48eeb34     16:32   stopped in the partitions' detailed route: the one-block lock trial failed
+                    ``lock_stress`` (F8 above), so the design changed
+16e5498     17:18   partitions routed; the 133 MHz partition's floorplan check failed at 55.37%
+                    utilization, so the command was stopped (F8, the mean of 4 scores)
+89a08d4     18:14   stopped after the partitions' detailed route for F11 (``restart_overflow``)
+8a8993f     18:38   resumed from the partitions' routed change: ``flow_pair`` passed in both grades
+                    (utilization 54.65% and 54.84%, every datapath median inside its region), and the
+                    tops were placed; stopped at 19:03, since ``flow/block_outputs.tcl`` buffered nothing
+4ba0ce6     19:05   the partitions were up to date; their recording sign-offs started at 19:14; the
+                    tops missed setup in the alignment and were stopped at 19:44 (above)
+a419e23     19:50   the commands' scripts were stopped with the partitions' sign-offs left running, the
+                    clones brought to a419e23, whose partition is the same as 89a08d4's (the changes
+                    after it touch only the top, its model and tests and the top's flow), and the tops
+                    built with ``make LEVEL=rch_top final picture-final`` (``GRADE=150`` for the grade);
+                    the commands' remaining steps then ran by hand with the same commands
+fb6f0e4     21:45   the grade's top sign-off had failed on the supply pins of the buffers at partition
+                    outputs (below); both tops' final stage was run again and both top sign-offs
+                    started anew
+=========== ======= ===============================================================================
+
+No partition stage ran again from the 8a8993f start on, since the content of their inputs stayed the
+same, and after fb6f0e4's final stage ran again the partitions' views and GDS kept their stamps, so the
+partitions' sign-offs stand for the release.
+
+============================================ ==================================================== ==========
+Step                                         Verdict                                              Time
+============================================ ==================================================== ==========
+**133 MHz**                                  ``RECORD=1 THREADS=8 make signoff``, then by hand
+flows, ``rch_pair``, to views                pass                                                 820 s
+floorplan check, partition                   pass, utilization 54.65%                             12 s
+``test=init_freq`` at 7.5 ns, RTL and final  pass, pass                                           191 s,
+netlist                                                                                           335 s
+``signoff run`` rch_pair ``--record``        ``SIGNOFF PASS rch_pair: 29 passed``                 about
+                                                                                                  3,800 s
+``signoff run`` rch_pair ``--release``       ``SIGNOFF PASS rch_pair: 30 passed``
+flows, ``rch_top`` (a419e23)                 pass                                                 3,390 s
+floorplan check, top; stage digests          pass (channels 41.58 um); written                    28 s
+``make checks``, ``make handoff``            pass, pass                                           1,446 s,
+                                                                                                  1,368 s
+scan shift, four-state check                 pass, pass                                           183, 72 s
+final stage again, hand-off again (fb6f0e4)  pass, pass                                           78 s,
+                                                                                                  1,524 s
+``signoff run`` rch_top ``--record``         ``SIGNOFF PASS rch_top: 30 passed``                  about
+                                                                                                  3,900 s
+``signoff run`` rch_top ``--release``        not run
+**Speed grade 150**                          ``RECORD=1 GRADE=150 make signoff``, then by hand
+flows, ``rch_pair_g150``, to views           pass                                                 805 s
+floorplan check, partition                   pass, utilization 54.84%                             11 s
+``test=init_freq`` at 6.667 ns, RTL and      pass, pass                                           180 s,
+final netlist                                                                                     347 s
+``signoff run`` rch_pair_g150 ``--record``   ``SIGNOFF PASS rch_pair_g150: 29 passed``
+``signoff run`` rch_pair_g150 ``--release``  ``SIGNOFF PASS rch_pair_g150: 30 passed``
+flows, ``rch_top_g150`` (a419e23)            pass                                                 2,412 s
+stage digests, floorplan check, top          written, pass                                        67 s
+``make checks``, ``make grade-classes``,     pass, pass, pass                                     1,875 s,
+``make handoff``                                                                                  491 s,
+                                                                                                  1,422 s
+scan shift, four-state check                 pass, pass                                           152, 72 s
+``signoff run`` rch_top_g150 ``--record``    ``SIGNOFF FAIL rch_top_g150 (not signed off): 29
+(a419e23)                                    passed; failed: grid; error: ir``
+final stage again, hand-off again (fb6f0e4)  pass, pass                                           80 s,
+                                                                                                  1,557 s
+``signoff run`` rch_top_g150 ``--record``    ``SIGNOFF PASS rch_top_g150: 31 passed``             about
+                                                                                                  3,900 s
+``signoff run`` rch_top_g150 ``--release``   not run
+============================================ ==================================================== ==========
+
+The first recording sign-off of the grade's top failed only on the new buffers: ``fail pins 54 supply
+pins are on no net of their kind (global_connect ties cells that were added late):
+blkout_u_pair0_ring_out_7_/VDD ...``, and the static drop could not count their current. The flow marks
+the buffers do not touch, and ``global_connect`` passes over such cells. The final stage now ties them
+(commit fb6f0e4), and both tops' final stage ran again; the 133 MHz top's first sign-off was stopped
+before its end for the same reason. The layout did not move.
+
+The tops' ``--release`` runs were not started: each takes about as long as the recording run, which
+ended at 22:52, too late for this session. The partitions' ``--release`` runs ran on the clones'
+figure commits, beside the tops' flows, at 3 threads.
+
+Figures
+-------
+
+Sign-off's figures of the four levels (``runs/signoff.csv`` holds them as recorded), setup at slow and hold
+at fast:
+
+=================== ========= ======== ========= ======= ======== ======================== ==============
+Level               Setup ns  Hold ns  Slew ps   IR %    Power mW Coverage lines, branches Mutants
+=================== ========= ======== ========= ======= ======== ======================== ==============
+``rch_pair``        +0.927    +0.068   30.7      0.112   65.3     99.47%, 99.09%           27/30, 20/20
+``rch_top``         +0.241    +0.100   124.8     0.238   318.0    98.86%, 97.66%           28/30, 15/20
+``rch_pair_g150``   +0.153    +0.098   33.8      0.162   73.5     99.47%, 98.78%           27/30, 20/20
+``rch_top_g150``    +0.209    +0.097   108.2     0.337   358.3    99.02%, 98.02%           28/30, 16/20
+=================== ========= ======== ========= ======= ======== ======================== ==============
+
+The grade's output budget of ``scan_out[2]`` is met (the slack check passed with every port endpoint).
+Flat timing across both levels (``make checks``): setup +0.588 ns (``cclk``, slow) and hold +0.052 ns
+(``sclk0``, fast) at 133 MHz, +0.151 and +0.090 ns at the grade; insertion at most 3.178 and 3.316 ns
+(``sclk0``, slow); skew at most 0.336 and 0.488 ns; 3 cycles of reset release at each of 18,648 pins. The
+partition holds 3,638 flops in chains of 816, 815, 816, 815, 113 and 263, and the top's own logic grew to
+29,078 synthesized cells (25,466 in release 1.4), against the planned 25,500, which the specification
+corrects to 29,100. The hand-off packages' manifests name the clones' own merge commits (3f35071 and
+2ff025b), whose design files are those of fb6f0e4. The stage digests of both levels and grades are
+``digests_*.txt`` and ``grade_150/``, and the pictures ``*_final.png``.
+
+Not run: the tops' ``--release`` runs, the stricter antenna deck of the closing notes and an LVS of the
+hand-off netlists.

@@ -6,45 +6,49 @@ group's sample clock, and write into an elastic buffer. A top (`rch_top`) on the
 aligns the tracks, strips the modulation code, de-interleaves each frame pair and streams 32-bit words to the
 formatter. Every sample clock can stop and restart on its own while the other groups stay bit-exact.
 
-![rch_top after routing, speed grade 150 (run release_1_4)](runs/release_1_4/rch_top_g150_final.png)
+![rch_top after routing, speed grade 150 (run release_1_5)](runs/release_1_5/rch_top_g150_final.png)
 
-**Status: release 1.4, built anew from the RTL at 133 MHz and as speed grade 150 (150 MHz), and signed off
-at both levels at 133 MHz and at the partition at speed grade 150; the grade's top misses one output budget
-by 0.167 ns and is not signed off.** Release 1.4's design, flow and constraints are those of commit 0aef9fe, which both
-release commands built; the commits after it add the recorded figures, records and documents. It mends
-three faults found in the verification of release 1.3 (design review F5 to F7), each with a test that
-fails on release 1.3 and passes now:
+**Status: release 1.5, built anew from the RTL at 133 MHz and as speed grade 150 (150 MHz), and signed off
+at both levels at both grades; the tops' `--release` runs were not made.**
+Release 1.5's design, flow and constraints are those of commit fb6f0e4, which both release runs built
+(its design is a419e23's; fb6f0e4 ties supply pins in the final stage); the commits after it add the
+recorded figures, records and documents. It mends two faults found in the
+verification of release 1.4 (design review F8 to F10), each with a test that fails on release 1.4 and
+passes now, and a fault of the first mend found by a probe (F11), whose test stays as a listed miss:
 
-- The timing loop enters tracking, and starts the LMS, on a block's score only when the timing error
-  summed over the block shows that the loop no longer pulls in, and leaves tracking after 4 blocks below a
-  score of 12 (`model/initial_restart.py`, the `lock` case of the track's unit bench).
-- The track alignment keeps each track's place along the tape and pairs two marks when their places lie
-  within W = 1,032 bits, so W covers 1,024 bits of skew whatever the backlogs, and a group never sends a
-  frame pair of two frames after holds, backpressure or overflows (`skew_sweep`, `backpressure_marks`,
-  `overflow_marks`, `skew_backlog` and `overflow_one_track` of the top's unit bench).
+- The timing loop's tracking that a block of data starts is on trial for 2 blocks, which must each show
+  lock by the entry rule, and tracking is left after 4 losses, a block below a score of 12 counting one and
+  a block of 24 or more taking one back (`model/lock_stress.py`: release 1.4's models pass 2,983 of 2,998
+  restarts, now all).
+- A restart word that a track takes behind a backlog is placed: the first of a group reset keeps its
+  track's place as an estimate, and the partner's takes that place (`restart_backlog` of the top's unit
+  bench: release 1.4 loses the first required pair in 16 of 32 restarts at 7.5 ns and 13 of 32 at 6.667
+  ns, and sends pairs of two frames after a long stop; now none). An overflow's restart word is placed from
+  the first read of the full buffer only 124 to 128 words after it.
+- A restart word taken on an estimated place takes only the partner's place, so an overflow after a
+  restart behind a backlog no longer pairs two frames (`restart_overflow`, a listed miss, below).
+- A partition output whose net reaches a far port through buffers gets a buffer at the partition pin, kept
+  from repair, for the grade's `scan_out[2]`, which missed its budget in release 1.4.
 
-The bench's bit-exact plans were regenerated from the models (`runs/release_1_4/plan_compare.txt`). Run
-`release_1_4` (`runs/release_1_4.rst`) built both grades side by side, each in a fresh clone:
+The bench's bit-exact plans were regenerated from the models (`runs/release_1_5/plan_compare.txt`: no pair
+gained or lost, bit errors from the added noise changed in 86 pairs). Run `release_1_5`
+(`runs/release_1_5.rst`) built both grades side by side, each in a fresh clone:
 
-- 133 MHz, `RECORD=1 THREADS=8 make signoff`: `SIGNOFF PASS rch_pair: 29 passed` and `SIGNOFF PASS
-  rch_top: 30 passed`, with `test=init_freq` at RTL and on the final partition netlist, `make checks`, the
-  hand-off, the scan shift and the four-state check passing; the partition's floorplan check failed on one
-  datapath median (below), so 13 of 14 steps passed. Then `signoff run --release`: `SIGNOFF PASS rch_pair:
-  30 passed`; the top's `--release` run was started on its figure commit and had not finished when this
-  record was written, so it is not counted.
-- Speed grade 150, `RECORD=1 GRADE=150 make signoff`: `SIGNOFF PASS rch_pair_g150: 29 passed` (`--release`:
-  `SIGNOFF PASS rch_pair_g150: 30 passed`), and **`SIGNOFF FAIL rch_top_g150 (not signed off): 30 passed;
-  failed: slack`**: the output budget of `scan_out[2]` misses by 0.167 ns at slow in mode `func`. Every
-  other step passed but the same floorplan item (15 of 17 steps).
+- 133 MHz, `RECORD=1 THREADS=8 make signoff` with its remaining steps run by hand after the command was
+  stopped (record): `SIGNOFF PASS rch_pair: 29 passed` and `signoff run --release`: `SIGNOFF PASS rch_pair:
+  30 passed`; `SIGNOFF PASS rch_top: 30 passed` (after the final stage's supply ties; `--release` not run). The floorplan checks of both levels, `make checks`, the hand-off, the scan shift
+  and the four-state check passed, and `test=init_freq` at RTL and on the final partition netlist.
+- Speed grade 150, `RECORD=1 GRADE=150 make signoff` likewise: `SIGNOFF PASS rch_pair_g150: 29 passed` and
+  `--release`: `SIGNOFF PASS rch_pair_g150: 30 passed`; `SIGNOFF PASS rch_top_g150: 31 passed` (likewise; `--release` not run). Every other step of the command passed.
 
-Open after this run (below): the grade's top is not signed off, because the partition `u_pair0`'s
-`scan_out[2]` drives 135 fF of wire to the north edge and its port budget misses by 0.167 ns; the
-partition's floorplan check lists one datapath median as open; and the project's own pending item, a
-restart onto the initial values assured from the third sync mark, not the second, though no position of
-the model's sweep lost the second mark's frame pair.
+Open after this run (below): the tops' `--release` runs, which did not fit in the session after the top's
+last change; the listed miss `restart_overflow`; and the project's own pending item, a restart onto the
+initial values assured from the third sync mark, not the second, though no position of the model's sweep
+lost the second mark's frame pair.
 
-Earlier releases: release 1.3 (commit d954acf, record `runs/release_1_3.rst`) mended four faults of release
-1.2 (commit 77f0fbe, record `runs/release_1_2.rst`), which added speed grade 150 to release 1.1 (commit
+Earlier releases: release 1.4 (commit 0aef9fe, record `runs/release_1_4.rst`) mended three faults of
+release 1.3 and left the grade's top unsigned; release 1.3 (commit d954acf, record `runs/release_1_3.rst`)
+mended four faults of release 1.2 (commit 77f0fbe, record `runs/release_1_2.rst`), which added speed grade 150 to release 1.1 (commit
 4b079eb). Release 1.1 placed the saturating initial step on release 1.0.1's routed partition
 (`eco/init_freq`, record `runs/eco_init_freq.rst`). Release 1.0.1 (commit 9e4b838, record
 `runs/release_1_0_1.rst`) rebuilds to its stage digests; release 1.0 (commit 17447a1) does not (run
@@ -52,45 +56,45 @@ Earlier releases: release 1.3 (commit d954acf, record `runs/release_1_3.rst`) me
 
 ## Targets and measured results
 
-Both columns are from run `release_1_4` (`runs/release_1_4.rst`). Slow is 1.08 V and 125 C, typical 1.20 V
+Both columns are from run `release_1_5` (`runs/release_1_5.rst`). Slow is 1.08 V and 125 C, typical 1.20 V
 and 25 C, fast 1.32 V and -40 C, with the extraction scaled as sign-off scales it (1.12, 1.0 and 0.88 times
 the nominal capacitance). Targets are the same for both grades except the clock.
 
 | Target | Specification | 133 MHz | Speed grade 150 | Source |
 |---|---|---|---|---|
-| Sample and core clocks | 133 MHz (7.5 ns), or 150 MHz (6.667 ns) for the grade; slow corner, OCV | met at both levels in both modes at three corners: partition setup +0.673, hold +0.086 ns; top setup +0.346, hold +0.097 ns; flat across both levels setup +0.542 (cclk, slow), hold +0.072 ns (sclk0, fast) | partition met: setup +0.148, hold +0.062 ns. **Top missed:** the output budget of `scan_out[2]` in mode `func` at slow by 0.167 ns (one of 63 port endpoints; open item below); every other top check met, hold +0.099 ns; flat setup +0.151 (cclk, slow), hold +0.048 ns (sclk0, fast) | sign-off; `make checks` |
-| Ring clock | 25 MHz | met at both levels and flat (setup +18.294 ns flat at slow) | met (setup +18.300 ns flat at slow) | sign-off; `make checks` |
+| Sample and core clocks | 133 MHz (7.5 ns), or 150 MHz (6.667 ns) for the grade; slow corner, OCV | partition setup +0.927, hold +0.068 ns; top setup +0.241, hold +0.100 ns; flat across both levels setup +0.588 (cclk, slow), hold +0.052 ns (sclk0, fast) | partition setup +0.153, hold +0.098 ns; top setup +0.209, hold +0.097 ns, the output budget of `scan_out[2]` met; flat setup +0.151 (cclk, slow), hold +0.090 ns (sclk0, fast) | sign-off; `make checks` |
+| Ring clock | 25 MHz | met at both levels and flat (setup +18.094 ns flat at slow) | met (setup +18.266 ns flat at slow) | sign-off; `make checks` |
 | Output rate | at least 225 words per 1,000 core cycles | 234.1 | 234.2 | `test=workload` |
 | Stop and restart | running groups bit-exact, gate within 32 sample cycles, aligned data from the second sync mark, in a sustained read of under 50,000 cycles | `test=stop_restart` of `tb/rch_tb.sv`: 25,198 core cycles, every group compared bit for bit with the models; longest gate latency 9 sample cycles; first aligned data at sync mark 1 (group 0, both stops), 1 (group 1), 2 (group 2) and 1 (group 3). The same at RTL and on the final netlists of both levels (sign-off's `gatesim`). A restart onto the initial values is assured only from the third sync mark (open item below) | 25,197 core cycles, bit for bit; gate latency 9; sync marks 1, 1, 1, 2 and 1; the same on the final netlists. A restart onto the initial values is assured only from the third sync mark (open item below) | sign-off bench and gatesim |
-| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.159 to 0.169, cclk 0.333, rclk 0.382 ns at slow; 0.089 to 0.093, 0.178, 0.307 ns at fast | sclk0 to 3 0.308, cclk 0.295, rclk 0.245 ns at slow; 0.136, 0.165, 0.159 ns at fast, the useful-skew chains counted | `make checks` |
-| Clock slew | 150 ps at the typical corner | partition 42.3 ps, top 86.8 ps | partition 31.8 ps, top 98.1 ps | sign-off |
-| Insertion delay | at most 5.1 ns from the top pin | 3.093 ns at most (sclk0, slow) | 3.234 ns at most (sclk0, slow) | `make checks` |
-| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 18,484 reset pins | 3 cycles at every one of 18,484 | `make checks` |
-| Partition utilization | 52% once routed (within 3) | 54.56% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | 54.81% | sign-off; `make check-floorplan` |
+| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.152 to 0.165, cclk 0.331, rclk 0.336 ns at slow; 0.088 to 0.094, 0.153, 0.301 ns at fast | sclk0 to 3 0.309, cclk 0.488, rclk 0.250 ns at slow; 0.132, 0.218, 0.160 ns at fast, the useful-skew chains counted | `make checks` |
+| Clock slew | 150 ps at the typical corner | partition 30.7 ps, top 124.8 ps | partition 33.8 ps, top 108.2 ps | sign-off |
+| Insertion delay | at most 5.1 ns from the top pin | 3.178 ns at most (sclk0, slow) | 3.316 ns at most (sclk0, slow) | `make checks` |
+| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 18,648 reset pins | 3 cycles at every one of 18,648 | `make checks` |
+| Partition utilization | 52% once routed (within 3) | 54.65% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | 54.84% | sign-off; `make check-floorplan` |
 | Channels between partitions | at most 50 um | 41.58 um between each two partitions that face each other | 41.58 um | `make check-floorplan` |
-| Static IR drop | 1.5% per level | partition 0.107%, top 0.281% | partition 0.164%, top 0.339% | sign-off |
+| Static IR drop | 1.5% per level | partition 0.112%, top 0.238% | partition 0.162%, top 0.337% | sign-off |
 | Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | clean at both levels | sign-off |
 | Electrical limits | Liberty's | met at both levels | met at both levels | sign-off |
-| Code coverage | 90% of lines and branches | partition 100% of lines and 99.38% of branches (the saturating initial step and a mailbox's step back are reached only outside sign-off), top 99.66% and 99.24% (the same, and the alignment's two found marks placed more than W apart) | the same | sign-off |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 27 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | the same | sign-off |
-| Power | none given | partition 65.2 mW, top 312.5 mW with its partitions | partition 73.7 mW, top 353.2 mW, from `test=workload` at 6.667 ns | sign-off |
-| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 25,500 in the top; synthesized 32,137 and 25,466 logic cells | the same netlists' sizes: 32,137 and 25,466 | sign-off |
+| Code coverage | 90% of lines and branches | partition 99.47% of lines and 99.09% of branches, top 98.86% and 97.66% | partition 99.47% and 98.78%, top 99.02% and 98.02% | sign-off |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 27 of 30 and 20 of 20; top 28 of 30 and 15 of 20 | partition 27 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | sign-off |
+| Power | none given | partition 65.3 mW, top 318.0 mW with its partitions | partition 73.5 mW, top 358.3 mW, from `test=workload` at 6.667 ns | sign-off |
+| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 29,100 in the top; synthesized 32,139 and 29,078 logic cells | the same netlists' sizes | sign-off |
 | `INIT_FREQ` over its whole range | step 0xFAE1 + 16 x `INIT_FREQ`, saturating at 0xFFFF | loaded step as the model for 40 values in all four groups, after stops and soft resets, and 16 of 16 judged starts acquired, at RTL and on the final partition netlist | the same at 6.667 ns | the bench's `test=init_freq` in `make signoff` |
 
 The flat timing of `make checks` also gives the worst recovery and removal slack over every asynchronous
-reset pin of both levels (18,484 pins) and the setup and hold slack at the enable of each partition's stop
-gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `release_1_4`):
+reset pin of both levels (18,648 pins) and the setup and hold slack at the enable of each partition's stop
+gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `release_1_5`):
 
 | Grade | Mode | Corner | Recovery | Removal | Stop gate setup | Stop gate hold |
 |---|---|---|---|---|---|---|
-| 133 MHz | func | slow | 2.639 | 0.862 | 3.960 | 2.679 |
-| 133 MHz | func | fast | 5.527 | 0.307 | 5.857 | 1.122 |
-| 133 MHz | shift | slow | 31.919 | not timed | 35.485 | 2.679 |
-| 133 MHz | shift | fast | 36.824 | not timed | 37.382 | 1.122 |
-| 150 | func | slow | 1.670 | 0.879 | 3.278 | 2.550 |
-| 150 | func | fast | 4.659 | 0.303 | 5.108 | 1.062 |
-| 150 | shift | slow | 32.274 | not timed | 35.612 | 2.550 |
-| 150 | shift | fast | 36.981 | not timed | 37.441 | 1.062 |
+| 133 MHz | func | slow | 2.783 | 0.753 | 4.003 | 2.605 |
+| 133 MHz | func | fast | 5.631 | 0.239 | 5.871 | 1.095 |
+| 133 MHz | shift | slow | 32.523 | not timed | 35.528 | 2.605 |
+| 133 MHz | shift | fast | 37.075 | not timed | 37.396 | 1.095 |
+| 150 | func | slow | 1.594 | 0.673 | 3.278 | 2.583 |
+| 150 | func | fast | 4.651 | 0.238 | 5.092 | 1.091 |
+| 150 | shift | slow | 32.258 | not timed | 35.611 | 2.583 |
+| 150 | shift | fast | 37.006 | not timed | 37.425 | 1.091 |
 
 Removal is not timed where `por_n` clears a flop directly, because the constraints make its hold paths
 false. In func these are the 54 flops of the reset tree, which `por_n` clears from its port. In shift the
@@ -123,12 +127,13 @@ partition netlist, and the project's own checks:
 `RECORD=1 make signoff` also writes the run's figures to `runs/signoff.csv`, which the record check
 compares later runs with. The partition's sign-off runs beside the top's flow, and the own checks,
 hand-off, scan shift and four-state check beside the top's sign-off; from an empty build folder on 8
-threads the whole command took 2 hours 45 minutes in run `release_1_4`, beside the grade's command. A release then runs `signoff run signoff/rch_pair.toml --release` and `signoff run
+threads the whole command took 2 hours 45 minutes in run `release_1_4`, beside the grade's command (run
+`release_1_5` stopped and resumed it, so gives no single time). A release then runs `signoff run signoff/rch_pair.toml --release` and `signoff run
 signoff/rch_top.toml --release` on the same build, in that order.
 
 `make signoff` also writes the stage digests of both levels (`make digest`: every stage output, from the
 synthesized netlist to the GDS and the timing views, in parts such as instances, connectivity, pin order,
-wires and guides). With `DIGESTS=runs/release_1_4` it compares them with that release's build instead
+wires and guides). With `DIGESTS=runs/release_1_5` it compares them with that release's build instead
 (`make digest-compare`), and names the first stage that differs; a build of the same commit at the same
 thread count gives the same digests. `scripts/repeat_stage.sh` runs one stage twice on one input and
 compares the outputs.
@@ -150,7 +155,7 @@ sign-off reads a stale copy), builds both levels from RTL to GDS into `build/rch
 settings from `flow/grade_150.tcl`, runs the floorplan check, the bench's `test=init_freq` at 6.667 ns at
 RTL and on the final partition netlist, `signoff run` on `signoff/rch_pair_g150.toml` and
 `signoff/rch_top_g150.toml`, writes both levels' stage digests (compared with
-`DIGESTS=runs/release_1_4/grade_150`),
+`DIGESTS=runs/release_1_5/grade_150`),
 and in `build/grade_150_root` (`make grade-root`: a copy of the project whose build folder holds the grade
 under the released names) runs `make checks`, the class tables (`make grade-classes`), the hand-off, the
 scan shift and the four-state check (`scripts/grade_signoff.sh`). `RECORD=1` records the figures as for the
@@ -207,10 +212,11 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 - `doc/interface.rst`: ports, ring registers and the outcome wherever requests meet, at both grades.
 - `doc/design_review.rst`: the review findings, the grade's among them, and what covers each.
 - `doc/integration.rst`: the hand-off package of each grade and what the chip must provide.
-- `doc/release_notes.rst`: releases 1.4, 1.3, 1.2, 1.1, 1.0.1 and 1.0, their figures, what is open and the
+- `doc/release_notes.rst`: releases 1.5, 1.4, 1.3, 1.2, 1.1, 1.0.1 and 1.0, their figures, what is open and the
   limits of the checks.
-- `runs/index.rst`: the table of runs and their records; `runs/release_1_4.rst` is the release run of
-  release 1.4 (both grades, the faults and their tests), `runs/release_1_3.rst` that of release 1.3,
+- `runs/index.rst`: the table of runs and their records; `runs/release_1_5.rst` is the release run of
+  release 1.5 (both grades, the faults and their tests), `runs/release_1_4.rst` that of release 1.4,
+  `runs/release_1_3.rst` that of release 1.3,
   `runs/release_1_2.rst` that of release 1.2, `runs/grade_150.rst` the grade's sign-off work and `runs/grade_150_trial.rst`
   its trial, `runs/release_1_1.rst` and `runs/release_1_0_1.rst` the earlier release runs, and
   `runs/rebuild.rst` the rebuild of release 1.0 and the work that followed.
@@ -222,28 +228,33 @@ reset, or a restart after a stop, whose restore slot is not valid) is assured ev
 third sync mark after it, where the requirements give the second, because the sync detector can find the
 first mark while the timing loop still pulls in and a slip then fails the flywheel check of the next. In
 the model's sweep of `reset_save`'s reset over one frame period no position lost the second mark's frame
-pair, at 1.0, 2.0 and the bench's 2.7 LSB of added noise and at both periods (run `release_1_4`), which is
+pair, at 1.0, 2.0 and the bench's 2.7 LSB of added noise and at both periods (run `release_1_5`), which is
 what was seen there, not a bound.
 
 What the releases leave open, and the limits of the checks, are listed in `doc/release_notes.rst`; in short:
 
-- Speed grade 150's top is not signed off: `u_pair0/scan_out[2]` drives 135 fF of wire and four
-  `sg13g2_buf_16` to the `scan_out[2]` pin on the north edge, and the partition's timing view gives 4.031 ns
-  from its clock pin at that load (3.767 ns at `u_pair1`'s 15 fF), so the port's budget in mode `func`
-  misses by 0.167 ns at slow (`SIGNOFF FAIL rch_top_g150: 30 passed; failed: slack`). The flow's routed
-  change saw it (-0.312 ns with its margin) and had no move for it. A buffer beside the partition's pin,
-  which splits that load, is the planned change; it was not made in this run.
-- The partition's floorplan check lists track A's equalizer as open: in release 1.4's layout its median
-  stands 90.0 um (82.4 um at the grade) above its region, beyond the 80 um tolerance, so the release
-  commands' floorplan step failed before the item was listed (specification, Floorplan).
+- The tops' `signoff run --release` was not run for release 1.5: the last change to the tops (the final
+  stage's supply ties, commit fb6f0e4) left time for their recording sign-off only, so release 1.5 has
+  `--release` verdicts at the partition of both grades and not at the top.
 
-- Speed grade 150: its thinnest figures are the flat hold of `sclk0` at fast (+0.044 ns, in mode `func`)
-  and the partition's own hold (+0.056 ns). Its useful-skew chains are intended skew, and bring the sample
-  clocks' flat skew to 0.306 ns of the 0.6 allowed. Its top is held to release 1.1's outline, pins and pin
+- Speed grade 150: its thinnest figures are the partition's setup at slow (+0.153 ns) and the flat setup of
+  `cclk` at slow (+0.151 ns). Its useful-skew chains are intended skew, and bring the sample
+  clocks' flat skew to 0.309 ns of the 0.6 allowed. Its top is held to release 1.1's outline, pins and pin
   order, not to a placement.
-- The fault tests of releases 1.3 and 1.4 run in the unit benches and the model, since the sign-off bench
-  is locked: sign-off's own runs do not reach them. Release 1.4's plans lose no frame pair against release
-  1.3's; bit errors from the bench's added noise changed in 32 pairs (`runs/release_1_4/plan_compare.txt`).
+- The fault tests of releases 1.3 to 1.5 run in the unit benches and the model, since the sign-off bench
+  is locked: sign-off's own runs do not reach them. Release 1.5's plans lose no frame pair against release
+  1.4's; bit errors from the bench's added noise changed in 86 pairs (`runs/release_1_5/plan_compare.txt`).
+- Listed miss `restart_overflow` of the top's unit bench (`tests/unit/top/run.sh` reports it as MISS): when
+  the elastic buffers overflow after a stop or a sample soft reset has landed in a hold of `fmt_ready`,
+  before either track has reached the head, the overflow's restart word is not placed (the places are
+  estimates then and cannot tell it from a reset's), so the group can lose frame pairs until a word
+  reaches the head: at each period, 4 of 11 restarted groups lost the first required pair, one group
+  overflowed a second time with `fmt_ready` high, and 3 groups lost 1 or 2 pairs at the end of the run,
+  with no pair of two frames (`runs/release_1_5/restart_overflow.txt`).
+- `model/lock_stress.py` judges single tracks, with the channel of the Performance table; its step
+  tolerance (0.03% from the 6th block in tracking) was set on release 1.4's settled loops. It found no
+  wrong bit two frames after a restart even on release 1.4, whose failures at group level it did not
+  reproduce; its failures there are steps that stay off the rate.
 - W = 1,032 bits covers 1,024 bits of skew with 8 bits for the error of the places. After an overflow the
   placement of the restart word can be 16 bits off until both tracks have been at the head again, so a skew
   of more than 1,016 bits can lose frame pairs then, though it cannot pair two frames. The tape clock
@@ -254,9 +265,10 @@ What the releases leave open, and the limits of the checks, are listed in `doc/r
   partner's restart word gives no place stays unplaced until its next word at the head.
 - The track alignment takes about 1,700 cells per group in synthesis, about 6,000 more in the top than
   release 1.3's.
-- The timing loop now enters tracking later after a restart: from bit 384 to 1,152 after a restart onto the
-  initial values and 384 to 768 from a restored state in the model (specification, Performance), so the
-  timing settles within 0.1 bit after up to 724 and 661 sample cycles.
+- The timing loop enters tracking from bit 384 to 1,152 after a restart onto the initial values and 384 to
+  768 from a restored state in the model, and about one restart in five leaves tracking again in a trial
+  block and acquires again (specification, Performance), so the timing settles within 0.1 bit after up to
+  867 and 1,026 sample cycles.
 - A mailbox's last value can land only on the next toggle, about 20 sample cycles later, if a write
   comes within about 3 sample cycles of a stop and another within one of the restart; RTL simulation
   cannot show the per-bit timing of that corner.
