@@ -207,7 +207,7 @@ the buffers do not touch, and ``global_connect`` passes over such cells. The fin
 before its end for the same reason. The layout did not move.
 
 The tops' ``--release`` runs were not started: each takes about as long as the recording run, which
-ended at 22:52, too late for this session. The partitions' ``--release`` runs ran on the clones'
+ended at 22:52, too late to start them before the work had to land. The partitions' ``--release`` runs ran on the clones'
 figure commits, beside the tops' flows, at 3 threads.
 
 Figures

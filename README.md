@@ -41,7 +41,7 @@ gained or lost, bit errors from the added noise changed in 86 pairs). Run `relea
 - Speed grade 150, `RECORD=1 GRADE=150 make signoff` likewise: `SIGNOFF PASS rch_pair_g150: 29 passed` and
   `--release`: `SIGNOFF PASS rch_pair_g150: 30 passed`; `SIGNOFF PASS rch_top_g150: 31 passed` (likewise; `--release` not run). Every other step of the command passed.
 
-Open after this run (below): the tops' `--release` runs, which did not fit in the session after the top's
+Open after this run (below): the tops' `--release` runs, which were not started after the tops'
 last change; the listed miss `restart_overflow`; and the project's own pending item, a restart onto the
 initial values assured from the third sync mark, not the second, though no position of the model's sweep
 lost the second mark's frame pair.
