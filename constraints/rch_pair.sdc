@@ -116,11 +116,10 @@ set_false_path -hold -from [get_clocks sclk] -to [get_clocks cclk]
 set_max_delay $sample_period -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks cclk] -to [get_clocks sclk]
 # ring registers into the sample domain: Gray mailbox indexes through two-flop synchronizers, mailbox
-# entries loaded only after their index has passed both stages, clear masks held and qualified by a
-# synchronized toggle
+# entries loaded only after their index has passed both stages, and a toggle of its own for each flag's clear
 set_max_delay $sample_period -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks sclk]
-# sample-domain status flags and the clear masks' toggle references, one register each, through two-flop
+# sample-domain status flags and the clears' toggle references, one register each, through two-flop
 # synchronizers into the ring domain
 set_max_delay $ring_period -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks rclk]

@@ -40,8 +40,13 @@ reason = "each track's read pointer crosses back into the sample domain in Gray 
 # ring toggles and their references
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.command_toggle", "u_regs.save_slot_toggle", "u_regs.restore_slot_toggle", "u_regs.slot_valid_toggle", "u_regs.lms_config_toggle", "u_regs.loop_config_toggle", "u_regs.init_main_toggle", "u_regs.init_freq_toggle", "u_regs.status_toggle"]
+from = ["u_regs.command_toggle", "u_regs.save_slot_toggle", "u_regs.restore_slot_toggle", "u_regs.lms_config_toggle", "u_regs.loop_config_toggle", "u_regs.init_main_toggle", "u_regs.init_freq_toggle"]
 reason = "one toggle per ring register marks new held data for the sample domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.slot_valid_toggle", "u_regs.status_toggle"]
+reason = "each flag's clear is a toggle of its own and acts alone, so two flops per bit are enough"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -71,8 +76,3 @@ reason = "the stop controller's copies of the slot numbers load the entry that t
 scheme = "qualified"
 from = ["u_regs.lms_config_entries", "u_regs.loop_config_entries", "u_regs.init_main_entries", "u_regs.init_freq_entries"]
 reason = "the gated copies of the configuration load the entry that the synchronized index names, on the toggle update and the two edges after it. An entry is written only with a new toggle or with an index step, at least two sample periods before it can be loaded, and is not written while its transfer is outstanding, because a later write goes into the next entry."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.slot_clear_held", "u_regs.overflow_clear_held"]
-reason = "the clear masks act on the flags only in the cycle of the toggle update"

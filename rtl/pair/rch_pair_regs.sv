@@ -69,9 +69,6 @@ module rch_pair_regs #(
   logic [7:0]  init_main_ring;
   logic [7:0]  init_freq_ring;
 
-  logic [7:0]  slot_clear_held;
-  logic [1:0]  overflow_clear_held;
-
   logic        command_toggle;
   logic        save_slot_toggle;
   logic        restore_slot_toggle;
@@ -79,12 +76,12 @@ module rch_pair_regs #(
   logic        loop_config_toggle;
   logic        init_main_toggle;
   logic        init_freq_toggle;
-  logic        slot_valid_toggle;
-  logic        status_toggle;
+  logic [7:0]  slot_valid_toggle;
+  logic [1:0]  status_toggle;
 
   logic        command_update;
-  logic        slot_valid_update;
-  logic        status_update;
+  logic [7:0]  slot_valid_update;
+  logic [1:0]  status_update;
 
   logic        save_slot_seen;
   logic        restore_slot_seen;
@@ -92,8 +89,8 @@ module rch_pair_regs #(
   logic        loop_config_seen;
   logic        init_main_seen;
   logic        init_freq_seen;
-  logic        slot_valid_seen;
-  logic        status_seen;
+  logic [7:0]  slot_valid_seen;
+  logic [1:0]  status_seen;
 
   logic [12:0] status_sync;
   logic [7:0]  slot_valid_ring;
@@ -201,7 +198,7 @@ module rch_pair_regs #(
     .value(init_freq_ring)
   );
 
-  // clear masks and one toggle each
+  // clears, one toggle per flag
   rch_clear_send #(
     .WIDTH(8)
   ) u_slot_valid_send (
@@ -210,7 +207,6 @@ module rch_pair_regs #(
     .write(reg_write && reg_address == SLOT_VALID),
     .write_data(reg_write_data),
     .seen(slot_valid_seen),
-    .held(slot_clear_held),
     .toggle(slot_valid_toggle)
   );
 
@@ -222,7 +218,6 @@ module rch_pair_regs #(
     .write(reg_write && reg_address == STATUS),
     .write_data(reg_write_data[2:1]),
     .seen(status_seen),
-    .held(overflow_clear_held),
     .toggle(status_toggle)
   );
 
@@ -266,7 +261,9 @@ module rch_pair_regs #(
     .seen()
   );
 
-  rch_toggle_event u_slot_valid_event (
+  rch_toggle_event #(
+    .WIDTH(8)
+  ) u_slot_valid_event (
     .clk(sample_clk),
     .rst_n(sample_rst_n),
     .toggle(slot_valid_toggle),
@@ -275,7 +272,7 @@ module rch_pair_regs #(
   );
 
   assign soft_reset_request = command_update;
-  assign slot_clear = slot_valid_update ? slot_clear_held : 8'h00;
+  assign slot_clear = slot_valid_update;
 
   rch_mailbox_receive #(
     .WIDTH(3)
@@ -354,7 +351,9 @@ module rch_pair_regs #(
     .value(init_freq)
   );
 
-  rch_toggle_event u_status_event (
+  rch_toggle_event #(
+    .WIDTH(2)
+  ) u_status_event (
     .clk(gated_clk),
     .rst_n(gated_rst_n),
     .toggle(status_toggle),
@@ -372,7 +371,7 @@ module rch_pair_regs #(
     if (!gated_rst_n) begin
       overflow <= 2'b00;
     end else begin
-      overflow <= (overflow & ~(status_update ? overflow_clear_held : 2'b00)) | dropped;
+      overflow <= (overflow & ~status_update) | dropped;
     end
   end
 

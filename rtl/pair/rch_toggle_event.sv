@@ -1,14 +1,18 @@
-module rch_toggle_event (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic toggle,
-  output logic update,
-  output logic seen
+module rch_toggle_event #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] toggle,
+  output logic [WIDTH-1:0] update,
+  output logic [WIDTH-1:0] seen
 );
 
-  logic toggle_sync;
+  logic [WIDTH-1:0] toggle_sync;
 
-  rch_sync_2ff u_toggle_sync (
+  rch_sync_2ff #(
+    .WIDTH(WIDTH)
+  ) u_toggle_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(toggle),
@@ -17,12 +21,12 @@ module rch_toggle_event (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seen <= 1'b0;
+      seen <= '0;
     end else begin
       seen <= toggle_sync;
     end
   end
 
-  assign update = toggle_sync != seen;
+  assign update = toggle_sync ^ seen;
 
 endmodule
