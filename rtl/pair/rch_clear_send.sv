@@ -11,8 +11,6 @@ module rch_clear_send #(
 
   logic [WIDTH-1:0] seen_sync;
   logic [WIDTH-1:0] outstanding;
-  logic [WIDTH-1:0] requested;
-  logic [WIDTH-1:0] pending;
 
   rch_sync_2ff #(
     .WIDTH(WIDTH)
@@ -24,18 +22,16 @@ module rch_clear_send #(
   );
 
   // each flag's clear crosses on a toggle of its own, because a stopped sample clock returns no
-  // acknowledgement and clears of other flags must still land before the restore reads them. A flag
-  // cleared again while its transfer is outstanding is sent once that transfer has been seen.
+  // acknowledgement and clears of other flags must still land before the restore reads them. A clear
+  // of a flag whose last clear is still crossing is merged into it, so that no clear lands after the
+  // restore that the clock's return starts.
   assign outstanding = toggle ^ seen_sync;
-  assign requested = pending | (write ? write_data : '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= '0;
       toggle <= '0;
-    end else begin
-      pending <= requested & outstanding;
-      toggle <= toggle ^ (requested & ~outstanding);
+    end else if (write) begin
+      toggle <= toggle ^ (write_data & ~outstanding);
     end
   end
 
