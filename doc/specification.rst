@@ -685,17 +685,28 @@ so the two tracks stay placed exactly against each other and pair within W, and 
 place when a word of either reaches the head, by the rule above. The partner's word belongs to the same
 reset when the places that the two old streams give it lie within 64 bits of each other, since both
 streams end within a word of the reset. A restart word at the head gives its partner's word an exact
-place. While a place is estimated, the overflow watch of its track is held, and a restart word that the
-track takes is placed only from the partner's restart word of the same reset, because an overflow's
-restart word, which follows dropped words, cannot be told from a reset's there. A track whose restart word
-cannot be placed (its old place is unknown or estimated and the partner's word gives no place), and both
-tracks after a core soft reset, are not placed until their next word at the head, and a mark found on a
-track that is not placed is dropped at once. An overflow that follows a restart behind a backlog before
-either track has reached the head can therefore lose frame pairs until then.
+place.
+
+The overflow watch starts only on a place that is exact, because an estimated place overstates how full
+the buffer is by the bits of the stop or the reset. Once started, it counts words and tape bits from its
+read alone, so it runs on through restart words that arrive before its slot, and through the estimated or
+unknown places that they leave, and places the overflow's restart word from the read. When a group resets
+while its buffers fill, the reset's restart words lie in the full buffer and the watch starts from the
+old stream's exact place, so the overflow's restart words are placed exactly, whatever kind of reset came
+before. An estimated place does not start the watch, so an overflow whose buffer fills only after its
+track has taken a restart word behind a backlog, before a word has reached the head, leaves that track's
+restart word unplaced. A restart word on an estimated place is otherwise placed only from the partner's
+restart word of the same reset. A track whose restart word cannot be placed, and both tracks after a core
+soft reset, are not placed until their next word at the head, and a mark found on a track that is not
+placed is dropped at once.
 
 The held mark is dropped, and only the held track returns to search, once the partner has consumed more
 than W past it, once the partner has waited 64 cycles for a word (its clock has stopped), or, while the
-partner is not placed, once the tape clock has run W past the held mark. A partner mark found before that
+partner is not placed, once the tape clock has run W past the held mark. While the held track's overflow
+watch runs, the mark is also dropped once the buffer's room falls below 64 bits, so that the hold cannot
+overflow the buffer a second time while it drains. The watch gives the room because the buffer was full
+at its read: 31 bits for each word read since then and one word more, less the tape bits since then. A
+partner mark found before that
 pairs if it lies within W of the held mark. When the marks of both tracks are found and lie more than W
 apart, the one that lies behind is dropped and the other stays held. W covers a static track skew of up
 to 1,024 bits whatever the backlogs of the two tracks, with 8 bits for the error of the places: the
@@ -915,9 +926,11 @@ A plain toggle loses a value when a register is written an even number of times 
 clock is stopped, because the toggle returns to its old level. Each configuration register's sender
 therefore gets the receiver's toggle reference back through a two-flop synchronizer, and sends again when a
 write was made while the previous transfer was still crossing. The last value lands within 3 gated cycles
-after the clock returns. Clears of ``SLOT_VALID`` and ``STATUS`` are collected on the ring side and
-delivered once. Since the flags live in the sample domain, a clear written while the group's clock is
-stopped takes effect when the clock returns, and a read meanwhile shows the flags unchanged. ``COMMAND``
+after the clock returns. Each flag of ``SLOT_VALID`` and ``STATUS`` has a clear toggle of its own, so the
+clears of different flags cross side by side and need no acknowledgement. A clear of a flag whose last
+clear is still crossing is merged into that one. Since the flags live in the sample
+domain, a clear written while the group's clock is stopped takes effect within 3 cycles after the clock
+returns, before the restore reads the flags, and a read meanwhile shows the flags unchanged. ``COMMAND``
 uses a plain toggle, since a command made while the group is stopped is absorbed anyway.
 
 Scan

@@ -90,6 +90,9 @@ module rch_track_align (
   logic             near_partner;
   logic             reference_fresh;
   logic [1:0]       free_ready;
+  logic [1:0]       watch_hold;
+  logic [1:0][15:0] watch_room;
+  logic [1:0]       crowded;
   logic             held;
   logic             held_track;
   logic             partner_track;
@@ -268,14 +271,18 @@ module rch_track_align (
       end
     end
 
-    // overflow watch
+    // overflow watch. Only an exact place can start it, but once started it counts words and tape bits
+    // from its read alone, so it runs on through restart words that arrive before its slot and through
+    // the places that they leave. A word at the head shows that the buffer was not full.
+    assign watch_hold[t] = !placed[t] || estimated[t] || pending[t] || popped[t] || (arrived[t] && arrived_restart);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         full_seen[t] <= 1'b0;
         free_valid[t] <= 1'b0;
         free_behind[t] <= '0;
         free_count[t] <= '0;
-      end else if (clear || !placed[t] || estimated[t] || pending[t] || popped[t] || (arrived[t] && arrived_restart)) begin
+      end else if (clear || at_head[t] || popped_free[t] || (watch_hold[t] && !free_valid[t])) begin
         full_seen[t] <= 1'b0;
         free_valid[t] <= 1'b0;
         free_behind[t] <= free_behind[t] + {13'd0, tick};
@@ -285,12 +292,24 @@ module rch_track_align (
         free_behind[t] <= FREE_BITS + {13'd0, tick_before} + {13'd0, tick};
         free_count[t] <= '0;
       end else begin
-        full_seen[t] <= full_seen[t] || (!lag[t][13] && lag[t] >= FULL_BITS);
+        full_seen[t] <= !watch_hold[t] && (full_seen[t] || (!lag[t][13] && lag[t] >= FULL_BITS));
         free_behind[t] <= free_behind[t] + {13'd0, tick};
         if (arrived[t] && free_valid[t]) begin
           free_count[t] <= free_count[t] + 8'd1;
           free_valid[t] <= free_count[t] != FREE_WORDS - 8'd1;
         end
+      end
+    end
+
+    // the buffer was full at the watch's read, so the watch also gives its room, from the words read and
+    // the tape bits since then; a held mark is dropped before the hold can overflow the buffer again
+    assign watch_room[t] = {3'd0, free_count[t], 5'd0} - {8'd0, free_count[t]} + 16'd31 - {2'd0, free_behind[t]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        crowded[t] <= 1'b0;
+      end else begin
+        crowded[t] <= free_valid[t] && $signed(watch_room[t]) < 16'sd64;
       end
     end
 
@@ -349,7 +368,8 @@ module rch_track_align (
   assign start = found == 2'b11 && placed == 2'b11 && in_window && half_free;
 
   // a mark is dropped once the partner has read W past it, or when it cannot pair: its own track is
-  // not placed, the partner's stream has stopped, or of two marks it is the one more than W behind
+  // not placed, the partner's stream has stopped, or of two marks it is the one more than W behind. A
+  // held mark is also dropped when its buffer is about to overflow again after an overflow.
   always_comb begin
     drop = 2'b00;
     if (found == 2'b11) begin
@@ -359,7 +379,7 @@ module rch_track_align (
         drop = ~ahead;
       end
     end else if (held) begin
-      if (!placed[held_track]
+      if (!placed[held_track] || crowded[held_track]
           || (placed[partner_track] ? stopped[partner_track] || ahead[partner_track] : late[held_track])) begin
         drop = found;
       end

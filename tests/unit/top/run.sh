@@ -22,7 +22,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 
 # listed misses: tests that fail on the current design, run and reported, and named in the README's open
 # items; one that passes is reported so, and the list must then lose it
-misses="restart_overflow restart_overflow@6.667"
+misses=""
 
 status=0
 # a test named test@period runs at that clock period in ns
