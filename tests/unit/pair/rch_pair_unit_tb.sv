@@ -49,10 +49,14 @@ module rch_pair_unit_tb;
   endtask
 
   // clocks; the sample clock stops low
-  initial forever begin
-    #3.75;
-    if (smp_clk) smp_clk = 0;
-    else if (smp_run) smp_clk = 1;
+  real smp_period = 7.5;
+  initial begin
+    void'($value$plusargs("smp_period=%f", smp_period));
+    forever begin
+      #(smp_period / 2);
+      if (smp_clk) smp_clk = 0;
+      else if (smp_run) smp_clk = 1;
+    end
   end
   initial begin
     #1.3;
@@ -359,10 +363,49 @@ module rch_pair_unit_tb;
   // the pin changes at a random point inside a sample cycle
   task automatic set_flag(bit value, output int edge_before);
     @(posedge smp_clk);
-    #($urandom_range(500, 6500) * 0.001);
+    #($urandom_range(500, 6500) * 0.001 * smp_period / 7.5);
     edge_before = smp_edges;
     smp_clk_stable = value;
   endtask
+
+  // flags as the restore reads them, taken at the falling edge before it starts
+  logic [7:0] slot_valid_settled;
+  logic [1:0] overflow_settled;
+  logic [7:0] slot_valid_at_restore;
+  logic [1:0] overflow_at_restore;
+  logic [7:0] slot_clear_settled;
+  logic [1:0] overflow_clear_settled;
+  always @(negedge smp_clk) begin
+    slot_valid_settled = dut.slot_valid;
+    overflow_settled = dut.u_regs.overflow;
+    slot_clear_settled = dut.u_regs.slot_valid_update;
+    overflow_clear_settled = dut.u_regs.status_update;
+  end
+  always @(posedge dut.restore_active) begin
+    slot_valid_at_restore = slot_valid_settled;
+    overflow_at_restore = overflow_settled;
+  end
+
+  // clears taken from the restore's first edge on, when the restore no longer sees them, even where
+  // the flag is already clear
+  bit watch_late_clears = 0;
+  int edges_after_restore = 1000;
+  task automatic late_clear_check(input logic [7:0] slot_clear, input logic [1:0] overflow_clear, input int edge_count);
+    if (watch_late_clears && (slot_clear !== 8'h00 || overflow_clear !== 2'b00)) begin
+      fail($sformatf("slot clears %02x and overflow clears %02b taken %0d cycles after the restore started",
+                     slot_clear, overflow_clear, edge_count));
+    end
+  endtask
+  always @(posedge dut.restore_active) begin
+    late_clear_check(slot_clear_settled, overflow_clear_settled, 0);
+    edges_after_restore = 0;
+  end
+  always @(negedge smp_clk) begin
+    if (edges_after_restore < 40) begin
+      edges_after_restore++;
+      late_clear_check(dut.u_regs.slot_valid_update, dut.u_regs.status_update, edges_after_restore);
+    end
+  end
 
   int gated_edges_at_open = 0;
   always @(posedge dut.gate_enable) gated_edges_at_open = gated_edges;
@@ -452,6 +495,7 @@ module rch_pair_unit_tb;
   int mailbox_taken = 0;
   int mailbox_loads = 0;
   int clear_sent = 0;
+  int clear_merged = 0;
 
   task automatic count_send(input int transfers, input int violations);
     crossing_checks++;
@@ -468,11 +512,12 @@ module rch_pair_unit_tb;
     mailbox_loads += loads;
   endtask
 
-  task automatic count_clear(input int transfers, input int changes);
+  task automatic count_clear(input int transfers, input int merged, input int violations);
     crossing_checks++;
     crossing_active += transfers > 0;
-    crossing_violations += changes;
+    crossing_violations += violations;
     clear_sent += transfers;
+    clear_merged += merged;
   endtask
 
   task automatic crossing_summary();
@@ -483,6 +528,7 @@ module rch_pair_unit_tb;
     mailbox_taken = 0;
     mailbox_loads = 0;
     clear_sent = 0;
+    clear_merged = 0;
     count_send(dut.u_regs.u_save_slot_send.u_send_check.transfers, dut.u_regs.u_save_slot_send.u_send_check.violations);
     count_send(dut.u_regs.u_restore_slot_send.u_send_check.transfers, dut.u_regs.u_restore_slot_send.u_send_check.violations);
     count_send(dut.u_regs.u_lms_config_send.u_send_check.transfers, dut.u_regs.u_lms_config_send.u_send_check.violations);
@@ -507,10 +553,12 @@ module rch_pair_unit_tb;
     count_receive(dut.u_regs.u_init_freq_receive.u_receive_check.transfers,
                   dut.u_regs.u_init_freq_receive.u_receive_check.loads,
                   dut.u_regs.u_init_freq_receive.u_receive_check.violations);
-    count_clear(dut.u_regs.u_slot_valid_send.u_held_check.transfers, dut.u_regs.u_slot_valid_send.u_held_check.changes);
-    count_clear(dut.u_regs.u_status_send.u_held_check.transfers, dut.u_regs.u_status_send.u_held_check.changes);
-    $display("crossings: %0d mailbox transfers sent, %0d taken with %0d loads, %0d clear transfers, %0d violations",
-             mailbox_sent, mailbox_taken, mailbox_loads, clear_sent, crossing_violations);
+    count_clear(dut.u_regs.u_slot_valid_send.u_clear_check.transfers, dut.u_regs.u_slot_valid_send.u_clear_check.merged,
+                dut.u_regs.u_slot_valid_send.u_clear_check.violations);
+    count_clear(dut.u_regs.u_status_send.u_clear_check.transfers, dut.u_regs.u_status_send.u_clear_check.merged,
+                dut.u_regs.u_status_send.u_clear_check.violations);
+    $display("crossings: %0d mailbox transfers sent, %0d taken with %0d loads, %0d clear transfers with %0d clears merged, %0d violations",
+             mailbox_sent, mailbox_taken, mailbox_loads, clear_sent, clear_merged, crossing_violations);
     if (crossing_violations != 0) fail($sformatf("%0d crossing violations", crossing_violations));
     if (mailbox_sent == 0 || mailbox_taken == 0) fail("no mailbox transfer was checked");
   endtask
@@ -659,6 +707,169 @@ module rch_pair_unit_tb;
     $finish;
   endtask
 
+  logic [1:0] overflow_model = 2'b00;
+  bit         from_slot_model = 0;
+
+  function automatic string source_name(bit from_slot);
+    return from_slot ? "the slot" : "the initial values";
+  endfunction
+
+  // a stop that saves into one slot, then ring writes made while the clock is off, each its own packet
+  // and at least 6 ring cycles after the one before, then the restart. A clear written while stopped
+  // must reach its flag before the restore reads it, however many clears of other flags come after it.
+  task automatic stopped_writes(input logic [2:0] save, input logic [15:0] writes [$], input bit flag_at_return);
+    logic [7:0] flags_after;
+    logic [7:0] cleared = 8'h00;
+    logic [7:0] cleared_again = 8'h00;
+    logic [1:0] overflow_cleared = 2'b00;
+    bit         from_slot;
+
+    held_write(0, 8'(save));
+    smp_cycles(100);
+    stop(1);
+
+    // writes while stopped
+    foreach (writes[k]) begin
+      logic [7:0] address;
+      logic [7:0] data;
+      bit         held = 0;
+      address = writes[k][15:8];
+      data = writes[k][7:0];
+      for (int i = 0; i < 6; i++) begin
+        if (HELD_ADDRESS[i] == address) begin
+          held_write(i, data);
+          held = 1;
+        end
+      end
+      if (!held) ring_write(address, data);
+      if (address == 8'h04) begin
+        cleared_again |= cleared & data;
+        cleared |= data;
+      end
+      if (address == 8'h09) overflow_cleared |= data[2:1];
+    end
+
+    // the flags read unchanged until the clock returns
+    check_slot_valid();
+    ring_expect(8'h09, {3'b000, 1'b0, from_slot_model, overflow_model, 1'b1});
+    for (int i = 0; i < 8; i++) begin
+      if (cleared[i]) slot_valid_model[i] = 0;
+      flags_after[i] = slot_valid_model[i];
+    end
+    overflow_model &= ~overflow_cleared;
+    from_slot = slot_valid_model[restore_slot_model];
+    from_slot_model = from_slot;
+
+    // clock back, with the flag raised at the first edge or 6 cycles later
+    smp_run = 1;
+    if (!flag_at_return) smp_cycles(6);
+    restart(restore_slot_model, from_slot);
+    $display("restore of slot %0d after slot clears %02x and overflow clears %02b: from %s, flags %02x and overflow %02b as it started",
+             restore_slot_model, cleared, overflow_cleared, source_name(dut.restore_from_slot), slot_valid_at_restore,
+             overflow_at_restore);
+    if (slot_valid_at_restore !== flags_after) begin
+      fail($sformatf("restore started with flags %02x, expected %02x", slot_valid_at_restore, flags_after));
+    end
+    if (overflow_at_restore !== overflow_model) begin
+      fail($sformatf("restore started with overflow %0b, expected %0b", overflow_at_restore, overflow_model));
+    end
+    if (dut.active_slot !== restore_slot_model) fail($sformatf("restored slot %0d, expected %0d", dut.active_slot, restore_slot_model));
+    if (dut.restore_from_slot !== from_slot) begin
+      fail($sformatf("restore came from %s, expected %s", source_name(dut.restore_from_slot), source_name(from_slot)));
+    end
+    ring_expect(8'h09, {3'b000, 1'b1, from_slot, overflow_model, 1'b0});
+    check_slot_valid();
+
+    // cleared slots, those cleared twice included, still clear once a late clear would have landed
+    smp_cycles(40);
+    if ((dut.slot_valid & cleared) !== 8'h00) begin
+      fail($sformatf("slots %02x cleared while stopped read valid again", dut.slot_valid & cleared));
+    end
+    if (cleared_again != 8'h00) $display("slots %02x cleared twice while stopped read %02x", cleared_again, dut.slot_valid & cleared_again);
+  endtask
+
+  // a stop that saves into a slot, and the restart from it
+  task automatic save_into(input logic [2:0] slot);
+    held_write(0, 8'(slot));
+    smp_cycles(100);
+    stop(1);
+    clock_on();
+    from_slot_model = slot_valid_model[restore_slot_model];
+    restart(restore_slot_model, from_slot_model);
+  endtask
+
+  task automatic clears_while_stopped();
+    logic [15:0] writes [$];
+    $display("sample period %0.3f ns", smp_period);
+    watch_late_clears = 1;
+    power_on(0);
+    smp_cycles(20);
+    ready_mode = 0;
+    restart(restore_slot_model, 0);
+
+    // RESTORE_SLOT moves on while clears arrive, slot 3 cleared twice
+    save_into(3);
+    save_into(5);
+    writes = '{16'h0303, 16'h08fe, 16'h0304, 16'h0408, 16'h0801, 16'h0305, 16'h0408, 16'h0800, 16'h0300,
+               16'h0401, 16'h08fd};
+    stopped_writes(0, writes, 1);
+    if (dut.init_freq !== 8'hfd) fail($sformatf("INIT_FREQ landed as %02x, expected fd", dut.init_freq));
+
+    // the restore slot's clear between two others
+    save_into(6);
+    writes = '{16'h0307, 16'h0420, 16'h0790, 16'h0480, 16'h0506, 16'h0440, 16'h08f8};
+    stopped_writes(7, writes, 0);
+
+    // four clears, the restore slot's last
+    save_into(1);
+    save_into(4);
+    save_into(6);
+    writes = '{16'h0410, 16'h0302, 16'h0402, 16'h0810, 16'h0773, 16'h0440, 16'h0673, 16'h0404};
+    stopped_writes(2, writes, 1);
+
+    // two clears, the restore slot's last
+    save_into(3);
+    writes = '{16'h0304, 16'h08f0, 16'h0408, 16'h0691, 16'h0410};
+    stopped_writes(4, writes, 1);
+
+    // clears of other slots leave the restore slot valid
+    save_into(1);
+    writes = '{16'h0301, 16'h0420, 16'h0808, 16'h0480, 16'h0507, 16'h0782};
+    stopped_writes(5, writes, 1);
+
+    // overflow clears of both tracks, through the gated branch
+    ready_mode = 2;
+    for (int n = 0; n < 6000 && dut.u_regs.overflow !== 2'b11; n++) smp_cycles(1);
+    ready_mode = 1;
+    smp_cycles(300);
+    ready_mode = 0;
+    overflow_model = 2'b11;
+    ring_expect(8'h09, {3'b000, 1'b1, from_slot_model, overflow_model, 1'b0});
+    if (dut.u_regs.overflow !== 2'b11) begin
+      $display("no overflow on both tracks, the overflow clears are not checked");
+      fail("no overflow");
+    end else begin
+      writes = '{16'h0301, 16'h0902, 16'h0800, 16'h0904, 16'h0408};
+      stopped_writes(6, writes, 1);
+    end
+
+    ready_mode = 1;
+    smp_cycles(200);
+    stop(1);
+    clock_on();
+    repeat (400) @(posedge core_clk);
+    for (int t = 0; t < 2; t++) begin
+      if (expected[t].size() != 0) fail($sformatf("track %0d has %0d words never presented", t, expected[t].size()));
+    end
+    crossing_summary();
+    if (crossing_active < crossing_checks) begin
+      fail($sformatf("only %0d of %0d crossing checks saw a transfer", crossing_active, crossing_checks));
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
   string test = "sequence";
 
   initial begin
@@ -670,6 +881,9 @@ module rch_pair_unit_tb;
     if (test == "held") begin
       #200;
       held_writes();
+    end else if (test == "clears_while_stopped") begin
+      #200;
+      clears_while_stopped();
     end else if (test != "sequence") begin
       fail($sformatf("unknown test %s", test));
       $finish;
@@ -914,7 +1128,7 @@ module rch_pair_unit_tb;
     slot_valid_model[1] = 0;
     slot_valid_model[2] = 0;
     clock_on();
-    // the second clear crosses once the first has been acknowledged
+    // both clears land once the clock runs, each on its own toggle
     repeat (4) @(posedge ring_clk);
     check_slot_valid();
     restart(3'd1, 0);
@@ -1036,40 +1250,64 @@ module rch_pair_unit_tb;
 
 endmodule
 
-// the held data of a ring crossing stays unchanged from its toggle's flip until the destination's
-// reference returns, because the destination may take it at any edge in between
-module held_data_check #(
+// a clear written to a flag with nothing of its own crossing flips that flag's toggle at the next edge.
+// One written while the flag's last transfer is still crossing is merged into it and never sent later.
+module clear_send_check #(
   parameter int WIDTH = 8
 ) (
   input logic             clk,
   input logic             rst_n,
-  input logic [WIDTH-1:0] value,
-  input logic             toggle,
-  input logic             seen
+  input logic             write,
+  input logic [WIDTH-1:0] write_data,
+  input logic [WIDTH-1:0] toggle,
+  input logic [WIDTH-1:0] seen_sync
 );
 
+  string            name = $sformatf("%m");
   int               transfers = 0;
-  int               changes = 0;
-  logic [WIDTH-1:0] value_before;
-  logic             toggle_before;
-  bit               outstanding_before = 0;
+  int               merged = 0;
+  int               violations = 0;
+  logic [WIDTH-1:0] written_before;
+  logic [WIDTH-1:0] outstanding_before;
+  logic [WIDTH-1:0] merged_since_sent = '0;
+  logic [WIDTH-1:0] toggle_before;
   bit               started = 0;
 
   always @(posedge clk) begin
+    logic [WIDTH-1:0] flipped;
     if (!rst_n) begin
       started = 0;
+      merged_since_sent = '0;
     end else begin
-      if (started && value !== value_before && outstanding_before) begin
-        changes++;
-        $display("BENCH FAIL at %0t: %m: held value %0h changed to %0h while its transfer was outstanding",
-                 $time, value_before, value);
+      if (started) begin
+        flipped = toggle ^ toggle_before;
+        for (int i = 0; i < WIDTH; i++) begin
+          if (flipped[i] && outstanding_before[i]) begin
+            violations++;
+            $display("BENCH FAIL at %0t: %s: flag %0d sent while its previous transfer was outstanding", $time, name, i);
+          end else if (flipped[i] && !written_before[i] && merged_since_sent[i]) begin
+            violations++;
+            $display("BENCH FAIL at %0t: %s: merged clear of flag %0d sent after its transfer was seen", $time, name, i);
+          end else if (flipped[i] && !written_before[i]) begin
+            violations++;
+            $display("BENCH FAIL at %0t: %s: flag %0d sent with no clear written", $time, name, i);
+          end else if (!flipped[i] && written_before[i] && !outstanding_before[i]) begin
+            violations++;
+            $display("BENCH FAIL at %0t: %s: clear of flag %0d not sent at the next edge", $time, name, i);
+          end
+        end
+        transfers += $countones(flipped);
+        merged_since_sent &= ~flipped;
       end
-      if (started && toggle !== toggle_before) transfers++;
+
+      // merged clears
+      written_before = write ? write_data : '0;
+      merged += $countones(written_before & (toggle ^ seen_sync));
+      merged_since_sent |= written_before & (toggle ^ seen_sync);
       started = 1;
     end
-    value_before = value;
     toggle_before = toggle;
-    outstanding_before = toggle !== seen;
+    outstanding_before = toggle ^ seen_sync;
   end
 
 endmodule
@@ -1194,8 +1432,8 @@ module mailbox_receive_check #(
 
 endmodule
 
-bind rch_clear_send held_data_check #(.WIDTH(WIDTH)) u_held_check (
-  .clk(clk), .rst_n(rst_n), .value(held), .toggle(toggle), .seen(seen));
+bind rch_clear_send clear_send_check #(.WIDTH(WIDTH)) u_clear_check (
+  .clk(clk), .rst_n(rst_n), .write(write), .write_data(write_data), .toggle(toggle), .seen_sync(seen_sync));
 
 bind rch_mailbox_send mailbox_send_check #(.WIDTH(WIDTH)) u_send_check (
   .clk(clk), .rst_n(rst_n), .write(write), .entries(entries), .index(index), .sent_index(sent_index),

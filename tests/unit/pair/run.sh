@@ -40,4 +40,10 @@ done
 # ring writes repeated while the sample clock is stopped
 "$out/rch_pair_unit_tb" +test=held > "$out/held.log" 2>&1 || true
 verdict held "$out/held.log"
+
+# clears written while the sample clock is stopped, at both sample periods
+for period in 7.5 6.667; do
+  "$out/rch_pair_unit_tb" +test=clears_while_stopped +smp_period="$period" > "$out/clears_while_stopped_$period.log" 2>&1 || true
+  verdict "clears_while_stopped $period ns" "$out/clears_while_stopped_$period.log"
+done
 exit $status
