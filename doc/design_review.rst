@@ -419,9 +419,30 @@ constraints.
        frame n with frame n+1 until its next restart.
      - high
      - A restart word on an estimated place is placed only from the partner's restart word of the same
-       reset; otherwise its track waits for a word at the head. The group still loses the first required
-       frame pair after such an overflow in some rounds, which stands as an open item. Release 1.5.
-     - ``restart_overflow`` of the top's unit bench, a listed miss
+       reset; otherwise its track waits for a word at the head. Release 1.5. The losses that remained are
+       F12.
+     - ``restart_overflow`` of the top's unit bench
+   * - F12
+     - The same hold with a stop onto a saved slot, a stop onto the initial values or a sample soft reset of
+       group 1 during it: the reset's restart words, taken behind the backlog, left both places estimated
+       and killed the overflow watch, so the overflow's restart words were placed from nothing, both
+       tracks stayed unplaced until the head, and the second mark's frame pair after the overflow's restart
+       word was lost. With that mended, at 1,000 bits of skew a held mark found soon after the release kept
+       a buffer within 15 words of full for 1,000 cycles, and it overflowed a second time.
+     - high
+     - The overflow watch starts only on an exact place and then runs on through restart words before its
+       slot and the places that they leave. While it runs, a held mark is dropped once the buffer's room
+       falls below 64 bits (specification, Sync, alignment and de-interleave). Release 1.6.
+     - ``restart_overflow`` of the top's unit bench at both periods
+   * - F13
+     - A stop saved slot 0. While the clock was stopped the ring cleared slot 3's flag and then slot 0's,
+       with ``RESTORE_SLOT`` at 0. The first clear crossed, the second waited for the first one's
+       acknowledgement, which a stopped clock cannot give, and landed after the restore had read the flags,
+       so slot 0 was restored and ``STATUS`` bit 3 read 1. ``STATUS`` overflow clears used the same sender.
+     - medium
+     - Each flag of ``SLOT_VALID`` and ``STATUS`` is cleared through a toggle of its own, and a clear of a
+       flag whose last clear is still crossing is merged into it (specification, Ring). Release 1.6.
+     - ``clears_while_stopped`` of the partition's unit bench at both periods
 
 Also noted: sign-off's bench never reaches the saturating ``INIT_FREQ`` branch, so a grade built without the
 change would still pass it. The grade runs ``test=init_freq`` at RTL at both periods (run

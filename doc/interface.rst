@@ -141,8 +141,9 @@ passes the node, and a read returns the value at that cycle.
 synchronized toggle. An entry never changes while the destination can still load it, so each value is
 loaded whole. A register written several times while its destination clock is stopped delivers only its
 last value. A write made before the previous one has been acknowledged is delivered on a toggle of its own
-after the acknowledgement. Clear masks and soft reset commands cross as held data with a synchronized
-toggle.
+after the acknowledgement. Each flag of ``SLOT_VALID`` and ``STATUS`` is cleared through a toggle of its
+own, and a clear of a flag whose last clear is still crossing is merged into that one. Soft reset commands
+cross as a toggle.
 Sample-side copies land within 4 gated sample cycles after the destination clock runs. Read-only status
 bits are synchronized into the ring domain with two flops each.
 
@@ -225,6 +226,9 @@ ring write of 1 to an overflow bit of      Same rule: in the same cycle the hard
 ``STATUS`` and a new overflow
 ring write of ``RESTORE_SLOT`` while the   The write lands within 4 gated cycles after the clock returns,
 group is stopped                           before the restore reads it, so the new slot is restored.
+ring writes of 1 to ``SLOT_VALID`` bits    Every clear lands within 3 cycles after the clock returns, before
+while the group is stopped                 the restore reads the flags, whatever their number and order. A
+                                           slot whose flag was cleared is not restored.
 ring write of ``SAVE_SLOT`` during a save  The slot is sampled at the start of the save. The write applies to
                                            the next stop.
 ``COMMAND`` soft reset during a save or a  Deferred until the save or restore ends, then performed.
