@@ -703,9 +703,12 @@ placed is dropped at once.
 The held mark is dropped, and only the held track returns to search, once the partner has consumed more
 than W past it, once the partner has waited 64 cycles for a word (its clock has stopped), or, while the
 partner is not placed, once the tape clock has run W past the held mark. While the held track's overflow
-watch runs, the mark is also dropped once the buffer's room falls below 64 bits, so that the hold cannot
+watch runs, the mark is also dropped once the buffer's room falls below 160 bits, so that the hold cannot
 overflow the buffer a second time while it drains. The watch gives the room because the buffer was full
-at its read: 31 bits for each word read since then and one word more, less the tape bits since then. A
+at its read: 31 bits for each word read since then and one word more, less the tape bits since then. The
+160 bits cover the input buffer's 5 words, which the track works off at 2 bits a cycle before
+``eb_ready`` rises, the read and the read pointer's synchronizer, about 100 bits of tape in all, and the
+packer's partial word. A
 partner mark found before that
 pairs if it lies within W of the held mark. When the marks of both tracks are found and lie more than W
 apart, the one that lies behind is dropped and the other stays held. W covers a static track skew of up

@@ -36,6 +36,7 @@ module rch_track_align (
   localparam logic [7:0]  FREE_WORDS = 8'd129;
   localparam logic [7:0]  FREE_FIRST = 8'd124;
   localparam logic signed [13:0] MATCH_BITS = 14'sd64;
+  localparam logic signed [15:0] ROOM_BITS = 16'sd160;
 
   logic [11:0]      tape_fraction;
   logic [12:0]      fraction_sum;
@@ -302,14 +303,16 @@ module rch_track_align (
     end
 
     // the buffer was full at the watch's read, so the watch also gives its room, from the words read and
-    // the tape bits since then; a held mark is dropped before the hold can overflow the buffer again
+    // the tape bits since then. A held mark is dropped while the room still covers the input buffer's 5
+    // words worked off before eb_ready rises, the read and the pointer's synchronizer, about 100 bits of
+    // tape, and the packer's partial word, so that the hold cannot overflow the buffer again.
     assign watch_room[t] = {3'd0, free_count[t], 5'd0} - {8'd0, free_count[t]} + 16'd31 - {2'd0, free_behind[t]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         crowded[t] <= 1'b0;
       end else begin
-        crowded[t] <= free_valid[t] && $signed(watch_room[t]) < 16'sd64;
+        crowded[t] <= free_valid[t] && $signed(watch_room[t]) < ROOM_BITS;
       end
     end
 

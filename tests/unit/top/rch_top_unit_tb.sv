@@ -797,6 +797,180 @@ module rch_top_unit_tb;
     end
   endtask
 
+  // a round's settings printed as the tables of restart_overflow
+  function automatic string settings(int values [4]);
+    return $sformatf("'{%0d, %0d, %0d, %0d}", values[0], values[1], values[2], values[3]);
+  endfunction
+
+  function automatic string kind_settings(int kinds [4]);
+    string text;
+    text = "'{";
+    for (int g = 0; g < 4; g++) begin
+      text = {text, g == 0 ? "" : ", ", kinds[g] == RESTORE ? "RESTORE" : kinds[g] == INITIAL_VALUES
+              ? "INITIAL_VALUES" : kinds[g] == SOFT_RESET ? "SOFT_RESET" : "-1"};
+    end
+    return {text, "}"};
+  endfunction
+
+  // one round of restart_overflow: the groups started with new skews and rates, the hold through the
+  // restarts and overflows, and the pairs required after each
+  task automatic restart_overflow_round(int round, int skews [4], int rates [4], int kinds [4], int points [4],
+                                        int cycles [4], int places [4], int extra, int duty);
+    int first [4];
+    int gate [4];
+    int counts [4][2];
+    int dropped [4][2];
+    int restarts [4][2];
+    int mixed [4];
+    realtime stored_at [4][2];
+    realtime released;
+    bit draining;
+    bit done;
+    int waited;
+
+    // backlogs of the last round worked off, apart from the bits of a held mark
+    if (round > 0) begin
+      bit busy;
+      waited = 0;
+      do begin
+        busy = 0;
+        for (int g = 0; g < 4; g++) begin
+          busy |= buffered_bits[g][0] >= 1100 || buffered_bits[g][1] >= 1100;
+        end
+        @(negedge core_clk);
+        waited++;
+      end while (busy && waited < 30000);
+      if (busy) begin
+        fail($sformatf("elastic buffers still held%s", buffer_fill()));
+      end
+    end
+
+    fork
+      start_group(0, skews[0], rates[0], round == 0, first[0]);
+      start_group(1, skews[1], rates[1], round == 0, first[1]);
+      start_group(2, skews[2], rates[2], round == 0, first[2]);
+      start_group(3, skews[3], rates[3], round == 0, first[3]);
+    join
+    for (int g = 0; g < 4; g++) begin
+      gate[g] = first[g] + 1;
+    end
+    wait_whole(gate, 60000);
+
+    // hold through the restarts until every track has dropped words
+    @(negedge core_clk);
+    counts = track_overflows;
+    mixed = mixed_group;
+    for (int g = 0; g < 4; g++) begin
+      align_notes[g] = '{"", ""};
+      restart_stored[g] = 0;
+    end
+    fmt_ready = 0;
+    hold_released = 0;
+    $display("%0t round %0d: fmt_ready falls", $time, round);
+    fork
+      restart_then_overflow(0, kinds[0], points[0], cycles[0], places[0]);
+      restart_then_overflow(1, kinds[1], points[1], cycles[1], places[1]);
+      restart_then_overflow(2, kinds[2], points[2], cycles[2], places[2]);
+      restart_then_overflow(3, kinds[3], points[3], cycles[3], places[3]);
+    join
+    run_cycles(extra);
+    @(negedge core_clk);
+    restarts = restart_words;
+    fmt_ready = 1;
+    hold_released = 1;
+    released = $realtime;
+    $display("%0t round %0d: fmt_ready rises %0d cycles after the last track overflowed, then high in %0d%%",
+             $time, round, extra, duty);
+
+    // release, in some rounds for a share of the cycles
+    draining = 1;
+    fork
+      begin
+        run_cycles(1000);
+        while (draining) begin
+          @(negedge core_clk);
+          fmt_ready = draining ? ($urandom % 100) < duty : 1;
+        end
+      end
+    join_none
+
+    // the overflow's restart word of each track
+    waited = 0;
+    for (int g = 0; g < 4; g++) begin
+      stored_at[g] = '{0.0, 0.0};
+    end
+    do begin
+      @(negedge core_clk);
+      waited++;
+      done = 1;
+      for (int g = 0; g < 4; g++) begin
+        for (int t = 0; t < 2; t++) begin
+          if (stored_at[g][t] == 0.0 && restart_words[g][t] != restarts[g][t]) begin
+            stored_at[g][t] = $realtime;
+          end
+          done &= stored_at[g][t] != 0.0;
+        end
+      end
+    end while (!done && waited < 30000);
+    if (!done) begin
+      fail("a track stored no restart word after the release");
+    end
+
+    for (int g = 0; g < 4; g++) begin
+      int gap;
+      int resume;
+      gap = gap_frame[g][0] < gap_frame[g][1] ? gap_frame[g][0] : gap_frame[g][1];
+      resume = resume_frame[g][0] > resume_frame[g][1] ? resume_frame[g][0] : resume_frame[g][1];
+      required_to[g].push_back(gap - 1);
+      required_from[g].push_back(resume + (kinds[g] == SOFT_RESET || kinds[g] == INITIAL_VALUES ? 2 : 1));
+      gate[g] = required_from[g][$] + 4;
+    end
+    dropped = track_overflows;
+    wait_whole(gate, 60000);
+    draining = 0;
+    @(negedge core_clk);
+    @(negedge core_clk);
+    for (int g = 0; g < 4; g++) begin
+      if (track_overflows[g] != dropped[g]) begin
+        fail($sformatf("group %0d overflowed again, %0d/%0d words, before the pairs after the restart were sent",
+                       g, track_overflows[g][0] - dropped[g][0], track_overflows[g][1] - dropped[g][1]));
+      end
+    end
+
+    // pairs after the reset and after the overflow, and how each track was placed
+    for (int g = 0; g < 4; g++) begin
+      string restart;
+      string lost;
+      string after;
+      int    count;
+      count = required_from[g].size();
+      restart = $sformatf("round %0d: group %0d, skew %0d, %s", round, g, skew_bits[g],
+                          kinds[g] < 0 ? "no restart"
+                          : $sformatf("%s with restart words behind %0d/%0d bits", restart_names[kinds[g]],
+                                      restart_behind[g][0], restart_behind[g][1]));
+      $display("%s, dropped %0d/%0d words from frames %0d and %0d from %t and %t, overflow's restart words stored at %t and %t before marks %0d and %0d",
+               restart, track_overflows[g][0] - counts[g][0], track_overflows[g][1] - counts[g][1],
+               gap_frame[g][0], gap_frame[g][1], dropped_at[g][0], dropped_at[g][1], stored_at[g][0],
+               stored_at[g][1], resume_frame[g][0], resume_frame[g][1]);
+      $display("round %0d: group %0d track A%s", round, g, align_notes[g][0]);
+      $display("round %0d: group %0d track B%s", round, g, align_notes[g][1]);
+      lost = "";
+      if (kinds[g] >= 0) begin
+        lost = lost_pairs(g, required_from[g][count - 2], required_to[g][count - 2]);
+        $display("round %0d: group %0d, frame pairs %0d to %0d required after the reset, lost%s", round, g,
+                 required_from[g][count - 2], required_to[g][count - 2], lost == "" ? " none" : lost);
+      end
+      after = lost_pairs(g, required_from[g][count - 1], gate[g]);
+      $display("round %0d: group %0d, frame pairs %0d to %0d required after the overflow, lost%s, frame pairs of two frames %0d",
+               round, g, required_from[g][count - 1], gate[g], after == "" ? " none" : after,
+               mixed_group[g] - mixed[g]);
+      lost = {lost, after};
+      if (lost != "") begin
+        fail($sformatf("%s: lost frame pairs%s", restart, lost));
+      end
+    end
+  endtask
+
   initial begin
     bit [7:0] value;
     bit [7:0] status;
@@ -1693,166 +1867,79 @@ module rch_top_unit_tb;
                               '{300, 2100, 0, 0}, '{0, 0, 0, 900}, '{0, 0, 0, 0}};
         int extra [7] = '{0, 1500, 3000, 600, 5000, 2200, 3000};
         int duty [7] = '{100, 100, 50, 100, 60, 100, 100};
-        int first [4];
-        int gate [4];
-        int counts [4][2];
-        int dropped [4][2];
-        int restarts [4][2];
-        int mixed [4];
-        realtime stored_at [4][2];
-        realtime released;
-        bit draining;
-        bit done;
-        int waited;
         watchdog_us = 30000;
         $timeformat(-6, 3, " us", 0);
         for (int g = 0; g < 4; g++) begin
           contiguous[g] = 0;
         end
         for (int r = 0; r < 7; r++) begin
-          // backlogs of the last round worked off, apart from the bits of a held mark
-          if (r > 0) begin
-            bit busy;
-            waited = 0;
-            do begin
-              busy = 0;
-              for (int g = 0; g < 4; g++) begin
-                busy |= buffered_bits[g][0] >= 1100 || buffered_bits[g][1] >= 1100;
-              end
-              @(negedge core_clk);
-              waited++;
-            end while (busy && waited < 30000);
-            if (busy) begin
-              fail($sformatf("elastic buffers still held%s", buffer_fill()));
-            end
-          end
-
-          fork
-            start_group(0, skews[r][0], rates[r][0], r == 0, first[0]);
-            start_group(1, skews[r][1], rates[r][1], r == 0, first[1]);
-            start_group(2, skews[r][2], rates[r][2], r == 0, first[2]);
-            start_group(3, skews[r][3], rates[r][3], r == 0, first[3]);
-          join
-          for (int g = 0; g < 4; g++) begin
-            gate[g] = first[g] + 1;
-          end
-          wait_whole(gate, 60000);
-
-          // hold through the restarts until every track has dropped words
-          @(negedge core_clk);
-          counts = track_overflows;
-          mixed = mixed_group;
-          for (int g = 0; g < 4; g++) begin
-            align_notes[g] = '{"", ""};
-            restart_stored[g] = 0;
-          end
-          fmt_ready = 0;
-          hold_released = 0;
-          $display("%0t round %0d: fmt_ready falls", $time, r);
-          fork
-            restart_then_overflow(0, kinds[r][0], points[r][0], cycles[r][0], places[r][0]);
-            restart_then_overflow(1, kinds[r][1], points[r][1], cycles[r][1], places[r][1]);
-            restart_then_overflow(2, kinds[r][2], points[r][2], cycles[r][2], places[r][2]);
-            restart_then_overflow(3, kinds[r][3], points[r][3], cycles[r][3], places[r][3]);
-          join
-          run_cycles(extra[r]);
-          @(negedge core_clk);
-          restarts = restart_words;
-          fmt_ready = 1;
-          hold_released = 1;
-          released = $realtime;
-          $display("%0t round %0d: fmt_ready rises %0d cycles after the last track overflowed, then high in %0d%%",
-                   $time, r, extra[r], duty[r]);
-
-          // release, in some rounds for a share of the cycles
-          draining = 1;
-          fork
-            begin
-              run_cycles(1000);
-              while (draining) begin
-                @(negedge core_clk);
-                fmt_ready = draining ? ($urandom % 100) < duty[r] : 1;
-              end
-            end
-          join_none
-
-          // the overflow's restart word of each track
-          waited = 0;
-          for (int g = 0; g < 4; g++) begin
-            stored_at[g] = '{0.0, 0.0};
-          end
-          do begin
-            @(negedge core_clk);
-            waited++;
-            done = 1;
-            for (int g = 0; g < 4; g++) begin
-              for (int t = 0; t < 2; t++) begin
-                if (stored_at[g][t] == 0.0 && restart_words[g][t] != restarts[g][t]) begin
-                  stored_at[g][t] = $realtime;
-                end
-                done &= stored_at[g][t] != 0.0;
-              end
-            end
-          end while (!done && waited < 30000);
-          if (!done) begin
-            fail("a track stored no restart word after the release");
-          end
-
-          for (int g = 0; g < 4; g++) begin
-            int gap;
-            int resume;
-            gap = gap_frame[g][0] < gap_frame[g][1] ? gap_frame[g][0] : gap_frame[g][1];
-            resume = resume_frame[g][0] > resume_frame[g][1] ? resume_frame[g][0] : resume_frame[g][1];
-            required_to[g].push_back(gap - 1);
-            required_from[g].push_back(resume + (kinds[r][g] == SOFT_RESET || kinds[r][g] == INITIAL_VALUES ? 2 : 1));
-            gate[g] = required_from[g][$] + 4;
-          end
-          dropped = track_overflows;
-          wait_whole(gate, 60000);
-          draining = 0;
-          @(negedge core_clk);
-          @(negedge core_clk);
-          for (int g = 0; g < 4; g++) begin
-            if (track_overflows[g] != dropped[g]) begin
-              fail($sformatf("group %0d overflowed again, %0d/%0d words, before the pairs after the restart were sent",
-                             g, track_overflows[g][0] - dropped[g][0], track_overflows[g][1] - dropped[g][1]));
-            end
-          end
-
-          // pairs after the reset and after the overflow, and how each track was placed
-          for (int g = 0; g < 4; g++) begin
-            string restart;
-            string lost;
-            string after;
-            int    count;
-            count = required_from[g].size();
-            restart = $sformatf("round %0d: group %0d, skew %0d, %s", r, g, skew_bits[g],
-                                kinds[r][g] < 0 ? "no restart"
-                                : $sformatf("%s with restart words behind %0d/%0d bits", restart_names[kinds[r][g]],
-                                            restart_behind[g][0], restart_behind[g][1]));
-            $display("%s, dropped %0d/%0d words from frames %0d and %0d from %t and %t, overflow's restart words stored at %t and %t before marks %0d and %0d",
-                     restart, track_overflows[g][0] - counts[g][0], track_overflows[g][1] - counts[g][1],
-                     gap_frame[g][0], gap_frame[g][1], dropped_at[g][0], dropped_at[g][1], stored_at[g][0],
-                     stored_at[g][1], resume_frame[g][0], resume_frame[g][1]);
-            $display("round %0d: group %0d track A%s", r, g, align_notes[g][0]);
-            $display("round %0d: group %0d track B%s", r, g, align_notes[g][1]);
-            lost = "";
-            if (kinds[r][g] >= 0) begin
-              lost = lost_pairs(g, required_from[g][count - 2], required_to[g][count - 2]);
-              $display("round %0d: group %0d, frame pairs %0d to %0d required after the reset, lost%s", r, g,
-                       required_from[g][count - 2], required_to[g][count - 2], lost == "" ? " none" : lost);
-            end
-            after = lost_pairs(g, required_from[g][count - 1], gate[g]);
-            $display("round %0d: group %0d, frame pairs %0d to %0d required after the overflow, lost%s, frame pairs of two frames %0d",
-                     r, g, required_from[g][count - 1], gate[g], after == "" ? " none" : after,
-                     mixed_group[g] - mixed[g]);
-            lost = {lost, after};
-            if (lost != "") begin
-              fail($sformatf("%s: lost frame pairs%s", restart, lost));
-            end
-          end
+          restart_overflow_round(r, skews[r], rates[r], kinds[r], points[r], cycles[r], places[r], extra[r], duty[r]);
         end
         check_required();
+      end
+
+      // restart_overflow with settings drawn from +seed, four rounds that each restart one or two groups.
+      // A seed of 0 is refused, because Verilator takes it as a request for a fresh random seed.
+      "restart_overflow_random": begin
+        int seed;
+        int skews [4];
+        int rates [4];
+        int kinds [4];
+        int points [4];
+        int cycles [4];
+        int places [4];
+        int extra;
+        int duty;
+        int chosen;
+        if (!$value$plusargs("seed=%d", seed)) begin
+          seed = 1;
+        end
+        if (seed == 0) begin
+          fail("seed 0 does not repeat");
+        end else begin
+          void'($urandom(seed));
+          $display("seed %0d", seed);
+          watchdog_us = 30000;
+          $timeformat(-6, 3, " us", 0);
+          for (int g = 0; g < 4; g++) begin
+            contiguous[g] = 0;
+          end
+          for (int r = 0; r < 4; r++) begin
+            for (int g = 0; g < 4; g++) begin
+              skews[g] = int'($urandom % 2001) - 1000;
+              rates[g] = 97510 + int'($urandom % 981);
+              kinds[g] = -1;
+              points[g] = 0;
+              cycles[g] = 0;
+              places[g] = 0;
+            end
+
+            // one or two groups restarted
+            chosen = $urandom % 4;
+            kinds[chosen] = $urandom % 3;
+            if ($urandom % 2 == 1) begin
+              chosen = (chosen + 1 + $urandom % 3) % 4;
+              kinds[chosen] = $urandom % 3;
+            end
+            for (int g = 0; g < 4; g++) begin
+              if (kinds[g] >= 0) begin
+                points[g] = 100 + $urandom % 1401;
+              end
+              if (kinds[g] == RESTORE || kinds[g] == INITIAL_VALUES) begin
+                cycles[g] = 32 + $urandom % 1969;
+                places[g] = $urandom % 2144;
+              end
+            end
+            extra = $urandom % 5001;
+            duty = 50 + $urandom % 51;
+
+            $display("round %0d settings: skews %s, rates %s, kinds %s, points %s, cycles %s, places %s, extra %0d, duty %0d",
+                     r, settings(skews), settings(rates), kind_settings(kinds), settings(points), settings(cycles),
+                     settings(places), extra, duty);
+            restart_overflow_round(r, skews, rates, kinds, points, cycles, places, extra, duty);
+          end
+          check_required();
+        end
       end
 
       default: begin

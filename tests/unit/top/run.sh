@@ -6,7 +6,7 @@ root=$(pwd)
 here=$root/tests/unit/top
 out=${OUT:-$root/build/top/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests=${*:-"workload errors skew skew_limit restart backpressure ring soft_reset skew_marks skew_restart skew_restart@6.667 sync_tol_hold skew_sweep skew_sweep@6.667 backpressure_marks backpressure_marks@6.667 overflow_marks overflow_marks@6.667 skew_backlog skew_backlog@6.667 overflow_one_track overflow_one_track@6.667 restart_backlog restart_backlog@6.667 restart_overflow restart_overflow@6.667"}
+tests=${*:-"workload errors skew skew_limit restart backpressure ring soft_reset skew_marks skew_restart skew_restart@6.667 sync_tol_hold skew_sweep skew_sweep@6.667 backpressure_marks backpressure_marks@6.667 overflow_marks overflow_marks@6.667 skew_backlog skew_backlog@6.667 overflow_one_track overflow_one_track@6.667 restart_backlog restart_backlog@6.667 restart_overflow restart_overflow@6.667 restart_overflow_random:1 restart_overflow_random:2 restart_overflow_random:3 restart_overflow_random:1@6.667 restart_overflow_random:2@6.667 restart_overflow_random:16@6.667"}
 mkdir -p "$out"
 
 # the model's frame builder is kept as a loop, because unrolling it takes Verilator several minutes
@@ -25,11 +25,14 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 misses=""
 
 status=0
-# a test named test@period runs at that clock period in ns
+# a test named test@period runs at that clock period in ns, and one named test:seed with +seed=seed
 for test in $tests; do
   period=${test#*@}
   [ "$period" = "$test" ] && period=7.5
-  "$out/rch_top_unit_tb" +test="${test%@*}" +period_ns="$period" > "$out/$test.log" 2>&1 || true
+  name=${test%@*}
+  seed=${name#*:}
+  [ "$seed" = "$name" ] && seed=1
+  "$out/rch_top_unit_tb" +test="${name%:*}" +period_ns="$period" +seed="$seed" > "$out/$test.log" 2>&1 || true
   listed=0
   case " $misses " in *" $test "*) listed=1 ;; esac
   if grep -q "^BENCH PASS" "$out/$test.log" && ! grep -q "BENCH FAIL" "$out/$test.log"; then
