@@ -137,6 +137,9 @@ if {$env(ROUND) > 1} {
   clocks_within $clock_skew_target
 }
 buffer_violating_nets $build/reports/eco_electrical_$env(ROUND).txt
+if {$env(ROUND) == 1 && [info exists eco_area_recovery]} {
+  repair_timing -recover_power $eco_area_recovery -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp
 detailed_placement
