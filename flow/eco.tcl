@@ -109,6 +109,41 @@ proc buffer_violating_nets {report {strong_buffer sg13g2_buf_8}} {
   }
   puts "electrical: a $strong_buffer beside the driver of $count nets"
 }
+# the cells from each output back through buffers to its driver. Area recovery leaves them alone, since
+# the top's budgets for the partition's outputs are tighter than the partition's own: sized down, u_pair0's
+# scan_out[2] in speed grade 150 left its pin 4.404 ns after the clock and missed the top's by 0.286 ns
+proc output_drivers {} {
+  set kept {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+      continue
+    }
+    set net [$port getNet]
+    for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      lappend kept $driver
+      if {![string match sg13g2_buf* [[$driver getMaster] getName]] && ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net NULL
+      foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          set net [$pin getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $kept]
+}
+
 # then hold, kept from eating the setup margin, and setup by sizing alone. repair_design is left out
 # here: it judges the nets that it makes on wire-load estimates, and a buffer that it added on the
 # second full top drove a 1.6 mm route at 436 fF against 300. A hold repair that was free to break
@@ -138,7 +173,15 @@ if {$env(ROUND) > 1} {
 }
 buffer_violating_nets $build/reports/eco_electrical_$env(ROUND).txt
 if {$env(ROUND) == 1 && [info exists eco_area_recovery]} {
+  set kept [output_drivers]
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
   repair_timing -recover_power $eco_area_recovery -setup_margin $setup_margin
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  puts "area recovery: [llength $kept] cells that drive outputs kept"
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp
