@@ -8,19 +8,19 @@ rch_pair,bench_restart_mark_group2_stop0,2
 rch_pair,bench_restart_mark_group3_stop1,1
 rch_pair,bench_stop_restart_cycles,25198
 rch_pair,bench_words_per_kcycle,234.1
-rch_pair,cell_area_um2,578139
+rch_pair,cell_area_um2,581403
 rch_pair,core_area_um2,1.40444e+06
 rch_pair,die_area_um2,1.50188e+06
-rch_pair,excepted_endpoints,22426
+rch_pair,excepted_endpoints,22618
 rch_pair,exceptions,20
-rch_pair,hold_slack_ns,0.068357
+rch_pair,hold_slack_ns,0.084722
 rch_pair,max_delays_ns,47.5
 rch_pair,period_ns,7.5
-rch_pair,power_mw,65.2656
-rch_pair,setup_slack_ns,0.92747
-rch_pair,synth_cells,34455
-rch_pair,timed_endpoints,22175
-rch_pair,wire_length_um,1.29564e+06
+rch_pair,power_mw,65.5044
+rch_pair,setup_slack_ns,0.861367
+rch_pair,synth_cells,34721
+rch_pair,timed_endpoints,22343
+rch_pair,wire_length_um,1.30555e+06
 rch_pair-eco,bench_cycles,18643
 rch_pair-eco,bench_gate_latency_cycles,9
 rch_pair-eco,bench_restart_mark_group0_stop0,1
