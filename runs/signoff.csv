@@ -74,19 +74,19 @@ rch_top,bench_restart_mark_group2_stop0,2
 rch_top,bench_restart_mark_group3_stop1,1
 rch_top,bench_stop_restart_cycles,25198
 rch_top,bench_words_per_kcycle,234.1
-rch_top,cell_area_um2,597774
+rch_top,cell_area_um2,605984
 rch_top,core_area_um2,8.27755e+06
 rch_top,die_area_um2,8.48832e+06
-rch_top,excepted_endpoints,16632
+rch_top,excepted_endpoints,16664
 rch_top,exceptions,12
-rch_top,hold_slack_ns,0.100313
+rch_top,hold_slack_ns,0.098878
 rch_top,max_delays_ns,47.5
 rch_top,period_ns,7.5
-rch_top,power_mw,317.96
-rch_top,setup_slack_ns,0.240934
-rch_top,synth_cells,30933
-rch_top,timed_endpoints,25414
-rch_top,wire_length_um,1.80358e+06
+rch_top,power_mw,318.828
+rch_top,setup_slack_ns,0.318087
+rch_top,synth_cells,32109
+rch_top,timed_endpoints,25462
+rch_top,wire_length_um,1.82603e+06
 rch_top-eco,bench_cycles,18643
 rch_top-eco,bench_gate_latency_cycles,9
 rch_top-eco,bench_restart_mark_group0_stop0,1
