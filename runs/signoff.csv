@@ -52,19 +52,19 @@ rch_pair_g150,bench_restart_mark_group2_stop0,2
 rch_pair_g150,bench_restart_mark_group3_stop1,1
 rch_pair_g150,bench_stop_restart_cycles,25197
 rch_pair_g150,bench_words_per_kcycle,234.2
-rch_pair_g150,cell_area_um2,580813
+rch_pair_g150,cell_area_um2,582695
 rch_pair_g150,core_area_um2,1.40444e+06
 rch_pair_g150,die_area_um2,1.50188e+06
-rch_pair_g150,excepted_endpoints,22426
+rch_pair_g150,excepted_endpoints,22618
 rch_pair_g150,exceptions,20
-rch_pair_g150,hold_slack_ns,0.098371
+rch_pair_g150,hold_slack_ns,0.027059
 rch_pair_g150,max_delays_ns,46.667
 rch_pair_g150,period_ns,6.667
-rch_pair_g150,power_mw,73.5091
-rch_pair_g150,setup_slack_ns,0.152803
-rch_pair_g150,synth_cells,34455
-rch_pair_g150,timed_endpoints,22175
-rch_pair_g150,wire_length_um,1.30537e+06
+rch_pair_g150,power_mw,73.658
+rch_pair_g150,setup_slack_ns,0.106366
+rch_pair_g150,synth_cells,34721
+rch_pair_g150,timed_endpoints,22343
+rch_pair_g150,wire_length_um,1.31732e+06
 rch_top,bench_cycles,18643
 rch_top,bench_gate_latency_cycles,9
 rch_top,bench_restart_mark_group0_stop0,1
