@@ -118,16 +118,16 @@ rch_top_g150,bench_restart_mark_group2_stop0,2
 rch_top_g150,bench_restart_mark_group3_stop1,1
 rch_top_g150,bench_stop_restart_cycles,25197
 rch_top_g150,bench_words_per_kcycle,234.2
-rch_top_g150,cell_area_um2,598324
+rch_top_g150,cell_area_um2,606383
 rch_top_g150,core_area_um2,8.27755e+06
 rch_top_g150,die_area_um2,8.48832e+06
-rch_top_g150,excepted_endpoints,16630
+rch_top_g150,excepted_endpoints,16664
 rch_top_g150,exceptions,12
-rch_top_g150,hold_slack_ns,0.096563
+rch_top_g150,hold_slack_ns,0.100649
 rch_top_g150,max_delays_ns,46.667
 rch_top_g150,period_ns,6.667
-rch_top_g150,power_mw,358.296
-rch_top_g150,setup_slack_ns,0.209116
-rch_top_g150,synth_cells,30933
-rch_top_g150,timed_endpoints,25413
-rch_top_g150,wire_length_um,1.80388e+06
+rch_top_g150,power_mw,358.817
+rch_top_g150,setup_slack_ns,0.249683
+rch_top_g150,synth_cells,32109
+rch_top_g150,timed_endpoints,25462
+rch_top_g150,wire_length_um,1.83347e+06
