@@ -432,8 +432,8 @@ constraints.
      - high
      - The overflow watch starts only on an exact place and then runs on through restart words before its
        slot and the places that they leave. While it runs, a held mark is dropped once the buffer's room
-       falls below 64 bits (specification, Sync, alignment and de-interleave). Release 1.6.
-     - ``restart_overflow`` of the top's unit bench at both periods
+       falls below 160 bits (specification, Sync, alignment and de-interleave). Release 1.6.
+     - ``restart_overflow`` and ``restart_overflow_random`` of the top's unit bench at both periods
    * - F13
      - A stop saved slot 0. While the clock was stopped the ring cleared slot 3's flag and then slot 0's,
        with ``RESTORE_SLOT`` at 0. The first clear crossed, the second waited for the first one's

@@ -145,18 +145,18 @@ taken with an ideal edge at its pin, miss the slew that the top's tree delivers 
 0.17 ns at ``ring_clk`` (slow corner) on a build before the top put repeaters on the wires to those pins.
 The top's values are therefore those of a flat run of both netlists at each corner. The table gives them
 with the skew within each domain (latest less earliest arrival on the late path), from ``make handoff`` of
-the 133 MHz build in run ``release_1_5`` (``checks/clocks.txt``; the grade's package has its own):
+the 133 MHz build in run ``release_1_6`` (``checks/clocks.txt``; the grade's package has its own):
 
 ============ ============== ============== ============== ============== =================
 Level        Clock pin      Slow (ns)      Typical (ns)   Fast (ns)      Skew, slow (ns)
 ============ ============== ============== ============== ============== =================
-``rch_pair`` ``smp_clk``    2.378 to 2.529 1.535 to 1.626 1.063 to 1.153 0.151
-``rch_pair`` ``core_clk``   0.491 to 0.513 0.317 to 0.333 0.221 to 0.233 0.022
-``rch_pair`` ``ring_clk``   0.506 to 0.534 0.333 to 0.356 0.236 to 0.255 0.028
-``rch_top``  ``s0_clk``     2.497 to 2.651 1.635 to 1.729 1.145 to 1.236 0.154
-``rch_top``  ``s1_clk``..3  2.392 to 2.543 1.548 to 1.638 1.073 to 1.163 0.151
-``rch_top``  ``core_clk``   2.213 to 2.517 1.451 to 1.644 1.030 to 1.175 0.304
-``rch_top``  ``ring_clk``   1.982 to 2.302 1.328 to 1.589 0.930 to 1.184 0.320
+``rch_pair`` ``smp_clk``    2.259 to 2.438 1.459 to 1.567 1.013 to 1.110 0.179
+``rch_pair`` ``core_clk``   0.500 to 0.608 0.325 to 0.395 0.233 to 0.278 0.107
+``rch_pair`` ``ring_clk``   0.584 to 0.627 0.381 to 0.414 0.271 to 0.297 0.043
+``rch_top``  ``s0_clk``     2.378 to 2.558 1.559 to 1.669 1.096 to 1.193 0.180
+``rch_top``  ``s1_clk``..3  2.273 to 2.451 1.471 to 1.579 1.023 to 1.120 0.179
+``rch_top``  ``core_clk``   2.169 to 2.478 1.396 to 1.612 0.979 to 1.160 0.308
+``rch_top``  ``ring_clk``   2.009 to 2.274 1.317 to 1.538 0.928 to 1.134 0.265
 ============ ============== ============== ============== ============== =================
 
 The chip's driver comes on top. With the ``sg13g2_buf_4`` that the constraints assume at every input, the
@@ -273,32 +273,32 @@ are those traced in the hand-off netlists.
 ============ ================ ========= ===============================================================
 Chains       Clock            Length    Order
 ============ ================ ========= ===============================================================
-0 to 3       ``s0_clk``       816, 815  chains 0 to 3 of ``u_pair0``
-4 to 7       ``s1_clk``       816, 815  chains 0 to 3 of ``u_pair1``
-8 to 11      ``s2_clk``       816, 815  chains 0 to 3 of ``u_pair2``
-12 to 15     ``s3_clk``       816, 815  chains 0 to 3 of ``u_pair3``
-16           ``core_clk``     2,240     the top's first core segment, then chain 4 of ``u_pair0`` and ``u_pair1``
-17           ``core_clk``     2,239     the top's second core segment, then chain 4 of ``u_pair2`` and ``u_pair3``
-18           ``ring_clk``     1,121     the top's ring segment, then chain 5 of ``u_pair3`` down to ``u_pair0``
+0 to 3       ``s0_clk``       822, 821  chains 0 to 3 of ``u_pair0``
+4 to 7       ``s1_clk``       822, 821  chains 0 to 3 of ``u_pair1``
+8 to 11      ``s2_clk``       822, 821  chains 0 to 3 of ``u_pair2``
+12 to 15     ``s3_clk``       822, 821  chains 0 to 3 of ``u_pair3``
+16           ``core_clk``     2,244     the top's first core segment, then chain 4 of ``u_pair0`` and ``u_pair1``
+17           ``core_clk``     2,243     the top's second core segment, then chain 4 of ``u_pair2`` and ``u_pair3``
+18           ``ring_clk``     1,137     the top's ring segment, then chain 5 of ``u_pair3`` down to ``u_pair0``
 ============ ================ ========= ===============================================================
 
-Within each group of four, the even chains hold 816 flops and the odd ones 815. The partition alone has
-chains 0 to 3 of 816, 815, 816 and 815 flops on ``smp_clk``, chain 4 of 113 on ``core_clk`` and chain 5 of
-263 on ``ring_clk``, 3,638 in all. The top holds 18,648 scan flops with its partitions. The lengths are
-those of both grades' builds in run ``release_1_5``.
+Within each group of four, the even chains hold 822 flops and the odd ones 821. The partition alone has
+chains 0 to 3 of 822, 821, 822 and 821 flops on ``smp_clk``, chain 4 of 113 on ``core_clk`` and chain 5 of
+267 on ``ring_clk``, 3,666 in all. The top holds 18,768 scan flops with its partitions. The lengths are
+those of both grades' builds in run ``release_1_6``.
 
 Status of the hand-off
 ----------------------
 
-Release 1.5 (the design, flow and constraints of commit fb6f0e4) is signed off at both levels at both
-grades: run ``release_1_5`` built both grades from the RTL and gave ``SIGNOFF PASS`` at ``rch_pair``,
-``rch_top``, ``rch_pair_g150`` and ``rch_top_g150``, the partitions also with ``--release``, and ``make
-handoff`` passed both of its checks on each build (record "Run release_1_5"). The tops' ``--release`` runs
-were not made. The packages of that run, ``build/handoff/`` of each grade, are the ones to hand over; their
-manifests name the release run's own merge commits, whose design files are those of fb6f0e4. Every layout,
-netlist, extraction and timing view is new against release 1.4, and the abstracts keep release 1.3's
-outline, pins and pin order, so the chip must take each package whole. A package made from a build that
-differs must be checked again by the same command, since clock insertion moves between builds;
+Release 1.6 (the design, flow and constraints of commit d134edd) is signed off at both levels at both
+grades: run ``release_1_6`` built both grades from the RTL and gave ``SIGNOFF PASS`` at ``rch_pair``,
+``rch_top``, ``rch_pair_g150`` and ``rch_top_g150``, by the recording runs and by ``--release`` runs on
+the recorded figures, and ``make handoff`` passed both of its checks on each build (record "Run
+release_1_6"). The packages of that run, ``build/handoff/`` of each grade, are the ones to hand over; their
+manifests name d584556 (133 MHz) and d134edd (the grade), whose design files are those of the release.
+Every layout, netlist, extraction and timing view is new against release 1.5, and the abstracts keep
+release 1.3's outline, pins and pin order, so the chip must take each package whole. A package made from a
+build that differs must be checked again by the same command, since clock insertion moves between builds;
 ``checks/clocks.txt`` of each package gives its own. Earlier releases' packages are replaced by these.
 
 The hand-off abstracts carry antenna areas. The flow still places its own diodes beside the partitions'

@@ -1,6 +1,75 @@
 Release notes: Djerba-RCH
 =========================
 
+Release 1.6
+-----------
+
+Release 1.6 of Djerba-RCH holds the design, flow and constraints of commit d134edd; the commits after it
+add the recorded figures, records and documents. Its 133 MHz build ran at d584556, since the two commits
+after it change only the area recovery of the grade's partition. It holds the design at 133 MHz and as
+speed grade 150, both built anew from the RTL in release 1.3's outlines, pins and pin order, and signed off
+at both levels at both grades, by recording runs and by ``--release`` runs. It mends two faults of release 1.5 (design review F12 and F13):
+
+- The overflow watch of the track alignment starts only on an exact place, as before, but then counts
+  words and tape bits from its read alone and runs on through restart words that arrive before its slot
+  and through the estimated or unknown places that they leave. An overflow's restart word is therefore
+  placed from the first read of the full buffer whatever reset came before, so a group reset while its
+  buffers fill behind a held formatter no longer loses the frame pairs after the overflow.
+- While the watch runs, a held mark is dropped once the buffer's room falls below 160 bits, so that a
+  hold right after such an overflow cannot overflow the buffer a second time.
+- Each flag of ``SLOT_VALID`` and ``STATUS`` is cleared through a toggle of its own, so clears of
+  different flags written while a group is stopped all land before the restore reads the flags, and a
+  clear of a flag whose last clear is still crossing is merged into it.
+- The first change on the routed database of the grade's partition sizes cells down on paths with slack,
+  which keeps that partition within its utilization target.
+
+The new tests are ``restart_overflow`` (now without a listed miss) and ``restart_overflow_random`` of the
+top's unit bench and ``clears_while_stopped`` of the partition's unit bench; each fails on release 1.5.
+The models carry neither change (the model of the top leaves out the elastic buffer's overflow, and that
+of the partition the ring's clear crossing), so the bench's bit-exact plans are unchanged.
+
+The release run, ``release_1_6`` (record "Run release_1_6"), made both release commands side by side, each
+in a fresh clone at 8 threads, and the ``--release`` runs on the recorded figures:
+
+- 133 MHz (commit d584556): ``SIGNOFF PASS rch_pair: 29 passed`` and ``SIGNOFF PASS rch_top: 30 passed``;
+  ``--release``: ``SIGNOFF PASS rch_pair: 30 passed`` and ``SIGNOFF PASS rch_top: 31 passed``. The floorplan
+  checks, ``make checks``, the hand-off, the scan shift, the four-state check and ``test=init_freq``
+  passed.
+- Speed grade 150 (commit d134edd): ``SIGNOFF PASS rch_pair_g150: 29 passed`` and ``SIGNOFF PASS
+  rch_top_g150: 31 passed``; ``--release``: ``SIGNOFF PASS rch_pair_g150: 30 passed`` and ``SIGNOFF PASS
+  rch_top_g150: 32 passed``.
+  The floorplan checks, ``make checks``, ``make grade-classes``, the hand-off, the scan shift, the
+  four-state check and ``test=init_freq`` passed.
+- The first ``--release`` runs of both 133 MHz levels failed and passed when run again. The partition's
+  failed on mutants, because an equivalence proof ran out of its CPU limit under load. The top's, started
+  beside its recording run, failed the record check against release 1.5's figures.
+
+Measured in run ``release_1_6``:
+
+=========================================== ===================== ============================ ==========================
+Target                                      Specification         133 MHz                      Speed grade 150
+=========================================== ===================== ============================ ==========================
+sample and core clocks                      7.5 or 6.667 ns,      setup +0.861 (partition),    setup +0.106, +0.250 (top),
+                                            three corners         +0.318 (top), +0.673 ns      +0.063 ns; hold +0.027,
+                                                                  flat; hold +0.085, +0.099,   +0.101, +0.011 ns
+                                                                  +0.068 ns
+ring clock                                  40 ns                 met, +18.486 ns flat         met, +18.079 ns flat
+flat clock skew, slow                       0.6 ns per domain     sclk 0.193, cclk 0.334,      sclk 0.330, cclk 0.353,
+                                                                  rclk 0.278 ns                rclk 0.355 ns
+insertion delay                             5.1 ns                3.087 ns (sclk0, slow)       3.148 ns (sclk0, slow)
+reset release                               4 cycles              3 cycles, 18,768 pins        3 cycles, 18,768 pins
+static IR drop                              1.5% per level        0.128%, 0.245%               0.171%, 0.276%
+power, ``test=workload``                    none given            65.5 mW, 318.8 mW            73.7 mW, 358.8 mW
+output rate                                 225 words per kcycle  234.1                        234.2
+partition utilization                       52% within 3          54.89%                       54.98%
+channels between partitions                 50 um                 41.58 um                     41.58 um
+=========================================== ===================== ============================ ==========================
+
+Open: ``requirements:restart_second_mark``; an overflow whose buffer fills only after its track has taken a
+restart word behind a backlog still leaves that restart word unplaced until a word reaches the head (no
+test makes it); the grade's thin flat hold (+0.011 ns) and partition utilization (54.98%); the stricter
+antenna deck and an LVS of the hand-off netlists were not run.
+
 Release 1.5
 -----------
 
@@ -57,8 +126,8 @@ flat clock skew, slow                       0.6 ns per domain     sclk 0.165, cc
                                                                   rclk 0.336 ns                rclk 0.250 ns
 insertion delay                             5.1 ns                3.178 ns (sclk0, slow)       3.316 ns (sclk0, slow)
 reset release                               4 cycles              3 cycles, 18,648 pins        3 cycles, 18,648 pins
-static IR drop                              1.5% per level        0.112%, 0.238%             0.162%, 0.337%
-power, ``test=workload``                    none given            65.3 mW, 318.0 mW             73.5 mW, 358.3 mW
+static IR drop                              1.5% per level        0.112%, 0.238%               0.162%, 0.337%
+power, ``test=workload``                    none given            65.3 mW, 318.0 mW            73.5 mW, 358.3 mW
 output rate                                 225 words per kcycle  234.1                        234.2
 partition utilization                       52% within 3          54.65%                       54.84%
 channels between partitions                 50 um                 41.58 um                     41.58 um

@@ -50,8 +50,8 @@ partition control and buffers   2,600        1,858        control, elastic buffe
 ``OWN_TAPS`` is set to 3, the value that comes nearest the planned size, and the planned size of a partition
 is corrected to 30,500 cells. The equalizer then has taps at the centre and one on each side, and the
 acceptance bench detects without error at 3 as at 5. The partition outline follows from this size (see
-Floorplan). The top's own logic grew with the track alignment of releases 1.4 and 1.5 to 29,078 cells
-(run ``release_1_5``), and its planned size is corrected to 29,100.
+Floorplan). The top's own logic grew with the track alignment of releases 1.4 to 1.6 to 30,080 cells
+(run ``release_1_6``), and its planned size is corrected to 30,100.
 
 Partition units. The per-track units are instantiated once for track A (even track, 2N) and once for
 track B (odd track, 2N+1) inside ``rch_track``.
@@ -985,8 +985,8 @@ own half, of both equalizers in the west quarter (track A's below 70% of the cor
 above), of track A's detector in the southwest quarter and of track B's in the east quarter. Global
 placements of the same netlist at densities of 0.55 and 0.70, and one without timing weights
 (``make place-variant``), keep this arrangement and move these medians by 75.1 um at most (track B's
-equalizer at 0.70), so a median may stand up to 80 um outside its region. Release 1.5's partitions keep it
-at both grades, with every median inside its region (run ``release_1_5``).
+equalizer at 0.70), so a median may stand up to 80 um outside its region. Release 1.6's partitions keep it
+at both grades, with every median inside its region (run ``release_1_6``).
 The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5 straps over the SRAMs and
 TopMetal1 straps, with its supply pins on TopMetal1.
 
@@ -1103,8 +1103,8 @@ built anew from it.
 The sign-off limits hold the outline as a goal on the partition's die area, between 1,501,870 and
 1,501,880 um2 (the outline gives 1,501,875). Their cell counts of 38,000 per partition and 24,000 in
 the top are the plan's ceilings, of which sign-off's size check allows 1.5 times. The planned sizes are the
-corrected ones above, 30,500 cells per partition and 29,100 in the top's own logic, since the track
-alignment grew it (29,078 synthesized in run ``release_1_5``).
+corrected ones above, 30,500 cells per partition and 30,100 in the top's own logic, since the track
+alignment grew it (30,080 synthesized in run ``release_1_6``).
 
 Builds
 ------
@@ -1159,6 +1159,11 @@ clock balancing on the routed database leaves them in place and counts their sin
 and the flat clock check counts them, so skew within 0.6 ns holds with the chains in. In release 1.3's
 layout they delay eleven interpolator registers of the partition (twelve buffers) and the ``match_late``
 and ``match_early`` registers of one of the top's sync detectors (one buffer each).
+
+Area recovery. The grade's setup repair adds about 4,000 um2 more to the partition than at 133 MHz, which
+takes it over its utilization target. The first change on the routed database of the grade's partition
+therefore sizes cells down on paths with slack (``repair_timing -recover_power 100``) before its hold and
+setup repairs (54.98% in run ``release_1_6``, 55.18% without it).
 
 The top's frozen start is ``grade/150/rch_top_outline.def``, release 1.1's outline, rows, port pins and
 macro places written from its database by ``scripts/outline_def.tcl``. Sign-off holds the grade's ports,

@@ -51,6 +51,10 @@ g150    rch_top    final        all           +0.164   0       +0.095     0     
 1.5     rch_top    final        all           +0.241   0       +0.100     0         pass    597,774
 1.5-150 rch_pair   final        all           +0.153   0       +0.098     0         pass    580,813
 1.5-150 rch_top    final        all           +0.209   0       +0.097     0         pass    598,324
+1.6     rch_pair   final        all           +0.861   0       +0.085     0         pass    581,403
+1.6     rch_top    final        all           +0.318   0       +0.099     0         pass    605,984
+1.6-150 rch_pair   final        all           +0.106   0       +0.027     0         pass    582,695
+1.6-150 rch_top    final        all           +0.250   0       +0.101     0         pass    606,383
 ======= ========== ============ ============= ======== ======= ========== ========= ======= ==============
 
 Records: :doc:`trial` (the first full-size synthesis and placement of both levels), :doc:`first_pass`
@@ -79,6 +83,8 @@ global route with the new track alignment, on the partition's global-route views
 release 1.3 were mended; the grade's top misses one output budget, ``scan_out[2]``, by 0.167 ns) and
 :doc:`release_1_5` (``1.5`` and ``1.5-150``: the release run of release 1.5, both grades built anew after
 two faults of release 1.4 and one of the first mend were mended; SIGNOFF PASS at both levels at both
-grades, the tops without ``--release``). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
+grades, the tops without ``--release``) and :doc:`release_1_6` (``1.6`` and ``1.6-150``: the release run
+of release 1.6, both grades built anew after two faults of release 1.5 were mended, the grade's partition
+with area recovery; SIGNOFF PASS at both levels at both grades, recorded and with ``--release``). For ``first``, ``second``, ``third``, ``release``, ``1.0.1``, ``eco`` and ``1.1``, clocks are propagated and DRC is the
 kit's deck with the extra rules. The top's figures are the flat timing across both levels for ``first`` and
 sign-off's for ``second``, ``third``, ``release``, ``1.0.1`` and ``1.1``.

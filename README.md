@@ -6,47 +6,59 @@ group's sample clock, and write into an elastic buffer. A top (`rch_top`) on the
 aligns the tracks, strips the modulation code, de-interleaves each frame pair and streams 32-bit words to the
 formatter. Every sample clock can stop and restart on its own while the other groups stay bit-exact.
 
-![rch_top after routing, speed grade 150 (run release_1_5)](runs/release_1_5/rch_top_g150_final.png)
+![rch_top after routing, speed grade 150 (run release_1_6)](runs/release_1_6/rch_top_g150_final.png)
 
-**Status: release 1.5, built anew from the RTL at 133 MHz and as speed grade 150 (150 MHz), and signed off
-at both levels at both grades; the tops' `--release` runs were not made.**
-Release 1.5's design, flow and constraints are those of commit fb6f0e4, which both release runs built
-(its design is a419e23's; fb6f0e4 ties supply pins in the final stage); the commits after it add the
-recorded figures, records and documents. It mends two faults found in the
-verification of release 1.4 (design review F8 to F10), each with a test that fails on release 1.4 and
-passes now, and a fault of the first mend found by a probe (F11), whose test stays as a listed miss:
+**Status: release 1.6, built anew from the RTL at 133 MHz and as speed grade 150 (150 MHz), and signed off
+at both levels at both grades, by recording runs and by `--release` runs.**
+Release 1.6's design, flow and constraints are those of commit d134edd. The 133 MHz build ran at commit
+d584556, and the two commits after it change only the area recovery of the grade's partition, which the
+133 MHz flow does not run: rebuilt at d134edd from the ECO stages on, both 133 MHz levels give the same
+stage digests as the d584556 build. The commits after d134edd add the recorded figures, records and
+documents. Release 1.6 mends two faults found in the verification of release 1.5 (design review F12 and
+F13), each with tests that fail on release 1.5 and pass now:
 
-- The timing loop's tracking that a block of data starts is on trial for 2 blocks, which must each show
-  lock by the entry rule, and tracking is left after 4 losses, a block below a score of 12 counting one and
-  a block of 24 or more taking one back (`model/lock_stress.py`: release 1.4's models pass 2,983 of 2,998
-  restarts, now all).
-- A restart word that a track takes behind a backlog is placed: the first of a group reset keeps its
-  track's place as an estimate, and the partner's takes that place (`restart_backlog` of the top's unit
-  bench: release 1.4 loses the first required pair in 16 of 32 restarts at 7.5 ns and 13 of 32 at 6.667
-  ns, and sends pairs of two frames after a long stop; now none). An overflow's restart word is placed from
-  the first read of the full buffer only 124 to 128 words after it.
-- A restart word taken on an estimated place takes only the partner's place, so an overflow after a
-  restart behind a backlog no longer pairs two frames (`restart_overflow`, a listed miss, below).
-- A partition output whose net reaches a far port through buffers gets a buffer at the partition pin, kept
-  from repair, for the grade's `scan_out[2]`, which missed its budget in release 1.4.
+- An overflow's restart word is placed from the first read of the full buffer even when a group reset
+  came before it in the backlog: the overflow watch starts only on an exact place, as before, but runs on
+  through restart words that arrive before its slot and through the estimated or unknown places that they
+  leave. While it runs, a held mark is dropped once the buffer's room falls below 160 bits, so that the
+  drain after the overflow cannot overflow it a second time (`restart_overflow` of the top's unit bench,
+  which release 1.5 listed as a miss: 8 failure lines at each period on release 1.5, now none; and
+  `restart_overflow_random`, which fails at each of its 6 listed seeds on release 1.5, and passes seeds 1
+  to 40 at both periods now).
+- Each flag of `SLOT_VALID` and `STATUS` is cleared through a toggle of its own, so every clear written
+  while a group is stopped lands before the restore reads the flags, and a clear of a flag whose last
+  clear is still crossing is merged into it (`clears_while_stopped` of the partition's unit bench: 24 and
+  32 failure lines on release 1.5, at 7.5 and 6.667 ns, now none).
+- The first change on the routed database of the grade's partition sizes cells down on paths with slack,
+  which brings that partition from 55.18% to 54.98% utilization, inside its target.
 
-The bench's bit-exact plans were regenerated from the models (`runs/release_1_5/plan_compare.txt`: no pair
-gained or lost, bit errors from the added noise changed in 86 pairs). Run `release_1_5`
-(`runs/release_1_5.rst`) built both grades side by side, each in a fresh clone:
+The models carry neither change, so the bench's bit-exact plans are unchanged. Run `release_1_6`
+(`runs/release_1_6.rst`) built both grades side by side, each in a fresh clone:
 
-- 133 MHz, `RECORD=1 THREADS=8 make signoff` with its remaining steps run by hand after the command was
-  stopped (record): `SIGNOFF PASS rch_pair: 29 passed` and `signoff run --release`: `SIGNOFF PASS rch_pair:
-  30 passed`; `SIGNOFF PASS rch_top: 30 passed` (after the final stage's supply ties; `--release` not run). The floorplan checks of both levels, `make checks`, the hand-off, the scan shift
-  and the four-state check passed, and `test=init_freq` at RTL and on the final partition netlist.
-- Speed grade 150, `RECORD=1 GRADE=150 make signoff` likewise: `SIGNOFF PASS rch_pair_g150: 29 passed` and
-  `--release`: `SIGNOFF PASS rch_pair_g150: 30 passed`; `SIGNOFF PASS rch_top_g150: 31 passed` (likewise; `--release` not run). Every other step of the command passed.
+- 133 MHz, `RECORD=1 THREADS=8 make signoff` at commit d584556: `SIGNOFF PASS rch_pair: 29 passed` and
+  `SIGNOFF PASS rch_top: 30 passed`, then on the recorded figures `signoff run --release`: `SIGNOFF PASS
+  rch_pair: 30 passed` and `SIGNOFF PASS rch_top: 31 passed`. The floorplan checks of both levels, `make
+  checks`, the hand-off, the scan shift, the four-state check and `test=init_freq` at RTL and on the final
+  partition netlist passed (`signoff flow: 14 passed, 0 failed`). A first `--release` of each level
+  failed and was run again (record "Run release_1_6"). The partition's failed on mutants, where an
+  equivalence proof that the recording run had finished in 8.3 s hit its 20-second limit beside five other
+  runs. The top's, started beside its recording run, failed the record check against release 1.5's
+  figures.
+- Speed grade 150, `RECORD=1 GRADE=150 make signoff` at commit d134edd, its steps after the top's flow run
+  by hand with the same commands: `SIGNOFF PASS rch_pair_g150: 29 passed` and `SIGNOFF PASS
+  rch_top_g150: 31 passed`, then `--release`: `SIGNOFF PASS rch_pair_g150: 30 passed` and `SIGNOFF PASS rch_top_g150: 32 passed`. The
+  floorplan checks, `make checks`, `make grade-classes`, the hand-off, the scan shift, the four-state check
+  and `test=init_freq` at 6.667 ns passed. The first recording run of its top, started before the
+  partition's sign-off had ended, failed on the missing partition report and was run again.
 
-Open after this run (below): the tops' `--release` runs, which were not started after the tops'
-last change; the listed miss `restart_overflow`; and the project's own pending item, a restart onto the
-initial values assured from the third sync mark, not the second, though no position of the model's sweep
-lost the second mark's frame pair.
+Open after this run (below): the project's own pending item, a restart onto the initial values assured
+from the third sync mark, not the second, though no position of the model's sweep lost the second mark's
+frame pair; and an overflow whose buffer fills only after its track has taken a restart word behind a
+backlog, which still leaves that restart word unplaced until a word reaches the head.
 
-Earlier releases: release 1.4 (commit 0aef9fe, record `runs/release_1_4.rst`) mended three faults of
+Earlier releases: release 1.5 (commit fb6f0e4, record `runs/release_1_5.rst`) mended two faults of
+release 1.4 and left the tops without `--release` verdicts; release 1.4 (commit 0aef9fe, record
+`runs/release_1_4.rst`) mended three faults of
 release 1.3 and left the grade's top unsigned; release 1.3 (commit d954acf, record `runs/release_1_3.rst`)
 mended four faults of release 1.2 (commit 77f0fbe, record `runs/release_1_2.rst`), which added speed grade 150 to release 1.1 (commit
 4b079eb). Release 1.1 placed the saturating initial step on release 1.0.1's routed partition
@@ -56,45 +68,45 @@ mended four faults of release 1.2 (commit 77f0fbe, record `runs/release_1_2.rst`
 
 ## Targets and measured results
 
-Both columns are from run `release_1_5` (`runs/release_1_5.rst`). Slow is 1.08 V and 125 C, typical 1.20 V
+Both columns are from run `release_1_6` (`runs/release_1_6.rst`). Slow is 1.08 V and 125 C, typical 1.20 V
 and 25 C, fast 1.32 V and -40 C, with the extraction scaled as sign-off scales it (1.12, 1.0 and 0.88 times
 the nominal capacitance). Targets are the same for both grades except the clock.
 
 | Target | Specification | 133 MHz | Speed grade 150 | Source |
 |---|---|---|---|---|
-| Sample and core clocks | 133 MHz (7.5 ns), or 150 MHz (6.667 ns) for the grade; slow corner, OCV | partition setup +0.927, hold +0.068 ns; top setup +0.241, hold +0.100 ns; flat across both levels setup +0.588 (cclk, slow), hold +0.052 ns (sclk0, fast) | partition setup +0.153, hold +0.098 ns; top setup +0.209, hold +0.097 ns, the output budget of `scan_out[2]` met; flat setup +0.151 (cclk, slow), hold +0.090 ns (sclk0, fast) | sign-off; `make checks` |
-| Ring clock | 25 MHz | met at both levels and flat (setup +18.094 ns flat at slow) | met (setup +18.266 ns flat at slow) | sign-off; `make checks` |
+| Sample and core clocks | 133 MHz (7.5 ns), or 150 MHz (6.667 ns) for the grade; slow corner, OCV | partition setup +0.861, hold +0.085 ns; top setup +0.318, hold +0.099 ns; flat across both levels setup +0.673 (cclk, slow), hold +0.068 ns (sclk0, fast) | partition setup +0.106, hold +0.027 ns; top setup +0.250, hold +0.101 ns, the output budget of `scan_out[2]` met; flat setup +0.063 (the recovery bound from `por_n`, slow; cclk +0.103), hold +0.011 ns (sclk0, fast) | sign-off; `make checks` |
+| Ring clock | 25 MHz | met at both levels and flat (setup +18.486 ns flat at slow) | met (setup +18.079 ns flat at slow) | sign-off; `make checks` |
 | Output rate | at least 225 words per 1,000 core cycles | 234.1 | 234.2 | `test=workload` |
 | Stop and restart | running groups bit-exact, gate within 32 sample cycles, aligned data from the second sync mark, in a sustained read of under 50,000 cycles | `test=stop_restart` of `tb/rch_tb.sv`: 25,198 core cycles, every group compared bit for bit with the models; longest gate latency 9 sample cycles; first aligned data at sync mark 1 (group 0, both stops), 1 (group 1), 2 (group 2) and 1 (group 3). The same at RTL and on the final netlists of both levels (sign-off's `gatesim`). A restart onto the initial values is assured only from the third sync mark (open item below) | 25,197 core cycles, bit for bit; gate latency 9; sync marks 1, 1, 1, 2 and 1; the same on the final netlists. A restart onto the initial values is assured only from the third sync mark (open item below) | sign-off bench and gatesim |
-| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.152 to 0.165, cclk 0.331, rclk 0.336 ns at slow; 0.088 to 0.094, 0.153, 0.301 ns at fast | sclk0 to 3 0.309, cclk 0.488, rclk 0.250 ns at slow; 0.132, 0.218, 0.160 ns at fast, the useful-skew chains counted | `make checks` |
-| Clock slew | 150 ps at the typical corner | partition 30.7 ps, top 124.8 ps | partition 33.8 ps, top 108.2 ps | sign-off |
-| Insertion delay | at most 5.1 ns from the top pin | 3.178 ns at most (sclk0, slow) | 3.316 ns at most (sclk0, slow) | `make checks` |
-| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 18,648 reset pins | 3 cycles at every one of 18,648 | `make checks` |
-| Partition utilization | 52% once routed (within 3) | 54.65% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | 54.84% | sign-off; `make check-floorplan` |
+| Clock skew within a domain | at most 0.6 ns, flat across levels | sclk0 to 3 0.179 to 0.193, cclk 0.334, rclk 0.278 ns at slow; 0.095 to 0.101, 0.191, 0.230 ns at fast | sclk0 to 3 0.330, cclk 0.353, rclk 0.355 ns at slow; 0.140, 0.189, 0.261 ns at fast, the useful-skew chains counted | `make checks` |
+| Clock slew | 150 ps at the typical corner | partition 35.2 ps, top 93.5 ps | partition 35.9 ps, top 115.0 ps | sign-off |
+| Insertion delay | at most 5.1 ns from the top pin | 3.087 ns at most (sclk0, slow) | 3.148 ns at most (sclk0, slow) | `make checks` |
+| Reset release | within 4 cycles at every leaf | 3 cycles at every one of 18,768 reset pins | 3 cycles at every one of 18,768 | `make checks` |
+| Partition utilization | 52% once routed (within 3) | 54.89% (cells, taps and macros over the core of 1,848.48 x 759.78 um) | 54.98%, with area recovery in the partition's first ECO round (55.18% without it) | sign-off; `make check-floorplan` |
 | Channels between partitions | at most 50 um | 41.58 um between each two partitions that face each other | 41.58 um | `make check-floorplan` |
-| Static IR drop | 1.5% per level | partition 0.112%, top 0.238% | partition 0.162%, top 0.337% | sign-off |
+| Static IR drop | 1.5% per level | partition 0.128%, top 0.245% | partition 0.171%, top 0.276% | sign-off |
 | Routing, antennas, LVS, DRC with the extra rules | clean | clean at both levels | clean at both levels | sign-off |
 | Electrical limits | Liberty's | met at both levels | met at both levels | sign-off |
-| Code coverage | 90% of lines and branches | partition 99.47% of lines and 99.09% of branches, top 98.86% and 97.66% | partition 99.47% and 98.78%, top 99.02% and 98.02% | sign-off |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 27 of 30 and 20 of 20; top 28 of 30 and 15 of 20 | partition 27 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | sign-off |
-| Power | none given | partition 65.3 mW, top 318.0 mW with its partitions | partition 73.5 mW, top 358.3 mW, from `test=workload` at 6.667 ns | sign-off |
-| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 29,100 in the top; synthesized 32,139 and 29,078 logic cells | the same netlists' sizes | sign-off |
+| Code coverage | 90% of lines and branches | partition 99.47% of lines and 99.08% of branches, top 98.86% and 97.66% | partition 99.47% and 98.78%, top 99.02% and 98.02% | sign-off |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 26 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | partition 26 of 30 and 20 of 20; top 27 of 30 and 16 of 20 | sign-off |
+| Power | none given | partition 65.5 mW, top 318.8 mW with its partitions | partition 73.7 mW, top 358.8 mW, from `test=workload` at 6.667 ns | sign-off |
+| Planned size | 19,000 cells per partition, 12,000 in the top, corrected after trial synthesis | corrected to 30,500 per partition at `OWN_TAPS` = 3 and 30,100 in the top; synthesized 32,426 and 30,080 logic cells | the same netlists' sizes | sign-off |
 | `INIT_FREQ` over its whole range | step 0xFAE1 + 16 x `INIT_FREQ`, saturating at 0xFFFF | loaded step as the model for 40 values in all four groups, after stops and soft resets, and 16 of 16 judged starts acquired, at RTL and on the final partition netlist | the same at 6.667 ns | the bench's `test=init_freq` in `make signoff` |
 
 The flat timing of `make checks` also gives the worst recovery and removal slack over every asynchronous
-reset pin of both levels (18,648 pins) and the setup and hold slack at the enable of each partition's stop
-gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `release_1_5`):
+reset pin of both levels (18,768 pins) and the setup and hold slack at the enable of each partition's stop
+gate (`u_pairN/u_stop_gate.u_gate/GATE`), in ns (run `release_1_6`):
 
 | Grade | Mode | Corner | Recovery | Removal | Stop gate setup | Stop gate hold |
 |---|---|---|---|---|---|---|
-| 133 MHz | func | slow | 2.783 | 0.753 | 4.003 | 2.605 |
-| 133 MHz | func | fast | 5.631 | 0.239 | 5.871 | 1.095 |
-| 133 MHz | shift | slow | 32.523 | not timed | 35.528 | 2.605 |
-| 133 MHz | shift | fast | 37.075 | not timed | 37.396 | 1.095 |
-| 150 | func | slow | 1.594 | 0.673 | 3.278 | 2.583 |
-| 150 | func | fast | 4.651 | 0.238 | 5.092 | 1.091 |
-| 150 | shift | slow | 32.258 | not timed | 35.611 | 2.583 |
-| 150 | shift | fast | 37.006 | not timed | 37.425 | 1.091 |
+| 133 MHz | func | slow | 2.159 | 0.847 | 4.111 | 2.542 |
+| 133 MHz | func | fast | 5.375 | 0.281 | 5.925 | 1.059 |
+| 133 MHz | shift | slow | 31.438 | not timed | 35.636 | 2.542 |
+| 133 MHz | shift | fast | 36.693 | not timed | 37.450 | 1.059 |
+| 150 | func | slow | 0.063 | 0.604 | 1.545 | 4.175 |
+| 150 | func | fast | 4.105 | 0.176 | 4.464 | 1.664 |
+| 150 | shift | slow | 29.838 | not timed | 33.878 | 4.175 |
+| 150 | shift | fast | 36.076 | not timed | 36.797 | 1.664 |
 
 Removal is not timed where `por_n` clears a flop directly, because the constraints make its hold paths
 false. In func these are the 54 flops of the reset tree, which `por_n` clears from its port. In shift the
@@ -128,12 +140,13 @@ partition netlist, and the project's own checks:
 compares later runs with. The partition's sign-off runs beside the top's flow, and the own checks,
 hand-off, scan shift and four-state check beside the top's sign-off; from an empty build folder on 8
 threads the whole command took 2 hours 45 minutes in run `release_1_4`, beside the grade's command (run
-`release_1_5` stopped and resumed it, so gives no single time). A release then runs `signoff run signoff/rch_pair.toml --release` and `signoff run
-signoff/rch_top.toml --release` on the same build, in that order.
+`release_1_5` and `release_1_6` stopped and resumed it, so give no single time). A release then commits
+the recorded figures and runs `signoff run signoff/rch_pair.toml --release` and `signoff run
+signoff/rch_top.toml --release` on the same build, each after its level's recording run.
 
 `make signoff` also writes the stage digests of both levels (`make digest`: every stage output, from the
 synthesized netlist to the GDS and the timing views, in parts such as instances, connectivity, pin order,
-wires and guides). With `DIGESTS=runs/release_1_5` it compares them with that release's build instead
+wires and guides). With `DIGESTS=runs/release_1_6` it compares them with that release's build instead
 (`make digest-compare`), and names the first stage that differs; a build of the same commit at the same
 thread count gives the same digests. `scripts/repeat_stage.sh` runs one stage twice on one input and
 compares the outputs.
@@ -155,7 +168,7 @@ sign-off reads a stale copy), builds both levels from RTL to GDS into `build/rch
 settings from `flow/grade_150.tcl`, runs the floorplan check, the bench's `test=init_freq` at 6.667 ns at
 RTL and on the final partition netlist, `signoff run` on `signoff/rch_pair_g150.toml` and
 `signoff/rch_top_g150.toml`, writes both levels' stage digests (compared with
-`DIGESTS=runs/release_1_5/grade_150`),
+`DIGESTS=runs/release_1_6/grade_150`),
 and in `build/grade_150_root` (`make grade-root`: a copy of the project whose build folder holds the grade
 under the released names) runs `make checks`, the class tables (`make grade-classes`), the hand-off, the
 scan shift and the four-state check (`scripts/grade_signoff.sh`). `RECORD=1` records the figures as for the
@@ -212,10 +225,11 @@ IHP SG13G2 kit with the OpenROAD flow scripts' platform files (`$PDK_ROOT`, `$FL
 - `doc/interface.rst`: ports, ring registers and the outcome wherever requests meet, at both grades.
 - `doc/design_review.rst`: the review findings, the grade's among them, and what covers each.
 - `doc/integration.rst`: the hand-off package of each grade and what the chip must provide.
-- `doc/release_notes.rst`: releases 1.5, 1.4, 1.3, 1.2, 1.1, 1.0.1 and 1.0, their figures, what is open and the
-  limits of the checks.
-- `runs/index.rst`: the table of runs and their records; `runs/release_1_5.rst` is the release run of
-  release 1.5 (both grades, the faults and their tests), `runs/release_1_4.rst` that of release 1.4,
+- `doc/release_notes.rst`: releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1, 1.0.1 and 1.0, their figures, what is open
+  and the limits of the checks.
+- `runs/index.rst`: the table of runs and their records; `runs/release_1_6.rst` is the release run of
+  release 1.6 (both grades, the faults and their tests), `runs/release_1_5.rst` that of release 1.5,
+  `runs/release_1_4.rst` that of release 1.4,
   `runs/release_1_3.rst` that of release 1.3,
   `runs/release_1_2.rst` that of release 1.2, `runs/grade_150.rst` the grade's sign-off work and `runs/grade_150_trial.rst`
   its trial, `runs/release_1_1.rst` and `runs/release_1_0_1.rst` the earlier release runs, and
@@ -233,24 +247,28 @@ what was seen there, not a bound.
 
 What the releases leave open, and the limits of the checks, are listed in `doc/release_notes.rst`; in short:
 
-- The tops' `signoff run --release` was not run for release 1.5: the last change to the tops (the final
-  stage's supply ties, commit fb6f0e4) left time for their recording sign-off only, so release 1.5 has
-  `--release` verdicts at the partition of both grades and not at the top.
-
-- Speed grade 150: its thinnest figures are the partition's setup at slow (+0.153 ns) and the flat setup of
-  `cclk` at slow (+0.151 ns). Its useful-skew chains are intended skew, and bring the sample
-  clocks' flat skew to 0.309 ns of the 0.6 allowed. Its top is held to release 1.1's outline, pins and pin
-  order, not to a placement.
-- The fault tests of releases 1.3 to 1.5 run in the unit benches and the model, since the sign-off bench
-  is locked: sign-off's own runs do not reach them. Release 1.5's plans lose no frame pair against release
-  1.4's; bit errors from the bench's added noise changed in 86 pairs (`runs/release_1_5/plan_compare.txt`).
-- Listed miss `restart_overflow` of the top's unit bench (`tests/unit/top/run.sh` reports it as MISS): when
-  the elastic buffers overflow after a stop or a sample soft reset has landed in a hold of `fmt_ready`,
-  before either track has reached the head, the overflow's restart word is not placed (the places are
-  estimates then and cannot tell it from a reset's), so the group can lose frame pairs until a word
-  reaches the head: at each period, 4 of 11 restarted groups lost the first required pair, one group
-  overflowed a second time with `fmt_ready` high, and 3 groups lost 1 or 2 pairs at the end of the run,
-  with no pair of two frames (`runs/release_1_5/restart_overflow.txt`).
+- Speed grade 150: its thinnest figures are the flat hold of `sclk0` at fast (+0.011 ns), the recovery
+  bound from `por_n` at `u_pair0` at slow (+0.063 ns) and the partition's hold at fast (+0.027 ns), all
+  thinner than release 1.5's (+0.090, +1.594 and +0.098 ns), and its partition's utilization of 54.98%
+  lies 0.02 points inside the target, after the area recovery of its first ECO round. Its useful-skew
+  chains are intended skew, and bring the sample clocks' flat skew to 0.330 ns of the 0.6 allowed. Its
+  top is held to release 1.1's outline, pins and pin order, not to a placement.
+- The fault tests of releases 1.3 to 1.6 run in the unit benches and the model, since the sign-off bench
+  is locked: sign-off's own runs do not reach them. Release 1.6's plans are release 1.5's, which lose no
+  frame pair against release 1.4's (`runs/release_1_5/plan_compare.txt`).
+- The overflow watch starts only on an exact place, so an overflow whose buffer fills only after its track
+  has taken a restart word behind a backlog, before a word has reached the head (a restart in one hold of
+  `fmt_ready`, the reads resumed, and a second hold long enough to overflow), leaves that overflow's
+  restart word unplaced, and the group loses frame pairs until a word reaches the head. No test makes
+  this case; `restart_overflow` and `restart_overflow_random` restart groups only inside the hold that
+  overflows. The watch's placement also rests on the buffer being full at the read that starts it: a read
+  when the buffer lacks a word or two of full, followed by a hold that overflows it, would place the
+  overflow's restart word from the earlier read.
+- A held mark is dropped during the drain after an overflow once the watch's room falls below 160 bits,
+  which can lose a frame pair that the hold would have paired; the requirements leave the pairs before
+  the second mark after the overflow's restart word free, and the tests found no required pair lost.
+- The partition's clear toggles are checked only while the clock is stopped for merged clears, and the
+  late-clear watch of `clears_while_stopped` looks 40 sample cycles past the restore.
 - `model/lock_stress.py` judges single tracks, with the channel of the Performance table; its step
   tolerance (0.03% from the 6th block in tracking) was set on release 1.4's settled loops. It found no
   wrong bit two frames after a restart even on release 1.4, whose failures at group level it did not
@@ -292,6 +310,9 @@ What the releases leave open, and the limits of the checks, are listed in `doc/r
   scan mode, which no sequence at the ports can show (reasons in the specification's section Testbench);
   of the mailboxes', a sender's index step and a receiver's entry bit and acknowledge, which the
   partition's unit bench now kills, and a sender condition that is proved equivalent
-  (`runs/release_1_3/mutant_92`).
+  (`runs/release_1_3/mutant_92`); and of the clear sender, one bit of a flag's toggle update inverted,
+  which the partition's unit bench kills in every run. Each level's count also rests on one mutant that
+  sign-off proves equivalent within a 20-second CPU limit; under a heavy load that proof can run out, and
+  the 133 MHz partition's first `--release` failed so (record "Run release_1_6").
 - `STATUS.stopped` reads 1 in scan mode while the group keeps delivering, and a second write to a partition
   register while the first still crosses lands 15 to 20 sample edges later.
