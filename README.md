@@ -267,8 +267,8 @@ What the releases leave open, and the limits of the checks, are listed in `doc/r
 - A held mark is dropped during the drain after an overflow once the watch's room falls below 160 bits,
   which can lose a frame pair that the hold would have paired; the requirements leave the pairs before
   the second mark after the overflow's restart word free, and the tests found no required pair lost.
-- The partition's clear toggles are checked only while the clock is stopped for merged clears, and the
-  late-clear watch of `clears_while_stopped` looks 40 sample cycles past the restore.
+- Merged clears are tested only while a group's clock is stopped, and the late-clear watch of
+  `clears_while_stopped` looks only 40 sample cycles past the restore.
 - `model/lock_stress.py` judges single tracks, with the channel of the Performance table; its step
   tolerance (0.03% from the 6th block in tracking) was set on release 1.4's settled loops. It found no
   wrong bit two frames after a restart even on release 1.4, whose failures at group level it did not
@@ -281,8 +281,9 @@ What the releases leave open, and the limits of the checks, are listed in `doc/r
   64 bits, so two group resets of one group closer than that on the tape would share a place. A track whose
   old stream was not placed (after a core soft reset, before its first word at the head) and whose
   partner's restart word gives no place stays unplaced until its next word at the head.
-- The track alignment takes about 1,700 cells per group in synthesis, about 6,000 more in the top than
-  release 1.3's.
+- The track alignment takes about 1,950 cells per group in synthesis, of which the overflow watch's room
+  and the drop it drives took about 250 in release 1.6 (the top's own logic: 30,080 cells against
+  29,078), about 7,000 more in the top than release 1.3's.
 - The timing loop enters tracking from bit 384 to 1,152 after a restart onto the initial values and 384 to
   768 from a restored state in the model, and about one restart in five leaves tracking again in a trial
   block and acquires again (specification, Performance), so the timing settles within 0.1 bit after up to
